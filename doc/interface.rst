@@ -196,9 +196,9 @@ pauses are legal.
 - At the first sample of a capture, ``s_axis_tready`` stays low until the half of the
   sample buffer that the capture will use is free, capture enable (``CONTROL[0]``) is set
   and no MBIST start is pending. Captures use half A and half B in turn.
-- Samples 0 to 4095 are stored. A capture that reaches 4096 samples is ended there and
-  flagged as overflowed. Its later samples are accepted and dropped up to
-  ``s_axis_tlast``.
+- Samples 0 to 4095 are stored. A capture whose sample 4095 arrives without
+  ``s_axis_tlast`` is ended there and flagged as overflowed. Its later samples are accepted
+  and dropped up to ``s_axis_tlast``.
 - ``s_axis_tready`` is low while the core is in reset and in the cycle after the release.
 
 Output stream
@@ -231,7 +231,8 @@ Header word
    * - 31:24
      - 0
 
-A capture with no valid position (fewer than 128 samples) reports position 0 and
+A header without detection carries the hypothesis and position of the best candidate. A
+capture with no valid position (fewer than 128 samples) reports position 0 and
 hypothesis 0.
 
 Decision word: the payload symbols, 16 to a word, the earliest in bits 1:0. Symbol i of the

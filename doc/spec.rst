@@ -37,11 +37,11 @@ phase 0) or a quarter symbol later (sample phase 1), with its first symbol on in
 search needs no knowledge of the pattern.
 
 For a capture x of L samples (x[n] = I + jQ) the correlation of position p and
-hypothesis h is
+hypothesis h is ::
 
     C(p, h) = sum over n = 0 .. 127 of x[p + n] conj(r_h[n])
 
-computed exactly in 20-bit two's complement for I and Q. The magnitude is approximated as
+computed exactly in 20-bit two's complement for I and Q. The magnitude is approximated as ::
 
     M(p, h) = max(|Ci|, |Cq|) + (min(|Ci|, |Cq|) >> 1)
 
@@ -53,11 +53,12 @@ Detection
 
 The noise floor is the mean magnitude over every valid candidate. With S the sum of M over
 valid candidates and N their count (four times the number of valid positions), the burst
-is detected when
+is detected when ::
 
     8 M_best N > T S
 
-with T the ``THRESHOLD`` register (units of 1/8, reset value 40, which is 5.0). A capture of
+with T the ``THRESHOLD`` register (units of 1/8, reset value 40, which is 5.0). The
+comparison is exact: S needs 30 bits, 8 M_best N needs 33 and T S needs 38. A capture of
 fewer than 128 samples has no valid candidate, so N = 0 and it is never detected.
 
 The best candidate is the one with the largest M. Candidates are visited group by group
@@ -99,7 +100,7 @@ are r[j-2], r[j-1], r[j], r[j+1] with mu = phi + 256. So the interpolant needs s
 r[2k - s + 2].
 
 The interpolator is a cubic Lagrange filter in Farrow form, for I and Q alike, with the
-taps t0 to t3 in time order and integer arithmetic (>> is an arithmetic shift):
+taps t0 to t3 in time order and integer arithmetic (>> is an arithmetic shift)::
 
     w3 = -t0 + 3 t1 - 3 t2 + t3
     w2 = 3 (t0 - 2 t1 + t2)
@@ -116,8 +117,8 @@ Derotation
 ~~~~~~~~~~
 
 The correlation of the best candidate, c = C(p, h), carries the carrier phase. It is
-scaled to c' = c >> e, with e the smallest shift for which max(|c'i|, |c'q|) < 64 (the
-shift is applied to I and Q alike). Each interpolant is derotated by it:
+scaled to c' = c >> e, with e the smallest shift for which the magnitudes of both parts of
+c' are below 64 (the shift is applied to I and Q alike). Each interpolant is derotated by it::
 
     yi = clamp((zi c'i + zq c'q) >> 6, -512, 511)
     yq = clamp((zq c'i - zi c'q) >> 6, -512, 511)
@@ -135,7 +136,7 @@ u + 3 (a = -1), u + 5 (a = +1) and u + 7 (a = +3). Symbol k uses index (k + q) m
 q is the index phase of the detected hypothesis.
 
 Step k (k >= 0) uses the observation o(k) = y at boundary k + 1. For every state u and
-symbol a the branch metric is the projection of o(k) on the phase the branch reaches:
+symbol a the branch metric is the projection of o(k) on the phase the branch reaches::
 
     P(alpha) = (yi COS[alpha] + yq SIN[alpha]) >> 5
     COS[alpha] = round(31 cos(pi alpha / 16)),  SIN[alpha] = round(31 sin(pi alpha / 16))
@@ -167,13 +168,14 @@ Timing detector and loop
 
 After step k (k >= 1) the best state gives the tentative decision a(k) (its newest symbol)
 and the phase at boundary k, theta_b(k) = theta(best) - step(k, a(k)) mod 32. The timing
-error is the phase error at boundary k, signed by the symbol that follows it, and positive
-when the boundary was sampled early:
+error is the phase error at boundary k, signed by the symbols on both sides of it, and
+positive when the boundary was sampled early. a(k - 1) is the second newest symbol of the
+best state's survivor::
 
-    e(k) = a(k) ((yi SIN[theta_b] - yq COS[theta_b]) >> 5)
+    e(k) = (a(k) + a(k - 1)) ((yi SIN[theta_b] - yq COS[theta_b]) >> 5)
 
 with y the observation of boundary k, o(k - 1). The loop filter has a 16-bit integrator and
-a 12-bit phase accumulator, both saturating:
+a 12-bit phase accumulator, both saturating::
 
     v(k) = sat16(v(k - 1) + e(k))
     D(k) = sat12(D(k - 1) + (e(k) >> KP) + (v(k) >> KI))
@@ -185,7 +187,7 @@ symbols, whatever the input rate. The final d is the offset of boundary K.
 
 With a 0.1 sample timing error and a symbol of +-3, e is about 70 at the reset amplitude
 of the observations, so KP = 1 moves the offset by about 5% of the error each symbol. The
-loop delay of eight symbols keeps that gain stable.
+loop delay of nine symbols keeps that gain stable.
 
 Output packing
 ~~~~~~~~~~~~~~
@@ -281,3 +283,430 @@ the pattern store contents aside. The sequence number restarts at 0.
 
 While ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are held low at every macro, after
 the last scanned register, so scan shift and capture never operate a macro.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle of 1.6:1 with its long edge north. Its core area is set
+by a starting utilization of 53%::
+
+    core area = (macro area + cell area) / 0.53
+
+The eight RM_IHPSG13_1P_512x32_c2_bm_bist macros measure 416.64 x 191.34 um and the three
+RM_IHPSG13_1P_256x32_c2_bm_bist macros 416.64 x 118.78 um (their datasheets), so the macro
+area is 786,225 um2. The cell area is that of the trial synthesis, and the outline is
+recomputed from it and frozen at RTL freeze. Until then the outline is an estimate. The
+width and height are rounded to the 0.48 um site and the 3.78 um row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell area (um2)
+     - core area (um2)
+     - width (um)
+     - height (um)
+     - east mouth (um)
+   * - 500,000
+     - 2,426,840
+     - 1,970.40
+     - 1,232.28
+     - 219.36
+   * - 600,000
+     - 2,615,518
+     - 2,045.76
+     - 1,277.64
+     - 294.72
+   * - 770,000
+     - 2,936,273
+     - 2,167.68
+     - 1,353.24
+     - 416.64
+
+The width must also hold the bank row. From west to east it contains:
+
+- the west lane for the search bus, 60 um, and the 10 um halo of banks 0 and 4
+  (70.08 um on the site grid),
+- four banks of 416.64 um with gaps of 4.8 um (1,680.96 um),
+- the east mouth for the refinement read bus, at least 100 um with the halo inside it.
+
+That is a width floor of 1,851.04 um. It sets the width only below about 349,000 um2 of
+cells, well under the expected cell area. In that case the width stays at the floor and the
+height follows from the core area, so the aspect rises a little above 1.6.
+
+Macros
+~~~~~~
+
+The sample buffer forms a field on the south edge. The two bank rows face each other across
+a channel, and the other macros sit next to the units that use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+   * - banks 0 to 3 (half A)
+     - upper field row, bank 0 at the west end, on a 421.44 um pitch
+     - R0, pins south into the channel
+   * - banks 4 to 7 (half B)
+     - lower field row on the south edge, bank 4 under bank 0
+     - MX, pins north into the channel
+   * - reference store
+     - north-west corner, with lane 0 of the correlator to its east
+     - R0, pins south
+   * - output queue 0
+     - 20 um from the east edge and 20 um above the field
+     - MX, pins north
+   * - output queue 1
+     - 40 um above output queue 0
+     - R0, pins south
+
+Only banks 0 and 4 are searched, so the search bus leaves the channel at its west end and
+runs up the west lane to lane 0. The input writes the field from the west, and the
+refinement reads it from the east mouth. The lanes fill the north band east of the reference
+store, in delay-line order, under the supply taps, because they draw the peak current.
+
+Every macro has a 10 um halo on each side that does not face a channel. Banks in a row are
+4.8 um apart, inside each other's halo, so no cells are placed between them.
+
+The channel is 118.62 um on the row grid. It holds every register that touches a bank pin
+and the hold delay cells there. One column of the field (two facing banks) needs about 152
+registers (address 9, data 32, DOUT capture 32 and three enables per bank), about 82 hold
+delay cells and about 200 cells of bank port and read mux, roughly 14,000 um2. At 50% local
+density that is about 70 um of height. The input write bus, the refinement read bus and the
+MBIST ports run along the channel, about 120 wires, which take about 25 um of Metal3 and 25
+um of Metal5 at the 0.42 um track pitch on top of the local wiring. Metal1 to Metal4 are
+blocked over both rows, so each pin connection reaches the channel from the macro edge. The
+40 um channel of the output queue pair holds the registers of two smaller macros.
+
+In height, the field reaches 501.30 um, and the queue pair above it reaches 799.18 um. At
+the smallest outline this leaves 433 um above the pair for the lane band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - sample input at the foot of the middle band next to the field, then the ring ports
+       above it
+   * - east
+     - output, centred on the channel of the queue pair
+   * - south, west end
+     - ``core_clk`` at the south-west corner, then ``core_rst_n``, ``test_clk``,
+       ``test_mode``, ``scan_en``, the TAP ports, ``scan_in`` and ``scan_out``, all within
+       the west lane
+   * - north
+     - VDD and VSS, five TopMetal1 pins each
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
+
+Power grid
+----------
+
+The block owns Metal1 to TopMetal1. TopMetal2 carries the chip's rails, and nothing is drawn
+on it. The grid has three layers:
+
+- Metal1 follow-pin rails, 0.44 um wide, along every row.
+- Metal5 horizontal straps, 4 um wide on a 42 um pitch over the cells, and 2 um wide on a
+  15 um pitch over the macros, where they connect the macros' Metal4 supply pins.
+- TopMetal1 vertical straps, 8 um wide, VDD and VSS alternating in 15 pairs across the
+  width, over the full height.
+
+The Metal1 rails reach the TopMetal1 straps through via stacks where they cross them, and
+the Metal5 straps connect to TopMetal1 at every crossing. There is no feed bar, so no strap
+crosses the other rail on its own layer. The straps of each rail nearest 1/10, 3/10, 1/2,
+7/10 and 9/10 of the width carry a TopMetal1 pin at the north edge, under the chip's
+TopMetal2 rails. These ten pins are the feed points of the IR run.
+
+IR drop
+~~~~~~~
+
+The requirement allows a static drop of 2% per rail at 1.25 times workload power and gives
+it as 21.6 mV, which is 2% of the 1.08 V slow supply. Drop scales with current, so at
+workload power the limit is 21.6 / 1.25 = 17.28 mV. The sign-off IR run works at workload
+power at the typical corner and states its limit as a fraction of that corner's 1.2 V
+supply, so the limit there is 17.28 / 1200 = 1.44%. ``bsync`` is one flat level, so the
+whole budget is its own.
+
+The workload power is measured in the sustained run. Until then we size the grid for an
+estimate of 40 mW at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - power (mW)
+   * - registers and clock tree
+     - about 6,000 registers at about 25 fJ a cycle on the clock pin (sg13g2_sdfrbpq_1 in
+       sg13g2_stdcell_typ_1p20V_25C), and the tree
+     - 25
+   * - datapath logic
+     - about 25,000 cells, 15% toggling a cycle
+     - 8
+   * - macros
+     - in the overlap window, 1.0 bank reads a cycle at 36 pJ, 0.125 bank writes at 42 pJ
+       and 0.25 reference reads at 26 pJ (the typical Liberty of each macro)
+     - 6
+   * - total
+     -
+     - about 40
+
+At 40 mW a rail carries 33.3 mA, or 41.7 mA at 1.25 times workload power. For a rough check
+of the straps, a TopMetal1 mesh loaded evenly and fed along the whole north edge drops I Rs
+H / (2 W), with Rs = 0.021 ohm per square divided by the part of the width that one rail's
+straps cover. Fifteen straps of 8 um cover 6.1% of a 1,970 um width, which gives 3.6 mV at
+40 mW. The spread from five taps through Metal5 and the drop in the via stacks come on top,
+and the IR run measures the whole.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Every grid segment and via must stay under half of the DCCURRENTDENSITY of its layer in the
+SG13G2 technology LEF, at 1.25 times workload power. Our own script applies the rule to the
+segment currents of the sign-off IR run, scaled by 1.25. The LEF gives routing layers in
+milliamps per micron of width and cut layers in milliamps per square micron of cut area, and
+we read the cut values in those units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - LEF limit
+     - our limit
+     - at the drawn width or one cut
+   * - Metal1
+     - 1 mA/um
+     - 0.5 mA/um
+     - 0.22 mA on a 0.44 um rail
+   * - Via1
+     - 0.4 mA/um2
+     - 0.2 mA/um2
+     - 7.2 uA a 0.19 um cut
+   * - Metal2
+     - 2 mA/um
+     - 1 mA/um
+     - 0.2 mA on a 0.2 um wire
+   * - Via2
+     - 0.4 mA/um2
+     - 0.2 mA/um2
+     - 7.2 uA a 0.19 um cut
+   * - Metal3
+     - 2 mA/um
+     - 1 mA/um
+     - 0.2 mA on a 0.2 um wire
+   * - Via3
+     - 0.4 mA/um2
+     - 0.2 mA/um2
+     - 7.2 uA a 0.19 um cut
+   * - Metal4
+     - 2 mA/um
+     - 1 mA/um
+     - 0.2 mA on a 0.2 um wire
+   * - Via4
+     - 0.4 mA/um2
+     - 0.2 mA/um2
+     - 7.2 uA a 0.19 um cut
+   * - Metal5
+     - 2 mA/um
+     - 1 mA/um
+     - 4 mA on a 4 um strap
+   * - TopVia1
+     - 1.4 mA/um2
+     - 0.7 mA/um2
+     - 0.123 mA a 0.42 um cut
+   * - TopMetal1
+     - 15 mA/um
+     - 7.5 mA/um
+     - 60 mA on an 8 um strap
+
+Each tap is sized for a fifth of its rail's current at 1.25 times workload power, 8.3 mA at
+the estimate.
+
+- The TopMetal1 strap under a pin carries 60 mA at our limit, so the tap current does not
+  size it.
+- Where a tap strap crosses a 4 um Metal5 strap, the TopVia1 array is 9 by 5 cuts at the
+  0.84 um pitch of the via rule. Its 45 cuts carry 5.6 mA at our limit, so at least two
+  crossings must share the tap current. The crossings follow every 42 um down the strap,
+  and the first one below the pin takes the largest share.
+- A 4 um Metal5 strap carries 4 mA each way from a crossing.
+
+Each milliwatt of workload power adds 0.21 mA to a tap at 1.25 times. One crossing alone
+holds a fifth up to about 27 mW and two crossings up to about 53 mW. If the measured power
+passes 50 mW, or the electromigration script finds the first crossings over the limit, the
+Metal5 straps near the taps are widened. Under an 8 um strap a Metal1 rail has about 16 cuts
+a level in its via stack. They carry 115 uA at our limit, several times the mean stack
+current of about 15 uA at 1.25 times the estimate.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers. Inside the block a
+path has the period, less the setup uncertainty of 0.25 ns and the budget outside. The 5%
+late derate stretches every cell and net of the inside path, so its nominal delay must fit
+in that time divided by 1.05. The outside budget is a fixed delay and is not derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - period (ns)
+     - outside (ns)
+     - inside (ns)
+     - inside at 5% derate (ns)
+   * - sample input
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - 8.51
+     - 3.4
+     - 4.86
+     - 4.63
+   * - output
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` out,
+       ``m_axis_tready`` in
+     - 8.51
+     - 4.3
+     - 3.96
+     - 3.77
+   * - ring
+     - ``ring_in_data``, ``ring_in_valid`` in, ``ring_out_data``, ``ring_out_valid`` out
+     - 40
+     - 18
+     - 21.75
+     - 20.71
+   * - TAP and scan
+     - ``tap_tms``, ``tap_tdi``, ``scan_in`` in, ``scan_out`` out
+     - 50
+     - 20
+     - 29.75
+     - 28.33
+   * - TAP output
+     - ``tap_tdo``, launched on the falling edge
+     - 25 (half period)
+     - 20
+     - 4.75
+     - 4.52
+
+The setup of the first register, about 0.3 ns at the slow corner, comes out of the inside
+figure. The output path is the tightest core path at a port. ``m_axis_tready`` reaches only
+the load enable of the output register and the select of the skid buffer, a mux and a buffer
+tree well inside 3.77 ns. ``tap_tdo`` has half a period because the TAP drives it on the
+falling edge of ``test_clk``.
+
+SRAM pins
+~~~~~~~~~
+
+The figures below are read from the slow-corner Liberty of each macro
+(RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C and
+RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C), at a clock transition of 0.11 to 0.19 ns,
+a data transition of 0.06 ns and 5 fF on ``A_DOUT``. The constraint tables of the two macros
+agree within a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 512x32 (ns)
+     - 256x32 (ns)
+   * - clock to ``A_DOUT``
+     - 6.43 to 6.45
+     - 5.18 to 5.20
+   * - setup, hold of ``A_ADDR``
+     - -0.64 to -0.71, 0.89 to 0.97
+     - same
+   * - setup, hold of ``A_DIN`` and ``A_BM``
+     - -0.72 to -0.75, 0.89 to 0.92
+     - same
+   * - setup, hold of ``A_MEN`` and ``A_WEN``
+     - 0.32 to 0.41, 0.42 to 0.50
+     - same
+   * - setup, hold of ``A_REN``
+     - 0.00 to 0.08, 0.45 to 0.53
+     - same
+
+Over the whole table the 512x32 clock to ``A_DOUT`` runs from 6.27 to 6.69 ns. After the
+0.25 ns uncertainty, a bank read leaves 8.26 - 1.05 x 6.45 = 1.49 ns of the period, and the
+setup of the capture register (sg13g2_sdfrbpq_1 in sg13g2_stdcell_slow_1p08V_125C, about
+0.31 ns) leaves about 1.2 ns. ``A_DOUT`` may drive at most 64 fF, about 350 um of Metal3. A
+read mux over eight banks costs about 0.85 ns at the slow corner (sg13g2_mux4_1 then
+sg13g2_mux2_1), and the refinement reads at the east mouth, about 1,700 um from bank 0.
+Together they do not fit in 1.2 ns, so ``A_DOUT`` is captured by a register at the macro
+pins with no logic in front of it, and every mux follows that register with a full period.
+
+The address and data pins need more delay for hold than a register gives. At the slow corner
+their hold is 0.89 to 0.97 ns, and a register at the pins has a clock to Q of about 0.34 to
+0.37 ns (sg13g2_sdfrbpq_1 at 5 fF). Counting the 0.05 ns hold uncertainty and the 5% early
+derate, 0.6 to 0.7 ns must be added. At the fast corner (the fast Liberty of each macro and
+sg13g2_stdcell_fast_1p32V_m40C) the hold is 0.34 to 0.40 ns, and about 0.3 ns must be added.
+The slow corner therefore sets the hold delay at the macro pins. One sg13g2_dlygate4sd3_1
+gives 0.58 to 0.71 ns at the slow corner, so some pins will need a second cell. That is
+about 450 pins (address and data of all 11 macros), and the BIST pins have the same figures
+where registers drive them.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south-west corner pin. The ``clock_mux`` that selects
+``test_clk`` in shift is placed next to the pin, at the root of the core tree, and the
+``clock_gate`` cells follow it. The trunk runs on double-width, double-spaced upper metal,
+north up the west lane to the channel, east along the middle of the channel on Metal5 to the
+centre of the field, and then north across the upper bank row to the lane band. Metal1 to
+Metal4 are blocked over the bank row, so that leg runs on TopMetal1 between two grid straps.
+The tree builder works below the two ends of the trunk. The channel end serves the macro
+clock pins and the registers at them, and the lane end serves the correlator and the rest of
+the core.
+
+The targets are a skew of 0.6 ns over every sink, macro clock pins (``A_CLK`` and
+``A_BIST_CLK``) included, and an insertion delay of 3.0 ns, at every corner. Our own script
+measures both on the routed database. The macro pins and their registers hang off the same
+branch, because the hold figures above assume that their clocks arrive together.
+
+The ring tree is small and sits at the west edge with the ring node. Its ``clock_mux``
+selects ``test_clk`` whenever ``test_mode`` is high. The TAP runs on ``test_clk`` alone.
+
+Sizes
+-----
+
+The cell counts below are estimates at 16 lanes. The trial synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``input_stage``
+     - 600
+   * - ``sample_buffer``
+     - 1,800
+   * - ``correlator``
+     - 13,500
+   * - ``ml_search``
+     - 4,800
+   * - ``interpolator``
+     - 3,000
+   * - ``trellis``
+     - 4,700
+   * - ``timing_detector``
+     - 1,000
+   * - ``output_queue``
+     - 700
+   * - ``ring_node``, ``register_file``
+     - 1,500
+   * - ``mbist``
+     - 1,500
+   * - ``tap``
+     - 300
+   * - wrappers
+     - 100
+   * - total
+     - 33,500
+
+The correlator and the search scale with ``LANES``. At 20 and 24 lanes they grow by about a
+quarter and a half, to about 38,100 and 42,700 cells in all. ``LANES`` is set after the
+trial synthesis to the value among 16, 20 and 24 whose count is nearest 31,000 cells. The
+estimate points to 16 and is 8% above the target. For 31,000 cells the outline table above
+spans an average of 16 to 25 um2 a cell.

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+import textwrap
+from dataclasses import dataclass, replace
+from pathlib import Path
+from typing import Optional
+
+import numpy as np
+
+import bsync_model
+import burst
+
+LANES = 16
+SIGMA = 4.0
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@dataclass
+class Plan:
+    length: int
+    position: Optional[int] = None
+    hypothesis: Optional[int] = None
+    phase: Optional[float] = None
+    offset: Optional[float] = None
+    amplitude: Optional[float] = None
+    pattern_set: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    purpose: str
+    plans: list
+
+
+def full(length, *positions):
+    return [Plan(length, position) for position in positions]
+
+
+CASES = [
+    Case("single", 101,
+         "One burst in a full capture, with noise before the sync.",
+         [Plan(4096, 137, hypothesis=1, phase=1.1, offset=0.08, amplitude=90.0)]),
+    Case("sustained", 102,
+         "Back-to-back full captures at the peak rate, with every hypothesis and the first "
+         "and last search positions. Its activity drives the power analysis.",
+         [Plan(4096, 0, hypothesis=0), Plan(4096, 511, hypothesis=1), Plan(4096, 250, hypothesis=2),
+          Plan(4096, 37, hypothesis=3), Plan(4096, 400, hypothesis=1)]),
+    Case("noburst", 103,
+         "A noise-only capture gives a lone header, and the next capture is detected as usual.",
+         [Plan(4096), Plan(4096, 220)]),
+    Case("short_stale", 104,
+         "A short noise capture lands in half A over the stale sync of capture 0 and must not be "
+         "detected. The full capture after it arrives at the peak rate and must wait for a free half.",
+         [Plan(4096, 400), Plan(4096, 60), Plan(300), Plan(4096, 200)]),
+    Case("overlong", 105,
+         "Captures longer than 4096 samples are ended at 4096 and flagged. The flag is in the trailer "
+         "of a detected burst and in the lone header otherwise.",
+         [Plan(4500, 100), Plan(5000), Plan(4096, 300)]),
+    Case("backpressure", 106,
+         "Full captures under random m_axis_tready and a long stall of the output.",
+         full(4096, 10, 300, 450, 5)),
+    Case("slow_input", 107,
+         "Refinement that follows a slow input. The testbench sends capture 0 at one sample every "
+         "8 cycles and capture 1 at one sample every 5 cycles.",
+         [Plan(4096, 0), Plan(2000, 20)]),
+    Case("ring", 108,
+         "Pattern set swap. Set 1 holds the references of set 0 rotated by one hypothesis, so the "
+         "reported hypothesis shows the set that was searched.",
+         [Plan(4096, 150, pattern_set=0), Plan(4096, 150, pattern_set=1), Plan(4096, 90, pattern_set=1)]),
+    Case("core_reset", 109, "Core reset in mid-traffic.", full(4096, 80, 260, 470)),
+    Case("ring_reset", 110, "Ring reset in mid-traffic.", full(4096, 80, 260, 470)),
+    Case("tap", 111, "TAP reset and TAP access in mid-traffic.", full(4096, 80, 260, 470)),
+    Case("mbist", 112, "Memory BIST started in mid-traffic.", full(4096, 80, 260, 470)),
+]
+
+
+# PARAMETERS
+
+def settle(plan, rng):
+    # Drawn values are rounded so that the table in the README reproduces the case exactly.
+    if plan.position is None:
+        return plan
+    hypothesis = plan.hypothesis if plan.hypothesis is not None else int(rng.integers(4))
+    phase = plan.phase if plan.phase is not None else round(float(rng.uniform(0, 2 * np.pi)), 2)
+    offset = plan.offset if plan.offset is not None else round(float(rng.uniform(-0.1, 0.1)), 3)
+    amplitude = plan.amplitude if plan.amplitude is not None else round(float(rng.uniform(80, 100)), 1)
+    return replace(plan, hypothesis=hypothesis, phase=phase, offset=offset, amplitude=amplitude)
+
+
+# FILES
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def build(case, sync, pattern_sets):
+    rng = np.random.default_rng(case.seed)
+    plans = [settle(plan, rng) for plan in case.plans]
+
+    stream = []
+    for plan in plans:
+        real, imag, _ = burst.capture(plan.length, rng, sync, plan.position, plan.hypothesis or 0,
+                                      plan.phase or 0.0, plan.offset or 0.0, plan.amplitude or 0.0,
+                                      SIGMA)
+        data = burst.tdata(real, imag)
+        stream += [(word, n == len(data) - 1) for n, word in enumerate(data)]
+
+    registers = [bsync_model.Registers(pattern_set=plan.pattern_set) for plan in plans]
+    results = bsync_model.run(stream, pattern_sets, registers, LANES)
+    words = [word for result in results for word in result.words]
+
+    folder = CASES_DIR / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "samples.hex", ["%X%04X" % (last, data) for data, last in stream])
+    for number, words_of_set in enumerate(pattern_sets):
+        write_lines(folder / ("pattern%d.hex" % number), ["%08X" % word for word in words_of_set])
+    write_lines(folder / "expected.hex",
+                ["%X%08X" % (2 * tuser + tlast, data) for tuser, tlast, data in words])
+    counts = [len(stream), len(words), len(plans)] + [plan.length for plan in plans]
+    write_lines(folder / "counts.hex", ["%08X" % count for count in counts])
+    return plans, results
+
+
+# README
+
+README_HEAD = """\
+Test cases
+==========
+
+Each folder holds the stimulus of one testbench run and the reference model's expected
+output for it. ``python3 model/make_cases.py`` writes every folder and this file from fixed
+seeds, so a rerun gives the same files.
+
+Files
+-----
+
+Every file is read with ``$readmemh``, one hex word per line and no comment lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - word
+   * - ``samples.hex``
+     - one per input sample, captures back to back
+     - 5 digits, ``{{3'b0, tlast, tdata[15:0]}}`` with ``tdata`` = ``{{Q[7:0], I[7:0]}}``
+   * - ``pattern0.hex``, ``pattern1.hex``
+     - 128
+     - 8 digits, reference word 0 to 127 of set 0 and set 1
+   * - ``expected.hex``
+     - one per output word
+     - 9 digits, ``{{2'b0, tuser, tlast, tdata[31:0]}}``
+   * - ``counts.hex``
+     - 3 plus one per capture
+     - 8 digits: input samples, expected words, captures, then the length of each capture
+       as sent, dropped samples included
+
+Stimulus
+--------
+
+- Every burst starts with the same 64-symbol sync pattern (seed {sync_seed}) and carries random
+  payload up to the end of its capture. The bursts are quaternary 1REC CPM with h = 4/16, 5/16.
+- A burst planted at position p with hypothesis h (sample phase s, index phase q) and timing
+  offset tau has the boundary before its symbol k at sample p + 2k - s/2 + tau. Its sync starts
+  on index q. A timing loop that has converged therefore ends near d = 256 tau.
+- I and Q carry Gaussian noise of sigma {sigma:g} each and are rounded and saturated to 8 bits.
+  Samples before the burst are noise only.
+- The references are the sync waveform at amplitude {ref_amplitude}, rounded to 4 bits. Set 1 holds
+  the references of set 0 rotated by one hypothesis (hypothesis h of set 1 is hypothesis
+  (h + 1) mod 4 of set 0) in every case.
+- Registers keep their reset values (``THRESHOLD`` 40, ``LOOP`` KP 1 and KI 8), and
+  ``LANES`` = {lanes}. The pattern set of each search is given in the tables.
+
+Expected output
+---------------
+
+The expected words assume a run without a reset or an MBIST, with sequence numbers from 0 at
+the first capture of the case. A core reset or an MBIST restarts the sequence at 0, so the
+testbench renumbers or skips the packets around one. The tables give the model's result for
+each capture (pos and hyp as reported, payload symbols and the final timing offset d from the
+trailer). Phases are in radians and offsets in samples.
+
+Cases
+-----
+"""
+
+
+def simple_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    return lines + [rule]
+
+
+def case_entry(case, plans, results):
+    rows = [["capture", "samples", "planted at", "planted hyp", "phase", "offset", "amplitude",
+             "set", "detected", "pos", "hyp", "payload", "d"]]
+    for number, (plan, result) in enumerate(zip(plans, results)):
+        found = result.search
+        planted = ["-"] * 5
+        if plan.position is not None:
+            planted = [str(plan.position), str(plan.hypothesis), "%g" % plan.phase,
+                       "%+g" % plan.offset, "%g" % plan.amplitude]
+        outcome = [str(int(found.detected)), str(found.position), str(found.hypothesis), "-", "-"]
+        if found.detected:
+            outcome[3:] = [str(len(result.refinement.payload)), str(result.refinement.offset)]
+        rows.append([str(number), str(plan.length)] + planted + [str(plan.pattern_set)] + outcome)
+
+    heading = [case.name, "~" * len(case.name), ""]
+    text = textwrap.wrap("%s Generated by model/make_cases.py with seed %d." % (case.purpose, case.seed), 92)
+    return heading + text + [""] + simple_table(rows) + [""]
+
+
+def main():
+    sync = burst.sync_pattern()
+    set0 = burst.reference_words(sync)
+    set1 = burst.reference_words(sync, order=(1, 2, 3, 0))
+
+    readme = README_HEAD.format(sync_seed=burst.SYNC_SEED, sigma=SIGMA,
+                                ref_amplitude=burst.REFERENCE_AMPLITUDE, lanes=LANES).splitlines()
+    for case in CASES:
+        plans, results = build(case, sync, [set0, set1])
+        readme += [""] + case_entry(case, plans, results)[:-1]
+        summary = " ".join("%s%d/%d" % ("D" if r.search.detected else "-", r.search.position,
+                                          r.search.hypothesis) for r in results)
+        print("%-13s %s" % (case.name, summary))
+    write_lines(CASES_DIR / "README.rst", readme)
+
+
+if __name__ == "__main__":
+    main()
