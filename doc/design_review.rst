@@ -1,0 +1,218 @@
+bsync design review
+===================
+
+Before design work started, we checked the architecture of ``bsync`` against the
+requirements. We worked concrete cases through it and recomputed its budgets. Every finding
+below comes with a case that fails on the unfixed plan, and the specification carries each
+fix. A bench run is named by its case (``test=single`` is the run ``+test=single``). A
+finding marked pending has no run in the repository that covers it yet, and the entry says
+what is missing.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1. A short capture or a stalled output lets the next capture overwrite a half in
+       use.
+     - A full capture, then one of 100 samples, then a full one at the peak rate. A search
+       takes 16,384 cycles whatever the length, so the third capture rewrites half A while
+       the first is still refined. A decoder stall of about 45,000 cycles does the same.
+     - serious
+     - A half is free once its refinement has ended or its search found no burst. At the
+       first sample of a capture ``s_axis_tready`` stays low until the target half is free.
+     - ``test=short_stale``, ``test=backpressure``, and a check in every bench run that
+       no capture enters its half before the capture two earlier can have freed it
+   * - R2. At 16 lanes the correlator has no slack, and the planned figures could not show
+       it falling behind.
+     - A sequencer that loses 12 cycles between searches overruns the buffer after about
+       940 captures. A short run never stalls, and the first-to-last accumulation still
+       reads 16,384 cycles.
+     - serious
+     - The first group of the next search is loaded during the last group of the current
+       one. The testbench reports ``burst_interval_cycles``, the longest interval between
+       header words, and the sign-off goal holds it to 16,384.
+     - ``test=sustained`` and its goal
+   * - R3. The unit of a search position was not defined.
+     - With positions in samples, the two sample-phase hypotheses repeat neighbouring
+       positions. With positions in symbols, the search needs samples up to 1,150, in a
+       bank that is never searched.
+     - serious
+     - A position is a sample offset from 0 to 511. The sample phases are the symbol grid
+       and a quarter symbol later. A search reads samples 0 to 638 only.
+     - ``test=single`` (sample phase 1), ``test=sustained`` (all four hypotheses, bursts at
+       positions 0 and 511)
+   * - R4. Short and overlong captures were searched and refined outside their own samples.
+     - A 300-sample capture lands over an older one whose sync is at position 400 and
+       reports that sync. At 20 and 24 lanes the last group runs past position 511. A
+       capture without ``s_axis_tlast`` runs past 4,096 samples into data in use.
+     - serious
+     - Positions past L - 128 and past 511 are masked, and the refinement never reads past
+       sample L - 1. A capture is ended at 4,096 samples and flagged, and later samples
+       are dropped up to ``s_axis_tlast``.
+     - ``test=short_stale``, ``test=overlong``. The mask past 511 acts only at 20 and 24
+       lanes, which no bench run uses, so it is pending.
+   * - R5. A ring reset alone could replay or tear a register access and break the packet
+       framing.
+     - A ring reset between the core's capture of a request and its acknowledge leaves the
+       request in the core half, which then executes it. A packet in the first cycle after
+       the release loses bytes, and a later zero byte is parsed as a hop count of zero.
+     - serious
+     - The ring reset also clears the core half of the crossing, through a ``reset_sync``
+       on ``core_clk``. After its reset the node takes a packet only after
+       ``ring_in_valid`` has been low for a cycle. A core reset drops the pending request
+       and answers with status 3.
+     - ``test=ring_reset``, ``test=core_reset``
+   * - R6. MBIST start and abort broke the macros' rule on ``A_BIST_EN``.
+     - The macro datasheet allows no access in the cycle before or after ``A_BIST_EN``
+       changes. A start from the TAP lands next to a search read, and a TAP reset clears
+       the enable asynchronously in the middle of a March element.
+     - serious
+     - A ``core_clk`` register drives ``A_BIST_EN``, and ``A_MEN`` and ``A_BIST_MEN`` are
+       low a cycle before and after every change. A start waits for an idle datapath, and
+       a TAP reset is a synchronized abort that ends the same way.
+     - Assertion of the rule in ``sram_512x32`` and ``sram_256x32``, ``test=mbist`` (a
+       start in mid-capture and a TAP reset during the test)
+   * - R7. The floorplan sketch did not fit its own outline.
+     - A west column with the reference macro beside four banks takes 2,083 um of the
+       2,170 um width, and the output pair beside the field needs 237 to 417 um more. With
+       the stock 40 um halo the bank row alone is 2,283 um.
+     - serious
+     - The reference macro moves to the north band, a west lane of at least 60 um carries
+       the search bus, the output pair sits above the east end of the field, halos are
+       10 um, and the outline has a width floor of 1,851 um.
+     - ``scripts/check_floorplan.py`` in CI, the placed run
+   * - R8. Two feed bars on TopMetal1 along the north edge shorted VDD to VSS.
+     - Every strap of the outer rail crosses the inner rail's bar on the same layer.
+     - serious
+     - There are no bars. VDD and VSS straps alternate on TopMetal1 over the full height,
+       five straps of each rail carry a north pin, Metal5 spreads the current, and the
+       straps and vias at the taps are sized for a fifth of the rail current at 1.25 times
+       workload power.
+     - The placed run builds the grid. The shorts and grid checks of the routed sign-off,
+       the IR run fed at the ten pins and the electromigration script are pending.
+   * - R9. The single-port reference store had no free cycle for ring writes.
+     - With a reference word read every cycle, back-to-back searches use the port in every
+       cycle. A pattern write then never completes, or it takes a sample from every lane.
+     - serious
+     - A word holds four samples of one hypothesis, so a search reads the store once in
+       four cycles. A write to the set not in use takes a free cycle, a write to the set in
+       use is refused with status 1, and the sets swap only between searches.
+     - ``test=ring``
+   * - R10. The TAP reset synchronizer ignores the first two ``test_clk`` edges after
+       ``tap_trst_n`` rises.
+     - A host that leaves Test-Logic-Reset at once loses its first TMS bits.
+     - minor
+     - The interface requires ``tap_tms`` high for two edges after the release.
+     - ``test=tap`` (IDCODE read right after the reset)
+   * - R11. In capture the ring registers ran on the free-running ``ring_clk``.
+     - The capture pulses on ``core_clk`` have no fixed phase to ``ring_clk``, so the ring
+       registers capture at an arbitrary time.
+     - minor
+     - The ring tree's ``clock_mux`` selects ``test_clk`` whenever ``test_mode`` is high.
+     - Pending: the scan shift simulation and capture-mode timing in the routed sign-off.
+   * - R12. A core reset can cut an output packet short without ``m_axis_tlast``.
+     - A core reset in the middle of a packet leaves the decoder with an open packet.
+     - minor
+     - None, because the reset clears the queue. The interface states the cut, and a word
+       with ``m_axis_tuser`` high always opens a new packet.
+     - ``test=core_reset``
+   * - R13. An AXI4-Stream master cannot take ``m_axis_tready`` through a register alone.
+     - With ready registered first, the master reacts a cycle late and loses or repeats a
+       word when the decoder drops ready for one cycle.
+     - minor
+     - ``m_axis_tready`` drives only the output register's load enable and the skid
+       buffer's select.
+     - ``test=backpressure`` (random ready). The 4.3 ns budget at sign-off is pending.
+   * - R14. The search length and the search-to-refinement count were wrong.
+     - 262,144 / 20 is 13,107.2 cycles, but 512 positions need 26 groups of 20 lanes. The
+       latency count left out the macro's own clock edge.
+     - minor
+     - A search takes 128 x 4 x ceil(512 / LANES) cycles (13,312 at 20 lanes, 11,264 at
+       24). The count includes the macro edge, which makes 8 of the 9 cycles.
+     - ``test=sustained`` (first header within 16,448 cycles of sample 639). The 9-cycle
+       count is internal and has no check of its own, which is pending.
+   * - R15. The estimates of ``ml_search`` and ``sample_buffer`` were low, and the hold
+       buffers at the macro pins were missing.
+     - About 450 address and data pins at the macros need added delay for hold.
+     - minor
+     - The estimates are revised, and the trial synthesis decides. The slow corner sets the
+       hold delay at those pins (see Port budgets in the specification).
+     - The trial synthesis count, the placed run
+   * - R16. March C- on four field banks at once draws about 3.7 times the functional field
+       current at the far end of a feed from the north only.
+     - MBIST on banks 0 to 3 together, on the south side of the field.
+     - minor
+     - The MBIST tests one field bank at a time, alongside at most one 256x32 macro.
+     - ``test=mbist``. No run measures the test current.
+
+Specification
+-------------
+
+A second pass worked six more cases through the plan. All of them held, and the
+specification was fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1. The refinement can overtake a slower input and decode stale samples.
+     - A capture sent at one sample every eight cycles. The refinement reads one sample a
+       cycle and catches up with the input long before the capture ends, then reads words
+       of the previous capture.
+     - serious
+     - The refinement waits for words that are not yet written, the input write goes
+       first on a shared bank, and the refinement ends at the recorded last sample.
+     - ``test=slow_input``
+   * - S2. An MBIST start in mid-capture hangs the block.
+     - The start holds ``s_axis_tready`` low while a capture is open, so the capture never
+       ends and the datapath never becomes idle.
+     - serious
+     - The open capture is completed up to ``s_axis_tlast``, and only new captures are
+       held.
+     - ``test=mbist``
+   * - S3. A ring reset clears a live core-side request asynchronously and can tear a
+       register write.
+     - The reset asserts while the core writes a register from the captured address and
+       data, and some bits change during the write.
+     - serious
+     - The captured address, data and write enable have no reset. The ring reset reaches
+       ``core_clk`` through a synchronizer and acts as a synchronous clear after the
+       captured access.
+     - ``test=ring_reset``. The tear cannot show in RTL simulation, and the structure is
+       what prevents it. Sign-off's crossings check confirms it once the layout exists,
+       which is pending.
+   * - S4. A long output stall lets the next search overwrite a waiting result.
+     - The decoder stalls, both output queue macros fill and the refinement waits. The
+       next search ends and replaces the result that has not been refined.
+     - serious
+     - The search holds its last accumulation until the refinement is idle and an output
+       queue macro is free.
+     - ``test=backpressure``
+   * - S5. The header carries the overflow flag before overflow can be known.
+     - A detected header leaves when the search ends, which for a slow input is before
+       sample 4,096 arrives.
+     - serious
+     - The flag of a detected burst is in the trailer. A header without detection is held
+       until its capture ends, so it can carry the flag.
+     - ``test=overlong`` (input at one sample every five cycles)
+   * - S6. Scan shift breaks the macros' ``A_BIST_EN`` rule.
+     - Shifting puts arbitrary values on the registers behind ``A_BIST_EN``, ``A_MEN`` and
+       ``A_BIST_MEN``, so a macro sees an access next to an enable change.
+     - serious
+     - While ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are held low at every
+       macro, after the last scanned register.
+     - The structure of the SRAM wrappers and their assertion. The scan shift simulation
+       is pending.
