@@ -289,7 +289,8 @@ The ring carries bytes on ``ring_clk``. A packet is seven consecutive bytes with
      - write data, least significant byte first (ignored in a read)
      - read data, least significant byte first (0 after a write or a failed read)
 
-The node passes every byte on after one register stage. A request whose hop count is not
+The node passes every byte on after two register stages, because it can tell a request
+for itself from a response only at byte 1. A request whose hop count is not
 zero is forwarded with the count decremented. A response is forwarded unchanged. A request
 with a hop count of zero is taken by this node, which sends its response on
 ``ring_out_data`` once the register access is done.
