@@ -60,17 +60,18 @@ module sram_512x32 (
   end
 
   // BIST ENABLE RULE
-  // A_BIST_EN may change only with both enables low a cycle before and after.
+  // A_BIST_EN may change only with both enables low a cycle before and after. The enable
+  // register has no reset, so its first value out of X is not a change.
   logic macro_quiet;
 
   assign macro_quiet = (macro_men == 1'b0) && (macro_bist_men == 1'b0);
 
   a_quiet_before: assert property (
-    @(posedge clk) $changed(bist_en) |-> macro_quiet && $past(macro_quiet)
+    @(posedge clk) $changed(bist_en) && !$isunknown($past(bist_en)) |-> macro_quiet && $past(macro_quiet)
   );
 
   a_quiet_after: assert property (
-    @(posedge clk) $past($changed(bist_en)) |-> macro_quiet
+    @(posedge clk) $past($changed(bist_en)) && !$isunknown($past(bist_en, 2)) |-> macro_quiet
   );
 
 endmodule
