@@ -1,0 +1,51 @@
+export DESIGN_NAME = bsync
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+ifeq ($(PDK_ROOT),)
+  $(error PDK_ROOT is not set)
+endif
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bsync.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# The outline and macro origins come from flow/floorplan.py, which the
+# build runs on the synthesized netlist.
+FLOORPLAN_FRAGMENT ?= $(PROJECT_DIR)/build/floorplan/bsync.mk
+include $(FLOORPLAN_FRAGMENT)
+
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
+
+# PLACEMENT
+# Scan on IHP has only run with timing-driven global placement off.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+
+# ROUTING LAYERS
+# TopMetal2 belongs to the chip grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
