@@ -1,0 +1,1313 @@
+`timescale 1ns/1ps
+
+module bsync_tb;
+
+  // LIMITS AND CODES
+
+  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_CAPTURES = 16;
+  localparam int MAX_ORDINALS = 64;
+  localparam int CAPTURE_SAMPLES = 4096;
+  localparam int SEARCH_LAST_SAMPLE = 639;
+
+  // LANES cannot be seen at the ports, so the lower bounds on search time use
+  // the shortest search that any allowed lane count gives (24 lanes).
+  localparam int SEARCH_MIN_CYCLES = 11264;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_THRESHOLD = 8'h03;
+  localparam logic [7:0] REG_LOOP = 8'h04;
+  localparam logic [7:0] REG_PATTERN_INDEX = 8'h05;
+  localparam logic [7:0] REG_PATTERN_DATA = 8'h06;
+
+  localparam logic [31:0] ID_VALUE = 32'h4253_5901;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0028;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_0801;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B5C_1001;
+
+  localparam int STATUS_DONE = 0;
+  localparam int STATUS_REFUSED = 1;
+  localparam int STATUS_NO_REGISTER = 2;
+  localparam int STATUS_NOT_READY = 3;
+  localparam int STATUS_ANY = -1;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_UNUSED = 4'b0110;
+  localparam int MBIST_BITS = 13;
+
+  localparam int RING_TIMEOUT = 200;           // ring_clk cycles for a response
+  localparam int MBIST_POLL_CYCLES = 1200;     // core_clk cycles between status scans
+  localparam int MBIST_TIMEOUT_CYCLES = 120000;
+
+  // PORTS
+
+  logic core_clk;
+  logic core_rst_n;
+  logic [15:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+  wire [31:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  wire m_axis_tuser;
+  logic m_axis_tready;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [7:0] ring_in_data;
+  logic ring_in_valid;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  logic test_clk;
+  logic tap_trst_n;
+  logic tap_tms;
+  logic tap_tdi;
+  wire tap_tdo;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  bsync dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tready(m_axis_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .test_clk(test_clk),
+    .tap_trst_n(tap_trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+
+  real core_period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.51;
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The slow clocks start off the core grid so that no edges of two
+  // asynchronous domains coincide at the start.
+  initial begin
+    ring_clk = 1'b0;
+    #7.0;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    test_clk = 1'b0;
+    #11.0;
+    forever #25.0 test_clk = ~test_clk;
+  end
+
+  // CASE DATA
+
+  logic [19:0] sample_words [MAX_SAMPLES];     // {tlast, tdata}
+  logic [35:0] expected_words [MAX_WORDS];     // {tuser, tlast, tdata}
+  logic [31:0] count_words [MAX_CAPTURES + 3];
+  logic [31:0] pattern_set0 [128];
+  logic [31:0] pattern_set1 [128];
+
+  string test_name;
+  int sample_total;
+  int word_total;
+  int capture_total;
+  int capture_length [MAX_CAPTURES];
+  int capture_offset [MAX_CAPTURES];
+  int packet_offset [MAX_CAPTURES];
+  int packet_length [MAX_CAPTURES];
+
+  // RESULT STATE
+
+  int errors;
+  int max_errors;
+  bit trace;
+  bit finished;
+  longint cycle;
+  int cycle_limit;
+
+  function automatic void flag(string message);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= max_errors)
+      $display("ERROR %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic fatal(string message);
+    flag(message);
+    end_run();
+  endtask
+
+  // INPUT DRIVER STATE
+
+  typedef struct {
+    int capture;
+    int interval;
+  } send_t;
+
+  send_t send_queue [$];
+  int input_capture;           // capture being sent, -1 when idle
+  int input_sample;            // next sample of that capture
+  int input_interval;
+  int input_gap;               // core cycles since the last accepted sample
+  bit input_taken;
+  bit input_flush;
+  bit input_hold_check;        // no new capture may be accepted
+
+  // CAPTURE AND PACKET STATE
+
+  // Every packet is compared word by word with the capture's expected words,
+  // the header's sequence number taken from the count kept here. A core reset
+  // or the end of an MBIST restarts that count at 0 and drops the captures
+  // still outstanding. A packet cut by a core reset is compared as far as it
+  // came out, and the next word must be a header.
+
+  typedef struct {
+    int capture;
+    int seq;
+    int ordinal;
+  } packet_t;
+
+  packet_t packet_queue [$];
+  packet_t current_packet;
+  bit packet_open;
+  int word_index;
+  int seq_next;
+  int ordinal_next;
+  int current_ordinal;
+  bit capture_open;
+
+  // Per capture since the last datapath clear, in arrival order. The bounds
+  // follow the search start rule and one refinement read per cycle at most.
+  longint ready_cycle [MAX_ORDINALS];
+  longint stored_end_cycle [MAX_ORDINALS];
+  longint search_end_bound [MAX_ORDINALS];
+  longint free_bound [MAX_ORDINALS];
+
+  // STATISTICS
+
+  int starts_total;
+  int samples_in_capture;
+  int headers_total;
+  int packets_done;
+  int words_checked;
+  longint accepted_total;
+  longint first_accept_cycle;
+  longint last_accept_cycle;
+  longint last_header_cycle;
+  longint longest_header_interval;
+  longint first_sample_wait;
+  longint longest_first_sample_wait;
+  longint first_header_latency;
+  real overlap_start_ns;
+  real overlap_end_ns;
+
+  // OUTPUT READY DRIVER
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALL = 2;
+
+  int ready_mode;
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  always @(negedge core_clk) begin
+    case (ready_mode)
+      READY_RANDOM: m_axis_tready = next_random() % 8 < 5;
+      READY_STALL: m_axis_tready = 1'b0;
+      default: m_axis_tready = 1'b1;
+    endcase
+  end
+
+  // SAMPLE DRIVER
+
+  always @(negedge core_clk) begin
+    send_t entry;
+    logic [19:0] word;
+    if (input_flush && !core_rst_n) begin
+      send_queue.delete();
+      input_capture = -1;
+      input_gap = CAPTURE_SAMPLES;
+      input_taken = 1'b0;
+      input_flush = 1'b0;
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = '0;
+      s_axis_tlast = 1'b0;
+    end else if (!s_axis_tvalid || input_taken) begin
+      input_taken = 1'b0;
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = '0;
+      s_axis_tlast = 1'b0;
+      if (input_capture < 0 && send_queue.size() > 0) begin
+        entry = send_queue.pop_front();
+        input_capture = entry.capture;
+        input_interval = entry.interval;
+        input_sample = 0;
+      end
+      if (input_capture >= 0 && input_gap + 1 >= input_interval) begin
+        word = sample_words[capture_offset[input_capture] + input_sample];
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = word[15:0];
+        s_axis_tlast = word[16];
+      end
+    end
+  end
+
+  // CORE MONITOR
+
+  bit core_reset_cleared;
+  bit after_core_release;
+  bit in_pending;
+  logic [16:0] in_held;
+  bit out_pending;
+  logic [33:0] out_held;
+
+  function automatic void clear_datapath();
+    packet_queue.delete();
+    packet_open = 1'b0;
+    capture_open = 1'b0;
+    seq_next = 0;
+    ordinal_next = 0;
+  endfunction
+
+  function automatic int stored_length(int capture);
+    return capture_length[capture] < CAPTURE_SAMPLES ? capture_length[capture] : CAPTURE_SAMPLES;
+  endfunction
+
+  function automatic bit expected_detected(int capture);
+    return expected_words[packet_offset[capture]][0];
+  endfunction
+
+  function automatic int expected_position(int capture);
+    return int'(expected_words[packet_offset[capture]][12:4]);
+  endfunction
+
+  function automatic void accept_sample();
+    int ordinal;
+    int stored;
+    longint start;
+    if (accepted_total == 0)
+      first_accept_cycle = cycle;
+    last_accept_cycle = cycle;
+    accepted_total++;
+    input_taken = 1'b1;
+
+    // first sample of a capture
+    if (input_sample == 0) begin
+      if (input_hold_check)
+        flag($sformatf("capture %0d accepted while new captures must be held", input_capture));
+      if (first_sample_wait > longest_first_sample_wait)
+        longest_first_sample_wait = first_sample_wait;
+      ordinal = ordinal_next;
+      ordinal_next++;
+      // the half of the capture two earlier must be free by now
+      if (ordinal >= 2 && cycle < free_bound[ordinal - 2])
+        flag($sformatf("capture %0d entered its half at cycle %0d, before the capture two earlier could have freed it (cycle %0d)",
+                       input_capture, cycle, free_bound[ordinal - 2]));
+      packet_queue.push_back('{capture: input_capture, seq: seq_next, ordinal: ordinal});
+      seq_next = (seq_next + 1) % 256;
+      ready_cycle[ordinal] = -1;
+      stored_end_cycle[ordinal] = -1;
+      current_ordinal = ordinal;
+      capture_open = 1'b1;
+      starts_total++;
+      if (trace)
+        $display("%0d: capture %0d starts, sequence %0d", cycle, input_capture, packet_queue[$].seq);
+    end
+
+    // search start bound
+    stored = stored_length(input_capture);
+    if (input_sample == (stored - 1 < SEARCH_LAST_SAMPLE ? stored - 1 : SEARCH_LAST_SAMPLE)) begin
+      ready_cycle[current_ordinal] = cycle;
+      start = cycle;
+      if (current_ordinal > 0 && search_end_bound[current_ordinal - 1] > start)
+        start = search_end_bound[current_ordinal - 1];
+      search_end_bound[current_ordinal] = start + SEARCH_MIN_CYCLES;
+      free_bound[current_ordinal] = search_end_bound[current_ordinal];
+      if (expected_detected(input_capture))
+        free_bound[current_ordinal] += stored - expected_position(input_capture);
+    end
+
+    // An overlong capture ends at its last stored sample.
+    if (input_sample == stored - 1)
+      stored_end_cycle[current_ordinal] = cycle;
+
+    input_sample++;
+    samples_in_capture = input_sample;
+    if (s_axis_tlast) begin
+      if (trace)
+        $display("%0d: capture %0d ends after %0d samples", cycle, input_capture, input_sample);
+      capture_open = 1'b0;
+      input_capture = -1;
+    end
+  endfunction
+
+  function automatic void receive_word();
+    logic [33:0] got;
+    logic [33:0] expected;
+    int capture;
+    got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    // header opens a packet
+    if (m_axis_tuser) begin
+      if (packet_open)
+        flag($sformatf("header %09h arrived before the trailer of capture %0d", got, current_packet.capture));
+      packet_open = 1'b0;
+      if (packet_queue.size() == 0) begin
+        flag($sformatf("header %09h with no capture outstanding", got));
+        return;
+      end
+      current_packet = packet_queue.pop_front();
+      packet_open = 1'b1;
+      word_index = 0;
+      headers_total++;
+      if (trace)
+        $display("%0d: header %08h of capture %0d", cycle, m_axis_tdata, current_packet.capture);
+      if (headers_total > 1 && cycle - last_header_cycle > longest_header_interval)
+        longest_header_interval = cycle - last_header_cycle;
+      last_header_cycle = cycle;
+      if (headers_total == 1 && ready_cycle[current_packet.ordinal] >= 0)
+        first_header_latency = cycle - ready_cycle[current_packet.ordinal];
+      if (headers_total == 3)
+        overlap_start_ns = $realtime;
+      if (ready_cycle[current_packet.ordinal] < 0 || cycle < search_end_bound[current_packet.ordinal])
+        flag($sformatf("header of capture %0d at cycle %0d, before its search can have ended",
+                       current_packet.capture, cycle));
+      if (!got[0] && stored_end_cycle[current_packet.ordinal] < 0)
+        flag($sformatf("header without detection for capture %0d before its last stored sample", current_packet.capture));
+    end else if (!packet_open) begin
+      flag($sformatf("word %09h outside a packet", got));
+      return;
+    end
+
+    // compare
+    capture = current_packet.capture;
+    if (word_index >= packet_length[capture]) begin
+      flag($sformatf("capture %0d: word %0d (%09h) past the expected %0d words",
+                     capture, word_index, got, packet_length[capture]));
+    end else begin
+      expected = expected_words[packet_offset[capture] + word_index][33:0];
+      if (word_index == 0)
+        expected[23:16] = current_packet.seq[7:0];
+      if (got !== expected)
+        flag($sformatf("capture %0d word %0d: expected %09h got %09h", capture, word_index, expected, got));
+    end
+    word_index++;
+    words_checked++;
+
+    // trailer closes it
+    if (m_axis_tlast) begin
+      if (trace)
+        $display("%0d: trailer %08h of capture %0d", cycle, m_axis_tdata, capture);
+      if (word_index != packet_length[capture])
+        flag($sformatf("capture %0d: packet of %0d words, expected %0d", capture, word_index, packet_length[capture]));
+      packet_open = 1'b0;
+      packets_done++;
+      if (headers_total == 3)
+        overlap_end_ns = $realtime;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!finished && cycle_limit > 0 && cycle > cycle_limit)
+      fatal($sformatf("watchdog: run %s exceeded %0d core cycles", test_name, cycle_limit));
+
+    if (input_capture >= 0 && !(s_axis_tvalid && s_axis_tready) && input_gap < 1000000)
+      input_gap++;
+
+    // Outputs are judged from the third edge on, after the reset has acted
+    // on a netlist that starts from a random state.
+    if (!core_rst_n) begin
+      if (cycle > 2 && s_axis_tready)
+        flag("s_axis_tready high during core reset");
+      if (cycle > 2 && s_axis_tvalid && s_axis_tready)
+        flag("sample accepted during core reset");
+      if (cycle > 2 && m_axis_tvalid)
+        flag("m_axis_tvalid high during core reset");
+      if (!core_reset_cleared)
+        clear_datapath();
+      core_reset_cleared = 1'b1;
+      after_core_release = 1'b1;
+      in_pending = 1'b0;
+      out_pending = 1'b0;
+    end else begin
+      core_reset_cleared = 1'b0;
+      if (after_core_release && s_axis_tready)
+        flag("s_axis_tready high in the first cycle after core reset");
+      after_core_release = 1'b0;
+
+      // AXI4-Stream rules, input and output
+      if (in_pending && (!s_axis_tvalid || {s_axis_tlast, s_axis_tdata} !== in_held))
+        flag("sample input changed while waiting for s_axis_tready");
+      if (out_pending && !m_axis_tvalid)
+        flag("m_axis_tvalid fell without a transfer");
+      else if (out_pending && {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== out_held)
+        flag("output word changed while waiting for m_axis_tready");
+      in_pending = s_axis_tvalid && !s_axis_tready;
+      in_held = {s_axis_tlast, s_axis_tdata};
+      out_pending = m_axis_tvalid && !m_axis_tready;
+      out_held = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+      // sample input
+      if (s_axis_tvalid && !s_axis_tready) begin
+        if (capture_open)
+          flag($sformatf("open capture %0d stalled at sample %0d", input_capture, input_sample));
+        if (input_sample == 0)
+          first_sample_wait++;
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        accept_sample();
+        input_gap = 0;
+        first_sample_wait = 0;
+      end
+
+      // output stream
+      if (m_axis_tvalid && m_axis_tready)
+        receive_word();
+    end
+
+    if (!finished && errors >= max_errors)
+      end_run();
+  end
+
+  // RING MONITOR
+
+  typedef struct {
+    int length;
+    logic [127:0] data;
+  } ring_packet_t;
+
+  ring_packet_t ring_rx_queue [$];
+  int ring_rx_length;
+  logic [127:0] ring_rx_data;
+  int ring_edges;
+
+  always @(posedge ring_clk) begin
+    if (ring_edges < 3)
+      ring_edges++;
+    if (!ring_rst_n) begin
+      if (ring_edges > 2 && ring_out_valid)
+        flag("ring_out_valid high during ring reset");
+      ring_rx_length = 0;
+      ring_rx_data = '0;
+    end else if (ring_out_valid) begin
+      if (ring_rx_length < 16)
+        ring_rx_data[8 * ring_rx_length +: 8] = ring_out_data;
+      ring_rx_length++;
+    end else if (ring_rx_length > 0) begin
+      ring_rx_queue.push_back('{length: ring_rx_length, data: ring_rx_data});
+      ring_rx_length = 0;
+      ring_rx_data = '0;
+    end
+  end
+
+  // RING HOST
+
+  function automatic logic [55:0] request_bytes(logic [7:0] hop, bit write, logic [7:0] address, logic [31:0] data);
+    return {data, address, 7'b0, write, hop};
+  endfunction
+
+  // The first byte goes out at once when aligned is set, so a caller that is
+  // already at a falling edge can place a packet in a given cycle.
+  task automatic ring_send(logic [55:0] bytes, int length, bit aligned);
+    for (int i = 0; i < length; i++) begin
+      if (i > 0 || !aligned)
+        @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[8 * i +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_receive(int timeout, output bit got, output ring_packet_t packet);
+    got = 1'b0;
+    for (int i = 0; i < timeout && ring_rx_queue.size() == 0; i++)
+      @(posedge ring_clk);
+    if (ring_rx_queue.size() > 0) begin
+      packet = ring_rx_queue.pop_front();
+      got = 1'b1;
+    end
+  endtask
+
+  function automatic void check_response(ring_packet_t packet, bit write, logic [7:0] address,
+                                         output int status, output logic [31:0] data);
+    logic [7:0] control;
+    control = packet.data[15:8];
+    status = int'(control[5:4]);
+    data = packet.data[55:24];
+    if (packet.length != 7 || packet.data[7:0] != 8'h00 || !control[7] || control[6] || control[3:1] != 3'b000
+        || control[0] != write || packet.data[23:16] != address)
+      flag($sformatf("malformed ring response %0d bytes %014h to %s of register %02h",
+                     packet.length, packet.data[55:0], write ? "write" : "read", address));
+    if ((write || status != STATUS_DONE) && data != 32'h0)
+      flag($sformatf("ring response to register %02h carries data %08h with status %0d", address, data, status));
+  endfunction
+
+  task automatic ring_access(bit write, logic [7:0] address, logic [31:0] write_data,
+                             output int status, output logic [31:0] read_data);
+    bit got;
+    ring_packet_t packet;
+    if (ring_rx_queue.size() != 0) begin
+      packet = ring_rx_queue.pop_front();
+      flag($sformatf("unexpected ring packet %0d bytes %014h", packet.length, packet.data[55:0]));
+      ring_rx_queue.delete();
+    end
+    ring_send(request_bytes(8'h00, write, address, write_data), 7, 1'b0);
+    ring_receive(RING_TIMEOUT, got, packet);
+    status = STATUS_ANY;
+    read_data = '0;
+    if (!got)
+      fatal($sformatf("no ring response to %s of register %02h", write ? "write" : "read", address));
+    else
+      check_response(packet, write, address, status, read_data);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data, int expected_status);
+    int status;
+    logic [31:0] read_data;
+    ring_access(1'b1, address, data, status, read_data);
+    if (expected_status != STATUS_ANY && status != expected_status)
+      flag($sformatf("write of %08h to register %02h: status %0d, expected %0d", data, address, status, expected_status));
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data, input int expected_status);
+    int status;
+    ring_access(1'b0, address, 32'h0, status, data);
+    if (status != expected_status)
+      flag($sformatf("read of register %02h: status %0d, expected %0d", address, status, expected_status));
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] data;
+    ring_read(address, data, STATUS_DONE);
+    if ((data & mask) != (expected & mask))
+      flag($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  task automatic load_set(int set, bit decoy);
+    ring_write(REG_PATTERN_INDEX, set == 0 ? 32'h00 : 32'h80, STATUS_DONE);
+    for (int w = 0; w < 128; w++)
+      ring_write(REG_PATTERN_DATA, set == 0 || decoy ? pattern_set0[w] : pattern_set1[w], STATUS_DONE);
+  endtask
+
+  // TAP HOST
+
+  task automatic tap_step(bit tms, bit tdi, output bit tdo);
+    @(negedge test_clk);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge test_clk);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_shift_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured != 4'b0001)
+      flag($sformatf("Capture-IR shifted out %04b, expected 0001", captured));
+  endtask
+
+  task automatic tap_check_idcode();
+    logic [63:0] data;
+    tap_shift_dr(32, 64'h0, data);
+    if (data[31:0] != IDCODE_VALUE)
+      flag($sformatf("IDCODE reads %08h, expected %08h", data[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic tap_check_bypass();
+    logic [63:0] data;
+    logic [8:0] pattern;
+    pattern = 9'b1_0110_1001;
+    tap_shift_dr(9, {55'h0, pattern}, data);
+    if (data[8:0] != {pattern[7:0], 1'b0})
+      flag($sformatf("BYPASS shifted out %09b for %09b, expected %09b", data[8:0], pattern, {pattern[7:0], 1'b0}));
+  endtask
+
+  // Release with tap_tms high for two edges, then go to Run-Test/Idle.
+  task automatic tap_reset_release();
+    bit tdo;
+    @(negedge test_clk);
+    tap_tms = 1'b1;
+    tap_trst_n = 1'b1;
+    repeat (2) @(posedge test_clk);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_reset();
+    @(negedge test_clk);
+    tap_tms = 1'b1;
+    tap_trst_n = 1'b0;
+    repeat (3) @(negedge test_clk);
+    tap_reset_release();
+  endtask
+
+  task automatic mbist_scan(bit request, output logic [MBIST_BITS-1:0] status);
+    logic [63:0] data;
+    tap_shift_dr(MBIST_BITS, {63'h0, request}, data);
+    status = data[MBIST_BITS-1:0];
+  endtask
+
+  // FLOW HELPERS
+
+  task automatic send(int capture, int interval);
+    send_queue.push_back('{capture: capture, interval: interval});
+  endtask
+
+  task automatic send_all(int interval);
+    for (int c = 0; c < capture_total; c++)
+      send(c, interval);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Waits until the given sample of the run's capture number start (from 0)
+  // has been accepted.
+  task automatic wait_sample(int start, int sample);
+    while (starts_total < start + 1 || (starts_total == start + 1 && samples_in_capture <= sample))
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle();
+    while (send_queue.size() != 0 || input_capture >= 0 || packet_queue.size() != 0 || packet_open)
+      @(posedge core_clk);
+    wait_cycles(200);
+  endtask
+
+  task automatic wait_status_bit(int bit_index, bit value, int tries);
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      ring_read(REG_STATUS, data, STATUS_DONE);
+      if (data[bit_index] == value)
+        return;
+      wait_cycles(200);
+    end
+    flag($sformatf("STATUS bit %0d did not become %0d", bit_index, value));
+  endtask
+
+  // Asserts the core reset with a capture flushed, checks that the ring node
+  // answers not-ready, and releases with the next capture already offered.
+  task automatic core_reset_pulse(int next_capture);
+    logic [31:0] data;
+    @(posedge core_clk);
+    input_flush = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    ring_read(REG_ID, data, STATUS_NOT_READY);
+    send(next_capture, 4);
+    wait_cycles(3);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic check_register_resets();
+    ring_expect(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF);
+    ring_expect(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF);
+    ring_expect(REG_LOOP, LOOP_RESET, 32'hFFFF_FFFF);
+    ring_expect(REG_PATTERN_INDEX, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // RUNS
+
+  task automatic run_single();
+    send_all(4);
+    wait_idle();
+  endtask
+
+  task automatic run_sustained();
+    send_all(4);
+    wait_idle();
+    $display("first header %0d cycles after sample %0d", first_header_latency, SEARCH_LAST_SAMPLE);
+    $display("FIGURE cycles_per_symbol %0.3f",
+             2.0 * real'(last_accept_cycle - first_accept_cycle) / real'(accepted_total - 1));
+    $display("FIGURE burst_interval_cycles %0d", longest_header_interval);
+    $display("FIGURE overlap_start_ns %0.3f", overlap_start_ns);
+    $display("FIGURE overlap_end_ns %0.3f", overlap_end_ns);
+  endtask
+
+  task automatic run_slow_input();
+    send(0, 8);
+    send(1, 5);
+    wait_idle();
+  endtask
+
+  // A fifth capture (capture 0 again) is needed for the input to stall: with
+  // four, the two halves and the two output queue macros hold every burst.
+  task automatic run_backpressure();
+    ready_mode = READY_RANDOM;
+    send_all(4);
+    send(0, 4);
+    while (headers_total < 1)
+      @(posedge core_clk);
+    wait_cycles(500);
+    ready_mode = READY_STALL;
+    wait_cycles(60000);
+    ready_mode = READY_RANDOM;
+    wait_idle();
+    $display("longest wait of a first sample %0d cycles", longest_first_sample_wait);
+    if (longest_first_sample_wait == 0)
+      flag("the input never stalled during the output stall");
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] data;
+    bit got;
+    ring_packet_t packet;
+    int early_writes;
+
+    // registers at rest
+    ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    ring_write(REG_ID, 32'h0, STATUS_ANY);
+    ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    ring_expect(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF);
+    ring_expect(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF);
+    ring_write(REG_THRESHOLD, 32'hFFFF_FFFF, STATUS_DONE);
+    ring_expect(REG_THRESHOLD, 32'h0000_00FF, 32'hFFFF_FFFF);
+    ring_write(REG_THRESHOLD, THRESHOLD_RESET, STATUS_DONE);
+    ring_expect(REG_LOOP, LOOP_RESET, 32'hFFFF_FFFF);
+    ring_write(REG_LOOP, 32'hFFFF_FFFF, STATUS_DONE);
+    ring_expect(REG_LOOP, 32'h0000_0F0F, 32'hFFFF_FFFF);
+    ring_write(REG_LOOP, LOOP_RESET, STATUS_DONE);
+    ring_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF, STATUS_ANY);
+    ring_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
+    ring_expect(REG_PATTERN_INDEX, 32'h0, 32'hFFFF_FFFF);
+    ring_write(REG_PATTERN_INDEX, 32'h0000_01FF, STATUS_DONE);
+    ring_expect(REG_PATTERN_INDEX, 32'h0000_00FF, 32'hFFFF_FFFF);
+    ring_expect(REG_PATTERN_DATA, pattern_set0[127], 32'hFFFF_FFFF);
+    ring_expect(REG_PATTERN_INDEX, 32'h0, 32'hFFFF_FFFF);
+
+    // set 0 read back
+    for (int w = 0; w < 128; w++)
+      ring_expect(REG_PATTERN_DATA, pattern_set0[w], 32'hFFFF_FFFF);
+    ring_expect(REG_PATTERN_INDEX, 32'h80, 32'hFFFF_FFFF);
+    ring_write(REG_PATTERN_INDEX, 32'h0, STATUS_DONE);
+
+    // unknown addresses
+    ring_read(8'h07, data, STATUS_NO_REGISTER);
+    ring_write(8'h40, 32'h1234_5678, STATUS_NO_REGISTER);
+    ring_read(8'hFF, data, STATUS_NO_REGISTER);
+
+    // forwarding
+    ring_send(request_bytes(8'h02, 1'b1, REG_THRESHOLD, 32'hA5C3_0001), 7, 1'b0);
+    ring_receive(RING_TIMEOUT, got, packet);
+    if (!got || packet.length != 7 || packet.data[55:0] != request_bytes(8'h01, 1'b1, REG_THRESHOLD, 32'hA5C3_0001))
+      flag($sformatf("request with hop count 2 forwarded as %0d bytes %014h", packet.length, packet.data[55:0]));
+    ring_send({32'h0, REG_THRESHOLD, 8'h90, 8'h00}, 7, 1'b0);
+    ring_receive(RING_TIMEOUT, got, packet);
+    if (!got || packet.length != 7 || packet.data[55:0] != {32'h0, REG_THRESHOLD, 8'h90, 8'h00})
+      flag($sformatf("response forwarded as %0d bytes %014h", packet.length, packet.data[55:0]));
+    ring_send(request_bytes(8'h00, 1'b1, REG_THRESHOLD, 32'h0), 3, 1'b0);
+    ring_receive(RING_TIMEOUT, got, packet);
+    if (got)
+      flag($sformatf("short packet answered with %0d bytes %014h", packet.length, packet.data[55:0]));
+    ring_expect(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF);
+
+    // capture 0 searched with set 0
+    send(0, 4);
+    wait_sample(0, SEARCH_LAST_SAMPLE + 60);
+    ring_expect(REG_STATUS, 32'h0000_0102, 32'h0000_FF03);
+    ring_write(REG_PATTERN_INDEX, 32'h05, STATUS_DONE);
+    ring_write(REG_PATTERN_DATA, ~pattern_set0[5], STATUS_REFUSED);
+    ring_expect(REG_PATTERN_INDEX, 32'h05, 32'hFFFF_FFFF);
+
+    // set 1 loaded while that search runs
+    ring_write(REG_PATTERN_INDEX, 32'h80, STATUS_DONE);
+    early_writes = 0;
+    for (int w = 0; w < 128; w++) begin
+      ring_write(REG_PATTERN_DATA, pattern_set1[w], STATUS_DONE);
+      if (headers_total == 0)
+        early_writes++;
+    end
+    $display("%0d of 128 writes of set 1 ended before the header of capture 0", early_writes);
+    if (early_writes < 64)
+      flag("most of set 1 was loaded after the search of capture 0 had ended");
+    ring_write(REG_CONTROL, 32'h3, STATUS_DONE);
+    ring_expect(REG_CONTROL, 32'h3, 32'hFFFF_FFFF);
+
+    // captures 1 and 2 searched with set 1
+    send(1, 4);
+    send(2, 4);
+    wait_sample(1, SEARCH_LAST_SAMPLE + 60);
+    while (headers_total < 1)
+      @(posedge core_clk);
+    wait_cycles(50);
+    ring_expect(REG_STATUS, 32'h0000_0203, 32'h0000_FF03);
+    ring_write(REG_PATTERN_INDEX, 32'h87, STATUS_DONE);
+    ring_write(REG_PATTERN_DATA, ~pattern_set1[7], STATUS_REFUSED);
+    ring_expect(REG_PATTERN_INDEX, 32'h87, 32'hFFFF_FFFF);
+    ring_write(REG_PATTERN_INDEX, 32'h07, STATUS_DONE);
+    ring_write(REG_PATTERN_DATA, pattern_set0[7], STATUS_DONE);
+    ring_expect(REG_PATTERN_INDEX, 32'h08, 32'hFFFF_FFFF);
+    wait_idle();
+    ring_expect(REG_STATUS, 32'h0300_0301, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic run_core_reset();
+    // a LOOP value that the reset must restore
+    ring_write(REG_LOOP, 32'h0000_0302, STATUS_DONE);
+
+    // reset in mid-capture
+    send(0, 4);
+    wait_sample(0, 2000);
+    core_reset_pulse(1);
+    wait_cycles(100);
+    check_register_resets();
+    send(2, 4);
+
+    // reset in mid-output of capture 2
+    while (headers_total < 2)
+      @(posedge core_clk);
+    wait_cycles(1000);
+    if (!packet_open)
+      flag("the second core reset did not fall inside an output packet");
+    core_reset_pulse(2);
+    wait_idle();
+  endtask
+
+  // Lets a packet start in the first ring cycle after a ring reset. The node
+  // may serve it whole or drop it whole. Its trailing bytes would form a
+  // write of 0 to THRESHOLD if the node lost the first three.
+  task automatic ring_reset_release_with_packet();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_send({8'h00, 8'h03, 8'h01, 8'h00, REG_THRESHOLD, 8'h00, 8'h00}, 7, 1'b1);
+  endtask
+
+  task automatic check_ring_reset_responses(bit allow_data_write, output bit data_written);
+    ring_packet_t packet;
+    int status;
+    logic [31:0] data;
+    data_written = 1'b0;
+    repeat (RING_TIMEOUT) @(posedge ring_clk);
+    while (ring_rx_queue.size() > 0) begin
+      packet = ring_rx_queue.pop_front();
+      if (allow_data_write && packet.data[23:16] == REG_PATTERN_DATA && packet.data[8]) begin
+        check_response(packet, 1'b1, REG_PATTERN_DATA, status, data);
+        data_written = status == STATUS_DONE;
+        if (trace)
+          $display("%0d: write cut by the ring reset acknowledged", cycle);
+      end else if (packet.data[23:16] == REG_THRESHOLD && !packet.data[8]) begin
+        check_response(packet, 1'b0, REG_THRESHOLD, status, data);
+        if (trace)
+          $display("%0d: packet after the ring reset served", cycle);
+        if (status != STATUS_DONE || data != THRESHOLD_RESET)
+          flag($sformatf("packet after the ring reset answered with status %0d data %08h", status, data));
+      end else begin
+        flag($sformatf("unexpected ring packet after the ring reset: %0d bytes %014h", packet.length, packet.data[55:0]));
+      end
+    end
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] index;
+    logic [31:0] word;
+    logic [55:0] request;
+    bit acknowledged;
+    bit unused;
+
+    send_all(4);
+    wait_sample(0, SEARCH_LAST_SAMPLE + 60);
+
+    // reset while a write of set 1 word 0 crosses to the core
+    ring_write(REG_PATTERN_INDEX, 32'h80, STATUS_DONE);
+    ring_send(request_bytes(8'h00, 1'b1, REG_PATTERN_DATA, ~pattern_set1[0]), 7, 1'b0);
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_reset_release_with_packet();
+    check_ring_reset_responses(1'b1, acknowledged);
+
+    // the write landed whole or not at all
+    ring_read(REG_PATTERN_INDEX, index, STATUS_DONE);
+    ring_write(REG_PATTERN_INDEX, 32'h80, STATUS_DONE);
+    ring_read(REG_PATTERN_DATA, word, STATUS_DONE);
+    if (!(index == 32'h81 && word == ~pattern_set1[0]) && !(index == 32'h80 && word == pattern_set1[0] && !acknowledged))
+      flag($sformatf("write cut by the ring reset left index %02h and word %08h (acknowledged %0d)", index, word, acknowledged));
+    ring_write(REG_PATTERN_INDEX, 32'h80, STATUS_DONE);
+    ring_write(REG_PATTERN_DATA, pattern_set1[0], STATUS_DONE);
+
+    // reset in the middle of a request's bytes
+    wait_sample(1, 1000);
+    request = request_bytes(8'h00, 1'b1, REG_PATTERN_INDEX, 32'h33);
+    for (int i = 0; i < 3; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = request[8 * i +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_reset_release_with_packet();
+    check_ring_reset_responses(1'b0, unused);
+    ring_expect(REG_PATTERN_INDEX, 32'h81, 32'hFFFF_FFFF);
+    ring_expect(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF);
+
+    wait_idle();
+    ring_expect(REG_STATUS, 32'h0300_0300, 32'hFFFF_FF0E);
+  endtask
+
+  task automatic run_tap();
+    bit tdo;
+    send_all(4);
+
+    // instructions before the reset
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_check_bypass();
+    tap_instruction(IR_UNUSED);
+    tap_check_bypass();
+
+    // TAP reset in Shift-DR while bursts go on
+    wait_sample(1, 1000);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b1, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_reset();
+
+    // IDCODE is the instruction after Test-Logic-Reset
+    tap_check_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_check_bypass();
+    wait_idle();
+  endtask
+
+  task automatic mbist_wait_done();
+    logic [MBIST_BITS-1:0] status;
+    longint start;
+    start = cycle;
+    status = '0;
+    while (!status[1] && cycle - start < MBIST_TIMEOUT_CYCLES) begin
+      wait_cycles(MBIST_POLL_CYCLES);
+      mbist_scan(1'b1, status);
+    end
+    $display("MBIST done after about %0d cycles, status %04h", cycle - start, status);
+    if (!status[1])
+      fatal("MBIST did not finish");
+    if (status[12:2] != 11'h0)
+      flag($sformatf("MBIST fail flags %011b (bank 0 first)", status[12:2]));
+    if (!status[0])
+      flag("MBIST run request does not read back as held");
+  endtask
+
+  task automatic run_mbist();
+    logic [MBIST_BITS-1:0] status;
+
+    // from an idle block
+    ring_expect(REG_STATUS, 32'h0, 32'h0000_0008);
+    tap_instruction(IR_MBIST);
+    mbist_scan(1'b1, status);
+    wait_cycles(200);
+    ring_expect(REG_STATUS, 32'h8, 32'h0000_0008);
+    mbist_wait_done();
+    mbist_scan(1'b0, status);
+    mbist_scan(1'b0, status);
+    if (status[1:0] != 2'b00)
+      flag($sformatf("MBIST request and done read %02b after the request was cleared", status[1:0]));
+    wait_status_bit(3, 1'b0, 20);
+    clear_datapath();
+    load_set(0, 1'b0);
+    load_set(1, 1'b0);
+
+    // start in mid-capture, with capture 1 offered behind it
+    send(0, 4);
+    send(1, 4);
+    wait_sample(0, 1500);
+    mbist_scan(1'b1, status);
+    if (status[12:2] != 11'h0)
+      flag("MBIST fail flags did not hold until the next start");
+    input_hold_check = 1'b1;
+    while (starts_total < 1 || capture_open)
+      @(posedge core_clk);
+
+    // hold capture 1 through the abort and the reload
+    ring_write(REG_CONTROL, 32'h0, STATUS_DONE);
+    while (packets_done < 1)
+      @(posedge core_clk);
+    wait_status_bit(3, 1'b1, 40);
+
+    // TAP reset during the test
+    wait_cycles(3000);
+    tap_reset();
+    wait_status_bit(3, 1'b0, 40);
+    clear_datapath();
+    tap_instruction(IR_MBIST);
+    mbist_scan(1'b0, status);
+    if (status[0])
+      flag("MBIST run request still set after the TAP reset");
+
+    // bursts resume
+    load_set(0, 1'b0);
+    load_set(1, 1'b0);
+    input_hold_check = 1'b0;
+    ring_write(REG_CONTROL, CONTROL_RESET, STATUS_DONE);
+    send(2, 4);
+    wait_idle();
+  endtask
+
+  // CASE LOADING
+
+  function automatic void load_case(string name);
+    string directory;
+    int offset;
+    directory = {"tests/cases/", name, "/"};
+    count_words[0] = 32'h0;
+    count_words[1] = 32'h0;
+    count_words[2] = 32'h0;
+    $readmemh({directory, "counts.hex"}, count_words);
+    $readmemh({directory, "samples.hex"}, sample_words);
+    $readmemh({directory, "expected.hex"}, expected_words);
+    $readmemh({directory, "pattern0.hex"}, pattern_set0);
+    $readmemh({directory, "pattern1.hex"}, pattern_set1);
+    sample_total = int'(count_words[0]);
+    word_total = int'(count_words[1]);
+    capture_total = int'(count_words[2]);
+    if (sample_total <= 0 || sample_total > MAX_SAMPLES || word_total <= 0 || word_total > MAX_WORDS
+        || capture_total <= 0 || capture_total > MAX_CAPTURES) begin
+      flag($sformatf("case %s: missing or unreadable files in %s", name, directory));
+      return;
+    end
+
+    // captures
+    offset = 0;
+    for (int c = 0; c < capture_total; c++) begin
+      capture_length[c] = int'(count_words[3 + c]);
+      capture_offset[c] = offset;
+      offset += capture_length[c];
+      if (capture_length[c] <= 0 || sample_words[offset - 1][16] !== 1'b1)
+        flag($sformatf("case %s: capture %0d does not end on tlast", name, c));
+    end
+    if (offset != sample_total)
+      flag($sformatf("case %s: capture lengths add to %0d, not %0d samples", name, offset, sample_total));
+
+    // packets
+    offset = 0;
+    for (int c = 0; c < capture_total; c++) begin
+      packet_offset[c] = offset;
+      if (expected_words[offset][33] !== 1'b1)
+        flag($sformatf("case %s: expected packet %0d does not open with a header", name, c));
+      do
+        offset++;
+      while (offset < word_total && expected_words[offset - 1][32] !== 1'b1);
+      packet_length[c] = offset - packet_offset[c];
+    end
+    if (offset != word_total)
+      flag($sformatf("case %s: %0d expected words, %0d in packets", name, word_total, offset));
+  endfunction
+
+  function automatic int run_cycle_limit(string name);
+    case (name)
+      "ring": return 170000;
+      "sustained": return 190000;
+      "backpressure": return 230000;
+      "mbist": return 300000;
+      default: return 160000;
+    endcase
+  endfunction
+
+  // RUN CONTROL
+
+  task automatic end_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("run %s: %0d packets and %0d words compared, %0d samples sent, %0d core cycles",
+             test_name, packets_done, words_checked, accepted_total, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (errors > max_errors)
+        $display("%0d more errors not shown", errors - max_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    // idle ports, every reset asserted
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // bench state
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    send_queue.delete();
+    input_capture = -1;
+    input_sample = 0;
+    input_interval = 4;
+    input_gap = 0;
+    input_taken = 1'b0;
+    input_flush = 1'b0;
+    input_hold_check = 1'b0;
+    packet_queue.delete();
+    packet_open = 1'b0;
+    word_index = 0;
+    seq_next = 0;
+    ordinal_next = 0;
+    current_ordinal = 0;
+    capture_open = 1'b0;
+    starts_total = 0;
+    samples_in_capture = 0;
+    headers_total = 0;
+    packets_done = 0;
+    words_checked = 0;
+    accepted_total = 0;
+    first_accept_cycle = 0;
+    last_accept_cycle = 0;
+    last_header_cycle = 0;
+    longest_header_interval = 0;
+    first_sample_wait = 0;
+    longest_first_sample_wait = 0;
+    first_header_latency = 0;
+    overlap_start_ns = 0.0;
+    overlap_end_ns = 0.0;
+    core_reset_cleared = 1'b0;
+    after_core_release = 1'b0;
+    in_pending = 1'b0;
+    out_pending = 1'b0;
+    in_held = '0;
+    out_held = '0;
+    ring_rx_queue.delete();
+    ring_edges = 0;
+    ring_rx_length = 0;
+    ring_rx_data = '0;
+    ready_mode = READY_ALWAYS;
+    random_state = 32'h2545_F491;
+
+    // options
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "single";
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 8;
+    trace = $test$plusargs("trace");
+    cycle_limit = run_cycle_limit(test_name);
+    load_case(test_name);
+    if (errors != 0)
+      end_run();
+
+    // reset release
+    #200.0;
+    tap_reset_release();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
+
+    // both pattern sets, set 1 with set 0 contents in the ring run so that
+    // its later load can be seen in the results
+    load_set(0, 1'b0);
+    load_set(1, test_name == "ring");
+    if (trace)
+      $display("%0d: pattern sets loaded", cycle);
+
+    case (test_name)
+      "single", "noburst", "short_stale": run_single();
+      "sustained": run_sustained();
+      "overlong": begin
+        send_all(5);
+        wait_idle();
+      end
+      "backpressure": run_backpressure();
+      "slow_input": run_slow_input();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "tap": run_tap();
+      "mbist": run_mbist();
+      default: flag($sformatf("unknown run %s", test_name));
+    endcase
+    if (packet_queue.size() != 0 || packet_open)
+      flag("packets still outstanding at the end of the run");
+    end_run();
+  end
+
+endmodule
