@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equiv early bench check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place picture equiv early bench check-floorplan ci clean FORCE
 
 TOP = bsync
 PLATFORM = ihp-sg13g2
@@ -101,6 +101,20 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 	$(FLOW) 3_place.odb.def 3_place.odb.v
 	mv $(FLOW_RESULTS)/3_place.odb.v $(PLACED_NETLIST)
 	mv $(FLOW_RESULTS)/3_place.odb.def $(PLACED_DEF)
+
+# PICTURE
+# The layout tool draws no pictures, so OpenROAD reads the placed DEF and draws it.
+PICTURE_DIR = $(BUILD)/pictures
+PICTURE_HEIGHT ?= 900
+
+picture: $(PICTURE_DIR)/placed.png
+
+$(PICTURE_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_HEIGHT=$(PICTURE_HEIGHT) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
 
 # EQUIVALENCE
 EQUIV_DIR = $(BUILD)/equiv

@@ -11,7 +11,7 @@ read_def $::env(PICTURE_DEF)
 # PICTURE_SUPPLY is 1.
 set supply [expr {[info exists ::env(PICTURE_SUPPLY)] && $::env(PICTURE_SUPPLY) == 1}]
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 1600.0}] \
+save_image -resolution [expr {$height / $::env(PICTURE_HEIGHT)}] \
   -display_option [list Nets/Power $supply] \
   -display_option [list Nets/Ground $supply] \
   -display_option {Misc/Instances/Names true} \
