@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture equiv early bench check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place picture equiv early bench mutants model-check check-floorplan ci clean FORCE
 
 TOP = bsync
 PLATFORM = ihp-sg13g2
@@ -134,6 +134,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
 CHECK_DIR = $(BUILD)/checks
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+SIGNOFF_CORES = 8
 
 early: $(CHECK_DIR)/early.passed
 
@@ -143,7 +144,7 @@ $(STAMPS)/early.sha256: $(PLACED_DEF) FORCE
 $(CHECK_DIR)/early.passed: $(STAMPS)/early.sha256
 	rm -f $@
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/early --early $(PLACED_DEF)
 	touch $@
 
 bench: $(CHECK_DIR)/bench.passed
@@ -154,16 +155,40 @@ $(STAMPS)/bench.sha256: FORCE
 $(CHECK_DIR)/bench.passed: $(STAMPS)/bench.sha256
 	rm -f $@
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/bench --only lock,design,bench
 	touch $@
+
+# The mutants rerun the bench many times, so they follow a passing bench.
+mutants: $(CHECK_DIR)/mutants.passed
+
+$(STAMPS)/mutants.sha256: $(CHECK_DIR)/bench.passed FORCE
+	$(call update_stamp,$(RTL_FILES) $(call files_in,tb tests signoff) $(wildcard design.json),$(SIGNOFF_VERSION))
+
+$(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
+	rm -f $@
+	mkdir -p $(CHECK_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/mutants --only mutants
+	touch $@
+
+# REFERENCE MODEL
+model-check:
+	python3 model/test_model.py
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
+CI_CHECKS = model-check bench mutants place equiv early check-floorplan
+
 ci:
-	$(MAKE) --no-print-directory -k bench place equiv early check-floorplan
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(STAMPS)
