@@ -182,12 +182,12 @@ a 12-bit phase accumulator, both saturating::
     d = D >> 4
 
 KP and KI come from the ``LOOP`` register (reset values 1 and 8). The offset d(k) used for
-boundary k is d after step k - 9, and 0 for k < 10. So the loop's latency is fixed in
+boundary k is d after step k - 11, and 0 for k < 12. So the loop's latency is fixed in
 symbols, whatever the input rate. The final d is the offset of boundary K.
 
 With a 0.1 sample timing error and a symbol of +-3, e is about 70 at the reset amplitude
 of the observations, so KP = 1 moves the offset by about 5% of the error each symbol. The
-loop delay of nine symbols keeps that gain stable.
+loop delay of eleven symbols keeps that gain stable.
 
 Output packing
 ~~~~~~~~~~~~~~
@@ -293,134 +293,244 @@ by a starting utilization of 53%::
     core area = (macro area + cell area) / 0.53
 
 The eight RM_IHPSG13_1P_512x32_c2_bm_bist macros measure 416.64 x 191.34 um and the three
-RM_IHPSG13_1P_256x32_c2_bm_bist macros 416.64 x 118.78 um (their datasheets), so the macro
-area is 786,225 um2. The cell area is that of the trial synthesis, and the outline is
-recomputed from it and frozen at RTL freeze. Until then the outline is an estimate. The
-width and height are rounded to the 0.48 um site and the 3.78 um row.
+RM_IHPSG13_1P_256x32_c2_bm_bist macros 416.64 x 118.78 um (their LEF views), so the macro
+area is 786,225 um2. The cell area is the slow-corner Liberty area of the synthesized
+netlist. The floorplan script derives the outline and the macro origins from it, on the
+0.48 um site and the 3.78 um row, and the build runs it again whenever the netlist changes.
+The outline is frozen at RTL freeze.
+
+The trial synthesis has 845,126 um2 of cells, so the core measures 2,219.04 x 1,387.26 um.
+The die adds 20 sites (9.60 um) on the west and east and three rows (11.34 um) on the south
+and north, which makes 2,238.24 x 1,409.94 um. There is no core ring, so the margin only
+gives the pins room to be reached. Swapping the flops for scan flops at the floorplan adds
+about 103,000 um2 and takes the utilization to 56.3% before placement.
 
 .. list-table::
    :header-rows: 1
 
    * - cell area (um2)
-     - core area (um2)
-     - width (um)
-     - height (um)
+     - core (um)
      - east mouth (um)
-   * - 500,000
-     - 2,426,840
-     - 1,970.40
-     - 1,232.28
-     - 219.36
+     - case
    * - 600,000
-     - 2,615,518
-     - 2,045.76
-     - 1,277.64
+     - 2,045.76 x 1,277.64
      - 294.72
-   * - 770,000
-     - 2,936,273
-     - 2,167.68
-     - 1,353.24
-     - 416.64
+     - middle of the planned range
+   * - 845,126
+     - 2,219.04 x 1,387.26
+     - 468.00
+     - trial synthesis
+   * - 870,000
+     - 2,235.84 x 1,398.60
+     - 484.80
+     - 62,000 cells at the trial's 14.0 um2 a cell
 
 The width must also hold the bank row. From west to east it contains:
 
-- the west lane for the search bus, 60 um, and the 10 um halo of banks 0 and 4
+- the west lane for the search bus, 60 um, and the 10 um keep-out of banks 0 and 4
   (70.08 um on the site grid),
 - four banks of 416.64 um with gaps of 4.8 um (1,680.96 um),
-- the east mouth for the refinement read bus, at least 100 um with the halo inside it.
+- the east mouth for the refinement read bus, at least 100 um with the keep-out inside it.
 
 That is a width floor of 1,851.04 um. It sets the width only below about 349,000 um2 of
-cells, well under the expected cell area. In that case the width stays at the floor and the
+cells, far under the trial's cell area. In that case the width stays at the floor and the
 height follows from the core area, so the aspect rises a little above 1.6.
 
 Macros
 ~~~~~~
 
 The sample buffer forms a field on the south edge. The two bank rows face each other across
-a channel, and the other macros sit next to the units that use them.
+a channel, and the other macros sit next to the units that use them. The positions are the
+lower-left corners of the placed macros in the trial floorplan, measured from the core's
+south-west corner, with k from 0 to 3 along a row.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - place
+     - x, y (um)
      - orientation
    * - banks 0 to 3 (half A)
      - upper field row, bank 0 at the west end, on a 421.44 um pitch
+     - 70.08 + 421.44 k, 310.80
      - R0, pins south into the channel
    * - banks 4 to 7 (half B)
      - lower field row on the south edge, bank 4 under bank 0
+     - 70.08 + 421.44 k, 0
      - MX, pins north into the channel
    * - reference store
      - north-west corner, with lane 0 of the correlator to its east
+     - 0, 1,266.30
      - R0, pins south
    * - output queue 0
-     - 20 um from the east edge and 20 um above the field
+     - flush with the east edge, above the field's east end
+     - 1,802.40, 525.42
      - MX, pins north
    * - output queue 1
-     - 40 um above output queue 0
+     - flush with the east edge, above output queue 0
+     - 1,802.40, 685.02
      - R0, pins south
 
 Only banks 0 and 4 are searched, so the search bus leaves the channel at its west end and
 runs up the west lane to lane 0. The input writes the field from the west, and the
 refinement reads it from the east mouth. The lanes fill the north band east of the reference
-store, in delay-line order, under the supply taps, because they draw the peak current.
+store, in delay-line order, under the supply taps, because they draw the peak current. The
+output queue pair is flush with the core's east edge, and the output pins sit in the channel
+between its two macros.
 
-Every macro has a 10 um halo on each side that does not face a channel. Banks in a row are
-4.8 um apart, inside each other's halo, so no cells are placed between them.
+Each macro has a 10 um keep-out on each side that does not face a channel, cut back where
+it meets the core edge. The keep-outs are placement blockages tied to their macro, not
+instance halos. The grid generator keeps its straps a full halo away from a macro on all
+sides, the channel side included, and with halos the Metal4 straps stopped short of the rails
+beside the south banks, which were left unconnected. Banks in a row are 4.8 um apart, inside
+each other's keep-out, so no cells are placed between them.
 
-The channel is 118.62 um on the row grid. It holds every register that touches a bank pin
-and the hold delay cells there. One column of the field (two facing banks) needs about 152
-registers (address 9, data 32, DOUT capture 32 and three enables per bank), about 82 hold
-delay cells and about 200 cells of bank port and read mux, roughly 14,000 um2. At 50% local
-density that is about 70 um of height. The input write bus, the refinement read bus and the
-MBIST ports run along the channel, about 120 wires, which take about 25 um of Metal3 and 25
-um of Metal5 at the 0.42 um track pitch on top of the local wiring. Metal1 to Metal4 are
-blocked over both rows, so each pin connection reaches the channel from the macro edge. The
-40 um channel of the output queue pair holds the registers of two smaller macros.
+Rows are removed across each keep-out in x and up to 0.8 um from each macro in y, because
+Metal1 must keep 0.6 um from a macro's wide Metal1 obstruction. A rail lying on that
+obstruction lost its vias to the grid, and such rails dropped up to 40 mV in a trial run.
+The channel-facing edges of the upper bank row and of output queue 1 are therefore set
+0.84 um above a row boundary, so that the row beside them is kept and its rail lies 0.62 um
+from the macro. The lower bank row stands on the core edge and output queue 0 on the row
+grid, and the first row kept above them begins 1.44 um and 2.18 um above their edges.
 
-In height, the field reaches 501.30 um, and the queue pair above it reaches 799.18 um. At
-the smallest outline this leaves 433 um above the pair for the lane band.
+The channel is 119.46 um, which is the 120 um target rounded down to the row grid plus the
+0.84 um offset. It holds every register that touches a bank pin and the hold delay cells
+there. One column of the field (two facing banks) needs about 152 registers (address 9,
+data 32, DOUT capture 32 and three enables per bank), about 82 hold delay cells and about
+200 cells of bank port and read mux, roughly 14,000 um2. At 50% local density that is about
+70 um of height. The input write bus, the refinement read bus and the MBIST ports run along
+the channel, about 120 wires, which take about 25 um of Metal3 and 25 um of Metal5 at the
+0.42 um track pitch on top of the local wiring. Metal1 to Metal4 are blocked over both rows,
+so each pin connection reaches the channel from the macro edge. The 40.82 um channel of the
+output queue pair holds the registers of its two macros and the output pins.
+
+In height, the field reaches 502.14 um. Output queue 0 starts 23.28 um above it (two 10 um
+keep-outs, rounded up to a row), and the pair reaches 803.80 um. That leaves 583.46 um above
+the pair for the lane band.
 
 Pins
 ~~~~
+
+Every signal pin is fixed at the floorplan in bus order, so that the placer and the chip see
+the same boundary from then on. Signal pins are 0.72 um deep and 0.20 um wide.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
+     - ports, in order
+     - layer
+     - pitch (um)
+     - place
    * - west
-     - sample input at the foot of the middle band next to the field, then the ring ports
-       above it
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tdata[0]`` to
+       ``[15]``
+     - Metal3
+     - 2.52
+     - upward from 20 um above the field's keep-out, at the foot of the middle band
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
+     - Metal3
+     - 2.52
+     - upward from the middle of the edge between the field's and the reference store's
+       keep-outs
    * - east
-     - output, centred on the channel of the queue pair
-   * - south, west end
-     - ``core_clk`` at the south-west corner, then ``core_rst_n``, ``test_clk``,
-       ``test_mode``, ``scan_en``, the TAP ports, ``scan_in`` and ``scan_out``, all within
-       the west lane
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``m_axis_tdata[0]`` to ``[31]``
+     - Metal3
+     - 0.84
+     - centred on the channel of the output queue pair
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en``,
+       ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+     - Metal2
+     - 1.92
+     - eastward from the core's west edge, within the west lane
    * - north
-     - VDD and VSS, five TopMetal1 pins each
+     - VDD and VSS, five pins each
+     - TopMetal1
+     -
+     - on the straps nearest 1/10, 3/10, 1/2, 7/10 and 9/10 of the width
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
+``core_clk`` is the first pin on the south edge, at the core's south-west corner.
+
+Checks
+~~~~~~
+
+A script in CI holds the placed design and the flow settings to these targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - starting utilization
+     - 53% within 1%, synthesized cells and macros over the core
+   * - aspect
+     - 1.6 within 0.05
+   * - bank rows
+     - upper row R0, lower row MX on the core's south edge, banks 0 to 3 over 4 to 7 from
+       west to east, gaps of at most 10 um
+   * - bank channel
+     - 110 to 130 um
+   * - west lane and east mouth
+     - at least 60 um and 100 um
+   * - reference store
+     - R0, above the field, within 10 um of the core's west and north edges
+   * - output queues
+     - MX below R0, within 10 um of the east edge, facing across at most 60 um
+   * - keep-outs
+     - 10 um within 1 um, none on a channel side, cut back at the core edge
+   * - pin sides
+     - as in the table above, ``core_clk`` first on the south edge, south pins within the
+       west lane
+   * - feed pins
+     - five a rail on TopMetal1 at the north edge, each within 1/20 of the width of its
+       point
+   * - scan chains
+     - eight, lengths within 5%, all scan flops on chains, none ending on a synchronizer's
+       first stage
+   * - layers
+     - nothing on TopMetal2, supply straps on TopMetal1, TopMetal1 the top routing layer
 
 Power grid
 ----------
 
 The block owns Metal1 to TopMetal1. TopMetal2 carries the chip's rails, and nothing is drawn
-on it. The grid has three layers:
+on it. The grid has four layers:
 
 - Metal1 follow-pin rails, 0.44 um wide, along every row.
-- Metal5 horizontal straps, 4 um wide on a 42 um pitch over the cells, and 2 um wide on a
-  15 um pitch over the macros, where they connect the macros' Metal4 supply pins.
-- TopMetal1 vertical straps, 8 um wide, VDD and VSS alternating in 15 pairs across the
-  width, over the full height.
+- Metal4 vertical straps, 1 um wide, one under the centre of each TopMetal1 strap and on the
+  same rail.
+- Metal5 horizontal straps, 4 um wide over the cells, VDD and VSS alternating every 18.9 um
+  (a 37.8 um pitch for each rail), the first centred 10 um above the core's south edge. Over
+  the macros they are 2 um wide on a 15 um pitch and connect the macros' Metal4 supply pins.
+  The macros' VDD! pins cover only the 39 um next to their pin edge, so that pitch gives each
+  of them at least two crossings.
+- TopMetal1 vertical straps, 8 um wide, 30 of each rail, VSS and VDD alternating every half
+  pitch from a quarter pitch off the west edge, over the full height of the die.
 
-The Metal1 rails reach the TopMetal1 straps through via stacks where they cross them, and
-the Metal5 straps connect to TopMetal1 at every crossing. There is no feed bar, so no strap
-crosses the other rail on its own layer. The straps of each rail nearest 1/10, 3/10, 1/2,
-7/10 and 9/10 of the width carry a TopMetal1 pin at the north edge, under the chip's
-TopMetal2 rails. These ten pins are the feed points of the IR run.
+The TopMetal1 pitch is the core width divided by 30 and rounded to 0.04 um, which is 73.96 um
+at the trial outline (a strap every 36.98 um with 28.98 um between straps). Thirty pitches
+put a strap of each rail within about a quarter pitch of 1/10, 3/10, 1/2, 7/10 and 9/10 of
+the width, and both rails over the west lane.
+
+Vias join Metal1 to Metal4, Metal4 to Metal5 and Metal5 to TopMetal1 wherever straps of one
+rail cross. There is no feed bar, so no strap crosses the other rail on its own layer. The
+Metal4 straps are needed because the rails and the Metal5 straps run the same way. Without a
+layer across them a rail could reach the grid only through a stack to TopMetal1, which is
+blocked wherever a Metal5 strap of the other rail lies over the crossing, and the grid
+generator would not build the grid. With them each rail meets a Metal4 strap of its net
+once a pitch.
+
+The straps of each rail nearest 1/10, 3/10, 1/2, 7/10 and 9/10 of the width carry a
+TopMetal1 pin at the north edge of the die, under the chip's TopMetal2 rails. A pin is as
+wide as its strap and 10 um deep. The grid generator pins each strap end that reaches the
+boundary, and those pins are removed, so these ten are the only supply pins. They are the
+feed points of the IR run, and in the trial floorplan each lies within 19 um of its point.
 
 IR drop
 ~~~~~~~
@@ -432,8 +542,10 @@ power at the typical corner and states its limit as a fraction of that corner's 
 supply, so the limit there is 17.28 / 1200 = 1.44%. ``bsync`` is one flat level, so the
 whole budget is its own.
 
-The workload power is measured in the sustained run. Until then we size the grid for an
-estimate of 40 mW at the typical corner.
+The workload power is measured in the sustained run, and the first full sign-off run
+replaces the figure below with it. Until then the grid is sized for an assumed 60 mW at
+workload power. The per-cell figures of the first estimate, scaled to the trial netlist,
+give about 53 mW.
 
 .. list-table::
    :header-rows: 1
@@ -442,26 +554,28 @@ estimate of 40 mW at the typical corner.
      - basis
      - power (mW)
    * - registers and clock tree
-     - about 6,000 registers at about 25 fJ a cycle on the clock pin (sg13g2_sdfrbpq_1 in
+     - 7,076 registers at about 25 fJ a cycle on the clock pin (sg13g2_sdfrbpq_1 in
        sg13g2_stdcell_typ_1p20V_25C), and the tree
-     - 25
+     - 30
    * - datapath logic
-     - about 25,000 cells, 15% toggling a cycle
-     - 8
+     - about 53,000 cells, 15% toggling a cycle
+     - 17
    * - macros
      - in the overlap window, 1.0 bank reads a cycle at 36 pJ, 0.125 bank writes at 42 pJ
        and 0.25 reference reads at 26 pJ (the typical Liberty of each macro)
      - 6
    * - total
      -
-     - about 40
+     - about 53
 
-At 40 mW a rail carries 33.3 mA, or 41.7 mA at 1.25 times workload power. For a rough check
-of the straps, a TopMetal1 mesh loaded evenly and fed along the whole north edge drops I Rs
-H / (2 W), with Rs = 0.021 ohm per square divided by the part of the width that one rail's
-straps cover. Fifteen straps of 8 um cover 6.1% of a 1,970 um width, which gives 3.6 mV at
-40 mW. The spread from five taps through Metal5 and the drop in the via stacks come on top,
-and the IR run measures the whole.
+At 60 mW a rail carries 50 mA at the 1.2 V typical supply. At 1.25 times that is 62.5 mA a
+rail and 12.5 mA a tap. For a rough check of the straps, a TopMetal1 mesh loaded evenly and
+fed along the whole north edge drops I Rs H / (2 W), with Rs = 0.021 ohm per square divided
+by the part of the width that one rail's straps cover. Thirty straps of 8 um cover 10.8% of
+the 2,219.04 um width, which gives 3.0 mV at 60 mW. Fed at the five taps instead, a resistor
+network of the TopMetal1 and Metal5 straps and their TopVia1 arrays, loaded evenly, drops
+about 6.3 mV. The via stacks down to the rails add about 0.3 mV, and the lane band draws more
+than the mean. The IR run measures the whole.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -506,7 +620,7 @@ we read the cut values in those units.
    * - Metal4
      - 2 mA/um
      - 1 mA/um
-     - 0.2 mA on a 0.2 um wire
+     - 1 mA on a 1 um strap
    * - Via4
      - 0.4 mA/um2
      - 0.2 mA/um2
@@ -514,7 +628,7 @@ we read the cut values in those units.
    * - Metal5
      - 2 mA/um
      - 1 mA/um
-     - 4 mA on a 4 um strap
+     - 4 mA on a 4 um strap, 2 mA on a 2 um strap
    * - TopVia1
      - 1.4 mA/um2
      - 0.7 mA/um2
@@ -524,23 +638,31 @@ we read the cut values in those units.
      - 7.5 mA/um
      - 60 mA on an 8 um strap
 
-Each tap is sized for a fifth of its rail's current at 1.25 times workload power, 8.3 mA at
-the estimate.
+The vias that the grid generator draws set the capacities below. The figures are at
+1.25 times the assumed 60 mW.
 
-- The TopMetal1 strap under a pin carries 60 mA at our limit, so the tap current does not
-  size it.
-- Where a tap strap crosses a 4 um Metal5 strap, the TopVia1 array is 9 by 5 cuts at the
-  0.84 um pitch of the via rule. Its 45 cuts carry 5.6 mA at our limit, so at least two
-  crossings must share the tap current. The crossings follow every 42 um down the strap,
-  and the first one below the pin takes the largest share.
-- A 4 um Metal5 strap carries 4 mA each way from a crossing.
+- A tap carries 12.5 mA, and the TopMetal1 strap under a pin carries 60 mA at our limit, so
+  the tap current does not size the strap.
+- Where a TopMetal1 strap crosses a 4 um Metal5 strap of its rail, the TopVia1 array is 4 by
+  9 cuts. Its 36 cuts carry 4.45 mA at our limit, so at least three crossings must share a
+  tap's current. The tap strap meets one every 37.8 um down its length, and it is far less
+  resistive than a Metal5 strap, so the current spreads over many of them. The
+  electromigration script checks the first ones below each pin.
+- Each milliwatt of workload power adds 0.21 mA to a tap at 1.25 times. One crossing alone
+  could carry a tap's current up to about 21 mW of workload power, and three up to about
+  64 mW.
+- A Metal4 strap meets a 4 um Metal5 strap of its rail through 16 Via4 cuts, which carry
+  115 uA at our limit. Each such crossing serves the stacks of about five rails, some 70 uA.
+- A Metal1 rail reaches a Metal4 strap through a stack with two cuts a level, which carries
+  14.4 uA at our limit. The grid of the trial floorplan has 4,059 stacks a rail. The macros
+  draw their current through their Metal4 pins, so the stacks carry the cells' share,
+  about 56 mA a rail, or 13.9 uA a stack on average.
 
-Each milliwatt of workload power adds 0.21 mA to a tap at 1.25 times. One crossing alone
-holds a fifth up to about 27 mW and two crossings up to about 53 mW. If the measured power
-passes 50 mW, or the electromigration script finds the first crossings over the limit, the
-Metal5 straps near the taps are widened. Under an 8 um strap a Metal1 rail has about 16 cuts
-a level in its via stack. They carry 115 uA at our limit, several times the mean stack
-current of about 15 uA at 1.25 times the estimate.
+The stacks are the weak point of the grid. Their mean current is within 4% of our limit at
+the assumed power, and the lane band draws more than the mean, so stacks there are expected
+to pass the limit unless the measured power is well below 60 mW. If the electromigration
+script finds stacks over the limit, the Metal4 straps are widened, since a wider strap takes
+more cuts a level.
 
 Port budgets
 ------------
@@ -597,6 +719,11 @@ the load enable of the output register and the select of the skid buffer, a mux 
 tree well inside 3.77 ns. ``tap_tdo`` has half a period because the TAP drives it on the
 falling edge of ``test_clk``.
 
+The TAP and scan budget holds for the scan ports in shift mode. In the functional, capture
+and MBIST constraints, ``scan_in``, ``scan_out`` and the three resets are bounded by one core
+period (8.51 ns) instead, because the scan ports carry data only while shifting and the
+resets are released through synchronizers.
+
 SRAM pins
 ~~~~~~~~~
 
@@ -650,63 +777,164 @@ where registers drive them.
 Clock tree
 ----------
 
+The layout flow ends at placement in this milestone, so the tree below is the plan for the
+clock tree stage and nothing of it is built yet.
+
 ``core_clk`` enters at the south-west corner pin. The ``clock_mux`` that selects
 ``test_clk`` in shift is placed next to the pin, at the root of the core tree, and the
 ``clock_gate`` cells follow it. The trunk runs on double-width, double-spaced upper metal,
 north up the west lane to the channel, east along the middle of the channel on Metal5 to the
-centre of the field, and then north across the upper bank row to the lane band. Metal1 to
-Metal4 are blocked over the bank row, so that leg runs on TopMetal1 between two grid straps.
-The tree builder works below the two ends of the trunk. The channel end serves the macro
-clock pins and the registers at them, and the lane end serves the correlator and the rest of
-the core.
+centre of the field, and then north across the upper bank row to the lane band. In the
+channel the trunk runs between the 4 um Metal5 grid straps, which leave 14.9 um between
+them. Metal1 to Metal4 are blocked over the bank row, so the northern leg runs on TopMetal1
+between two grid straps, 28.98 um apart. The tree builder works below the two ends of the
+trunk. The channel end serves the macro clock pins and the registers at them, and the lane
+end serves the correlator and the rest of the core.
 
 The targets are a skew of 0.6 ns over every sink, macro clock pins (``A_CLK`` and
 ``A_BIST_CLK``) included, and an insertion delay of 3.0 ns, at every corner. Our own script
 measures both on the routed database. The macro pins and their registers hang off the same
 branch, because the hold figures above assume that their clocks arrive together.
 
-The ring tree is small and sits at the west edge with the ring node. Its ``clock_mux``
-selects ``test_clk`` whenever ``test_mode`` is high. The TAP runs on ``test_clk`` alone.
+The ring tree is small and sits at the west edge with the ring node and the ring pins. Its
+``clock_mux`` selects ``test_clk`` whenever ``test_mode`` is high. The TAP runs on
+``test_clk`` alone.
+
+Scan chains
+~~~~~~~~~~~
+
+At the floorplan each flop outside the TAP is replaced by its scan twin (sg13g2_dfrbp_1 by
+sg13g2_sdfrbp_1, and so on for sg13g2_dfrbp_2, sg13g2_dfrbpq_1 and sg13g2_dfrbpq_2), with
+its scan enable on ``scan_en``. The TAP's 48 flops stay as they are, because the TAP must
+work while the chains shift. That leaves 7,028 scan flops in the trial netlist.
+
+The chains are stitched after the main global placement, from the positions it gave the
+flops. The scan ports are fixed from the floorplan on, so the ends of the chains do not
+move after that.
+
+- Each flop belongs to the tree that its clock pin traces back to, through buffers, clock
+  gates and the clock muxes. A flop that reaches ``ring_clk`` is on the ring tree, one that
+  reaches ``core_clk`` on the core tree, and the rest reach ``test_clk`` alone (the TAP reset
+  synchronizer).
+- The core tree's flops come first, then the ring tree's, then those on ``test_clk``. Each
+  group is ordered along a Hilbert curve over 15 um bins of the die, so flops that are near
+  in the order are near on the die and the order steps around the macros. A serpentine order
+  crossed the bank field with hops of 1.7 mm.
+- The order is cut into eight chains whose lengths differ by at most one flop (878 and 879 in
+  the trial netlist).
+- A lockup latch (sg13g2_dllrq_1, open while the launching clock is low) is placed where a
+  chain passes from one tree to the next. That happens at most twice in the whole order.
+- A chain must not end on the first stage of a synchronizer, or its scan output would follow
+  a flop that samples an asynchronous input. Where it would, the nearest other flop of the
+  chain takes the last place.
+- Each chain starts at its ``scan_in`` port, after the port's input buffer where there is
+  one, and its last flop replaces the tie cell on ``scan_out``.
+
+The flow writes the chain order to its reports for the pattern generator.
 
 Sizes
 -----
 
-The cell counts below are estimates at 16 lanes. The trial synthesis replaces them.
+The table gives the cells of each unit instance in the trial synthesis at the slow corner,
+with the synthesis script as committed and ``LANES`` = 16, next to the plan's estimate. The
+registers and macros are among the cells. A later synthesis run replaces the counts, which
+the synthesis writes per unit instance in the same form.
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
+   * - unit instance (module)
+     - estimate
      - cells
-   * - ``input_stage``
+     - registers
+     - macros
+   * - ``u_input`` (``input_stage``)
      - 600
-   * - ``sample_buffer``
+     - 491
+     - 125
+     -
+   * - ``u_buffer`` (``sample_buffer``)
      - 1,800
-   * - ``correlator``
+     - 3,173
+     - 858
+     - 8
+   * - ``u_correlator`` (``correlator``)
      - 13,500
-   * - ``ml_search``
+     - 18,882
+     - 2,277
+     - 1
+   * - ``u_search`` (``ml_search``)
      - 4,800
-   * - ``interpolator``
-     - 3,000
-   * - ``trellis``
-     - 4,700
-   * - ``timing_detector``
-     - 1,000
-   * - ``output_queue``
+     - 12,456
+     - 1,407
+     -
+   * - ``u_control`` (``burst_control``)
+     -
+     - 718
+     - 188
+     -
+   * - ``u_refinement`` (``refinement`` with ``interpolator``, ``trellis`` and
+       ``timing_detector``)
+     - 8,700
+     - 21,201
+     - 1,560
+     -
+   * - ``u_output`` (``output_queue``)
      - 700
-   * - ``ring_node``, ``register_file``
+     - 1,197
+     - 287
+     - 2
+   * - ``u_ring`` (``ring_node``)
+     - 1,500 with ``u_registers``
+     - 436
+     - 110
+     -
+   * - ``u_registers`` (``register_file``)
+     -
+     - 453
+     - 108
+     -
+   * - ``u_mbist`` (``mbist``)
      - 1,500
-   * - ``mbist``
-     - 1,500
-   * - ``tap``
-     - 300
-   * - wrappers
+     - 588
      - 100
+     -
+   * - ``u_tap`` (``tap``)
+     - 300
+     - 237
+     - 48
+     -
+   * - clock muxes and synchronizers at the top (``clock_mux``, ``reset_sync``,
+       ``sync_cell``)
+     - 100
+     - 11
+     - 8
+     -
+   * - top-level logic
+     -
+     - 409
+     -
+     -
    * - total
      - 33,500
+     - 60,252
+     - 7,076
+     - 11
 
-The correlator and the search scale with ``LANES``. At 20 and 24 lanes they grow by about a
-quarter and a half, to about 38,100 and 42,700 cells in all. ``LANES`` is set after the
-trial synthesis to the value among 16, 20 and 24 whose count is nearest 31,000 cells. The
-estimate points to 16 and is 8% above the target. For 31,000 cells the outline table above
-spans an average of 16 to 25 um2 a cell.
+The estimate's 100 cells of wrappers also covered the SRAM wrappers and clock gates, which
+the trial counts inside their units.
+
+The count is 1.8 times the estimate and about twice the 31,000 cells that the plan aimed at.
+Most of the difference lies in three units:
+
+- The trellis has about 14,700 cells against 4,700. It has 16-bit path metrics and 32
+  branch adders as the Trellis section defines them, and a register exchange of 512 flops.
+- The search has 12,456 against 4,800, for the per-lane magnitudes, a compare tree over
+  20-bit magnitudes and the noise sum.
+- The correlator has 18,882 against 13,500.
+
+The same script gives 64,015 cells for the whole design at 20 lanes and 70,768 at 24.
+``LANES`` stays at 16, the value among 16, 20 and 24 whose count is nearest 31,000. The
+locked ceiling on the synthesized size is 62,000 cells. The trial is 1,748 cells (2.8%)
+under it, and both larger lane counts are over it. The outline grows with the cell area
+accordingly, to the 2,219.04 x 1,387.26 um core of the floorplan table.

@@ -9,7 +9,7 @@ PATTERN_SAMPLES = 128
 CAPTURE_LIMIT = 4096
 SYNC_SYMBOLS = 64
 SURVIVOR_LENGTH = 32
-LOOP_LATENCY = 9
+LOOP_LATENCY = 11
 INDEX_STEP = (4, 5)
 
 COS = [int(math.floor(31 * math.cos(math.pi * alpha / 16) + 0.5)) for alpha in range(32)]

@@ -81,51 +81,44 @@ module interpolator (
   end
 
   // FARROW COEFFICIENTS
-  typedef struct packed {
-    logic signed [10:0] w3;
-    logic signed [11:0] w2;
-    logic signed [11:0] w1;
-    logic signed [10:0] w0;
-  } coefficients_t;
+  // Six times the cubic Lagrange coefficients, in the taps' time order t0 to t3.
+  logic signed [12:0] tap_0;
+  logic signed [12:0] tap_1;
+  logic signed [12:0] tap_2;
+  logic signed [12:0] tap_3;
+  logic signed [12:0] w3_full;
+  logic signed [12:0] w2_full;
+  logic signed [12:0] w1_full;
+  logic signed [12:0] w0_full;
 
-  function automatic coefficients_t coefficients(input logic signed [7:0] t0, t1, t2, t3);
-    logic signed [12:0] x0;
-    logic signed [12:0] x1;
-    logic signed [12:0] x2;
-    logic signed [12:0] x3;
-    logic signed [12:0] w3;
-    logic signed [12:0] w2;
-    logic signed [12:0] w1;
-    logic signed [12:0] w0;
-    x0 = 13'(t0);
-    x1 = 13'(t1);
-    x2 = 13'(t2);
-    x3 = 13'(t3);
-    w3 = x3 - x0 + 13'sd3 * (x1 - x2);
-    w2 = 13'sd3 * (x0 + x2 - 13'sd2 * x1);
-    w1 = 13'sd6 * x2 - 13'sd2 * x0 - 13'sd3 * x1 - x3;
-    w0 = 13'sd6 * x1;
-    coefficients.w3 = w3[10:0];
-    coefficients.w2 = w2[11:0];
-    coefficients.w1 = w1[11:0];
-    coefficients.w0 = w0[10:0];
+  assign tap_0   = 13'($signed(pass_taps[3]));
+  assign tap_1   = 13'($signed(pass_taps[2]));
+  assign tap_2   = 13'($signed(pass_taps[1]));
+  assign tap_3   = 13'($signed(pass_taps[0]));
+  assign w3_full = tap_3 - tap_0 + 13'sd3 * (tap_1 - tap_2);
+  assign w2_full = 13'sd3 * (tap_0 + tap_2 - 13'sd2 * tap_1);
+  assign w1_full = 13'sd6 * tap_2 - 13'sd2 * tap_0 - 13'sd3 * tap_1 - tap_3;
+  assign w0_full = 13'sd6 * tap_1;
+
+  // A Horner step takes two stages, the product and then the sum, because a multiply and an add
+  // together miss the period. Only the product bits above the fraction are kept, which rounds down
+  // as the shift by 8 does.
+  function automatic logic signed [13:0] scaled(input logic signed [12:0] value, input logic [7:0] mu);
+    logic signed [21:0] value_wide;
+    logic signed [21:0] mu_wide;
+    logic signed [21:0] product;
+    value_wide = {{9{value[12]}}, value};
+    mu_wide    = {14'd0, mu};
+    product    = value_wide * mu_wide;
+    scaled     = product[21:8];
   endfunction
 
-  // One Horner step. Adding the next coefficient above the fraction bits before the shift
-  // gives the same floor as shifting first and adding after.
-  function automatic logic signed [13:0] horner(input logic signed [12:0] value,
-                                                input logic [7:0] mu,
-                                                input logic signed [11:0] coefficient);
-    logic signed [22:0] sum;
-    sum = 23'(value) * 23'($signed({1'b0, mu})) + (23'(coefficient) <<< 8);
-    horner = sum[21:8];
-  endfunction
-
-  // STAGE 1
-  coefficients_t coefficients_1;
-  logic [7:0]    mu_1;
-  logic          valid_1;
-  logic          part_1;
+  // STAGE 1 COEFFICIENTS
+  logic signed [10:0] w3_1;
+  logic signed [11:0] w2_1;
+  logic signed [11:0] w1_1;
+  logic signed [10:0] w0_1;
+  logic [7:0]         mu_1;
 
   always_ff @(posedge clk) begin
     if (advance && window_valid) begin
@@ -136,95 +129,124 @@ module interpolator (
       last_offset <= offset;
     end
     if (advance && (window_valid || second_pass)) begin
-      coefficients_1 <= coefficients(pass_taps[3], pass_taps[2], pass_taps[1], pass_taps[0]);
+      w3_1 <= w3_full[10:0];
+      w2_1 <= w2_full[11:0];
+      w1_1 <= w1_full[11:0];
+      w0_1 <= w0_full[10:0];
     end
   end
 
-  // STAGE 2
-  logic signed [12:0] sum_2;
+  // STAGE VALIDS
+  // Bit n of each belongs to stage n: its valid, and whether it holds the Q pass.
+  logic [6:1] stage_valid;
+  logic [6:1] stage_part;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid       <= '0;
+      stage_part        <= '0;
+      interpolant_valid <= 1'b0;
+      interpolant_part  <= 1'b0;
+    end else if (start) begin
+      stage_valid       <= '0;
+      interpolant_valid <= 1'b0;
+    end else if (advance) begin
+      stage_valid       <= {stage_valid[5:1], window_valid || second_pass};
+      stage_part        <= {stage_part[5:1], second_pass};
+      interpolant_valid <= stage_valid[6];
+      interpolant_part  <= stage_part[6];
+    end
+  end
+
+  // STAGE 2 PRODUCT
+  logic signed [13:0] product_2;
+  logic signed [11:0] w2_2;
   logic signed [11:0] w1_2;
   logic signed [10:0] w0_2;
   logic [7:0]         mu_2;
-  logic               valid_2;
-  logic               part_2;
-  logic signed [13:0] horner_2;
-
-  assign horner_2 = horner(13'(coefficients_1.w3), mu_1, coefficients_1.w2);
 
   always_ff @(posedge clk) begin
-    if (advance && valid_1) begin
-      sum_2 <= horner_2[12:0];
-      w1_2  <= coefficients_1.w1;
-      w0_2  <= coefficients_1.w0;
-      mu_2  <= mu_1;
+    if (advance && stage_valid[1]) begin
+      product_2 <= scaled(13'(w3_1), mu_1);
+      w2_2      <= w2_1;
+      w1_2      <= w1_1;
+      w0_2      <= w0_1;
+      mu_2      <= mu_1;
     end
   end
 
-  // STAGE 3
+  // STAGE 3 SUM
   logic signed [12:0] sum_3;
+  logic signed [11:0] w1_3;
   logic signed [10:0] w0_3;
   logic [7:0]         mu_3;
-  logic               valid_3;
-  logic               part_3;
-  logic signed [13:0] horner_3;
-
-  assign horner_3 = horner(sum_2, mu_2, w1_2);
 
   always_ff @(posedge clk) begin
-    if (advance && valid_2) begin
-      sum_3 <= horner_3[12:0];
+    if (advance && stage_valid[2]) begin
+      sum_3 <= 13'(product_2 + 14'(w2_2));
+      w1_3  <= w1_2;
       w0_3  <= w0_2;
       mu_3  <= mu_2;
     end
   end
 
-  // STAGE 4
-  function automatic logic signed [9:0] clamp_half(input logic signed [13:0] value);
-    logic signed [12:0] half;
-    half = value[13:1];
-    if (half > 13'sd511) begin
-      clamp_half = 10'sd511;
-    end else if (half < -13'sd512) begin
-      clamp_half = -10'sd512;
-    end else begin
-      clamp_half = half[9:0];
-    end
-  endfunction
+  // STAGE 4 PRODUCT
+  logic signed [13:0] product_4;
+  logic signed [11:0] w1_4;
+  logic signed [10:0] w0_4;
+  logic [7:0]         mu_4;
 
   always_ff @(posedge clk) begin
-    if (advance && valid_3) begin
-      interpolant <= clamp_half(horner(sum_3, mu_3, 12'(w0_3)));
+    if (advance && stage_valid[3]) begin
+      product_4 <= scaled(sum_3, mu_3);
+      w1_4      <= w1_3;
+      w0_4      <= w0_3;
+      mu_4      <= mu_3;
     end
   end
 
-  // STAGE VALIDS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_1           <= 1'b0;
-      valid_2           <= 1'b0;
-      valid_3           <= 1'b0;
-      interpolant_valid <= 1'b0;
-      part_1            <= 1'b0;
-      part_2            <= 1'b0;
-      part_3            <= 1'b0;
-      interpolant_part  <= 1'b0;
-    end else if (start) begin
-      valid_1           <= 1'b0;
-      valid_2           <= 1'b0;
-      valid_3           <= 1'b0;
-      interpolant_valid <= 1'b0;
-    end else if (advance) begin
-      valid_1           <= window_valid || second_pass;
-      valid_2           <= valid_1;
-      valid_3           <= valid_2;
-      interpolant_valid <= valid_3;
-      part_1            <= second_pass;
-      part_2            <= part_1;
-      part_3            <= part_2;
-      interpolant_part  <= part_3;
+  // STAGE 5 SUM
+  logic signed [12:0] sum_5;
+  logic signed [10:0] w0_5;
+  logic [7:0]         mu_5;
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid[4]) begin
+      sum_5 <= 13'(product_4 + 14'(w1_4));
+      w0_5  <= w0_4;
+      mu_5  <= mu_4;
     end
   end
 
-  assign empty = !(window_valid || second_pass || valid_1 || valid_2 || valid_3 || interpolant_valid);
+  // STAGE 6 PRODUCT
+  logic signed [13:0] product_6;
+  logic signed [10:0] w0_6;
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid[5]) begin
+      product_6 <= scaled(sum_5, mu_5);
+      w0_6      <= w0_5;
+    end
+  end
+
+  // STAGE 7 SUM AND HALF
+  // z needs no clamp to -512 to 511. With taps of -128 to 127 the cubic's overshoot keeps it
+  // between -483 and 477, floors included, so the clamp would never act and is left out.
+  logic signed [13:0] sum_7;
+  logic signed [12:0] half_7;
+
+  assign sum_7  = product_6 + 14'(w0_6);
+  assign half_7 = sum_7[13:1];
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid[6]) begin
+      interpolant <= half_7[9:0];
+    end
+  end
+
+  a_interpolant_range: assert property (@(posedge clk) disable iff (!rst_n)
+    advance && stage_valid[6] |-> half_7 >= -13'sd512 && half_7 <= 13'sd511);
+
+  assign empty = !(window_valid || second_pass || (|stage_valid) || interpolant_valid);
 
 endmodule

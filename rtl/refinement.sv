@@ -34,8 +34,9 @@ module refinement (
   state_t state;
   logic   gated_clk;
   logic   clock_enable;
+  logic   unit_start;                            // restart of the units, a cycle after the burst's start
 
-  assign clock_enable = start || clear || (state != IDLE);
+  assign clock_enable = start || clear || unit_start || (state != IDLE);
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -47,13 +48,21 @@ module refinement (
   // CONTROL
   // The pipeline moves with each accepted sample, so the loop latency counts in samples whatever
   // the input rate. After the last sample it moves every cycle until the survivors are flushed.
+  // The flush starts a cycle after the pipeline runs empty, from a register, because its enable
+  // reaches every survivor bit. Only the last sample enters the pipeline in the drain, in its first
+  // cycle, so once empty it stays empty.
   logic       begin_burst;
+  logic       accept;
   logic       advance;
+  logic [3:0] advance_copy;                      // control and derotation, interpolator, trellis, loop
+  logic       entry_valid;                       // the advance carries the registered sample
   logic       flush;
+  logic       drained;                           // the pipeline was empty in the cycle before, in the drain
   logic [4:0] flush_steps;
   logic [4:0] flush_symbols;
   logic       finished;
   logic       sample_phase;
+  logic       index_phase;
 
   logic       restart;
   logic       interpolator_empty;
@@ -65,23 +74,26 @@ module refinement (
   assign begin_burst  = start && (state == IDLE);
   assign restart      = begin_burst || clear;
   assign sample_ready = (state == RUN);
-  assign advance      = (state == RUN) ? sample_valid : (state == DRAIN);
-  assign flush        = (state == DRAIN) && interpolator_empty && derotation_empty && trellis_empty
-                     && (flush_steps != 5'(SURVIVOR_LENGTH - 1));
+  assign accept       = (state == RUN) && sample_valid;
+  assign flush        = (state == DRAIN) && drained && (flush_steps != 5'(SURVIVOR_LENGTH - 1));
   assign busy         = (state != IDLE);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
+      drained     <= 1'b0;
       flush_steps <= '0;
       finished    <= 1'b0;
       done        <= 1'b0;
     end else if (clear) begin
       state       <= IDLE;
+      drained     <= 1'b0;
       flush_steps <= '0;
       finished    <= 1'b0;
       done        <= 1'b0;
     end else begin
+      drained  <= (state == DRAIN) && !entry_valid && interpolator_empty && derotation_empty
+               && trellis_empty;
       finished <= 1'b0;
       done     <= finished;
       case (state)
@@ -92,7 +104,7 @@ module refinement (
           end
         end
         RUN: begin
-          if (sample_valid && sample_last) begin
+          if (accept && sample_last) begin
             state <= DRAIN;
           end
         end
@@ -114,9 +126,41 @@ module refinement (
     end
   end
 
+  // ENTRY
+  // An accepted sample is registered before it enters the pipeline, so that the advance, which
+  // enables nearly every register of the refinement, comes from registers. Each unit has its own
+  // copy of it. The units' start is registered for the same reason, and still comes before the
+  // first advance, which follows the first sample by a cycle.
+  logic [15:0] entry_data;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_start   <= 1'b0;
+      advance_copy <= '0;
+      entry_valid  <= 1'b0;
+    end else if (clear) begin
+      unit_start   <= 1'b1;
+      advance_copy <= '0;
+      entry_valid  <= 1'b0;
+    end else begin
+      unit_start   <= begin_burst;
+      advance_copy <= {4{accept || ((state == DRAIN) && !done)}};
+      entry_valid  <= accept;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      entry_data <= sample_data;
+    end
+  end
+
+  assign advance = advance_copy[0];
+
   always_ff @(posedge gated_clk) begin
     if (begin_burst) begin
       sample_phase <= hypothesis[0];
+      index_phase  <= hypothesis[1];
     end
   end
 
@@ -130,11 +174,11 @@ module refinement (
   interpolator u_interpolator (
     .clk               (gated_clk),
     .rst_n             (rst_n),
-    .start             (restart),
+    .start             (unit_start),
     .sample_phase      (sample_phase),
-    .advance           (advance),
-    .sample_valid      ((state == RUN) && sample_valid),
-    .sample_data       (sample_data),
+    .advance           (advance_copy[1]),
+    .sample_valid      (entry_valid),
+    .sample_data       (entry_data),
     .offset            (offset),
     .empty             (interpolator_empty),
     .interpolant_valid (interpolant_valid),
@@ -144,31 +188,50 @@ module refinement (
   );
 
   // DEROTATION SCALE
-  // c' = c >> e with the smallest e that brings both parts into -63 to 63.
+  // c' = c >> e with the smallest e that brings both parts into -63 to 63. A part that fits at one
+  // shift fits at every larger one, and both always fit at 14, so the fifteen tests run side by
+  // side and the first shift that passes is picked one-hot.
   logic signed [6:0] scale_i;
   logic signed [6:0] scale_q;
+  logic [14:0]       fitting;
+  logic [14:0]       first_fit;
+  logic signed [6:0] shifted_i;
+  logic signed [6:0] shifted_q;
 
   function automatic logic fits(input logic signed [19:0] value);
     fits = (value <= 20'sd63) && (value >= -20'sd63);
   endfunction
 
+  always_comb begin
+    for (int shift = 0; shift < 15; shift++) begin
+      fitting[shift] = fits(peak_i >>> shift) && fits(peak_q >>> shift);
+    end
+    first_fit = fitting & ~{fitting[13:0], 1'b0};
+    shifted_i = '0;
+    shifted_q = '0;
+    for (int shift = 0; shift < 15; shift++) begin
+      shifted_i = shifted_i | (7'(peak_i >>> shift) & {7{first_fit[shift]}});
+      shifted_q = shifted_q | (7'(peak_q >>> shift) & {7{first_fit[shift]}});
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (begin_burst) begin
-      for (int shift = 14; shift >= 0; shift--) begin
-        if (fits(peak_i >>> shift) && fits(peak_q >>> shift)) begin
-          scale_i <= 7'(peak_i >>> shift);
-          scale_q <= 7'(peak_q >>> shift);
-        end
-      end
+      scale_i <= shifted_i;
+      scale_q <= shifted_q;
     end
   end
 
   // DEROTATION
-  // zi arrives a sample before zq. Its products wait, and both sums are formed with zq's.
+  // zi arrives a sample before zq. Both sets of products are held, and the sums are formed in the
+  // stage after zq's products.
   logic signed [15:0] product_i;                 // z c'i
   logic signed [15:0] product_q;                 // z c'q
   logic signed [15:0] held_ii;                   // zi c'i
   logic signed [15:0] held_iq;                   // zi c'q
+  logic signed [15:0] held_qi;                   // zq c'i
+  logic signed [15:0] held_qq;                   // zq c'q
+  logic               held_valid;
   logic signed [9:0]  observation_i;
   logic signed [9:0]  observation_q;
   logic               observation_valid;
@@ -194,22 +257,29 @@ module refinement (
       held_iq <= product_q;
     end
     if (advance && interpolant_valid && interpolant_part) begin
-      observation_i <= clamp_observation(17'(held_ii) + 17'(product_q));
-      observation_q <= clamp_observation(17'(product_i) - 17'(held_iq));
+      held_qi <= product_i;
+      held_qq <= product_q;
+    end
+    if (advance && held_valid) begin
+      observation_i <= clamp_observation(17'(held_ii) + 17'(held_qq));
+      observation_q <= clamp_observation(17'(held_qi) - 17'(held_iq));
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      held_valid        <= 1'b0;
       observation_valid <= 1'b0;
     end else if (restart) begin
+      held_valid        <= 1'b0;
       observation_valid <= 1'b0;
     end else if (advance) begin
-      observation_valid <= interpolant_valid && interpolant_part;
+      held_valid        <= interpolant_valid && interpolant_part;
+      observation_valid <= held_valid;
     end
   end
 
-  assign derotation_empty = !observation_valid;
+  assign derotation_empty = !(held_valid || observation_valid);
 
   // TRELLIS
   logic       decision_valid;
@@ -222,9 +292,9 @@ module refinement (
   trellis u_trellis (
     .clk               (gated_clk),
     .rst_n             (rst_n),
-    .start             (restart),
-    .index_phase       (hypothesis[1]),
-    .advance           (advance),
+    .start             (unit_start),
+    .index_phase       (index_phase),
+    .advance           (advance_copy[2]),
     .observation_valid (observation_valid),
     .observation_i     (observation_i),
     .observation_q     (observation_q),
@@ -243,8 +313,8 @@ module refinement (
   timing_detector u_timing_detector (
     .clk               (gated_clk),
     .rst_n             (rst_n),
-    .start             (restart),
-    .advance           (advance),
+    .start             (unit_start),
+    .advance           (advance_copy[3]),
     .loop_kp           (loop_kp),
     .loop_ki           (loop_ki),
     .observation_valid (observation_valid),

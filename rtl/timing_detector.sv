@@ -18,9 +18,10 @@ module timing_detector (
 
   // OBSERVATION DELAY
   // The error of step k uses the observation of boundary k, one boundary older than the step's
-  // own. Holds loaded two samples apart keep it until the step's decision arrives.
-  logic [3:0]           observation_age;         // bit n: an observation came n + 1 samples ago
-  logic [2:0][1:0][9:0] held;
+  // own. Holds loaded two samples apart keep it until the step's decision arrives, eight samples
+  // after it.
+  logic [5:0]           observation_age;         // bit n: an observation came n + 1 samples ago
+  logic [3:0][1:0][9:0] held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,7 +29,7 @@ module timing_detector (
     end else if (start) begin
       observation_age <= '0;
     end else if (advance) begin
-      observation_age <= {observation_age[2:0], observation_valid};
+      observation_age <= {observation_age[4:0], observation_valid};
     end
   end
 
@@ -36,11 +37,10 @@ module timing_detector (
     if (advance && observation_valid) begin
       held[0] <= {observation_q, observation_i};
     end
-    if (advance && observation_age[1]) begin
-      held[1] <= held[0];
-    end
-    if (advance && observation_age[3]) begin
-      held[2] <= held[1];
+    for (int n = 1; n < 4; n++) begin
+      if (advance && observation_age[2 * n - 1]) begin
+        held[n] <= held[n - 1];
+      end
     end
   end
 
@@ -75,8 +75,8 @@ module timing_detector (
 
   always_ff @(posedge clk) begin
     if (advance && decision_valid) begin
-      sine_product   <= 15'(signed'(held[2][0])) * 15'(sine(decision_phase));
-      cosine_product <= 15'(signed'(held[2][1])) * 15'(sine(decision_phase + 5'd8));
+      sine_product   <= 15'(signed'(held[3][0])) * 15'(sine(decision_phase));
+      cosine_product <= 15'(signed'(held[3][1])) * 15'(sine(decision_phase + 5'd8));
       weight      <= 3'({1'b0, decision_code} + {1'b0, decision_previous} - 3'd3);
     end
   end
@@ -143,14 +143,12 @@ module timing_detector (
   always_ff @(posedge clk) begin
     if (start) begin
       accumulator <= '0;
-      offset      <= '0;
-    end else if (advance) begin
-      if (filter_valid) begin
-        accumulator <= saturate_12(18'(accumulator) + 18'(proportional) + 18'(integral));
-      end
-      offset <= accumulator[11:4];
+    end else if (advance && filter_valid) begin
+      accumulator <= saturate_12(18'(accumulator) + 18'(proportional) + 18'(integral));
     end
   end
+
+  assign offset = accumulator[11:4];
 
   // STAGE VALIDS
   // Step 0 has no boundary before it and leaves the loop alone.

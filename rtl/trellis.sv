@@ -1,4 +1,4 @@
-// Eight-state decision trellis with a one-cycle add-compare-select and register-exchange survivors.
+// Eight-state decision trellis with four shared add-compare-select units and register-exchange survivors.
 module trellis (
   input  logic              clk,
   input  logic              rst_n,
@@ -24,39 +24,59 @@ module trellis (
 
   // STAGE VALIDS
   logic projection_valid;
+  logic second_add;                              // the second group of the step is still to add
+  logic candidate_valid;
   logic choice_valid;                            // decisions of a step waiting for the exchange
   logic finalist_valid;
   logic finalist_flush;
+  logic candidate_second;
+  logic add_parity;                              // group of the next add: states of this parity
+  logic add_index;                               // index of the step of the next add
+  logic candidate_parity;
+  logic candidate_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       projection_valid <= 1'b0;
-      choice_valid <= 1'b0;
-      finalist_valid <= 1'b0;
-      finalist_flush <= 1'b0;
+      second_add       <= 1'b0;
+      candidate_valid  <= 1'b0;
+      candidate_second <= 1'b0;
+      choice_valid     <= 1'b0;
+      finalist_valid   <= 1'b0;
+      finalist_flush   <= 1'b0;
     end else if (start) begin
       projection_valid <= 1'b0;
-      choice_valid <= 1'b0;
-      finalist_valid <= 1'b0;
-      finalist_flush <= 1'b0;
+      second_add       <= 1'b0;
+      candidate_valid  <= 1'b0;
+      candidate_second <= 1'b0;
+      choice_valid     <= 1'b0;
+      finalist_valid   <= 1'b0;
+      finalist_flush   <= 1'b0;
     end else if (advance) begin
       projection_valid <= observation_valid;
-      choice_valid <= projection_valid;
-      finalist_valid <= choice_valid;
-      finalist_flush <= flush;
+      second_add       <= projection_valid;
+      candidate_valid  <= projection_valid || second_add;
+      candidate_second <= second_add;
+      choice_valid     <= candidate_valid && candidate_second;
+      finalist_valid   <= choice_valid;
+      finalist_flush   <= flush;
     end
   end
 
-  assign empty = !(projection_valid || choice_valid);
+  assign empty = !(projection_valid || second_add || candidate_valid || choice_valid);
 
   // PROJECTIONS
-  // Only P(0) to P(15) are stored. P(n + 16) = (-x) >> 5 is the complement of P(n) plus one when
+  // Only P(0) to P(15) are formed. P(n + 16) = (-x) >> 5 is the complement of P(n) plus one when
   // the five bits that P(n) shifted out were zero, and that one enters the adder as its carry.
+  // Each unit keeps P(v) and P(v + 8) of its state in the first group of the step (slot 0) and in
+  // the second (slot 1), and slot 1 moves to slot 0 when the first group is added, so the adders
+  // read a register with no select in front.
   logic signed [14:0] product_i [0:8];
   logic signed [14:0] product_q [0:8];
   logic signed [15:0] projection_sum [0:15];
-  logic signed [10:0] projection [0:15];
+  logic [15:0][10:0]  projection;
   logic [15:0]        projection_exact;
+  logic               lead_parity;               // parity of the first group of the next step
 
   always_comb begin
     for (int n = 0; n <= 8; n++) begin
@@ -67,126 +87,222 @@ module trellis (
       projection_sum[n]     = 16'(product_i[n]) + 16'(product_q[8 - n]);
       projection_sum[n + 8] = 16'(product_q[n]) - 16'(product_i[8 - n]);
     end
+    for (int n = 0; n < 16; n++) begin
+      projection[n]       = projection_sum[n][15:5];
+      projection_exact[n] = projection_sum[n][4:0] == 5'd0;
+    end
   end
+
+  logic [3:0][1:0][10:0] near;                   // P(v)
+  logic [3:0][1:0][10:0] far;                    // P(v + 8)
+  logic [3:0][1:0]       near_exact;
+  logic [3:0][1:0]       far_exact;
 
   always_ff @(posedge clk) begin
     if (advance && observation_valid) begin
-      for (int n = 0; n < 16; n++) begin
-        projection[n]       <= projection_sum[n][15:5];
-        projection_exact[n] <= projection_sum[n][4:0] == 5'd0;
+      for (int j = 0; j < 4; j++) begin
+        for (int g = 0; g < 2; g++) begin
+          near[j][g]       <= (lead_parity ^ g[0]) ? projection[2 * j + 1] : projection[2 * j];
+          far[j][g]        <= (lead_parity ^ g[0]) ? projection[2 * j + 9] : projection[2 * j + 8];
+          near_exact[j][g] <= (lead_parity ^ g[0]) ? projection_exact[2 * j + 1] : projection_exact[2 * j];
+          far_exact[j][g]  <= (lead_parity ^ g[0]) ? projection_exact[2 * j + 9] : projection_exact[2 * j + 8];
+        end
+      end
+    end else if (advance && projection_valid) begin
+      for (int j = 0; j < 4; j++) begin
+        near[j][0]       <= near[j][1];
+        far[j][0]        <= far[j][1];
+        near_exact[j][0] <= near_exact[j][1];
+        far_exact[j][0]  <= far_exact[j][1];
       end
     end
   end
 
-  // ADD COMPARE SELECT
-  // A state's label is its phase modulo 8, so each state keeps only the top two phase bits.
-  logic [7:0][15:0]     metric;
-  logic [7:0][1:0]      phase_high;
-  logic [7:0][1:0]      choice;                  // winning symbol code of each state
-  logic                 step_index;              // index of the step whose choices are held
-  logic                 next_index;
-  logic [7:0][3:0][1:0] branch_high;             // top phase bits each branch reaches next step
-
-  logic [7:0][15:0]     new_metric;
-  logic [7:0][1:0]      new_phase_high;
-  logic [7:0][1:0]      new_choice;
-  logic [7:0][3:0][1:0] next_branch_high;
-  logic [7:0][3:0][1:0] first_branch_high;
-
+  // TRELLIS TABLES
   // Index 0 reaches v from v - 4 with a step of 4a, index 1 from v - 2c - 1 with 5a.
   function automatic logic [2:0] source(input int v, input int c, input logic index);
     source = index ? 3'(v - 2 * c - 1) : 3'(v + 4);
   endfunction
 
-  // The phase reached is source + 8 high + step, and its top two bits are high plus those of
-  // source + step.
-  function automatic logic [1:0] reach(input int v, input int c, input logic index, input logic [1:0] high);
+  // The phase reached from u with code c is u + 8 high + step, and its top two bits are high plus
+  // those of u + step.
+  function automatic logic [1:0] lift(input int u, input int c, input logic index);
     logic [4:0] base;
-    base  = index ? 5'(int'(source(v, c, index)) + 10 * c - 15) : 5'(int'(source(v, c, index)) + 8 * c - 12);
-    reach = high + base[4:3];
+    base = index ? 5'(u + 10 * c - 15) : 5'(u + 8 * c - 12);
+    lift = base[4:3];
   endfunction
 
-  // The metrics and phases of a step are written at least two samples before the next step reads
-  // them, so the phase each branch reaches is prepared in between and kept out of the loop.
-  always_comb begin
-    for (int v = 0; v < 8; v++) begin
-      for (int c = 0; c < 4; c++) begin
-        next_branch_high[v][c]  = reach(v, c, next_index, phase_high[source(v, c, next_index)]);
-        first_branch_high[v][c] = reach(v, c, index_phase, 2'd0);
-      end
-    end
-  end
-
-  // Inside the loop a candidate wins on the sign of the difference alone. The candidates of one
-  // state never differ by 2^14 (a spread of 4096 at the start, and a few steps of branch metrics of
-  // at most 704 after), so this gives the same result as the wrapping comparison.
+  // A candidate wins on the sign of the difference alone, taken over the low 15 bits. The
+  // candidates of one state never differ by 2^14 (a spread of 4096 at the start, and a few steps of
+  // branch metrics of at most 704 after), so this gives the same result as the wrapping comparison.
   function automatic logic above(input logic [15:0] challenger, input logic [15:0] holder);
-    logic [15:0] difference;
-    difference = holder - challenger;
-    above = difference[15];
+    logic [14:0] difference;
+    difference = holder[14:0] - challenger[14:0];
+    above = difference[14];
   endfunction
 
+  // ADD COMPARE SELECT
+  // A step comes at most every second advance, so four units serve the eight states, one parity at
+  // each advance. The states of one parity take all their sources from one parity, and the group
+  // whose sources were selected first is added first, so every add finds its sources selected at
+  // the advance before. The adds of a group take one advance and the comparison and select the
+  // next. Unit j serves state 2 j + parity.
+  logic [7:0][15:0] metric;
+  logic [7:0][1:0]  phase_high;                  // a state's label is its phase modulo 8
+  logic [7:0][1:0]  choice;                      // winning symbol code of each state
+  logic             step_index;                  // index of the step whose choices are held
+
+  // ADDS
+  // Each unit has its own one-hot copy of the group and index of its add (bit 2 parity + index),
+  // because one shared pair of registers would drive every operand select of the trellis. The
+  // phase bits that each branch reaches come ready from the select at the advance before.
+  logic [3:0][3:0]       route;
+  logic [3:0][3:0][1:0]  branch_high;            // top phase bits that each adder's branch reaches
+  logic [3:0][3:0][15:0] candidate;
+  logic [3:0][3:0][1:0]  candidate_high;
+
+  logic [3:0][3:0][15:0] new_candidate;
+  logic                  next_parity;
+  logic                  next_index;
+  logic [3:0]            next_route;
+
   always_comb begin
-    for (int v = 0; v < 8; v++) begin
-      logic [3:0][15:0] candidate;
-      logic             upper;
-      logic             lower;
-      logic             high_wins;
-      logic [1:0]       winner;
-
+    for (int j = 0; j < 4; j++) begin
       for (int c = 0; c < 4; c++) begin
-        logic [1:0]         high;
-        logic [10:0]        operand;
-        logic               carry;
-        logic signed [15:0] branch;
+        logic [15:0] held;
+        logic [1:0]  high;
+        logic [10:0] operand;
+        logic        carry;
 
-        high    = branch_high[v][c];
-        operand = high[0] ? projection[v + 8] : projection[v];
-        carry   = high[0] ? projection_exact[v + 8] : projection_exact[v];
+        held = '0;
+        for (int r = 0; r < 4; r++) begin
+          held = held | (metric[source(2 * j + r / 2, c, 1'(r % 2))] & {16{route[j][r]}});
+        end
+
+        high    = branch_high[j][c];
+        operand = high[0] ? far[j][0] : near[j][0];
+        carry   = high[0] ? far_exact[j][0] : near_exact[j][0];
         if (high[1]) begin
           operand = ~operand;
         end else begin
           carry = 1'b0;
         end
-        branch = 16'($signed(operand));
 
-        candidate[c] = metric[source(v, c, next_index)] + branch + 16'(carry);
+        new_candidate[j][c] = held + 16'($signed(operand)) + 16'(carry);
       end
+    end
+  end
 
-      // All six comparisons run side by side, so only one sits behind the adders.
-      lower = above(candidate[1], candidate[0]);
-      upper = above(candidate[3], candidate[2]);
-      case ({upper, lower})
-        2'b00:   high_wins = above(candidate[2], candidate[0]);
-        2'b01:   high_wins = above(candidate[2], candidate[1]);
-        2'b10:   high_wins = above(candidate[3], candidate[0]);
-        default: high_wins = above(candidate[3], candidate[1]);
-      endcase
-      winner = high_wins ? {1'b1, upper} : {1'b0, lower};
+  // After the first group the second follows. After the second, the next step starts with the
+  // states whose sources were selected first: the first group's parity when the next step has
+  // index 0, the other parity when it has index 1.
+  assign next_parity = second_add ? add_parity ^ add_index : !add_parity;
+  assign next_index  = second_add ? !add_index : add_index;
+  assign next_route  = 4'(1 << {next_parity, next_index});
+  assign lead_parity = second_add ? next_parity : add_parity;
 
-      new_metric[v]     = candidate[winner];
-      new_phase_high[v] = branch_high[v][winner];
-      new_choice[v]     = winner;
+  always_ff @(posedge clk) begin
+    if (start) begin
+      add_parity <= 1'b0;
+      add_index  <= index_phase;
+      route      <= {4{4'(1 << int'(index_phase))}};
+    end else if (advance && (projection_valid || second_add)) begin
+      candidate        <= new_candidate;
+      candidate_high   <= branch_high;
+      candidate_parity <= add_parity;
+      candidate_index  <= add_index;
+      add_parity       <= next_parity;
+      add_index        <= next_index;
+      route            <= {4{next_route}};
+    end
+  end
+
+  // SELECT
+  // All six comparisons of a unit run side by side, so only one sits behind the registers. The
+  // result is that of the fixed order, pairs 0, 1 and 2, 3 first, ties to the lower code, and it
+  // is decoded to one select line for each code.
+  logic [3:0][15:0] unit_metric;
+  logic [3:0][1:0]  unit_high;
+  logic [3:0][1:0]  unit_choice;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic       upper;
+      logic       lower;
+      logic [3:0] beats;                         // bit 2 b + a: code 2 + b beats code a
+      logic [3:0] take;
+
+      lower = above(candidate[j][1], candidate[j][0]);
+      upper = above(candidate[j][3], candidate[j][2]);
+      for (int a = 0; a < 2; a++) begin
+        for (int b = 0; b < 2; b++) begin
+          beats[2 * b + a] = above(candidate[j][2 + b], candidate[j][a]);
+        end
+      end
+      take[0] = !lower && !beats[{upper, 1'b0}];
+      take[1] = lower && !beats[{upper, 1'b1}];
+      take[2] = !upper && beats[{1'b0, lower}];
+      take[3] = upper && beats[{1'b1, lower}];
+
+      unit_metric[j] = '0;
+      unit_high[j]   = '0;
+      for (int c = 0; c < 4; c++) begin
+        unit_metric[j] = unit_metric[j] | (candidate[j][c] & {16{take[c]}});
+        unit_high[j]   = unit_high[j] | (candidate_high[j][c] & {2{take[c]}});
+      end
+      unit_choice[j] = {take[3] || take[2], take[3] || take[1]};
+    end
+  end
+
+  // The first step starts from phase 0 in every state.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      metric     <= {{7{16'hF000}}, 16'h0000};
+      phase_high <= '0;
+    end else if (advance && candidate_valid) begin
+      for (int v = 0; v < 8; v++) begin
+        if (candidate_parity == v[0]) begin
+          metric[v]     <= unit_metric[v / 2];
+          phase_high[v] <= unit_high[v / 2];
+          choice[v]     <= unit_choice[v / 2];
+        end
+      end
+      if (candidate_second) begin
+        step_index <= candidate_index;
+      end
+    end
+  end
+
+  // BRANCH PHASES
+  // The adds of the next cycle take their sources from the group that is selected now, so their
+  // phase bits are formed from the select. The first add of a burst has no select before it and
+  // its sources are still at phase 0.
+  logic [3:0][3:0][1:0] next_branch_high;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < 4; c++) begin
+        next_branch_high[j][c] = '0;
+        for (int r = 0; r < 4; r++) begin
+          logic [2:0] origin;
+          logic [1:0] reached;
+          origin  = source(2 * j + r / 2, c, 1'(r % 2));
+          reached = (candidate_valid ? unit_high[origin / 2] : 2'd0) + lift(int'(origin), c, 1'(r % 2));
+          next_branch_high[j][c] = next_branch_high[j][c] | (reached & {2{next_route[r]}});
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      metric      <= {{7{16'hF000}}, 16'h0000};
-      phase_high  <= '0;
-      next_index  <= index_phase;
-      branch_high <= first_branch_high;
-    end else if (advance) begin
-      if (projection_valid) begin
-        metric     <= new_metric;
-        phase_high <= new_phase_high;
-        choice     <= new_choice;
-        step_index <= next_index;
-        next_index <= !next_index;
+      for (int j = 0; j < 4; j++) begin
+        for (int c = 0; c < 4; c++) begin
+          branch_high[j][c] <= lift(int'(source(2 * j, c, index_phase)), c, index_phase);
+        end
       end
-      if (choice_valid) begin
-        branch_high <= next_branch_high;
-      end
+    end else if (advance && (projection_valid || second_add || candidate_valid)) begin
+      branch_high <= next_branch_high;
     end
   end
 
@@ -194,74 +310,111 @@ module trellis (
   // The exchange runs a cycle behind the decisions, away from the loop. A flush step moves every
   // survivor along the index-0 branches, so the best survivor can be followed without decisions.
   logic [7:0][63:0] survivor;
+  logic [7:0][2:0]  origin;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      origin[v] = source(v, int'(choice[v]), step_index && !flush);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance && (choice_valid || flush)) begin
       for (int v = 0; v < 8; v++) begin
-        logic [2:0] origin;
-        origin = source(v, int'(choice[v]), step_index && !flush);
-        survivor[v] <= {survivor[origin][61:0], choice[v]};
+        survivor[v] <= {survivor[origin[v]][61:0], choice[v]};
       end
     end
   end
 
   // BEST STATE
-  // Wrapping comparison, ties to the lower state. The first two levels of the tree run in the
-  // cycle of the survivor exchange and the last one in the next.
+  // Wrapping comparison, ties to the lower state. Each half's best of four is found in the cycle of
+  // the survivor exchange, with the winners of its two pairs compared against each other in all
+  // four combinations at once, and the last comparison runs in the next cycle.
   function automatic logic larger(input logic [15:0] challenger, input logic [15:0] holder);
     logic [15:0] difference;
     difference = challenger - holder;
     larger = !difference[15] && (difference != 16'd0);
   endfunction
 
-  logic [3:0][2:0]  pair_state;
   logic [1:0][2:0]  half_state;
   logic [1:0][15:0] half_metric;
   logic [1:0][2:0]  finalist;
   logic [1:0][15:0] finalist_metric;
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      pair_state[n] = larger(metric[2 * n + 1], metric[2 * n]) ? 3'(2 * n + 1) : 3'(2 * n);
-    end
-    for (int n = 0; n < 2; n++) begin
-      half_state[n]  = larger(metric[pair_state[2 * n + 1]], metric[pair_state[2 * n]])
-                     ? pair_state[2 * n + 1] : pair_state[2 * n];
-      half_metric[n] = metric[half_state[n]];
+    for (int h = 0; h < 2; h++) begin
+      logic       low_odd;
+      logic       high_odd;
+      logic [3:0] beaten;                        // bit 2 b + a: state 4 h + 2 + b beats 4 h + a
+      logic [3:0] take;
+      low_odd  = larger(metric[4 * h + 1], metric[4 * h]);
+      high_odd = larger(metric[4 * h + 3], metric[4 * h + 2]);
+      for (int a = 0; a < 2; a++) begin
+        for (int b = 0; b < 2; b++) begin
+          beaten[2 * b + a] = larger(metric[4 * h + 2 + b], metric[4 * h + a]);
+        end
+      end
+      take[0] = !low_odd && !beaten[{high_odd, 1'b0}];
+      take[1] = low_odd && !beaten[{high_odd, 1'b1}];
+      take[2] = !high_odd && beaten[{1'b0, low_odd}];
+      take[3] = high_odd && beaten[{1'b1, low_odd}];
+
+      half_metric[h] = '0;
+      for (int n = 0; n < 4; n++) begin
+        half_metric[h] = half_metric[h] | (metric[4 * h + n] & {16{take[n]}});
+      end
+      half_state[h] = {1'(h), take[3] || take[2], take[3] || take[1]};
     end
   end
+
+  // The next step's first group overwrites its phases in this cycle, so the phases that the
+  // decisions need are kept for every state. The newest symbols are in the survivors.
+  logic [7:0][1:0] kept_high;
 
   always_ff @(posedge clk) begin
     if (advance && choice_valid) begin
       finalist        <= half_state;
       finalist_metric <= half_metric;
+      kept_high       <= phase_high;
     end
   end
 
   // DECISIONS
-  // After a flush step the best survivor of the last real step sits in state best ^ 4, then back.
-  logic [2:0] best;
-  logic [2:0] followed;
-  logic [2:0] selected;
-  logic [4:0] best_step;
-
-  assign best     = larger(finalist_metric[1], finalist_metric[0]) ? finalist[1] : finalist[0];
-  assign selected = finalist_flush ? followed : best;
+  // Both finalists' outputs are read while their metrics are compared, so the comparison only
+  // picks one of two. After a flush step the best survivor of the last real step sits in state
+  // best ^ 4, then back.
+  logic            later;                      // the second finalist is the best state
+  logic [2:0]      best;
+  logic [2:0]      followed;
+  logic [1:0][1:0] finalist_code;
+  logic [1:0][1:0] finalist_previous;
+  logic [1:0][4:0] finalist_phase;
+  logic [1:0][1:0] finalist_symbol;
 
   always_comb begin
-    logic signed [3:0] symbol;
-    symbol    = 4'sd2 * $signed({2'b0, choice[best]}) - 4'sd3;
-    best_step = step_index ? 5'(5 * symbol) : 5'(4 * symbol);
+    for (int h = 0; h < 2; h++) begin
+      logic signed [3:0] symbol;
+      logic [4:0]        step;
+      finalist_code[h]     = survivor[finalist[h]][1:0];
+      finalist_previous[h] = survivor[finalist[h]][3:2];
+      finalist_symbol[h]   = survivor[finalist[h]][63:62];
+      symbol               = 4'sd2 * $signed({2'b0, finalist_code[h]}) - 4'sd3;
+      step                 = step_index ? 5'(5 * symbol) : 5'(4 * symbol);
+      finalist_phase[h]    = {kept_high[finalist[h]], finalist[h]} - step;
+    end
   end
+
+  assign later = larger(finalist_metric[1], finalist_metric[0]);
+  assign best  = finalist[later];
 
   always_ff @(posedge clk) begin
     if (advance && (finalist_valid || finalist_flush)) begin
-      decision_code     <= choice[best];
-      decision_previous <= survivor[best][3:2];
-      decision_phase    <= {phase_high[best], best} - best_step;
-      symbol_code       <= survivor[selected][63:62];
+      decision_code     <= finalist_code[later];
+      decision_previous <= finalist_previous[later];
+      decision_phase    <= finalist_phase[later];
+      symbol_code       <= finalist_flush ? survivor[followed][63:62] : finalist_symbol[later];
       symbol_flush      <= finalist_flush;
-      followed          <= selected ^ 3'd4;
+      followed          <= (finalist_flush ? followed : best) ^ 3'd4;
     end
   end
 
