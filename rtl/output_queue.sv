@@ -124,7 +124,11 @@ module output_queue (
     if (word_write || partial_write || clear) begin
       packed_symbols <= '0;
     end else if (symbol_valid) begin
-      packed_symbols[2 * packed_count +: 2] <= symbol_code;
+      for (int n = 0; n < 15; n++) begin
+        if (packed_count == 4'(n)) begin
+          packed_symbols[2 * n +: 2] <= symbol_code;
+        end
+      end
     end
     if (trailer_valid) begin
       trailer_slot   <= write_slot;
