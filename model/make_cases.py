@@ -11,6 +11,7 @@ import burst
 
 LANES = 16
 SIGMA = 4.0
+EDGE_MARGIN = 0.01
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -23,6 +24,8 @@ class Plan:
     offset: Optional[float] = None
     amplitude: Optional[float] = None
     pattern_set: int = 0
+    threshold: int = 40
+    edge: bool = False           # noise redrawn until it sits just under its own threshold
 
 
 @dataclass
@@ -39,16 +42,23 @@ def full(length, *positions):
 
 CASES = [
     Case("single", 101,
-         "One burst in a full capture, with noise before the sync.",
-         [Plan(4096, 137, hypothesis=1, phase=1.1, offset=0.08, amplitude=90.0)]),
+         "One burst in a full capture, with noise before the sync, then a weak burst in a short "
+         "capture. The weak burst's correlation peak is small enough that the derotator scale "
+         "takes it with a shift of 7.",
+         [Plan(4096, 137, hypothesis=1, phase=1.1, offset=0.08, amplitude=90.0),
+          Plan(1500, 120, hypothesis=2, phase=1.2, offset=0.03, amplitude=8.0)]),
     Case("sustained", 102,
          "Back-to-back full captures at the peak rate, with every hypothesis and the first "
          "and last search positions. Its activity drives the power analysis.",
          [Plan(4096, 0, hypothesis=0), Plan(4096, 511, hypothesis=1), Plan(4096, 250, hypothesis=2),
           Plan(4096, 37, hypothesis=3), Plan(4096, 400, hypothesis=1)]),
     Case("noburst", 103,
-         "A noise-only capture gives a lone header, and the next capture is detected as usual.",
-         [Plan(4096), Plan(4096, 220)]),
+         "A noise-only capture gives a lone header, and the next capture is detected as usual. "
+         "A short noise capture follows whose detection statistic lies within 1% under the "
+         "threshold that the testbench writes before it, so that any error in a magnitude or "
+         "in the noise sum can flip the decision. The testbench rewrites set 1 over the ring "
+         "while that capture is searched with set 0.",
+         [Plan(4096), Plan(4096, 220), Plan(700, edge=True)]),
     Case("short_stale", 104,
          "A short noise capture lands in half A over the stale sync of capture 0 and must not be "
          "detected. The full capture after it arrives at the peak rate and must wait for a free half.",
@@ -88,6 +98,19 @@ def settle(plan, rng):
     return replace(plan, hypothesis=hypothesis, phase=phase, offset=offset, amplitude=amplitude)
 
 
+# EDGE OF THE THRESHOLD
+
+def edge_capture(plan, rng, sync, references):
+    # The threshold is the smallest that leaves the capture undetected.
+    while True:
+        real, imag, symbols = burst.capture(plan.length, rng, sync, sigma=SIGMA)
+        found = bsync_model.search(bsync_model.Capture(real, imag, plan.length, False), references)
+        value = 8 * found.magnitude * found.count
+        threshold = -(-value // found.total)
+        if threshold * found.total - value < EDGE_MARGIN * threshold * found.total and threshold < 256:
+            return real, imag, symbols, threshold
+
+
 # FILES
 
 def write_lines(path, lines):
@@ -98,15 +121,21 @@ def build(case, sync, pattern_sets):
     rng = np.random.default_rng(case.seed)
     plans = [settle(plan, rng) for plan in case.plans]
 
+    references = [bsync_model.unpack_set(words) for words in pattern_sets]
     stream = []
-    for plan in plans:
-        real, imag, _ = burst.capture(plan.length, rng, sync, plan.position, plan.hypothesis or 0,
-                                      plan.phase or 0.0, plan.offset or 0.0, plan.amplitude or 0.0,
-                                      SIGMA)
+    for number, plan in enumerate(plans):
+        if plan.edge:
+            real, imag, _, threshold = edge_capture(plan, rng, sync, references[plan.pattern_set])
+            plans[number] = plan = replace(plan, threshold=threshold)
+        else:
+            real, imag, _ = burst.capture(plan.length, rng, sync, plan.position,
+                                          plan.hypothesis or 0, plan.phase or 0.0,
+                                          plan.offset or 0.0, plan.amplitude or 0.0, SIGMA)
         data = burst.tdata(real, imag)
         stream += [(word, n == len(data) - 1) for n, word in enumerate(data)]
 
-    registers = [bsync_model.Registers(pattern_set=plan.pattern_set) for plan in plans]
+    registers = [bsync_model.Registers(threshold=plan.threshold, pattern_set=plan.pattern_set)
+                 for plan in plans]
     results = bsync_model.run(stream, pattern_sets, registers, LANES)
     words = [word for result in results for word in result.words]
 
@@ -119,6 +148,7 @@ def build(case, sync, pattern_sets):
                 ["%X%08X" % (2 * tuser + tlast, data) for tuser, tlast, data in words])
     counts = [len(stream), len(words), len(plans)] + [plan.length for plan in plans]
     write_lines(folder / "counts.hex", ["%08X" % count for count in counts])
+    write_lines(folder / "thresholds.hex", ["%02X" % plan.threshold for plan in plans])
     return plans, results
 
 
@@ -156,6 +186,9 @@ Every file is read with ``$readmemh``, one hex word per line and no comment line
      - 3 plus one per capture
      - 8 digits: input samples, expected words, captures, then the length of each capture
        as sent, dropped samples included
+   * - ``thresholds.hex``
+     - one per capture
+     - 2 digits, the ``THRESHOLD`` value of the capture's search
 
 Stimulus
 --------
@@ -171,7 +204,11 @@ Stimulus
   the references of set 0 rotated by one hypothesis (hypothesis h of set 1 is hypothesis
   (h + 1) mod 4 of set 0) in every case.
 - Registers keep their reset values (``THRESHOLD`` 40, ``LOOP`` KP 1 and KI 8), and
-  ``LANES`` = {lanes}. The pattern set of each search is given in the tables.
+  ``LANES`` = {lanes}, except where the tables give another threshold T. The pattern set of
+  each search is given in the tables.
+- An edge capture is noise only, redrawn until its statistic 8 m N / S (best magnitude m, N
+  candidates, magnitude sum S) lies less than {edge_percent:g}% under the smallest threshold T that
+  leaves it undetected. The testbench writes T into ``THRESHOLD`` before sending it.
 
 Expected output
 ---------------
@@ -197,7 +234,7 @@ def simple_table(rows):
 
 def case_entry(case, plans, results):
     rows = [["capture", "samples", "planted at", "planted hyp", "phase", "offset", "amplitude",
-             "set", "detected", "pos", "hyp", "payload", "d"]]
+             "set", "T", "detected", "pos", "hyp", "payload", "d"]]
     for number, (plan, result) in enumerate(zip(plans, results)):
         found = result.search
         planted = ["-"] * 5
@@ -207,7 +244,8 @@ def case_entry(case, plans, results):
         outcome = [str(int(found.detected)), str(found.position), str(found.hypothesis), "-", "-"]
         if found.detected:
             outcome[3:] = [str(len(result.refinement.payload)), str(result.refinement.offset)]
-        rows.append([str(number), str(plan.length)] + planted + [str(plan.pattern_set)] + outcome)
+        rows.append([str(number), str(plan.length)] + planted
+                    + [str(plan.pattern_set), str(plan.threshold)] + outcome)
 
     heading = [case.name, "~" * len(case.name), ""]
     text = textwrap.wrap("%s Generated by model/make_cases.py with seed %d." % (case.purpose, case.seed), 92)
@@ -220,7 +258,8 @@ def main():
     set1 = burst.reference_words(sync, order=(1, 2, 3, 0))
 
     readme = README_HEAD.format(sync_seed=burst.SYNC_SEED, sigma=SIGMA,
-                                ref_amplitude=burst.REFERENCE_AMPLITUDE, lanes=LANES).splitlines()
+                                ref_amplitude=burst.REFERENCE_AMPLITUDE, lanes=LANES,
+                                edge_percent=100 * EDGE_MARGIN).splitlines()
     for case in CASES:
         plans, results = build(case, sync, [set0, set1])
         readme += [""] + case_entry(case, plans, results)[:-1]

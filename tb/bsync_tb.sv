@@ -135,6 +135,7 @@ module bsync_tb;
   logic [31:0] count_words [MAX_CAPTURES + 3];
   logic [31:0] pattern_set0 [128];
   logic [31:0] pattern_set1 [128];
+  logic [7:0] capture_threshold [MAX_CAPTURES];
 
   string test_name;
   int sample_total;
@@ -778,9 +779,44 @@ module bsync_tb;
 
   // RUNS
 
+  // Bit 1 is read while the search of capture 0 runs and bit 2 once its header is out, which
+  // leaves the whole refinement of about 4,000 cycles before the trailer.
+  task automatic check_running_flags();
+    wait_sample(0, SEARCH_LAST_SAMPLE + 60);
+    ring_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0006);
+    while (headers_total < 1)
+      @(posedge core_clk);
+    ring_expect(REG_STATUS, 32'h0000_0004, 32'h0000_0004);
+    if (!packet_open || current_packet.capture != 0)
+      flag("the packet of capture 0 closed before STATUS was read during its refinement");
+  endtask
+
   task automatic run_single();
-    send_all(4);
+    int next;
+    next = 0;
+
+    // captures at the reset threshold
+    while (next < capture_total && capture_threshold[next] == THRESHOLD_RESET[7:0]) begin
+      send(next, 4);
+      next++;
+    end
+    if (expected_detected(0))
+      check_running_flags();
+
+    // captures with a threshold of their own, written while the block is idle
+    for (; next < capture_total; next++) begin
+      wait_idle();
+      ring_write(REG_THRESHOLD, 32'(capture_threshold[next]), STATUS_DONE);
+      send(next, 4);
+
+      // set 1 rewritten with its own words while set 0 is searched
+      wait_sample(next, SEARCH_LAST_SAMPLE);
+      load_set(1, 1'b0);
+      if (headers_total > next)
+        flag($sformatf("the search of capture %0d ended before the writes to set 1", next));
+    end
     wait_idle();
+    ring_expect(REG_STATUS, 32'h0, 32'h0000_0006);
   endtask
 
   task automatic run_sustained();
@@ -1134,6 +1170,9 @@ module bsync_tb;
     $readmemh({directory, "expected.hex"}, expected_words);
     $readmemh({directory, "pattern0.hex"}, pattern_set0);
     $readmemh({directory, "pattern1.hex"}, pattern_set1);
+    for (int c = 0; c < MAX_CAPTURES; c++)
+      capture_threshold[c] = THRESHOLD_RESET[7:0];
+    $readmemh({directory, "thresholds.hex"}, capture_threshold);
     sample_total = int'(count_words[0]);
     word_total = int'(count_words[1]);
     capture_total = int'(count_words[2]);
