@@ -49,3 +49,5 @@ tree) and there is no routing overflow or DRC count yet.
      - none run
      - 2229.12 x 1394.82
      - `refinement pipeline <refinement_pipeline.rst>`_
+
+The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_.

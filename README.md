@@ -36,8 +36,8 @@ stops at detailed placement in this milestone, so everything after it is still o
 | memory BIST | passes in simulation on the final netlist | passes on the RTL only (`test=mbist`) | bench |
 
 The bench passes all twelve runs in sign-off (`signoff run signoff/bsync.toml --only
-lock,design,bench`), and the mutants check passes its bars with nine survivors (see
-[runs](runs/README.rst)).
+lock,design,bench`), and the mutants check passes its bars (28 of 30 over all modules, 16 of
+20 in control logic) with six survivors that no port can show ([record](runs/bench_and_mutants.rst)).
 
 ## Status
 
