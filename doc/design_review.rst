@@ -137,8 +137,9 @@ Architecture
      - minor
      - A search takes 128 x 4 x ceil(512 / LANES) cycles (13,312 at 20 lanes, 11,264 at
        24). The count includes the macro edge, which makes 8 of the 9 cycles.
-     - ``test=sustained`` (first header within 16,448 cycles of sample 639). The 9-cycle
-       count is internal and has no check of its own, which is pending.
+     - ``test=sustained`` prints the first header's latency after sample 639 (16,455 cycles
+       in the RTL bench) but holds it to no bound. The 9-cycle count is internal and has no
+       check of its own. Both are pending.
    * - R15. The estimates of ``ml_search`` and ``sample_buffer`` were low, and the hold
        buffers at the macro pins were missing.
      - About 450 address and data pins at the macros need added delay for hold.
