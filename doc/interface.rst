@@ -322,7 +322,9 @@ Registers
 ---------
 
 All registers are 32 bits wide and live on ``core_clk``. A core reset sets them to their
-reset values. A ring reset leaves them as they are.
+reset values. A ring reset leaves them as they are. A write to a read-only register is
+ignored and answered with status 0. The pattern store is an SRAM, so a core reset leaves both
+pattern sets as they were.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +435,7 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 on ``test_clk`` with a 4-bit instruction register. Capture-IR
-loads 0001.
+loads 0001, and Test-Logic-Reset selects ``IDCODE``. TDO is driven only in the Shift states.
 
 .. list-table::
    :header-rows: 1

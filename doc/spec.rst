@@ -232,7 +232,7 @@ bank samples the first refinement read.
    * - 3, 4
      - compare tree
    * - 5
-     - running best and threshold
+     - running best
    * - 6
      - start address
    * - 7
@@ -240,7 +240,11 @@ bank samples the first refinement read.
    * - 8
      - macro clock edge
    * - 9
-     - spare
+     - spare, taken when an input write has the bank in that cycle
+
+The detection test forms its two products serially and decides 54 cycles after the last
+accumulation at 16 lanes (62 at 24). The first refinement read is issued before it, and a
+capture without detection drops the read and frees its half.
 
 Clocks, resets and test
 -----------------------
@@ -279,7 +283,10 @@ they stay low for a cycle after it. On a start the controller holds new captures
 capture is completed up to ``s_axis_tlast``), waits until the search, the refinement and the
 output queue are idle, and then runs. At the end, or on an abort, it sequences
 ``A_BIST_EN`` back to 0 and then clears the datapath as a core reset would, registers and
-the pattern store contents aside. The sequence number restarts at 0.
+the pattern store contents aside. The sequence number restarts at 0, and the overflow and
+detection counts are kept. An abort that comes while the controller still waits for the idle
+datapath only releases the held input, with no clear. A pattern access that meets a pending or
+running test waits until it ends.
 
 While ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are held low at every macro, after
 the last scanned register, so scan shift and capture never operate a macro.
