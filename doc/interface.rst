@@ -435,7 +435,7 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 on ``test_clk`` with a 4-bit instruction register. Capture-IR
-loads 0001, and Test-Logic-Reset selects ``IDCODE``. TDO is driven only in the Shift states.
+loads 0001, and Test-Logic-Reset selects ``IDCODE``. Outside the Shift states TDO is held low.
 
 .. list-table::
    :header-rows: 1
