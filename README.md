@@ -16,8 +16,9 @@ east pins.
 
 ## Targets
 
-Figures are from the runs named, all at commit 6019d1e or the run record given. The layout
-stops at detailed placement in this milestone, so everything after it is still open.
+Layout figures are from run place-3 at commit 6019d1e, whose RTL is unchanged since, and bench
+figures from commit b9b13cf. The layout stops at detailed placement in this milestone, so
+everything after it is still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
