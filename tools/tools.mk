@@ -51,3 +51,14 @@ define prove_equivalence
 	} > $(1)/job.yaml
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml
 endef
+
+# SIMULATION CHECKS
+# Runs start in four states from X, with no random initial values. The cell models' specify
+# blocks hold only zero delays and timing checks, so they are left out.
+SIMULATE_THREADS = 2
+simulate = $(SIMULATE) $(addprefix -f ,$(1)) --top $(2) --seed 1 -nospecify --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS)
+
+# CLOCK TREE
+# The router's tree builder trades skew for slack unless it is bounded. A bound of 0.3 ns leaves
+# room for the skew that routing adds under the 0.6 ns limit.
+export CLOCK_TREE_ARGS = -max_skew 0.3
