@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture equiv early bench mutants model-check check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds signoff picture equiv early bench mutants model-check check-floorplan ci clean FORCE
 
 TOP = bsync
 PLATFORM = ihp-sg13g2
@@ -93,7 +93,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 place: $(PLACED_DEF)
 
 $(STAMPS)/place.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_FRAGMENT) FORCE
-	$(call update_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_FRAGMENT) $(FLOW_CONFIG) $(call files_in,flow constraints),$(LAYOUT_VERSION) $(FLOW_HOME) $(FLOW_CORES))
+	$(call update_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_FRAGMENT) $(FLOW_CONFIG) $(filter-out $(LATER_STAGE_FILES),$(call files_in,flow constraints)),$(LAYOUT_VERSION) $(FLOW_HOME) $(FLOW_CORES))
 
 $(PLACED_DEF): $(STAMPS)/place.sha256
 	rm -rf $(FLOW_DIR)
@@ -101,6 +101,47 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 	$(FLOW) 3_place.odb.def 3_place.odb.v
 	mv $(FLOW_RESULTS)/3_place.odb.v $(PLACED_NETLIST)
 	mv $(FLOW_RESULTS)/3_place.odb.def $(PLACED_DEF)
+
+# CLOCK TREE, ROUTING AND GDS
+# Each stage starts from the database that the stage before it saved, and is redone with the
+# stages after it when the content of its own scripts or settings changes.
+CTS_FILES = flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl
+ROUTE_FILES = flow/global_route_layers.tcl
+LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/picture.tcl
+FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(abspath $(FLOW_RESULTS))/$(file))
+CTS_DB = $(FLOW_RESULTS)/4_cts.odb
+GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_DB = $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+gds: $(FINAL_GDS)
+
+$(STAMPS)/cts.sha256: $(PLACED_DEF) FORCE
+	$(call update_stamp,$(PLACED_DEF) $(CTS_FILES),$(CLOCK_TREE_ARGS))
+
+$(CTS_DB): $(STAMPS)/cts.sha256
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) $(FLOW_KEEP) cts
+
+$(STAMPS)/grt.sha256: $(CTS_DB) FORCE
+	$(call update_stamp,$(CTS_DB) $(ROUTE_FILES),)
+
+$(GRT_DB): $(STAMPS)/grt.sha256
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc grt
+
+$(ROUTE_DB): $(GRT_DB)
+	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc route
+
+# The final stage writes the DEF, the netlist and the merged GDS.
+$(FINAL_GDS): $(ROUTE_DB)
+	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc finish
+	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST)
 
 # PICTURE
 # The layout tool draws no pictures, so OpenROAD reads the placed DEF and draws it.
@@ -170,6 +211,27 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/mutants --only mutants
 	touch $@
 
+# FULL SIGN-OFF
+# The whole sign-off runs on the final layout in every mode, then our own checks on the same
+# layout. Each check runs even after an earlier one fails; the target fails if the sign-off
+# verdict is FAIL or an own check fails that signoff/pending does not list.
+SIGNOFF_DIR = $(CHECK_DIR)/signoff
+OWN_CHECKS = check-clocks check-em scan-sim reset-sim check-floorplan
+
+signoff: $(FINAL_GDS)
+	rm -f $(SIGNOFF_DIR).verdict
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee $(CHECK_DIR)/signoff.log || true; \
+	  tail -1 $(CHECK_DIR)/signoff.log > $(SIGNOFF_DIR).verdict
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR); then :; \
+	  elif grep -q "^$(TOP):own:$$check " signoff/pending; then echo "OPEN $$check (signoff/pending)"; \
+	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	cat $(SIGNOFF_DIR).verdict; \
+	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(SIGNOFF_DIR).verdict && test $$failed -eq 0
+
 # REFERENCE MODEL
 model-check:
 	python3 model/test_model.py
@@ -192,3 +254,129 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR) $(STAMPS)
+
+# SCAN AND RESET SIMULATION
+# Both checks take the netlist in SIM_NETLIST, the placed one unless another is named
+# (make scan-sim SIM_NETLIST=.../6_final.v). Each negative run puts faults into a copy of that
+# netlist and passes only when the check fails on exactly those faults.
+.PHONY: scan-sim scan-sim-negative reset-sim reset-sim-negative
+
+SIM_DIR = $(BUILD)/sim
+SIM_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base/scan_chains.txt
+CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+SCAN_TB = tb/macro_enable_watch.sv tb/scan_shift_tb.sv
+RESET_TB = tb/reset_x_tb.sv
+
+# Faults of the negative runs
+SCAN_FAULTS = --cut-chain 3:476 --skip-chain 5:400 --tie "u_correlator.u_reference.u_macro/A_MEN=1'b1"
+RESET_FAULTS = --unreset m_axis_tvalid --undrive ring_out_valid
+
+scan-sim: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
+	mkdir -p $(SIM_DIR)/scan
+	python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_NETLIST) -o $(SIM_DIR)/scan/chains.f
+	printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) $(SCAN_TB) > $(SIM_DIR)/scan/files.f
+	$(call simulate,$(SIM_DIR)/scan/files.f $(SIM_DIR)/scan/chains.f,scan_shift_tb) 2>&1 | tee $(SIM_DIR)/scan/sim.log
+	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan/sim.log
+
+scan-sim-negative: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
+	mkdir -p $(SIM_DIR)/scan-negative
+	python3 scripts/netlist_fault.py $(SIM_NETLIST) -o $(SIM_DIR)/scan-negative/$(TOP).v --chains $(SCAN_CHAIN_REPORT) $(SCAN_FAULTS)
+	python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_DIR)/scan-negative/$(TOP).v -o $(SIM_DIR)/scan-negative/chains.f
+	printf '%s\n' $(CELL_MODELS) $(SIM_DIR)/scan-negative/$(TOP).v $(SCAN_TB) > $(SIM_DIR)/scan-negative/files.f
+	if $(call simulate,$(SIM_DIR)/scan-negative/files.f $(SIM_DIR)/scan-negative/chains.f,scan_shift_tb) > $(SIM_DIR)/scan-negative/sim.log 2>&1; then \
+	  echo "scan shift passed on a faulty netlist"; exit 1; fi
+	grep -E '^(CHAIN|MACROS|ERROR|SCAN)' $(SIM_DIR)/scan-negative/sim.log
+	grep -q 'chain 3: [0-9]* of [0-9]* bits differ' $(SIM_DIR)/scan-negative/sim.log
+	length=$$(sed -n 's/^+chain_length_5=//p' $(SIM_DIR)/scan-negative/chains.f); \
+	  grep -q "chain 5: latency $$((length - 1)) cycles" $(SIM_DIR)/scan-negative/sim.log
+	grep -q 'u_correlator.u_reference.u_macro.* sees A_MEN=1' $(SIM_DIR)/scan-negative/sim.log
+	! grep -qE 'chain [012467]:' $(SIM_DIR)/scan-negative/sim.log
+	@echo "scan shift check failed on the faulty netlist, as expected"
+
+reset-sim: $(SIM_NETLIST)
+	mkdir -p $(SIM_DIR)/reset $(SIM_DIR)/reset-rtl
+	printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) $(RESET_TB) > $(SIM_DIR)/reset/files.f
+	$(call simulate,$(SIM_DIR)/reset/files.f,reset_x_tb) 2>&1 | tee $(SIM_DIR)/reset/sim.log
+	grep -q '^RESET X PASS' $(SIM_DIR)/reset/sim.log
+	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(RESET_TB) > $(SIM_DIR)/reset-rtl/files.f
+	$(call simulate,$(SIM_DIR)/reset-rtl/files.f,reset_x_tb) 2>&1 | tee $(SIM_DIR)/reset-rtl/sim.log
+	grep -q '^RESET X PASS' $(SIM_DIR)/reset-rtl/sim.log
+
+reset-sim-negative: $(SIM_NETLIST)
+	mkdir -p $(SIM_DIR)/reset-negative
+	python3 scripts/netlist_fault.py $(SIM_NETLIST) -o $(SIM_DIR)/reset-negative/$(TOP).v $(RESET_FAULTS)
+	printf '%s\n' $(CELL_MODELS) $(SIM_DIR)/reset-negative/$(TOP).v $(RESET_TB) > $(SIM_DIR)/reset-negative/files.f
+	if $(call simulate,$(SIM_DIR)/reset-negative/files.f,reset_x_tb) > $(SIM_DIR)/reset-negative/sim.log 2>&1; then \
+	  echo "four-state reset check passed on a faulty netlist"; exit 1; fi
+	grep -E '^(ERROR|RESET)' $(SIM_DIR)/reset-negative/sim.log
+	grep -q 'm_axis_tvalid is x in reset' $(SIM_DIR)/reset-negative/sim.log
+	grep -q 'ring_out_valid is z after reset' $(SIM_DIR)/reset-negative/sim.log
+	! grep -qE '(s_axis_tready|m_axis_tlast|m_axis_tuser|tap_tdo) is' $(SIM_DIR)/reset-negative/sim.log
+	@echo "four-state reset check failed on the faulty netlist, as expected"
+
+# CLOCK TREE CHECK
+# Insertion delay and skew of every clock at every sink, in the func mode, one corner for each
+# OpenROAD session. CLOCK_DEF can name the clock-tree DEF (4_cts.def) with
+# CLOCK_PARASITICS=placement, or a SPEF written elsewhere with CLOCK_PARASITICS=spef and
+# CLOCK_SPEF_slow and CLOCK_SPEF_fast.
+.PHONY: check-clocks check-clocks-negative
+
+CLOCK_CHECK_DIR = $(CHECK_DIR)/clocks
+CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_PARASITICS ?= extract
+CLOCK_CORNERS = slow fast
+CLOCK_SDC = constraints/func.sdc
+CLOCK_NAMES = core_clk ring_clk test_clk
+CLOCK_MAX_INSERTION = 3.0
+CLOCK_MAX_SKEW = 0.6
+CLOCK_MAX_UNANNOTATED = 10
+CLOCK_THREADS = 2
+CLOCK_LIBERTY_slow = $(LIBERTY_SLOW)
+CLOCK_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+# The kit's extraction rules are nominal. The slow corner takes RC 11% high and the fast one 11%
+# low, about the spread of the RC corners in sign-off timing.
+CLOCK_RC_FACTOR_slow = 1.11
+CLOCK_RC_FACTOR_fast = 0.89
+
+# $(1) corner, $(2) report, $(3) DEF, then extra settings
+check_clocks = CLOCK_CORNER=$(1) CLOCK_REPORT=$(2) CLOCK_DEF=$(3) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+  CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CLOCK_LIBERTY="$(CLOCK_LIBERTY_$(1))" CLOCK_SDC=$(CLOCK_SDC) \
+  CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_RC_FACTOR=$(CLOCK_RC_FACTOR_$(1)) \
+  CLOCK_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_NAMES="$(CLOCK_NAMES)" \
+  CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+  CLOCK_MAX_UNANNOTATED=$(CLOCK_MAX_UNANNOTATED) $(4) \
+  openroad -exit -no_splash -threads $(CLOCK_THREADS) scripts/check_clocks.tcl > $(basename $(2)).log 2>&1
+
+# Both corners run even when the first fails.
+check-clocks:
+	mkdir -p $(CLOCK_CHECK_DIR)
+	@failed=0; \
+	$(foreach corner,$(CLOCK_CORNERS), \
+	  echo "== clocks at the $(corner) corner, $(CLOCK_DEF)"; \
+	  $(call check_clocks,$(corner),$(CLOCK_CHECK_DIR)/$(corner).rpt,$(CLOCK_DEF)) || failed=1; \
+	  sed -n '/^clock /,/^$$/p;/^error/p;/^verdict/p' $(CLOCK_CHECK_DIR)/$(corner).rpt || failed=1;) \
+	test $$failed -eq 0
+
+# Each faulty run must fail for its own reason: a limit far below the measured skew, a DEF in
+# which one flop's clock pin is cut from its net, and a DEF that is missing.
+CLOCK_NEGATIVE_DIR = $(CLOCK_CHECK_DIR)/negative
+
+check-clocks-negative:
+	mkdir -p $(CLOCK_NEGATIVE_DIR)
+	rm -f $(CLOCK_NEGATIVE_DIR)/*
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/tight.rpt,$(CLOCK_DEF),CLOCK_MAX_SKEW=0.001) || status=$$?; \
+	  test $$status -eq 1
+	grep -q 'FAIL skew' $(CLOCK_NEGATIVE_DIR)/tight.rpt
+	sed -E '0,/\( [^ ]+\$$_[^ ]* CLK \)/s/\( [^ ]+\$$_[^ ]* CLK \)//' $(CLOCK_DEF) > $(CLOCK_NEGATIVE_DIR)/cut.def
+	! cmp -s $(CLOCK_DEF) $(CLOCK_NEGATIVE_DIR)/cut.def
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/cut.rpt,$(CLOCK_NEGATIVE_DIR)/cut.def) || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^sinks without a clock 1,' $(CLOCK_NEGATIVE_DIR)/cut.rpt
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/missing.rpt,$(CLOCK_NEGATIVE_DIR)/missing.def) || status=$$?; \
+	  test $$status -eq 2
+	grep -q '^error: cannot read def' $(CLOCK_NEGATIVE_DIR)/missing.rpt
+	@echo "clock check failed on each faulty input, as expected"

@@ -49,3 +49,26 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 # TopMetal2 belongs to the chip grid.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# CLOCK TREE
+# Timing repair after the tree runs in POST_CTS_TCL, with the SDC read
+# again, so that port budgets see the built tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export PROJECT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+# Decap cells break Metal1 spacing next to routed wires, so only fillers go in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

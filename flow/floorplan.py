@@ -23,10 +23,11 @@ HALO = 10.0
 BANK_CHANNEL = 120.0
 QUEUE_CHANNEL = 40.0
 
-# Rows are cut 0.8 um clear of every macro. An edge that faces a channel
-# is set 0.84 um off the row boundary, so that the row beside it is kept
-# and its rail stays 0.62 um from the macro's wide Metal1 obstruction.
-RAIL_CLEARANCE = 0.84
+# Rows are cut 0.8 um clear of every macro. A pin edge that faces a channel
+# is set 1.44 um off the row boundary, so that the row beside it is kept.
+# At 0.84 um the router could not reach some pins past the grid's Metal2
+# via pads on that row's rail.
+RAIL_CLEARANCE = 1.44
 
 # Die margin around the core, in sites and rows. There is no core ring, so
 # the margin only has to give the pins room to be reached.
