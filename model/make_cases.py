@@ -25,6 +25,8 @@ class Plan:
     amplitude: Optional[float] = None
     pattern_set: int = 0
     threshold: int = 40
+    kp: int = 1
+    ki: int = 8
     edge: bool = False           # noise redrawn until it sits just under its own threshold
 
 
@@ -44,9 +46,17 @@ CASES = [
     Case("single", 101,
          "One burst in a full capture, with noise before the sync, then a weak burst in a short "
          "capture. The weak burst's correlation peak is small enough that the derotator scale "
-         "takes it with a shift of 7.",
+         "takes it with a shift of 7. A noise capture too short for any search position follows, "
+         "then a burst strong enough to clip the derotated observations at both ends. The last "
+         "two bursts are offset by -0.22 sample under LOOP settings that leave the loop nearly "
+         "open, so that the integrator saturates at both ends in the first and the phase "
+         "accumulator at its lower end in the second.",
          [Plan(4096, 137, hypothesis=1, phase=1.1, offset=0.08, amplitude=90.0),
-          Plan(1500, 120, hypothesis=2, phase=1.2, offset=0.03, amplitude=8.0)]),
+          Plan(1500, 120, hypothesis=2, phase=1.2, offset=0.03, amplitude=8.0),
+          Plan(100),
+          Plan(2000, 50, hypothesis=1, phase=0.7, offset=0.0, amplitude=170.0),
+          Plan(4096, 40, hypothesis=0, phase=2.0, offset=-0.22, amplitude=150.0, kp=15, ki=15),
+          Plan(4096, 40, hypothesis=0, phase=2.0, offset=-0.22, amplitude=150.0, kp=15, ki=11)]),
     Case("sustained", 102,
          "Back-to-back full captures at the peak rate, with every hypothesis and the first "
          "and last search positions. Its activity drives the power analysis.",
@@ -134,7 +144,8 @@ def build(case, sync, pattern_sets):
         data = burst.tdata(real, imag)
         stream += [(word, n == len(data) - 1) for n, word in enumerate(data)]
 
-    registers = [bsync_model.Registers(threshold=plan.threshold, pattern_set=plan.pattern_set)
+    registers = [bsync_model.Registers(threshold=plan.threshold, kp=plan.kp, ki=plan.ki,
+                                       pattern_set=plan.pattern_set)
                  for plan in plans]
     results = bsync_model.run(stream, pattern_sets, registers, LANES)
     words = [word for result in results for word in result.words]
@@ -149,6 +160,7 @@ def build(case, sync, pattern_sets):
     counts = [len(stream), len(words), len(plans)] + [plan.length for plan in plans]
     write_lines(folder / "counts.hex", ["%08X" % count for count in counts])
     write_lines(folder / "thresholds.hex", ["%02X" % plan.threshold for plan in plans])
+    write_lines(folder / "loops.hex", ["%04X" % (plan.ki << 8 | plan.kp) for plan in plans])
     return plans, results
 
 
@@ -189,6 +201,9 @@ Every file is read with ``$readmemh``, one hex word per line and no comment line
    * - ``thresholds.hex``
      - one per capture
      - 2 digits, the ``THRESHOLD`` value of the capture's search
+   * - ``loops.hex``
+     - one per capture
+     - 4 digits, the ``LOOP`` value of the capture's search and refinement
 
 Stimulus
 --------
@@ -204,11 +219,13 @@ Stimulus
   the references of set 0 rotated by one hypothesis (hypothesis h of set 1 is hypothesis
   (h + 1) mod 4 of set 0) in every case.
 - Registers keep their reset values (``THRESHOLD`` 40, ``LOOP`` KP 1 and KI 8), and
-  ``LANES`` = {lanes}, except where the tables give another threshold T. The pattern set of
-  each search is given in the tables.
+  ``LANES`` = {lanes}, except where the tables give another threshold T or loop shifts KP and
+  KI. The pattern set of each search is given in the tables.
 - An edge capture is noise only, redrawn until its statistic 8 m N / S (best magnitude m, N
   candidates, magnitude sum S) lies less than {edge_percent:g}% under the smallest threshold T that
-  leaves it undetected. The testbench writes T into ``THRESHOLD`` before sending it.
+  leaves it undetected.
+- The testbench writes ``THRESHOLD`` and ``LOOP`` before each capture whose T, KP or KI differs
+  from the reset value, while the block is idle.
 
 Expected output
 ---------------
@@ -234,7 +251,7 @@ def simple_table(rows):
 
 def case_entry(case, plans, results):
     rows = [["capture", "samples", "planted at", "planted hyp", "phase", "offset", "amplitude",
-             "set", "T", "detected", "pos", "hyp", "payload", "d"]]
+             "set", "T", "KP", "KI", "detected", "pos", "hyp", "payload", "d"]]
     for number, (plan, result) in enumerate(zip(plans, results)):
         found = result.search
         planted = ["-"] * 5
@@ -245,7 +262,8 @@ def case_entry(case, plans, results):
         if found.detected:
             outcome[3:] = [str(len(result.refinement.payload)), str(result.refinement.offset)]
         rows.append([str(number), str(plan.length)] + planted
-                    + [str(plan.pattern_set), str(plan.threshold)] + outcome)
+                    + [str(plan.pattern_set), str(plan.threshold), str(plan.kp), str(plan.ki)]
+                    + outcome)
 
     heading = [case.name, "~" * len(case.name), ""]
     text = textwrap.wrap("%s Generated by model/make_cases.py with seed %d." % (case.purpose, case.seed), 92)

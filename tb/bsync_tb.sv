@@ -136,6 +136,7 @@ module bsync_tb;
   logic [31:0] pattern_set0 [128];
   logic [31:0] pattern_set1 [128];
   logic [7:0] capture_threshold [MAX_CAPTURES];
+  logic [15:0] capture_loop [MAX_CAPTURES];
 
   string test_name;
   int sample_total;
@@ -569,6 +570,17 @@ module bsync_tb;
     end
   endtask
 
+  // Waits until the ring has been quiet for the given number of cycles and
+  // leaves what arrived in the queue.
+  task automatic ring_collect(int quiet);
+    int idle;
+    idle = 0;
+    while (idle < quiet) begin
+      @(posedge ring_clk);
+      idle = ring_out_valid || ring_rx_length > 0 ? 0 : idle + 1;
+    end
+  endtask
+
   function automatic void check_response(ring_packet_t packet, bit write, logic [7:0] address,
                                          output int status, output logic [31:0] data);
     logic [7:0] control;
@@ -791,22 +803,27 @@ module bsync_tb;
       flag("the packet of capture 0 closed before STATUS was read during its refinement");
   endtask
 
+  function automatic bit reset_settings(int capture);
+    return capture_threshold[capture] == THRESHOLD_RESET[7:0] && capture_loop[capture] == LOOP_RESET[15:0];
+  endfunction
+
   task automatic run_single();
     int next;
     next = 0;
 
-    // captures at the reset threshold
-    while (next < capture_total && capture_threshold[next] == THRESHOLD_RESET[7:0]) begin
+    // captures at the reset settings
+    while (next < capture_total && reset_settings(next)) begin
       send(next, 4);
       next++;
     end
     if (expected_detected(0))
       check_running_flags();
 
-    // captures with a threshold of their own, written while the block is idle
+    // captures with settings of their own, written while the block is idle
     for (; next < capture_total; next++) begin
       wait_idle();
       ring_write(REG_THRESHOLD, 32'(capture_threshold[next]), STATUS_DONE);
+      ring_write(REG_LOOP, 32'(capture_loop[next]), STATUS_DONE);
       send(next, 4);
 
       // set 1 rewritten with its own words while set 0 is searched
@@ -859,6 +876,8 @@ module bsync_tb;
     bit got;
     ring_packet_t packet;
     int early_writes;
+    int status;
+    logic [55:0] forwarded;
 
     // registers at rest
     ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
@@ -908,6 +927,42 @@ module bsync_tb;
       flag($sformatf("short packet answered with %0d bytes %014h", packet.length, packet.data[55:0]));
     ring_expect(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF);
 
+    // second request for this node while the first is open
+    ring_send(request_bytes(8'h00, 1'b1, REG_THRESHOLD, 32'h0000_0033), 7, 1'b0);
+    ring_send(request_bytes(8'h00, 1'b1, REG_THRESHOLD, 32'h0000_0044), 7, 1'b0);
+    ring_collect(RING_TIMEOUT);
+    if (ring_rx_queue.size() != 1) begin
+      flag($sformatf("%0d ring packets for two requests a cycle apart, expected one", ring_rx_queue.size()));
+    end else begin
+      packet = ring_rx_queue.pop_front();
+      check_response(packet, 1'b1, REG_THRESHOLD, status, data);
+      if (status != STATUS_DONE)
+        flag($sformatf("first of two requests a cycle apart answered with status %0d", status));
+    end
+    ring_rx_queue.delete();
+    ring_expect(REG_THRESHOLD, 32'h0000_0033, 32'hFFFF_FFFF);
+
+    // packet for another node while an access is open
+    forwarded = request_bytes(8'h03, 1'b1, REG_LOOP, 32'h0000_0505);
+    ring_send(request_bytes(8'h00, 1'b0, REG_THRESHOLD, 32'h0), 7, 1'b0);
+    ring_send(forwarded, 7, 1'b0);
+    ring_collect(RING_TIMEOUT);
+    if (ring_rx_queue.size() != 2)
+      flag($sformatf("%0d ring packets for a read followed by a packet to pass on, expected two", ring_rx_queue.size()));
+    while (ring_rx_queue.size() > 0) begin
+      packet = ring_rx_queue.pop_front();
+      if (packet.data[7:0] == 8'h02) begin
+        if (packet.length != 7 || packet.data[55:0] != request_bytes(8'h02, 1'b1, REG_LOOP, 32'h0000_0505))
+          flag($sformatf("request with hop count 3 forwarded as %0d bytes %014h", packet.length, packet.data[55:0]));
+      end else begin
+        check_response(packet, 1'b0, REG_THRESHOLD, status, data);
+        if (status != STATUS_DONE || data != 32'h0000_0033)
+          flag($sformatf("read beside a passing packet answered with status %0d data %08h", status, data));
+      end
+    end
+    ring_write(REG_THRESHOLD, THRESHOLD_RESET, STATUS_DONE);
+    ring_expect(REG_LOOP, LOOP_RESET, 32'hFFFF_FFFF);
+
     // capture 0 searched with set 0
     send(0, 4);
     wait_sample(0, SEARCH_LAST_SAMPLE + 60);
@@ -948,7 +1003,42 @@ module bsync_tb;
     ring_expect(REG_STATUS, 32'h0300_0301, 32'hFFFF_FFFF);
   endtask
 
+  // The reset falls as the last byte of a THRESHOLD write goes out, so it
+  // reaches the node after the node has taken the request for the core.
+  task automatic core_reset_during_write();
+    logic [55:0] request;
+    bit got;
+    ring_packet_t packet;
+    int status;
+    logic [31:0] data;
+    request = request_bytes(8'h00, 1'b1, REG_THRESHOLD, 32'h0000_0033);
+    for (int i = 0; i < 7; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = request[8 * i +: 8];
+    end
+    core_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_receive(RING_TIMEOUT, got, packet);
+    if (!got) begin
+      flag("no ring response to a write cut by a core reset");
+    end else begin
+      check_response(packet, 1'b1, REG_THRESHOLD, status, data);
+      if (status != STATUS_NOT_READY)
+        flag($sformatf("write cut by a core reset answered with status %0d", status));
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
+    ring_expect(REG_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF);
+  endtask
+
   task automatic run_core_reset();
+    // reset while a register write waits for the core
+    core_reset_during_write();
+
     // a LOOP value that the reset must restore
     ring_write(REG_LOOP, 32'h0000_0302, STATUS_DONE);
 
@@ -1055,8 +1145,107 @@ module bsync_tb;
     ring_expect(REG_STATUS, 32'h0300_0300, 32'hFFFF_FF0E);
   endtask
 
+  // Test mode bypasses the reset synchronizers, so the TAP leaves
+  // Test-Logic-Reset at the first edge after tap_trst_n rises. The ring is
+  // held in reset while test_mode moves its clock to test_clk.
+  task automatic tap_test_mode_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    tap_tms = 1'b1;
+    tap_trst_n = 1'b0;
+    repeat (3) @(negedge test_clk);
+    tap_tms = 1'b0;
+    tap_trst_n = 1'b1;
+    @(posedge test_clk);
+    tap_check_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_check_bypass();
+    @(negedge test_clk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
+  endtask
+
+  // Shifts an instruction with a pause after its third bit. TDO must be low
+  // outside Shift-IR.
+  task automatic tap_paused_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 3; i++) begin
+      tap_step(i == 2, instruction[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_pause(1'b0);
+    tap_step(1'b1, instruction[3], tdo);
+    captured[3] = tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured != 4'b0001)
+      flag($sformatf("Capture-IR shifted out %04b around a pause, expected 0001", captured));
+  endtask
+
+  // From Exit1: Pause for two cycles, Exit2, then back to Shift, or on to
+  // Update when update is set. TDO must stay low throughout.
+  task automatic tap_pause(bit update);
+    bit tdo;
+    bit high;
+    tap_step(1'b0, 1'b0, tdo);
+    high = tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    high |= tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    high |= tdo;
+    tap_step(update, 1'b0, tdo);
+    high |= tdo;
+    if (high)
+      flag("TDO high in Exit1, Pause or Exit2");
+  endtask
+
+  // IDCODE with a pause after its 16th bit
+  task automatic tap_paused_idcode();
+    logic [31:0] data;
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, 1'b0, tdo);
+      data[i] = tdo;
+    end
+    tap_pause(1'b0);
+    for (int i = 16; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, tdo);
+      data[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (data != IDCODE_VALUE)
+      flag($sformatf("IDCODE reads %08h around a pause, expected %08h", data, IDCODE_VALUE));
+  endtask
+
+  // Capture, then Exit1, Pause and Exit2 to Update with no shift. An
+  // instruction scan of that kind loads the captured 0001, which is IDCODE.
+  task automatic tap_scan_without_shift(bit instruction);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction)
+      tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_pause(1'b1);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic run_tap();
     bit tdo;
+    tap_test_mode_reset();
     send_all(4);
 
     // instructions before the reset
@@ -1066,6 +1255,15 @@ module bsync_tb;
     tap_check_bypass();
     tap_instruction(IR_UNUSED);
     tap_check_bypass();
+
+    // pauses in both scans
+    tap_paused_instruction(IR_BYPASS);
+    tap_check_bypass();
+    tap_scan_without_shift(1'b1);
+    tap_check_idcode();
+    tap_scan_without_shift(1'b0);
+    tap_paused_idcode();
+    tap_instruction(IR_UNUSED);
 
     // TAP reset in Shift-DR while bursts go on
     wait_sample(1, 1000);
@@ -1103,6 +1301,8 @@ module bsync_tb;
 
   task automatic run_mbist();
     logic [MBIST_BITS-1:0] status;
+    int starts;
+    int headers;
 
     // from an idle block
     ring_expect(REG_STATUS, 32'h0, 32'h0000_0008);
@@ -1154,6 +1354,28 @@ module bsync_tb;
     ring_write(REG_CONTROL, CONTROL_RESET, STATUS_DONE);
     send(2, 4);
     wait_idle();
+
+    // Abort while a start waits for the search and refinement of capture 0.
+    // Capture 1 is held until then, and nothing is cleared.
+    starts = starts_total;
+    headers = headers_total;
+    send(0, 4);
+    send(1, 4);
+    wait_sample(starts, 1500);
+    mbist_scan(1'b1, status);
+    while (capture_open)
+      @(posedge core_clk);
+    input_hold_check = 1'b1;
+    wait_cycles(100);
+    ring_expect(REG_STATUS, {16'h0, 8'(seq_next), 8'h08}, 32'h0000_FF08);
+    if (headers_total != headers)
+      flag("the search of capture 0 ended before the abort of the waiting MBIST start");
+    input_hold_check = 1'b0;
+    mbist_scan(1'b0, status);
+    if (status[1:0] != 2'b01)
+      flag($sformatf("MBIST request and done read %02b before the abort, expected 01", status[1:0]));
+    wait_idle();
+    ring_expect(REG_STATUS, {16'h0, 8'(seq_next), 8'h00}, 32'h0000_FF08);
   endtask
 
   // CASE LOADING
@@ -1170,9 +1392,12 @@ module bsync_tb;
     $readmemh({directory, "expected.hex"}, expected_words);
     $readmemh({directory, "pattern0.hex"}, pattern_set0);
     $readmemh({directory, "pattern1.hex"}, pattern_set1);
-    for (int c = 0; c < MAX_CAPTURES; c++)
+    for (int c = 0; c < MAX_CAPTURES; c++) begin
       capture_threshold[c] = THRESHOLD_RESET[7:0];
+      capture_loop[c] = LOOP_RESET[15:0];
+    end
     $readmemh({directory, "thresholds.hex"}, capture_threshold);
+    $readmemh({directory, "loops.hex"}, capture_loop);
     sample_total = int'(count_words[0]);
     word_total = int'(count_words[1]);
     capture_total = int'(count_words[2]);
@@ -1211,6 +1436,7 @@ module bsync_tb;
 
   function automatic int run_cycle_limit(string name);
     case (name)
+      "single": return 220000;
       "ring": return 170000;
       "sustained": return 190000;
       "backpressure": return 230000;
