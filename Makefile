@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route gds signoff picture equiv early bench mutants model-check check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts grt route gds signoff picture equiv early bench coverage mutants model-check check-floorplan ci clean FORCE
 
 TOP = bsync
 PLATFORM = ihp-sg13g2
@@ -143,19 +143,22 @@ $(FINAL_GDS): $(ROUTE_DB)
 	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc finish
 	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST)
 
-# PICTURE
-# The layout tool draws no pictures, so OpenROAD reads the placed DEF and draws it.
+# PICTURES
+# The layout tool draws no pictures, so OpenROAD reads the DEF and draws it.
 PICTURE_DIR = $(BUILD)/pictures
 PICTURE_HEIGHT ?= 900
+draw_layout = mkdir -p $(@D) && TECH_LEF=$(TECH_LEF) SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_HEIGHT=$(PICTURE_HEIGHT) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/picture.tcl > $(@:.png=.log) 2>&1
 
-picture: $(PICTURE_DIR)/placed.png
+picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/routed.png
 
 $(PICTURE_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
-	mkdir -p $(@D)
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_HEIGHT=$(PICTURE_HEIGHT) QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_splash flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
+	$(call draw_layout,$(PLACED_DEF))
+
+$(PICTURE_DIR)/routed.png: $(FINAL_GDS) flow/picture.tcl
+	$(call draw_layout,$(FINAL_DEF))
 
 # EQUIVALENCE
 EQUIV_DIR = $(BUILD)/equiv
@@ -232,6 +235,20 @@ signoff: $(FINAL_GDS)
 	cat $(SIGNOFF_DIR).verdict; \
 	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(SIGNOFF_DIR).verdict && test $$failed -eq 0
 
+# COVERAGE
+# Lines and branches of the RTL over all bench runs, with the exclusions that signoff/bsync.toml
+# lists and gives reasons for.
+coverage: $(CHECK_DIR)/coverage.passed
+
+$(STAMPS)/coverage.sha256: $(CHECK_DIR)/bench.passed FORCE
+	$(call update_stamp,$(RTL_FILES) $(call files_in,tb tests signoff) $(wildcard design.json),$(SIGNOFF_VERSION))
+
+$(CHECK_DIR)/coverage.passed: $(STAMPS)/coverage.sha256
+	rm -f $@
+	mkdir -p $(CHECK_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/coverage --only coverage
+	touch $@
+
 # REFERENCE MODEL
 model-check:
 	python3 model/test_model.py
@@ -241,7 +258,7 @@ check-floorplan: $(PLACED_DEF)
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench mutants place equiv early check-floorplan
+CI_CHECKS = model-check bench coverage mutants place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -319,13 +336,13 @@ reset-sim-negative: $(SIM_NETLIST)
 
 # CLOCK TREE CHECK
 # Insertion delay and skew of every clock at every sink, in the func mode, one corner for each
-# OpenROAD session. CLOCK_DEF can name the clock-tree DEF (4_cts.def) with
-# CLOCK_PARASITICS=placement, or a SPEF written elsewhere with CLOCK_PARASITICS=spef and
-# CLOCK_SPEF_slow and CLOCK_SPEF_fast.
+# OpenROAD session. CLOCK_DEF can name a DEF before routing, such as 4_cts.def, with
+# CLOCK_PARASITICS=placement. CLOCK_PARASITICS=spef reads CLOCK_SPEF_slow and CLOCK_SPEF_fast
+# instead of extracting.
 .PHONY: check-clocks check-clocks-negative
 
 CLOCK_CHECK_DIR = $(CHECK_DIR)/clocks
-CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_DEF ?= $(FINAL_DEF)
 CLOCK_PARASITICS ?= extract
 CLOCK_CORNERS = slow fast
 CLOCK_SDC = constraints/func.sdc
@@ -337,8 +354,8 @@ CLOCK_THREADS = 2
 CLOCK_LIBERTY_slow = $(LIBERTY_SLOW)
 CLOCK_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                      $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
-# The kit's extraction rules are nominal. The slow corner takes RC 11% high and the fast one 11%
-# low, about the spread of the RC corners in sign-off timing.
+# The platform has one set of extraction rules. The slow corner scales its RC up by 11% and the
+# fast one down by 11%, about the spread of the RC corners in sign-off timing.
 CLOCK_RC_FACTOR_slow = 1.11
 CLOCK_RC_FACTOR_fast = 0.89
 
@@ -380,3 +397,51 @@ check-clocks-negative:
 	  test $$status -eq 2
 	grep -q '^error: cannot read def' $(CLOCK_NEGATIVE_DIR)/missing.rpt
 	@echo "clock check failed on each faulty input, as expected"
+
+# ELECTROMIGRATION
+# Supply segment and via currents of a sign-off run that has the power and ir checks, held to
+# half of the technology LEF's DC limit at 1.25 times workload power.
+.PHONY: check-em check-em-negative
+
+EM_RUN ?= $(CHECK_DIR)/signoff
+EM_DIR = $(CHECK_DIR)/em
+check_em = python3 scripts/check_em.py $(1) --config $(SIGNOFF_CONFIG) --lef $(TECH_LEF) \
+  --def $(EM_RUN)/layout/final.def --report $(2)
+
+check-em:
+	mkdir -p $(EM_DIR)
+	$(call check_em,$(EM_RUN),$(EM_DIR)/report.txt)
+
+# Each faulty copy of the run must fail for its own reason: the largest current of one net
+# times 100 must add items over the limit, and a row on an unknown layer and a missing csv
+# must stop the check. Files that a copy leaves as they are stay links to the run.
+EM_NEGATIVE_DIR = $(EM_DIR)/negative
+em_copy = rm -rf $(1) && mkdir -p $(1)/ir && ln -s $(abspath $(EM_RUN))/report.json $(1)/ && \
+  ln -s $(abspath $(wildcard $(EM_RUN)/ir/*.current.csv)) $(1)/ir/
+EM_FIRST_CSV = $(firstword $(wildcard $(EM_RUN)/ir/*.current.csv))
+
+check-em-negative:
+	mkdir -p $(EM_NEGATIVE_DIR)
+	status=0; $(call check_em,$(EM_RUN),$(EM_NEGATIVE_DIR)/run.txt) || status=$$?; \
+	  test $$status -le 1
+	$(call em_copy,$(EM_NEGATIVE_DIR)/current)
+	rm $(EM_NEGATIVE_DIR)/current/ir/$(notdir $(EM_FIRST_CSV))
+	line=$$(awk -F, 'NR > 1 { value = $$7 < 0 ? -$$7 : $$7; if (value > top) { top = value; line = NR } } \
+	  END { print line }' $(EM_FIRST_CSV)); \
+	awk -F, -v OFS=, -v line=$$line 'NR == line { $$7 = $$7 * 100 } { print }' $(EM_FIRST_CSV) \
+	  > $(EM_NEGATIVE_DIR)/current/ir/$(notdir $(EM_FIRST_CSV))
+	status=0; $(call check_em,$(EM_NEGATIVE_DIR)/current,$(EM_NEGATIVE_DIR)/current.txt) || status=$$?; \
+	  test $$status -eq 1
+	test $$(wc -l < $(EM_NEGATIVE_DIR)/current.over.txt) -gt $$(wc -l < $(EM_NEGATIVE_DIR)/run.over.txt)
+	$(call em_copy,$(EM_NEGATIVE_DIR)/layer)
+	rm $(EM_NEGATIVE_DIR)/layer/ir/$(notdir $(EM_FIRST_CSV))
+	sed '2s/^[^,]*/Metal9/' $(EM_FIRST_CSV) > $(EM_NEGATIVE_DIR)/layer/ir/$(notdir $(EM_FIRST_CSV))
+	status=0; $(call check_em,$(EM_NEGATIVE_DIR)/layer,$(EM_NEGATIVE_DIR)/layer.txt) || status=$$?; \
+	  test $$status -eq 2
+	grep -q 'unknown layer Metal9' $(EM_NEGATIVE_DIR)/layer.txt
+	$(call em_copy,$(EM_NEGATIVE_DIR)/missing)
+	rm $(EM_NEGATIVE_DIR)/missing/ir/$(notdir $(EM_FIRST_CSV))
+	status=0; $(call check_em,$(EM_NEGATIVE_DIR)/missing,$(EM_NEGATIVE_DIR)/missing.txt) || status=$$?; \
+	  test $$status -eq 2
+	grep -q 'current.csv is missing' $(EM_NEGATIVE_DIR)/missing.txt
+	@echo "electromigration check failed on each faulty input, as expected"

@@ -38,6 +38,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 workload = "test=sustained"
 from_ns = "overlap_start_ns"
 to_ns = "overlap_end_ns"
+# The ten north-edge TopMetal1 pins, at their centres on the 8 um straps
+sources.VDD = [["TopMetal1", 213.98, 1412.5], ["TopMetal1", 659.90, 1412.5], ["TopMetal1", 1105.82, 1412.5], ["TopMetal1", 1551.74, 1412.5], ["TopMetal1", 1997.66, 1412.5]]
+sources.VSS = [["TopMetal1", 251.14, 1412.5], ["TopMetal1", 697.06, 1412.5], ["TopMetal1", 1142.98, 1412.5], ["TopMetal1", 1588.90, 1412.5], ["TopMetal1", 2034.82, 1412.5]]
 
 # SCAN
 
@@ -46,3 +49,71 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) that scan stitching places where a chain passes from one clock tree to the next"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "tap_trst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses every reset_sync, so the tester drives the reset pins straight from the ports and holds them static through launch and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "tap_trst_n"]
+to = ["u_core_reset.stage*", "u_ring_reset.stage*", "u_tap_reset.stage*"]
+reason = "each reset asserts asynchronously and is released through the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q", "u_registers.acknowledge", "u_tap.run_request_q", "u_mbist.done_q"]
+reason = "request and acknowledge of the four-phase register crossing, the TAP's MBIST run request and the MBIST done flag, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_q", "u_ring_reset.stage2_q"]
+reason = "the ring node sees the core in reset, and the register file sees the ring in reset, each through a sync_cell of its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
+reason = "held by the ring node while the request is high, and captured by the register file only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_status"]
+reason = "held by the register file while the acknowledge is high, and captured by the ring node only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q"]
+reason = "the fail flags are held once the MBIST is done, and the TAP captures them only while its synchronized done flag is high"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "burst_control"
+text = ["default: result_state_q <= IDLE;"]
+reason = "result_state_q is reset to IDLE and is only ever loaded with IDLE, DECIDE, REFINE or HEADER, so no input reaches the other four codes of the 3-bit register. Only a scan load of the netlist could set one, and the arm then returns to IDLE."
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["default: state_d = IDLE;"]
+reason = "state_q is reset to IDLE and state_d only ever takes one of the nine named states, so no input reaches the other seven codes of the 4-bit register. Only a scan load of the netlist could set one, and the arm then returns to IDLE."
+
+[[coverage.exclude]]
+module = "refinement"
+text = ["default: begin"]
+reason = "The sequencer state is reset to IDLE and is only ever loaded with IDLE, RUN or DRAIN, so no input reaches the fourth code of the 2-bit register. Only a scan load of the netlist could set it, and the arm then returns to IDLE."
+
+[[coverage.exclude]]
+module = "output_queue"
+text = ["(open_packet && header_write) ? 8'd1", "(open_packet && header_write) ? 8'd0"]
+reason = "open_packet and header_valid are never high in the same cycle. burst_control raises open_packet in the cycle after the search releases its final pass, as its result state moves from IDLE to DECIDE, and raises header_valid only in DECIDE or HEADER, on a detection decision that comes at least 54 cycles after the last accumulation. The correlator releases a final pass only after result_free, which needs the result state in IDLE with no release and no open_packet in the cycle before, so no second release can fall in DECIDE."
