@@ -3,6 +3,7 @@ set chain_count 8
 set bin_size 15.0                       ;# Hilbert curve cell, in um
 set lockup_master sg13g2_dllrq_1
 set tie_master sg13g2_tiehi
+set port_buffer_master sg13g2_buf_4
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 
 # The first stage of a synchronizer must not end a chain, because the scan
@@ -111,11 +112,35 @@ if {[llength $flops] < $chain_count} {
 # Each tree is walked along the curve in turn, the core tree first, then
 # the ring tree and the flops on test_clk alone, so the chains cross
 # between trees as seldom as possible.
+# A synchronizer's first stage must not end a chain or feed a lockup
+# latch, so the nearest other flop is swapped into the last place of each
+# tree's run and of each chain.
+proc first_stage_off_end {members pattern} {
+  set end [expr {[llength $members] - 1}]
+  set other $end
+  while {$other >= 0 && [regexp $pattern [string map {\\ ""} [[lindex $members $other 0] getName]]]} {
+    incr other -1
+  }
+  if {$other < 0} {
+    utl::error FLW 937 "A chain or tree run holds nothing but synchronizer first stages."
+  }
+  if {$other != $end} {
+    set last [lindex $members $end]
+    set members [lreplace $members $end $end [lindex $members $other]]
+    set members [lreplace $members $other $other $last]
+  }
+  return $members
+}
+
 set order {}
 foreach domain {core ring test} {
   set members [lsearch -all -inline -index 0 $flops $domain]
+  set run {}
   foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {
-    lappend order [list [lindex $entry 3] $domain]
+    lappend run [list [lindex $entry 3] $domain]
+  }
+  if {[llength $run] > 0} {
+    lappend order {*}[first_stage_off_end $run $first_stage_pattern]
   }
 }
 
@@ -124,24 +149,7 @@ set total [llength $order]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $order $first $last]
-
-  # Swap the nearest other flop into the last place when a synchronizer's
-  # first stage would end the chain
-  set end [expr {[llength $members] - 1}]
-  set other $end
-  while {$other >= 0 && [regexp $first_stage_pattern [string map {\\ ""} [[lindex $members $other 0] getName]]]} {
-    incr other -1
-  }
-  if {$other < 0} {
-    utl::error FLW 937 "Chain $chain holds nothing but synchronizer first stages."
-  }
-  if {$other != $end} {
-    set last [lindex $members $end]
-    set members [lreplace $members $end $end [lindex $members $other]]
-    set members [lreplace $members $other $other $last]
-  }
-  lappend chains $members
+  lappend chains [first_stage_off_end [lrange $order $first $last] $first_stage_pattern]
 }
 
 # NETS
@@ -176,11 +184,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend loads $iterm
     }
   }
+  set buffered 0
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
     if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
       set feed [output_net [$buffer findITerm X] "scan_in_${chain}_buffered"]
+      set buffered 1
     }
+  }
+
+  # An unread port got no buffer from the flow, so the chain brings its own.
+  # Timing repair removes a plain buffer on a port, so it is kept untouched.
+  if {!$buffered} {
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_in_${chain}_buffer"]
+    set pin_box [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
+    place_near $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    [$buffer findITerm A] connect $feed
+    set feed [output_net [$buffer findITerm X] "scan_in_${chain}_buffered"]
+    $buffer setDoNotTouch 1
   }
 
   set previous ""
