@@ -354,15 +354,15 @@ CLOCK_THREADS = 2
 CLOCK_LIBERTY_slow = $(LIBERTY_SLOW)
 CLOCK_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                      $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
-# The platform has one set of extraction rules. The slow corner scales its RC up by 11% and the
-# fast one down by 11%, about the spread of the RC corners in sign-off timing.
-CLOCK_RC_FACTOR_slow = 1.11
-CLOCK_RC_FACTOR_fast = 0.89
+# The platform has one set of nominal extraction rules. As in sign-off timing, the slow corner
+# takes 1.12 times the extracted capacitance and the fast one 0.88 times.
+CLOCK_CAP_FACTOR_slow = 1.12
+CLOCK_CAP_FACTOR_fast = 0.88
 
 # $(1) corner, $(2) report, $(3) DEF, then extra settings
 check_clocks = CLOCK_CORNER=$(1) CLOCK_REPORT=$(2) CLOCK_DEF=$(3) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
   CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CLOCK_LIBERTY="$(CLOCK_LIBERTY_$(1))" CLOCK_SDC=$(CLOCK_SDC) \
-  CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_RC_FACTOR=$(CLOCK_RC_FACTOR_$(1)) \
+  CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_CAP_FACTOR=$(CLOCK_CAP_FACTOR_$(1)) \
   CLOCK_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_NAMES="$(CLOCK_NAMES)" \
   CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
   CLOCK_MAX_UNANNOTATED=$(CLOCK_MAX_UNANNOTATED) $(4) \
