@@ -784,24 +784,39 @@ where registers drive them.
 Clock tree
 ----------
 
-The layout flow ends at placement in this milestone, so the tree below is the plan for the
-clock tree stage and nothing of it is built yet.
-
 ``core_clk`` enters at the south-west corner pin. The ``clock_mux`` that selects
-``test_clk`` in shift is placed next to the pin, at the root of the core tree, and the
-``clock_gate`` cells follow it. The trunk runs on double-width, double-spaced upper metal,
-north up the west lane to the channel, east along the middle of the channel on Metal5 to the
-centre of the field, and then north across the upper bank row to the lane band. In the
-channel the trunk runs between the 4 um Metal5 grid straps, which leave 14.9 um between
-them. Metal1 to Metal4 are blocked over the bank row, so the northern leg runs on TopMetal1
-between two grid straps, 28.98 um apart. The tree builder works below the two ends of the
-trunk. The channel end serves the macro clock pins and the registers at them, and the lane
-end serves the correlator and the rest of the core.
+``test_clk`` in shift is placed next to the pin, at the root of the core tree. The tree
+builder builds every tree from the clock sources with a skew bound of 0.3 ns, which leaves
+room for the skew that routing adds, and with at most eight sinks on a leaf buffer, because
+the kit's Liberty limits fanout to eight. It balances the branches behind the three
+``clock_gate`` cells against the rest of the tree.
+
+The core trunk is the chain of tree buffers from the mux to the first branch. It runs east
+from the corner along the SRAM channel to the channel centre, then north across the upper
+bank row to the tree's root in the lane band. After the tree is built, the flow moves the
+chain's middle buffer to the channel centre and gives every trunk net a double-width,
+double-spaced rule on Metal4 and above. Clock nets that reach no register or macro clock pin
+are routed on Metal4 and Metal5. In the frozen layout the trunk is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - place (um)
+   * - ``u_core_clock_mux``
+     - south-west corner, next to the pin
+   * - sg13g2_buf_8
+     - 62.9, 257.0
+   * - sg13g2_buf_8
+     - 920.2, 262.7 (channel centre)
+   * - sg13g2_buf_16, tree root
+     - 1,105.9, 1,013.0 (lane band)
+
+The flow writes the trunk to ``clock_trunk.txt`` in its reports.
 
 The targets are a skew of 0.6 ns over every sink, macro clock pins (``A_CLK`` and
 ``A_BIST_CLK``) included, and an insertion delay of 3.0 ns, at every corner. Our own script
-measures both on the routed database. The macro pins and their registers hang off the same
-branch, because the hold figures above assume that their clocks arrive together.
+measures both on the routed database with extracted parasitics.
 
 The ring tree is small and sits at the west edge with the ring node and the ring pins. Its
 ``clock_mux`` selects ``test_clk`` whenever ``test_mode`` is high. The TAP runs on
@@ -813,7 +828,7 @@ Scan chains
 At the floorplan each flop outside the TAP is replaced by its scan twin (sg13g2_dfrbp_1 by
 sg13g2_sdfrbp_1, and so on for sg13g2_dfrbp_2, sg13g2_dfrbpq_1 and sg13g2_dfrbpq_2), with
 its scan enable on ``scan_en``. The TAP's 48 flops stay as they are, because the TAP must
-work while the chains shift. That leaves 7,028 scan flops in the trial netlist.
+work while the chains shift. That leaves 7,614 scan flops in the frozen netlist.
 
 The chains are stitched after the main global placement, from the positions it gave the
 flops. The scan ports are fixed from the floorplan on, so the ends of the chains do not
@@ -827,15 +842,18 @@ move after that.
   group is ordered along a Hilbert curve over 15 um bins of the die, so flops that are near
   in the order are near on the die and the order steps around the macros. A serpentine order
   crossed the bank field with hops of 1.7 mm.
-- The order is cut into eight chains whose lengths differ by at most one flop (878 and 879 in
-  the trial netlist).
+- The order is cut into eight chains whose lengths differ by at most one flop (951 and 952 in
+  the frozen netlist).
 - A lockup latch (sg13g2_dllrq_1, open while the launching clock is low) is placed where a
   chain passes from one tree to the next. That happens at most twice in the whole order.
 - A chain must not end on the first stage of a synchronizer, or its scan output would follow
-  a flop that samples an asynchronous input. Where it would, the nearest other flop of the
-  chain takes the last place.
-- Each chain starts at its ``scan_in`` port, after the port's input buffer where there is
-  one, and its last flop replaces the tie cell on ``scan_out``.
+  a flop that samples an asynchronous input. Nor may such a stage feed a lockup latch. Where
+  either would happen, the nearest other flop of the chain, or of the tree's run, takes the
+  last place.
+- Each chain starts at its ``scan_in`` port, after the port's input buffer. The RTL does not
+  read the scan inputs, so the flow gives them no buffer, and the stitch adds a sg13g2_buf_4
+  that timing repair may not remove.
+- The last flop of each chain replaces the tie cell on ``scan_out``.
 
 The flow writes the chain order to its reports for the pattern generator.
 
