@@ -4,6 +4,7 @@ set bin_size 15.0                       ;# Hilbert curve cell, in um
 set lockup_master sg13g2_dllrq_1
 set tie_master sg13g2_tiehi
 set port_buffer_master sg13g2_buf_4
+set port_delay_master sg13g2_dlygate4sd1_1
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 
 # The first stage of a synchronizer must not end a chain, because the scan
@@ -202,6 +203,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $feed
     set feed [output_net [$buffer findITerm X] "scan_in_${chain}_buffered"]
     $buffer setDoNotTouch 1
+
+    # In shift the input is timed from the mean clock arrival, and the first flop's clock can
+    # come later than that, so a delay cell keeps hold at the chain's head.
+    set delay [odb::dbInst_create $block [$db findMaster $port_delay_master] "scan_in_${chain}_delay"]
+    place_near $delay [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    [$delay findITerm A] connect $feed
+    set feed [output_net [$delay findITerm X] "scan_in_${chain}_delayed"]
+    $delay setDoNotTouch 1
   }
 
   set previous ""
