@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route gds signoff picture equiv early bench coverage mutants model-check check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco gds signoff picture equiv early bench coverage mutants model-check check-floorplan ci clean FORCE
 
 TOP = bsync
 PLATFORM = ihp-sg13g2
@@ -104,10 +104,11 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage starts from the database that the stage before it saved, and is redone with the
-# stages after it when the content of its own scripts or settings changes.
+# stages after it when the content of its own scripts or settings changes. A stage also follows
+# a rebuilt stage before it, because a new placement clears the flow's folder.
 CTS_FILES = flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl
 ROUTE_FILES = flow/global_route_layers.tcl
-LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/picture.tcl
+LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/picture.tcl
 FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(abspath $(FLOW_RESULTS))/$(file))
 CTS_DB = $(FLOW_RESULTS)/4_cts.odb
 GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -124,23 +125,47 @@ gds: $(FINAL_GDS)
 $(STAMPS)/cts.sha256: $(PLACED_DEF) FORCE
 	$(call update_stamp,$(PLACED_DEF) $(CTS_FILES),$(CLOCK_TREE_ARGS))
 
-$(CTS_DB): $(STAMPS)/cts.sha256
+$(CTS_DB): $(STAMPS)/cts.sha256 $(PLACED_DEF)
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW) $(FLOW_KEEP) cts
 
 $(STAMPS)/grt.sha256: $(CTS_DB) FORCE
 	$(call update_stamp,$(CTS_DB) $(ROUTE_FILES),)
 
-$(GRT_DB): $(STAMPS)/grt.sha256
+$(GRT_DB): $(STAMPS)/grt.sha256 $(CTS_DB)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc grt
 
 $(ROUTE_DB): $(GRT_DB)
 	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc route
+	cp $(ROUTE_DB) $(ROUTED_DB)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_routed.sdc
+
+# ECO
+# The routed database is extracted and repaired where routing made a net slower than global
+# routing estimated. The repaired database takes the place of 5_route.odb for the final stage,
+# and the routed one stays as 5_3_routed.odb.
+ROUTED_DB = $(FLOW_RESULTS)/5_3_routed.odb
+ECO_DB = $(FLOW_RESULTS)/5_4_eco.odb
+
+eco: $(ECO_DB)
+
+$(STAMPS)/eco.sha256: $(ROUTE_DB) FORCE
+	$(call update_stamp,$(ROUTED_DB) flow/eco.tcl,)
+
+$(ECO_DB): $(STAMPS)/eco.sha256 $(ROUTE_DB)
+	cp $(ROUTED_DB) $(ROUTE_DB)
+	cp $(FLOW_RESULTS)/5_3_routed.sdc $(FLOW_RESULTS)/5_route.sdc
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_DB) $(ROUTE_DB)
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	touch $(ECO_DB)
 
 # The final stage writes the DEF, the netlist and the merged GDS.
-$(FINAL_GDS): $(ROUTE_DB)
-	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc finish
+$(FINAL_GDS): $(ECO_DB)
+	$(FLOW) $(FLOW_KEEP) -o $(abspath $(CTS_DB)) -o $(abspath $(FLOW_RESULTS))/4_cts.sdc \
+	  -o $(abspath $(ROUTE_DB)) -o $(abspath $(FLOW_RESULTS))/5_route.sdc finish
 	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST)
 
 # PICTURES
