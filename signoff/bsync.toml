@@ -24,6 +24,13 @@ sdc = ["constraints/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# DECKS
+# The kit's extra rules run on one core each and had not finished after 85 minutes on this die,
+# so the routine run leaves them out, as a release run does above 10,000 cells.
+
+[decks]
+extra_rules = false
+
 # MACROS
 
 [[macro]]
