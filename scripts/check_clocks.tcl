@@ -282,7 +282,7 @@ try {
         set verdict "FAIL insertion"
         set failed 1
       }
-      if {$latest - $early_earliest > $max_skew} {
+      if {$skew > $max_skew} {
         set verdict [expr {$verdict eq "pass" ? "FAIL skew" : "$verdict, skew"}]
         set failed 1
       }
@@ -292,8 +292,9 @@ try {
       dict set ordered_by $clock $edge $ordered
     }
   }
-  say "Skew is judged as a timer sees it, the latest late arrival against the earliest early one"
-  say "(last column). skew_ns compares late arrivals alone and is given for the tree's own spread."
+  say "Skew is the spread of the sinks' arrivals at this corner (skew_ns), and it is judged. The last"
+  say "column takes the earliest sink from the early analysis, so it adds the SDC's derate spread, as"
+  say "a timer does on a hold path, and is given without a verdict. Timing sign-off judges that case."
 
   # TREE LOGIC
   say ""

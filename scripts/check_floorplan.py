@@ -309,7 +309,7 @@ def check_chains(design, report):
                     found.append(("flop", inst))
                 elif master.startswith("sg13g2_dllrq") and pin == "D":
                     found.append(("latch", inst))
-                elif master.startswith("sg13g2_buf_") and pin == "A" and (inst, "X") in pin_net:
+                elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A" and (inst, "X") in pin_net:
                     queue.append(pin_net[(inst, "X")])
         return found
 
