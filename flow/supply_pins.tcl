@@ -1,3 +1,11 @@
+# GRID OBSTRUCTIONS
+# pdn.tcl keeps the extra Metal4 straps beside the feed straps out of the
+# south part of the core with routing obstructions, which the router must
+# not see.
+foreach obstruction $::feed_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # FEED PINS
 # Each rail gets a TopMetal1 pin at the north edge on its strap nearest
 # 1/10, 3/10, 1/2, 7/10 and 9/10 of the core width, under the chip rails.
