@@ -242,13 +242,15 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # FULL SIGN-OFF
 # The whole sign-off runs on the final layout in every mode, then our own checks on the same
 # layout. Each check runs even after an earlier one fails; the target fails if the sign-off
-# verdict is FAIL or an own check fails that signoff/pending does not list.
+# verdict is FAIL or an own check fails that signoff/pending does not list. A run whose figures
+# should become the record takes SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-clocks check-em scan-sim reset-sim check-floorplan
 
 signoff: $(FINAL_GDS)
 	rm -f $(SIGNOFF_DIR).verdict
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee $(CHECK_DIR)/signoff.log || true; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true; \
 	  tail -1 $(CHECK_DIR)/signoff.log > $(SIGNOFF_DIR).verdict
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
