@@ -249,6 +249,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-clocks check-em scan-sim reset-sim check-floorplan
 
 signoff: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_DIR).verdict
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true; \
 	  tail -1 $(CHECK_DIR)/signoff.log > $(SIGNOFF_DIR).verdict
