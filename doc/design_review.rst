@@ -79,7 +79,8 @@ Architecture
        low a cycle before and after every change. A start waits for an idle datapath, and
        a TAP reset is a synchronized abort that ends the same way.
      - Assertion of the rule in ``sram_512x32`` and ``sram_256x32``, ``test=mbist`` (a
-       start in mid-capture and a TAP reset during the test)
+       start in mid-capture and a TAP reset during the test), which also passes in gate
+       simulation on the routed netlist (sign-off run signoff-6)
    * - R7. The floorplan sketch did not fit its own outline.
      - A west column with the reference macro beside four banks takes 2,083 um of the
        2,170 um width, and the output pair beside the field needs 237 to 417 um more. With
@@ -96,8 +97,9 @@ Architecture
        five straps of each rail carry a north pin, Metal5 spreads the current, and the
        straps and vias at the taps are sized for a fifth of the rail current at 1.25 times
        workload power.
-     - The placed run builds the grid. The shorts and grid checks of the routed sign-off,
-       the IR run fed at the ten pins and the electromigration script are pending.
+     - signoff-6: grid and routing pass with no short, the IR run fed at the ten pins reads
+       2.83 mV, and our electromigration script passes (worst via at 83.6% of the limit). The
+       first grid had failed it in signoff-5, with Via1 to Via3 up to 737%.
    * - R9. The single-port reference store had no free cycle for ring writes.
      - With a reference word read every cycle, back-to-back searches use the port in every
        cycle. A pattern write then never completes, or it takes a sample from every lane.
@@ -117,7 +119,8 @@ Architecture
        registers capture at an arbitrary time.
      - minor
      - The ring tree's ``clock_mux`` selects ``test_clk`` whenever ``test_mode`` is high.
-     - Pending: the scan shift simulation and capture-mode timing in the routed sign-off.
+     - The scan shift simulation through all eight chains of the routed netlist, and
+       capture-mode timing at both corners in signoff-6.
    * - R12. A core reset can cut an output packet short without ``m_axis_tlast``.
      - A core reset in the middle of a packet leaves the decoder with an open packet.
      - minor
@@ -130,7 +133,8 @@ Architecture
      - minor
      - ``m_axis_tready`` drives only the output register's load enable and the skid
        buffer's select.
-     - ``test=backpressure`` (random ready). The 4.3 ns budget at sign-off is pending.
+     - ``test=backpressure`` (random ready), and the 4.3 ns budget in the timing of
+       signoff-6.
    * - R14. The search length and the search-to-refinement count were wrong.
      - 262,144 / 20 is 13,107.2 cycles, but 512 positions need 26 groups of 20 lanes. The
        latency count left out the macro's own clock edge.
@@ -146,7 +150,7 @@ Architecture
      - minor
      - The estimates are revised, and the trial synthesis decides. The slow corner sets the
        hold delay at those pins (see Port budgets in the specification).
-     - The trial synthesis count, the placed run
+     - The trial synthesis count, and hold at every corner in signoff-6 (worst +0.028 ns)
    * - R16. March C- on four field banks at once draws about 3.7 times the functional field
        current at the far end of a feed from the north only.
      - MBIST on banks 0 to 3 together, on the south side of the field.
@@ -193,8 +197,8 @@ specification was fixed before the RTL was written.
        ``core_clk`` through a synchronizer and acts as a synchronous clear after the
        captured access.
      - ``test=ring_reset``. The tear cannot show in RTL simulation, and the structure is
-       what prevents it. Sign-off's crossings check confirms it once the layout exists,
-       which is pending.
+       what prevents it. Sign-off's crossings check passes it on the routed netlist
+       (signoff-6, 13 of 13 items).
    * - S4. A long output stall lets the next search overwrite a waiting result.
      - The decoder stalls, both output queue macros fill and the refinement waits. The
        next search ends and replaces the result that has not been refined.
@@ -215,5 +219,6 @@ specification was fixed before the RTL was written.
      - serious
      - While ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are held low at every
        macro, after the last scanned register.
-     - The structure of the SRAM wrappers and their assertion. The scan shift simulation
-       is pending.
+     - The structure of the SRAM wrappers and their assertion, and the scan shift
+       simulation on the routed netlist, which watches all 11 macros and sees neither enable
+       rise over 2,856 shift cycles.

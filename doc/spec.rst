@@ -304,7 +304,30 @@ RM_IHPSG13_1P_256x32_c2_bm_bist macros 416.64 x 118.78 um (their LEF views), so 
 area is 786,225 um2. The cell area is the slow-corner Liberty area of the synthesized
 netlist. The floorplan script derives the outline and the macro origins from it, on the
 0.48 um site and the 3.78 um row, and the build runs it again whenever the netlist changes.
-The outline is frozen at RTL freeze.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 6019d1e, and the outline with it. Its synthesis has 859,801 um2 of
+cells, which gives these figures, and the block is held to them from now on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die width x height
+     - 2,248.32 x 1,417.50 um
+   * - die_area_um2
+     - 3,186,993.6
+   * - core
+     - 2,229.12 x 1,394.82 um (1.598:1), from (9.60, 11.34)
+   * - starting utilization
+     - 52.9%, 56.5% once the flops are swapped for scan flops
+   * - width floor of the bank row
+     - 1,851.04 um on the site grid (west lane, four banks and the east mouth)
+
+The sections below give the figures of the trial synthesis, from which the plan was made.
 
 The trial synthesis has 845,126 um2 of cells, so the core measures 2,219.04 x 1,387.26 um.
 The die adds 20 sites (9.60 um) on the west and east and three rows (11.34 um) on the south
@@ -510,34 +533,39 @@ The block owns Metal1 to TopMetal1. TopMetal2 carries the chip's rails, and noth
 on it. The grid has four layers:
 
 - Metal1 follow-pin rails, 0.44 um wide, along every row.
-- Metal4 vertical straps, 1 um wide, one under the centre of each TopMetal1 strap and on the
-  same rail.
+- Metal4 vertical straps, 4 um wide, two of each rail in a TopMetal1 pitch, between the
+  TopMetal1 straps. In the north 300 um of the core, each of the two Metal4 straps that flank
+  a feed strap has a 6 um strap of its rail on each side, 1 um away.
 - Metal5 horizontal straps, 4 um wide over the cells, VDD and VSS alternating every 18.9 um
-  (a 37.8 um pitch for each rail), the first centred 10 um above the core's south edge. Over
-  the macros they are 2 um wide on a 15 um pitch and connect the macros' Metal4 supply pins.
-  The macros' VDD! pins cover only the 39 um next to their pin edge, so that pitch gives each
-  of them at least two crossings.
+  (a 37.8 um pitch for each rail), the first centred 10 um above the core's south edge. In
+  the three gaps of each rail below the top strap an 11 um strap carries the feed current
+  along the north edge. Over the macros the straps are 2 um wide on a 15 um pitch and
+  connect the macros' Metal4 supply pins, and 9 um wide on a 20 um pitch over the reference
+  store, which lies under feed straps. The macros' VDD! pins cover only the 39 um next to
+  their pin edge, so the 15 um pitch gives each of them at least two crossings.
 - TopMetal1 vertical straps, 8 um wide, 30 of each rail, VSS and VDD alternating every half
-  pitch from a quarter pitch off the west edge, over the full height of the die.
+  pitch from a quarter pitch off the west edge, over the full height of the die. The ten
+  feed straps are 30 um wide.
 
-The TopMetal1 pitch is the core width divided by 30 and rounded to 0.04 um, which is 73.96 um
-at the trial outline (a strap every 36.98 um with 28.98 um between straps). Thirty pitches
-put a strap of each rail within about a quarter pitch of 1/10, 3/10, 1/2, 7/10 and 9/10 of
-the width, and both rails over the west lane.
+The TopMetal1 pitch is the core width divided by 30 and rounded to 0.04 um, which is 74.32 um
+at the frozen outline. Thirty pitches put a strap of each rail within about a quarter pitch of
+1/10, 3/10, 1/2, 7/10 and 9/10 of the width, and both rails over the west lane.
 
 Vias join Metal1 to Metal4, Metal4 to Metal5 and Metal5 to TopMetal1 wherever straps of one
 rail cross. There is no feed bar, so no strap crosses the other rail on its own layer. The
-Metal4 straps are needed because the rails and the Metal5 straps run the same way. Without a
-layer across them a rail could reach the grid only through a stack to TopMetal1, which is
-blocked wherever a Metal5 strap of the other rail lies over the crossing, and the grid
-generator would not build the grid. With them each rail meets a Metal4 strap of its net
-once a pitch.
+Metal4 straps are needed because the rails and the Metal5 straps run the same way, and they
+are wide because each rail crossing takes one row of Via1 to Via3 cuts, whose count follows
+the strap's width. Each feed pin injects a fifth of the rail current at one point, and the
+rails carry part of it sideways through the stacks beside the pin, which is why the feed
+straps have wider neighbours in the north part only. Those side straps stop 300 um below the
+north edge, because further south they would cover macro pins at the SRAM channel.
 
 The straps of each rail nearest 1/10, 3/10, 1/2, 7/10 and 9/10 of the width carry a
 TopMetal1 pin at the north edge of the die, under the chip's TopMetal2 rails. A pin is as
-wide as its strap and 10 um deep. The grid generator pins each strap end that reaches the
-boundary, and those pins are removed, so these ten are the only supply pins. They are the
-feed points of the IR run, and in the trial floorplan each lies within 19 um of its point.
+wide as its 30 um strap and 10 um deep. The grid generator pins each strap end that
+reaches the boundary, and those pins are removed, so these ten are the only supply pins. They
+are the feed points of the IR run (``[power] sources``), and each lies within 19 um of its
+point.
 
 IR drop
 ~~~~~~~
@@ -549,10 +577,9 @@ power at the typical corner and states its limit as a fraction of that corner's 
 supply, so the limit there is 17.28 / 1200 = 1.44%. ``bsync`` is one flat level, so the
 whole budget is its own.
 
-The workload power is measured in the sustained run, and the first full sign-off run
-replaces the figure below with it. Until then the grid is sized for an assumed 60 mW at
-workload power. The per-cell figures of the first estimate, scaled to the trial netlist,
-give about 53 mW.
+The whole sign-off run signoff-6 measured 79.9 mW at workload power in the sustained run's overlap
+window, and the static drop of the grid above is 2.83 mV (see the run record). The estimate
+below, made before the run for an assumed 60 mW, is kept for the breakdown.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +654,7 @@ we read the cut values in those units.
    * - Metal4
      - 2 mA/um
      - 1 mA/um
-     - 1 mA on a 1 um strap
+     - 4 mA on a 4 um strap
    * - Via4
      - 0.4 mA/um2
      - 0.2 mA/um2
@@ -643,7 +670,7 @@ we read the cut values in those units.
    * - TopMetal1
      - 15 mA/um
      - 7.5 mA/um
-     - 60 mA on an 8 um strap
+     - 60 mA on an 8 um strap, 225 mA on a 30 um feed strap
 
 The vias that the grid generator draws set the capacities below. The figures are at
 1.25 times the assumed 60 mW.
@@ -665,11 +692,12 @@ The vias that the grid generator draws set the capacities below. The figures are
   draw their current through their Metal4 pins, so the stacks carry the cells' share,
   about 56 mA a rail, or 13.9 uA a stack on average.
 
-The stacks are the weak point of the grid. Their mean current is within 4% of our limit at
-the assumed power, and the lane band draws more than the mean, so stacks there are expected
-to pass the limit unless the measured power is well below 60 mW. If the electromigration
-script finds stacks over the limit, the Metal4 straps are widened, since a wider strap takes
-more cuts a level.
+The stacks were the weak point of the first grid, whose Metal4 straps were 1 um wide, one a
+pitch for each rail. At the measured 79.6 mW its worst stacks, beside the feed pins, carried
+7.4 times our limit, Via4 6.0 times and TopVia1 2.6 times (run signoff-5). The grid above
+has about eight times the Via1 to Via3 cuts a rail and the wider straps at the feeds, and
+passes (see the run record for the figures of run signoff-6). The figures above are those of
+the first grid and are kept for the method.
 
 Port budgets
 ------------
