@@ -104,9 +104,10 @@ Clocks
      - the TAP, both trees in scan shift and the ring tree in capture
 
 The chip's distribution delivers ``core_clk`` to the south-west corner. Inside the block the
-tree is planned for an insertion delay of at most 3.0 ns from the pin and a skew of at most
-0.6 ns at all corners. It is not built yet, so no insertion delay can be given for the
-chip's balancing.
+tree is held to an insertion delay of at most 3.0 ns from the pin and a skew of at most
+0.6 ns at all corners. In run signoff-6 the insertion delay of ``core_clk`` was 1.96 to 2.33
+ns at the slow corner and 0.85 to 1.06 ns at the fast corner, which the chip's balancing can
+take as the block's latency until the timing views exist.
 
 Resets
 ------
@@ -242,9 +243,8 @@ registers and the status codes are given in the bsync interface (section Registe
 Hand-off views
 --------------
 
-The layout flow ends at placement in this milestone. There is no clock tree, routing,
-extraction or GDS yet, so none of the layout views exist, and the Makefile has no target
-that builds them.
+``make gds`` builds the layout to GDS, and ``make signoff`` then runs the whole sign-off on
+it. The abstract and the timing views are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ that builds them.
      - now
    * - GDS
      - the block's layout merged with the SRAM layouts
-     - not built
+     - ``make gds``, in ``6_final.gds`` of the flow's results
    * - LEF
      - abstract with outline, pins and obstructions on Metal1 to TopMetal1
      - not built
@@ -263,15 +263,16 @@ that builds them.
      - not built
    * - netlist
      - the final Verilog netlist and the LVS netlist
-     - not built. The synthesized netlist (``make synth``) and the placed netlist with the
-       scan chains (``make place``) exist.
+     - the final Verilog netlist in ``6_final.v`` of the flow's results (``make gds``). The
+       LVS netlist is extracted by sign-off's lvs check in its own folder and not kept.
    * - SPEF
      - extracted parasitics
-     - not built
+     - the flow's ``6_final.spef`` at the nominal rules; sign-off extracts its own corners
    * - SDC
      - constraints for the functional, shift, capture and MBIST modes
      - the mode constraints exist in the source. They read a procedure of the installed
        sign-off command to set the port budgets, so a copy that stands alone is not built.
    * - IR and electromigration reports
      - the reports with the workload that drove them
-     - not run
+     - ``make signoff``: sign-off's ir folder and ``build/checks/em/report.txt``, which names
+       the workload (``test=sustained``, the overlap window) and its power
