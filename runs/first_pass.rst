@@ -68,7 +68,11 @@ and timing repair removed the ones the stitch added. The stitch now adds a sg13g
 sg13g2_dlygate4sd1_1 after each ``scan_in`` port and marks both untouched. Shift mode times the
 inputs from the mean clock arrival, and the first flop of chain 0 is clocked 0.1 ns later than
 that, which the delay cell covers. The stitch also keeps a synchronizer's first stage from
-feeding a lockup latch, as it already kept one from ending a chain.
+feeding a lockup latch, as it already kept one from ending a chain. In the signoff-6 layout
+``scan_en`` reaches its 7,617 scan enable pins (7,614 flops and the three clock gates) and the
+core clock mux's select gate through a tree of 1,602 buffers of its own, which the design
+repair builds from the kit's fanout limit of eight; a walk from the port on the final DEF found
+no other load on it.
 
 **Clock tree.** The tree builder, bounded to 0.3 ns of skew, builds every tree from the clock
 sources and balances the three clock gates' branches against the rest. The core trunk is its
