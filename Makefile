@@ -20,6 +20,9 @@ all: place
 
 include tools/tools.mk
 
+# Stages kept in make files of their own: views, reports, extra bench runs
+include $(sort $(wildcard mk/*.mk))
+
 # SOURCES
 # design.json lists the RTL in dependency order. Without it every file in rtl/ is read.
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.sv)))

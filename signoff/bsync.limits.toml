@@ -82,3 +82,7 @@ max = 8.0
 [[goal]]
 figure = "bench_burst_interval_cycles"  # one full capture at the peak rate, so no search may lag
 max = 16384
+
+[[goal]]
+figure = "die_area_um2"            # the outline frozen with the RTL: 2,248.32 x 1,417.50 um, from 53% starting utilization at 1.6:1
+max = 3187000
