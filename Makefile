@@ -41,10 +41,11 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS
 
 # STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds a hash
-# of the input files and settings, and is rewritten only when that hash changes.
+# of the input files and settings, and is rewritten only when that hash changes. Paths are taken
+# relative to the checkout, so that a copy of the build in another checkout keeps its stamps.
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.next
+	@{ sha256sum $(1) /dev/null | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(@F): inputs changed"; fi
 endef
 
