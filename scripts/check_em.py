@@ -707,6 +707,13 @@ def main():
 
 
 def run_check(arguments, over_path):
+    check, report, power, def_path = measure(arguments)
+    lines = report_lines(check, arguments.run, def_path, arguments, report, power, over_path)
+    over = [item for tally in list(check.wires.values()) + list(check.vias.values()) for item in tally.over]
+    return lines, over
+
+
+def measure(arguments):
     run = arguments.run
     def_path = arguments.def_path or os.path.join(run, "layout", "final.def")
     report, nets, power = read_run(run, arguments.config)
@@ -736,10 +743,7 @@ def run_check(arguments, over_path):
         shapes, placed = def_special_net(net_text[net], units, def_path, net)
         grid = Grid(net, shapes, placed, via_shapes, layers, def_path)
         check.net(grid, csv_paths[net])
-
-    lines = report_lines(check, run, def_path, arguments, report, power, over_path)
-    over = [item for tally in list(check.wires.values()) + list(check.vias.values()) for item in tally.over]
-    return lines, over
+    return check, report, power, def_path
 
 
 if __name__ == "__main__":
