@@ -250,7 +250,7 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # should become the record takes SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em scan-sim reset-sim check-floorplan
+OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan
 
 signoff: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
