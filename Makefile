@@ -112,7 +112,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 # a rebuilt stage before it, because a new placement clears the flow's folder.
 CTS_FILES = flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl
 ROUTE_FILES = flow/global_route_layers.tcl
-LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/picture.tcl
+LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/picture.tcl $(wildcard flow/views/*.tcl constraints/views_*.sdc)
 FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(abspath $(FLOW_RESULTS))/$(file))
 CTS_DB = $(FLOW_RESULTS)/4_cts.odb
 GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -246,15 +246,19 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # FULL SIGN-OFF
 # The whole sign-off runs on the final layout in every mode, then our own checks on the same
 # layout. Each check runs even after an earlier one fails; the target fails if the sign-off
-# verdict is FAIL or an own check fails that signoff/pending does not list. A run whose figures
-# should become the record takes SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed.
+# verdict is FAIL or an own check fails that signoff/pending does not list. The abstract and the
+# functional timing models are built first, because sign-off holds the committed copies to them,
+# and the other views, their comparison with the block and the power reports follow the run. A
+# run whose figures should become the record takes SIGNOFF_FLAGS=--record, and runs/signoff.csv
+# is then committed.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan
+OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan views views-compare reports
 
 signoff: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_DIR).verdict
+	$(MAKE) --no-print-directory views-rebuilt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true; \
 	  tail -1 $(CHECK_DIR)/signoff.log > $(SIGNOFF_DIR).verdict
 	@failed=0; \
