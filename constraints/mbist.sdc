@@ -25,6 +25,8 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks core_clk]
 # MBIST status reaches the TAP through synchronizers.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks test_clk]
+# Ring and TAP registers meet only where a scan chain passes from the ring tree to the TAP reset synchronizer through a lockup latch.
+set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks test_clk]
 # Hold is not checked across asynchronous clocks, whose edges have no fixed phase.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold is not checked across asynchronous clocks, whose edges have no fixed phase.
@@ -33,3 +35,5 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks core_clk]
 # Hold is not checked across asynchronous clocks, whose edges have no fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks test_clk]
+# Hold is not checked across asynchronous clocks, whose edges have no fixed phase.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks test_clk]

@@ -39,8 +39,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 
 # PLACEMENT
-# Scan on IHP has only run with timing-driven global placement off.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl

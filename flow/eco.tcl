@@ -5,11 +5,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # The routed wires are extracted, because a net that the router took round an obstruction can
-# be far longer than global routing estimated.
+# be far longer than global routing estimated. The rules are nominal, and sign-off times the
+# slow corner with 1.12 times their capacitance and the fast one with 0.88 times, so each
+# corner reads a copy of the SPEF with its capacitance unit scaled alike.
+proc read_corner_spefs {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set scaled $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $factor PF" scaled] != 1} {
+      utl::error FLW 951 "$spef has no capacitance unit of 1 PF."
+    }
+    set file [open $spef.$corner w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $spef.$corner
+  }
+}
+
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_corner_spefs $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
@@ -39,6 +57,24 @@ set before [net_pins]
 # keeps a margin of 15% on slew and capacitance.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+
+# HOLD
+# Hold was first repaired on global-route estimates, which make the clock wires slower than
+# extraction does. Routed, the tree clocks some flops up to 0.2 ns earlier against the SRAM
+# clock pins, so hold is repaired again here on the extracted wires.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# HOLD IN SHIFT
+# The flow's constraints time the ring and scan outputs against their functional clocks only. In
+# shift every tree runs on test_clk, and those ports count from its mean arrival, which the core
+# tree sets later than the ring and TAP trees. Hold is repaired once more with the shift
+# constraints in place of the flow's, which this session does not read again.
+set_mode shift
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 
 # Wires of every net whose pins changed or moved are removed, so that the router connects them
@@ -71,12 +107,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The slack below is that of the shift constraints. The final stage reports the flow's.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -168,6 +168,39 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A tie cell, or buffers from one, that drove a scan output port and now drive nothing
+proc remove_tie_chain {driver chain} {
+  while {1} {
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      odb::dbInst_destroy $driver
+      return
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      utl::error FLW 934 "scan_out\[$chain\] is driven by [$driver getName] ($master), not by a tie cell."
+    }
+    set net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    set readers 0
+    set upstream {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend upstream [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers > 0 || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    if {[llength $upstream] != 1} {
+      utl::error FLW 933 "scan_out\[$chain\] has no single driver to replace."
+    }
+    odb::dbNet_destroy $net
+    set driver [lindex $upstream 0]
+  }
+}
+
 # STITCH
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -238,37 +271,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr index
   }
 
-  # Chain tail: the scan output port loses its tie cell to the last Q
+  # Chain tail: the last Q drives the scan output port through a buffer of its own, which is
+  # kept untouched, because timing-driven placement removes a plain buffer on a port. The tie
+  # cell and any buffers that drove the port before are removed.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set load $scan_out
-  set net [$scan_out getNet]
-  while {1} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      }
+  set port_net [$scan_out getNet]
+  set drivers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
     }
-    if {[llength $drivers] != 1} {
-      utl::error FLW 933 "scan_out\[$chain\] has no single driver to replace."
-    }
-    set driver [[lindex $drivers 0] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_tie* $master]} {
-      break
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      utl::error FLW 934 "scan_out\[$chain\] is driven by [$driver getName] ($master), not by a tie cell."
-    }
-    set load [$driver findITerm A]
-    set net [$load getNet]
   }
-  $load disconnect
-  $load connect $feed
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  if {[llength $drivers] != 1} {
+    utl::error FLW 933 "scan_out\[$chain\] has no single driver to replace."
   }
+  set old_driver [lindex $drivers 0]
+  $old_driver disconnect
+  remove_tie_chain [$old_driver getInst] $chain
+
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_${chain}_buffer"]
+  set pin_box [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+  place_near $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $port_net
+  $buffer setDoNotTouch 1
 }
 
 global_connect
