@@ -2,38 +2,41 @@ bsync integration notes
 =======================
 
 ``bsync`` is the burst synchronizer of one diversity channel of the demodulator. It is
-delivered as a flat hard block in IHP SG13G2 with 11 SRAM macros and about 60,000 cells,
-clocked at 117.5 MHz. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip's grid.
-Its function is given in the bsync specification, and its ports and registers in the
+delivered as a flat hard block in IHP SG13G2 with 11 SRAM macros and about 67,000 placed
+cells, clocked at 117.5 MHz. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip's
+grid. Its function is given in the bsync specification, and its ports and registers in the
 bsync interface.
 
-The outline follows the cell area of the synthesized netlist and is fixed at RTL freeze.
-Until then the sizes and positions below come from the trial synthesis and will move with
-the next netlist.
+The outline is frozen with the RTL. Figures below are taken from the final layout of run
+signoff-6 (its DEF, its sign-off report and our own checks on it) unless another run is named.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - trial floorplan
+     - value
    * - die
-     - 2,238.24 x 1,409.94 um
+     - 2,248.32 x 1,417.50 um, origin at the south-west corner
    * - core
-     - 2,219.04 x 1,387.26 um, 9.60 um in from the west and east edges and 11.34 um from
-       the south and north edges
+     - 2,229.12 x 1,394.82 um from (9.60, 11.34), so 9.60 um in from the west and east edges
+       and 11.34 um from the south and north edges
    * - layers
      - Metal1 to TopMetal1, signal routing on Metal2 to TopMetal1
    * - TopMetal2
      - not used by the block
    * - macros
      - eight RM_IHPSG13_1P_512x32_c2_bm_bist and three RM_IHPSG13_1P_256x32_c2_bm_bist
+   * - cells
+     - 67,347 placed, 1,035,576 um2, 58.6% of the core (signoff-6)
+   * - fill
+     - sg13g2_fill_1 and sg13g2_fill_2 in every free site, no decap cells, no metal fill
 
 Signal pins
 -----------
 
-The pins are fixed at the floorplan in bus order. Each is 0.72 um deep and 0.20 um wide on
-the die edge. The positions are pin centres in die coordinates, listed from south to north on
-the west and east edges and from west to east on the south edge.
+Every signal pin is fixed at the floorplan in bus order. Each is 0.20 um wide on the die edge
+and 0.72 um deep. Positions are pin centres in die coordinates, from south to north on the
+west and east edges and from west to east on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -50,21 +53,21 @@ the west and east edges and from west to east on the south edge.
      - west
      - Metal3
      - 2.52
-     - y 543.48 to 588.84
+     - y 543.90 to 589.26
    * - ring
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
        ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
      - west
      - Metal3
      - 2.52
-     - y 895.44 to 943.32
+     - y 899.64 to 947.52
    * - output
      - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
        ``m_axis_tdata[0]`` to ``[31]``
      - east
      - Metal3
      - 0.84
-     - y 661.08 to 690.48
+     - y 661.50 to 690.90
    * - clock, reset and test
      - ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en``,
        ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``scan_in[0]`` to ``[7]``,
@@ -104,10 +107,34 @@ Clocks
      - the TAP, both trees in scan shift and the ring tree in capture
 
 The chip's distribution delivers ``core_clk`` to the south-west corner. Inside the block the
-tree is held to an insertion delay of at most 3.0 ns from the pin and a skew of at most
-0.6 ns at all corners. In run signoff-6 the insertion delay of ``core_clk`` was 1.96 to 2.33
-ns at the slow corner and 0.85 to 1.06 ns at the fast corner, which the chip's balancing can
-take as the block's latency until the timing views exist.
+tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns at every
+corner. Our clock check (``make check-clocks``) measures both on the final layout with
+extracted parasitics, in the functional mode. Until the timing views are compared with the
+block, the chip's balancing can take these insertion delays of the rising edge as the block's
+latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion, slow corner (ns)
+     - insertion, fast corner (ns)
+   * - ``core_clk``
+     - 7,512 (11 macro clock pins)
+     - 1.956 to 2.327
+     - 0.853 to 1.053
+   * - ``ring_clk``
+     - 113
+     - 1.512 to 1.530
+     - 0.707 to 0.719
+   * - ``test_clk`` (TAP)
+     - 50
+     - 2.059 to 2.139
+     - 0.842 to 0.891
+
+These are the figures of signoff-6. The check gave the same figures again on a copy of its
+layout.
 
 Resets
 ------
@@ -149,10 +176,9 @@ in the order TAP, ring, core and waits 20 core cycles before its first ring acce
 Supply
 ------
 
-VDD and VSS each have five TopMetal1 pins on the north edge of the die, 8 um wide and 10 um
-deep, on straps of the block's grid. The chip's TopMetal2 rails must pass over them and
-connect to them. Nothing of ``bsync`` is drawn on TopMetal2, which leaves that layer free
-for the chip's grid over the whole block.
+VDD and VSS each have five TopMetal1 pins on the north edge of the die. Each pin is 30 um wide
+and 10 um deep, from y 1,407.50 um to the die edge, and lies on the north end of a 30 um
+TopMetal1 strap of the block's grid, which runs the full height of the die.
 
 .. list-table::
    :header-rows: 1
@@ -160,17 +186,158 @@ for the chip's grid over the whole block.
    * - rail
      - pin centres, x in die coordinates (um)
    * - VDD
-     - 212.99, 656.75, 1,100.51, 1,544.27, 1,988.03
+     - 213.98, 659.90, 1,105.82, 1,551.74, 1,997.66
    * - VSS
-     - 249.97, 693.73, 1,137.49, 1,581.25, 2,025.01
+     - 251.14, 697.06, 1,142.98, 1,588.90, 2,034.82
 
-The grid is sized for an assumed 60 mW at workload power. That is 50 mA a rail, 10 mA a pin,
-at the 1.2 V typical supply, and 62.5 mA a rail, 12.5 mA a pin, at 1.25 times. The workload
-power measured in the first full sign-off run will replace the assumption.
+Sign-off's IR run fed each rail at its five pins and nowhere else. At the workload power of
+signoff-6 (79.89 mW at the 1.2 V typical supply) a rail carries 66.6 mA. The segment currents
+of that run give the share of each pin below, so the pins do not share the current equally.
+The chip's grid must deliver these currents, and the last column is the figure at which we
+sized the block's straps and vias (1.25 times workload power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (x, um)
+     - share
+     - at workload (mA)
+     - at 1.25 times (mA)
+   * - VDD 213.98
+     - 18.7%
+     - 12.45
+     - 15.56
+   * - VDD 659.90
+     - 19.5%
+     - 12.95
+     - 16.19
+   * - VDD 1,105.82
+     - 18.8%
+     - 12.53
+     - 15.66
+   * - VDD 1,551.74
+     - 21.7%
+     - 14.44
+     - 18.05
+   * - VDD 1,997.66
+     - 21.3%
+     - 14.21
+     - 17.76
+   * - VSS 251.14
+     - 21.6%
+     - 14.35
+     - 17.93
+   * - VSS 697.06
+     - 18.5%
+     - 12.30
+     - 15.38
+   * - VSS 1,142.98
+     - 18.6%
+     - 12.39
+     - 15.49
+   * - VSS 1,588.90
+     - 21.5%
+     - 14.31
+     - 17.89
+   * - VSS 2,034.82
+     - 19.9%
+     - 13.22
+     - 16.53
+
+At each of the ten pins the chip must provide:
+
+- a TopMetal2 rail of the pin's own net over the whole 30 x 10 um pin,
+- TopVia2 cuts between that rail and the pin. At half the LEF's DC limit (10 mA/um2, read per
+  square micron of cut area as for our own electromigration check) a 0.9 um cut carries
+  4.05 mA, so the worst pin needs at least 5 cuts at 1.25 times workload power. A full array
+  at the LEF's cut size and spacing holds 15 by 5 cuts on the pin,
+- clearance from the pin of the other net beside it. A VDD pin and its VSS neighbour are
+  37.16 um apart, centre to centre, which leaves 7.16 um between their edges.
+
+Nothing of ``bsync`` is drawn on TopMetal2, so the chip can route its grid on that layer over
+the whole block. The block owns Metal1 to TopMetal1 inside its outline, and the chip must
+route nothing of its own there. Fill is the exception (section Fill and density).
 
 The static drop limit is 2% of the 1.08 V slow supply, 21.6 mV, at 1.25 times workload
-power. ``bsync`` is flat, so it takes the whole 21.6 mV, counted from its ten pins. Any drop
-in the chip's rails up to the pins is not part of it and must be budgeted by the chip.
+power. ``bsync`` is flat, so it takes the whole 21.6 mV, counted from its ten pins. In
+signoff-6 it dropped 2.83 mV on VSS and 2.52 mV on VDD at workload power. Any drop in the
+chip's rails up to the pins is not part of it and must be budgeted by the chip.
+
+Fill and density
+----------------
+
+The block contains filler cells but no fill shapes, and the flow adds no metal fill. Density
+is therefore left to the chip, whose fill must bring the block's area within the kit's
+density rules. We measured the final GDS of signoff-6 (macros included) over the die, globally
+and in 800 x 800 um windows on a 400 um step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit rule, global
+     - kit rule, 800 um window
+     - block, global
+     - block, windows
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - 31.0%
+     - 28.7 to 33.3%
+   * - GatPoly
+     - at least 15%
+     -
+     - 18.9%
+     - 18.4 to 19.5%
+   * - Metal1
+     - 35 to 60%
+     - 25 to 75%
+     - 27.5%
+     - 24.7 to 32.1%
+   * - Metal2
+     - 35 to 60%
+     - 25 to 75%
+     - 14.8%
+     - 7.7 to 22.0%
+   * - Metal3
+     - 35 to 60%
+     - 25 to 75%
+     - 18.9%
+     - 11.1 to 27.2%
+   * - Metal4
+     - 35 to 60%
+     - 25 to 75%
+     - 33.3%
+     - 30.2 to 36.0%
+   * - Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - 29.9%
+     - 23.4 to 36.6%
+   * - TopMetal1
+     - 25 to 70%
+     -
+     - 33.8%
+     - 29.5 to 37.6%
+   * - TopMetal2
+     - 25 to 70%
+     -
+     - 0
+     - 0
+
+The measurement is our own, in KLayout on the drawing layers. The kit's density deck has not
+been run on the block. Only GatPoly and TopMetal1 meet their global minimum, and no layer comes
+near a maximum. Over the block's area the chip's fill must therefore bring:
+
+- Activ to at least 35%,
+- Metal1 to Metal5 to at least 35%, which for Metal2 and Metal3 means about 20 and 16 points
+  more, and every 800 um window to at least 25% (the emptiest windows of Metal2, Metal3, Metal1
+  and Metal5 read 7.7%, 11.1%, 24.7% and 23.4%),
+- TopMetal2 to at least 25%, with the chip's grid counted.
+
+The fill inside the outline on Metal1 to TopMetal1 is the chip's, although those layers are
+otherwise the block's. It must keep the spacing rules to the block's shapes and must not
+touch them.
 
 Scan and test modes
 -------------------
@@ -181,52 +348,190 @@ Scan and test modes
    * - mode
      - ``test_mode``
      - ``scan_en``
-     - clocks
+     - core tree
+     - ring tree
+     - resets
+     - macros
    * - functional
      - 0
      - 0
-     - ``core_clk``, ``ring_clk``, and ``test_clk`` for the TAP
+     - ``core_clk``
+     - ``ring_clk``
+     - through the synchronizers
+     - functional ports
    * - scan shift
      - 1
      - 1
-     - ``test_clk`` at all scanned registers, 20 MHz
+     - ``test_clk``, 20 MHz
+     - ``test_clk``
+     - held high, synchronizers bypassed
+     - idle
    * - capture
      - 1
      - 0
-     - launch and capture pulses on ``core_clk`` at 117.5 MHz from the chip's clock
-       controller, ``test_clk`` for the ring registers and the TAP
+     - launch and capture pulses on ``core_clk`` at 117.5 MHz
+     - ``test_clk``
+     - held high, synchronizers bypassed
+     - idle
    * - MBIST
      - 0
      - 0
-     - as functional, started through the TAP
+     - ``core_clk``
+     - ``ring_clk``
+     - through the synchronizers
+     - BIST ports, started through the TAP
 
-At-speed test is launch-on-capture. ``scan_en`` must fall before the launch pulse and stay low through
-the capture, so it is never timed at speed. Eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. In the trial netlist they hold 7,028 flops, 878 or 879 a chain, so a load
-takes 879 shift cycles, about 44 us at 20 MHz. The chains are stitched at placement, and the
-synthesized netlist has ``scan_out`` tied low. The flow writes the chain order with the
-placed design. A chain that passes between the core and ring trees does so through a
-lockup latch.
+While ``test_mode`` is high the macros' ``A_MEN`` and ``A_BIST_MEN`` are held low, so scan
+never operates a macro, and the reset pins act directly on their registers. The TAP runs on
+``test_clk`` in every mode and is not on a chain, so that it works while the chains shift.
 
-- The TAP is not on a chain, so that it works while the chains shift.
-- While ``test_mode`` is high the reset synchronizers are bypassed, so the reset pins act
-  directly on their registers and must be held high during shift.
-- While ``test_mode`` is high the macros are held idle, so scan does not test them. MBIST
-  does.
+Scan chains
+~~~~~~~~~~~
+
+The flow stitches eight chains by placement and writes their order to ``scan_chains.txt`` in
+its reports, for the pattern generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+   * - 0 and 4
+     - ``scan_in[0]``, ``scan_in[4]``
+     - ``scan_out[0]``, ``scan_out[4]``
+     - 951
+   * - 1 to 3 and 5 to 7
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - 952
+
+That is 7,614 flops, every one but the TAP's 48. Chain 7 runs from the core tree's last flops
+into the ring tree's and ends with the TAP reset synchronizer on ``test_clk``. It passes each of
+these two tree boundaries through a lockup latch, the only two in the block, and a latch adds
+no shift cycle.
+
+A load takes 952 shift cycles, 47.6 us at 20 MHz, and the unload of one pattern overlaps the
+load of the next. The shift constraints give ``scan_in`` 20 ns after the ``test_clk`` edge and
+``scan_out`` 20 ns before the next one, counted from the mean clock arrival at the scan flops.
+
+Launch-on-capture sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At-speed test is launch-on-capture, so ``scan_en`` is never a fast signal. It is held by case
+analysis in every sign-off mode, and our own check (``make check-scan-enable``) times its tree
+against the window below instead. The tester runs 50 ns cycles, and a ``test_clk`` pulse is
+high for the first half of its cycle. The chip's clock controller gives the two ``core_clk``
+pulses and keeps ``core_clk`` low at the pin at all other times while ``test_mode`` is high.
+Times are at the block's pins from the last shift edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - time (ns)
+     - event
+   * - 0
+     - 0
+     - last shift edge on ``test_clk``
+   * - 1
+     - 50
+     - no ``test_clk`` pulse. ``scan_en`` falls within the 20 ns input budget of the shift
+       constraints
+   * - 2
+     - 100
+     - launch pulse on ``core_clk``, and a ``test_clk`` pulse that launches the registers on
+       ``test_clk``
+   * - 2
+     - 108.51
+     - capture pulse on ``core_clk``, one core period after the launch
+   * - 3
+     - 150
+     - ``test_clk`` pulse that captures the registers on ``test_clk``
+   * - 4
+     - 200
+     - no ``test_clk`` pulse. ``scan_en`` rises within the 20 ns input budget
+   * - 5
+     - 250
+     - first shift edge of the next pattern
+
+``scan_en`` changes only in cycles without a ``test_clk`` pulse, because it also selects the
+core clock mux, which is a plain multiplexer and must switch while both of its clocks are
+low. A pattern thus costs four tester cycles beyond its 952 shift cycles.
+
+Our check requires at every scan enable pin (7,614 flops and three clock gates) that
+``scan_en`` falls after the last shift edge and settles before the first pulse of the cell's
+clock, and that it rises after the last pulse and settles before the next shift edge. It takes
+the latest and earliest arrivals with the 5% derates of the constraints, each pin's Liberty
+setup and hold, and margins of 0.25 ns for setup and 0.05 ns for hold, as the mode
+constraints do. The mux select is held to the same window against the clock edges at the mux.
+On the signoff-6 layout, with sign-off's slow-corner parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+   * - ``scan_en`` at the block's pin
+     - falls 52.34 to 72.34 ns, rises 202.34 to 222.34 ns (mean ``test_clk`` arrival at the
+       scan flops 2.340 ns)
+   * - tree
+     - 1,602 buffers, 0.570 to 4.307 ns from the pin to a scan enable pin
+   * - core clock mux select
+     - 2.828 to 3.239 ns from the pin
+   * - least slack
+     - 24.798 ns, ``scan_en`` low before the launch pulse at ``u_buffer.addr_q[52]``
+   * - verdict
+     - pass
+
+Known limits of the at-speed test:
+
+- The ring registers run on ``test_clk`` in capture, so they are tested at 20 MHz, below their
+  25 MHz function. The free-running ``ring_clk`` has no fixed phase to the capture pulses, so
+  it cannot serve.
+- The macros are idle in scan, so the paths into the macro pins and from ``A_DOUT`` to the
+  capture registers are not tested by scan. MBIST tests the macros at 117.5 MHz through their
+  BIST ports.
+- Paths between ``core_clk`` and ``test_clk`` registers cross asynchronous clocks in capture
+  and must be masked by the pattern generator.
+- The reset synchronizers are bypassed, so their release paths are not tested, and the
+  resets are held inactive.
+- The TAP is not scanned.
+- The block's ports are driven and observed by the chip in test, so their paths are tested at
+  speed only as far as the chip's own test logic launches and captures them.
+- ``scan_en`` and the clock mux select are timed by our own check only, never at speed.
 
 Memory BIST
 -----------
 
-The host runs MBIST through the TAP. The ``MBIST`` instruction (code 1000) selects a 13-bit
-register. Setting bit 0 with Update-DR starts the test, and Capture-DR returns ``done`` in
-bit 1 and the fail flag of each macro in bits 12:2. Clearing bit 0 before ``done`` aborts.
-On a start the block finishes the open capture, holds new ones and waits until the datapath
-is idle. The test runs one sample-buffer bank at a time with at most one of the smaller
-macros, so its current stays below the functional peak.
+The host runs MBIST through the TAP on ``test_clk``, with ``core_clk`` running and
+``test_mode`` low. The ``MBIST`` instruction (code 1000) selects a 13-bit register. Setting
+bit 0 with Update-DR starts the test, Capture-DR returns ``done`` in bit 1 and the fail flag of
+each macro in bits 12:2, and clearing bit 0 before ``done`` aborts. The sequence is:
 
-MBIST writes all 11 macros, the reference store included. The registers keep their values,
-but both pattern sets are lost, so the host must load them again over the ring after the
-test. The capture sequence number restarts at 0.
+#. Load the ``MBIST`` instruction, about 10 ``test_clk`` cycles from Run-Test/Idle.
+#. Scan the register with bit 0 set, about 18 cycles. The request passes a two-stage
+   synchronizer on ``core_clk``.
+#. The block finishes the open capture, holds new ones and waits until the search, the
+   refinement and the output queue are idle.
+#. March C- runs on one sample-buffer bank at a time, bank 0 with the reference store, bank 1
+   with output queue 0, bank 2 with output queue 1 and banks 3 to 7 alone. Each bank takes ten
+   operations on each of its 512 words, 5,120 ``core_clk`` cycles, so the eight take 40,960.
+   About a dozen more cycles synchronize the request, enable and disable the BIST ports and
+   clear the datapath. From an idle datapath the test takes about 349 us at 117.5 MHz.
+#. Poll the register (the bench polls every 1,200 core cycles) until ``done`` reads 1, and
+   read the fail flags. Bank 0 to bank 7 are bits 2 to 9, the reference store bit 10 and the
+   output queues bits 11 and 12.
+#. Scan the register with bit 0 clear, and ``done`` falls.
+
+In the bench's ``mbist`` run of signoff-6, on the RTL and on the final netlist, ``done`` was read
+at the first poll after about 41,741 core cycles, with status 0003 (no fail flag).
+
+The test runs one sample-buffer bank at a time with at most one of the smaller macros, so its
+current stays below the functional peak. MBIST writes all 11 macros, the reference store
+included. The registers keep their values, but both pattern sets are lost, so the host must
+load them again over the ring after the test. The capture sequence number restarts at 0.
 
 Register ring
 -------------
@@ -244,14 +549,14 @@ Hand-off views
 --------------
 
 ``make gds`` builds the layout to GDS, and ``make signoff`` then runs the whole sign-off on
-it. The abstract and the timing views are not built yet.
+it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
-     - now
+     - in run signoff-6
    * - GDS
      - the block's layout merged with the SRAM layouts
      - ``make gds``, in ``6_final.gds`` of the flow's results
@@ -267,7 +572,7 @@ it. The abstract and the timing views are not built yet.
        LVS netlist is extracted by sign-off's lvs check in its own folder and not kept.
    * - SPEF
      - extracted parasitics
-     - the flow's ``6_final.spef`` at the nominal rules; sign-off extracts its own corners
+     - the flow's ``6_final.spef`` at the nominal rules. Sign-off extracts its own corners.
    * - SDC
      - constraints for the functional, shift, capture and MBIST modes
      - the mode constraints exist in the source. They read a procedure of the installed
@@ -276,3 +581,8 @@ it. The abstract and the timing views are not built yet.
      - the reports with the workload that drove them
      - ``make signoff``: sign-off's ir folder and ``build/checks/em/report.txt``, which names
        the workload (``test=sustained``, the overlap window) and its power
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below is generated by ``make views-compare``.
