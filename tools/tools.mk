@@ -57,6 +57,8 @@ endef
 # blocks hold only zero delays and timing checks, so they are left out.
 SIMULATE_THREADS = 2
 simulate = $(SIMULATE) $(addprefix -f ,$(1)) --top $(2) --seed 1 -nospecify --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS)
+# $(3) the timescale of sources that give none, as design.json gives it for the bench
+simulate_timescale = $(call simulate,$(1),$(2)) --timescale $(3)
 
 # CLOCK TREE
 # The router's tree builder trades skew for slack unless it is bounded. A bound of 0.3 ns leaves
