@@ -559,4 +559,85 @@ module bsync #(
     .fail           (mbist_fail)
   );
 
+  // CHECKS
+  // Search to refinement latency, from the edge that releases a search's last accumulation to
+  // the edge at which a bank samples the first refinement read, numbered as in the
+  // specification's table. Eight stages are allowed, and a ninth cycle only where the first read
+  // waits because an input write or the search has its bank. A name inside the buffer would cost
+  // it its own hierarchy in synthesis, so the count follows the read at the buffer's ports, and
+  // a_latency_read holds that to the bank's port registers. Only the checks read these registers.
+  localparam int LATENCY_STAGES = 8;
+  localparam int LATENCY_LIMIT = 9;
+
+  logic       latency_open_q;
+  logic [7:0] latency_edge_q;      // edge at the end of this cycle
+  logic [7:0] latency_waits_q;     // cycles the first read waited so far
+  logic       latency_request_q;   // first read waits for its bank
+  logic       latency_read_q;      // first read in the bank's port registers
+  logic       latency_grant;
+  logic       latency_wait;
+  int         latency_worst = 0;
+  int         latency_worst_stages = 0;
+  int         latency_wait_total = 0;
+  int         latency_searches = 0;
+
+  assign latency_grant = latency_request_q & ~(write_valid & (write_bank == {feed_half, 2'b00}))
+                       & ~(search_valid & (search_half == feed_half));
+  assign latency_wait = latency_request_q & ~latency_grant;
+
+  always_ff @(posedge core_tree_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      latency_open_q <= 1'b0;
+      latency_edge_q <= '0;
+      latency_waits_q <= '0;
+      latency_request_q <= 1'b0;
+      latency_read_q <= 1'b0;
+    end else if (pass_valid && pass_last) begin
+      latency_open_q <= 1'b1;
+      latency_edge_q <= 8'd2;
+      latency_waits_q <= '0;
+    end else if (latency_open_q) begin
+      latency_open_q <= ~latency_read_q;
+      latency_edge_q <= latency_edge_q + 8'd1;
+      latency_waits_q <= latency_waits_q + 8'(latency_wait);
+      latency_request_q <= latency_wait | best_valid;
+      latency_read_q <= latency_grant;
+    end
+  end
+
+  always_ff @(posedge core_tree_clk) begin
+    if (latency_open_q && latency_read_q) begin
+      latency_searches <= latency_searches + 1;
+      latency_wait_total <= latency_wait_total + int'(latency_waits_q);
+      if (int'(latency_edge_q) > latency_worst)
+        latency_worst <= int'(latency_edge_q);
+      if (int'(latency_edge_q - latency_waits_q) > latency_worst_stages)
+        latency_worst_stages <= int'(latency_edge_q - latency_waits_q);
+    end
+  end
+
+  a_latency_read: assert property (
+    @(posedge core_tree_clk) disable iff (!core_rst_sync_n)
+      latency_open_q |-> latency_read_q == u_buffer.refine_wait_q[1]
+  );
+
+  a_latency_stages: assert property (
+    @(posedge core_tree_clk) disable iff (!core_rst_sync_n)
+      latency_open_q |-> latency_edge_q - latency_waits_q <= 8'(LATENCY_STAGES)
+  );
+
+  a_latency_limit: assert property (
+    @(posedge core_tree_clk) disable iff (!core_rst_sync_n)
+      latency_open_q |-> latency_edge_q <= 8'(LATENCY_LIMIT)
+  );
+
+  final begin
+    a_latency_worst: assert (latency_worst <= LATENCY_LIMIT && latency_worst_stages <= LATENCY_STAGES)
+      $display("search to refinement: %0d searches, worst %0d cycles, worst %0d less waits, %0d waits",
+               latency_searches, latency_worst, latency_worst_stages, latency_wait_total);
+    else
+      $error("search to refinement: %0d searches, worst %0d cycles, worst %0d less waits, %0d waits",
+             latency_searches, latency_worst, latency_worst_stages, latency_wait_total);
+  end
+
 endmodule
