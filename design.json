@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=sustained",

@@ -58,7 +58,9 @@ Architecture
        sample L - 1. A capture is ended at 4,096 samples and flagged, and later samples
        are dropped up to ``s_axis_tlast``.
      - ``test=short_stale``, ``test=overlong``. The mask past 511 acts only at 20 and 24
-       lanes, which no bench run uses, so it is pending.
+       lanes, so ``make bench-lanes`` runs every bench run on the RTL at those counts
+       outside sign-off, with ``+lanes`` giving the bench the search time. All 24 runs
+       pass, and every output word matches the reference model (runs/closure_bench.rst).
    * - R5. A ring reset alone could replay or tear a register access and break the packet
        framing.
      - A ring reset between the core's capture of a request and its acknowledge leaves the
@@ -141,9 +143,13 @@ Architecture
      - minor
      - A search takes 128 x 4 x ceil(512 / LANES) cycles (13,312 at 20 lanes, 11,264 at
        24). The count includes the macro edge, which makes 8 of the 9 cycles.
-     - ``test=sustained`` prints the first header's latency after sample 639 (16,455 cycles
-       in the RTL bench) but holds it to no bound. The 9-cycle count is internal and has no
-       check of its own. Both are pending.
+     - Assertions in ``bsync`` count the search-to-refinement latency in every bench run.
+       They fail above 9 cycles, and above 8 once the cycles in which an input write or
+       the search held the bank of the first read are taken off (8 in every run, with no
+       such wait). The bench holds the first detected header of every run to the
+       specification's 16,455 cycles, which ``test=sustained`` meets exactly. The fault
+       ``late_refinement_read`` (one added register stage) in sign-off and the target
+       ``bench-header-negative`` show each check failing.
    * - R15. The estimates of ``ml_search`` and ``sample_buffer`` were low, and the hold
        buffers at the macro pins were missing.
      - About 450 address and data pins at the macros need added delay for hold.

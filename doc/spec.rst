@@ -246,6 +246,49 @@ The detection test forms its two products serially and decides 54 cycles after t
 accumulation at 16 lanes (62 at 24). The first refinement read is issued before it, and a
 capture without detection drops the read and frees its half.
 
+Assertions in ``bsync`` check the count in every bench run: at most eight cycles besides those
+in which the first read waits for its bank, and at most nine in all. The worst count of each
+run is printed.
+
+Header latency
+~~~~~~~~~~~~~~
+
+The header latency is counted from the cycle in which the input takes sample 639 (or the last
+sample of a shorter capture) to the cycle in which the output hands over the capture's header
+word. When the block is idle before the capture, every step is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - at 16 lanes
+   * - sample written, search started
+     - 2
+     - 2
+   * - search
+     - 128 x 4 x ceil(512 / LANES)
+     - 16,384
+   * - first cycle of the sequencer, then its path to the lane accumulators
+     - 9
+     - 9
+   * - detection decision after the last accumulation
+     - 38 + LANES
+     - 54
+   * - header register, output queue and output register
+     - 6
+     - 6
+   * - header latency
+     - 128 x 4 x ceil(512 / LANES) + LANES + 55
+     - 16,455
+
+The sum is 13,387 cycles at 20 lanes and 11,343 at 24, so the 16-lane figure bounds every
+lane count in use. The header of a capture with a detection must leave within 16,455 cycles.
+A header without detection takes one more cycle, and waits for the end of its capture if
+that comes later. A search that waits for the previous one, and a result held for a busy
+refinement or output queue, start the count at the end of the wait. The testbench holds the
+first header of every run that has a detection to the bound.
+
 Clocks, resets and test
 -----------------------
 
@@ -290,6 +333,20 @@ running test waits until it ends.
 
 While ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are held low at every macro, after
 the last scanned register, so scan shift and capture never operate a macro.
+
+At-speed test
+~~~~~~~~~~~~~
+
+Launch-on-capture is the at-speed test. While ``test_mode`` is high the ring tree stays on
+``test_clk``, because the free-running ``ring_clk`` has no fixed phase to the ``core_clk``
+pulses. The ring registers are therefore launched and captured by two ``test_clk`` pulses at
+20 MHz, below their 25 MHz function, and their timing at speed rests on the functional mode's
+sign-off alone. This is a known limit of the at-speed test.
+
+``scan_en`` falls in a tester cycle without a ``test_clk`` pulse before the launch pulse, and
+rises in another after the capture pulse, so that the core clock mux switches while both of
+its clocks are low. Every mode holds ``scan_en`` by case analysis, so our own check times its
+tree against that window (bsync integration notes, section Launch-on-capture sequence).
 
 Floorplan
 ---------
@@ -881,7 +938,9 @@ move after that.
 - Each chain starts at its ``scan_in`` port, after the port's input buffer. The RTL does not
   read the scan inputs, so the flow gives them no buffer, and the stitch adds a sg13g2_buf_4
   that timing repair may not remove.
-- The last flop of each chain replaces the tie cell on ``scan_out``.
+- The last flop of each chain drives ``scan_out`` through a sg13g2_buf_4 of its own, in place
+  of the tie cell. Timing-driven placement removes plain port buffers, so timing repair may not
+  remove this one either.
 
 The flow writes the chain order to its reports for the pattern generator.
 

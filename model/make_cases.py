@@ -28,6 +28,7 @@ class Plan:
     kp: int = 1
     ki: int = 8
     edge: bool = False           # noise redrawn until it sits just under its own threshold
+    other_sign: bool = False     # the next pass opens with the other I sign in the winning lane
 
 
 @dataclass
@@ -75,8 +76,12 @@ CASES = [
          [Plan(4096, 400), Plan(4096, 60), Plan(300), Plan(4096, 200)]),
     Case("overlong", 105,
          "Captures longer than 4096 samples are ended at 4096 and flagged. The flag is in the trailer "
-         "of a detected burst and in the lone header otherwise.",
-         [Plan(4500, 100), Plan(5000), Plan(4096, 300)]),
+         "of a detected burst and in the lone header otherwise. A short capture follows with a burst "
+         "at index 6 of its pass. The pass after the winning one starts with the other sign of I in "
+         "that lane, so a sign flag that the running best takes late turns the derotation the wrong "
+         "way.",
+         [Plan(4500, 100), Plan(5000), Plan(4096, 300),
+          Plan(1000, 470, hypothesis=3, phase=0.42, offset=0.02, amplitude=90.0, other_sign=True)]),
     Case("backpressure", 106,
          "Full captures under random m_axis_tready and a long stall of the output.",
          full(4096, 10, 300, 450, 5)),
@@ -121,6 +126,39 @@ def edge_capture(plan, rng, sync, references):
             return real, imag, symbols, threshold
 
 
+# SIGN OF THE NEXT PASS
+# The running best takes the winning lane's I sign three cycles after the pass ends, when the lane
+# already holds the first three products of the next pass. A case that needs the two signs to
+# differ is checked here, so that a change of seed or stimulus cannot lose the property.
+
+NEXT_PASS_PRODUCTS = 3
+
+
+def next_pass_sum(capture, references, position, hypothesis):
+    ref_real, ref_imag = references
+    base = position - position % LANES
+    lane = position % LANES
+    if hypothesis < 3:
+        start, following = base + lane, hypothesis + 1
+    else:
+        start, following = base + LANES + lane, 0
+    if start >= bsync_model.POSITIONS:
+        raise ValueError("the winning pass is the last of its search")
+    span = slice(start, start + NEXT_PASS_PRODUCTS)
+    return int(capture.real[span] @ ref_real[following, :NEXT_PASS_PRODUCTS]
+               + capture.imag[span] @ ref_imag[following, :NEXT_PASS_PRODUCTS])
+
+
+def check_other_sign(case, number, result, references):
+    found = result.search
+    if not found.detected:
+        raise ValueError("%s capture %d: not detected" % (case.name, number))
+    partial = next_pass_sum(result.capture, references, found.position, found.hypothesis)
+    if (partial < 0) == (found.correlation[0] < 0):
+        raise ValueError("%s capture %d: I %d and next pass %d have the same sign"
+                         % (case.name, number, found.correlation[0], partial))
+
+
 # FILES
 
 def write_lines(path, lines):
@@ -149,6 +187,9 @@ def build(case, sync, pattern_sets):
                  for plan in plans]
     results = bsync_model.run(stream, pattern_sets, registers, LANES)
     words = [word for result in results for word in result.words]
+    for number, (plan, result) in enumerate(zip(plans, results)):
+        if plan.other_sign:
+            check_other_sign(case, number, result, references[plan.pattern_set])
 
     folder = CASES_DIR / case.name
     folder.mkdir(parents=True, exist_ok=True)

@@ -15,6 +15,11 @@ module bsync_tb;
   // the shortest search that any allowed lane count gives (24 lanes).
   localparam int SEARCH_MIN_CYCLES = 11264;
 
+  // The first header of a run with a detection leaves at most this many cycles
+  // after sample 639 is taken. The limit is the one at 16 lanes, the largest of
+  // 16, 20 and 24 lanes, and +header_limit=N replaces it.
+  localparam int HEADER_LATENCY_LIMIT = 16455;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
@@ -184,6 +189,8 @@ module bsync_tb;
   bit input_taken;
   bit input_flush;
   bit input_hold_check;        // no new capture may be accepted
+  int input_pause_sample;      // sample held back until the run lets it go, -1 for none
+  bit clear_at_capture;        // a datapath clear comes before the next capture
 
   // CAPTURE AND PACKET STATE
 
@@ -230,6 +237,9 @@ module bsync_tb;
   longint first_sample_wait;
   longint longest_first_sample_wait;
   longint first_header_latency;
+  int header_limit;
+  int lanes;                   // LANES of the design under test, from +lanes=N
+  int search_cycles;
   real overlap_start_ns;
   real overlap_end_ns;
 
@@ -282,7 +292,7 @@ module bsync_tb;
         input_interval = entry.interval;
         input_sample = 0;
       end
-      if (input_capture >= 0 && input_gap + 1 >= input_interval) begin
+      if (input_capture >= 0 && input_gap + 1 >= input_interval && input_sample != input_pause_sample) begin
         word = sample_words[capture_offset[input_capture] + input_sample];
         s_axis_tvalid = 1'b1;
         s_axis_tdata = word[15:0];
@@ -332,6 +342,9 @@ module bsync_tb;
 
     // first sample of a capture
     if (input_sample == 0) begin
+      if (clear_at_capture)
+        clear_datapath();
+      clear_at_capture = 1'b0;
       if (input_hold_check)
         flag($sformatf("capture %0d accepted while new captures must be held", input_capture));
       if (first_sample_wait > longest_first_sample_wait)
@@ -404,8 +417,12 @@ module bsync_tb;
       if (headers_total > 1 && cycle - last_header_cycle > longest_header_interval)
         longest_header_interval = cycle - last_header_cycle;
       last_header_cycle = cycle;
-      if (headers_total == 1 && ready_cycle[current_packet.ordinal] >= 0)
+      if (headers_total == 1 && ready_cycle[current_packet.ordinal] >= 0) begin
         first_header_latency = cycle - ready_cycle[current_packet.ordinal];
+        if (got[0] && first_header_latency > header_limit)
+          flag($sformatf("header of capture %0d %0d cycles after sample %0d, limit %0d",
+                         current_packet.capture, first_header_latency, SEARCH_LAST_SAMPLE, header_limit));
+      end
       if (headers_total == 3)
         overlap_start_ns = $realtime;
       if (ready_cycle[current_packet.ordinal] < 0 || cycle < search_end_bound[current_packet.ordinal])
@@ -809,6 +826,8 @@ module bsync_tb;
 
   task automatic run_single();
     int next;
+    longint load_start;
+    int writes_in_search;
     next = 0;
 
     // captures at the reset settings
@@ -826,11 +845,21 @@ module bsync_tb;
       ring_write(REG_LOOP, 32'(capture_loop[next]), STATUS_DONE);
       send(next, 4);
 
-      // set 1 rewritten with its own words while set 0 is searched
+      // Set 1 is rewritten with its own words while set 0 is searched. All 128 writes fall
+      // in the search only where it outlasts them, which depends on the lane count.
       wait_sample(next, SEARCH_LAST_SAMPLE);
-      load_set(1, 1'b0);
-      if (headers_total > next)
-        flag($sformatf("the search of capture %0d ended before the writes to set 1", next));
+      load_start = cycle;
+      writes_in_search = 0;
+      ring_write(REG_PATTERN_INDEX, 32'h80, STATUS_DONE);
+      for (int w = 0; w < 128; w++) begin
+        ring_write(REG_PATTERN_DATA, pattern_set1[w], STATUS_DONE);
+        if (headers_total == next)
+          writes_in_search++;
+      end
+      $display("%0d of 128 writes to set 1 during the search of capture %0d", writes_in_search, next);
+      if (writes_in_search == 0 || (cycle - load_start < search_cycles && writes_in_search != 128))
+        flag($sformatf("the search of capture %0d ended after %0d of the writes to set 1, in %0d cycles",
+                       next, writes_in_search, cycle - load_start));
     end
     wait_idle();
     ring_expect(REG_STATUS, 32'h0, 32'h0000_0006);
@@ -839,7 +868,6 @@ module bsync_tb;
   task automatic run_sustained();
     send_all(4);
     wait_idle();
-    $display("first header %0d cycles after sample %0d", first_header_latency, SEARCH_LAST_SAMPLE);
     $display("FIGURE cycles_per_symbol %0.3f",
              2.0 * real'(last_accept_cycle - first_accept_cycle) / real'(accepted_total - 1));
     $display("FIGURE burst_interval_cycles %0d", longest_header_interval);
@@ -1303,6 +1331,8 @@ module bsync_tb;
     logic [MBIST_BITS-1:0] status;
     int starts;
     int headers;
+    int packets;
+    longint search_end;
 
     // from an idle block
     ring_expect(REG_STATUS, 32'h0, 32'h0000_0008);
@@ -1310,30 +1340,43 @@ module bsync_tb;
     mbist_scan(1'b1, status);
     wait_cycles(200);
     ring_expect(REG_STATUS, 32'h8, 32'h0000_0008);
+
+    // Capture 2 is offered while the test runs, so its first sample is taken in
+    // the first cycle that the input is ready after the clear. The test leaves
+    // the reference store cleared, so the capture waits at sample 64 until
+    // both sets are loaded again.
+    clear_at_capture = 1'b1;
+    input_pause_sample = 64;
+    send(2, 4);
     mbist_wait_done();
+    if (starts_total != 1)
+      flag("capture 2 was not taken when the first MBIST ended");
     mbist_scan(1'b0, status);
     mbist_scan(1'b0, status);
     if (status[1:0] != 2'b00)
       flag($sformatf("MBIST request and done read %02b after the request was cleared", status[1:0]));
     wait_status_bit(3, 1'b0, 20);
-    clear_datapath();
     load_set(0, 1'b0);
     load_set(1, 1'b0);
+    input_pause_sample = -1;
+    wait_idle();
 
     // start in mid-capture, with capture 1 offered behind it
+    starts = starts_total;
+    packets = packets_done;
     send(0, 4);
     send(1, 4);
-    wait_sample(0, 1500);
+    wait_sample(starts, 1500);
     mbist_scan(1'b1, status);
     if (status[12:2] != 11'h0)
       flag("MBIST fail flags did not hold until the next start");
     input_hold_check = 1'b1;
-    while (starts_total < 1 || capture_open)
+    while (starts_total < starts + 1 || capture_open)
       @(posedge core_clk);
 
     // hold capture 1 through the abort and the reload
     ring_write(REG_CONTROL, 32'h0, STATUS_DONE);
-    while (packets_done < 1)
+    while (packets_done < packets + 1)
       @(posedge core_clk);
     wait_status_bit(3, 1'b1, 40);
 
@@ -1355,21 +1398,26 @@ module bsync_tb;
     send(2, 4);
     wait_idle();
 
-    // Abort while a start waits for the search and refinement of capture 0.
-    // Capture 1 is held until then, and nothing is cleared.
+    // Abort while a start waits for capture 0 to leave the datapath. Capture 1 is
+    // held until then, and nothing is cleared. The search of capture 0 still runs at
+    // the abort only where it lasts longer than the rest of the capture.
     starts = starts_total;
     headers = headers_total;
+    packets = packets_done;
     send(0, 4);
     send(1, 4);
     wait_sample(starts, 1500);
+    search_end = ready_cycle[current_ordinal] + search_cycles;
     mbist_scan(1'b1, status);
     while (capture_open)
       @(posedge core_clk);
     input_hold_check = 1'b1;
     wait_cycles(100);
     ring_expect(REG_STATUS, {16'h0, 8'(seq_next), 8'h08}, 32'h0000_FF08);
-    if (headers_total != headers)
+    if (cycle < search_end && headers_total != headers)
       flag("the search of capture 0 ended before the abort of the waiting MBIST start");
+    if (packets_done != packets)
+      flag("capture 0 left the datapath before the abort of the waiting MBIST start");
     input_hold_check = 1'b0;
     mbist_scan(1'b0, status);
     if (status[1:0] != 2'b01)
@@ -1451,6 +1499,8 @@ module bsync_tb;
     if (finished)
       return;
     finished = 1'b1;
+    if (headers_total > 0)
+      $display("first header %0d cycles after sample %0d", first_header_latency, SEARCH_LAST_SAMPLE);
     $display("run %s: %0d packets and %0d words compared, %0d samples sent, %0d core cycles",
              test_name, packets_done, words_checked, accepted_total, cycle);
     if (errors == 0) begin
@@ -1492,6 +1542,8 @@ module bsync_tb;
     input_taken = 1'b0;
     input_flush = 1'b0;
     input_hold_check = 1'b0;
+    input_pause_sample = -1;
+    clear_at_capture = 1'b0;
     packet_queue.delete();
     packet_open = 1'b0;
     word_index = 0;
@@ -1533,6 +1585,11 @@ module bsync_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 8;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("header_limit=%d", header_limit))
+      header_limit = HEADER_LATENCY_LIMIT;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 16;
+    search_cycles = 128 * 4 * ((512 + lanes - 1) / lanes);
     cycle_limit = run_cycle_limit(test_name);
     load_case(test_name);
     if (errors != 0)
