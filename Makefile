@@ -246,11 +246,12 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # FULL SIGN-OFF
 # The whole sign-off runs on the final layout in every mode, then our own checks on the same
 # layout. Each check runs even after an earlier one fails; the target fails if the sign-off
-# verdict is FAIL or an own check fails that signoff/pending does not list. The abstract and the
-# functional timing models are built first, because sign-off holds the committed copies to them,
-# and the other views, their comparison with the block and the power reports follow the run. A
-# run whose figures should become the record takes SIGNOFF_FLAGS=--record, and runs/signoff.csv
-# is then committed.
+# verdict is FAIL or an own check fails that tb/pending does not list under the check's name.
+# The abstract and the functional timing models are built first, because sign-off holds the
+# committed copies to them, and the other views, their comparison with the block and the power
+# reports follow the run. A run whose figures should become the record takes
+# SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed. A release run takes
+# SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan views views-compare reports
@@ -265,7 +266,7 @@ signoff: $(FINAL_GDS)
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR); then :; \
-	  elif grep -q "^$(TOP):own:$$check " signoff/pending; then echo "OPEN $$check (signoff/pending)"; \
+	  elif grep -q "^$$check " tb/pending; then echo "OPEN $$check (tb/pending)"; \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
 	cat $(SIGNOFF_DIR).verdict; \
