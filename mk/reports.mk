@@ -2,7 +2,7 @@
 # The IR, electromigration and workload reports of the sign-off run in SIGNOFF_DIR, for the
 # hand-off. They read the run's files and rerun nothing. SIGNOFF_RUN names the run as the run
 # records do (signoff-6, say), and reports-doc copies its excerpts and map into doc/power/.
-.PHONY: reports reports-doc reports-negative
+.PHONY: reports reports-doc reports-negative density
 
 REPORT_DIR = $(BUILD)/reports
 SIGNOFF_RUN ?=
@@ -63,3 +63,12 @@ reports-negative:
 	  test $$status -eq 2
 	grep -q 'cannot read .*power/instances.tsv' $(REPORT_NEGATIVE_DIR)/power.txt
 	@echo "reports stopped on each faulty input, as expected"
+
+# DENSITY
+# Layer density of the final GDS for the integration notes, measured with KLayout's region
+# operations. The kit's density deck is not run, and the figures judge nothing.
+DIE_SIZE = $(shell awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' $(FINAL_DEF))
+
+density: $(FINAL_DEF)
+	mkdir -p $(REPORT_DIR)
+	$(REPORT_PYTHON) scripts/density_report.py $(FINAL_GDS) --die $(DIE_SIZE) --report $(REPORT_DIR)/density.txt
