@@ -7,8 +7,9 @@ cells, clocked at 117.5 MHz. It uses Metal1 to TopMetal1 and leaves TopMetal2 to
 grid. Its function is given in the bsync specification, and its ports and registers in the
 bsync interface.
 
-The outline is frozen with the RTL. Figures below are taken from the final layout of run
-signoff-6 (its DEF, its sign-off report and our own checks on it) unless another run is named.
+The outline is frozen with the RTL. Figures below are taken from the release layout, judged by
+run release-1 (its DEF, its sign-off report and our own checks on it), unless another run is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ signoff-6 (its DEF, its sign-off report and our own checks on it) unless another
    * - macros
      - eight RM_IHPSG13_1P_512x32_c2_bm_bist and three RM_IHPSG13_1P_256x32_c2_bm_bist
    * - cells
-     - 67,347 placed, 1,035,576 um2, 58.6% of the core (signoff-6)
+     - 66,692 placed, 1,032,214 um2, with the macros 58.5% of the core
    * - fill
      - sg13g2_fill_1 and sg13g2_fill_2 in every free site, no decap cells, no metal fill
 
@@ -109,9 +110,9 @@ Clocks
 The chip's distribution delivers ``core_clk`` to the south-west corner. Inside the block the
 tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns at every
 corner. Our clock check (``make check-clocks``) measures both on the final layout with
-extracted parasitics, in the functional mode. Until the timing views are compared with the
-block, the chip's balancing can take these insertion delays of the rising edge as the block's
-latency:
+extracted parasitics, in the functional mode. The chip's balancing can take these insertion
+delays of the rising edge as the block's latency, and the timing models hold them in their
+arcs:
 
 .. list-table::
    :header-rows: 1
@@ -122,19 +123,18 @@ latency:
      - insertion, fast corner (ns)
    * - ``core_clk``
      - 7,512 (11 macro clock pins)
-     - 1.956 to 2.327
-     - 0.853 to 1.053
+     - 1.923 to 2.274
+     - 0.835 to 0.991
    * - ``ring_clk``
      - 113
-     - 1.512 to 1.530
-     - 0.707 to 0.719
+     - 0.768 to 0.784
+     - 0.308 to 0.327
    * - ``test_clk`` (TAP)
      - 50
-     - 2.059 to 2.139
-     - 0.842 to 0.891
+     - 2.164 to 2.245
+     - 0.861 to 0.896
 
-These are the figures of signoff-6. The check gave the same figures again on a copy of its
-layout.
+These are the figures of release-1.
 
 Resets
 ------
@@ -191,8 +191,9 @@ TopMetal1 strap of the block's grid, which runs the full height of the die.
      - 251.14, 697.06, 1,142.98, 1,588.90, 2,034.82
 
 Sign-off's IR run fed each rail at its five pins and nowhere else. At the workload power of
-signoff-6 (79.89 mW at the 1.2 V typical supply) a rail carries 66.6 mA. The segment currents
-of that run give the share of each pin below, so the pins do not share the current equally.
+release-1 (78.96 mW at the 1.2 V typical supply) a rail carries 65.8 mA. The segment currents
+of that run give the share of each pin below, so the VDD pins in particular do not share the
+current equally.
 The chip's grid must deliver these currents, and the last column is the figure at which we
 sized the block's straps and vias (1.25 times workload power).
 
@@ -204,43 +205,43 @@ sized the block's straps and vias (1.25 times workload power).
      - at workload (mA)
      - at 1.25 times (mA)
    * - VDD 213.98
-     - 18.7%
-     - 12.45
-     - 15.56
+     - 16.8%
+     - 11.07
+     - 13.84
    * - VDD 659.90
-     - 19.5%
-     - 12.95
-     - 16.19
-   * - VDD 1,105.82
-     - 18.8%
-     - 12.53
-     - 15.66
-   * - VDD 1,551.74
-     - 21.7%
-     - 14.44
-     - 18.05
-   * - VDD 1,997.66
      - 21.3%
-     - 14.21
-     - 17.76
-   * - VSS 251.14
-     - 21.6%
-     - 14.35
-     - 17.93
-   * - VSS 697.06
-     - 18.5%
-     - 12.30
-     - 15.38
-   * - VSS 1,142.98
-     - 18.6%
-     - 12.39
-     - 15.49
-   * - VSS 1,588.90
-     - 21.5%
-     - 14.31
-     - 17.89
-   * - VSS 2,034.82
+     - 14.00
+     - 17.50
+   * - VDD 1,105.82
+     - 20.2%
+     - 13.29
+     - 16.61
+   * - VDD 1,551.74
      - 19.9%
+     - 13.08
+     - 16.34
+   * - VDD 1,997.66
+     - 21.8%
+     - 14.37
+     - 17.96
+   * - VSS 251.14
+     - 19.8%
+     - 13.06
+     - 16.32
+   * - VSS 697.06
+     - 20.3%
+     - 13.33
+     - 16.66
+   * - VSS 1,142.98
+     - 19.8%
+     - 13.01
+     - 16.26
+   * - VSS 1,588.90
+     - 20.0%
+     - 13.19
+     - 16.49
+   * - VSS 2,034.82
+     - 20.1%
      - 13.22
      - 16.53
 
@@ -260,7 +261,7 @@ route nothing of its own there. Fill is the exception (section Fill and density)
 
 The static drop limit is 2% of the 1.08 V slow supply, 21.6 mV, at 1.25 times workload
 power. ``bsync`` is flat, so it takes the whole 21.6 mV, counted from its ten pins. In
-signoff-6 it dropped 2.83 mV on VSS and 2.52 mV on VDD at workload power. Any drop in the
+release-1 it dropped 3.08 mV on VSS and 2.78 mV on VDD at workload power. Any drop in the
 chip's rails up to the pins is not part of it and must be budgeted by the chip.
 
 Fill and density
@@ -268,8 +269,8 @@ Fill and density
 
 The block contains filler cells but no fill shapes, and the flow adds no metal fill. Density
 is therefore left to the chip, whose fill must bring the block's area within the kit's
-density rules. We measured the final GDS of signoff-6 (macros included) over the die, globally
-and in 800 x 800 um windows on a 400 um step:
+density rules. We measured the final GDS of release-1 (macros included) over the die, globally
+and in 800 x 800 um windows on a 400 um step from the south-west corner, cut at the die edge:
 
 .. list-table::
    :header-rows: 1
@@ -283,56 +284,56 @@ and in 800 x 800 um windows on a 400 um step:
      - 35 to 55%
      - 25 to 65%
      - 31.0%
-     - 28.7 to 33.3%
+     - 29.5 to 32.4%
    * - GatPoly
      - at least 15%
      -
      - 18.9%
-     - 18.4 to 19.5%
+     - 18.5 to 19.3%
    * - Metal1
      - 35 to 60%
      - 25 to 75%
      - 27.5%
-     - 24.7 to 32.1%
+     - 25.2 to 31.4%
    * - Metal2
      - 35 to 60%
      - 25 to 75%
-     - 14.8%
-     - 7.7 to 22.0%
+     - 14.6%
+     - 8.1 to 21.3%
    * - Metal3
      - 35 to 60%
      - 25 to 75%
-     - 18.9%
-     - 11.1 to 27.2%
+     - 18.1%
+     - 11.0 to 26.3%
    * - Metal4
      - 35 to 60%
      - 25 to 75%
-     - 33.3%
-     - 30.2 to 36.0%
+     - 32.9%
+     - 30.6 to 35.0%
    * - Metal5
      - 35 to 60%
      - 25 to 75%
-     - 29.9%
-     - 23.4 to 36.6%
+     - 29.4%
+     - 23.9 to 35.7%
    * - TopMetal1
      - 25 to 70%
      -
-     - 33.8%
-     - 29.5 to 37.6%
+     - 32.9%
+     - 28.8 to 35.5%
    * - TopMetal2
      - 25 to 70%
      -
      - 0
      - 0
 
-The measurement is our own, in KLayout on the drawing layers. The kit's density deck has not
-been run on the block. Only GatPoly and TopMetal1 meet their global minimum, and no layer comes
+The measurement is our own (``make density``, which measures the drawing layers with KLayout's
+region operations). The kit's density deck has not been run on the block. Only GatPoly and TopMetal1 meet their global minimum, and no layer comes
 near a maximum. Over the block's area the chip's fill must therefore bring:
 
 - Activ to at least 35%,
-- Metal1 to Metal5 to at least 35%, which for Metal2 and Metal3 means about 20 and 16 points
-  more, and every 800 um window to at least 25% (the emptiest windows of Metal2, Metal3, Metal1
-  and Metal5 read 7.7%, 11.1%, 24.7% and 23.4%),
+- Metal1 to Metal5 to at least 35%, which for Metal2 and Metal3 means about 20 and 17 points
+  more, and every 800 um window to at least 25% (the emptiest windows of Metal2, Metal3 and
+  Metal5 read 8.1%, 11.0% and 23.9%, and that of Metal1 25.2%),
 - TopMetal2 to at least 25%, with the chip's grid counted.
 
 The fill inside the outline on Metal1 to TopMetal1 is the chip's, although those layers are
@@ -466,7 +467,7 @@ clock, and that it rises after the last pulse and settles before the next shift 
 the latest and earliest arrivals with the 5% derates of the constraints, each pin's Liberty
 setup and hold, and margins of 0.25 ns for setup and 0.05 ns for hold, as the mode
 constraints do. The mux select is held to the same window against the clock edges at the mux.
-On the signoff-6 layout, with sign-off's slow-corner parasitics:
+On the release layout, with the slow-corner parasitics of run release-1:
 
 .. list-table::
    :header-rows: 1
@@ -474,14 +475,15 @@ On the signoff-6 layout, with sign-off's slow-corner parasitics:
    * - figure
      - slow corner
    * - ``scan_en`` at the block's pin
-     - falls 52.34 to 72.34 ns, rises 202.34 to 222.34 ns (mean ``test_clk`` arrival at the
-       scan flops 2.340 ns)
+     - falls 52.33 to 72.33 ns, rises 202.33 to 222.33 ns (mean ``test_clk`` arrival at the
+       scan flops and gates 2.328 ns)
    * - tree
-     - 1,602 buffers, 0.570 to 4.307 ns from the pin to a scan enable pin
+     - 1,397 buffers and inverters, 0.651 to 3.751 ns from the pin to a scan enable pin
    * - core clock mux select
-     - 2.828 to 3.239 ns from the pin
+     - 2.152 to 2.387 ns from the pin
    * - least slack
-     - 24.798 ns, ``scan_en`` low before the launch pulse at ``u_buffer.addr_q[52]``
+     - 25.269 ns, ``scan_en`` low before the launch pulse at the clock gate
+       ``u_mbist.u_engine_gate.u_cell``
    * - verdict
      - pass
 
@@ -525,7 +527,7 @@ each macro in bits 12:2, and clearing bit 0 before ``done`` aborts. The sequence
    output queues bits 11 and 12.
 #. Scan the register with bit 0 clear, and ``done`` falls.
 
-In the bench's ``mbist`` run of signoff-6, on the RTL and on the final netlist, ``done`` was read
+In the bench's ``mbist`` run of release-1, on the RTL and on the final netlist, ``done`` was read
 at the first poll after about 41,741 core cycles, with status 0003 (no fail flag).
 
 The test runs one sample-buffer bank at a time with at most one of the smaller macros, so its
@@ -548,41 +550,333 @@ registers and the status codes are given in the bsync interface (section Registe
 Hand-off views
 --------------
 
-``make gds`` builds the layout to GDS, and ``make signoff`` then runs the whole sign-off on
-it.
+``make views`` writes every view from the final database into ``build/views/``, each in a
+session of its own, and ``make signoff`` builds them with the sign-off run. The abstract and
+the two functional timing models are also committed under ``views/``, and every whole
+sign-off run holds them to the ones built from the layout it judges.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
-     - in run signoff-6
    * - GDS
-     - the block's layout merged with the SRAM layouts
-     - ``make gds``, in ``6_final.gds`` of the flow's results
-   * - LEF
-     - abstract with outline, pins and obstructions on Metal1 to TopMetal1
-     - not built
-   * - Liberty
-     - timing model at the slow and fast corners
-     - not built
-   * - netlist
-     - the final Verilog netlist and the LVS netlist
-     - the final Verilog netlist in ``6_final.v`` of the flow's results (``make gds``). The
-       LVS netlist is extracted by sign-off's lvs check in its own folder and not kept.
-   * - SPEF
-     - extracted parasitics
-     - the flow's ``6_final.spef`` at the nominal rules. Sign-off extracts its own corners.
-   * - SDC
-     - constraints for the functional, shift, capture and MBIST modes
-     - the mode constraints exist in the source. They read a procedure of the installed
-       sign-off command to set the port budgets, so a copy that stands alone is not built.
+     - ``bsync.gds``
+     - the merged layout that sign-off judged, with the SRAM layouts
+   * - netlists
+     - ``bsync.v``, ``bsync.pg.v``, ``bsync.cdl``
+     - the final Verilog netlist without and with supply connections, and the LVS netlist
+       written from the database with the kit's cell and SRAM netlists as references
+   * - abstract
+     - ``bsync.lef``, committed as ``views/bsync.lef``
+     - die outline, every signal pin on its layer and place, the supply pins on TopMetal1,
+       and an obstruction over the die on Metal1 to TopMetal1. It carries no antenna
+       figures (see Antennas below).
+   * - timing models
+     - ``bsync_func_slow.lib``, ``bsync_func_fast.lib`` (committed as ``views/bsync_slow.lib``
+       and ``views/bsync_fast.lib``), ``bsync_shift_slow.lib``, ``bsync_shift_fast.lib``
+     - one model a mode and corner, each written in a session with that corner alone, from
+       constraints without driving cells or derates, with propagated clocks, so that each arc
+       holds the block's clock insertion delay
+   * - parasitics
+     - ``bsync_slow.spef``, ``bsync_fast.spef``
+     - the SPEF that sign-off extracted, at 1.12 and 0.88 times the nominal capacitance
+   * - constraints
+     - ``bsync_func.sdc``, ``bsync_shift.sdc``, ``bsync_capture.sdc``, ``bsync_mbist.sdc``
+     - each mode's constraints as the timer holds them after reading, with every budget a
+       number and no file read from outside
    * - IR and electromigration reports
-     - the reports with the workload that drove them
-     - ``make signoff``: sign-off's ir folder and ``build/checks/em/report.txt``, which names
-       the workload (``test=sustained``, the overlap window) and its power
+     - ``build/reports/`` from ``make reports``
+     - see the power notes (``doc/power.rst``), which give the workload that drove them
+
+The models carry no derate and no clock uncertainty, so the chip applies its own. Their clock
+pins see the block's insertion delay, which the chip's tree balances against.
+
+Antennas
+~~~~~~~~
+
+The abstract has no antenna figures, so the chip's router sees neither the gate area behind an
+input pin nor the diffusion of the buffer behind an output pin, and its own antenna check can
+pass a net that the kit's deck then fails in the merged GDS. Inside the block every net passes
+the rules. Before global routing the chip should place an sg13g2_antennanp diode beside each
+input pin of the block, on the chip's net, and beside each gate that a block output drives,
+and connect and legalize them. A deck run on the merged GDS is then the check.
 
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below is generated by ``make views-compare``.
+The comparison below is generated by ``make views-compare`` on run release-1, for the
+functional models.
+
+Each figure is the worst of the group's ports, in ns at the block's pins, with nominal delays.
+The block's own comes from the final DEF with the sign-off SPEF, the view constraints and the
+input slews of the sign-off constraints. The model's comes from its Liberty tables at the same
+slews and loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - corner
+     - figure
+     - block (ns)
+     - model (ns)
+     - largest difference (ns)
+     - at port
+   * - sample input
+     - slow
+     - setup
+     - -0.012
+     - -0.012
+     - -0.0013
+     - ``s_axis_tdata[15]``
+   * - sample input
+     - slow
+     - hold
+     - 1.315
+     - 1.316
+     - +0.0023
+     - ``s_axis_tlast``
+   * - sample input
+     - slow
+     - clock to output, late
+     - 3.087
+     - 3.088
+     - +0.0012
+     - ``s_axis_tready``
+   * - sample input
+     - slow
+     - clock to output, early
+     - 3.026
+     - 3.025
+     - -0.0006
+     - ``s_axis_tready``
+   * - sample input
+     - fast
+     - setup
+     - -0.042
+     - -0.043
+     - -0.0019
+     - ``s_axis_tlast``
+   * - sample input
+     - fast
+     - hold
+     - 0.590
+     - 0.590
+     - +0.0008
+     - ``s_axis_tlast``
+   * - sample input
+     - fast
+     - clock to output, late
+     - 1.268
+     - 1.269
+     - +0.0005
+     - ``s_axis_tready``
+   * - sample input
+     - fast
+     - clock to output, early
+     - 1.245
+     - 1.246
+     - +0.0008
+     - ``s_axis_tready``
+   * - output
+     - slow
+     - setup
+     - -0.614
+     - -0.615
+     - -0.0006
+     - ``m_axis_tready``
+   * - output
+     - slow
+     - hold
+     - 1.142
+     - 1.157
+     - +0.0149
+     - ``m_axis_tready``
+   * - output
+     - slow
+     - clock to output, late
+     - 3.740
+     - 3.741
+     - +0.0026
+     - ``m_axis_tdata[29]``
+   * - output
+     - slow
+     - clock to output, early
+     - 2.737
+     - 2.736
+     - -0.0026
+     - ``m_axis_tdata[10]``
+   * - output
+     - fast
+     - setup
+     - -0.283
+     - -0.283
+     - -0.0007
+     - ``m_axis_tready``
+   * - output
+     - fast
+     - hold
+     - 0.504
+     - 0.514
+     - +0.0094
+     - ``m_axis_tready``
+   * - output
+     - fast
+     - clock to output, late
+     - 1.510
+     - 1.509
+     - -0.0016
+     - ``m_axis_tdata[11]``
+   * - output
+     - fast
+     - clock to output, early
+     - 1.156
+     - 1.156
+     - +0.0011
+     - ``m_axis_tdata[1]``
+   * - ring
+     - slow
+     - setup
+     - 1.648
+     - 1.648
+     - +0.0071
+     - ``ring_in_data[6]``
+   * - ring
+     - slow
+     - hold
+     - 0.052
+     - 0.052
+     - +0.0005
+     - ``ring_in_data[1]``
+   * - ring
+     - slow
+     - clock to output, late
+     - 1.878
+     - 1.878
+     - +0.0018
+     - ``ring_out_data[5]``
+   * - ring
+     - slow
+     - clock to output, early
+     - 1.755
+     - 1.755
+     - +0.0008
+     - ``ring_out_data[3]``
+   * - ring
+     - fast
+     - setup
+     - 0.634
+     - 0.636
+     - -0.0056
+     - ``ring_in_data[5]``
+   * - ring
+     - fast
+     - hold
+     - 0.029
+     - 0.029
+     - -0.0002
+     - ``ring_in_data[6]``
+   * - ring
+     - fast
+     - clock to output, late
+     - 0.770
+     - 0.771
+     - +0.0007
+     - ``ring_out_data[5]``
+   * - ring
+     - fast
+     - clock to output, early
+     - 0.730
+     - 0.730
+     - +0.0008
+     - ``ring_out_data[7]``
+   * - test access port
+     - slow
+     - setup
+     - -0.340
+     - -0.341
+     - -0.0032
+     - ``tap_tdi``
+   * - test access port
+     - slow
+     - hold
+     - 1.246
+     - 1.246
+     - -0.0003
+     - ``tap_tms``
+   * - test access port
+     - slow
+     - clock to output, late
+     - 2.390
+     - 2.395
+     - +0.0053
+     - ``tap_tdo``
+   * - test access port
+     - slow
+     - clock to output, early
+     - 2.390
+     - 2.392
+     - +0.0023
+     - ``tap_tdo``
+   * - test access port
+     - fast
+     - setup
+     - -0.171
+     - -0.176
+     - -0.0051
+     - ``tap_tms``
+   * - test access port
+     - fast
+     - hold
+     - 0.535
+     - 0.535
+     - -0.0005
+     - ``tap_tdi``
+   * - test access port
+     - fast
+     - clock to output, late
+     - 0.980
+     - 0.978
+     - -0.0016
+     - ``tap_tdo``
+   * - test access port
+     - fast
+     - clock to output, early
+     - 0.980
+     - 0.976
+     - -0.0039
+     - ``tap_tdo``
+   * - scan
+     - slow
+     - clock to output, late
+     - 4.317
+     - 4.319
+     - +0.0027
+     - ``scan_out[4]``
+   * - scan
+     - fast
+     - clock to output, late
+     - 1.741
+     - 1.742
+     - +0.0012
+     - ``scan_out[3]``
+
+Tolerance: 10 ps or 0.1% of the period of the port's clock, whichever is larger, at every port.
+
+Not compared:
+
+- resets, hold: 3 ports (no constrained path)
+- resets, setup: 3 ports (only max delay paths, an arc in the model)
+- scan, clock to output, early: 8 ports (no constrained path, an arc in the model)
+- scan, hold: 8 ports (no constrained path)
+- scan, setup: 8 ports (only max delay paths, an arc in the model)
+- test controls, hold: 2 ports (no constrained path)
+- test controls, setup: 2 ports (no constrained path)
+
+Every figure agrees within 9.4 ps except the slow-corner hold of ``m_axis_tready``, where the
+model gives 1.157 ns and the block 1.142 ns (+14.9 ps against the 10 ps tolerance, the model
+pessimistic), and that item stands open in ``tb/pending``. The models leave out derates and
+clock uncertainty, which the chip applies, and the shift models are built but not compared,
+because the timer's path search in shift mode did not finish.

@@ -5,8 +5,9 @@ Power, IR drop and electromigration
 for VSS, under the chip's TopMetal2 rails. The grid behind them and its budgets are derived in
 the specification (Power grid). These notes give what chip integration receives with the block:
 the workload that set the power, the static drop of each rail and the current density in the
-grid. Every figure here comes from the whole sign-off run signoff-6 (see the run record), and
-the tables and the map were written by ``make reports`` from that run's files.
+grid. Every figure here comes from release-1, the whole sign-off run that judged the release
+layout (see its run record), and the tables and the map were written by ``make reports`` from
+that run's files.
 
 Workload
 --------
@@ -28,10 +29,10 @@ instance name. It therefore holds exactly the run's activity, parasitics and cor
 to sign-off's ``power_mw``. It is a breakdown of that figure and not a second estimate.
 
 - Cells that the flow adds at the top level are grouped by their name, not by the unit that
-  they serve. The clock tree's buffers are one row, and the fanout, rebuffer and slew buffers of
-  design repair make up most of the small rows.
+  they serve. The clock tree's buffers are one row, and the rebuffer, fanout and slew buffers of
+  design repair make up most of the other top-level rows.
 - Clock gates and clock muxes stay in their units.
-- The macros draw 1.84 mW in signoff-6, most of it in bank 4, against the 6 mW that the
+- The macros draw 1.83 mW in release-1, 1.27 mW of it in bank 4, against the 6 mW that the
   specification's estimate assumed for the window. We have not traced the difference.
 
 Each rail carries the whole current. A feed current is the sum of the IR solver's segment
@@ -59,21 +60,22 @@ macros outlined and the feed pins in black.
 
 .. image:: power/ir_map.png
    :width: 100%
-   :alt: static drop of VDD and rise of VSS over the die, run signoff-6
+   :alt: static drop of VDD and rise of VSS over the die, run release-1
 
-The drop grows from the feed pins southward. The correlator lanes under the pins see the least,
-and the worst cells lie at the east mouth of the SRAM channel, where the refinement's
-interpolator sits farthest from every pin. The drop below 1.2 V is taken from the solver's own
-supply voltage in its log, and every VDD terminal of the voltage file lies just below it.
+The drop grows from the feed pins southward. The cells under the pins see the least, and the
+worst cells lie east of bank 7 near the south edge, where the refinement's interpolator and its
+clock buffers draw current far from every pin. The drop below 1.2 V is taken from the solver's
+own supply voltage in its log, and every VDD terminal of the voltage file lies just below it.
 
 Electromigration
 ----------------
 
 .. include:: power/em.rst
 
-The most loaded items are the via stacks from the Metal1 rails to the Metal4 straps and the
-Via4 arrays above them, all within about 30 um of a feed pin. The Metal1 rails beside the pins
-follow, and the straps on Metal4 and above stay below a quarter of their limit.
+Every segment and via passes. The most loaded item is a Via4 array under the west VDD strap,
+about 70 um south of its pin, at 75.0% of our limit. A Metal1 rail segment of VSS (73.9%) and
+the via stacks from the Metal1 rails to Metal4 (62.0%) follow, about 135 um south of the fourth
+pin pair. The wires on Metal2 and above stay below a fifth of their limit.
 
 Reports
 -------
