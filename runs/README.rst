@@ -90,5 +90,85 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0 router, 0 deck
      - 2229.12 x 1394.82
      - `first pass <first_pass.rst>`_
+   * - closure-1, signoff-6's routed database with hold repaired on its extraction
+     - ECO and GDS, slack and electrical checks
+     - not read
+     - +0.361
+     - 0
+     - +0.093
+     - as signoff-6
+     - 0 router
+     - 2229.12 x 1394.82
+     - `layout closure <closure.rst>`_
+   * - closure-2, timing-driven placement on
+     - GDS, slack and electrical checks
+     - not read
+     - +0.974
+     - 0
+     - -0.760 (ring to TAP, ``func``)
+     - 391 gcell edges, none short of tracks
+     - 0 router
+     - 2229.12 x 1394.82
+     - `layout closure <closure.rst>`_
+   * - closure-3, scan output buffers, ring to TAP bounded
+     - GDS, slack and electrical checks
+     - not read
+     - +0.448
+     - 0
+     - +0.017 (shift)
+     - not read
+     - 0 router
+     - 2229.12 x 1394.82
+     - `layout closure <closure.rst>`_
+   * - closure-6, hold repaired in shift too
+     - GDS, slack and electrical checks
+     - not read
+     - +0.448
+     - 0
+     - +0.125
+     - not read
+     - 0 router
+     - 2229.12 x 1394.82
+     - `layout closure <closure.rst>`_
+   * - closure-7, extraction scaled by corner in the ECO stage
+     - GDS, slack and electrical checks
+     - not read
+     - +0.452
+     - 0
+     - +0.125
+     - 381 gcell edges, none short of tracks
+     - 0 router
+     - 2229.12 x 1394.82
+     - `layout closure <closure.rst>`_
+   * - signoff-7, commit c2c40d0, clean clone, ``--record``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 66,692
+     - +0.452
+     - 0
+     - +0.125
+     - 381 gcell edges, none short of tracks
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.0 <release_1_0.rst>`_
+   * - release-1, commit a95a4d3, clean clone, ``--release``
+     - GDS, whole sign-off under the release bars, SIGNOFF PASS
+     - 66,692
+     - +0.452
+     - 0
+     - +0.125
+     - 381 gcell edges, none short of tracks
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.0 <release_1_0.rst>`_
+   * - drc-extra-1, the release layout
+     - the kit's main and extra DRC rules
+     - as release-1
+     - as release-1
+     - as release-1
+     - as release-1
+     - as release-1
+     - not ended; no marker so far
+     - 2229.12 x 1394.82
+     - `release 1.0 <release_1_0.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_.
