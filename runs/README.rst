@@ -161,13 +161,13 @@ violation count and, where sign-off ran it, the kit's deck.
      - 2229.12 x 1394.82
      - `release 1.0 <release_1_0.rst>`_
    * - drc-extra-1, the release layout
-     - the kit's main and extra DRC rules
+     - sign-off's drc check with the kit's extra rules on, PASS
      - as release-1
      - as release-1
      - as release-1
      - as release-1
      - as release-1
-     - not ended; no marker so far
+     - 0 deck markers, main and extra rules
      - 2229.12 x 1394.82
      - `release 1.0 <release_1_0.rst>`_
 

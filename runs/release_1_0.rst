@@ -31,12 +31,23 @@ separate runs, and refuses both in one. So two whole runs judged the same layout
    * - drc-extra-1
      - the release layout, as built by closure-7
      - ``--only drc`` with the kit's extra rules on, in a run of its own
-     - not ended when this was written: no marker in the main rules' groups and in five of the
-       seven extra-rule groups that had finished
+     - drc passed, 3 of 3 items, in 10,690 s; no marker of the main or the extra rules
 
 Both clones rebuilt the layout from the RTL. Their final DEFs and synthesized netlists are byte
 for byte those of closure-7, and their GDS files hold the same geometry (KLayout's layout
 comparison; the files differ only in the time stamps of the GDS header).
+
+The extra rules ran with a copy of ``signoff/bsync.toml`` that sets ``extra_rules = true``
+(``make drc-extra`` writes it into the build folder). Its lines:
+
+::
+
+    PASS  drc          3 of 3 items passed, 10690 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Seven groups of extra rules ran on one core each; the latch-up group (LU.c, LU.c1) took
+almost three hours and set the run's length.
 
 Release-1's verdict lines:
 
@@ -141,7 +152,7 @@ Before and after
      - 17 of 20 (91 caught; 103 and 107 left, reasons in the bench record)
    * - extra DRC rules
      - not run on the final layout
-     - not ended; no marker so far
+     - none of the main or the extra rules
    * - electromigration, worst item
      - Via4 at 83.6%
      - Via4 at 75.0%

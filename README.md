@@ -60,7 +60,7 @@ within the locked goal of 3,187,000; see the specification, Frozen outline).
 | scan | 8 chains within 5%, by placement | 951 to 952 flops, 2 lockup latches, shift passes through all | own scan shift simulation, release-1 |
 | scan enable timing | settles in the launch-on-capture window | worst slack 25.27 ns at the slow corner | own scan_en check, release-1 |
 | four-state reset | no control output unknown after reset | none, on the netlist and the RTL | own reset simulation, release-1 |
-| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; extra rules: see below | release-1 |
+| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; extra rules 0 markers | release-1, drc-extra-1 |
 | equivalence | final netlist equal to synthesis and to the RTL | netlist to synthesis proved; RTL to netlist 24,227 of 24,759 points proved and 532 on random cycles | release-1 |
 | crossings | every crossing has a scheme | 13 of 13 | release-1 |
 | coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-1 |
@@ -72,15 +72,15 @@ within the locked goal of 3,187,000; see the specification, Frozen outline).
 | timing models | agree with the block | within 9.4 ps but one figure at 14.9 ps (open, above) | own comparison, release-1 |
 
 The kit's extra DRC rules are left out of the routine and release runs at this size, as the
-command does. They ran once on the release layout, in a run of their own (drc-extra-1):
-it started at 14:41 and had not ended when this section was written, with no marker in the
-five of seven extra-rule groups and the main groups that had finished (runs/release_1_0.rst).
+command does. They ran once on the release layout, in a run of its own (drc-extra-1,
+`make drc-extra`, 3.0 hours): sign-off's drc check passed with the main and the extra rules,
+with no marker.
 
 ## Status
 
-The block is signed off at release 1.0: the release run reached SIGNOFF PASS and every own
+The block is signed off at release 1.0: the release run reached SIGNOFF PASS, every own
 sign-off check (clocks, electromigration, scan enable timing, scan shift, four-state reset,
-floorplan and scan) passed on its layout. The one open item above concerns the accuracy of a
+floorplan and scan) passed on its layout, and the kit's extra DRC rules found no marker on it. The one open item above concerns the accuracy of a
 hand-off model, not the block. The run records give the details, and `runs/README.rst` lists
 every run.
 
@@ -108,8 +108,10 @@ the power reports (`make reports`). `SIGNOFF_FLAGS=--record` writes `runs/signof
 Each own check has a `-negative` target that shows it failing on a faulty input, and an own
 check that fails is open only when `tb/pending` lists it under its name.
 
-Outside sign-off, `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes, and
-`make bench-header-negative` shows the bench failing a header one cycle over its bound.
+Outside sign-off, `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes,
+`make bench-header-negative` shows the bench failing a header one cycle over its bound,
+`make drc-extra` runs sign-off's drc check with the kit's extra rules, and `make density`
+measures the layers' density for the integration notes.
 
 Single stages are `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`,
 `make gds` and `make picture`. Stages rerun when the content of their inputs changes. Build
