@@ -152,7 +152,7 @@ Before and after
      - 17 of 20 (91 caught; 103 and 107 left, reasons in the bench record)
    * - extra DRC rules
      - not run on the final layout
-     - none of the main or the extra rules
+     - no marker of the main or the extra rules (drc-extra-1)
    * - electromigration, worst item
      - Via4 at 83.6%
      - Via4 at 75.0%
