@@ -20,10 +20,10 @@ Release 1.0 is commit a95a4d3, judged by run release-1: `make signoff SIGNOFF_FL
 in a clean clone of that commit built the block from the RTL to GDS, reached SIGNOFF PASS with
 nothing pending in sign-off's own checks, and then ran our own checks, built the hand-off
 views and wrote the power reports on the same layout ([run record](runs/release_1_0.rst)).
-The commits after it add `make density`, reword the open item in `tb/pending` and change
-documents and run records; none changes what the layout or sign-off reads. The figures in the table below are
-release-1's; they equal those of signoff-7, the run that wrote `runs/signoff.csv`, on the same
-layout.
+The commits after it add `make density` and `make drc-extra`, reword the open item in
+`tb/pending` and change documents and run records; none changes what the layout or sign-off
+reads. The figures in the table below are release-1's; they equal those of signoff-7, the run
+that wrote `runs/signoff.csv`, on the same layout.
 
 Open in the release:
 
