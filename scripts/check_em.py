@@ -602,6 +602,8 @@ def report_lines(check, run, def_path, arguments, report, power, over_path):
     lines = ["Electromigration of the supply grid", ""]
     lines.append("sign-off run   %s (signoff %s, %s)" % (run, report.get("version"), report.get("verdict")))
     lines.append("layout         %s" % def_path)
+    if arguments.currents:
+        lines.append("currents       %s, not the run's own solution" % arguments.currents)
     lines.append("technology     %s" % arguments.lef)
     lines.append("workload       %s from %s to %s ([power] of %s)" % (
         power.get("workload", "the default run"), power.get("from_ns", "its start"),
@@ -677,6 +679,8 @@ def main():
     parser.add_argument("run", help="sign-off out folder with report.json and ir/NET.current.csv")
     parser.add_argument("--config", default="signoff/bsync.toml", help="sign-off configuration of the run")
     parser.add_argument("--def", dest="def_path", help="layout of the run (default: RUN/layout/final.def)")
+    parser.add_argument("--currents", help="folder of NET.current.csv from another solution of the run's grid "
+                                           "(default: RUN/ir)")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--report", default="build/checks/em/report.txt",
@@ -719,16 +723,17 @@ def measure(arguments):
     report, nets, power = read_run(run, arguments.config)
     layers, lef_vias = read_lef(arguments.lef)
 
+    currents = arguments.currents or os.path.join(run, "ir")
     csv_paths = {}
     for net in nets:
-        csv_paths[net] = os.path.join(run, "ir", "%s.current.csv" % net)
+        csv_paths[net] = os.path.join(currents, "%s.current.csv" % net)
         if not os.path.isfile(csv_paths[net]):
             raise Unreadable("%s is missing" % csv_paths[net])
     found = set(os.path.basename(path)[:-len(".current.csv")]
-                for path in glob.glob(os.path.join(run, "ir", "*.current.csv")))
+                for path in glob.glob(os.path.join(currents, "*.current.csv")))
     if found - set(nets):
-        raise Unreadable("%s/ir has currents of nets that the report does not name: %s"
-                         % (run, ", ".join(sorted(found - set(nets)))))
+        raise Unreadable("%s has currents of nets that the report does not name: %s"
+                         % (currents, ", ".join(sorted(found - set(nets)))))
 
     units, via_text, net_text = def_sections(def_path, nets)
     via_shapes = dict(lef_vias)
