@@ -264,6 +264,12 @@ power. ``bsync`` is flat, so it takes the whole 21.6 mV, counted from its ten pi
 release-1 it dropped 3.08 mV on VSS and 2.78 mV on VDD at workload power. Any drop in the
 chip's rails up to the pins is not part of it and must be budgeted by the chip.
 
+The currents and drops above are estimates. Sign-off's power leaves out 4.02 mW of the SRAM
+macros (power notes, section Macro power), which is 3.35 mA more on each rail at workload power.
+Our own solution of the grid with that power drops 3.15 mV on VSS and 3.03 mV on VDD. If all of
+the extra current came through the busiest VDD pin, that pin would carry 17.72 mA at workload
+power and 22.15 mA at 1.25 times, which needs 6 TopVia2 cuts of 4.05 mA instead of 5.
+
 Fill and density
 ----------------
 

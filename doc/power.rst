@@ -7,7 +7,9 @@ the specification (Power grid). These notes give what chip integration receives 
 the workload that set the power, the static drop of each rail and the current density in the
 grid. Every figure here comes from release-1, the whole sign-off run that judged the release
 layout (see its run record), and the tables and the map were written by ``make reports`` from
-that run's files.
+that run's files. Sign-off prices the SRAM macros at less than a third of their power in the
+workload, so the IR and electromigration figures of that run are estimates. Section Macro power
+gives the traced figure and what the grid gives with it.
 
 Workload
 --------
@@ -32,11 +34,84 @@ to sign-off's ``power_mw``. It is a breakdown of that figure and not a second es
   they serve. The clock tree's buffers are one row, and the rebuffer, fanout and slew buffers of
   design repair make up most of the other top-level rows.
 - Clock gates and clock muxes stay in their units.
-- The macros draw 1.83 mW in release-1, 1.27 mW of it in bank 4, against the 6 mW that the
-  specification's estimate assumed for the window. We have not traced the difference.
+- The macros draw 1.83 mW in release-1, 1.27 mW of it in bank 4. That is sign-off's figure, and
+  it is too low (section Macro power).
 
 Each rail carries the whole current. A feed current is the sum of the IR solver's segment
 currents that leave that pin, and the five add up to the rail current.
+
+Macro power
+-----------
+
+We counted the accesses of every macro in the window with a monitor that is bound into the
+bench (``tb/macro_access_count.sv``), in a run of the sustained test on the RTL in the
+simulator. The run prints the same window as release-1. Each rising edge of ``A_CLK`` is counted
+by the state of ``A_MEN``, ``A_WEN`` and ``A_REN``, and ``scripts/macro_power.py`` prices it
+with the ``internal_power`` group of ``A_CLK`` whose ``when`` condition holds in that state, in
+the macro's typical Liberty (``typ_1p20V_25C``). Rise and fall energy together make one cycle,
+and ``cell_leakage_power`` is added. The states that occur are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read, ``A_MEN & !A_WEN & A_REN``
+     - write, ``A_MEN & A_WEN & !A_REN``
+     - leakage
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 36.01 pJ
+     - 42.32 pJ
+     - 198 nW
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 26.01 pJ
+     - 33.45 pJ
+     - 99 nW
+
+In the window no edge has both enables, or an enable without ``A_MEN``, and no macro is in BIST
+use. The other pins of the macros (address, data and byte mask) are left to sign-off's figure.
+
+.. include:: power/macro_power.rst
+
+The activity of release-1 is right. The duty of each macro's ``A_MEN`` in sign-off's activity,
+times the 3,901 cycles, gives our count (bank 4 is enabled in 54.70% of the cycles, which is
+2,134 accesses), and ``A_CLK`` toggles in every cycle at every macro. The Liberty's conditions
+are right as well. The figure is lost where sign-off's power analysis weighs the conditional
+energies of ``A_CLK``: it takes the probability of each ``when`` condition as the product of the
+duties of its pins, as though ``A_MEN``, ``A_WEN`` and ``A_REN`` were independent. A read
+raises ``A_MEN`` and ``A_REN`` in the same cycle, so a bank that reads in 13% of the cycles is
+priced as though it read in 0.13 x 0.13 = 1.7% of them. The shortfall grows as the duty falls:
+bank 4 is priced at about half of its power, banks 1 to 3 at a seventh. The product rule
+applied to the duties of release-1 gives 1.77 mW of sign-off's 1.83 mW, and the rest is the
+other pins. ``make macro-power`` fails when the rule no longer gives sign-off's figure of each
+macro within 20 uW.
+
+The specification's estimate of 6 mW is right. Its 1.0 bank reads, 0.125 bank writes and 0.25
+reference reads a cycle are the counts above (0.99, 0.125 and 0.25), and the traced 5.79 mW
+also holds 0.21 mW of the output queue, which the estimate leaves out. The workload, the window
+and the toggled pins are right too, so nothing of ours sets sign-off's figure. The RTL is
+frozen, and the kit's Liberty and sign-off's power analysis are not ours to change. Release-1's
+``power_mw`` of 78.96 mW is therefore 4.02 mW (5.1%) low, and 82.98 mW is our best figure for
+the workload.
+
+With the traced power
+~~~~~~~~~~~~~~~~~~~~~
+
+``make macro-ir`` solves the grid of the release layout again in our own OpenROAD run, with
+every instance at its power in release-1 except the macros. A macro takes sign-off's figure with
+the product rule's ``A_CLK`` share replaced by the traced accesses. Our run feeds each rail at
+its five block pins as drawn (30 x 10 um), while sign-off feeds a square around each point of
+``[power] sources``. Our solution at sign-off's own power therefore comes first: it gives
+sign-off's drop on VSS and 0.17 mV more on VDD, and the check fails when it lies more than
+0.05 mV under sign-off's drop or 10% over it.
+
+.. include:: power/macro_ir.rst
+
+Our electromigration rule passes on the traced solution. Its worst item is the same Via4 array
+under the west VDD strap as in release-1, at 84.8% of our limit against 75.2% at sign-off's
+power (75.0% in sign-off's own solution). The Metal1 rail of VSS follows at 74.5% (73.9%) and
+the stacks from Metal1 to Metal4 at 62.6% (62.0%). The array lies over the reference store,
+whose traced power is 0.56 mW above sign-off's, and under the west VDD pin, which is also the
+nearest pin to bank 4 in the south-west corner.
 
 Margin
 ------
@@ -52,6 +127,10 @@ power, and the two checks apply that factor in different places:
 
 IR drop
 -------
+
+The figures of this section and the next are release-1's, at sign-off's 78.96 mW. They are
+estimates, because that power leaves out 4.02 mW of the macros. Section Macro power gives the
+drop with it, 3.15 mV on VSS and 3.03 mV on VDD.
 
 .. include:: power/ir.rst
 
@@ -73,7 +152,7 @@ Electromigration
 .. include:: power/em.rst
 
 Every segment and via passes. The most loaded item is a Via4 array under the west VDD strap,
-about 70 um south of its pin, at 75.0% of our limit. A Metal1 rail segment of VSS (73.9%) and
+about 70 um south of its pin, at 75.0% of our limit (84.8% with the traced macro power). A Metal1 rail segment of VSS (73.9%) and
 the via stacks from the Metal1 rails to Metal4 (62.0%) follow, about 135 um south of the fourth
 pin pair. The wires on Metal2 and above stay below a fifth of their limit.
 
@@ -110,3 +189,25 @@ sign-off and with ``make check-em``.
 After a new sign-off run, ``make reports-doc SIGNOFF_RUN=NAME`` writes the reports again and
 copies the tables and the map into ``doc/power/``. The run named in the text above must then be
 brought up to date by hand.
+
+The macro power has reports of its own in ``build/macro-power/``, from the same run folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - target
+     - contents
+   * - ``report.txt``
+     - ``make macro-power``
+     - counts of each state, energies, traced and sign-off power of each macro, and the product
+       rule's figure
+   * - ``ir.txt``
+     - ``make macro-ir``
+     - worst drop of each rail in sign-off's run and in our two solutions, against the limit
+   * - ``em.txt``, ``em-signoff.txt``
+     - ``make macro-ir``
+     - our electromigration rule on the traced solution and on the one at sign-off's power
+
+``make macro-power-doc`` copies the two tables into ``doc/power/``. ``make macro-power-negative``
+and ``make macro-ir-negative`` show each check fail on faulty inputs.

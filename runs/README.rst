@@ -171,4 +171,5 @@ violation count and, where sign-off ran it, the kit's deck.
      - 2229.12 x 1394.82
      - `release 1.0 <release_1_0.rst>`_
 
-The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_.
+The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
+and the trace of the macro power on release-1 in `macro power <macro_power.rst>`_.
