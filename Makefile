@@ -254,7 +254,7 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan views views-compare reports
+OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan views views-compare reports
 
 signoff: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
