@@ -87,7 +87,9 @@ CASES = [
          full(4096, 10, 300, 450, 5)),
     Case("slow_input", 107,
          "Refinement that follows a slow input. The testbench sends capture 0 at one sample every "
-         "8 cycles and capture 1 at one sample every 5 cycles.",
+         "8 cycles and capture 1 at one sample every 5 cycles. It holds sample 1001 of capture 0 "
+         "until the write of that sample takes bank 0 in the cycle in which the first refinement "
+         "read asks for it, so that read waits a cycle.",
          [Plan(4096, 0), Plan(2000, 20)]),
     Case("ring", 108,
          "Pattern set swap. Set 1 holds the references of set 0 rotated by one hypothesis, so the "

@@ -10,6 +10,15 @@ module bsync_tb;
   localparam int MAX_ORDINALS = 64;
   localparam int CAPTURE_SAMPLES = 4096;
   localparam int SEARCH_LAST_SAMPLE = 639;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // With the block idle, a sample taken this many cycles after sample 639, plus
+  // the search, is written in the cycle in which the first refinement read asks
+  // for its bank. +first_read_lead=N replaces it.
+  localparam int FIRST_READ_WRITE_LEAD = 15;
+
+  // Odd, so it completes a word, and in bank 0 beyond sample 639
+  localparam int FIRST_READ_WAIT_SAMPLE = 1001;
 
   // LANES cannot be seen at the ports, so the lower bounds on search time use
   // the shortest search that any allowed lane count gives (24 lanes).
@@ -190,6 +199,7 @@ module bsync_tb;
   bit input_flush;
   bit input_hold_check;        // no new capture may be accepted
   int input_pause_sample;      // sample held back until the run lets it go, -1 for none
+  longint input_pause_until;   // or until this edge, at which it is taken
   bit clear_at_capture;        // a datapath clear comes before the next capture
 
   // CAPTURE AND PACKET STATE
@@ -240,6 +250,7 @@ module bsync_tb;
   int header_limit;
   int lanes;                   // LANES of the design under test, from +lanes=N
   int search_cycles;
+  int first_read_lead;
   real overlap_start_ns;
   real overlap_end_ns;
 
@@ -292,7 +303,8 @@ module bsync_tb;
         input_interval = entry.interval;
         input_sample = 0;
       end
-      if (input_capture >= 0 && input_gap + 1 >= input_interval && input_sample != input_pause_sample) begin
+      if (input_capture >= 0 && input_gap + 1 >= input_interval
+          && (input_sample != input_pause_sample || cycle + 1 >= input_pause_until)) begin
         word = sample_words[capture_offset[input_capture] + input_sample];
         s_axis_tvalid = 1'b1;
         s_axis_tdata = word[15:0];
@@ -875,9 +887,22 @@ module bsync_tb;
     $display("FIGURE overlap_end_ns %0.3f", overlap_end_ns);
   endtask
 
+  // The input holds sample 1001 of capture 0 and lets it go so that its write
+  // takes bank 0 from the first refinement read, which then waits a cycle.
   task automatic run_slow_input();
+    longint release_cycle;
+    input_pause_sample = FIRST_READ_WAIT_SAMPLE;
     send(0, 8);
     send(1, 5);
+    wait_sample(0, SEARCH_LAST_SAMPLE);
+    release_cycle = ready_cycle[current_ordinal] + search_cycles + first_read_lead;
+    input_pause_until = release_cycle;
+    wait_sample(0, FIRST_READ_WAIT_SAMPLE);
+    if (last_accept_cycle != release_cycle)
+      flag($sformatf("sample %0d of capture 0 taken at cycle %0d, not at %0d with the first refinement read",
+                     FIRST_READ_WAIT_SAMPLE, last_accept_cycle, release_cycle));
+    input_pause_sample = -1;
+    input_pause_until = NEVER;
     wait_idle();
   endtask
 
@@ -1543,6 +1568,7 @@ module bsync_tb;
     input_flush = 1'b0;
     input_hold_check = 1'b0;
     input_pause_sample = -1;
+    input_pause_until = NEVER;
     clear_at_capture = 1'b0;
     packet_queue.delete();
     packet_open = 1'b0;
@@ -1589,6 +1615,8 @@ module bsync_tb;
       header_limit = HEADER_LATENCY_LIMIT;
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 16;
+    if (!$value$plusargs("first_read_lead=%d", first_read_lead))
+      first_read_lead = FIRST_READ_WRITE_LEAD;
     search_cycles = 128 * 4 * ((512 + lanes - 1) / lanes);
     cycle_limit = run_cycle_limit(test_name);
     load_case(test_name);
