@@ -54,3 +54,41 @@ bench-header-negative:
 	grep -q "^ERROR .*: header of capture 0 $(BENCH_HEADER_LIMIT) cycles after sample 639, limit $$(( $(BENCH_HEADER_LIMIT) - 1 ))$$" $(BENCH_NEGATIVE_DIR)/sustained.log
 	test $$(grep -c '^ERROR' $(BENCH_NEGATIVE_DIR)/sustained.log) -eq 1
 	@echo "header latency check failed on the tighter limit, as expected"
+
+# FIRST READ WAIT
+# test=slow_input makes the first refinement read of capture 0 wait a cycle for an input write.
+# Sign-off reads only the bench verdict, so this target holds the latency line that bsync prints to
+# 9 cycles, 8 less waits and one wait, at every lane count in use.
+.PHONY: bench-wait bench-wait-negative
+
+BENCH_WAIT_LANES = 16 20 24
+BENCH_WAIT_DIR = $(BUILD)/bench-wait
+BENCH_WAIT_LEAD = $(shell sed -n 's/.*FIRST_READ_WRITE_LEAD = \([0-9]*\);/\1/p' tb/bsync_tb.sv)
+BENCH_WAIT_LINE = search to refinement: 2 searches, worst 9 cycles, worst 8 less waits, 1 waits
+
+# $(1) folder. The run must pass and print the line.
+bench_wait_seen = { test "$$(cat $(1)/slow_input.status)" = 0 && grep -q '^BENCH PASS' $(1)/slow_input.log && ! grep -q 'BENCH FAIL\|Assertion\|^ERROR\|%Error' $(1)/slow_input.log \
+  && grep -qx '$(BENCH_WAIT_LINE)' $(1)/slow_input.log; }
+
+bench-wait:
+	rm -rf $(BENCH_WAIT_DIR)
+	$(foreach lanes,$(BENCH_WAIT_LANES),$(call bench_sources,$(BENCH_WAIT_DIR)/$(lanes),$(lanes)) && ) true
+	@for lanes in $(BENCH_WAIT_LANES); do \
+	  dir=$(BENCH_WAIT_DIR)/$$lanes; \
+	  $(call bench_run,$$dir,slow_input,+lanes=$$lanes); \
+	  grep '^search to refinement\|^BENCH' $$dir/slow_input.log | sed "s/^/$$lanes lanes: /"; \
+	  $(call bench_wait_seen,$$dir) || exit 1; \
+	done
+	@echo "the first refinement read waited one cycle at $(BENCH_WAIT_LANES) lanes"
+
+# The write one cycle late leaves the read its bank, so the run passes with no wait and the check
+# above must fail.
+bench-wait-negative:
+	rm -rf $(BENCH_WAIT_DIR)-negative
+	$(call bench_sources,$(BENCH_WAIT_DIR)-negative,16)
+	test -n "$(BENCH_WAIT_LEAD)"
+	$(call bench_run,$(BENCH_WAIT_DIR)-negative,slow_input,+first_read_lead=$$(( $(BENCH_WAIT_LEAD) + 1 )))
+	grep '^search to refinement\|^BENCH' $(BENCH_WAIT_DIR)-negative/slow_input.log
+	grep -q '^BENCH PASS' $(BENCH_WAIT_DIR)-negative/slow_input.log
+	! $(call bench_wait_seen,$(BENCH_WAIT_DIR)-negative)
+	@echo "wait check failed on a run without the wait, as expected"

@@ -110,6 +110,8 @@ check that fails is open only when `tb/pending` lists it under its name.
 
 Outside sign-off, `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes,
 `make bench-header-negative` shows the bench failing a header one cycle over its bound,
+`make bench-wait` holds `test=slow_input` to the one-cycle wait of its first refinement read at
+16, 20 and 24 lanes (`make bench-wait-negative` shows it failing on a run without the wait),
 `make drc-extra` runs sign-off's drc check with the kit's extra rules, and `make density`
 measures the layers' density for the integration notes.
 
