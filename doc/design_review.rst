@@ -145,11 +145,14 @@ Architecture
        24). The count includes the macro edge, which makes 8 of the 9 cycles.
      - Assertions in ``bsync`` count the search-to-refinement latency in every bench run.
        They fail above 9 cycles, and above 8 once the cycles in which an input write or
-       the search held the bank of the first read are taken off (8 in every run, with no
-       such wait). The bench holds the first detected header of every run to the
+       the search held the bank of the first read are taken off. Every run counts 8 except
+       ``test=slow_input``, whose first read waits a cycle for an input write and counts 9,
+       and ``make bench-wait`` holds that run to the wait at 16, 20 and 24 lanes. The
+       specification shows that the search never holds that bank and that an input write
+       holds it for one cycle at most. The bench holds the first detected header of every run to the
        specification's 16,455 cycles, which ``test=sustained`` meets exactly. The fault
-       ``late_refinement_read`` (one added register stage) in sign-off and the target
-       ``bench-header-negative`` show each check failing.
+       ``late_refinement_read`` (one added register stage) in sign-off and the targets
+       ``bench-header-negative`` and ``bench-wait-negative`` show each check failing.
    * - R15. The estimates of ``ml_search`` and ``sample_buffer`` were low, and the hold
        buffers at the macro pins were missing.
      - About 450 address and data pins at the macros need added delay for hold.

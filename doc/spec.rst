@@ -246,9 +246,29 @@ The detection test forms its two products serially and decides 54 cycles after t
 accumulation at 16 lanes (62 at 24). The first refinement read is issued before it, and a
 capture without detection drops the read and frees its half.
 
+The first read is for the word of the detected position. Positions end at 511, so that word
+lies in bank 0 of the half, which holds samples 0 to 1,023 of the capture. Only the input can
+take that bank from it:
+
+- The search reads bank 0 of the half that it searches and nothing else. Every word of the
+  search is read before its last accumulation, and the next search, with the fetch and the
+  shadow preload ahead of it, reads the other half. The halves are searched in turn, and the
+  half of the first read takes no new capture before the detection decision, which comes
+  later.
+- The input writes the bank up to sample 1,023 of the capture. The search starts once sample
+  639 is written, so the capture can still be in that range at the last accumulation only
+  when its input is slow or paused. A write comes with every odd sample and with the last
+  one, and the input takes at most one sample every four cycles, so the bank sees at most one
+  write in four cycles and the read waits at most once.
+
+The ninth cycle therefore rests on the input rate of the interface. An input that sent the last
+two samples of a short capture (an odd length from 641 to 1,023) in consecutive cycles could
+make the read wait twice.
+
 Assertions in ``bsync`` check the count in every bench run: at most eight cycles besides those
 in which the first read waits for its bank, and at most nine in all. The worst count of each
-run is printed.
+run is printed. In ``test=slow_input`` the input holds sample 1,001 of the first capture until
+its write meets the first read, which then waits a cycle.
 
 Header latency
 ~~~~~~~~~~~~~~
