@@ -1070,3 +1070,39 @@ The same script gives 64,015 cells for the whole design at 20 lanes and 70,768 a
 locked ceiling on the synthesized size is 62,000 cells. The trial is 1,748 cells (2.8%)
 under it, and both larger lane counts are over it. The outline grows with the cell area
 accordingly, to the 2,219.04 x 1,387.26 um core of the floorplan table.
+
+The candidates start at 16 because fewer lanes cannot keep up with back-to-back full captures.
+At the peak rate of one sample every four cycles a capture of 4,096 samples lands every
+16,384 cycles, and each capture needs one search on the one correlator, which takes
+128 x 4 x ceil(512 / LANES) cycles. That fits in 16,384 cycles only while ceil(512 / LANES)
+is 32 or less, so at 16 lanes or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - groups
+     - search (cycles)
+     - share of the peak input rate that the search keeps up with
+   * - 8
+     - 64
+     - 32,768
+     - 50%
+   * - 12
+     - 43
+     - 22,016
+     - 74%
+   * - 16
+     - 32
+     - 16,384
+     - 100%
+
+A half of the buffer takes a new capture only once the capture before it in that half has been
+searched and refined, so at 8 or 12 lanes the input stalls at the first sample of a capture.
+Back-to-back full captures then take 16.0 cycles per symbol at 8 lanes and 10.75 at 12, instead
+of 8.0. The sustained run on copies of the RTL at those counts shows it (run lanes-12-8). At 12
+lanes the longest interval between headers is 22,016 cycles against the goal of 16,384, and the
+first header leaves 22,083 cycles after sample 639 against the bound of 16,455. The first
+sample of the fourth and fifth captures already waits 1,137 and 5,893 cycles for its half, and
+the input averages 8.687 cycles per symbol over the run. At 8 lanes the first header takes
+32,831 cycles and the run does not end within its watchdog.
