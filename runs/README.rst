@@ -171,4 +171,6 @@ violation count and, where sign-off ran it, the kit's deck.
      - 2229.12 x 1394.82
      - `release 1.0 <release_1_0.rst>`_
 
-The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_.
+The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
+`closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,
+which also holds run lanes-12-8 of the sustained run at 12 and 8 lanes.
