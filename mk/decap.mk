@@ -1,0 +1,28 @@
+# DECAP EXPERIMENT
+# The release leaves decap cells out (flow/config.mk). This run fills the free sites of a copy of
+# the repaired, routed database with the kit's decap cells, as a flow variant of its own, streams
+# it and judges it with sign-off's drc and routing checks. It passes when both checks pass, as
+# they did on the release layout (runs/decap_drc.rst).
+.PHONY: decap-drc
+.SECONDEXPANSION:
+
+DECAP_VARIANT = decap
+DECAP_RESULTS = $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/$(DECAP_VARIANT)
+DECAP_CONFIG = $(BUILD)/$(DECAP_VARIANT)/$(TOP).toml
+DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+DECAP_FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+DECAP_CORES = 4
+
+decap-drc: $$(ECO_DB)
+	rm -rf $(FLOW_DIR)/*/$(PLATFORM)/$(TOP)/$(DECAP_VARIANT) $(dir $(DECAP_CONFIG)) $(CHECK_DIR)/decap-drc
+	mkdir -p $(DECAP_RESULTS) $(dir $(DECAP_CONFIG))
+	cp $(ECO_DB) $(FLOW_RESULTS)/5_4_eco.sdc $(DECAP_RESULTS)/
+	$(FLOW) FLOW_VARIANT=$(DECAP_VARIANT) run RUN_SCRIPT=$(abspath scripts/decap_fill.tcl) RUN_LOG_NAME_STEM=decap_fill \
+	  DECAP_CELLS="$(DECAP_CELLS)" DECAP_FILL_CELLS="$(DECAP_FILL_CELLS)"
+	$(FLOW) FLOW_VARIANT=$(DECAP_VARIANT) do-gds
+	sed -e 's|/base/6_final\.|/$(DECAP_VARIANT)/6_final.|' $(SIGNOFF_CONFIG) > $(DECAP_CONFIG)
+	test $$(grep -c '/$(DECAP_VARIANT)/6_final\.' $(DECAP_CONFIG)) -eq 2
+	signoff run $(DECAP_CONFIG) -j $(DECAP_CORES) --only drc,routing --out $(CHECK_DIR)/decap-drc 2>&1 \
+	  | tee $(CHECK_DIR)/decap-drc.log || true
+	grep -q '^PASS  drc ' $(CHECK_DIR)/decap-drc.log
+	grep -q '^PASS  routing ' $(CHECK_DIR)/decap-drc.log
