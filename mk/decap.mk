@@ -2,8 +2,9 @@
 # The release leaves decap cells out (flow/config.mk). This run fills the free sites of a copy of
 # the repaired, routed database with the kit's decap cells, as a flow variant of its own, streams
 # it and judges it with sign-off's drc and routing checks. It passes when both checks pass, as
-# they did on the release layout (runs/decap_drc.rst).
-.PHONY: decap-drc
+# they did on the release layout (runs/decap_drc.rst). The supply capacitance estimate reads the
+# release layout.
+.PHONY: decap-drc supply-capacitance supply-capacitance-negative
 .SECONDEXPANSION:
 
 DECAP_VARIANT = decap
@@ -26,3 +27,18 @@ decap-drc: $$(ECO_DB)
 	  | tee $(CHECK_DIR)/decap-drc.log || true
 	grep -q '^PASS  drc ' $(CHECK_DIR)/decap-drc.log
 	grep -q '^PASS  routing ' $(CHECK_DIR)/decap-drc.log
+
+# SUPPLY CAPACITANCE
+supply-capacitance: $$(FINAL_GDS)
+	mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/supply_capacitance.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+	  --work $(BUILD)/supply_capacitance --report $(BUILD)/reports/supply_capacitance.txt
+
+# The estimate must stop on a layout whose supply rails it cannot find.
+supply-capacitance-negative: $$(FINAL_GDS)
+	mkdir -p $(BUILD)/supply_capacitance_negative
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DEF) > $(BUILD)/supply_capacitance_negative/no_rails.def
+	! $(PYTHON_EXE) scripts/supply_capacitance.py --def $(BUILD)/supply_capacitance_negative/no_rails.def \
+	  --gds $(FINAL_GDS) --work $(BUILD)/supply_capacitance_negative \
+	  --report $(BUILD)/supply_capacitance_negative/report.txt 2> $(BUILD)/supply_capacitance_negative/stderr.txt
+	grep -q 'no Metal1 rails of VDD and VSS' $(BUILD)/supply_capacitance_negative/stderr.txt
