@@ -170,5 +170,15 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0 deck markers, main and extra rules
      - 2229.12 x 1394.82
      - `release 1.0 <release_1_0.rst>`_
+   * - decap-drc-1, the release layout with decap cells in the free sites
+     - sign-off's drc and routing checks, PASS
+     - as release-1, and 94,693 decap cells
+     - not run
+     - not run
+     - not run
+     - as release-1
+     - 0 router, 0 deck (main rules)
+     - 2229.12 x 1394.82
+     - `decap cells <decap_drc.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_.

@@ -20,7 +20,8 @@ Release 1.0 is commit a95a4d3, judged by run release-1: `make signoff SIGNOFF_FL
 in a clean clone of that commit built the block from the RTL to GDS, reached SIGNOFF PASS with
 nothing pending in sign-off's own checks, and then ran our own checks, built the hand-off
 views and wrote the power reports on the same layout ([run record](runs/release_1_0.rst)).
-The commits after it add `make density` and `make drc-extra`, reword the open item in
+The commits after it add `make density`, `make drc-extra`, `make decap-drc` and
+`make supply-capacitance`, reword the open item in
 `tb/pending` and change documents and run records; none changes what the layout or sign-off
 reads. The figures in the table below are release-1's; they equal those of signoff-7, the run
 that wrote `runs/signoff.csv`, on the same layout.
@@ -111,7 +112,10 @@ check that fails is open only when `tb/pending` lists it under its name.
 Outside sign-off, `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes,
 `make bench-header-negative` shows the bench failing a header one cycle over its bound,
 `make drc-extra` runs sign-off's drc check with the kit's extra rules, and `make density`
-measures the layers' density for the integration notes.
+measures the layers' density for the integration notes. `make decap-drc` fills a copy of the
+routed layout with decap cells and runs sign-off's drc and routing checks on it, and
+`make supply-capacitance` estimates the block's own capacitance between VDD and VSS
+([run record](runs/decap_drc.rst)).
 
 Single stages are `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make eco`,
 `make gds` and `make picture`. Stages rerun when the content of their inputs changes. Build
