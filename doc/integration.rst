@@ -264,6 +264,56 @@ power. ``bsync`` is flat, so it takes the whole 21.6 mV, counted from its ten pi
 release-1 it dropped 3.08 mV on VSS and 2.78 mV on VDD at workload power. Any drop in the
 chip's rails up to the pins is not part of it and must be budgeted by the chip.
 
+Decoupling
+~~~~~~~~~~
+
+The block contains no decap cells. Its free sites hold ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
+which have no devices. The flow left decap out because it was expected to break the Metal1
+spacing rule M1.b next to routed wires. Run decap-drc-1 did not bear that out: a copy of the
+release layout with 84,007 ``sg13g2_decap_8`` and 10,686 ``sg13g2_decap_4`` in the free sites
+passed sign-off's drc check (the kit's main rules, M1.b included, no marker) and its routing
+check. The kit's extra rules, LVS, power and IR were not run on that copy, and release 1.0 was
+signed off without decap, so the decoupling is the chip's.
+
+The chip may rely on the following:
+
+- The static drop. At workload power (78.96 mW) release-1 dropped 3.08 mV on VSS and 2.78 mV on
+  VDD, against a limit of 17.28 mV (the 21.6 mV budget at 1.25 times workload power).
+- The block's own capacitance between VDD and VSS, about 0.86 nF without the SRAM macros. It is
+  an estimate by ``make supply-capacitance`` on the release layout, at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - how it was estimated
+     - pF
+   * - logic cells, idle
+     - each placed cell type simulated with the kit's netlist and transistor models, inputs all
+       low and all high, capacitance from the supply current at 100 MHz, mean of both states
+       times the count
+     - 582
+   * - NWell junction
+     - merged NWell outside the macros from the GDS (1.20 mm2, with a perimeter of 608 mm) in the kit's
+       NWell diode model, at 1.2 V reverse bias
+     - 258
+   * - grid
+     - overlap of VDD and VSS rails and straps on different layers, and facing edges on one
+       layer, from the DEF with the kit's Magic extraction coefficients, no shielding
+     - 19
+   * - fill cells
+     - no devices
+     - 0
+   * - SRAM macros
+     - not estimated
+     -
+
+At workload power a core cycle draws 0.56 nC on average (78.96 mW at 1.2 V and 117.5 MHz),
+which would sag the block's own 0.86 nF by 0.65 V. The block's own capacitance therefore
+smooths current within a cycle only, and the chip's grid and its decap near the block must
+supply the charge of each cycle. A later release can fill the free sites with decap as
+decap-drc-1 did, which would add about 3.2 nF and, by the typical Liberty, 71 uW of leakage.
+
 Fill and density
 ----------------
 
