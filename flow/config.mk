@@ -69,5 +69,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISHING
-# Decap cells break Metal1 spacing next to routed wires, so only fillers go in.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap fills the free sites and plain fillers close the gaps. The block routes no signal on
+# Metal1, so decap placed after routing broke no spacing rule (run decap-drc-1).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
