@@ -1,0 +1,174 @@
+# SPARE CLUSTER
+# Cells in their order along the row, each input with the tie net that holds it. The kit's
+# Liberty allows a fanout of eight, so the low rail has two tie cells.
+set spare_pitch 200.0                   ;# um, derived in the specification
+set spare_cells {
+  reg0   sg13g2_dfrbp_1 {CLK low0 D low0 RESET_B low0}
+  reg1   sg13g2_dfrbp_1 {CLK low0 D low0 RESET_B low0}
+  tielo0 sg13g2_tielo   {}
+  inv0   sg13g2_inv_2   {A low0}
+  inv1   sg13g2_inv_2   {A low0}
+  nand0  sg13g2_nand2_1 {A low1 B low1}
+  nand1  sg13g2_nand2_1 {A low1 B low1}
+  tielo1 sg13g2_tielo   {}
+  mux    sg13g2_mux2_1  {A0 low1 A1 low1 S low1}
+  nor0   sg13g2_nor2_1  {A high B high}
+  nor1   sg13g2_nor2_1  {A high B high}
+  tiehi  sg13g2_tiehi   {}
+  xor    sg13g2_xor2_1  {A high B high}
+  buf    sg13g2_buf_4   {A high}
+}
+set tie_nets {tielo0 {L_LO low0} tielo1 {L_LO low1} tiehi {L_HI high}}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [ord::get_db_core]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set cluster_width 0
+foreach {cell master pins} $spare_cells {
+  set found [$db findMaster $master]
+  if {$found eq "NULL"} {
+    utl::error FLW 960 "Spare master $master is not in the libraries."
+  }
+  incr cluster_width [$found getWidth]
+}
+
+# FREE ROW SPANS
+# Rows are already cut around the macros. The keep-outs reach further than the cuts, so every
+# placement blockage is taken out of the rows as well.
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set free [list [list [$box xMin] [$box xMax]]]
+  foreach blockage [$block getBlockages] {
+    set cut [$blockage getBBox]
+    if {[$cut yMax] <= [$box yMin] || [$cut yMin] >= [$box yMax]} {
+      continue
+    }
+    set remaining {}
+    foreach span $free {
+      lassign $span low high
+      if {[$cut xMin] > $low} {
+        lappend remaining [list $low [expr {min($high, [$cut xMin])}]]
+      }
+      if {[$cut xMax] < $high} {
+        lappend remaining [list [expr {max($low, [$cut xMax])}] $high]
+      }
+    }
+    set free $remaining
+  }
+  foreach span $free {
+    lassign $span low high
+    lappend spans [list $row [$box xMin] [$box yMin] [$box dy] $step $low $high]
+  }
+}
+
+# Nearest site run of one cluster's width to a point, as {distance row x}
+proc nearest_run {spans width x y} {
+  set best {}
+  foreach span $spans {
+    lassign $span row origin row_y height step low high
+    set first [expr {$origin + int(ceil(($low - $origin) / double($step))) * $step}]
+    set last [expr {$origin + int(floor(($high - $width - $origin) / double($step))) * $step}]
+    if {$last < $first} {
+      continue
+    }
+    set left [expr {$origin + round(($x - $width / 2.0 - $origin) / double($step)) * $step}]
+    set left [expr {min(max($left, $first), $last)}]
+    set distance [expr {abs($left + $width / 2.0 - $x) + abs($row_y + $height / 2.0 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row $left]
+    }
+  }
+  return $best
+}
+
+# GRID
+# One cluster at the centre of each tile of the core. A centre that falls on a macro or a
+# keep-out moves to the nearest free run within half a pitch, or is dropped.
+set columns [expr {max(1, round([$core dx] / ($spare_pitch * $dbu)))}]
+set rows [expr {max(1, round([$core dy] / ($spare_pitch * $dbu)))}]
+set tile_x [expr {[$core dx] / double($columns)}]
+set tile_y [expr {[$core dy] / double($rows)}]
+set reach [expr {$spare_pitch * $dbu / 2.0}]
+
+set clusters {}
+for {set row_index 0} {$row_index < $rows} {incr row_index} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + ($column + 0.5) * $tile_x}]
+    set y [expr {[$core yMin] + ($row_index + 0.5) * $tile_y}]
+    set run [nearest_run $spans $cluster_width $x $y]
+    if {$run eq "" || [lindex $run 0] > $reach} {
+      continue
+    }
+    lassign $run distance row left
+    set name "x${column}y${row_index}"
+
+    # Taken sites leave the span list, so clusters never share a site
+    set row_y [[$row getBBox] yMin]
+    set updated {}
+    foreach span $spans {
+      lassign $span span_row origin span_y height step low high
+      if {$span_row ne $row || $high <= $left || $low >= $left + $cluster_width} {
+        lappend updated $span
+        continue
+      }
+      if {$low < $left} {
+        lappend updated [list $span_row $origin $span_y $height $step $low $left]
+      }
+      if {$high > $left + $cluster_width} {
+        lappend updated [list $span_row $origin $span_y $height $step [expr {$left + $cluster_width}] $high]
+      }
+    }
+    set spans $updated
+
+    # CELLS
+    set nets {}
+    foreach {tie entry} $tie_nets {
+      set net [lindex $entry 1]
+      dict set nets $net [odb::dbNet_create $block "spare_${name}_$net"]
+    }
+    set position $left
+    foreach {cell master pins} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${name}_$cell"]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $position $row_y
+      $inst setPlacementStatus FIRM
+      incr position [[$inst getMaster] getWidth]
+      foreach {pin net} $pins {
+        [$inst findITerm $pin] connect [dict get $nets $net]
+      }
+      if {[dict exists $tie_nets $cell]} {
+        lassign [dict get $tie_nets $cell] pin net
+        [$inst findITerm $pin] connect [dict get $nets $net]
+      }
+
+      # A dont_touch register stops the tree builder, so registers are only fixed.
+      if {![string match sg13g2_df* $master]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    dict for {net object} $nets {
+      $object setDoNotTouch 1
+    }
+    lappend clusters [list $name [expr {$left / double($dbu)}] [expr {$row_y / double($dbu)}] \
+      [expr {$distance / double($dbu)}]]
+  }
+}
+if {[llength $clusters] == 0} {
+  utl::error FLW 961 "No spare cluster fits the core."
+}
+global_connect
+
+# REPORT
+set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
+puts $report "cluster x_um y_um moved_um"
+foreach cluster $clusters {
+  puts $report [format "%s %.2f %.2f %.2f" {*}$cluster]
+}
+close $report
+utl::info FLW 962 [format "Placed %d spare clusters of %d cells on a %d x %d grid (%.1f x %.1f um tiles)." \
+  [llength $clusters] [expr {[llength $spare_cells] / 3}] $columns $rows \
+  [expr {$tile_x / $dbu}] [expr {$tile_y / $dbu}]]
