@@ -36,7 +36,7 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_post.tcl
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
