@@ -293,6 +293,29 @@ model-check:
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
+# Each faulty copy of the placed DEF must fail the plain-flop check for its own reason: a spare
+# register renamed out of the spare prefix, one whose clock pin is cut from its tie cell, and one
+# swapped for a scan flop.
+FLOORPLAN_NEGATIVE_DIR = $(CHECK_DIR)/floorplan-negative
+check_floorplan_fault = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_NEGATIVE_DIR)/$(1).def \
+  --netlist $(SYNTH_NETLIST) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
+
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(PLACED_DEF)
+	mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_.*_reg0$$/ { print $$2; exit }' $(PLACED_DEF)); test -n "$$spare"; \
+	sed "s/\b$$spare\b/u_output.extra_q/g" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/renamed.def; \
+	sed "s/( $$spare CLK )//" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/floating.def; \
+	sed -E "s/^( *- $$spare) sg13g2_dfrbp_1 /\1 sg13g2_sdfrbp_1 /" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/scan.def; \
+	echo "$$spare" > $(FLOORPLAN_NEGATIVE_DIR)/spare.txt
+	$(call check_floorplan_fault,renamed)
+	grep -q "^FAIL plain flops: .*'u_output.extra_q'" $(FLOORPLAN_NEGATIVE_DIR)/renamed.txt
+	$(call check_floorplan_fault,floating)
+	grep -q "^FAIL plain flops: .*'$$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt)'" $(FLOORPLAN_NEGATIVE_DIR)/floating.txt
+	$(call check_floorplan_fault,scan)
+	grep -q "^FAIL plain flops: .*spare $$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt) is a scan flop" $(FLOORPLAN_NEGATIVE_DIR)/scan.txt
+	@echo "floorplan check failed on each faulty DEF, as expected"
+
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
 CI_CHECKS = model-check bench coverage mutants place equiv early check-floorplan

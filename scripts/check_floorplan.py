@@ -33,6 +33,9 @@ PIN_SIDES = [
 ]
 
 FIRST_STAGE = re.compile(r"(^|[./])stage1_q($|[$_\[])")
+TAP = re.compile(r"^u_tap[./]")
+SPARE = re.compile(r"^spare_")
+TAP_FLOPS = 48
 
 MACRO_ROLES = [
     (re.compile(r"(^|[./])u_buffer[./]g_bank(?:\[|_)(\d+)\]?_?[./]u_sram[./]u_macro$"), "bank"),
@@ -349,6 +352,27 @@ def check_chains(design, report):
     first_stages = [plain(end) for end in ends if end and FIRST_STAGE.search(plain(end))]
     report.check("chain ends", not first_stages,
                  "end on a synchronizer's first stage: %s" % first_stages if first_stages else "no chain ends on a synchronizer's first stage")
+
+    # Plain flops are the TAP's and the spare registers, whose clock pin a tie cell holds
+    tap, spares, stray = 0, 0, []
+    for name, component in sorted(components.items()):
+        master = component["master"]
+        if SPARE.search(plain(name)) and master.startswith("sg13g2_sdf"):
+            stray.append("spare %s is a scan flop" % plain(name))
+        if not master.startswith("sg13g2_df"):
+            continue
+        if TAP.search(plain(name)):
+            tap += 1
+            continue
+        clock = pin_net.get((name, "CLK"))
+        tied = [inst for inst, pin in nets.get(clock, []) if components.get(inst, {}).get("master", "").startswith("sg13g2_tie")]
+        if SPARE.search(plain(name)) and tied and name not in on_chain:
+            spares += 1
+        else:
+            stray.append(plain(name))
+    report.check("plain flops", not stray and tap == TAP_FLOPS,
+                 "%d TAP flops and %d spare registers off the chains%s"
+                 % (tap, spares, ", and %d others: %s" % (len(stray), stray[:4]) if stray else ""))
 
 
 def check_layers(design, config, report):
