@@ -439,7 +439,8 @@ check-clocks:
 	test $$failed -eq 0
 
 # Each faulty run must fail for its own reason: a limit far below the measured skew, a DEF in
-# which one flop's clock pin is cut from its net, and a DEF that is missing.
+# which one flop's clock pin is cut from its net, one in which a spare register's clock pin is
+# cut from its tie cell, and a DEF that is missing.
 CLOCK_NEGATIVE_DIR = $(CLOCK_CHECK_DIR)/negative
 
 check-clocks-negative:
@@ -453,6 +454,12 @@ check-clocks-negative:
 	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/cut.rpt,$(CLOCK_NEGATIVE_DIR)/cut.def) || status=$$?; \
 	  test $$status -eq 1
 	grep -q '^sinks without a clock 1,' $(CLOCK_NEGATIVE_DIR)/cut.rpt
+	sed -E '0,/\( spare_[^ ]+_reg0 CLK \)/s/\( spare_[^ ]+_reg0 CLK \)//' $(CLOCK_DEF) > $(CLOCK_NEGATIVE_DIR)/spare.def
+	! cmp -s $(CLOCK_DEF) $(CLOCK_NEGATIVE_DIR)/spare.def
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/spare.rpt,$(CLOCK_NEGATIVE_DIR)/spare.def) || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^sinks without a clock 1,' $(CLOCK_NEGATIVE_DIR)/spare.rpt
+	grep -q '^  no clock   spare_.*_reg0/CLK' $(CLOCK_NEGATIVE_DIR)/spare.rpt
 	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/missing.rpt,$(CLOCK_NEGATIVE_DIR)/missing.def) || status=$$?; \
 	  test $$status -eq 2
 	grep -q '^error: cannot read def' $(CLOCK_NEGATIVE_DIR)/missing.rpt

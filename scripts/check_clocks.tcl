@@ -167,7 +167,26 @@ try {
       dict set sinks [get_full_name $pin] [list $pin flop]
     }
   }
-  say "sinks [dict size $sinks]"
+
+  # A spare register keeps its clock pin on a tie cell until an ECO uses it, so it is no sink.
+  # One that is named spare_ but has any other clock driver stays a sink.
+  set spares 0
+  dict for {name sink} $sinks {
+    lassign $sink pin kind
+    if {$kind ne "flop" || ![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers {}
+    if {$net ne ""} {
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      set sinks [dict remove $sinks $name]
+      incr spares
+    }
+  }
+  say "sinks [dict size $sinks], besides $spares spare registers with a tied clock pin"
   if {[dict size $sinks] == 0} {
     say "error: no clock sinks in the layout"
     finish ERROR 2
