@@ -254,7 +254,7 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan views views-compare reports
+OWN_CHECKS = check-clocks check-em check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare reports
 
 signoff: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
@@ -464,6 +464,37 @@ check-clocks-negative:
 	  test $$status -eq 2
 	grep -q '^error: cannot read def' $(CLOCK_NEGATIVE_DIR)/missing.rpt
 	@echo "clock check failed on each faulty input, as expected"
+
+# SPARE REACH
+# Distance from every register to its nearest spare cluster on the final layout, and two trial
+# ECOs at the slow corner: the farthest register through its nearest cluster and back, and a
+# register REACH_TRIAL_UM from a cluster. The limit is the cluster pitch of the specification,
+# and the slew limit the slow Liberty's default maximum transition.
+.PHONY: spare-reach spare-reach-negative
+
+REACH_DIR = $(CHECK_DIR)/spare_reach
+REACH_DEF ?= $(FINAL_DEF)
+REACH_MAX_UM = 200
+REACH_TRIAL_UM = 300
+REACH_MAX_SLEW = 2.5074
+# $(1) report, $(2) limit
+spare_reach = REACH_REPORT=$(1) REACH_MAX_UM=$(2) REACH_TRIAL_UM=$(REACH_TRIAL_UM) REACH_MAX_SLEW=$(REACH_MAX_SLEW) \
+  REACH_DEF=$(REACH_DEF) REACH_LEFS="$(TECH_LEF) $(CELL_LEFS)" REACH_LIBERTY="$(LIBERTY_SLOW)" \
+  REACH_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl REACH_SDC=constraints/func.sdc \
+  openroad -exit -no_splash -threads 1 scripts/spare_reach.tcl > $(basename $(1)).log 2>&1
+
+spare-reach:
+	mkdir -p $(REACH_DIR)
+	$(call spare_reach,$(REACH_DIR)/reach.txt,$(REACH_MAX_UM)) || { cat $(REACH_DIR)/reach.txt; exit 1; }
+	cat $(REACH_DIR)/reach.txt
+
+# A limit a quarter of the pitch must fail on distance alone.
+spare-reach-negative:
+	mkdir -p $(REACH_DIR)
+	status=0; $(call spare_reach,$(REACH_DIR)/tight.txt,50) || status=$$?; test $$status -eq 1
+	grep -q '^farthest register .*(limit 50.0 um)' $(REACH_DIR)/tight.txt
+	grep -q '^verdict FAIL' $(REACH_DIR)/tight.txt
+	@echo "spare reach check failed on a limit below the measured distance, as expected"
 
 # ELECTROMIGRATION
 # Supply segment and via currents of a sign-off run that has the power and ir checks, held to

@@ -100,8 +100,9 @@ failed checks. `.ci/run` installs what it needs and calls it.
 parasitics), then our own checks on the same layout: clock skew and insertion
 (`make check-clocks`), electromigration (`make check-em`), scan enable timing
 (`make check-scan-enable`), the scan shift and four-state simulations (`make scan-sim`,
-`make reset-sim`) and the floorplan check. It builds the abstract and the functional timing
-models before the run, because sign-off holds the copies in `views/` to them, and after it the
+`make reset-sim`), the floorplan check and the reach of the spare cells (`make spare-reach`).
+It builds the abstract and the functional timing models before the run, because sign-off
+holds the copies in `views/` to them, and after it the
 other hand-off views (`make views`), their comparison with the block (`make views-compare`) and
 the power reports (`make reports`). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record.
