@@ -254,7 +254,7 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan views views-compare reports
+OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare reports
 
 signoff: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
@@ -292,6 +292,29 @@ model-check:
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
+
+# Each faulty copy of the placed DEF must fail the plain-flop check for its own reason: a spare
+# register renamed out of the spare prefix, one whose clock pin is cut from its tie cell, and one
+# swapped for a scan flop.
+FLOORPLAN_NEGATIVE_DIR = $(CHECK_DIR)/floorplan-negative
+check_floorplan_fault = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_NEGATIVE_DIR)/$(1).def \
+  --netlist $(SYNTH_NETLIST) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
+
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(PLACED_DEF)
+	mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_.*_reg0$$/ { print $$2; exit }' $(PLACED_DEF)); test -n "$$spare"; \
+	sed "s/\b$$spare\b/u_output.extra_q/g" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/renamed.def; \
+	sed "s/( $$spare CLK )//" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/floating.def; \
+	sed -E "s/^( *- $$spare) sg13g2_dfrbp_1 /\1 sg13g2_sdfrbp_1 /" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/scan.def; \
+	echo "$$spare" > $(FLOORPLAN_NEGATIVE_DIR)/spare.txt
+	$(call check_floorplan_fault,renamed)
+	grep -q "^FAIL plain flops: .*'u_output.extra_q'" $(FLOORPLAN_NEGATIVE_DIR)/renamed.txt
+	$(call check_floorplan_fault,floating)
+	grep -q "^FAIL plain flops: .*'$$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt)'" $(FLOORPLAN_NEGATIVE_DIR)/floating.txt
+	$(call check_floorplan_fault,scan)
+	grep -q "^FAIL plain flops: .*spare $$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt) is a scan flop" $(FLOORPLAN_NEGATIVE_DIR)/scan.txt
+	@echo "floorplan check failed on each faulty DEF, as expected"
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
@@ -416,7 +439,8 @@ check-clocks:
 	test $$failed -eq 0
 
 # Each faulty run must fail for its own reason: a limit far below the measured skew, a DEF in
-# which one flop's clock pin is cut from its net, and a DEF that is missing.
+# which one flop's clock pin is cut from its net, one in which a spare register's clock pin is
+# cut from its tie cell, and a DEF that is missing.
 CLOCK_NEGATIVE_DIR = $(CLOCK_CHECK_DIR)/negative
 
 check-clocks-negative:
@@ -430,10 +454,47 @@ check-clocks-negative:
 	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/cut.rpt,$(CLOCK_NEGATIVE_DIR)/cut.def) || status=$$?; \
 	  test $$status -eq 1
 	grep -q '^sinks without a clock 1,' $(CLOCK_NEGATIVE_DIR)/cut.rpt
+	sed -E '0,/\( spare_[^ ]+_reg0 CLK \)/s/\( spare_[^ ]+_reg0 CLK \)//' $(CLOCK_DEF) > $(CLOCK_NEGATIVE_DIR)/spare.def
+	! cmp -s $(CLOCK_DEF) $(CLOCK_NEGATIVE_DIR)/spare.def
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/spare.rpt,$(CLOCK_NEGATIVE_DIR)/spare.def) || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^sinks without a clock 1,' $(CLOCK_NEGATIVE_DIR)/spare.rpt
+	grep -q '^  no clock   spare_.*_reg0/CLK' $(CLOCK_NEGATIVE_DIR)/spare.rpt
 	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/missing.rpt,$(CLOCK_NEGATIVE_DIR)/missing.def) || status=$$?; \
 	  test $$status -eq 2
 	grep -q '^error: cannot read def' $(CLOCK_NEGATIVE_DIR)/missing.rpt
 	@echo "clock check failed on each faulty input, as expected"
+
+# SPARE REACH
+# Distance from every register to its nearest spare cluster on the final layout, and two trial
+# ECOs at the slow corner: the farthest register through its nearest cluster and back, and a
+# register REACH_TRIAL_UM from a cluster. The limit is the cluster pitch of the specification,
+# and the slew limit the slow Liberty's default maximum transition.
+.PHONY: spare-reach spare-reach-negative
+
+REACH_DIR = $(CHECK_DIR)/spare_reach
+REACH_DEF ?= $(FINAL_DEF)
+REACH_MAX_UM = 200
+REACH_TRIAL_UM = 300
+REACH_MAX_SLEW = 2.5074
+# $(1) report, $(2) limit
+spare_reach = REACH_REPORT=$(1) REACH_MAX_UM=$(2) REACH_TRIAL_UM=$(REACH_TRIAL_UM) REACH_MAX_SLEW=$(REACH_MAX_SLEW) \
+  REACH_DEF=$(REACH_DEF) REACH_LEFS="$(TECH_LEF) $(CELL_LEFS)" REACH_LIBERTY="$(LIBERTY_SLOW)" \
+  REACH_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl REACH_SDC=constraints/func.sdc \
+  openroad -exit -no_splash -threads 1 scripts/spare_reach.tcl > $(basename $(1)).log 2>&1
+
+spare-reach:
+	mkdir -p $(REACH_DIR)
+	$(call spare_reach,$(REACH_DIR)/reach.txt,$(REACH_MAX_UM)) || { cat $(REACH_DIR)/reach.txt; exit 1; }
+	cat $(REACH_DIR)/reach.txt
+
+# A limit a quarter of the pitch must fail on distance alone.
+spare-reach-negative:
+	mkdir -p $(REACH_DIR)
+	status=0; $(call spare_reach,$(REACH_DIR)/tight.txt,50) || status=$$?; test $$status -eq 1
+	grep -q '^farthest register .*(limit 50.0 um)' $(REACH_DIR)/tight.txt
+	grep -q '^verdict FAIL' $(REACH_DIR)/tight.txt
+	@echo "spare reach check failed on a limit below the measured distance, as expected"
 
 # ELECTROMIGRATION
 # Supply segment and via currents of a sign-off run that has the power and ir checks, held to
