@@ -1,3 +1,6 @@
+# ENVIRONMENT
+source constraints/environment.tcl
+
 # CLOCKS
 create_clock -name core_clk -period 8.51 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]

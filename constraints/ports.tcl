@@ -1,7 +1,3 @@
-# DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
-
 source /opt/signoff/sdc.tcl
 
 # SAMPLE INPUT

@@ -117,7 +117,7 @@ views-lef-negative: $(VIEWS_DIR)/$(TOP).lef
 views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $$(VIEWS_DB) constraints/views_$$(call views_mode,$$*).sdc constraints/$$(call views_mode,$$*).sdc \
+$(VIEWS_DIR)/$(TOP)_%.lib: $$(VIEWS_DB) constraints/views_$$(call views_mode,$$*).sdc constraints/$$(call views_mode,$$*)_mode.tcl \
     constraints/clocks.tcl constraints/ports.tcl flow/views/timing_model.tcl \
     $$(call views_spef,$$(call views_corner,$$*)) $$(wildcard $$(SIGNOFF_DIR)/report.json)
 	$(call views_session,timing_model,VIEWS_CORNER=$(call views_corner,$*) \
@@ -137,7 +137,8 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $$(FINAL_DEF) $$(wildcard $$(SIGNOFF_DIR)/report.jso
 # CONSTRAINTS
 # Each mode's constraints as the timer holds them after reading, with every budget a number and
 # every procedure call resolved, so that they read without any file outside the hand-off.
-$(VIEWS_DIR)/$(TOP)_%.sdc: $$(VIEWS_DB) constraints/$$*.sdc constraints/clocks.tcl constraints/ports.tcl flow/views/constraints.tcl \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $$(VIEWS_DB) constraints/$$*.sdc $$(wildcard constraints/$$*_mode.tcl) constraints/environment.tcl \
+    constraints/clocks.tcl constraints/ports.tcl flow/views/constraints.tcl \
     $$(foreach corner,$$(VIEWS_CORNERS),$$(call views_spef,$$(corner))) $$(wildcard $$(SIGNOFF_DIR)/report.json)
 	$(call views_session,constraints,VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(VIEWS_LIBERTY_$(corner))" VIEWS_SPEF_$(corner)=$(call views_spef,$(corner))) VIEWS_SDC=constraints/$*.sdc)
@@ -148,7 +149,8 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $$(VIEWS_DB) constraints/$$*.sdc constraints/clocks.t
 # COMPARISON WITH THE BLOCK
 # OpenROAD times the final DEF with the sign-off SPEF of each corner. A first session reads the
 # mode's sign-off constraints for the slew that their driving cell gives each input. A second reads
-# the view constraints, gives each input that slew, and reports the worst paths through every port.
+# the view constraints, gives each input that slew and each output the sign-off load, and reports
+# the worst paths through every port.
 VIEWS_COMPARE_MODE = func
 VIEWS_COMPARE_DIR = $(VIEWS_DIR)/compare/$(VIEWS_COMPARE_MODE)
 VIEWS_COMPARE_RST = $(VIEWS_DIR)/compare$(if $(filter-out func,$(VIEWS_COMPARE_MODE)),_$(VIEWS_COMPARE_MODE)).rst
@@ -166,8 +168,8 @@ compare_models = python3 scripts/compare_views.py timing $(VIEWS_COMPARE_TOLERAN
   $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_COMPARE_DIR)/$(corner) $(1)/$(TOP)_$(VIEWS_COMPARE_MODE)_$(corner).lib)
 
 $(VIEWS_COMPARE_DIR)/%/paths.done: $$(FINAL_DEF) $$(wildcard $$(SIGNOFF_DIR)/report.json $$(SIGNOFF_DIR)/parasitics/*.spef) \
-    constraints/$$(VIEWS_COMPARE_MODE).sdc constraints/views_$$(VIEWS_COMPARE_MODE).sdc constraints/clocks.tcl \
-    constraints/ports.tcl flow/views/port_slews.tcl flow/views/port_timing.tcl
+    constraints/$$(VIEWS_COMPARE_MODE).sdc constraints/views_$$(VIEWS_COMPARE_MODE).sdc constraints/$$(VIEWS_COMPARE_MODE)_mode.tcl \
+    constraints/environment.tcl constraints/clocks.tcl constraints/ports.tcl flow/views/port_slews.tcl flow/views/port_timing.tcl
 	@test -n "$(call signoff_spef,$*)" || { echo "error: the comparison needs the sign-off SPEF of the $* corner for" \
 	  "$(FINAL_DEF), and $(SIGNOFF_DIR) is missing or judged another layout."; exit 1; }
 	rm -rf $(@D)

@@ -8,12 +8,12 @@ foreach liberty $::env(VIEWS_LIBERTY) {
 read_def $::env(VIEWS_DEF)
 read_spef $::env(VIEWS_SPEF)
 
-# CONSTRAINTS
-# The views' constraints leave out the driving cells and derates, as the models do. Each input
-# takes instead the slew that the sign-off driving cell gives it.
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
+# SIGN-OFF SLEWS AND LOADS
+# The views' constraints leave out the mode's environment, as the models do. Each input takes
+# instead the slew that the sign-off driving cell gives it, and each output the sign-off load.
+# Both are set ahead of the constraints, whose port budgets start the first timing update. A load
+# set after that update left the timing unchanged, and in shift mode a search from a port never
+# ended once the slews of the clock and test control ports had changed after it.
 set out $::env(VIEWS_OUT)
 set slews [open $out/slews.tsv]
 foreach line [split [string trim [read $slews]] \n] {
@@ -28,6 +28,18 @@ foreach line [split [string trim [read $slews]] \n] {
   set_input_transition -min -fall $min_fall $port
 }
 close $slews
+set constraints [open $out/constraints.sdc]
+foreach line [split [read $constraints] \n] {
+  if {[string match "set_load *" $line]} {
+    eval $line
+  }
+}
+close $constraints
+
+# VIEW CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
 
 # PORT PATHS
 # Outside their own mode the clock ports feed the clock muxes ahead of the registers that the
