@@ -3,10 +3,11 @@
 # This runs sign-off's drc check alone with them on, from a copy of the configuration in the build
 # folder, and takes about three hours on the extra rules' single cores.
 .PHONY: drc-extra
+.SECONDEXPANSION:
 
 DRC_EXTRA_CONFIG = $(BUILD)/drc-extra/$(TOP).toml
 
-drc-extra: $(FINAL_DEF)
+drc-extra: $$(FINAL_GDS)
 	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
