@@ -150,50 +150,73 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $$(VIEWS_DB) constraints/$$*.sdc $$(wildcard constrai
 # OpenROAD times the final DEF with the sign-off SPEF of each corner. A first session reads the
 # mode's sign-off constraints for the slew that their driving cell gives each input. A second reads
 # the view constraints, gives each input that slew and each output the sign-off load, and reports
-# the worst paths through every port.
-VIEWS_COMPARE_MODE = func
-VIEWS_COMPARE_DIR = $(VIEWS_DIR)/compare/$(VIEWS_COMPARE_MODE)
-VIEWS_COMPARE_RST = $(VIEWS_DIR)/compare$(if $(filter-out func,$(VIEWS_COMPARE_MODE)),_$(VIEWS_COMPARE_MODE)).rst
+# the worst paths through every port. Each mode with a model is compared, func into compare.rst
+# and the others into compare_MODE.rst.
+VIEWS_COMPARE_MODES = $(VIEWS_MODEL_MODES)
+compare_rst = $(VIEWS_DIR)/compare$(if $(filter-out func,$(1)),_$(1)).rst
 # The tolerance is 10 ps, or 0.1% of the period of the port's clock where that is more. The
 # models' tables interpolate linearly between slew points 0.17 and 0.33 ns, and at the ring inputs,
 # whose long port nets give slews between them, they read setup up to 10 ps short of the timer.
 VIEWS_COMPARE_TOLERANCE = --tolerance-ps 10 --tolerance-period-share 0.001
 VIEWS_COMPARE_THREADS = 2
 VIEWS_CLOCK_PORTS = core_clk ring_clk test_clk
-port_session = VIEWS_CLOCK_PORTS="$(VIEWS_CLOCK_PORTS)" VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS)" VIEWS_LIBERTY="$(VIEWS_LIBERTY_$(1))" VIEWS_DEF=$(FINAL_DEF) \
-  VIEWS_SPEF=$(call signoff_spef,$(1)) VIEWS_OUT=$(VIEWS_COMPARE_DIR)/$(1) VIEWS_SDC=$(3) \
-  openroad -no_splash -no_init -threads $(VIEWS_COMPARE_THREADS) -exit flow/views/$(2).tcl \
-  > $(VIEWS_COMPARE_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_COMPARE_DIR)/$(1)_$(2).log; exit 1; }
+# $(1) mode, $(2) corner, $(3) script, $(4) constraints
+port_session = VIEWS_CLOCK_PORTS="$(VIEWS_CLOCK_PORTS)" VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS)" VIEWS_LIBERTY="$(VIEWS_LIBERTY_$(2))" \
+  VIEWS_DEF=$(FINAL_DEF) VIEWS_SPEF=$(call signoff_spef,$(2)) VIEWS_OUT=$(VIEWS_DIR)/compare/$(1)/$(2) VIEWS_SDC=$(4) \
+  openroad -no_splash -no_init -threads $(VIEWS_COMPARE_THREADS) -exit flow/views/$(3).tcl \
+  > $(VIEWS_DIR)/compare/$(1)/$(2)_$(3).log 2>&1 || { tail -20 $(VIEWS_DIR)/compare/$(1)/$(2)_$(3).log; exit 1; }
+# $(1) folder of the models, $(2) mode
 compare_models = python3 scripts/compare_views.py timing $(VIEWS_COMPARE_TOLERANCE) \
-  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_COMPARE_DIR)/$(corner) $(1)/$(TOP)_$(VIEWS_COMPARE_MODE)_$(corner).lib)
+  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/compare/$(2)/$(corner) $(1)/$(TOP)_$(2)_$(corner).lib)
+compare_inputs = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare/$(1)/$(corner)/paths.done $(VIEWS_DIR)/$(TOP)_$(1)_$(corner).lib)
 
-$(VIEWS_COMPARE_DIR)/%/paths.done: $$(FINAL_DEF) $$(wildcard $$(SIGNOFF_DIR)/report.json $$(SIGNOFF_DIR)/parasitics/*.spef) \
-    constraints/$$(VIEWS_COMPARE_MODE).sdc constraints/views_$$(VIEWS_COMPARE_MODE).sdc constraints/$$(VIEWS_COMPARE_MODE)_mode.tcl \
+# The target is MODE/CORNER/paths.done.
+compare_mode = $(firstword $(subst /, ,$(1)))
+compare_corner = $(word 2,$(subst /, ,$(1)))
+
+$(VIEWS_DIR)/compare/%/paths.done: $$(FINAL_DEF) $$(wildcard $$(SIGNOFF_DIR)/report.json $$(SIGNOFF_DIR)/parasitics/*.spef) \
+    constraints/$$(call compare_mode,$$*).sdc constraints/views_$$(call compare_mode,$$*).sdc constraints/$$(call compare_mode,$$*)_mode.tcl \
     constraints/environment.tcl constraints/clocks.tcl constraints/ports.tcl flow/views/port_slews.tcl flow/views/port_timing.tcl
-	@test -n "$(call signoff_spef,$*)" || { echo "error: the comparison needs the sign-off SPEF of the $* corner for" \
-	  "$(FINAL_DEF), and $(SIGNOFF_DIR) is missing or judged another layout."; exit 1; }
+	@test -n "$(call signoff_spef,$(call compare_corner,$*))" || { echo "error: the comparison needs the sign-off SPEF of the" \
+	  "$(call compare_corner,$*) corner for $(FINAL_DEF), and $(SIGNOFF_DIR) is missing or judged another layout."; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call port_session,$*,port_slews,constraints/$(VIEWS_COMPARE_MODE).sdc)
-	$(call port_session,$*,port_timing,constraints/views_$(VIEWS_COMPARE_MODE).sdc)
+	$(call port_session,$(call compare_mode,$*),$(call compare_corner,$*),port_slews,constraints/$(call compare_mode,$*).sdc)
+	$(call port_session,$(call compare_mode,$*),$(call compare_corner,$*),port_timing,constraints/views_$(call compare_mode,$*).sdc)
 	touch $@
 
-views-compare: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE_DIR)/$(corner)/paths.done \
-    $(VIEWS_DIR)/$(TOP)_$(VIEWS_COMPARE_MODE)_$(corner).lib) scripts/compare_views.py
-	$(call compare_models,$(VIEWS_DIR)) --rst $(VIEWS_COMPARE_RST)
+# Every mode is compared, even after one has failed.
+views-compare: $(foreach mode,$(VIEWS_COMPARE_MODES),$(call compare_inputs,$(mode))) scripts/compare_views.py
+	@failed=0; \
+	$(foreach mode,$(VIEWS_COMPARE_MODES), \
+	  echo "== $(mode) models"; \
+	  $(call compare_models,$(VIEWS_DIR),$(mode)) --rst $(call compare_rst,$(mode)) || failed=1;) \
+	test $$failed -eq 0
 
-# One setup arc of one input moves by 0.2 ns in a copy of the slow model. The comparison must fail
-# on that arc alone.
-VIEWS_FAULT_PORT = s_axis_tdata[3]
+# One check arc moves by 0.2 ns in a copy of a slow model, in each mode: the setup of an input
+# captured on the rising edge in the functional model, and the recovery of tap_trst_n at the TAP's
+# falling-edge registers in the shift model. The faulty copy must fail exactly where the built
+# models fail, and on the shifted arc besides.
+VIEWS_FAULTS = func:s_axis_tdata[3]:setup_rising shift:tap_trst_n:setup_falling
 
-views-compare-negative: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE_DIR)/$(corner)/paths.done \
-    $(VIEWS_DIR)/$(TOP)_$(VIEWS_COMPARE_MODE)_$(corner).lib) scripts/compare_views.py
+views-compare-negative: $(foreach mode,$(VIEWS_COMPARE_MODES),$(call compare_inputs,$(mode))) scripts/compare_views.py
 	mkdir -p $(VIEWS_DIR)/negative
-	cp $(VIEWS_DIR)/$(TOP)_$(VIEWS_COMPARE_MODE)_fast.lib $(VIEWS_DIR)/negative/
-	python3 scripts/compare_views.py shift-arc $(VIEWS_DIR)/$(TOP)_$(VIEWS_COMPARE_MODE)_slow.lib \
-	  --pin '$(VIEWS_FAULT_PORT)' --type setup_rising --ns 0.2 -o $(VIEWS_DIR)/negative/$(TOP)_$(VIEWS_COMPARE_MODE)_slow.lib
-	status=0; $(call compare_models,$(VIEWS_DIR)/negative) --rst $(VIEWS_DIR)/negative/compare.rst \
-	  > $(VIEWS_DIR)/negative/compare.txt || status=$$?; grep '^FAIL\|^VIEW' $(VIEWS_DIR)/negative/compare.txt; test $$status -eq 1
-	grep -qF 'FAIL slow setup $(VIEWS_FAULT_PORT):' $(VIEWS_DIR)/negative/compare.txt
-	test $$(grep -c '^FAIL' $(VIEWS_DIR)/negative/compare.txt) -eq 1
-	@echo "model comparison failed on the shifted arc alone, as expected"
+	$(foreach fault,$(VIEWS_FAULTS),$(call compare_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))),$(word 3,$(subst :, ,$(fault)))))
+	@echo "model comparison failed on the shifted arc alone in each mode, as expected"
+
+# $(1) mode, $(2) port, $(3) arc type
+define compare_fault
+cp $(VIEWS_DIR)/$(TOP)_$(1)_fast.lib $(VIEWS_DIR)/negative/
+	python3 scripts/compare_views.py shift-arc $(VIEWS_DIR)/$(TOP)_$(1)_slow.lib \
+	  --pin '$(2)' --type $(3) --ns 0.2 -o $(VIEWS_DIR)/negative/$(TOP)_$(1)_slow.lib
+	status=0; $(call compare_models,$(VIEWS_DIR),$(1)) --rst $(VIEWS_DIR)/negative/built_$(1).rst \
+	  > $(VIEWS_DIR)/negative/built_$(1).txt || status=$$?; test $$status -le 1
+	status=0; $(call compare_models,$(VIEWS_DIR)/negative,$(1)) --rst $(VIEWS_DIR)/negative/faulty_$(1).rst \
+	  > $(VIEWS_DIR)/negative/faulty_$(1).txt || status=$$?; test $$status -eq 1
+	grep '^FAIL' $(VIEWS_DIR)/negative/built_$(1).txt | sort > $(VIEWS_DIR)/negative/built_$(1).fail || true
+	grep '^FAIL' $(VIEWS_DIR)/negative/faulty_$(1).txt | sort | comm -13 $(VIEWS_DIR)/negative/built_$(1).fail - \
+	  | tee $(VIEWS_DIR)/negative/added_$(1).fail
+	grep -qF 'FAIL slow setup $(2):' $(VIEWS_DIR)/negative/added_$(1).fail
+	test $$(wc -l < $(VIEWS_DIR)/negative/added_$(1).fail) -eq 1
+	
+endef

@@ -18,6 +18,11 @@ PORT_GROUPS = [
     ("clocks", r"core_clk|ring_clk|test_clk"),
 ]
 
+SKIPPED_REASONS = {
+    "clock port": "a clock port outside its own mode",
+    "case analysis": "held by case analysis",
+}
+
 FIGURES = {
     "setup": "input",
     "hold": "input",
@@ -194,15 +199,16 @@ EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall", "setup_rising": "ri
               "hold_rising": "rise", "hold_falling": "fall"}
 
 
-def model_figure(pins, port, figure, slews, load):
-    """The model's figure for one port, and the clock that it is related to."""
+def model_figure(pins, port, figure, slews, load, clock_edge=None):
+    """The model's figure for one port, and the clock that it is related to. With clock_edge, only the
+    arcs of that edge of the clock count: the capture edge of a check, the launch edge of an output."""
     if port not in pins:
         raise ViewError(f"the model has no pin {port}")
     results = []
     if figure in CHECK_TYPES:
         side = "max" if figure == "setup" else "min"
         for arc in pins[port]["arcs"]:
-            if arc["type"] not in CHECK_TYPES[figure]:
+            if arc["type"] not in CHECK_TYPES[figure] or clock_edge not in (None, EDGE_TYPES[arc["type"]]):
                 continue
             clock_slew = slews[arc["related"]][side][EDGE_TYPES[arc["type"]]]
             for edge, name in (("rise", "rise_constraint"), ("fall", "fall_constraint")):
@@ -218,7 +224,7 @@ def model_figure(pins, port, figure, slews, load):
         # The load axis of the tables counts the pin's own capacitance.
         total = load + pins[port]["capacitance"]
         for arc in pins[port]["arcs"]:
-            if arc["type"] not in ("rising_edge", "falling_edge"):
+            if arc["type"] not in ("rising_edge", "falling_edge") or clock_edge not in (None, EDGE_TYPES[arc["type"]]):
                 continue
             clock_slew = slews[arc["related"]][side][EDGE_TYPES[arc["type"]]]
             for name in ("cell_rise", "cell_fall"):
@@ -252,7 +258,8 @@ def port_arrival(points, port):
 
 
 def block_figures(folder, port, direction):
-    """{figure: (seconds, clock)} from the worst paths through one port; paths without a clock check are skipped."""
+    """{(figure, clock edge): (seconds, clock)} from the worst paths through one port; paths without a clock
+    check are skipped. The edge is the capture edge of a check and the launch edge of an output."""
     report = folder / ("from" if direction == "input" else "to") / f"{port}.json"
     if not report.exists():
         raise ViewError(f"{report} is missing")
@@ -273,6 +280,7 @@ def block_figures(folder, port, direction):
             else:
                 figure, value = "hold", clock_delay - data_delay + check["margin"]
             related = check["target_clock"]
+            edge = check["target_clock_edge"]
         else:
             if "source_clock_path" not in check:
                 skipped[side].append(check["type"])
@@ -281,10 +289,11 @@ def block_figures(folder, port, direction):
             value = check["source_path"][-1]["arrival"] - port_arrival(clock, clock[0]["pin"])
             figure = "clock to output, late" if side == "max" else "clock to output, early"
             related = check["source_clock"]
-        if figure in found:
+            edge = check["source_clock_edge"]
+        if (figure, edge) in found:
             worse = max if figure in ("setup", "hold", "clock to output, late") else min
-            value = worse(value, found[figure][0])
-        found[figure] = (value, related)
+            value = worse(value, found[figure, edge][0])
+        found[figure, edge] = (value, related)
     return found, skipped
 
 
@@ -335,14 +344,19 @@ def compare_corner(corner, folder, model_path, tolerance_ps, period_share):
                                              for arc in pins.get(port, {"arcs": []})["arcs"])}
     if not clocks:
         raise ViewError(f"{model_path} has no clock pin with an insertion delay")
-    skipped_ports = set((folder / "skipped.txt").read_text().split())
+    skipped_ports = {}
+    for line in (folder / "skipped.txt").read_text().splitlines():
+        port, _, kind = line.partition("\t")
+        if kind not in SKIPPED_REASONS:
+            raise ViewError(f"cannot read the skipped port line '{line}' of {folder / 'skipped.txt'}")
+        skipped_ports[port] = SKIPPED_REASONS[kind]
     rows = []
     left_out = []
     for port, entry in sorted(slews.items()):
         if port in clocks:
             continue
         if port in skipped_ports:
-            left_out.append((port_group(port), port, "any", "a clock port outside its own mode"))
+            left_out.append((port_group(port), port, "any", skipped_ports[port]))
             continue
         direction = entry["direction"]
         group = port_group(port)
@@ -352,8 +366,9 @@ def compare_corner(corner, folder, model_path, tolerance_ps, period_share):
                 continue
             if direction == "output" and port not in loads:
                 raise ViewError(f"the constraints give output {port} no load")
-            model = model_figure(pins, port, figure, slews, loads.get(port, 0.0))
-            if figure not in block:
+            measured = {edge: entry for (name, edge), entry in block.items() if name == figure}
+            if not measured:
+                model = model_figure(pins, port, figure, slews, loads.get(port, 0.0))
                 side = "max" if figure in ("setup", "clock to output, late") else "min"
                 kinds = sorted({"max delay" if kind == "path_delay" else kind.replace("_", " ") for kind in skipped[side]})
                 reason = "only " + " and ".join(kinds) + " paths" if kinds else "no constrained path"
@@ -361,12 +376,13 @@ def compare_corner(corner, folder, model_path, tolerance_ps, period_share):
                     reason += ", an arc in the model"
                 left_out.append((group, port, figure, reason))
                 continue
-            if model is None:
-                rows.append((group, corner, figure, port, block[figure][0] * 1e9, None, "block only", 0.0))
-                continue
-            value = block[figure][0] * 1e9
-            note = "" if model[1] == [block[figure][1]] else f"model clocks {model[1]}, block {block[figure][1]}"
-            rows.append((group, corner, figure, port, value, model[0], note, periods[block[figure][1]]))
+            for edge, (seconds, clock) in sorted(measured.items()):
+                model = model_figure(pins, port, figure, slews, loads.get(port, 0.0), edge)
+                if model is None:
+                    rows.append((group, corner, figure, port, seconds * 1e9, None, f"block only, {edge} edge", 0.0))
+                    continue
+                note = "" if model[1] == [clock] else f"model clocks {model[1]}, block {clock}"
+                rows.append((group, corner, figure, port, seconds * 1e9, model[0], note, periods[clock]))
     failures = []
     for group, corner_name, figure, port, block, model, note, period in rows:
         if block is None or model is None or note:

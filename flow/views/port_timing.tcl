@@ -42,14 +42,23 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # PORT PATHS
+# The whole design is timed once before the first search from a port. In shift mode a search from
+# core_rst_n had not ended after 29 minutes without it, and took 0.1 s with it.
+report_checks -path_delay min_max > /dev/null
+
 # Outside their own mode the clock ports feed the clock muxes ahead of the registers that the
 # budgets count from, and a search from them there never ends. They are left out in every mode.
+# Ports held by case analysis start no path, and a search from scan_en in shift mode never ended.
 file mkdir $out/from $out/to
 set skipped [open $out/skipped.txt w]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in $::env(VIEWS_CLOCK_PORTS)} {
-    puts $skipped $name
+    puts $skipped "$name\tclock port"
+    continue
+  }
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    puts $skipped "$name\tcase analysis"
     continue
   }
   switch [get_property $port direction] {
