@@ -86,6 +86,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
+
+  # Spare registers stay off the chains, and a metal-only ECO stitches one in where it is used
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   set ports {}
   if {$clock_net ne "NULL"} {

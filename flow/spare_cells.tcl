@@ -1,24 +1,28 @@
 # SPARE CLUSTER
 # Cells in their order along the row, each input with the tie net that holds it. The kit's
-# Liberty allows a fanout of eight, so the low rail has two tie cells.
+# Liberty allows a fanout of eight, and each tie cell drives at most seven pins, so an ECO can
+# hold one more pin of a used gate on the cluster's own tie net.
 set spare_pitch 200.0                   ;# um, derived in the specification
 set spare_cells {
-  reg0   sg13g2_dfrbp_1 {CLK low0 D low0 RESET_B low0}
-  reg1   sg13g2_dfrbp_1 {CLK low0 D low0 RESET_B low0}
-  tielo0 sg13g2_tielo   {}
-  inv0   sg13g2_inv_2   {A low0}
-  inv1   sg13g2_inv_2   {A low0}
-  nand0  sg13g2_nand2_1 {A low1 B low1}
-  nand1  sg13g2_nand2_1 {A low1 B low1}
-  tielo1 sg13g2_tielo   {}
-  mux    sg13g2_mux2_1  {A0 low1 A1 low1 S low1}
-  nor0   sg13g2_nor2_1  {A high B high}
-  nor1   sg13g2_nor2_1  {A high B high}
-  tiehi  sg13g2_tiehi   {}
-  xor    sg13g2_xor2_1  {A high B high}
-  buf    sg13g2_buf_4   {A high}
+  reg0   sg13g2_sdfrbp_1  {CLK low0 D low0 RESET_B low0 SCD low0 SCE low0}
+  tielo0 sg13g2_tielo     {}
+  inv0   sg13g2_inv_2     {A low0}
+  inv1   sg13g2_inv_2     {A low0}
+  reg1   sg13g2_sdfrbp_1  {CLK low1 D low1 RESET_B low1 SCD low1 SCE low1}
+  tielo1 sg13g2_tielo     {}
+  diode0 sg13g2_antennanp {A low1}
+  diode1 sg13g2_antennanp {A low1}
+  nand0  sg13g2_nand2_1   {A low2 B low2}
+  nand1  sg13g2_nand2_1   {A low2 B low2}
+  tielo2 sg13g2_tielo     {}
+  mux    sg13g2_mux2_1    {A0 low2 A1 low2 S low2}
+  nor0   sg13g2_nor2_1    {A high B high}
+  nor1   sg13g2_nor2_1    {A high B high}
+  tiehi  sg13g2_tiehi     {}
+  xor    sg13g2_xor2_1    {A high B high}
+  buf    sg13g2_buf_4     {A high}
 }
-set tie_nets {tielo0 {L_LO low0} tielo1 {L_LO low1} tiehi {L_HI high}}
+set tie_nets {tielo0 {L_LO low0} tielo1 {L_LO low1} tielo2 {L_LO low2} tiehi {L_HI high}}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -146,7 +150,7 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
       }
 
       # A dont_touch register stops the tree builder, so registers are only fixed.
-      if {![string match sg13g2_df* $master]} {
+      if {![string match sg13g2_*df* $master]} {
         $inst setDoNotTouch 1
       }
     }
