@@ -547,6 +547,80 @@ node that arrives while its previous access is open is dropped without a respons
 packet that arrives while the node sends a response is dropped. The packet format, the
 registers and the status codes are given in the bsync interface (section Register ring).
 
+Spare cells
+-----------
+
+The block carries 77 clusters of spare cells for metal-only ECOs after tapeout, 1,078 cells
+named ``spare_<cluster>_<cell>``. Their contents, their tied inputs and what an ECO may connect
+them to are given in the bsync specification (section Spare cells). Every register of the block
+lies within 200 um (Manhattan) of a cluster. The figures below are those of run spares-1.
+
+The clusters lie on a grid of 11 columns and 7 rows over the core. Each is one row of cells,
+3.78 um high and 57.6 um long, from the place given below (its south-west corner, in die
+coordinates). The columns start at x = 82.08, 284.64, 487.20, 690.24, 892.80, 1,095.36,
+1,297.92, 1,500.48, 1,703.52, 1,906.08 and 2,108.64 um (x0 to x10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid row
+     - y (um)
+     - note
+   * - y0
+     - 207.90 for x1 to x7, 109.62 for x0, x8 to x10
+     - x1 to x7 in the SRAM channel, moved up from the lower bank row; x0 at x = 12.00 in the
+       west lane, x8 at x = 1,770.72 in the east mouth
+   * - y1
+     - 309.96
+     - in the SRAM channel
+   * - y2
+     - 525.42, and 506.52 for x9 and x10
+     - x0 to x8 just above the upper bank row's keep-out
+   * - y3
+     - 706.86, and 687.96 for x9 and x10
+     - x9 and x10 between the output queues
+   * - y4
+     - 907.20
+     -
+   * - y5
+     - 1,103.76
+     -
+   * - y6
+     - 1,304.10, and 1,270.08 for x0 and x1
+     - x0 and x1 below the reference store's keep-out
+
+The flow writes the same list to ``spare_cells.txt`` in its reports.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+An ECO changes only connections. No cell is added, moved, resized or removed, fill included, so
+the base layers stay as taped out. In OpenROAD terms a round is:
+
+#. Read the final database, and the sign-off SPEF of each corner with ``read_spef -corner``.
+#. ``global_route -start_incremental``.
+#. For each spare pin used, disconnect it from its tie net and connect it to its new net
+   (``$iterm disconnect``, ``$iterm connect $net``). Disconnect the pins of the changed nets
+   that now take the spare's output.
+#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed, tie nets included.
+#. ``global_route -end_incremental``, then ``detailed_route`` and ``check_antennas``. An
+   antenna fault must be mended by routing, because a diode cell would change the base layers.
+#. Write the DEF, and run sign-off with the taped-out layout as the start:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/taped_out.def"
+      keep = ["ports", "placement", "base_layers", "pins", "outline"]
+      except = ["spare_*"]
+      reason = "the ECO rewires spare cells, and no cell is added, moved or removed"
+
+The detailed router may also move wires of neighbouring nets, the clock trunk included. That is
+still a metal-only change, but a fix that may touch only some masks must hold the other wiring
+as special wires in a DEF before it routes. A spare register that gets a clock joins a leaf net
+of its domain's tree, and our clock check (``make check-clocks``) and sign-off's clocks and slack
+checks must be run again. Registers added by an ECO are not on the scan chains.
+
 Hand-off views
 --------------
 

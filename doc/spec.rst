@@ -580,6 +580,9 @@ A script in CI holds the placed design and the flow settings to these targets.
    * - scan chains
      - eight, lengths within 5%, all scan flops on chains, none ending on a synchronizer's
        first stage
+   * - plain flops
+     - only the TAP's 48 and the spare registers, whose clock pin a tie cell holds and which
+       are on no chain
    * - layers
      - nothing on TopMetal2, supply straps on TopMetal1, TopMetal1 the top routing layer
 
@@ -943,6 +946,247 @@ move after that.
   remove this one either.
 
 The flow writes the chain order to its reports for the pattern generator.
+
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a defect found after tapeout can be mended
+by a change of the metal and via layers alone. Every spare's name begins with ``spare_``, as
+``spare_<cluster>_<cell>``, where the cluster is named by its grid column and row
+(``spare_x5y3_nand0``). A later ECO's ``[frozen]`` table can then name them all at once.
+
+Cluster
+~~~~~~~
+
+Each cell is chosen for a kind of change that the block is likely to need. The registers,
+gates and muxes are where enables, valid flags, write strobes and state bits are decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - for
+   * - ``reg0``, ``reg1``
+     - sg13g2_dfrbp_1
+     - a missed pipeline stage or state bit, a held flag, the two stages of a new synchronizer;
+       Q and Q_N give both polarities
+   * - ``nand0``, ``nand1``
+     - sg13g2_nand2_1
+     - a qualifier added to an enable, a valid or a write strobe
+   * - ``nor0``, ``nor1``
+     - sg13g2_nor2_1
+     - a clear added to a condition, or two conditions joined
+   * - ``inv0``, ``inv1``
+     - sg13g2_inv_2
+     - a polarity fixed; the pair also serves as a repeater
+   * - ``mux``
+     - sg13g2_mux2_1
+     - a bypass, or a choice between an old and a new source
+   * - ``xor``
+     - sg13g2_xor2_1
+     - a bit inverted under control, a compare or a parity
+   * - ``buf``
+     - sg13g2_buf_4
+     - a repeater on a long ECO net, or a new load kept off a critical net
+   * - ``tiehi``, ``tielo0``, ``tielo1``
+     - sg13g2_tiehi, sg13g2_tielo
+     - the tied inputs
+
+A cluster has 14 cells and 217.7 um2 in one row, 57.6 um long. The kit's Liberty limits every
+output to a fanout of eight, tie cells included, so the 22 inputs of a cluster need a tie-high
+and two tie-lows rather than one of each.
+
+Every input is tied through a tie cell of its own cluster, and every output is left without a
+net. The registers are reset and never clocked, so they hold a defined value from power-up
+and toggle nothing. For the gates the rail with the least leakage in the slow Liberty was
+taken, as far as the fanout limit allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - rail
+     - tie cell
+     - reason
+   * - registers: ``RESET_B``
+     - low
+     - ``tielo0``
+     - reset asserted, so Q is 0 and Q_N is 1 from power-up, in simulation and in test alike
+   * - registers: ``CLK``
+     - low
+     - ``tielo0``
+     - no edge ever arrives, and an ECO that gives the register a clock starts from the clock's
+       idle level
+   * - registers: ``D``
+     - low
+     - ``tielo0``
+     - a defined input, the same value as the reset
+   * - inverters: ``A``
+     - low
+     - ``tielo0``
+     - 270 pW of leakage against 955 pW with A high
+   * - NAND gates: ``A``, ``B``
+     - low
+     - ``tielo1``
+     - 46 pW against 955 pW with both high
+   * - mux: ``A0``, ``A1``, ``S``
+     - low
+     - ``tielo1``
+     - 752 pW, the least of its eight states
+   * - NOR gates: ``A``, ``B``
+     - high
+     - ``tiehi``
+     - 251 pW, the least of its four states
+   * - buffer: ``A``
+     - high
+     - ``tiehi``
+     - 1,258 pW against 2,049 pW with A low
+   * - XOR: ``A``, ``B``
+     - high
+     - ``tiehi``
+     - the tie-lows are full; at the typical corner both states leak 195 pW
+
+The leakage figures are those of sg13g2_stdcell_slow_1p08V_125C in the tied state.
+
+The clusters are placed right after the power grid, before any other cell, each cell on a free
+site and FIXED. Every cell but the registers is also dont_touch, so that neither buffer removal
+nor repair changes them. The registers are not dont_touch, because the tree builder stops on a
+dont_touch register. They are created after the scan swap, so they stay plain flops, and their
+tied clock pins keep them off the chains and the clock tree. Our floorplan check and clock
+check count them apart from the scan flops and the clock sinks.
+
+Pitch
+~~~~~
+
+The worst ECO takes a signal from a register through one spare gate to a register beside the
+first. With one cluster at the centre of each square tile of pitch P, the register farthest from
+a cluster sits at a tile corner, P/2 away in x and in y, so each of the two legs is P of wire.
+At the slow corner (sg13g2_stdcell_slow_1p08V_125C) with the platform's signal wire RC,
+2.07 ohm and 0.173 fF a micron, a single-drive output pays mostly for the wire's capacitance.
+The table gives the clock to Q of a sg13g2_sdfrbpq_1 and the delay of a sg13g2_nand2_1, each
+with one leg of wire and a 3 fF pin, from the Liberty tables with their input transitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P (um)
+     - load of a leg (pF)
+     - register and gate (ns)
+     - added by the wire (ns)
+     - transition at the far D (ns)
+   * - 0
+     - 0.003
+     - 0.50
+     -
+     - 0.08
+   * - 100
+     - 0.020
+     - 0.71
+     - 0.21
+     - 0.22
+   * - 200
+     - 0.038
+     - 0.97
+     - 0.47
+     - 0.38
+   * - 300
+     - 0.055
+     - 1.24
+     - 0.74
+     - 0.54
+   * - 400
+     - 0.072
+     - 1.51
+     - 1.01
+     - 0.71
+   * - 1,000
+     - 0.176
+     - 3.23
+     - 2.73
+     - 1.68
+   * - 1,500
+     - 0.263
+     - 4.78
+     - 4.28
+     - 2.51
+
+Three limits apply:
+
+- The Liberty allows 0.3 pF and a transition of 2.507 ns at a single-drive output. The NAND
+  reaches that transition at about 1,500 um, before the load limit, which lies near 1,700 um.
+- The path must fit in one cycle: 8.51 ns less 0.25 ns of uncertainty, divided by the 1.05 late
+  derate, less a setup of 0.31 ns, leaves 7.56 ns. At 1,500 um the detour takes 4.8 ns, so in one
+  cycle the transition limit sets the reach, about 1,500 um.
+- A fix joins a path that already spends most of its cycle. We allow the wire of the detour
+  0.5 ns at the slow corner, so that an ECO fits any path that keeps 0.5 ns beyond the delay
+  of its new gates.
+
+The last limit sets P at 200 um. The core (2,229.12 x 1,394.82 um) is cut into 11 columns of
+202.6 um and 7 rows of 199.3 um. A tile centre that falls on a macro or a keep-out moves to the
+nearest free run of sites within half a pitch, or its cluster is dropped. All 77 centres found
+a place. The seven centres on the lower bank row moved up into the SRAM channel, which holds the
+bank registers, and the channel thus has two rows of clusters. The flow writes the clusters'
+places to ``spare_cells.txt`` in its reports.
+
+Our reach check (``make spare-reach``) measures the distance from every register to the nearest
+cluster on the final layout, and times two trial ECOs in a scratch session with placement
+estimates of the same wire RC. Each connects a register's Q to a spare NAND, its other input
+high, and the NAND's output to the register's own D. On the spare layout (run spares-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers within 95.3, 149.2 and 182.8 um of a cluster
+     - 50%, 90% and 99% of 7,662
+   * - farthest register
+     - ``u_correlator.g_lane[3].u_lane.acc_i_q[17]``, 197.9 um from cluster x2y3
+   * - trial at 197.9 um
+     - clock to Q 0.623 ns (with the register's own loads), spare 0.500 ns, wires 0.018 ns,
+       1.141 ns in all, transition 0.397 ns at D, slack 6.669 ns
+   * - trial at 300.0 um
+     - clock to Q 0.793 ns, spare 0.762 ns, wires 0.038 ns, 1.593 ns in all, transition
+       0.608 ns at D, slack 6.163 ns
+
+Both trials agree with the table within the load that the register already drives. An ECO that
+needs a register 300 um from its cluster costs 0.27 ns more than one at the pitch by the table,
+and 0.45 ns more in the trials, whose registers also drive their own loads. One beyond about
+400 um should use the cluster's ``buf`` as a repeater.
+
+Share and leakage
+~~~~~~~~~~~~~~~~~
+
+The 77 clusters hold 1,078 cells and 16,765 um2, 1.6% of the 66,692 placed cells and of the
+1,032,214 um2 of cell area of release 1.0. In the tied states a cluster leaks 9.03 nW at the slow
+corner and 2.26 nW at the typical one (the Liberty of each, summed over its cells), so all spares
+leak 0.70 uW and 0.17 uW. Sign-off's power run, at the typical corner, gave the whole block
+14.89 uW of leakage in run spares-1 against 14.66 uW in release 1.0. The spares account for
+0.17 uW of that rise, and the 382 more cells that repair added on the new placement for the
+rest. Nothing in a spare toggles, so they add no switching power.
+
+ECO rules
+~~~~~~~~~
+
+A metal-only ECO may connect a spare as follows.
+
+- Gate inputs and outputs join signal nets of one clock domain. An input leaves its tie net
+  only when it is used, and an unused output stays open.
+- A spare register's ``CLK`` joins a leaf net of its domain's tree, one that already drives
+  register clock pins, never a trunk net, a clock port, a clock mux or a clock gate. The clock
+  check (``make check-clocks``) and sign-off's clocks and slack checks must be run again.
+- A spare register's ``RESET_B`` joins the synchronized reset of its domain, never a reset port.
+- A signal that crosses between domains needs two spare registers of the receiving domain as a
+  synchronizer, and a ``[[crossing]]`` entry in the sign-off configuration.
+- No spare joins ``scan_en``, ``test_mode`` or a scan chain. Spare registers are not scan flops,
+  so a register added by an ECO is not tested by scan, and the pattern generator must treat it
+  as unknown.
+- No spare drives a port or a macro pin without the port budget or the macro's setup and hold
+  being timed again.
+
+The sign-off logic checks (structure, equiv and rtl) took the spares without an entry in the
+configuration, because no spare drives anything (run spares-logic-1).
 
 Sizes
 -----
