@@ -170,5 +170,15 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0 deck markers, main and extra rules
      - 2229.12 x 1394.82
      - `release 1.0 <release_1_0.rst>`_
+   * - spares-1, branch spares at 4b718c7, spare clusters placed
+     - GDS, whole sign-off, SIGNOFF FAIL (rebuilt and record only)
+     - 68,152
+     - +1.321
+     - 0
+     - +0.046
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `spare cells <spare_cells.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_.
