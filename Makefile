@@ -293,9 +293,9 @@ model-check:
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
-# Each faulty copy of the placed DEF must fail the plain-flop check for its own reason: a spare
-# register renamed out of the spare prefix, one whose clock pin is cut from its tie cell, and one
-# swapped for a scan flop.
+# Each faulty copy of the placed DEF must fail for its own reason: a spare register renamed out
+# of the spare prefix, which leaves a scan flop off the chains, one whose clock pin is cut from
+# its tie cell, one swapped for a plain flop, and a chained flop renamed into the spare prefix.
 FLOORPLAN_NEGATIVE_DIR = $(CHECK_DIR)/floorplan-negative
 check_floorplan_fault = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_NEGATIVE_DIR)/$(1).def \
   --netlist $(SYNTH_NETLIST) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
@@ -304,16 +304,21 @@ check_floorplan_fault = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN
 check-floorplan-negative: $(PLACED_DEF)
 	mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
 	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_.*_reg0$$/ { print $$2; exit }' $(PLACED_DEF)); test -n "$$spare"; \
+	chained=$$(awk '$$1 == "-" && $$3 ~ /^sg13g2_sdf/ && $$2 !~ /^spare_/ { print $$2; exit }' $(PLACED_DEF)); test -n "$$chained"; \
 	sed "s/\b$$spare\b/u_output.extra_q/g" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/renamed.def; \
 	sed "s/( $$spare CLK )//" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/floating.def; \
-	sed -E "s/^( *- $$spare) sg13g2_dfrbp_1 /\1 sg13g2_sdfrbp_1 /" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/scan.def; \
+	sed -E "s/^( *- $$spare) sg13g2_sdfrbp_1 /\1 sg13g2_dfrbp_1 /" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/plain.def; \
+	NAME="$$chained" perl -pe 's/(?<=[ (])\Q$$ENV{NAME}\E(?= )/spare_chained_reg0/g' $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/chained.def; \
 	echo "$$spare" > $(FLOORPLAN_NEGATIVE_DIR)/spare.txt
 	$(call check_floorplan_fault,renamed)
-	grep -q "^FAIL plain flops: .*'u_output.extra_q'" $(FLOORPLAN_NEGATIVE_DIR)/renamed.txt
+	grep -q "^FAIL scan flops off the chains: 1: \['u_output.extra_q'\]" $(FLOORPLAN_NEGATIVE_DIR)/renamed.txt
 	$(call check_floorplan_fault,floating)
-	grep -q "^FAIL plain flops: .*'$$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt)'" $(FLOORPLAN_NEGATIVE_DIR)/floating.txt
-	$(call check_floorplan_fault,scan)
-	grep -q "^FAIL plain flops: .*spare $$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt) is a scan flop" $(FLOORPLAN_NEGATIVE_DIR)/scan.txt
+	grep -q "^FAIL spare registers: $$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt) has no tie cell on its clock pin$$" $(FLOORPLAN_NEGATIVE_DIR)/floating.txt
+	$(call check_floorplan_fault,plain)
+	grep -q "^FAIL spare registers: $$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt) is a plain flop$$" $(FLOORPLAN_NEGATIVE_DIR)/plain.txt
+	grep -q "^FAIL plain flops: .*'$$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt)'" $(FLOORPLAN_NEGATIVE_DIR)/plain.txt
+	$(call check_floorplan_fault,chained)
+	grep -q "^FAIL spare registers: spare_chained_reg0 is on a chain and has no tie cell on its clock pin$$" $(FLOORPLAN_NEGATIVE_DIR)/chained.txt
 	@echo "floorplan check failed on each faulty DEF, as expected"
 
 # CI
@@ -335,7 +340,8 @@ clean:
 # SCAN AND RESET SIMULATION
 # Both checks take the netlist in SIM_NETLIST, the placed one unless another is named
 # (make scan-sim SIM_NETLIST=.../6_final.v). Each negative run puts faults into a copy of that
-# netlist and passes only when the check fails on exactly those faults.
+# netlist and passes only when the check fails on exactly those faults. A spare register renamed
+# out of the spare prefix must also stop the chain list, as a scan flop on no chain.
 .PHONY: scan-sim scan-sim-negative reset-sim reset-sim-negative
 
 SIM_DIR = $(BUILD)/sim
@@ -349,7 +355,7 @@ RESET_TB = tb/reset_x_tb.sv
 
 # Faults of the negative runs
 SCAN_FAULTS = --cut-chain 3:476 --skip-chain 5:400 --tie "u_correlator.u_reference.u_macro/A_MEN=1'b1"
-RESET_FAULTS = --unreset m_axis_tvalid --undrive ring_out_valid
+RESET_FAULTS = --unreset m_axis_tvalid --undrive ring_out_valid --tie "spare_x5y3_reg0/RESET_B=1'b1"
 
 scan-sim: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
 	mkdir -p $(SIM_DIR)/scan
@@ -371,26 +377,36 @@ scan-sim-negative: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
 	  grep -q "chain 5: latency $$((length - 1)) cycles" $(SIM_DIR)/scan-negative/sim.log
 	grep -q 'u_correlator.u_reference.u_macro.* sees A_MEN=1' $(SIM_DIR)/scan-negative/sim.log
 	! grep -qE 'chain [012467]:' $(SIM_DIR)/scan-negative/sim.log
+	sed 's/\bspare_x5y3_reg0\b/u_extra_q/' $(SIM_NETLIST) > $(SIM_DIR)/scan-negative/renamed.v
+	! python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_DIR)/scan-negative/renamed.v \
+	  -o $(SIM_DIR)/scan-negative/renamed.f 2> $(SIM_DIR)/scan-negative/renamed.txt
+	grep -q '^scan_chains: 1 scan flops of the netlist are on no chain' $(SIM_DIR)/scan-negative/renamed.txt
 	@echo "scan shift check failed on the faulty netlist, as expected"
 
 reset-sim: $(SIM_NETLIST)
 	mkdir -p $(SIM_DIR)/reset $(SIM_DIR)/reset-rtl
-	printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) $(RESET_TB) > $(SIM_DIR)/reset/files.f
+	python3 scripts/spare_watch.py $(SIM_NETLIST) -o $(SIM_DIR)/reset/spare_watch.sv
+	printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) $(SIM_DIR)/reset/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset/files.f
 	$(call simulate,$(SIM_DIR)/reset/files.f,reset_x_tb) 2>&1 | tee $(SIM_DIR)/reset/sim.log
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset/sim.log
-	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(RESET_TB) > $(SIM_DIR)/reset-rtl/files.f
+	grep -q '^SPARES [1-9][0-9]* registers, 0 with Q unknown' $(SIM_DIR)/reset/sim.log
+	python3 scripts/spare_watch.py -o $(SIM_DIR)/reset-rtl/spare_watch.sv
+	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(SIM_DIR)/reset-rtl/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset-rtl/files.f
 	$(call simulate,$(SIM_DIR)/reset-rtl/files.f,reset_x_tb) 2>&1 | tee $(SIM_DIR)/reset-rtl/sim.log
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset-rtl/sim.log
 
 reset-sim-negative: $(SIM_NETLIST)
 	mkdir -p $(SIM_DIR)/reset-negative
 	python3 scripts/netlist_fault.py $(SIM_NETLIST) -o $(SIM_DIR)/reset-negative/$(TOP).v $(RESET_FAULTS)
-	printf '%s\n' $(CELL_MODELS) $(SIM_DIR)/reset-negative/$(TOP).v $(RESET_TB) > $(SIM_DIR)/reset-negative/files.f
+	python3 scripts/spare_watch.py $(SIM_DIR)/reset-negative/$(TOP).v -o $(SIM_DIR)/reset-negative/spare_watch.sv
+	printf '%s\n' $(CELL_MODELS) $(SIM_DIR)/reset-negative/$(TOP).v $(SIM_DIR)/reset-negative/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset-negative/files.f
 	if $(call simulate,$(SIM_DIR)/reset-negative/files.f,reset_x_tb) > $(SIM_DIR)/reset-negative/sim.log 2>&1; then \
 	  echo "four-state reset check passed on a faulty netlist"; exit 1; fi
-	grep -E '^(ERROR|RESET)' $(SIM_DIR)/reset-negative/sim.log
+	grep -E '^(ERROR|RESET|SPARES)' $(SIM_DIR)/reset-negative/sim.log
 	grep -q 'm_axis_tvalid is x in reset' $(SIM_DIR)/reset-negative/sim.log
 	grep -q 'ring_out_valid is z after reset' $(SIM_DIR)/reset-negative/sim.log
+	grep -q 'spare_x5y3_reg0.Q is x after time zero' $(SIM_DIR)/reset-negative/sim.log
+	grep -q '^SPARES [0-9]* registers, 1 with Q unknown' $(SIM_DIR)/reset-negative/sim.log
 	! grep -qE '(s_axis_tready|m_axis_tlast|m_axis_tuser|tap_tdo) is' $(SIM_DIR)/reset-negative/sim.log
 	@echo "four-state reset check failed on the faulty netlist, as expected"
 
@@ -466,20 +482,24 @@ check-clocks-negative:
 	@echo "clock check failed on each faulty input, as expected"
 
 # SPARE REACH
-# Distance from every register to its nearest spare cluster on the final layout, and two trial
-# ECOs at the slow corner: the farthest register through its nearest cluster and back, and a
-# register REACH_TRIAL_UM from a cluster. The limit is the cluster pitch of the specification,
-# and the slew limit the slow Liberty's default maximum transition.
+# Distance from every register to its nearest spare clusters on the final layout, two trial ECOs,
+# and a sweep that moves one spare NAND away from one register. The points marked b come last and
+# put the cluster's buffer on the way back. The limit is the cluster pitch of the specification, and the slack shares read
+# sign-off's parasitics of the slow corner.
 .PHONY: spare-reach spare-reach-negative
 
 REACH_DIR = $(CHECK_DIR)/spare_reach
 REACH_DEF ?= $(FINAL_DEF)
+REACH_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 REACH_MAX_UM = 200
-REACH_TRIAL_UM = 300
+REACH_FAR_UM = 250
+REACH_FIT_UM = 400
+REACH_SWEEP_UM = 0 100 200 300 400 1400 1500 200b 300b 400b 1500b
 REACH_MAX_SLEW = 2.5074
-# $(1) report, $(2) limit
-spare_reach = REACH_REPORT=$(1) REACH_MAX_UM=$(2) REACH_TRIAL_UM=$(REACH_TRIAL_UM) REACH_MAX_SLEW=$(REACH_MAX_SLEW) \
-  REACH_DEF=$(REACH_DEF) REACH_LEFS="$(TECH_LEF) $(CELL_LEFS)" REACH_LIBERTY="$(LIBERTY_SLOW)" \
+
+spare_reach = REACH_REPORT=$(1) REACH_MAX_UM=$(2) REACH_FAR_UM=$(REACH_FAR_UM) REACH_FIT_UM=$(REACH_FIT_UM) REACH_SWEEP_UM="$(REACH_SWEEP_UM)" \
+  REACH_MAX_SLEW=$(REACH_MAX_SLEW) REACH_DEF=$(REACH_DEF) REACH_SPEF=$(REACH_SPEF) \
+  REACH_LEFS="$(TECH_LEF) $(CELL_LEFS)" REACH_LIBERTY="$(LIBERTY_SLOW)" \
   REACH_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl REACH_SDC=constraints/func.sdc \
   openroad -exit -no_splash -threads 1 scripts/spare_reach.tcl > $(basename $(1)).log 2>&1
 

@@ -38,7 +38,8 @@ check-scan-enable:
 
 # Each faulty run must fail for its own reason: a launch pulse at 72 ns, when the latest scan_en
 # change has only just reached the pin, a DEF in which the first buffer that drives scan enable
-# pins is cut from its input, and a SPEF that is missing.
+# pins is cut from its input, one in which a spare register's enable is cut from its tie cell,
+# and a SPEF that is missing.
 SCAN_ENABLE_NEGATIVE_DIR = $(SCAN_ENABLE_DIR)/negative
 
 check-scan-enable-negative:
@@ -58,6 +59,12 @@ check-scan-enable-negative:
 	grep -q '^scan enable pins in the design [0-9]*, not reached from scan_en [1-9][0-9]*,' $(SCAN_ENABLE_NEGATIVE_DIR)/cut.rpt
 	grep -q '^scan enable pins without a scan_en arrival [1-9][0-9]*,' $(SCAN_ENABLE_NEGATIVE_DIR)/cut.rpt
 	! grep -q ' FAIL ' $(SCAN_ENABLE_NEGATIVE_DIR)/cut.rpt
+	sed -E '0,/\( spare_[^ ]+_reg0 SCE \)/s/\( spare_[^ ]+_reg0 SCE \)//' $(SCAN_ENABLE_DEF) > $(SCAN_ENABLE_NEGATIVE_DIR)/spare.def
+	! cmp -s $(SCAN_ENABLE_DEF) $(SCAN_ENABLE_NEGATIVE_DIR)/spare.def
+	status=0; $(call check_scan_enable,$(SCAN_ENABLE_NEGATIVE_DIR)/spare.rpt,$(SCAN_ENABLE_NEGATIVE_DIR)/spare.def) || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^scan enable pins in the design [0-9]*, not reached from scan_en 1,' $(SCAN_ENABLE_NEGATIVE_DIR)/spare.rpt
+	grep -q '^  not reached  spare_.*_reg0/SCE' $(SCAN_ENABLE_NEGATIVE_DIR)/spare.rpt
 	status=0; $(call check_scan_enable,$(SCAN_ENABLE_NEGATIVE_DIR)/missing.rpt,$(SCAN_ENABLE_DEF),SCAN_ENABLE_SPEF=$(SCAN_ENABLE_NEGATIVE_DIR)/missing.spef) || status=$$?; \
 	  test $$status -eq 2
 	grep -q '^error: cannot read spef' $(SCAN_ENABLE_NEGATIVE_DIR)/missing.rpt

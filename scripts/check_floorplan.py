@@ -342,37 +342,58 @@ def check_chains(design, report):
             net = pin_net.get((inst, "Q"))
         lengths.append(count)
         ends.append(last)
-    scan_flops = sum(1 for c in components.values() if c["master"].startswith("sg13g2_sdf"))
+
+    # Spare registers are scan flops on no chain, whose clock pin a tie cell holds
+    def tied(inst, pin):
+        net = pin_net.get((inst, pin))
+        return any(components.get(other, {}).get("master", "").startswith("sg13g2_tie")
+                   for other, _ in nets.get(net, []))
+
+    spares, spare_faults = set(), []
+    for name, component in sorted(components.items()):
+        master = component["master"]
+        if not SPARE.search(plain(name)) or not master.startswith(("sg13g2_sdf", "sg13g2_df")):
+            continue
+        faults = []
+        if not master.startswith("sg13g2_sdf"):
+            faults.append("is a plain flop")
+        if name in on_chain:
+            faults.append("is on a chain")
+        if not tied(name, "CLK"):
+            faults.append("has no tie cell on its clock pin")
+        if faults:
+            spare_faults.append("%s %s" % (plain(name), " and ".join(faults)))
+        else:
+            spares.add(name)
+    report.check("spare registers", bool(spares) and not spare_faults,
+                 "; ".join(spare_faults[:4]) if spare_faults else
+                 "%d scan flops off the chains, each clock pin held by a tie cell" % len(spares))
+
+    scan_flops = sorted(name for name, c in components.items() if c["master"].startswith("sg13g2_sdf"))
     longest, shortest = max(lengths), min(lengths)
     spread = (longest - shortest) / longest if longest else 1.0
-    report.check("scan chains", not problems and shortest > 0 and spread <= CHAIN_SPREAD and sum(lengths) == scan_flops,
+    report.check("scan chains", not problems and shortest > 0 and spread <= CHAIN_SPREAD,
                  "; ".join(problems) if problems else
-                 "%d chains of %d to %d flops (%.1f %% apart), %d of %d scan flops"
-                 % (CHAINS, shortest, longest, 100 * spread, sum(lengths), scan_flops))
+                 "%d chains of %d to %d flops (%.1f %% apart)" % (CHAINS, shortest, longest, 100 * spread))
+    stray = [plain(name) for name in scan_flops if name not in on_chain and name not in spares]
+    report.check("scan flops off the chains", not stray,
+                 "%d: %s" % (len(stray), stray[:4]) if stray else
+                 "all %d scan flops but the spare registers are on a chain" % (len(scan_flops) - len(spares)))
     first_stages = [plain(end) for end in ends if end and FIRST_STAGE.search(plain(end))]
     report.check("chain ends", not first_stages,
                  "end on a synchronizer's first stage: %s" % first_stages if first_stages else "no chain ends on a synchronizer's first stage")
 
-    # Plain flops are the TAP's and the spare registers, whose clock pin a tie cell holds
-    tap, spares, stray = 0, 0, []
+    # Plain flops are the TAP's alone
+    tap, stray = 0, []
     for name, component in sorted(components.items()):
-        master = component["master"]
-        if SPARE.search(plain(name)) and master.startswith("sg13g2_sdf"):
-            stray.append("spare %s is a scan flop" % plain(name))
-        if not master.startswith("sg13g2_df"):
+        if not component["master"].startswith("sg13g2_df"):
             continue
         if TAP.search(plain(name)):
             tap += 1
-            continue
-        clock = pin_net.get((name, "CLK"))
-        tied = [inst for inst, pin in nets.get(clock, []) if components.get(inst, {}).get("master", "").startswith("sg13g2_tie")]
-        if SPARE.search(plain(name)) and tied and name not in on_chain:
-            spares += 1
         else:
             stray.append(plain(name))
     report.check("plain flops", not stray and tap == TAP_FLOPS,
-                 "%d TAP flops and %d spare registers off the chains%s"
-                 % (tap, spares, ", and %d others: %s" % (len(stray), stray[:4]) if stray else ""))
+                 "%d TAP flops%s" % (tap, ", and %d others: %s" % (len(stray), stray[:4]) if stray else ""))
 
 
 def check_layers(design, config, report):

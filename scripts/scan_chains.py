@@ -73,7 +73,9 @@ def main():
         if match and master == LOCKUP_MASTER:
             lockups[int(match.group(1))] += 1
 
-    unchained = sum(1 for master in masters.values() if master in SCAN_MASTERS) - sum(len(members) for members in chains)
+    # Spare registers stay off the chains until an ECO uses them
+    chained = sum(1 for name, master in masters.items() if master in SCAN_MASTERS and not name.startswith("spare_"))
+    unchained = chained - sum(len(members) for members in chains)
     if unchained:
         fail("%d scan flops of the netlist are on no chain of the report" % unchained)
 

@@ -234,13 +234,27 @@ try {
       }
     }
   }
-  set all_enable_pins [get_pins -hierarchical */SCE]
+  # A spare register's enable is held low by a tie cell until an ECO stitches it in
+  set all_enable_pins {}
+  set spare_pins 0
+  foreach pin [get_pins -hierarchical */SCE] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]]} {
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] == 1 && [string match sg13g2_tielo [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr spare_pins
+        continue
+      }
+    }
+    lappend all_enable_pins $pin
+  }
   set outside {}
   foreach pin $all_enable_pins {
     if {![dict exists $enable_pins [get_full_name $pin]]} {
       lappend outside [get_full_name $pin]
     }
   }
+  say "spare register enable pins held low by a tie cell $spare_pins"
   say "tree of $port: [llength $tree_nets] nets, $repeaters buffers and inverters, [dict size $enable_pins] scan enable pins, select gate $select_gate [expr {$select_reached ? "reached" : "NOT reached"}]"
   say "scan enable pins in the design [llength $all_enable_pins], not reached from $port [llength $outside], other loads [llength $others]"
   foreach name [lrange $outside 0 9] {

@@ -120,6 +120,9 @@ module reset_x_tb;
   always @(posedge core_clk)
     core_cycles++;
 
+  // Spare registers of a netlist, held in reset by their tie cells
+  spare_reset_watch spares ();
+
   task automatic show(string when);
     $display("PORTS %s: s_axis_tready=%b m_axis_tvalid=%b m_axis_tlast=%b m_axis_tuser=%b ring_out_valid=%b tap_tdo=%b m_axis_tdata=%h ring_out_data=%h scan_out=%h",
              when, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, ring_out_valid, tap_tdo,
@@ -183,6 +186,8 @@ module reset_x_tb;
 
     for (int index = 0; index < CONTROLS; index++)
       $display("CONTROL %s unknown_events %0d", control_names[index], unknown_events[index]);
+    $display("SPARES %0d registers, %0d with Q unknown after time zero", spares.checked, spares.unknown);
+    errors += spares.unknown;
     if (errors == 0) begin
       $display("RESET X PASS: no control output unknown, %0d core cycles", core_cycles);
     end else begin
