@@ -606,15 +606,17 @@ registers and the status codes are given in the bsync interface (section Registe
 Spare cells
 -----------
 
-The block carries 77 clusters of spare cells for metal-only ECOs after tapeout, 1,078 cells
+The block carries 77 clusters of spare cells for metal-only ECOs after tapeout, 1,309 cells
 named ``spare_<cluster>_<cell>``. Their contents, their tied inputs and what an ECO may connect
 them to are given in the bsync specification (section Spare cells). Every register of the block
-lies within 200 um (Manhattan) of a cluster. The figures below are those of run spares-1.
+lies within 200 um (Manhattan) of a cluster, the farthest at 198.5 um. The figures below are
+those of run spares2-1.
 
-The clusters lie on a grid of 11 columns and 7 rows over the core. Each is one row of cells,
-3.78 um high and 57.6 um long, from the place given below (its south-west corner, in die
-coordinates). The columns start at x = 82.08, 284.64, 487.20, 690.24, 892.80, 1,095.36,
-1,297.92, 1,500.48, 1,703.52, 1,906.08 and 2,108.64 um (x0 to x10).
+The clusters lie on a grid of 11 columns and 7 rows over the core. Most are one row of cells,
+3.78 um high and 71.04 um long, from the place given below (its south-west corner, in die
+coordinates). Two are folded over two rows, each at most 37.44 um long, with ``reg1`` to ``mux``
+in the upper row. The columns start at x = 75.36, 277.92, 480.48, 683.52, 886.08, 1,088.64,
+1,291.20, 1,493.76, 1,696.80, 1,899.36 and 2,101.92 um (x0 to x10).
 
 .. list-table::
    :header-rows: 1
@@ -623,9 +625,9 @@ coordinates). The columns start at x = 82.08, 284.64, 487.20, 690.24, 892.80, 1,
      - y (um)
      - note
    * - y0
-     - 207.90 for x1 to x7, 109.62 for x0, x8 to x10
-     - x1 to x7 in the SRAM channel, moved up from the lower bank row; x0 at x = 12.00 in the
-       west lane, x8 at x = 1,770.72 in the east mouth
+     - 207.90 for x1 to x7, 109.62 for x9 and x10, 105.84 for x0 and x8
+     - x1 to x7 in the SRAM channel, moved up from the lower bank row; x0 folded in the west
+       lane at x = 32.16, x8 folded in the east mouth at x = 1,770.72
    * - y1
      - 309.96
      - in the SRAM channel
@@ -660,7 +662,8 @@ the base layers stay as taped out. In OpenROAD terms a round is:
    that now take the spare's output.
 #. ``odb::dbWire_destroy`` on the wire of every net whose pins changed, tie nets included.
 #. ``global_route -end_incremental``, then ``detailed_route`` and ``check_antennas``. An
-   antenna fault must be mended by routing, because a diode cell would change the base layers.
+   antenna fault is mended by routing, or by moving the pin of a spare diode of the nearest
+   cluster from its tie net onto the faulty net.
 #. Write the DEF, and run sign-off with the taped-out layout as the start:
 
    .. code-block:: toml
@@ -673,9 +676,15 @@ the base layers stay as taped out. In OpenROAD terms a round is:
 
 The detailed router may also move wires of neighbouring nets, the clock trunk included. That is
 still a metal-only change, but a fix that may touch only some masks must hold the other wiring
-as special wires in a DEF before it routes. A spare register that gets a clock joins a leaf net
-of its domain's tree, and our clock check (``make check-clocks``) and sign-off's clocks and slack
-checks must be run again. Registers added by an ECO are not on the scan chains.
+as special wires in a DEF before it routes.
+
+A spare register that gets a clock joins a leaf net of its domain's tree with a free slot, and
+the two stages of a synchronizer join one leaf. Our clock check (``make check-clocks``) and
+sign-off's clocks and slack checks must then be run again. The spare registers are scan flops
+(sg13g2_sdfrbp_1), so a register that an ECO uses also goes on a scan chain, its SCD on the
+previous flop's Q and its SCE on the scan enable tree, and the chain order is written again for
+the pattern generator. Each ECO lists the spares it used next to ``spare_cells.txt``, so that the
+next one picks only free spares.
 
 Hand-off views
 --------------

@@ -598,11 +598,12 @@ A script in CI holds the placed design and the flow settings to these targets.
      - five a rail on TopMetal1 at the north edge, each within 1/20 of the width of its
        point
    * - scan chains
-     - eight, lengths within 5%, all scan flops on chains, none ending on a synchronizer's
-       first stage
+     - eight, lengths within 5%, every scan flop but the spare registers on a chain, none
+       ending on a synchronizer's first stage
+   * - spare registers
+     - scan flops on no chain, whose clock pin a tie cell holds
    * - plain flops
-     - only the TAP's 48 and the spare registers, whose clock pin a tie cell holds and which
-       are on no chain
+     - only the TAP's 48
    * - layers
      - nothing on TopMetal2, supply straps on TopMetal1, TopMetal1 the top routing layer
 
@@ -973,7 +974,8 @@ Spare cells
 The layout carries clusters of spare cells, so that a defect found after tapeout can be mended
 by a change of the metal and via layers alone. Every spare's name begins with ``spare_``, as
 ``spare_<cluster>_<cell>``, where the cluster is named by its grid column and row
-(``spare_x5y3_nand0``). A later ECO's ``[frozen]`` table can then name them all at once.
+(``spare_x5y3_nand0``). The name says where a cluster belongs in the grid, not where it lies,
+because a cluster may have moved off its tile centre. Its place is in ``spare_cells.txt``.
 
 Cluster
 ~~~~~~~
@@ -988,9 +990,9 @@ gates and muxes are where enables, valid flags, write strobes and state bits are
      - master
      - for
    * - ``reg0``, ``reg1``
-     - sg13g2_dfrbp_1
-     - a missed pipeline stage or state bit, a held flag, the two stages of a new synchronizer;
-       Q and Q_N give both polarities
+     - sg13g2_sdfrbp_1
+     - a missed pipeline stage or state bit, a held flag, the two stages of a new synchronizer.
+       Q and Q_N give both polarities, and SCD and SCE put the register on a scan chain.
    * - ``nand0``, ``nand1``
      - sg13g2_nand2_1
      - a qualifier added to an enable, a valid or a write strobe
@@ -999,7 +1001,7 @@ gates and muxes are where enables, valid flags, write strobes and state bits are
      - a clear added to a condition, or two conditions joined
    * - ``inv0``, ``inv1``
      - sg13g2_inv_2
-     - a polarity fixed; the pair also serves as a repeater
+     - a polarity fixed, or a repeater as a pair
    * - ``mux``
      - sg13g2_mux2_1
      - a bypass, or a choice between an old and a new source
@@ -1008,14 +1010,24 @@ gates and muxes are where enables, valid flags, write strobes and state bits are
      - a bit inverted under control, a compare or a parity
    * - ``buf``
      - sg13g2_buf_4
-     - a repeater on a long ECO net, or a new load kept off a critical net
-   * - ``tiehi``, ``tielo0``, ``tielo1``
-     - sg13g2_tiehi, sg13g2_tielo
+     - the repeater of an ECO leg longer than the pitch, or a new load kept off a critical net
+   * - ``diode0``, ``diode1``
+     - sg13g2_antennanp
+     - an antenna diode for a long ECO net
+   * - ``tielo0``, ``tielo1``, ``tielo2``, ``tiehi``
+     - sg13g2_tielo, sg13g2_tiehi
      - the tied inputs
 
-A cluster has 14 cells and 217.7 um2 in one row, 57.6 um long. The kit's Liberty limits every
-output to a fanout of eight, tie cells included, so the 22 inputs of a cluster need a tie-high
-and two tie-lows rather than one of each.
+A cluster has 17 cells and 268.5 um2 in one row, 71.04 um long. Where a single row would lie
+more than two rows farther from the tile centre than two rows would, the cluster is folded:
+``reg0`` to ``buf`` lie in one row and ``reg1`` to ``mux`` in the row above, each at most
+37.44 um long. The west lane (60 um) and the east mouth take one folded cluster each.
+
+The registers are the scan twins, so that an ECO that adds a register can also put it on a
+chain, as full scan requires. The kit's Liberty limits every output to a fanout of eight, tie
+cells included. The 28 tied inputs are held by three tie-lows and a tie-high of seven loads
+each, so every tie net keeps one free load for an ECO, such as the other input of a NAND used
+as an inverter.
 
 Every input is tied through a tie cell of its own cluster, and every output is left without a
 net. The registers are reset and never clocked, so they hold a defined value from power-up
@@ -1031,28 +1043,32 @@ taken, as far as the fanout limit allowed.
      - reason
    * - registers: ``RESET_B``
      - low
-     - ``tielo0``
+     - ``tielo0``, ``tielo1``
      - reset asserted, so Q is 0 and Q_N is 1 from power-up, in simulation and in test alike
    * - registers: ``CLK``
      - low
-     - ``tielo0``
-     - no edge ever arrives, and an ECO that gives the register a clock starts from the clock's
-       idle level
-   * - registers: ``D``
+     - ``tielo0``, ``tielo1``
+     - a defined, quiet pin that gives no clock edge. An ECO that clocks the register changes
+       the masks, so the tied level does not have to match the clock's.
+   * - registers: ``D``, ``SCD``, ``SCE``
      - low
-     - ``tielo0``
-     - a defined input, the same value as the reset
+     - ``tielo0``, ``tielo1``
+     - defined inputs, the functional path selected
+   * - diodes: ``A``
+     - low
+     - ``tielo1``
+     - a defined pin, 3.6 pW
    * - inverters: ``A``
      - low
      - ``tielo0``
      - 270 pW of leakage against 955 pW with A high
    * - NAND gates: ``A``, ``B``
      - low
-     - ``tielo1``
+     - ``tielo2``
      - 46 pW against 955 pW with both high
    * - mux: ``A0``, ``A1``, ``S``
      - low
-     - ``tielo1``
+     - ``tielo2``
      - 752 pW, the least of its eight states
    * - NOR gates: ``A``, ``B``
      - high
@@ -1065,16 +1081,20 @@ taken, as far as the fanout limit allowed.
    * - XOR: ``A``, ``B``
      - high
      - ``tiehi``
-     - the tie-lows are full; at the typical corner both states leak 195 pW
+     - 1,243 pW against 674 pW with both low. The three tie-lows hold seven pins each, and
+       the 0.57 nW a cluster is not worth a fifth tie cell.
 
-The leakage figures are those of sg13g2_stdcell_slow_1p08V_125C in the tied state.
+The leakage figures are those of sg13g2_stdcell_slow_1p08V_125C in the tied state. A register
+leaks 3,028 pW with its reset held.
 
 The clusters are placed right after the power grid, before any other cell, each cell on a free
-site and FIXED. Every cell but the registers is also dont_touch, so that neither buffer removal
-nor repair changes them. The registers are not dont_touch, because the tree builder stops on a
-dont_touch register. They are created after the scan swap, so they stay plain flops, and their
-tied clock pins keep them off the chains and the clock tree. Our floorplan check and clock
-check count them apart from the scan flops and the clock sinks.
+site and fixed. Every cell but the registers is also dont_touch, so that neither buffer removal
+nor repair changes them. The registers are left free, because the tree builder has been seen to
+stop on a dont_touch register. No later step removes or resizes a register, and our reach
+check counts every spare on the final layout by master. The registers are created after the scan
+swap with SCD and SCE tied low, and the chain stitch leaves every ``spare_`` cell out. Our
+floorplan check holds them to being scan flops on no chain whose clock pin a tie cell holds, and
+our clock check does not count them as sinks.
 
 Pitch
 ~~~~~
@@ -1082,109 +1102,188 @@ Pitch
 The worst ECO takes a signal from a register through one spare gate to a register beside the
 first. With one cluster at the centre of each square tile of pitch P, the register farthest from
 a cluster sits at a tile corner, P/2 away in x and in y, so each of the two legs is P of wire.
-At the slow corner (sg13g2_stdcell_slow_1p08V_125C) with the platform's signal wire RC,
-2.07 ohm and 0.173 fF a micron, a single-drive output pays mostly for the wire's capacitance.
-The table gives the clock to Q of a sg13g2_sdfrbpq_1 and the delay of a sg13g2_nand2_1, each
-with one leg of wire and a 3 fF pin, from the Liberty tables with their input transitions.
+
+The cost of the wire was measured on the layout rather than taken from the Liberty tables with
+a fixed input transition. Our reach check keeps one register in place (``u_refinement.u_trellis.near[53]``)
+and moves a spare NAND of its cluster to each distance in turn, its other input high and its
+output on the register's own D, in one session at the slow corner with the platform's wire RC
+(2.07 ohm and 0.173 fF a micron) and the constraints' late derate of 1.05. The cost is the
+detour less the detour at 0 um, and it includes the slower clock to Q under the longer load.
+Run spares2-1 gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - P (um)
-     - load of a leg (pF)
-     - register and gate (ns)
-     - added by the wire (ns)
-     - transition at the far D (ns)
+   * - distance (um)
+     - clock to Q (ns)
+     - NAND (ns)
+     - wires (ns)
+     - detour (ns)
+     - cost (ns)
+     - transition at D (ns)
+     - setup (ns)
    * - 0
-     - 0.003
-     - 0.50
-     -
-     - 0.08
+     - 0.639
+     - 0.173
+     - 0.001
+     - 0.813
+     - 0
+     - 0.121
+     - 0.357
    * - 100
-     - 0.020
-     - 0.71
-     - 0.21
-     - 0.22
+     - 0.718
+     - 0.389
+     - 0.007
+     - 1.114
+     - 0.301
+     - 0.300
+     - 0.417
    * - 200
-     - 0.038
-     - 0.97
-     - 0.47
-     - 0.38
+     - 0.797
+     - 0.608
+     - 0.018
+     - 1.423
+     - 0.610
+     - 0.458
+     - 0.470
    * - 300
-     - 0.055
-     - 1.24
-     - 0.74
-     - 0.54
+     - 0.874
+     - 0.792
+     - 0.038
+     - 1.704
+     - 0.891
+     - 0.621
+     - 0.507
    * - 400
-     - 0.072
-     - 1.51
-     - 1.01
-     - 0.71
-   * - 1,000
-     - 0.176
-     - 3.23
-     - 2.73
-     - 1.68
+     - 0.950
+     - 0.977
+     - 0.066
+     - 1.993
+     - 1.180
+     - 0.779
+     - 0.535
+   * - 1,400
+     - 1.629
+     - 2.738
+     - 0.736
+     - 5.103
+     - 4.290
+     - 2.572
+     - 0.769
    * - 1,500
-     - 0.263
-     - 4.78
-     - 4.28
-     - 2.51
+     - 1.675
+     - 2.904
+     - 0.838
+     - 5.417
+     - 4.604
+     - 2.768
+     - 0.792
 
-Three limits apply:
+Up to 400 um the cost is 3.09 ps a micron of leg (a least-squares fit, with no measurable
+square term), between the 2.35 ps of the Liberty estimate used before and the 4.2 ps that the two
+trials of the first round suggested. At the pitch of 200 um it is 0.61 ns, and an ECO that puts a spare NAND
+into a path adds that and the gate's own 0.17 ns, 0.78 ns in all.
 
-- The Liberty allows 0.3 pF and a transition of 2.507 ns at a single-drive output. The NAND
-  reaches that transition at about 1,500 um, before the load limit, which lies near 1,700 um.
-- The path must fit in one cycle: 8.51 ns less 0.25 ns of uncertainty, divided by the 1.05 late
-  derate, less a setup of 0.31 ns, leaves 7.56 ns. At 1,500 um the detour takes 4.8 ns, so in one
-  cycle the transition limit sets the reach, about 1,500 um.
-- A fix joins a path that already spends most of its cycle. We allow the wire of the detour
-  0.5 ns at the slow corner, so that an ECO fits any path that keeps 0.5 ns beyond the delay
-  of its new gates.
+Two pitches were weighed:
 
-The last limit sets P at 200 um. The core (2,229.12 x 1,394.82 um) is cut into 11 columns of
-202.6 um and 7 rows of 199.3 um. A tile centre that falls on a macro or a keep-out moves to the
-nearest free run of sites within half a pitch, or its cluster is dropped. All 77 centres found
-a place. The seven centres on the lower bank row moved up into the SRAM channel, which holds the
-bank registers, and the channel thus has two rows of clusters. The flow writes the clusters'
-places to ``spare_cells.txt`` in its reports.
+- For an allowance of 0.5 ns the pitch would be 160 um. That needs 14 x 9 = 126 clusters,
+  2,142 cells or 3.1% of the cell count, above the usual 1 to 2%.
+- At 200 um, 77 clusters hold 1.9% of the cells. In sign-off's timing of the slow corner in the
+  func mode, 7,654 of the 7,658 register D pins have more than 0.78 ns of setup slack (99.9%), and
+  7,256 more than 1.5 ns (94.8%).
 
-Our reach check (``make spare-reach``) measures the distance from every register to the nearest
-cluster on the final layout, and times two trial ECOs in a scratch session with placement
-estimates of the same wire RC. Each connects a register's Q to a spare NAND, its other input
-high, and the NAND's output to the register's own D. On the spare layout (run spares-1):
+We keep 200 um and allow an ECO 0.78 ns at the slow corner. The four register D pins below
+that (``u_buffer.queue_q[*][3]``, 0.30 to 0.40 ns) cannot take a spare gate at a full pitch. A
+fix there needs a cluster within about 40 um or time won elsewhere on the path.
+
+From the pitch on, the cluster's ``buf`` repeats the leg back to the far D. It adds a stage but
+takes the load of that leg off the spare gate: the cost falls from 0.61 to 0.42 ns at 200 um,
+from 0.89 to 0.55 ns at 300 um and from 1.18 to 0.69 ns at 400 um. The leg out stays on the
+driving register's own output, because the cluster has one buffer and it sits at the cluster.
+
+Three limits apply to a leg of one cycle:
+
+- The transition at the far D. The Liberty allows 2.507 ns at a single-drive output. Without the
+  buffer the NAND's output reaches 2.57 ns at 1,400 um, so the limit lies at about 1,370 um.
+  With the buffer on the leg back, the driving register's own leg out reaches the limit at about
+  1,800 um (2.14 ns at 1,500 um).
+- The cycle. The detour at 1,400 um takes 5.10 ns with wire RC and derate, and its register
+  needs 0.77 ns of setup at the slow transition, so the path still has 2.39 ns of slack in the
+  8.51 ns cycle. Within the transition limit the cycle never binds.
+- The allowance of 0.78 ns, which sets the pitch.
+
+The core (2,229.12 x 1,394.82 um) is cut into 11 columns of 202.6 um and 7 rows of 199.3 um. A
+tile centre that falls on a macro or a keep-out moves to the nearest free run of sites within
+half a pitch, or its cluster is dropped. All 77 centres found a place. The seven centres on the
+lower bank row moved up into the SRAM channel, which thus has two rows of clusters, and x9y3 and
+x10y3 lie in the output queues' channel. Clusters in the channels, against a macro pin edge and
+in the west lane cost neither hold cells nor port slack. The layout of the first round (run
+spares-1) had clusters in each of those places and release-1 had none, and their final DEF and
+sign-off timing compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1
+     - spares-1
+   * - hold delay cells in the 20 um in front of the lower banks' pins
+     - 176
+     - 162
+   * - hold delay cells in the 20 um in front of the upper banks' pins
+     - 143
+     - 113
+   * - hold delay cells in the output queues' channel
+     - 29
+     - 29
+   * - hold delay cells in the 20 um in front of the reference store's pins
+     - 38
+     - 36
+   * - worst setup slack at ``m_axis_*``, slow corner
+     - 2.167 ns
+     - 2.176 ns
+   * - router violations
+     - 0
+     - 0
+
+They are therefore kept there. The flow writes the clusters' places to ``spare_cells.txt`` in its
+reports.
+
+On the layout of run spares2-1 the reach check gave:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - registers within 95.3, 149.2 and 182.8 um of a cluster
+   * - registers within 95.9, 149.6 and 183.7 um of a cluster
      - 50%, 90% and 99% of 7,662
    * - farthest register
-     - ``u_correlator.g_lane[3].u_lane.acc_i_q[17]``, 197.9 um from cluster x2y3
-   * - trial at 197.9 um
-     - clock to Q 0.623 ns (with the register's own loads), spare 0.500 ns, wires 0.018 ns,
-       1.141 ns in all, transition 0.397 ns at D, slack 6.669 ns
-   * - trial at 300.0 um
-     - clock to Q 0.793 ns, spare 0.762 ns, wires 0.038 ns, 1.593 ns in all, transition
-       0.608 ns at D, slack 6.163 ns
+     - ``u_correlator.fifo_q[7][18]``, 198.5 um from cluster x0y2
+   * - second nearest cluster
+     - 50% within 166.7 um, 99% within 257.5 um, all within 406.7 um; 107 registers beyond
+       250 um
+   * - third nearest cluster
+     - 50% within 228.4 um, 99% within 350.1 um, all within 507.2 um; 2,128 registers beyond
+       250 um
+   * - trial at 198.5 um (the farthest register through its own cluster)
+     - detour 1.044 ns, transition 0.381 ns at D, slack 6.770 ns
+   * - trial at 300.0 um (another cluster)
+     - detour 1.494 ns, transition 0.581 ns at D, slack 6.266 ns
 
-Both trials agree with the table within the load that the register already drives. An ECO that
-needs a register 300 um from its cluster costs 0.27 ns more than one at the pitch by the table,
-and 0.45 ns more in the trials, whose registers also drive their own loads. One beyond about
-400 um should use the cluster's ``buf`` as a repeater.
+An ECO that needs more of one kind of cell than its nearest cluster holds, or that finds the
+nearest cluster used, reaches the second cluster within 257.5 um for 99% of the registers. Such
+a leg costs up to 0.80 ns without the buffer and about 0.5 ns with it, so the second cluster
+serves within the allowance once the buffer repeats the leg.
 
 Share and leakage
 ~~~~~~~~~~~~~~~~~
 
-The 77 clusters hold 1,078 cells and 16,765 um2, 1.6% of the 66,692 placed cells and of the
-1,032,214 um2 of cell area of release 1.0. In the tied states a cluster leaks 9.03 nW at the slow
-corner and 2.26 nW at the typical one (the Liberty of each, summed over its cells), so all spares
-leak 0.70 uW and 0.17 uW. Sign-off's power run, at the typical corner, gave the whole block
-14.89 uW of leakage in run spares-1 against 14.66 uW in release 1.0. The spares account for
-0.17 uW of that rise, and the 382 more cells that repair added on the new placement for the
-rest. Nothing in a spare toggles, so they add no switching power.
+The 77 clusters hold 1,309 cells and 20,677 um2, 1.92% of the 68,206 placed cells and 1.96% of
+the 1,054,172 um2 of cell area of run spares2-1 (fill and decap cells aside). In the tied states
+a cluster leaks 10.50 nW at the slow corner and 2.77 nW at the typical one (the Liberty of each,
+summed over its cells), so all spares leak 0.81 uW and 0.21 uW. Nothing in a spare toggles, so
+they add no switching power.
 
 ECO rules
 ~~~~~~~~~
@@ -1193,20 +1292,45 @@ A metal-only ECO may connect a spare as follows.
 
 - Gate inputs and outputs join signal nets of one clock domain. An input leaves its tie net
   only when it is used, and an unused output stays open.
-- A spare register's ``CLK`` joins a leaf net of its domain's tree, one that already drives
-  register clock pins, never a trunk net, a clock port, a clock mux or a clock gate. The clock
-  check (``make check-clocks``) and sign-off's clocks and slack checks must be run again.
-- A spare register's ``RESET_B`` joins the synchronized reset of its domain, never a reset port.
-- A signal that crosses between domains needs two spare registers of the receiving domain as a
-  synchronizer, and a ``[[crossing]]`` entry in the sign-off configuration.
-- No spare joins ``scan_en``, ``test_mode`` or a scan chain. Spare registers are not scan flops,
-  so a register added by an ECO is not tested by scan, and the pattern generator must treat it
-  as unknown.
-- No spare drives a port or a macro pin without the port budget or the macro's setup and hold
-  being timed again.
+- Every tie net keeps at most eight loads, all in its own cluster. Each has one free load. A
+  gate used as an inverter takes its other input from its own signal rather than from a tie.
+- A spare register's ``CLK`` joins a leaf net of its domain's tree that has a free slot (at
+  most seven sinks), never a trunk net, a clock port or a clock mux. A leaf behind a clock gate
+  serves a state bit of that gated unit. The two stages of a new synchronizer go on one leaf
+  with two free slots, because the skew between two leaves can exceed the hold margin of a
+  stage with no logic between. Every cluster has such a leaf within 214.3 um, and half of them
+  within 35.9 um (run spares2-1). The clock check (``make check-clocks``) and sign-off's clocks
+  and slack checks must be run again.
+- A spare register's ``RESET_B`` joins the synchronized reset of its domain. It goes high
+  through the cluster's tie-high where the design has no reset on that bit, as for the
+  captured address, data and write enable of the ring crossing. The first stage of a new reset
+  synchronizer takes the raw reset, as the existing ones do.
+- A bit that the design clears synchronously (the ring reset seen in the core, the end or abort
+  of an MBIST run) must also be cleared through its D, or it keeps a stale value.
+- A single-bit level that crosses between domains needs two spare registers of the receiving
+  domain as a synchronizer, and a ``[[crossing]]`` entry in the sign-off configuration. A bit of
+  a held handshake bundle is captured under that handshake, a pulse crosses as a toggle, and a
+  value of several bits never crosses bit by bit.
+- A register added by an ECO is stitched into a chain in the chain's order, its SCD on the
+  previous flop's Q and its SCE on the scan enable tree, and the chain order in the reports is
+  written again. Every chain stays within 5% of the
+  others, and none ends on a synchronizer's first stage.
+- Nothing added by an ECO drives ``A_MEN``, ``A_BIST_MEN`` or a macro's write enable except
+  through the ``test_mode`` hold-off, and no spare drives a port or a macro pin without the port
+  budget or the macro's setup and hold being timed again.
+- A net longer than the pitch gets the cluster's ``buf`` on its leg back. An antenna fault on an
+  ECO net is mended by routing, or by moving a spare diode's pin from its tie net onto the
+  net, which changes no base layer.
+- A used spare keeps its name. The ECO lists it, with its new connections, in a used-spare list
+  next to ``spare_cells.txt``. The next ECO picks spares only outside that list, and the floorplan
+  and clock checks must then take a listed register as an ordinary scan flop and sink. A later
+  ECO's ``[frozen]`` table names the spares under ``except`` as a placement exception only, so
+  the connections of used spares are checked like any other.
 
-The sign-off logic checks (structure, equiv and rtl) took the spares without an entry in the
-configuration, because no spare drives anything (run spares-logic-1).
+Sign-off's logic checks (lock, design, structure, equiv and rtl) took the spares without an entry
+in the configuration, because no spare drives anything (run spares2-logic-1). Its slack,
+electrical and constrained checks passed in every mode (run spares2-timing-1), so the tied
+registers leave no pin unconstrained and need no exception.
 
 Sizes
 -----

@@ -190,6 +190,16 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0 router, 0 deck
      - 2229.12 x 1394.82
      - `spare cells <spare_cells.rst>`_
+   * - spares2-1, branch spares2, cluster v2 with scan-twin registers
+     - GDS, sign-off's logic, slack, electrical and constrained checks, all passed
+     - 68,206
+     - +0.302
+     - 0
+     - +0.098
+     - not read
+     - 0 router, deck not run
+     - 2229.12 x 1394.82
+     - `spare cells <spare_cells.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
 `closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,

@@ -109,3 +109,68 @@ Failed and open
 ``make views-compare`` passed on spares-1, the slow-corner hold of ``m_axis_tready`` included
 (+2.2 ps), so its row in ``tb/pending`` was not needed on this layout. The spare reach check
 gave the figures that the specification quotes.
+
+Second round
+------------
+
+The second round changed the cluster after the review of the plan (see the design review,
+section Spare cells): scan-twin registers, two antenna diodes and four tie cells of seven loads
+each, 17 cells in all, with a cluster folded over two rows where a row is too narrow. The flow,
+the checks and the trials are those of branch spares2, on main after the decap fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict
+   * - spares2-1
+     - ``make gds FLOW_CORES=4``, then ``make check-floorplan check-floorplan-negative equiv``,
+       ``make spare-reach`` on the SPEF of spares2-timing-1, and the scan, reset and scan enable
+       checks with their negative targets, on the final layout
+     - every check passed, every negative target failed as expected
+   * - spares2-logic-1
+     - ``signoff run signoff/bsync.toml -j 2 --only lock,design,structure,equiv,rtl``
+     - SIGNOFF PARTIAL, all five passed, with no entry added to the configuration
+   * - spares2-timing-1
+     - ``signoff run signoff/bsync.toml -j 2 --only slack,electrical,constrained``
+     - SIGNOFF PARTIAL, all three passed
+
+A first layout of the round placed the 71 um cluster of the south-west tile in the SRAM channel,
+because it no longer fits the 60 um west lane, and left ``u_tap.tdo_q`` 298.9 um from a cluster.
+The clusters were then allowed to fold, and that layout was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1
+     - spares2-1
+   * - placed cells (fill and decap aside)
+     - 66,692
+     - 68,206, of which 1,309 spares
+   * - worst setup slack
+     - +0.452 ns
+     - +0.302 ns (``u_buffer.queue_q[0][3]``, func, slow corner)
+   * - worst hold slack
+     - +0.125 ns
+     - +0.098 ns (``ring_in_data[6]`` to ``u_ring.hold_data_q[6]``, capture, fast corner)
+   * - scan chains
+     - 8 of 951 and 952 flops
+     - the same, 154 spare registers off the chains
+   * - router violations
+     - 0
+     - 0
+
+Sign-off's figures lines were::
+
+    PASS  slack        81 of 81 items passed, 587 s
+    figures: period_ns=8.51 setup_slack_ns=0.30209 hold_slack_ns=0.098425 timed_endpoints=66007
+
+Both margins are positive and both are below release-1's. The worst setup path runs from
+``u_buffer.refine_wait_bank_q[7]`` to the bank queue, which no spare lies on, and the layout of
+the first round had +1.321 ns, so we take the loss for placement noise rather than for the
+clusters. Neither figure was traced further, and both stay open until the release run.
+
+Not run in this round: the whole sign-off, and with it drc, lvs, antenna, power, IR,
+electromigration and the record.
