@@ -231,3 +231,152 @@ specification was fixed before the RTL was written.
      - The structure of the SRAM wrappers and their assertion, and the scan shift
        simulation on the routed netlist, which watches all 11 macros and sees neither enable
        rise over 2,856 shift cycles.
+
+Spare cells
+-----------
+
+The plan for the spare cells was reviewed against the requirements and the draft Spare cells
+section of the specification alone, with the aim of breaking it. Each finding was then checked
+on the layout. The runs are those of the spare cells' record (runs spares-1 and spares2-1 to
+spares2-timing-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SP1. The pitch rested on Liberty delays at a fixed input transition.
+     - A register at a tile corner has two legs of 200 um. The table charged the wire 0.47 ns,
+       but the two trials of the first round rose 4.2 ps a micron from 198 to 300 um, against
+       the table's 2.7.
+     - serious
+     - The cost was measured with a spare NAND moved from 0 to 400 um of one register: 3.09 ps
+       a micron, 0.61 ns at 200 um and 0.78 ns with the gate. The pitch stays 200 um with an
+       allowance of 0.78 ns, which 7,654 of the 7,658 register D pins have at the slow corner.
+       An allowance of 0.5 ns would need 160 um and 3.1% of the cells.
+     - ``make spare-reach`` (sweep and slack shares), run spares2-1
+   * - SP2. The one-cycle reach left out wire RC, the transition at the far end and the setup
+       at a slow transition.
+     - An ECO leg of 1,500 um, which the specification gave as the reach.
+     - minor
+     - Measured at 1,400 and 1,500 um: the transition at D is 2.57 and 2.77 ns against the
+       2.507 ns limit, so the reach is about 1,370 um without the buffer. At 1,400 um the detour
+       takes 5.10 ns and the setup 0.77 ns, which leaves 2.39 ns of slack, so the transition and
+       not the cycle binds.
+     - ``make spare-reach`` (points at 1,400 and 1,500 um), run spares2-1
+   * - SP3. ECOs at 300 to 400 um are ordinary, and the buffer serves one leg.
+     - A fifth NAND, a used nearest cluster or three registers at the north-east corner take
+       the second or third cluster.
+     - minor
+     - The second cluster lies within 257.5 um of 99% of the registers and the third within
+       350.1 um, and 107 and 2,128 registers lie beyond 250 um of them. From the pitch on the
+       cluster's buffer repeats the leg back (0.42 against 0.61 ns at 200 um, 0.69 against
+       1.18 ns at 400 um), and the leg out stays on the register's own drive.
+     - ``make spare-reach`` (second and third cluster, points 200b to 1500b), run spares2-1.
+       Pending: the three-register case at the north-east corner was not timed.
+   * - SP4. A qualifier on an enable drives a net of up to eight pins, not one.
+     - A spare NAND at 200 um drives an enable of eight pins, or a clock gate's enable, whose
+       required time is earlier by the tree below the gate.
+     - minor
+     - None in the cluster. A leg longer than the pitch goes through the buffer, and the ECO's
+       own timing run judges the net.
+     - Pending: no trial of an eight-pin enable or of a clock gate's enable was timed.
+   * - SP5. A spare input on the wrong rail.
+     - Each tied pin moved to the other rail.
+     - none
+     - Only leakage changes, and a register with ``RESET_B`` high stays unknown. The ``CLK``
+       reason now rests on a defined, quiet pin, since an ECO changes masks. The XOR's rail is
+       given at the slow corner (1,243 pW high, 674 pW low) and stays high because the tie-lows
+       are full. A cluster leaks 10.50 nW at the slow corner.
+     - ``make reset-sim``: all 154 spare registers known after time zero;
+       ``make reset-sim-negative``: one with ``RESET_B`` tied high stays x (run spares2-1)
+   * - SP6. The tie cells were at or near their fanout limit.
+     - A NAND used with one input high and the mux's ``S`` high in the same cluster put nine
+       loads on the tie-high.
+     - minor
+     - Four tie cells of seven loads each, so every tie net keeps one free load. The ECO rules
+       cap a tie net at eight loads in its own cluster, and a gate used as an inverter takes
+       its other input from its own signal.
+     - ``make spare-reach``: eight loads on each high tie net after the trials (run
+       spares2-1). Pending: capacitance after a second high-tied pin was not checked.
+   * - SP7. A spare register on a clock leaf can break the fanout limit and the hold of a new
+       synchronizer.
+     - A ninth sink on a full leaf, or the two stages of a synchronizer on two leaves.
+     - minor
+     - The ECO rules ask for a leaf with a free slot and put both stages on one leaf with two.
+       Of 1,162 leaves 229 have eight sinks and 470 seven, and every cluster has a leaf with two
+       free slots within 214.3 um (half within 35.9 um).
+     - ``make spare-reach`` (leaf sinks, nearest free leaf), run spares2-1. Pending: the
+       fast-corner hold of a split synchronizer was not timed.
+   * - SP8. The 154 unclocked spare registers might be unconstrained endpoints.
+     - The ``D`` and ``RESET_B`` pins of registers whose clock is a tie.
+     - minor
+     - None needed. The tie constants leave nothing unconstrained, and the constraints carry
+       no exception for the spares.
+     - Sign-off's constrained (33 of 33), slack (81 of 81) and electrical (37 of 37) checks in
+       every mode, run spares2-timing-1
+   * - SP9. The spare registers were not protected, and the chain stitch had no group for them.
+     - A pass that removes unloaded cells, or the stitch putting a register with a tied clock
+       among the flops of ``test_clk``.
+     - minor
+     - The stitch leaves every ``spare_`` cell out by name. The registers stay free of
+       dont_touch because the tree builder has been seen to stop on one, and no step of the
+       flow removes a register.
+     - ``make spare-reach``: 1,309 spare cells, 154 sg13g2_sdfrbp_1, no cluster incomplete;
+       ``make check-floorplan`` and its negative target: 8 chains of 951 and 952 flops, 154
+       spare registers off them (run spares2-1)
+   * - SP10. A register added by an ECO was not a scan flop, against full scan.
+     - A held flag added by an ECO is unknown to the pattern generator and masks the faults of
+       the cone it enables.
+     - minor
+     - The spare registers are sg13g2_sdfrbp_1 with ``SCD`` and ``SCE`` tied low, and an ECO
+       stitches a used one into a chain.
+     - ``make check-floorplan``, ``make scan-sim`` and their negative targets (run
+       spares2-1). Pending: the fault simulation of a trial ECO was not run.
+   * - SP11. The ECO rules conflicted with the design's reset, clear and crossing scheme.
+     - A bit added to the ring crossing's captured data would get a reset. A handshake bundle,
+       a pulse or a value of several bits would be synchronized bit by bit. A state bit would
+       miss the synchronous clears, a new reset synchronizer would take the synchronized reset,
+       and a new macro enable could escape the ``test_mode`` hold-off.
+     - serious
+     - The ECO rules cover each case: ``RESET_B`` high through the tie-high where the design
+       has no reset, the clear through D, the crossing schemes, the raw reset at a new reset
+       synchronizer, and macro enables behind the hold-off.
+     - Pending: rules only. No trial ECO of the ring crossing or of an MBIST abort was
+       simulated.
+   * - SP12. Clusters lie in both macro channels, at pin edges and in the west lane.
+     - The clusters are fixed where the macro-pin registers and the hold cells must sit.
+     - minor
+     - None. With clusters there, the first round had no more hold cells in front of the pins
+       (162, 113, 29 and 36 against 176, 143, 29 and 38 in release-1) and no less port slack
+       (``m_axis_*`` 2.176 against 2.167 ns). The west lane takes a folded cluster.
+     - The final DEF and sign-off timing of release-1 and spares-1, and ``spare_cells.txt`` of
+       spares2-1
+   * - SP13. The reach is a placement distance, and a routed ECO net meets congestion and the
+       antenna rule.
+     - An ECO net of 200 to 400 um routed in the tracks left in a channel, ending on a NAND
+       input.
+     - minor
+     - Two antenna diodes per cluster, which an ECO moves onto a long net.
+     - Pending: no ECO net was routed in the final layout, so its routed length, antenna
+       ratio and extracted slack are not known.
+   * - SP14. The checks, equivalence and names were specified for unused spares only.
+     - A clocked spare fails the floorplan check, and a second ECO cannot tell used spares
+       from free ones.
+     - minor
+     - The ECO rules keep a used-spare list next to ``spare_cells.txt``, which the next ECO
+       and the floorplan and clock checks read, and take ``except`` in ``[frozen]`` as a
+       placement exception only. The name gives the tile, the list the place.
+     - Pending: the checks do not read a used-spare list yet, and no trial ECO was applied to
+       a copy.
+   * - SP15. Share, leakage, IR and electromigration.
+     - None: the spares are a small share and toggle nothing.
+     - none
+     - Restated for 17 cells: 1,309 cells, 1.92% of the cells and 1.96% of the cell area,
+       0.81 uW at the slow corner and 0.21 uW at the typical one.
+     - ``make spare-reach`` (count), run spares2-1. Pending: power, IR and electromigration
+       were not run on spares2-1.
