@@ -126,8 +126,9 @@ the checks and the trials are those of branch spares2, on main after the decap f
      - verdict
    * - spares2-1
      - ``make gds FLOW_CORES=4``, then ``make check-floorplan check-floorplan-negative equiv``,
-       ``make spare-reach`` on the SPEF of spares2-timing-1, and the scan, reset and scan enable
-       checks with their negative targets, on the final layout
+       ``make spare-reach spare-reach-negative`` on the SPEF of spares2-timing-1, the scan,
+       reset and scan enable checks with their negative targets, and ``make check-clocks``, on
+       the final layout
      - every check passed, every negative target failed as expected
    * - spares2-logic-1
      - ``signoff run signoff/bsync.toml -j 2 --only lock,design,structure,equiv,rtl``
@@ -158,6 +159,9 @@ The clusters were then allowed to fold, and that layout was dropped.
    * - scan chains
      - 8 of 951 and 952 flops
      - the same, 154 spare registers off the chains
+   * - ``core_clk`` insertion and skew, slow corner (own check)
+     - 1.923 to 2.274 ns, 0.351 ns
+     - 1.875 to 2.266 ns, 0.391 ns, 7,675 sinks besides the 154 spare registers
    * - router violations
      - 0
      - 0
