@@ -1,9 +1,8 @@
 # DECAP EXPERIMENT
-# The release leaves decap cells out (flow/config.mk). This run fills the free sites of a copy of
-# the repaired, routed database with the kit's decap cells, as a flow variant of its own, streams
-# it and judges it with sign-off's drc and routing checks. It passes when both checks pass, as
-# they did on the release layout (runs/decap_drc.rst). The supply capacitance estimate reads the
-# release layout.
+# Refills the free sites of a copy of the repaired, routed database with the kit's decap cells,
+# as a flow variant of its own, streams it and judges it with sign-off's drc and routing checks.
+# On release 1.0, which had no decap, both passed (runs/decap_drc.rst), and the flow has placed
+# decap since. The supply capacitance estimate reads the final layout.
 .PHONY: decap-drc supply-capacitance supply-capacitance-negative
 .SECONDEXPANSION:
 
