@@ -69,6 +69,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISHING
-# Decap fills the free sites and plain fillers close the gaps. The block routes no signal on
-# Metal1, so decap placed after routing broke no spacing rule (run decap-drc-1).
-export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap is left out. Its Metal1 supply pins join the rails and draw supply current into the
+# Via1 to Via3 stacks at the north feed pins, which then exceed the derated EM limit (run
+# signoff-8), although decap breaks no spacing rule (run decap-drc-1).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
