@@ -41,3 +41,35 @@ supply-capacitance-negative: $$(FINAL_GDS)
 	  --gds $(FINAL_GDS) --work $(BUILD)/supply_capacitance_negative \
 	  --report $(BUILD)/supply_capacitance_negative/report.txt 2> $(BUILD)/supply_capacitance_negative/stderr.txt
 	grep -q 'no Metal1 rails of VDD and VSS' $(BUILD)/supply_capacitance_negative/stderr.txt
+
+# DECAP AND ELECTROMIGRATION
+# The sign-off run's layout is filled twice, with and without decap, and each copy's grid is
+# solved at sign-off's instance power (make macro-ir writes the table) and held to our EM rule.
+# Fill cells carry no power, so their rows are left out of the table. The check passes when the
+# copy without decap passes; the one with decap is reported beside it.
+.PHONY: decap-em
+
+DECAP_EM_DIR = $(BUILD)/decap-em
+DECAP_EM_RUN ?= $(SIGNOFF_DIR)
+DECAP_EM_FILLS = with:$(DECAP_CELLS) $(DECAP_FILL_CELLS) without:$(DECAP_FILL_CELLS)
+
+decap-em: macro-ir
+	rm -rf $(DECAP_EM_DIR) && mkdir -p $(DECAP_EM_DIR)
+	grep -v '^FILLER_' $(MACRO_POWER_DIR)/signoff.tsv > $(DECAP_EM_DIR)/power.tsv
+	for copy in with without; do \
+	  mkdir -p $(DECAP_EM_DIR)/$$copy; \
+	  fill="$$(echo '$(DECAP_EM_FILLS)' | sed -E "s/.*$$copy:([^:]*)( [a-z]+:.*|$$)/\1/")"; \
+	  DECAP_EM_ODB=$(DECAP_EM_RUN)/layout/final.odb DECAP_EM_FILL="$$fill" DECAP_EM_OUT=$(DECAP_EM_DIR)/$$copy/final \
+	    openroad -no_splash -exit -threads $(MACRO_IR_THREADS) scripts/decap_refill.tcl > $(DECAP_EM_DIR)/$$copy/fill.log 2>&1; \
+	  grep -q 'DPL-0001' $(DECAP_EM_DIR)/$$copy/fill.log; \
+	  for net in $(MACRO_IR_NETS); do \
+	    MACRO_IR_NET=$$net MACRO_IR_POWER=$(DECAP_EM_DIR)/power.tsv MACRO_IR_DIR=$(DECAP_EM_DIR)/$$copy \
+	    MACRO_IR_VOLTS=$(MACRO_IR_VOLTS) MACRO_IR_ODB=$(DECAP_EM_DIR)/$$copy/final.odb \
+	    openroad -no_splash -no_init -exit -threads $(MACRO_IR_THREADS) scripts/macro_ir.tcl \
+	      > $(DECAP_EM_DIR)/$$copy/$$net.log 2>&1; \
+	  done; \
+	  python3 scripts/check_em.py $(DECAP_EM_RUN) --currents $(DECAP_EM_DIR)/$$copy --config $(SIGNOFF_CONFIG) \
+	    --lef $(TECH_LEF) --def $(DECAP_EM_DIR)/$$copy/final.def --report $(DECAP_EM_DIR)/$$copy.txt || true; \
+	  echo "== $$copy decap"; grep -E '^EM |^(Metal1|Via1|Via4) ' $(DECAP_EM_DIR)/$$copy.txt; \
+	done
+	grep -q '^EM PASS' $(DECAP_EM_DIR)/without.txt
