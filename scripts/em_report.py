@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--worst", type=int, default=5, help="items listed a layer")
     parser.add_argument("--report", required=True, help="report; items over the limit go to REPORT.over beside it")
     parser.add_argument("--excerpt", help="reStructuredText table for the documents")
+    parser.set_defaults(currents=None)
     arguments = parser.parse_args()
     base, extension = os.path.splitext(arguments.report)
     over_path = base + ".over" + extension
