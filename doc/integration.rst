@@ -261,7 +261,8 @@ route nothing of its own there. Fill is the exception (section Fill and density)
 
 The static drop limit is 2% of the 1.08 V slow supply, 21.6 mV, at 1.25 times workload
 power. ``bsync`` is flat, so it takes the whole 21.6 mV, counted from its ten pins. In
-release-1 it dropped 3.08 mV on VSS and 2.78 mV on VDD at workload power. Any drop in the
+release-2 it dropped 3.14 mV on VSS and 2.90 mV on VDD at workload power (release-1: 3.08 mV and
+2.78 mV). Any drop in the
 chip's rails up to the pins is not part of it and must be budgeted by the chip.
 
 The currents and drops above are estimates. Sign-off's power leaves out 4.02 mW of the SRAM
@@ -274,19 +275,27 @@ Decoupling
 ~~~~~~~~~~
 
 The block contains no decap cells. Its free sites hold ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
-which have no devices. The flow left decap out because it was expected to break the Metal1
-spacing rule M1.b next to routed wires. Run decap-drc-1 did not bear that out: a copy of the
-release layout with 84,007 ``sg13g2_decap_8`` and 10,686 ``sg13g2_decap_4`` in the free sites
-passed sign-off's drc check (the kit's main rules, M1.b included, no marker) and its routing
-check. The kit's extra rules, LVS, power and IR were not run on that copy, and release 1.0 was
-signed off without decap, so the decoupling is the chip's.
+which have no devices. Decap was first left out because it was expected to break the Metal1
+spacing rule M1.b next to routed wires, and run decap-drc-1 did not bear that out: a copy of the
+release 1.0 layout with decap in the free sites passed sign-off's drc check (the kit's main
+rules, M1.b included) and its routing check. The block routes no signal on Metal1, so only the
+pads of Via1 cuts stand next to the decap cells.
+
+The release 1.1 candidate with decap (run signoff-8) then failed our electromigration check.
+The decap cells' supply pins join the Metal1 rails along their whole length, so the rails near
+the north feed pins carry more of the supply current, and the Via1 to Via3 stacks that join them
+to the Metal4 straps beside the VSS feeds reached 101.5% of the derated limit (half the LEF
+limit at 1.25 times workload power). The same placement filled without decap put the worst
+Via1 stack at 69.5% and Metal1 at 52.1% (run decap-em-1, our own grid solution at sign-off's
+power, against 102.0% and 85.2% with decap). Decap therefore waits for a grid with more cuts between Metal1 and
+Metal4 at the feeds, and the decoupling is the chip's.
 
 The chip may rely on the following:
 
-- The static drop. At workload power (78.96 mW) release-1 dropped 3.08 mV on VSS and 2.78 mV on
-  VDD, against a limit of 17.28 mV (the 21.6 mV budget at 1.25 times workload power).
-- The block's own capacitance between VDD and VSS, about 0.86 nF without the SRAM macros. It is
-  an estimate by ``make supply-capacitance`` on the release layout, at the typical corner:
+- The static drop, 3.14 mV at workload power in release-2 against a limit of 17.28 mV (the
+  21.6 mV budget at 1.25 times workload power).
+- The block's own capacitance between VDD and VSS, about 0.87 nF without the SRAM macros. It is
+  an estimate by ``make supply-capacitance``, at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -298,10 +307,10 @@ The chip may rely on the following:
      - each placed cell type simulated with the kit's netlist and transistor models, inputs all
        low and all high, capacitance from the supply current at 100 MHz, mean of both states
        times the count
-     - 582
+     - 593
    * - NWell junction
-     - merged NWell outside the macros from the GDS (1.20 mm2, with a perimeter of 608 mm) in the kit's
-       NWell diode model, at 1.2 V reverse bias
+     - merged NWell outside the macros from the GDS (1.20 mm2, with a perimeter of 608 mm) in the
+       kit's NWell diode model, at 1.2 V reverse bias
      - 258
    * - grid
      - overlap of VDD and VSS rails and straps on different layers, and facing edges on one
@@ -314,11 +323,12 @@ The chip may rely on the following:
      - not estimated
      -
 
-At workload power a core cycle draws 0.56 nC on average (78.96 mW at 1.2 V and 117.5 MHz),
-which would sag the block's own 0.86 nF by 0.65 V. The block's own capacitance therefore
-smooths current within a cycle only, and the chip's grid and its decap near the block must
-supply the charge of each cycle. A later release can fill the free sites with decap as
-decap-drc-1 did, which would add about 3.2 nF and, by the typical Liberty, 71 uW of leakage.
+At workload power a core cycle draws 0.57 nC on average (about 80 mW at 1.2 V and 117.5 MHz),
+which would sag 0.87 nF by 0.65 V if no charge came from outside. The block's own capacitance
+thus smooths current within a cycle only, and the chip's grid and its decap near the block must
+supply the charge of each cycle. Decap in every free site would add about 3.1 nF (35.5 fF a
+``sg13g2_decap_8``, 17.9 fF a ``sg13g2_decap_4``) and, by the typical Liberty, about 70 uW of
+leakage.
 
 Fill and density
 ----------------
@@ -1013,9 +1023,12 @@ Not compared:
 - scan, setup: 8 ports (only max delay paths, an arc in the model)
 - test controls, any: 2 ports (held by case analysis)
 
-Every figure agrees within 9.4 ps except the slow-corner hold of ``m_axis_tready``, where the
-model gives 1.157 ns and the block 1.142 ns (+14.9 ps against the 10 ps tolerance, the model
-pessimistic), and that item stands open in ``tb/pending``. The cause lies in the model writer.
+The table above is that of the release 1.0 layout. There every figure agreed within 9.4 ps
+except the slow-corner hold of ``m_axis_tready``, where the model gave 1.157 ns and the block
+1.142 ns (+14.9 ps against the 10 ps tolerance, the model pessimistic). On the release 1.1
+layout (signoff-9 and release-2) every functional figure agrees within 9.2 ps (the fast setup of
+``tap_tdi``), the slow hold of ``m_axis_tready`` within 1.6 ps, and every shift figure within
+6.8 ps, so ``tb/pending`` is empty. The cause of the release 1.0 miss lies in the model writer.
 A rising ``m_axis_tready`` reaches the D pin of ``u_output.m_axis_tdata[10]`` rising after
 0.701 ns and falling after 0.770 ns, and the flop's hold time is -0.241 ns for a rising D and
 -0.226 ns for a falling one. The timer pairs each arrival with the hold time of its own edge,
@@ -1349,8 +1362,9 @@ Not compared:
 - clocks, any: 2 ports (a clock port outside its own mode)
 - test controls, any: 2 ports (held by case analysis)
 
-The tolerance here is 50 ps, 0.1% of the 50 ns ``test_clk`` period, and every figure agrees
-within 14.1 ps. ``m_axis_tready`` shows the same pessimism in its slow-corner hold as in the
-functional model.
+The tolerance here is 50 ps, 0.1% of the 50 ns ``test_clk`` period. On the release 1.0 layout
+every figure agreed within 14.1 ps, and ``m_axis_tready`` showed the same pessimism in its
+slow-corner hold as in the functional model. On the release 1.1 layout every figure agrees
+within 6.8 ps.
 
 The models leave out derates and clock uncertainty, which the chip applies.

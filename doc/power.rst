@@ -5,11 +5,17 @@ Power, IR drop and electromigration
 for VSS, under the chip's TopMetal2 rails. The grid behind them and its budgets are derived in
 the specification (Power grid). These notes give what chip integration receives with the block:
 the workload that set the power, the static drop of each rail and the current density in the
-grid. Every figure here comes from release-1, the whole sign-off run that judged the release
-layout (see its run record), and the tables and the map were written by ``make reports`` from
+grid. Every figure below comes from release-1, the whole sign-off run that judged the release
+1.0 layout (see its run record), and the tables and the map were written by ``make reports`` from
 that run's files. Sign-off prices the SRAM macros at less than a third of their power in the
 workload, so the IR and electromigration figures of that run are estimates. Section Macro power
 gives the traced figure and what the grid gives with it.
+
+Release 1.1 (run release-2) changes these figures little. Sign-off gives 79.87 mW in the same
+window (the macros again 1.83 mW), a drop of 3.14 mV on VSS and 2.90 mV on VDD, and our EM rule
+puts the worst item at 75.3% of the limit (Via4). With the traced macro power our own grid
+solution drops 3.21 mV on VSS and 3.16 mV on VDD, with Via4 at 85.1%. The tables and the map
+below stay those of release-1.
 
 Workload
 --------
