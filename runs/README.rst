@@ -200,6 +200,56 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0 router, deck not run
      - 2229.12 x 1394.82
      - `spare cells <spare_cells.rst>`_
+   * - drc-extra-2, commit 43a178c, first spare cluster with decap
+     - sign-off's drc check with the kit's extra rules on, PASS
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 deck markers, main and extra rules
+     - 2229.12 x 1394.82
+     - `release 1.1 <release_1_1.rst>`_
+   * - signoff-8, commit aa243fb, second spare cluster with decap, ``--record``
+     - GDS, whole sign-off, SIGNOFF PASS; our EM check failed at the VSS feeds
+     - 68,206 and 92,936 decap cells
+     - +0.302
+     - 0
+     - +0.098
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.1 <release_1_1.rst>`_
+   * - signoff-9, commit 556e36e, decap left out, ``--record``
+     - GDS, whole sign-off, SIGNOFF PASS, and every own check
+     - 68,206
+     - +0.302
+     - 0
+     - +0.089
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.1 <release_1_1.rst>`_
+   * - release-2, commit ddba708, ``--release``
+     - GDS, whole sign-off, SIGNOFF PASS, and every own check
+     - 68,206
+     - +0.302
+     - 0
+     - +0.089
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.1 <release_1_1.rst>`_
+   * - drc-extra-3, the layout of signoff-9
+     - sign-off's drc check with the kit's extra rules on, not finished
+     - as signoff-9
+     - as signoff-9
+     - as signoff-9
+     - as signoff-9
+     - as signoff-9
+     - no verdict
+     - 2229.12 x 1394.82
+     - `release 1.1 <release_1_1.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
 `closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,

@@ -10,32 +10,79 @@ block in IHP SG13G2 at 117.5 MHz with 11 SRAM macros.
 
 <img src="doc/layout/routed.png" width="480" alt="bsync after routing">
 
-The picture is the routed design of release 1.0: the eight buffer banks in two facing rows on
+The picture is the routed design of release 1.1: the eight buffer banks in two facing rows on
 the south edge, the reference store in the north-west corner and the output queue pair at the
 east pins.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a95a4d3, judged by run release-1: `make signoff SIGNOFF_FLAGS=--release`
-in a clean clone of that commit built the block from the RTL to GDS, reached SIGNOFF PASS with
-nothing pending in sign-off's own checks, and then ran our own checks, built the hand-off
-views and wrote the power reports on the same layout ([run record](runs/release_1_0.rst)).
-The commits after it add `make density`, `make drc-extra`, `make decap-drc` and
-`make supply-capacitance`, reword the open item in
-`tb/pending` and change documents and run records; none changes what the layout or sign-off
-reads. The figures in the table below are release-1's; they equal those of signoff-7, the run
-that wrote `runs/signoff.csv`, on the same layout.
+Release 1.1 is commit ddba708, judged by run release-2: `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of that commit with an empty build folder built the block from the RTL to GDS,
+reached SIGNOFF PASS with nothing pending in sign-off's own checks (32 checks passed, frozen
+and levels not applicable, the record's 19 figures within 2%), and then ran our own checks, built the hand-off views and wrote the power reports on the same layout
+([run record](runs/release_1_1.rst)). Run signoff-9 wrote the record (`runs/signoff.csv`) on the
+same layout from commit 556e36e. The RTL and the outline are those of release 1.0. The commits
+after ddba708 change only documents, run records and log excerpts.
+
+What changed since release 1.0:
+
+- Spare cells for metal-only ECOs: 77 clusters of 17 cells on a 200 um grid (1,309 cells, 1.9%
+  of the placed cells), placed and fixed before the placer, every input tied and every output
+  open, named `spare_<cluster>_<cell>` (specification, Spare cells; integration notes, Spare
+  cells). The review of the plan and its answers are rows SP1 to SP15 of the review table.
+- The SRAM macros' power is traced from the bench and their Liberty (power notes, Macro power):
+  5.79 mW in the workload window, where sign-off's power gives 1.83 mW. Sign-off's power
+  analysis weighs each macro's read and write states as if the enables that define them were
+  independent, which they are not. Sign-off's power, IR and EM figures are therefore estimates,
+  and `make macro-ir`, part of `make signoff`, solves the grid again with the traced macro power.
+- The constraints keep each mode's environment (driving cells, loads, derates) in
+  `constraints/environment.tcl`, which the timing models leave out, and the shift-mode models
+  are now compared with the block too.
+- `test=slow_input` makes the first refinement read wait a cycle for an input write, so the
+  latency assertion's ninth cycle is exercised; `make bench-wait` runs in CI.
+- Decap was tried and left out: it breaks no DRC rule, but it made the Via1 to Via3 stacks at the
+  VSS feeds exceed the derated EM limit (integration notes, Decoupling).
+
+Release 1.0 against release 1.1:
+
+| figure | release-1 | release-2 |
+|---|---|---|
+| placed cells | 66,692 | 68,206, of which 1,309 spare cells |
+| cell area, utilization | 1,032,214 um2, 58.5% | 1,054,192 um2, 59.2% |
+| wire length | 3.006 m | 3.078 m |
+| worst setup slack | +0.452 ns | +0.302 ns (`u_buffer.refine_wait_bank_q[7]` to `u_buffer.queue_q[0][3]`, slow) |
+| worst hold slack | +0.125 ns | +0.089 ns (`ring_in_valid` to `u_ring.line_busy_q`, capture, fast) |
+| `core_clk` skew and insertion, slow | 0.351 ns, 2.274 ns | 0.391 ns, 2.266 ns |
+| `core_clk` skew and insertion, fast | 0.156 ns, 0.991 ns | 0.172 ns, 0.984 ns |
+| static drop at workload power | 3.08 mV VSS, 2.78 mV VDD | 3.14 mV VSS, 2.90 mV VDD; 3.21 and 3.16 mV with the traced macro power |
+| EM, worst item of our rule | Via4 75.0% | Via4 75.3%; 85.1% with the traced macro power |
+| power in the workload window | 78.96 mW | 79.87 mW; 83.90 mW with the traced macro power |
 
 Open in the release:
 
-- The timing models' comparison with the block (`make views-compare`) misses its 10 ps
-  tolerance at one figure: the slow-corner hold model of `m_axis_tready` asks 14.9 ps more than
-  the block, so the model is pessimistic there. Every other figure agrees within 9.4 ps. It is
-  listed in `tb/pending`.
-- Metal density is not checked, since the block has no metal fill; the chip's fill must bring
-  each layer to the kit's density (see the integration notes).
-- The RTL equivalence check proves 24,227 of 24,759 compare points; the other 532 (the
+- Sign-off's power gives the SRAM macros 1.83 mW where the bench and their Liberty give 5.79 mW
+  (power notes, Macro power). Its power check has no bound that this misses, so no pending row
+  can hold it. Its power, IR and EM figures are marked as estimates, and our grid solution with
+  the traced power (`make macro-ir`) passes in every `make signoff`.
+- Margins are thinner than in release 1.0: setup +0.302 ns and hold +0.089 ns. Four register D
+  pins (`u_buffer.queue_q[*][3]`) have less slack than the 0.78 ns that an ECO through a spare
+  cluster may cost (specification, Spare cells).
+- Review rows SP3, SP4, SP6, SP7, SP10, SP11, SP13, SP14 and SP15 state their fix but lack the
+  trial ECO or run that would show it (doc/design_review.rst).
+- The kit's extra DRC rules did not finish on the release 1.1 layout (drc-extra-3, below the
+  targets); they passed on a candidate with an earlier spare cluster (drc-extra-2).
+- The RTL equivalence check proves 24,246 of 24,759 compare points; the other 513 (the
   correlator lanes' products) agree on 20,000 random cycles and are not proved.
+- Metal density is not checked, since the block has no metal fill; the chip's fill must bring
+  each layer to the kit's density (see the integration notes). The block has no decap.
+- Mutants 10, 21, 93, 103 and 107 survive without an effect at the ports.
+
+## Release 1.0
+
+Release 1.0 is commit a95a4d3, judged by run release-1 ([run record](runs/release_1_0.rst)). It
+stays buildable from that commit: in a clean clone, `git checkout a95a4d3`, link `build/` to an
+empty folder and run `make signoff SIGNOFF_FLAGS=--release`. Its record is the
+`runs/signoff.csv` of that commit, written by run signoff-7.
 
 ## RTL freeze
 
@@ -49,41 +96,47 @@ within the locked goal of 3,187,000; see the specification, Frozen outline).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, slow and fast | 8.51 ns, 0.25 ns uncertainty, 5% derate | worst +0.452 ns (`func`, `capture` and `mbist` slow), TNS 0 | release-1 |
-| hold, every mode, slow and fast | 0.05 ns uncertainty | worst +0.125 ns (every mode, fast) | release-1 |
-| clock skew and insertion | 0.6 ns and 3.0 ns at every corner | `core_clk` 0.351 ns and 2.274 ns slow, 0.156 ns and 0.991 ns fast | own clock check, release-1 |
-| static IR drop | 17.28 mV (1.44%) at workload power | 3.08 mV (0.26%) on VSS, 2.78 mV on VDD, fed at the ten north pins | release-1 |
-| electromigration | half the LEF's DC limit at 1.25 times workload power | passes; worst Via4 at 75.0%, Metal1 at 73.9%, Via1 to Via3 at 62.0% of the limit | own EM check, release-1 |
-| workload power | sustained run's overlap window | 78.96 mW | release-1 |
-| memory BIST | passes in simulation on the final netlist | passes in gate simulation, with all other bench runs (24 of 24) | release-1 |
-| search to refinement | at most 9 cycles | 8 in every search of every bench run, asserted in the RTL | release-1 bench |
-| header latency | 16,455 cycles at 16 lanes (specification, Header latency) | 16,455, held by the bench | release-1 bench |
-| scan | 8 chains within 5%, by placement | 951 to 952 flops, 2 lockup latches, shift passes through all | own scan shift simulation, release-1 |
-| scan enable timing | settles in the launch-on-capture window | worst slack 25.27 ns at the slow corner | own scan_en check, release-1 |
-| four-state reset | no control output unknown after reset | none, on the netlist and the RTL | own reset simulation, release-1 |
-| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; extra rules 0 markers | release-1, drc-extra-1 |
-| equivalence | final netlist equal to synthesis and to the RTL | netlist to synthesis proved; RTL to netlist 24,227 of 24,759 points proved and 532 on random cycles | release-1 |
-| crossings | every crossing has a scheme | 13 of 13 | release-1 |
-| coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-1 |
-| mutants | 85% and 70% | 93.3% and 85% | release-1 |
-| throughput | at most 8.0 cycles per symbol | 8.0 | release-1 bench |
-| search chaining | burst interval at most 16,384 cycles | 16,384 | release-1 bench |
-| size | about 31,000 cells planned, ceiling 62,000 | 59,170 synthesized, 66,692 placed after scan, tree and repair | release-1 |
-| outline | 1.6:1 at 53% starting utilization, die at most 3,187,000 um2 | 2,229.12 x 1,394.82 um core, 1.598:1; die 3,186,993.6 um2 | release-1 |
-| timing models | agree with the block | within 9.4 ps but one figure at 14.9 ps (open, above) | own comparison, release-1 |
+| setup, every mode, slow and fast | 8.51 ns, 0.25 ns uncertainty, 5% derate | worst +0.302 ns (`func`, `capture` and `mbist` slow), TNS 0 | release-2 |
+| hold, every mode, slow and fast | 0.05 ns uncertainty | worst +0.089 ns (`capture` fast) | release-2 |
+| clock skew and insertion | 0.6 ns and 3.0 ns at every corner | `core_clk` 0.391 ns and 2.266 ns slow, 0.172 ns and 0.984 ns fast | own clock check, release-2 |
+| static IR drop | 17.28 mV (1.44%) at workload power | 3.14 mV (0.26%) on VSS, 2.90 mV on VDD, fed at the ten north pins; 3.21 mV with the traced macro power (estimates) | release-2, own grid solution |
+| electromigration | half the LEF's DC limit at 1.25 times workload power | passes; worst Via4 at 75.3%, Via1 68.9%, Metal1 52.1% of the limit; Via4 85.1% with the traced macro power (estimates) | own EM checks, release-2 |
+| workload power | sustained run's overlap window | 79.87 mW by sign-off, 83.90 mW with the traced macro power | release-2, macro power trace |
+| memory BIST | passes in simulation on the final netlist | passes in gate simulation, with all other bench runs (24 of 24) | release-2 |
+| search to refinement | at most 9 cycles | 8 in every search, and 9 in the first search of `test=slow_input`, whose first read waits a cycle for an input write; asserted in the RTL | release-2 bench |
+| header latency | 16,455 cycles at 16 lanes (specification, Header latency) | 16,455, held by the bench | release-2 bench |
+| scan | 8 chains within 5%, by placement | 951 to 952 flops, 2 lockup latches, shift passes through all; the 154 spare registers are off the chains | own scan shift simulation, release-2 |
+| scan enable timing | settles in the launch-on-capture window | worst slack 25.18 ns at the slow corner | own scan_en check, release-2 |
+| four-state reset | no control output unknown after reset | none, on the netlist and the RTL; every spare register known from time zero | own reset simulation, release-2 |
+| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; extra rules not finished on this layout (drc-extra-3); 0 markers on a candidate with the first spare cluster (drc-extra-2) | release-2, drc-extra-3 |
+| equivalence | final netlist equal to synthesis and to the RTL | netlist to synthesis proved; RTL to netlist 24,246 of 24,759 points proved and 513 on random cycles | release-2 |
+| crossings | every crossing has a scheme | 13 of 13 | release-2 |
+| coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-2 |
+| mutants | 85% and 70% | 93.3% and 85% | release-2 |
+| throughput | at most 8.0 cycles per symbol | 8.0 | release-2 bench |
+| search chaining | burst interval at most 16,384 cycles | 16,384 | release-2 bench |
+| size | about 31,000 cells planned, ceiling 62,000 | 59,170 synthesized, 68,206 placed after scan, spares, tree and repair | release-2 |
+| outline | 1.6:1 at 53% starting utilization, die at most 3,187,000 um2 | 2,229.12 x 1,394.82 um core, 1.598:1; die 3,186,993.6 um2 | release-2 |
+| timing models | agree with the block within 10 ps or 0.1% of the port's clock period | functional 320 figures and shift 380 figures, all within tolerance | own comparison, release-2 |
+| spare cells | 1 to 2% of the cells, every register within 200 um of a cluster (specification, Spare cells) | 77 clusters of 17 cells, 1.9% of the placed cells, farthest register 198.5 um | own spare reach check, release-2 |
 
 The kit's extra DRC rules are left out of the routine and release runs at this size, as the
-command does. They ran once on the release layout, in a run of its own (drc-extra-1,
-`make drc-extra`, 3.0 hours): sign-off's drc check passed with the main and the extra rules,
-with no marker.
+command does. They ran on the release 1.1 layout in a run of its own (drc-extra-3,
+`make drc-extra`): that run had not finished when this
+release was recorded. On a candidate with the first spare cluster and decap (drc-extra-2,
+commit 43a178c) sign-off's drc check passed with the main and the extra rules, with no marker,
+in 43 minutes, and on the release 1.0 layout too (drc-extra-1).
 
 ## Status
 
-The block is signed off at release 1.0: the release run reached SIGNOFF PASS, every own
-sign-off check (clocks, electromigration, scan enable timing, scan shift, four-state reset,
-floorplan and scan) passed on its layout, and the kit's extra DRC rules found no marker on it. The one open item above concerns the accuracy of a
-hand-off model, not the block. The run records give the details, and `runs/README.rst` lists
-every run.
+The block is signed off at release 1.1: the release run reached SIGNOFF PASS with nothing
+pending, and every own check passed on its layout (clocks, electromigration, the grid with the
+traced macro power, scan enable timing, scan shift, four-state reset, floorplan and scan, the
+spares' reach, and the timing models against the block). The kit's extra DRC rules passed on a candidate
+layout with an earlier spare cluster and on release 1.0, but their run on the release 1.1
+layout did not finish. Sign-off's power, IR and
+EM figures are estimates, because its macro power is low (above). The run records give the
+details, and `runs/README.rst` lists every run.
 
 ## Building and testing
 
@@ -91,15 +144,17 @@ The test command is
 
     make ci
 
-which runs the reference model's own checks, the bench, coverage and the mutants through
-sign-off, synthesis and placement, the equivalence proof of the placed netlist, the early
+which runs the reference model's own checks, the bench, the first refinement read's wait at
+16, 20 and 24 lanes (`make bench-wait`), coverage and the mutants through sign-off, synthesis
+and placement, the equivalence proof of the placed netlist, the early
 sign-off run on the placed DEF and the floorplan check, and ends with a count of passed and
 failed checks. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the block from a clean checkout to GDS and runs the whole sign-off
 (`signoff run signoff/bsync.toml`, every mode at the slow and fast corners with extracted
 parasitics), then our own checks on the same layout: clock skew and insertion
-(`make check-clocks`), electromigration (`make check-em`), scan enable timing
+(`make check-clocks`), electromigration (`make check-em`), the grid solved again with the
+traced macro power (`make macro-ir`), scan enable timing
 (`make check-scan-enable`), the scan shift and four-state simulations (`make scan-sim`,
 `make reset-sim`), the floorplan check and the reach of the spare cells (`make spare-reach`).
 It builds the abstract and the functional timing models before the run, because sign-off
@@ -112,11 +167,11 @@ check that fails is open only when `tb/pending` lists it under its name.
 
 Outside sign-off, `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes,
 `make bench-header-negative` shows the bench failing a header one cycle over its bound,
-`make bench-wait` holds `test=slow_input` to the one-cycle wait of its first refinement read at
-16, 20 and 24 lanes (`make bench-wait-negative` shows it failing on a run without the wait),
-`make drc-extra` runs sign-off's drc check with the kit's extra rules, and `make density`
+`make bench-wait-negative` shows the wait check failing on a run without the wait,
+`make macro-power` counts and prices the macros' accesses in the workload window, `make drc-extra` runs sign-off's drc check with the kit's extra rules, and `make density`
 measures the layers' density for the integration notes. `make decap-drc` fills a copy of the
-routed layout with decap cells and runs sign-off's drc and routing checks on it, and
+routed layout with decap cells and runs sign-off's drc and routing checks on it, `make decap-em`
+solves the sign-off layout's grid with and without decap against our EM rule, and
 `make supply-capacitance` estimates the block's own capacitance between VDD and VSS
 ([run record](runs/decap_drc.rst)).
 
