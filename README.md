@@ -19,7 +19,8 @@ east pins.
 Release 1.1 is commit ddba708, judged by run release-2: `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone of that commit with an empty build folder built the block from the RTL to GDS,
 reached SIGNOFF PASS with nothing pending in sign-off's own checks (32 checks passed, frozen
-and levels not applicable, the record's 19 figures within 2%), and then ran our own checks, built the hand-off views and wrote the power reports on the same layout
+and levels not applicable, the record's 19 figures within 2%), and then ran our own checks,
+built the hand-off views and wrote the power reports on the same layout
 ([run record](runs/release_1_1.rst)). Run signoff-9 wrote the record (`runs/signoff.csv`) on the
 same layout from commit 556e36e. The RTL and the outline are those of release 1.0. The commits
 after ddba708 change only documents, run records and log excerpts.
