@@ -44,7 +44,7 @@ separate runs. Each run below was ``make signoff`` in a clean clone with an empt
 
 Both clones rebuilt the layout from the RTL. Their final DEFs, final netlists and synthesized
 netlists are byte for byte the same, and the synthesized netlist is also release-1's. The
-release run that bda233a started was stopped while its layout was built (see below).
+release run that bda233a started was stopped during its sign-off run (see below).
 
 Release-2's verdict lines:
 
@@ -225,7 +225,7 @@ Not run or open
   ECO or run that would show it was not made.
 - Four register D pins (``u_buffer.queue_q[*][3]``) keep less slack than the 0.78 ns that an ECO
   through a spare cluster may cost.
-- The first release attempt on commit bda233a was stopped while its layout was built, because
+- The first release attempt on commit bda233a was stopped during its sign-off run, because
   ``make reports`` failed in signoff-9 on an option that ``scripts/check_em.py`` had gained; the
   fix is in ddba708, and the record run's reports were written again with it.
 - Metal density is not checked; the block has no decap.
