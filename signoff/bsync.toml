@@ -1,10 +1,10 @@
-include = "signoff/bsync.limits.toml"
-design = "design.json"
+# The base variant is the release 1.1 layout, built from the RTL. The eco variant is the
+# metal-only ECO on it (make eco), judged against that database.
+include = ["signoff/bsync.limits.toml", "signoff/$variant.toml"]
+name = "bsync-$variant"
 
-[files]
-synth = "build/synth/bsync.v"
-def = "build/flow/results/ihp-sg13g2/bsync/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/bsync/base/6_final.gds"
+[vars]
+variant = "base"
 
 # MODES
 
@@ -42,28 +42,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # POWER
 
 [power]
+# Each instance carries at least the power that make macro-power traced on release-2, since
+# sign-off adds these figures to its own (doc/power.rst, Macro power).
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.1
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.6
 workload = "test=sustained"
 from_ns = "overlap_start_ns"
 to_ns = "overlap_end_ns"
 # The ten north-edge TopMetal1 pins, at their centres on the 30 um feed straps
 sources.VDD = [["TopMetal1", 213.98, 1412.5], ["TopMetal1", 659.90, 1412.5], ["TopMetal1", 1105.82, 1412.5], ["TopMetal1", 1551.74, 1412.5], ["TopMetal1", 1997.66, 1412.5]]
 sources.VSS = [["TopMetal1", 251.14, 1412.5], ["TopMetal1", 697.06, 1412.5], ["TopMetal1", 1142.98, 1412.5], ["TopMetal1", 1588.90, 1412.5], ["TopMetal1", 2034.82, 1412.5]]
-
-# HAND-OFF VIEWS
-# The committed abstract and functional timing models, held to the ones that make views builds
-# from this layout.
-
-[[rebuilt]]
-committed = "views/bsync.lef"
-built = "build/views/bsync.lef"
-
-[[rebuilt]]
-committed = "views/bsync_slow.lib"
-built = "build/views/bsync_func_slow.lib"
-
-[[rebuilt]]
-committed = "views/bsync_fast.lib"
-built = "build/views/bsync_func_fast.lib"
 
 # SCAN
 
