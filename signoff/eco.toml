@@ -6,10 +6,11 @@ def = "build/flow/results/ihp-sg13g2/bsync/eco/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/bsync/eco/6_final.gds"
 
 # FROZEN
-# A metal-only ECO: every cell of release 1.1 stays where it is, the used spares included.
+# A metal-only ECO: every cell of release 1.1 stays where it is, the used spares included. The
+# start is the DEF, since sign-off cannot read the layout tool's newer database schema.
 
 [frozen]
-start = "build/flow/results/ihp-sg13g2/bsync/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/bsync/base/6_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]

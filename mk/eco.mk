@@ -1,0 +1,61 @@
+# METAL-ONLY ECO (release 1.2)
+# The routed release 1.1 database is copied into a flow variant of its own, the ECO rewires
+# spare cells there and reroutes the changed nets, and the flow's final stage writes the DEF,
+# the netlist and the GDS. The base layout is left as it is.
+.PHONY: eco-layout eco-taps eco-synth
+.SECONDEXPANSION:
+
+ECO_DIR = $(BUILD)/eco
+ECO_RESULTS = $(BUILD)/flow/results/$(PLATFORM)/$(TOP)/eco
+ECO_REPORTS = $(BUILD)/flow/reports/$(PLATFORM)/$(TOP)/eco
+BASE_REPORTS = $(BUILD)/flow/reports/$(PLATFORM)/$(TOP)/base
+ECO_TAPS = $(ECO_DIR)/taps.tcl
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
+LIBERTY_TYPICAL = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+eco-taps: $(ECO_TAPS)
+eco-layout: $(ECO_FINAL_GDS)
+
+# The nets to tap are found by their logic function in the release 1.1 netlist.
+$(ECO_TAPS): $$(FINAL_GDS) scripts/eco_taps.py
+	mkdir -p $(@D)
+	python3 scripts/eco_taps.py $(FINAL_NETLIST) --liberty $(LIBERTY_TYPICAL) -o $@ | tee $(ECO_DIR)/taps.txt
+
+$(STAMPS)/eco-layout.sha256: $$(FINAL_GDS) $(ECO_TAPS) FORCE
+	$(call update_stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_TAPS) $(BASE_REPORTS)/scan_chains.txt flow/eco_spares.tcl,$(LAYOUT_VERSION) $(FLOW_CORES))
+
+$(ECO_FINAL_GDS): $(STAMPS)/eco-layout.sha256
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/eco $(FLOW_DIR)/objects/$(PLATFORM)/$(TOP)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/eco
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(BASE_REPORTS)/spare_cells.txt $(ECO_REPORTS)/
+	ECO_TAPS=$(abspath $(ECO_TAPS)) ECO_CHAINS=$(abspath $(BASE_REPORTS)/scan_chains.txt) \
+	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(ECO_FINAL_DEF) && test -s $(ECO_FINAL_NETLIST)
+
+# RESYNTHESIS
+# The patched RTL is synthesized as the release 1.1 RTL was, for sign-off's equivalence check of
+# the ECO layout against it.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bsync_eco.json"))["files"]))' 2>/dev/null)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(STAMPS)/eco-synth.sha256: eco-sources FORCE
+	$(call update_stamp,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) constraints/*.tcl,$(SYNTH_VERSION) $(SYNTH_THREADS) $(SYNTH_DONT_USE) $(LIBERTY_SLOW) $(CELL_LEFS))
+
+$(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco-synth.sha256
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_PARAMETERS="" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$(ECO_SYNTH_DIR) \
+	$(SYNTHESIZE) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/counts.txt
