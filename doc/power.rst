@@ -119,6 +119,117 @@ the stacks from Metal1 to Metal4 at 62.6% (62.0%). The array lies over the refer
 whose traced power is 0.56 mW above sign-off's, and under the west VDD pin, which is also the
 nearest pin to bank 4 in the south-west corner.
 
+Macro power in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off can add a fixed power to every instance of a macro, on top of the figure that its own
+analysis gives that instance (``[power] macro_mw`` in ``signoff/bsync.toml``). The setting is made
+per master, so one figure must cover the instance that falls shortest. For each master we took the
+largest difference between the traced power and sign-off's own figure over its instances, in run
+release-2 (``make macro-power``), and rounded it up to a tenth of a milliwatt:
+
+- RM_IHPSG13_1P_512x32_c2_bm_bist: bank 4 (``u_buffer.g_bank[4]``) sets it. It is traced at
+  2.3499 mW and priced at 1.2660 mW, 1.0839 mW short, so each of the eight banks gets 1.1 mW.
+- RM_IHPSG13_1P_256x32_c2_bm_bist: the reference store (``u_correlator.u_reference``) sets it.
+  It is traced at 0.7639 mW and priced at 0.2087 mW, 0.5552 mW short, so each of the three macros
+  gets 0.6 mW.
+
+With these figures every instance carries at least its traced power. Bank 4 keeps the least
+margin, 0.0161 mW, and the reference store 0.0448 mW. The other instances are overstated, most of
+all banks 6 and 7, which the workload leaves idle and which now carry 1.1 mW each. All figures are
+in mW, from release-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - master
+     - traced
+     - sign-off's own
+     - own plus the added figure
+     - overstatement
+   * - ``u_buffer.g_bank[0]``
+     - 512x32
+     - 0.4146
+     - 0.0461
+     - 1.1461
+     - 0.7315
+   * - ``u_buffer.g_bank[1]``
+     - 512x32
+     - 0.5556
+     - 0.0800
+     - 1.1800
+     - 0.6244
+   * - ``u_buffer.g_bank[2]``
+     - 512x32
+     - 0.5556
+     - 0.0800
+     - 1.1800
+     - 0.6244
+   * - ``u_buffer.g_bank[3]``
+     - 512x32
+     - 0.5556
+     - 0.0800
+     - 1.1800
+     - 0.6244
+   * - ``u_buffer.g_bank[4]``
+     - 512x32
+     - 2.3499
+     - 1.2660
+     - 2.3660
+     - 0.0161
+   * - ``u_buffer.g_bank[5]``
+     - 512x32
+     - 0.3877
+     - 0.0477
+     - 1.1477
+     - 0.7600
+   * - ``u_buffer.g_bank[6]``
+     - 512x32
+     - 0.0002
+     - 0.0002
+     - 1.1002
+     - 1.1000
+   * - ``u_buffer.g_bank[7]``
+     - 512x32
+     - 0.0002
+     - 0.0002
+     - 1.1002
+     - 1.1000
+   * - ``u_correlator.u_reference``
+     - 256x32
+     - 0.7639
+     - 0.2087
+     - 0.8087
+     - 0.0448
+   * - ``u_output.g_queue[0]``
+     - 256x32
+     - 0.2114
+     - 0.0211
+     - 0.6211
+     - 0.4097
+   * - ``u_output.g_queue[1]``
+     - 256x32
+     - 0.0001
+     - 0.0047
+     - 0.6047
+     - 0.6046
+   * - total
+     -
+     - 5.7947
+     - 1.8348
+     - 12.4348
+     - 6.6401
+
+Sign-off then prices the 11 macros at 12.43 mW, which overstates the traced 5.79 mW by 6.64 mW.
+The added power belongs to the macro instances, so the excess is drawn where the macros stand,
+most of it at the idle banks and at banks 0 to 3. The figures rest on the activity and the layout
+of release-2, and ``make macro-power`` gives both columns again for another run.
+
+**To be filled in from the sign-off run with this setting (run NAME):** power in the workload
+window ... mW, static drop ... mV on VSS and ... mV on VDD, worst item of our EM rule ... at
+...% of the limit.
+
 Margin
 ------
 
