@@ -128,9 +128,3 @@ reason = "The sequencer state is reset to IDLE and is only ever loaded with IDLE
 module = "output_queue"
 text = ["(open_packet && header_write) ? 8'd1", "(open_packet && header_write) ? 8'd0"]
 reason = "open_packet and header_valid are never high in the same cycle. burst_control raises open_packet in the cycle after the search releases its final pass, as its result state moves from IDLE to DECIDE, and raises header_valid only in DECIDE or HEADER, on a detection decision that comes at least 54 cycles after the last accumulation. The correlator releases a final pass only after result_free, which needs the result state in IDLE with no release and no open_packet in the cycle before, so no second release can fall in DECIDE."
-
-# FAULTS
-
-[[fault]]
-patch = "tests/faults/late_refinement_read.patch"
-fails = "bench"

@@ -44,3 +44,10 @@ built = "build/views/bsync_func_slow.lib"
 committed = "views/bsync_fast.lib"
 built = "build/views/bsync_func_fast.lib"
 
+# FAULTS
+# The eco design reads the patched copy of the sources, so the fault's copy makes it again.
+
+[[fault]]
+patch = "tests/faults/late_refinement_read.patch"
+build = "make eco-sources"
+fails = "bench"
