@@ -200,6 +200,9 @@ pauses are legal.
   ``s_axis_tlast`` is ended there and flagged as overflowed. Its later samples are accepted
   and dropped up to ``s_axis_tlast``.
 - ``s_axis_tready`` is low while the core is in reset and in the cycle after the release.
+- From release 1.2, every cycle in which ``s_axis_tvalid`` is high and ``s_axis_tready`` is
+  low sets the input held flag (``STATUS[4]``), because a held sample is lost upstream. The
+  flag stays set until the host clears it (section Input held flag).
 
 Output stream
 -------------
@@ -324,7 +327,8 @@ Registers
 All registers are 32 bits wide and live on ``core_clk``. A core reset sets them to their
 reset values. A ring reset leaves them as they are. A write to a read-only register is
 ignored and answered with status 0. The pattern store is an SRAM, so a core reset leaves both
-pattern sets as they were.
+pattern sets as they were. Fields marked from release 1.2 read 0 in releases 1.0 and 1.1,
+except where the table gives the older value.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +341,9 @@ pattern sets as they were.
    * - 0x00
      - ``ID``
      - RO
-     - 0x42535901
-     - block identifier
+     - 0x42535902
+     - bits 31:8 block identifier 0x425359, bits 7:0 layout revision (0x01 in releases 1.0
+       and 1.1, 0x02 from release 1.2)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -346,11 +351,12 @@ pattern sets as they were.
      - bit 0 capture enable, bit 1 pattern set for the next search
    * - 0x02
      - ``STATUS``
-     - RO
+     - RO, bit 4 W1C
      - 
      - bit 0 active pattern set, bit 1 search running, bit 2 refinement running, bit 3
-       MBIST active, bits 15:8 sequence number of the next capture, bits 23:16 overflow
-       count (saturating), bits 31:24 detection count (wrapping)
+       MBIST active, bit 4 input held (from release 1.2), bits 15:8 sequence number of the
+       next capture, bits 23:16 overflow count (saturating), bits 31:24 detection count
+       (wrapping)
    * - 0x03
      - ``THRESHOLD``
      - RW
@@ -381,6 +387,22 @@ on the set that the index selects. Reads are always served. ``CONTROL[1]`` is sa
 start of every search, which makes it the active set, so the sets are swapped only between
 searches. ``CONTROL``, ``THRESHOLD`` and ``LOOP`` are sampled at the start of each search
 and held for that capture's search and refinement.
+
+Input held flag
+~~~~~~~~~~~~~~~
+
+``STATUS[4]`` is set at every ``core_clk`` edge at which ``s_axis_tvalid`` is high and
+``s_axis_tready`` is low. A ring write to ``STATUS`` with bit 4 set clears it. The write is
+answered with status 0, and bits 3:0 and 31:5 still ignore writes. A read, a write with bit 4
+clear and a write to any other address leave the flag as it is. A core reset clears the flag,
+and a ring reset and the end of an MBIST leave it.
+
+The flag takes holds from the first edge after the core's reset synchronizer releases, as
+every core register does. The synchronizer releases at the second ``core_clk`` edge that
+samples ``core_rst_n`` high, so the flag's first edge is the third. ``s_axis_tready`` is still
+low at that edge, because the input's ready register takes its first value there. A sample
+that is offered across the release therefore always sets the flag. A host that wants a clean
+flag after a core reset offers no sample until ``s_axis_tready`` has risen.
 
 Reference words
 ~~~~~~~~~~~~~~~
@@ -427,6 +449,13 @@ Where requests meet
      - the test is aborted, the macros return to functional use and the datapath is reset
    * - core reset during output
      - the packet is cut, and the next word with ``m_axis_tuser`` high opens a new packet
+   * - input hold and a clearing ``STATUS`` write in one cycle
+     - the hold wins and the flag stays set, so no hold goes unrecorded (from release 1.2)
+   * - input hold in the first cycle after a core reset's release
+     - the hold counts, and since ``s_axis_tready`` is low in that cycle an offered sample
+       sets the flag (from release 1.2)
+   * - ring reset with the input held flag set
+     - the flag is kept (from release 1.2)
 
 After a ring reset the node takes a packet only after ``ring_in_valid`` has been low for a
 cycle.

@@ -309,6 +309,33 @@ that comes later. A search that waits for the previous one, and a result held fo
 refinement or output queue, start the count at the end of the wait. The testbench holds the
 first header of every run that has a detection to the bound.
 
+Input held flag
+~~~~~~~~~~~~~~~
+
+At the first sample of a capture the input holds ``s_axis_tready`` low until the capture's
+half is free, capture is enabled and no MBIST start is pending. The decimator keeps no held
+sample, so from release 1.2 the register file records every hold in one register,
+``u_registers.held_q``, which the host reads as ``STATUS[4]`` and clears by writing 1 to
+that bit. From the same release the ID register's bits 7:0 give the layout revision, 0x02
+where releases 1.0 and 1.1 read 0x01. The interface note gives the fields and the outcomes
+that the testbench checks (bsync interface, sections Registers and Where requests meet).
+
+The register is reset asynchronously by the register file's own reset (``core_rst_sync_n``)
+and by nothing else, and takes at every edge::
+
+    held_q <= (s_axis_tvalid & ~s_axis_tready) | (held_q & ~clear)
+
+where ``clear`` is high in the cycle in which the register file executes a ring write to
+``STATUS`` with bit 4 set. A hold in the clearing cycle therefore wins, a ring reset and the
+end of an MBIST leave the flag, and the flag samples from the first edge after the core's
+release. ``s_axis_tready`` is driven by the input's ready register, which takes its first
+value at that same edge, so it is low in that cycle and a sample offered across the release
+sets the flag.
+
+Release 1.2 makes both changes by a metal-only ECO on the release 1.1 layout, from the spare
+cells (section ECO rules). The RTL change is a patch in ``eco/`` that the build applies to a
+copy of the sources, so that ``rtl/`` still rebuilds the release 1.1 database.
+
 Clocks, resets and test
 -----------------------
 
