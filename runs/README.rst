@@ -253,5 +253,7 @@ violation count and, where sign-off ran it, the kit's deck.
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
 `closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,
-which also holds run lanes-12-8 of the sustained run at 12 and 8 lanes. The trace of the macro
-power on release-1 is in `macro power <macro_power.rst>`_.
+which also holds run lanes-12-8 of the sustained run at 12 and 8 lanes. The bench of release
+1.2's input held flag, on the patched copy of the sources, is in
+`input held bench <input_held_bench.rst>`_. The trace of the macro power on release-1 is in
+`macro power <macro_power.rst>`_.
