@@ -244,33 +244,54 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 	touch $@
 
 # FULL SIGN-OFF
-# The whole sign-off runs on the final layout in every mode, then our own checks on the same
-# layout. Each check runs even after an earlier one fails; the target fails if the sign-off
-# verdict is FAIL or an own check fails that tb/pending does not list under the check's name.
-# The abstract and the functional timing models are built first, because sign-off holds the
-# committed copies to them, and the other views, their comparison with the block and the power
-# reports follow the run. A run whose figures should become the record takes
-# SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed. A release run takes
-# SIGNOFF_FLAGS=--release, which compares the figures with that record.
+# Release 1.2 is the metal-only ECO on the release 1.1 layout. The whole sign-off builds the
+# release 1.1 layout from the RTL, applies the ECO, and judges both: the base layout as the
+# configuration's base variant and the ECO layout as its eco variant, each in every mode. Our
+# own checks then run on the ECO layout, which is the one handed off. Each check runs even after
+# an earlier one fails; the target fails if either verdict is FAIL or ERROR, or an own check
+# fails that tb/pending does not list under the check's name. The abstract and the functional
+# timing models are built from the ECO layout first, because the eco variant holds the committed
+# copies to them, and the other views, their comparison with the block and the power reports
+# follow the run. The two runs go side by side, except with SIGNOFF_FLAGS=--record, which writes
+# each variant's figures to runs/signoff.csv in turn; that file is then committed. A release run
+# takes SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
+BASE_SIGNOFF_DIR = $(CHECK_DIR)/signoff-base
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare reports
+OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach eco-report views views-compare reports
 
-signoff: $(FINAL_GDS)
+# The own checks' settings for the ECO layout
+ECO_CHECK_VARS = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_GDS=$(ECO_FINAL_GDS) \
+  SIM_NETLIST=$(ECO_FINAL_NETLIST) CLOCK_DEF=$(ECO_FINAL_DEF) EM_RUN=$(SIGNOFF_DIR) \
+  VIEWS_DB=$(ECO_RESULTS)/6_final.odb SCAN_CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
+  SPARE_USED=$(ECO_REPORTS)/spare_used.txt RESET_RTL_FILES="$(ECO_RTL_FILES)"
+
+# $(1) variant, $(2) out folder
+signoff_variant = signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -j $(SIGNOFF_VARIANT_CORES) --out $(2) $(SIGNOFF_FLAGS) \
+  > $(2).log 2>&1 || true; tail -1 $(2).log > $(2).verdict
+SIGNOFF_VARIANT_CORES = $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_CORES),7)
+
+signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
-	rm -f $(SIGNOFF_DIR).verdict
-	$(MAKE) --no-print-directory views-rebuilt
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || true; \
-	  tail -1 $(CHECK_DIR)/signoff.log > $(SIGNOFF_DIR).verdict
+	rm -f $(SIGNOFF_DIR).verdict $(BASE_SIGNOFF_DIR).verdict
+	$(MAKE) --no-print-directory views-rebuilt $(ECO_CHECK_VARS)
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
+	  $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); $(call signoff_variant,eco,$(SIGNOFF_DIR)); \
+	else \
+	  { $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); } & { $(call signoff_variant,eco,$(SIGNOFF_DIR)); } & wait; \
+	fi
+	cat $(BASE_SIGNOFF_DIR).log $(SIGNOFF_DIR).log > $(CHECK_DIR)/signoff.log
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR); then :; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); then :; \
 	  elif grep -q "^$$check " tb/pending; then echo "OPEN $$check (tb/pending)"; \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
-	cat $(SIGNOFF_DIR).verdict; \
-	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(SIGNOFF_DIR).verdict && test $$failed -eq 0
+	echo "release 1.1 layout: $$(cat $(BASE_SIGNOFF_DIR).verdict)"; \
+	echo "ECO layout: $$(cat $(SIGNOFF_DIR).verdict)"; \
+	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(BASE_SIGNOFF_DIR).verdict $(SIGNOFF_DIR).verdict && \
+	  grep -q 'SIGNOFF' $(BASE_SIGNOFF_DIR).verdict && grep -q 'SIGNOFF' $(SIGNOFF_DIR).verdict && test $$failed -eq 0
 
 # COVERAGE
 # Lines and branches of the RTL over all bench runs, with the exclusions that signoff/bsync.toml
@@ -391,7 +412,7 @@ reset-sim: $(SIM_NETLIST)
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset/sim.log
 	grep -q '^SPARES [1-9][0-9]* registers, 0 with Q unknown' $(SIM_DIR)/reset/sim.log
 	python3 scripts/spare_watch.py -o $(SIM_DIR)/reset-rtl/spare_watch.sv
-	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(SIM_DIR)/reset-rtl/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset-rtl/files.f
+	printf '%s\n' $(CELL_MODELS) $(RESET_RTL_FILES) $(SIM_DIR)/reset-rtl/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset-rtl/files.f
 	$(call simulate,$(SIM_DIR)/reset-rtl/files.f,reset_x_tb) 2>&1 | tee $(SIM_DIR)/reset-rtl/sim.log
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset-rtl/sim.log
 

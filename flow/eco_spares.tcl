@@ -15,17 +15,18 @@ source $::env(ECO_TAPS)
 #
 #   clear      = exec_write & status_address & captured_data[4]
 #   flag D     = hold | (flag & ~clear),  hold = s_axis_tvalid & ~s_axis_tready
-#   response_data[4] D = status_read ? flag : old D, which is 0 on a status read
+#   response_data[4] D = status_read ? flag : old D, which is 0 on a status read. Every net
+#   of status_read has eight loads, so the mux takes its inverse with the inputs swapped.
 #   response_data[1:0] D ^= id_read
 set eco_gates {
-  clear_n    nand {A tap:exec_write B tap:status_address}              near flag
-  data_n     inv  {A tap:status_data}                                 near flag
-  clear      nor  {A gate:clear_n B gate:data_n}                      near flag
+  clear_n    nand {A tap:exec_write B tap:status_address}              near exec_write
+  data_n     inv  {A tap:status_data}                                 near exec_write
+  clear      nor  {A gate:clear_n B gate:data_n}                      near exec_write
   keep       nor  {A flag:Q_N B gate:clear}                           near flag
   keep_n     inv  {A gate:keep}                                       near flag
-  hold_n     nand {A tap:valid B tap:accept_n}                        near valid
+  hold_n     nand {A tap:valid B tap:accept_n}                        near flag
   flag_next  nand {A gate:hold_n B gate:keep_n}                       near flag
-  response_4 mux  {S tap:status_read A0 old:response_4/D A1 flag:Q}   near flag
+  response_4 mux  {S tap:status_read_n A0 flag:Q A1 old:response_4/D} near response_4
   revision_0 xor  {A old:response_0/D B tap:id_read}                  near response_0
   revision_1 xor  {A old:response_1/D B tap:id_read}                  near response_1
 }
@@ -131,10 +132,11 @@ proc take_spare {kind place} {
   return $best
 }
 
-# The register goes to the free spare register nearest to the bit it is read into.
-set flag [take_spare reg [place_of response_4]]
-set flag_cluster [lindex [split [$flag getName] _] 1]
-utl::info FLW 973 "Flag register [$flag getName], [format %.1f [distance_um [center $flag] [place_of response_4]]] um from response_data\[4\]."
+# The register goes to the free spare register nearest to the input stage's tap. The port's
+# path to it is short, so its clock must come as early as the input stage's own, which a leaf
+# there gives and a leaf at the register file does not.
+set flag [take_spare reg [place_of valid]]
+utl::info FLW 973 "Flag register [$flag getName], [format %.1f [distance_um [center $flag] [place_of valid]]] um from the s_axis_tvalid tap."
 
 set spares [dict create flag $flag]
 foreach {name kind pins near_key near} $eco_gates {
@@ -145,7 +147,23 @@ foreach {name kind pins near_key near} $eco_gates {
 }
 
 # TAPS
-# Of several nets of one function, the one whose pins lie nearest to the gate is taken.
+# The kit's Liberty limits every output to a fanout of eight. Of several nets of one function,
+# the one with a free load whose driver lies nearest to the gate is taken.
+set max_fanout 8
+
+proc loads {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc tap_net {role place} {
   set best ""
   set best_distance 0
@@ -154,12 +172,17 @@ proc tap_net {role place} {
     if {$net eq "NULL"} {
       utl::error FLW 975 "Tapped net $name ($role) is not in the design."
     }
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    set distance [distance_um [center $driver] $place]
+    if {[loads $net] >= $::max_fanout} {
+      continue
+    }
+    set distance [distance_um [center [driver_of $net]] $place]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 988 "Every net of $role has $::max_fanout loads."
   }
   return $best
 }
@@ -249,11 +272,13 @@ foreach {name target} $eco_outputs {
 }
 
 # LONG LEGS
-# A gate whose output reaches a load farther than the pitch drives it through its cluster's
-# buffer.
+# A gate or the flag whose output reaches a load farther than the pitch drives it through its
+# cluster's buffer.
+set outputs [list flag_q $flag [dict get $gate_nets flag:Q] flag_q_n $flag [dict get $gate_nets flag:Q_N]]
 foreach {name kind pins near_key near} $eco_gates {
-  set inst [dict get $spares $name]
-  set net [dict get $gate_nets $name]
+  lappend outputs $name [dict get $spares $name] [dict get $gate_nets $name]
+}
+foreach {name inst net} $outputs {
   set far {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [distance_um [center [$iterm getInst]] [center $inst]] > $spare_pitch} {
@@ -279,50 +304,22 @@ foreach {name kind pins near_key near} $eco_gates {
 }
 
 # REGISTER
-# Reset: the core's synchronized reset, from the register file register nearest to the flag.
-proc nearest_register {pattern place filter} {
-  set best ""
-  set best_distance 0
-  foreach inst [$::block getInsts] {
-    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1}} {
-      continue
-    }
-    if {![{*}$filter $inst]} {
-      continue
-    }
-    set distance [distance_um [center $inst] $place]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+# Reset: a net of the register file's reset tree, the core's synchronized reset, with a free load.
+set response_register [$block findInst [lindex [dict get $eco_taps response_4] 0]]
+set reset_nets {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
+    dict set reset_nets [[$pin getNet] getName] [$pin getNet]
   }
-  return $best
 }
-
-proc reset_by_design {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-set reset_source [nearest_register u_registers.* [center $flag] reset_by_design]
-connect [pin_of $flag RESET_B] [[pin_of $reset_source RESET_B] getNet]
-utl::info FLW 979 "Flag reset from [[[pin_of $reset_source RESET_B] getNet] getName], as [$reset_source getName]."
-
 # Clock: a leaf net of the register file's tree with at most seven sinks, reached from the same
-# root through buffers and inverters only, so never behind a clock gate.
-proc clock_root {net} {
+# root through buffers and an even number of inverters, so never behind a clock gate or on the
+# other edge. The reset and the scan enable are found on their trees the same way.
+proc tree_root {net} {
   set path {}
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq ""} {
       return [list [$net getName] $path]
     }
@@ -335,42 +332,54 @@ proc clock_root {net} {
   }
 }
 
-set register_clock [[pin_of [$block findInst [lindex [dict get $eco_taps response_4] 0]] CLK] getNet]
-set root [lindex [clock_root $register_clock] 0]
-set leaf ""
-set leaf_distance 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set sinks 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr sinks
+proc same_tree {net reference} {
+  lassign [tree_root $net] root path
+  lassign [tree_root $reference] reference_root reference_path
+  set inversions [llength [lsearch -all -regexp $path {_inv_}]]
+  set reference_inversions [llength [lsearch -all -regexp $reference_path {_inv_}]]
+  expr {$root eq $reference_root && $inversions % 2 == $reference_inversions % 2 &&
+        [lsearch -regexp $path {gcp}] < 0}
+}
+
+# Nearest net of the same tree as a reference net, with a free load
+proc nearest_on_tree {reference candidates place limit} {
+  set best ""
+  set best_distance 0
+  foreach net $candidates {
+    if {[loads $net] >= $limit || ![same_tree $net $reference]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set distance [distance_um [center $driver] $place]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
-  if {$sinks > 7 || $driver eq ""} {
-    continue
-  }
-  lassign [clock_root $net] net_root path
-  if {$net_root ne $root || [lsearch -regexp $path {gcp}] >= 0} {
-    continue
-  }
-  set distance [distance_um [center $driver] [center $flag]]
-  if {$leaf eq "" || $distance < $leaf_distance} {
-    set leaf $net
-    set leaf_distance $distance
-    set leaf_sinks $sinks
-  }
+  return $best
 }
+
+set reset_reference [[pin_of $response_register RESET_B] getNet]
+set reset_net [nearest_on_tree $reset_reference [dict values $reset_nets] [center $flag] $max_fanout]
+if {$reset_net eq ""} {
+  utl::error FLW 989 "No net of [lindex [tree_root $reset_reference] 0]'s reset tree has a free load."
+}
+connect [pin_of $flag RESET_B] $reset_net
+utl::info FLW 979 "Flag reset from [$reset_net getName], on the tree of [lindex [tree_root $reset_reference] 0] like response_data\[4\]."
+
+set register_clock [[pin_of $response_register CLK] getNet]
+set root [lindex [tree_root $register_clock] 0]
+set leaves [lmap net [$block getNets] {expr {[string match clknet_leaf_* [$net getName]] ? $net : [continue]}}]
+set leaf [nearest_on_tree $register_clock $leaves [center $flag] $max_fanout]
 if {$leaf eq ""} {
   utl::error FLW 980 "No leaf of $root has a free slot."
 }
+set leaf_sinks [loads $leaf]
 connect [pin_of $flag CLK] $leaf
-utl::info FLW 981 "Flag clock on [$leaf getName] ($leaf_sinks sinks before, driver [format %.1f $leaf_distance] um away), root $root."
+utl::info FLW 981 "Flag clock on [$leaf getName] ($leaf_sinks sinks before, driver [format %.1f [distance_um [center [driver_of $leaf]] [center $flag]]] um away), root $root."
 
 # Scan: the flag goes between two neighbours of one chain, where it adds the least wire. Both
 # must be clocked from the same root, and the second must take its scan data straight from the
@@ -400,7 +409,7 @@ foreach {chain names} $chains {
     if {[$data getName] ne [[[pin_of $first Q] getNet] getName]} {
       continue
     }
-    if {[lindex [clock_root [[pin_of $first CLK] getNet]] 0] ne $root || [lindex [clock_root [[pin_of $second CLK] getNet]] 0] ne $root} {
+    if {![same_tree [[pin_of $first CLK] getNet] $register_clock] || ![same_tree [[pin_of $second CLK] getNet] $register_clock]} {
       continue
     }
     set added [expr {[distance_um [center $first] [center $flag]] + [distance_um [center $flag] [center $second]] - [distance_um [center $first] [center $second]]}]
@@ -413,8 +422,23 @@ if {$best eq ""} {
   utl::error FLW 983 "No chain has two neighbours on the flag's tree."
 }
 lassign $best added chain index first second
+# The scan enable comes from the tree net nearest to the flag that has a free load.
+set enable_reference [[pin_of $second SCE] getNet]
+set enable_nets {}
+foreach names [dict values $chains] {
+  foreach name $names {
+    set inst [$block findInst [string map {\\ ""} $name]]
+    if {[$inst findITerm SCE] ne "NULL"} {
+      dict set enable_nets [[[$inst findITerm SCE] getNet] getName] [[$inst findITerm SCE] getNet]
+    }
+  }
+}
+set enable_net [nearest_on_tree $enable_reference [dict values $enable_nets] [center $flag] $max_fanout]
+if {$enable_net eq ""} {
+  utl::error FLW 990 "No scan enable net has a free load."
+}
 connect [pin_of $flag SCD] [[pin_of $first Q] getNet]
-connect [pin_of $flag SCE] [[pin_of $second SCE] getNet]
+connect [pin_of $flag SCE] $enable_net
 connect [pin_of $second SCD] [dict get $gate_nets flag:Q]
 dict set chains $chain [linsert [dict get $chains $chain] $index [$flag getName]]
 utl::info FLW 984 "Flag on chain $chain between [$first getName] and [$second getName], [format %.1f $added] um of wire more."
@@ -428,6 +452,13 @@ dict for {chain names} $chains {
 close $file
 foreach {chain names} $chains {
   utl::info FLW 985 "Chain $chain: [llength $names] flops."
+}
+
+# FANOUT
+foreach net [dict values $changed_nets] {
+  if {[loads $net] > $max_fanout} {
+    utl::error FLW 991 "[$net getName] has [loads $net] loads after the ECO."
+  }
 }
 
 # USED-SPARE LIST

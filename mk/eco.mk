@@ -59,3 +59,28 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco-synth.sha256
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$(ECO_SYNTH_DIR) \
 	$(SYNTHESIZE) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 	cat $(ECO_SYNTH_DIR)/counts.txt
+
+# ECO REPORT
+# The ECO's database is read by the layout tool, whose database schema sign-off's own
+# OpenROAD cannot read. Each changed net of the ECO layout with its routed length and worst slack at both corners, on
+# sign-off's parasitics of the ECO run, the flag register's leaf, hold and chain, the tie loads
+# of the used clusters, the chain lengths and the antenna check.
+.PHONY: eco-report
+ECO_SIGNOFF_DIR ?= $(CHECK_DIR)/signoff
+ECO_REPORT_DIR = $(CHECK_DIR)/eco-report
+ECO_LIBERTY_slow = $(LIBERTY_SLOW)
+ECO_LIBERTY_fast = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+ECO_SPEF_slow = $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_fast = $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+
+eco-report: $(ECO_FINAL_GDS)
+	mkdir -p $(ECO_REPORT_DIR)
+	$(foreach corner,slow fast, \
+	  ECO_CORNER=$(corner) ECO_LIBERTY="$(ECO_LIBERTY_$(corner))" \
+	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=constraints/func.sdc ECO_SPEF=$(ECO_SPEF_$(corner)) \
+	  ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt ECO_USED=$(ECO_REPORTS)/spare_used.txt \
+	  ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt ECO_REPORT=$(ECO_REPORT_DIR)/$(corner).txt \
+	  $(LAYOUT_EXE) -exit -no_splash -threads 2 scripts/eco_report.tcl > $(ECO_REPORT_DIR)/$(corner).log 2>&1 \
+	  || { cat $(ECO_REPORT_DIR)/$(corner).txt; exit 1; };)
+	cat $(ECO_REPORT_DIR)/slow.txt $(ECO_REPORT_DIR)/fast.txt
