@@ -344,7 +344,7 @@ check-floorplan-negative: $(PLACED_DEF)
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench bench-wait coverage mutants place equiv early check-floorplan
+CI_CHECKS = model-check bench bench-wait eco-model-check eco-bench coverage mutants place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -6,6 +6,7 @@
 .SECONDEXPANSION:
 
 ECO_DIR = $(BUILD)/eco
+BASE_RESULTS = $(BUILD)/flow/results/$(PLATFORM)/$(TOP)/base
 ECO_RESULTS = $(BUILD)/flow/results/$(PLATFORM)/$(TOP)/eco
 ECO_REPORTS = $(BUILD)/flow/reports/$(PLATFORM)/$(TOP)/eco
 BASE_REPORTS = $(BUILD)/flow/reports/$(PLATFORM)/$(TOP)/base
@@ -19,18 +20,18 @@ eco-taps: $(ECO_TAPS)
 eco-layout: $(ECO_FINAL_GDS)
 
 # The nets to tap are found by their logic function in the release 1.1 netlist.
-$(ECO_TAPS): $$(FINAL_GDS) scripts/eco_taps.py
+$(ECO_TAPS): $(BASE_RESULTS)/6_final.gds scripts/eco_taps.py
 	mkdir -p $(@D)
-	python3 scripts/eco_taps.py $(FINAL_NETLIST) --liberty $(LIBERTY_TYPICAL) -o $@ | tee $(ECO_DIR)/taps.txt
+	python3 scripts/eco_taps.py $(BASE_RESULTS)/6_final.v --liberty $(LIBERTY_TYPICAL) -o $@ | tee $(ECO_DIR)/taps.txt
 
-$(STAMPS)/eco-layout.sha256: $$(FINAL_GDS) $(ECO_TAPS) FORCE
-	$(call update_stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_TAPS) $(BASE_REPORTS)/scan_chains.txt flow/eco_spares.tcl,$(LAYOUT_VERSION) $(FLOW_CORES))
+$(STAMPS)/eco-layout.sha256: $(BASE_RESULTS)/6_final.gds $(ECO_TAPS) FORCE
+	$(call update_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(ECO_TAPS) $(BASE_REPORTS)/scan_chains.txt flow/eco_spares.tcl,$(LAYOUT_VERSION) $(FLOW_CORES))
 
 $(ECO_FINAL_GDS): $(STAMPS)/eco-layout.sha256
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/eco $(FLOW_DIR)/objects/$(PLATFORM)/$(TOP)/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/$(PLATFORM)/$(TOP)/eco
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(BASE_REPORTS)/spare_cells.txt $(ECO_REPORTS)/
 	ECO_TAPS=$(abspath $(ECO_TAPS)) ECO_CHAINS=$(abspath $(BASE_REPORTS)/scan_chains.txt) \
 	  $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=6_0_eco
@@ -64,8 +65,9 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco-synth.sha256
 # The ECO's database is read by the layout tool, whose database schema sign-off's own
 # OpenROAD cannot read. Each changed net of the ECO layout with its routed length and worst slack at both corners, on
 # sign-off's parasitics of the ECO run, the flag register's leaf, hold and chain, the tie loads
-# of the used clusters, the chain lengths and the antenna check.
-.PHONY: eco-report
+# of the used clusters, the chain lengths and the antenna check, and the layers whose wiring the
+# ECO changed against the release 1.1 DEF.
+.PHONY: eco-report eco-report-negative
 ECO_SIGNOFF_DIR ?= $(CHECK_DIR)/signoff
 ECO_REPORT_DIR = $(CHECK_DIR)/eco-report
 ECO_LIBERTY_slow = $(LIBERTY_SLOW)
@@ -83,4 +85,28 @@ eco-report: $(ECO_FINAL_GDS)
 	  ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt ECO_REPORT=$(ECO_REPORT_DIR)/$(corner).txt \
 	  $(LAYOUT_EXE) -exit -no_splash -threads 2 scripts/eco_report.tcl > $(ECO_REPORT_DIR)/$(corner).log 2>&1 \
 	  || { cat $(ECO_REPORT_DIR)/$(corner).txt; exit 1; };)
+	python3 scripts/eco_layers.py $(BASE_RESULTS)/6_final.def $(ECO_FINAL_DEF) --report $(ECO_REPORT_DIR)/layers.txt
 	cat $(ECO_REPORT_DIR)/slow.txt $(ECO_REPORT_DIR)/fast.txt
+
+# Each faulty input must stop the report: a changed net that the layout lacks, a missing
+# parasitics file, and a DEF without nets.
+eco-report-negative: $(ECO_FINAL_GDS)
+	mkdir -p $(ECO_REPORT_DIR)/negative
+	{ cat $(ECO_REPORTS)/eco_changes.txt; echo "u_no_such_cell A - eco_no_such_net"; } > $(ECO_REPORT_DIR)/negative/changes.txt
+	status=0; ECO_CORNER=slow ECO_LIBERTY="$(ECO_LIBERTY_slow)" ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=constraints/func.sdc \
+	  ECO_SPEF=$(ECO_SPEF_slow) ECO_CHANGES=$(ECO_REPORT_DIR)/negative/changes.txt ECO_USED=$(ECO_REPORTS)/spare_used.txt \
+	  ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt ECO_REPORT=$(ECO_REPORT_DIR)/negative/net.txt \
+	  $(LAYOUT_EXE) -exit -no_splash -threads 2 scripts/eco_report.tcl > $(ECO_REPORT_DIR)/negative/net.log 2>&1 || status=$$?; \
+	  test $$status -eq 2
+	grep -q '^error: changed net eco_no_such_net is not in the layout' $(ECO_REPORT_DIR)/negative/net.txt
+	status=0; ECO_CORNER=fast ECO_LIBERTY="$(ECO_LIBERTY_fast)" ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=constraints/func.sdc \
+	  ECO_SPEF=$(ECO_REPORT_DIR)/negative/missing.spef ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt ECO_USED=$(ECO_REPORTS)/spare_used.txt \
+	  ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt ECO_REPORT=$(ECO_REPORT_DIR)/negative/spef.txt \
+	  $(LAYOUT_EXE) -exit -no_splash -threads 2 scripts/eco_report.tcl > $(ECO_REPORT_DIR)/negative/spef.log 2>&1 || status=$$?; \
+	  test $$status -eq 2
+	grep -q '^error: ' $(ECO_REPORT_DIR)/negative/spef.txt
+	sed '/^NETS /,/^END NETS/d' $(ECO_FINAL_DEF) > $(ECO_REPORT_DIR)/negative/no_nets.def
+	status=0; python3 scripts/eco_layers.py $(BASE_RESULTS)/6_final.def $(ECO_REPORT_DIR)/negative/no_nets.def \
+	  --report $(ECO_REPORT_DIR)/negative/layers.txt 2> $(ECO_REPORT_DIR)/negative/layers.err || status=$$?; test $$status -eq 2
+	grep -q 'has no NETS section' $(ECO_REPORT_DIR)/negative/layers.err
+	@echo "ECO report stopped on each faulty input, as expected"

@@ -26,9 +26,9 @@ try {
     read_liberty $liberty
   }
   read_db [setting ECO_DB]
-  read_sdc [setting ECO_SDC]
-  set_propagated_clock [all_clocks]
   read_spef [setting ECO_SPEF]
+  set ::clock_tree_built 1
+  read_sdc [setting ECO_SDC]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   say "corner $corner, layout [setting ECO_DB], parasitics [setting ECO_SPEF]"
