@@ -19,14 +19,14 @@ source $::env(ECO_TAPS)
 #   of status_read has eight loads, so the mux takes its inverse with the inputs swapped.
 #   response_data[1:0] D ^= id_read
 set eco_gates {
-  clear_n    nand {A tap:exec_write B tap:status_address}              near exec_write
-  data_n     inv  {A tap:status_data}                                 near exec_write
-  clear      nor  {A gate:clear_n B gate:data_n}                      near exec_write
+  clear_n    nand {A tap:exec_write B tap:status_address}              near flag
+  data_n     inv  {A tap:status_data}                                 near flag
+  clear      nor  {A gate:clear_n B gate:data_n}                      near flag
   keep       nor  {A flag:Q_N B gate:clear}                           near flag
   keep_n     inv  {A gate:keep}                                       near flag
-  hold_n     nand {A tap:valid B tap:accept_n}                        near flag
+  hold_n     nand {A tap:valid B tap:accept_n}                        near valid
   flag_next  nand {A gate:hold_n B gate:keep_n}                       near flag
-  response_4 mux  {S tap:status_read_n A0 flag:Q A1 old:response_4/D} near response_4
+  response_4 mux  {S tap:status_read_n A0 flag:Q A1 old:response_4/D} near flag
   revision_0 xor  {A old:response_0/D B tap:id_read}                  near response_0
   revision_1 xor  {A old:response_1/D B tap:id_read}                  near response_1
 }
@@ -132,11 +132,10 @@ proc take_spare {kind place} {
   return $best
 }
 
-# The register goes to the free spare register nearest to the input stage's tap. The port's
-# path to it is short, so its clock must come as early as the input stage's own, which a leaf
-# there gives and a leaf at the register file does not.
-set flag [take_spare reg [place_of valid]]
-utl::info FLW 973 "Flag register [$flag getName], [format %.1f [distance_um [center $flag] [place_of valid]]] um from the s_axis_tvalid tap."
+# The register goes to the free spare register nearest to the bit it is read into, and the
+# gates that hold and clear it fill its cluster. Only the hold detection sits at the input stage.
+set flag [take_spare reg [place_of response_4]]
+utl::info FLW 973 "Flag register [$flag getName], [format %.1f [distance_um [center $flag] [place_of response_4]]] um from response_data\[4\]."
 
 set spares [dict create flag $flag]
 foreach {name kind pins near_key near} $eco_gates {
