@@ -4,8 +4,10 @@ Release 1.2 ECO
 Release 1.2 is a metal-only ECO on the routed release 1.1 database. It adds the input-held flag
 (``STATUS`` bit 4) and makes ``ID`` bits 7:0 the layout revision (0x02). The function is given
 in the interface note, and the rules that any ECO follows are in the specification (Spare cells,
-ECO rules). Every cell of release 1.1 stays where it is, with its master. Only spare cells change
-their connections, and only the nets that they touch are routed again.
+ECO rules). Every cell of release 1.1 stays where it is, with its master. The spare cells take new
+connections, four pins of release 1.1 cells move to new nets (the D pins of ``response_data[0]``,
+``[1]`` and ``[4]`` and the scan input of the flag's successor in its chain), and only the nets
+that these pins leave or join are routed again.
 
 Function in gates
 -----------------
@@ -21,7 +23,7 @@ with the core's synchronized reset. ``response_data[4]`` loads ``held_q`` on a `
 and ``response_data[1:0]`` load 2'b10 instead of 2'b01 on an ``ID`` read. In release 1.1,
 status bit 4 reads 0, so on a ``STATUS`` read the old D of ``response_data[4]`` is 0 and a mux
 can replace it. On an ``ID`` read the old D of bits 1 and 0 is 0 and 1, so an XOR with the
-``ID`` read condition swaps them. The patch is ten gates and one register:
+``ID`` read condition swaps them. The patch is ten gates, a buffer and one register:
 
 .. list-table::
    :header-rows: 1
@@ -47,15 +49,23 @@ can replace it. On an ``ID`` read the old D of bits 1 and 0 is 0 and 1, so an XO
    * - ``eco_hold_n``
      - NAND2
      - ``s_axis_tvalid`` after its port buffer, accept_n
+   * - ``eco_hold_n_leg``
+     - BUF
+     - ``eco_hold_n``, the leg of about 410 um from the input stage to the flag's cluster
    * - ``eco_flag_next``
      - NAND2
-     - ``eco_hold_n`` (through the cluster buffer), ``eco_keep_n``
+     - ``eco_hold_n_leg``, ``eco_keep_n``
    * - ``eco_response_4``
      - MUX2
-     - S status_read, A0 the old D of ``response_data[4]``, A1 flag Q
+     - S status_read inverted, A0 flag Q, A1 the old D of ``response_data[4]``
    * - ``eco_revision_0``, ``eco_revision_1``
      - XOR2
      - the old D of ``response_data[0]`` and ``[1]``, id_read
+
+The clear uses the register file's own write strobe (``state_q == EXECUTE`` and the captured
+write bit), which also writes ``CONTROL`` and the other registers, so a write that a ring reset
+abandons clears the flag exactly when it would have written any other register. ``EXECUTE``
+lasts one cycle for every address but ``PATTERN_DATA``, so a clearing write has one cycle.
 
 Taps
 ----
@@ -64,9 +74,12 @@ Synthesis kept no named net for the decodes, so ``scripts/eco_taps.py`` finds th
 logic function. It simulates the cones of every register file and input stage register on the
 release 1.1 netlist, with every combination of the captured address, the state, the write bit,
 the ring-ready and abandon flags, ``s_axis_tvalid`` and ``u_input.ready_q``, and random values
-on the other leaves. A net is taken when it equals the target on all 32,768 patterns. Where
-several nets match (a net and its repair buffers), the ECO takes the one whose driver is nearest
-to the gate. Sign-off's equivalence check against the patched RTL then proves the result.
+on the other leaves. A net is taken when it equals the target, or its inverse, on all 32,768
+patterns. A recoded state machine would match nothing and stop the finder. Where several nets
+match (a net and its repair buffers), the ECO takes the one with a free load under the Liberty's
+fanout limit of eight whose driver is nearest to the gate. Sign-off writes the netlist of the
+ECO layout and proves it, register by register, against the patched RTL (check rtl) and against
+the patched RTL resynthesized (check equiv), so a wrong tap or a swapped input fails there.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +95,8 @@ to the gate. Sign-off's equivalence check against the patched RTL then proves th
      - ``u_registers._0021_``
    * - status_read
      - exec, read, address 0x02, ring ready, not abandoned
-     - ``u_registers._0217_``, ``net7973``, ``net7974``
+     - ``u_registers._0217_``, ``net7973``, ``net7974``, each with eight loads; inverted
+       ``u_registers._0216_``, ``u_registers._0334_``
    * - id_read
      - the same at address 0x00
      - ``u_registers._0213_``, ``u_registers._0214_``
@@ -95,8 +109,8 @@ to the gate. Sign-off's equivalence check against the patched RTL then proves th
 
 ``captured_data[4]`` and the D nets of ``response_data[0]``, ``[1]`` and ``[4]`` are found by the
 registers' names. The ECO taps neither port. ``s_axis_tvalid`` gains one NAND input behind its
-input buffer, and ``s_axis_tready`` is read through the input stage's own accept_n, so its
-output buffer and load are unchanged.
+input buffer, and ``s_axis_tready``, which is ``u_input.ready_q`` through one output buffer, is
+read through the input stage's own accept_n, so its output buffer and load are unchanged.
 
 Spares and wiring
 -----------------
@@ -104,30 +118,37 @@ Spares and wiring
 ``flow/eco_spares.tcl`` runs on a copy of the routed release 1.1 database (flow variant
 ``eco``). It takes stock of the free spares (every input on its cluster's tie net, no output
 connected, not named in an earlier used-spare list) and gives each gate the free spare of its
-kind nearest to the register or tap that it serves. The flag register takes the free spare
-register nearest to ``response_data[4]``, and the flag's gates then fill its cluster. A gate
-whose output reaches a load farther than the cluster pitch drives that leg through its own
-cluster's buffer.
+kind nearest to the register or tap that it serves. The flag register takes the free spare register nearest to ``response_data[4]``, and the gates
+that hold, clear and read it fill its cluster. Only the hold detection sits at the input stage,
+beside the tapped nets, and drives the flag through its own cluster's buffer, since a gate or
+the flag whose output reaches a load farther than the cluster pitch drives that leg through its
+cluster's buffer. The XORs go beside the registers that they feed. A trial with the flag beside
+the input stage (run eco-3) had a fast-corner hold of +0.078 ns at the flag, below the block's
++0.089 ns, against +0.182 ns beside the register file (run eco-1).
 
 The flag register's other pins:
 
-- ``RESET_B`` joins the reset net of the nearest register file register with a reset, which is
-  the core's synchronized reset.
+- ``RESET_B`` joins the nearest net of the reset tree of ``response_data[4]``, the core's
+  synchronized reset, that has a free load.
 - ``CLK`` joins the nearest leaf of the register file's clock tree with at most seven sinks,
-  reached from the same root through buffers and inverters only, so never behind a clock gate.
+  reached from the same root through buffers and an even number of inverters, so never behind a
+  clock gate or on the falling edge.
 - The register goes into the chain between two neighbours where it adds the least wire. Both
   are on the same clock root, the second takes its scan data straight from the first (no lockup
   latch or delay cell between them), and neither is a synchronizer stage. ``SCD`` takes the first
-  one's Q, ``SCE`` the second one's scan enable net, and the second one's ``SCD`` the flag's Q.
-  The chain report is written again with the flag in its place.
+  one's Q, ``SCE`` the nearest scan enable net of the same tree with a free load, and the second
+  one's ``SCD`` the flag's Q. The chain report is written again with the flag in its place.
 
-Gates whose inputs leave a tie net free that pin, and the tie nets keep at most eight loads. All
-changed nets lose their wires and are routed again from new guides. The ECO writes
+Gates whose inputs leave a tie net free that pin, and the tie nets keep at most eight loads. No
+changed net may end with more than eight loads. All changed nets lose their wires and are routed
+again from new guides, so an untouched sink of a changed net (the six other sinks of the clock
+leaf, say) gets new wire too; the clock check and sign-off's timing judge them again. The ECO
+runs no placement, repair, antenna repair or fill, and sign-off's frozen check holds it to that. The ECO writes
 ``spare_used.txt`` (each rewired pin of a spare, with its old and new net) and ``eco_changes.txt``
 (every pin that changed) next to ``spare_cells.txt``, and ``eco_nets.txt`` with the routed length
 of each changed net.
 
-The choice on the release 1.1 database (run eco-1):
+The choice on the release 1.1 database (run eco-4, the committed script):
 
 .. list-table::
    :header-rows: 1
@@ -137,26 +158,45 @@ The choice on the release 1.1 database (run eco-1):
    * - flag register
      - ``spare_x0y4_reg1``, 50.6 um from ``response_data[4]``
    * - gates of the flag
-     - ``spare_x0y4`` NAND, NOR, INV (two each), MUX, XOR
+     - ``spare_x0y4`` NAND, NOR and INV (two each), MUX and XOR
    * - hold detection
-     - ``spare_x0y2_nand0`` and ``spare_x0y2_buf`` beside the input stage, one leg of about
-       400 um to the flag's cluster
+     - ``spare_x0y2_nand0`` and ``spare_x0y2_buf`` at the input stage
    * - ``ID`` bit 1
      - ``spare_x1y4_xor``
    * - clock
      - ``clknet_leaf_78__1673_``, 6 sinks before, its driver 14.8 um from the flag
    * - reset
-     - ``net14922``, the register file's reset
+     - ``net20096``, on the reset tree of ``response_data[4]``
    * - chain
      - chain 0, between ``u_registers.captured_address[1]`` and ``u_registers.captured_write``,
        28.2 um more wire, 952 flops after (the other chains 951 and 952)
+
+The flow writes the list of used spares and their new connections to ``spare_used.txt`` in its
+reports, and the release record gives it with the figures of each changed net.
+
+Masks
+-----
+
+The ECO changes no base layer. On the trial eco-3, the rerouted nets and one neighbour that the
+router moved (``_1908_`` on Metal2) changed the wiring on Metal1 to Metal5 and Via1 to Via4 (``make
+eco-report``, layers.txt), so those nine masks change. TopVia1, TopMetal1 and every layer below
+Metal1 keep release 1.1's shapes. An ECO held to fewer masks would need the router's layer range
+narrowed for the changed nets only, which was not tried.
 
 Checks
 ------
 
 Sign-off judges the ECO layout as the ``eco`` variant of the configuration
-(``signoff/eco.toml``): the patched RTL, resynthesized, is ``files.synth`` for the equivalence
-check, the patched RTL and bench are the design, and ``[frozen]`` holds the release 1.1 database
-to its ports, placement, base layers, pins, pin order and outline. Its goals are no cell added,
-removed, resized or moved. Our own checks read the used-spare list, so the flag is an ordinary
-scan flop and clock sink there, and the used gates are no longer counted as free spares.
+(``signoff/eco.toml``). Sign-off writes the layout's netlist itself, and compares it with the
+patched RTL resynthesized (check equiv, ``files.synth``) and with the patched RTL (check rtl),
+register by register. The bench is the patched one. ``[frozen]`` holds the ECO layout to the
+release 1.1 layout's ports, placement, base layers, pins, pin order and outline, and its goals
+are no cell added, removed, resized or moved. It does not freeze the netlist, since four pins of
+release 1.1 cells move. Our own checks run on the ECO layout and read the used-spare list, so
+the flag is an ordinary scan flop and clock sink there, and the used gates are no longer counted
+as free spares. ``make eco-report`` gives each changed net's routed length, loads and worst
+slack at both corners, the flag's leaf, its hold and its chain neighbours, the tie loads of the
+used clusters, the chain lengths, the antenna check and the changed layers.
+
+The TAP's ``IDCODE`` stays 0x1B5C1001. The ECO changes the register file only, and the layout
+revision is read from ``ID``.

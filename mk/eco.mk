@@ -24,6 +24,26 @@ $(ECO_TAPS): $(BASE_RESULTS)/6_final.gds scripts/eco_taps.py
 	mkdir -p $(@D)
 	python3 scripts/eco_taps.py $(BASE_RESULTS)/6_final.v --liberty $(LIBERTY_TYPICAL) -o $@ | tee $(ECO_DIR)/taps.txt
 
+# A netlist whose input stage accepts through a NOR in place of its NAND has no net of the
+# accept function, and one without the captured address register has no address decode: the
+# finder must stop on both.
+.PHONY: eco-taps-negative
+ECO_TAPS_NEGATIVE = $(ECO_DIR)/taps-negative
+
+eco-taps-negative: $(ECO_TAPS)
+	mkdir -p $(ECO_TAPS_NEGATIVE)
+	sed 's/^ sg13g2_nand2_1 \\u_input\._0382_ / sg13g2_nor2_1 \\u_input._0382_ /' $(BASE_RESULTS)/6_final.v > $(ECO_TAPS_NEGATIVE)/nor.v
+	! cmp -s $(BASE_RESULTS)/6_final.v $(ECO_TAPS_NEGATIVE)/nor.v
+	status=0; python3 scripts/eco_taps.py $(ECO_TAPS_NEGATIVE)/nor.v --liberty $(LIBERTY_TYPICAL) -o $(ECO_TAPS_NEGATIVE)/nor.tcl \
+	  > $(ECO_TAPS_NEGATIVE)/nor.txt 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^eco_taps: no net computes accept_n$$' $(ECO_TAPS_NEGATIVE)/nor.txt
+	sed 's/u_registers\.captured_address\[2\]\$$_DFFE_PP_/u_registers.other_q/' $(BASE_RESULTS)/6_final.v > $(ECO_TAPS_NEGATIVE)/renamed.v
+	! cmp -s $(BASE_RESULTS)/6_final.v $(ECO_TAPS_NEGATIVE)/renamed.v
+	status=0; python3 scripts/eco_taps.py $(ECO_TAPS_NEGATIVE)/renamed.v --liberty $(LIBERTY_TYPICAL) -o $(ECO_TAPS_NEGATIVE)/renamed.tcl \
+	  > $(ECO_TAPS_NEGATIVE)/renamed.txt 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^eco_taps: 0 registers match' $(ECO_TAPS_NEGATIVE)/renamed.txt
+	@echo "tap finder stopped on each faulty netlist, as expected"
+
 $(STAMPS)/eco-layout.sha256: $(BASE_RESULTS)/6_final.gds $(ECO_TAPS) FORCE
 	$(call update_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(ECO_TAPS) $(BASE_REPORTS)/scan_chains.txt flow/eco_spares.tcl,$(LAYOUT_VERSION) $(FLOW_CORES))
 
