@@ -380,3 +380,160 @@ spares2-timing-1).
        0.81 uW at the slow corner and 0.21 uW at the typical one.
      - ``make spare-reach`` (count), run spares2-1. Pending: power, IR and electromigration
        were not run on spares2-1.
+
+Release 1.2 ECO
+---------------
+
+The plan of the first metal-only ECO (doc/eco.rst, with the choices of the first trial, run
+eco-1) was reviewed against the requirements, the specification and the interface note alone,
+with the aim of breaking it. Each finding was then answered on the layout or in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1. Equivalence would be proved on a new synthesis, not on the ECO layout.
+     - A wrong tap or a swapped mux input passes.
+     - none
+     - The plan was unclear. Sign-off writes the netlist of the ECO layout itself and compares
+       it with the resynthesized patched RTL (equiv) and with the patched RTL (rtl); the flag
+       register needs no map. The plan now says so.
+     - Sign-off's equiv and rtl checks of the eco variant (runs eco-signoff-1, signoff-10,
+       release-3)
+   * - E2. The clear has no ring-ready or abandon term.
+     - A STATUS write that a ring reset abandons still clears the flag.
+     - minor
+     - By design: the clear uses the register file's own write strobe, which writes ``CONTROL``
+       and every other register the same way, so the flag behaves as any register would.
+     - The tap finder's function of exec_write, and sign-off's rtl check
+   * - E3. A write whose ``EXECUTE`` lasts several cycles could lose a hold.
+     - A hold in one cycle of a long clearing write, cleared the next.
+     - none
+     - ``EXECUTE`` lasts one cycle for every address but ``PATTERN_DATA`` (register file RTL),
+       so a clearing write has one cycle, stated in the plan.
+     - ``make eco-bench`` (hold and clear in one cycle)
+   * - E4. The interface note did not give the new function.
+     - The bench, written from the note, would call 0x02 an error.
+     - serious
+     - The interface note and the specification give ``STATUS`` bit 4, its set and clear rules
+       and ``ID`` bits 7:0 from release 1.2.
+     - doc/interface.rst, doc/spec.rst; ``make eco-bench``
+   * - E5. The outcomes where requests meet on the flag were not written.
+     - A hold with a read, with a clearing write, in the first cycle after a core reset, during
+       MBIST, a ring reset during a clearing write.
+     - minor
+     - The interface note gives each (Where requests meet), and the bench runs a hold and a
+       clear in one cycle, a core reset and a ring reset in mid-traffic, and a ``STATUS``
+       access in the first cycle after each reset.
+     - ``make eco-bench``, runs/input_held_bench.rst. Pending: that the hold wins over a clear
+       in the same cycle cannot be told from the ports apart from a set in the next cycle, and
+       rests on the rtl and equiv checks.
+   * - E6. The hold term assumes that ``s_axis_tready`` is ``u_input.ready_q``.
+     - A port driven by more than the register would disagree with the flag.
+     - none
+     - ``s_axis_tready`` is ``u_input.ready_q`` through one output buffer in release 1.1 (traced
+       on the netlist), and the patched RTL forms the flag from the port itself.
+     - Sign-off's rtl check of the eco variant
+   * - E7. The flag becomes a port register far from the sample input.
+     - The port budget or the flag's hold at the fast corner from ``s_axis_tvalid``.
+     - check
+     - Measured: beside the register file the flag's fast-corner hold from ``s_axis_tvalid`` is
+       +0.182 ns (eco-1), beside the input stage +0.078 ns (eco-3), so it stays at the register
+       file and only the hold detection sits at the input stage.
+     - Sign-off's slack check in every mode; ``make eco-report``
+   * - E8. Added load on the ``s_axis_tvalid`` cone, and taps picked by distance alone.
+     - A tap on a net that repair had shielded, or past its fanout limit.
+     - minor
+     - Taps are taken only with a free load under the fanout limit of eight, the nearest of
+       those. ``status_read`` is read inverted, because all its true nets have eight loads.
+     - Sign-off's electrical check (fanout) of the eco variant; ``make eco-report`` (loads)
+   * - E9. The fanout limit of eight was checked only on the clock leaf.
+     - A ninth load on the reset, scan enable or a decode net.
+     - serious
+     - Found true: eco-1 put nine loads on ``rebuffer14922`` and ``rebuffer7973`` and failed
+       sign-off's fanout check. The script now takes only nets with a free load for taps, reset,
+       scan enable and clock, and stops if any changed net ends above eight.
+     - Sign-off's electrical check; the script's fanout stop
+   * - E10. The clock leaf rule admitted an inverted or gated clock.
+     - An odd number of inverters, or a leaf behind a clock gate.
+     - minor
+     - The leaf, the reset net and the scan enable net must reach the reference register's
+       root through buffers and inverters only, with the same inversion parity and no clock
+       gate.
+     - ``make check-clocks`` on the ECO layout; sign-off's clocks check
+   * - E11. Hold between the flag and its neighbours.
+     - The flag's Q to ``response_data[4]`` and the two new scan hops at the fast corner.
+     - check
+     - Measured on the ECO layout at the fast corner.
+     - ``make eco-report`` (flag D, SCD and Q hold); sign-off's slack check in shift mode
+   * - E12. The reset is chosen by distance.
+     - A reset net that also carries a datapath clear.
+     - minor
+     - The reset net must lie on the reset tree of ``response_data[4]``, which is the core's
+       synchronized reset; the bench shows an MBIST run and a ring reset leave the flag set.
+     - Sign-off's timing (recovery and removal) and crossings checks; ``make eco-bench``
+   * - E13. Pins of release 1.1 cells change too.
+     - The plan said only spares change their connections.
+     - minor
+     - Four pins move: the D pins of ``response_data[0]``, ``[1]`` and ``[4]`` and the scan input
+       of the flag's chain successor. ``[frozen]`` keeps ports, placement, base layers, pins,
+       pin order and outline, not the netlist, and ``eco_changes.txt`` lists every changed pin.
+     - Sign-off's frozen check (6 of 6); eco_changes.txt
+   * - E14. Whole nets are ripped up and routed again.
+     - Untouched sinks of a changed net, the clock leaf's other sinks above all, get new wire.
+     - minor
+     - Kept: the router reconnects the changed nets from new guides. The clock check and
+       sign-off's timing judge every sink again.
+     - ``make check-clocks`` on the ECO layout; sign-off's clocks and slack checks
+   * - E15. The masks that change were not stated.
+     - A metal-only ECO priced by its masks.
+     - minor
+     - Stated from a net-by-net comparison of the DEFs: Metal1 to Metal5 and Via1 to Via4.
+       Narrowing the router's layer range for the changed nets was not tried.
+     - ``make eco-report`` (layers.txt)
+   * - E16. The routing stage could add cells.
+     - Antenna repair or fill in the ECO stage.
+     - none
+     - The ECO runs no placement, repair, antenna repair or fill; sign-off's frozen check and
+       the goals of no added, removed, resized or moved cell hold it to that.
+     - Sign-off's frozen and goals checks; antenna check
+   * - E17. ``ID`` bit 1 goes through a second cluster.
+     - Legs near the pitch without a buffer.
+     - minor
+     - The XOR's legs are about 110 um, under the pitch, so no buffer is needed.
+     - ``make eco-report`` (lengths and slack)
+   * - E18. Tie cells are left without loads.
+     - A tie cell driving nothing.
+     - none
+     - A tie cell without a load is allowed by the structure check and by LVS.
+     - Sign-off's structure and lvs checks; ``make eco-report`` (tie loads)
+   * - E19. The tap finder is simulation only.
+     - A dependence on a leaf held constant, or a recoded state machine.
+     - minor
+     - The finder's match is a search; the proof is sign-off's equiv and rtl checks on the ECO
+       layout. A recoded state would match nothing and stop the finder.
+     - ``make eco-taps-negative``; sign-off's equiv and rtl checks
+   * - E20. Glitches and unknowns on the new nets.
+     - The captured address has no reset, so the clear is unknown until the first access.
+     - minor
+     - ``exec_write`` holds the clear off until then, and the four-state reset simulation of the
+       ECO netlist shows no control output unknown.
+     - ``make reset-sim`` on the ECO layout
+   * - E21. Tests and simulations on the ECO netlist were not named.
+     - No bench case, no gate run, no scan shift or four-state run on the ECO netlist.
+     - minor
+     - The bench has the flag's cases; sign-off runs every bench run on the ECO netlist; our
+       scan shift, four-state reset, clock, floorplan and reach checks run on the ECO layout
+       with the used-spare list.
+     - Sign-off's gatesim check; ``make signoff`` own checks
+   * - E22. Hand-off views and the TAP identifier.
+     - Views of release 1.1 handed off with the ECO.
+     - minor
+     - Every view is rebuilt from the ECO layout and the committed ones are renewed; the
+       ``IDCODE`` stays 0x1B5C1001, since the revision is read from ``ID``.
+     - Sign-off's rebuilt check of the eco variant; ``make views`` and ``views-compare``

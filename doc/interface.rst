@@ -456,6 +456,15 @@ Where requests meet
        sets the flag (from release 1.2)
    * - ring reset with the input held flag set
      - the flag is kept (from release 1.2)
+   * - input hold and a ``STATUS`` read in one cycle
+     - the read returns the flag as it was before that cycle, and the next read shows the
+       hold (from release 1.2)
+   * - ring reset during a clearing ``STATUS`` write
+     - the write is finished or dropped whole, as any register write, so the flag is either
+       cleared or left as it was (from release 1.2)
+   * - MBIST start or run with samples offered
+     - new captures are held, so offered samples set the flag; the end or abort of the MBIST
+       leaves it (from release 1.2)
 
 After a ring reset the node takes a packet only after ``ring_in_valid`` has been low for a
 cycle.
