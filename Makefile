@@ -280,7 +280,15 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
 	else \
 	  { $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); } & { $(call signoff_variant,eco,$(SIGNOFF_DIR)); } & wait; \
 	fi
-	cat $(BASE_SIGNOFF_DIR).log $(SIGNOFF_DIR).log > $(CHECK_DIR)/signoff.log
+	status=0; $(MAKE) --no-print-directory own-checks || status=$$?; \
+	echo "release 1.1 layout: $$(cat $(BASE_SIGNOFF_DIR).verdict)"; \
+	echo "ECO layout: $$(cat $(SIGNOFF_DIR).verdict)"; \
+	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(BASE_SIGNOFF_DIR).verdict $(SIGNOFF_DIR).verdict && \
+	  grep -q 'SIGNOFF' $(BASE_SIGNOFF_DIR).verdict && grep -q 'SIGNOFF' $(SIGNOFF_DIR).verdict && test $$status -eq 0
+
+# Our own checks on the ECO layout and the sign-off run of it, also on their own
+.PHONY: own-checks
+own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
@@ -288,10 +296,8 @@ signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
 	  elif grep -q "^$$check " tb/pending; then echo "OPEN $$check (tb/pending)"; \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
-	echo "release 1.1 layout: $$(cat $(BASE_SIGNOFF_DIR).verdict)"; \
-	echo "ECO layout: $$(cat $(SIGNOFF_DIR).verdict)"; \
-	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(BASE_SIGNOFF_DIR).verdict $(SIGNOFF_DIR).verdict && \
-	  grep -q 'SIGNOFF' $(BASE_SIGNOFF_DIR).verdict && grep -q 'SIGNOFF' $(SIGNOFF_DIR).verdict && test $$failed -eq 0
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
 
 # COVERAGE
 # Lines and branches of the RTL over all bench runs, with the exclusions that signoff/bsync.toml
