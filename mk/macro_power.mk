@@ -10,6 +10,7 @@ MACRO_RUN ?= $(SIGNOFF_DIR)
 MACRO_LIBERTY = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 power_setting = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"]["$(1)"])')
 MACRO_WORKLOAD = $(call power_setting,workload)
+MACRO_ADDED = $(shell python3 -c 'import tomllib; added = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["power"].get("macro_mw", {}); print(" ".join("%s=%s" % item for item in added.items()))')
 MACRO_FROM = $(call power_setting,from_ns)
 MACRO_TO = $(call power_setting,to_ns)
 
@@ -18,7 +19,7 @@ macro_bench = $(call simulate_timescale,$(1)/files.f,$(BENCH_TOP),$(BENCH_TIMESC
   $(addprefix +,$(MACRO_WORKLOAD)) $(2) +period_ns=$(BENCH_PERIOD_NS) > $(1)/run.log 2>&1
 # $(1) count log, $(2) sign-off run, $(3) report, then extra options
 macro_price = python3 scripts/macro_power.py $(1) --run $(2) --liberty $(MACRO_LIBERTY) \
-  --run-name "$(SIGNOFF_RUN)" --report $(3) $(4)
+  --run-name "$(SIGNOFF_RUN)" --report $(3) --added $(MACRO_ADDED) $(4)
 
 macro-power:
 	rm -rf $(MACRO_POWER_DIR)/bench $(MACRO_POWER_DIR)/count
@@ -36,8 +37,9 @@ macro-power:
 	  --excerpt $(MACRO_POWER_DIR)/doc/macro_power.rst)
 
 # Each faulty input must stop the pricing for its own reason: a Liberty without the read state of
-# A_CLK, a count log without one macro, a run whose bank 4 has twice its internal power, and a
-# count run without its window.
+# A_CLK, a count log without one macro, a run whose bank 4 has twice its internal power, no power
+# added to the macros, which leaves bank 4 under its traced power, and a count run without its
+# window.
 MACRO_NEGATIVE_DIR = $(MACRO_POWER_DIR)/negative
 MACRO_BANK4 = u_buffer.g_bank[4].u_sram.u_macro
 
@@ -62,6 +64,9 @@ macro-power-negative:
 	  || status=$$?; test $$status -eq 1
 	grep -qF 'product rule misses $(MACRO_BANK4):' $(MACRO_NEGATIVE_DIR)/doubled.txt
 	test $$(grep -c '^product rule misses' $(MACRO_NEGATIVE_DIR)/doubled.txt) -eq 1
+	status=0; python3 scripts/macro_power.py $(MACRO_POWER_DIR)/count/run.log --run $(MACRO_RUN) --liberty $(MACRO_LIBERTY) \
+	  --added $(foreach macro,$(SRAM_MACROS),$(macro)=0) --report $(MACRO_NEGATIVE_DIR)/unpaid.txt || status=$$?; test $$status -eq 1
+	grep -qF 'sign-off charges $(MACRO_BANK4) ' $(MACRO_NEGATIVE_DIR)/unpaid.txt
 	mkdir -p $(MACRO_NEGATIVE_DIR)/window
 	cp $(MACRO_POWER_DIR)/count/files.f $(MACRO_NEGATIVE_DIR)/window/
 	if $(call macro_bench,$(MACRO_NEGATIVE_DIR)/window); then echo "the count ran without a window"; exit 1; fi

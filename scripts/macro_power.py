@@ -360,19 +360,36 @@ def report_lines(arguments, start, end, rows, liberties, report):
     lines.append("activity, as though the enables were independent. corrected: sign-off's figure with product")
     lines.append("replaced by the counted accesses, which the grid run takes.")
     lines.append("")
-    added = sum(row["corrected_w"] - row["signoff_w"] for row in rows)
+    # power_mw holds the added macro power too, which the traced figure replaces.
+    added = sum(row["corrected_w"] - row["signoff_w"] - row.get("added_w", 0.0) for row in rows)
     lines.append("power_mw with the traced macros %.2f (%+.2f)" % (report["figures"]["power_mw"] + added * 1e3, added * 1e3))
     apart = [row for row in rows if not cause_holds(row)]
     for row in apart:
         lines.append("product rule misses %s: product %.4f mW, sign-off internal %.4f mW"
                      % (row["name"], row["product_w"] * 1e3, row["signoff_internal_w"] * 1e3))
-    if apart:
-        lines.append("MACRO POWER FAIL: the product rule does not give sign-off's figure of %d macros" % len(apart))
+    # Sign-off charges each instance its own figure and the power that [power] macro_mw adds.
+    short = [row for row in rows if row["signoff_w"] + row["added_w"] < row["traced_w"]]
+    if any(row["added_w"] for row in rows):
+        lines.append("")
+        lines.append("%-28s %9s %9s %9s %9s" % ("macro", "sign-off", "added", "charged", "traced"))
+        for row in rows:
+            lines.append("%-28s %9.4f %9.4f %9.4f %9.4f" % (
+                short_name(row["name"]), row["signoff_w"] * 1e3, row["added_w"] * 1e3,
+                (row["signoff_w"] + row["added_w"]) * 1e3, row["traced_w"] * 1e3))
+        charged = sum(row["signoff_w"] + row["added_w"] for row in rows)
+        lines.append("sign-off charges the macros %.2f mW, %.2f mW over the traced %.2f mW" % (
+            charged * 1e3, (charged - traced) * 1e3, traced * 1e3))
+    for row in short:
+        lines.append("sign-off charges %s %.4f mW, under its traced %.4f mW"
+                     % (row["name"], (row["signoff_w"] + row["added_w"]) * 1e3, row["traced_w"] * 1e3))
+    if apart or short:
+        lines.append("MACRO POWER FAIL: the product rule does not give sign-off's figure of %d macros, "
+                     "and sign-off charges %d under their traced power" % (len(apart), len(short)))
     else:
         lines.append("MACRO POWER PASS: %d macros traced, %.2f mW against sign-off's %.2f mW, and the product rule "
                      "gives sign-off's clock-pin figure of each" % (len(rows), traced * 1e3,
                                                                    report["figures"]["macro_power_mw"]))
-    return lines, not apart
+    return lines, not apart and not short
 
 
 def excerpt_lines(arguments, start, end, rows):
@@ -414,6 +431,8 @@ def main():
     parser.add_argument("--power", help="instance power for the grid run: sign-off's, with the macros corrected")
     parser.add_argument("--signoff-power", help="instance power for the grid run, sign-off's as it is")
     parser.add_argument("--excerpt", help="reStructuredText table for doc/power/")
+    parser.add_argument("--added", nargs="*", default=[], metavar="MACRO=MW",
+                        help="power that sign-off adds to each instance of a macro ([power] macro_mw)")
     arguments = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     for path in (arguments.report, arguments.power, arguments.signoff_power, arguments.excerpt):
@@ -429,7 +448,18 @@ def main():
         instances = read_instances(arguments.run)
         report = read_report(arguments.run)
         activity = read_activity(arguments.run, macros)
+        added = {}
+        for item in arguments.added:
+            cell, _, value = item.partition("=")
+            if cell not in liberties:
+                raise Unreadable("added power for %s, which is no macro given a Liberty" % cell)
+            try:
+                added[cell] = float(value) * 1e-3
+            except ValueError:
+                raise Unreadable("cannot read the added power %s" % item)
         start, end, rows = price(figures, macros, liberties, instances, activity, report)
+        for row in rows:
+            row["added_w"] = added.get(row["cell"], 0.0)
         lines, passed = report_lines(arguments, start, end, rows, liberties, report)
     except Unreadable as error:
         message = "MACRO POWER ERROR: %s" % error
@@ -441,7 +471,8 @@ def main():
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     corrected = {row["name"]: row["corrected_w"] for row in rows}
-    for path, table in ((arguments.power, corrected), (arguments.signoff_power, {})):
+    charged = {row["name"]: row["signoff_w"] + row["added_w"] for row in rows}
+    for path, table in ((arguments.power, corrected), (arguments.signoff_power, charged)):
         if path:
             with open(path, "w") as handle:
                 for name, fields in instances.items():
