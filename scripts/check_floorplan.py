@@ -8,6 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import floorplan
+import used_spares
 
 # TARGETS
 UTILIZATION = 53.0
@@ -104,11 +105,15 @@ def read_def(path):
     design["pins"] = pins
 
     nets = {}
+    clock_nets = set()
     for statement in statements(text, "NETS"):
         name = re.match(r"-\s+(\S+)", statement).group(1)
         head = statement.split(" + ", 1)[0]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        if re.search(r"\+\s+USE\s+CLOCK\b", statement):
+            clock_nets.add(name)
     design["nets"] = nets
+    design["clock_nets"] = clock_nets
     return design
 
 
@@ -286,7 +291,7 @@ def check_pins(design, core, report):
                      % (len(ports), len(centres), max(offsets)))
 
 
-def check_chains(design, report):
+def check_chains(design, report, used, chain_report):
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -314,6 +319,8 @@ def check_chains(design, report):
                     found.append(("latch", inst))
                 elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A" and (inst, "X") in pin_net:
                     queue.append(pin_net[(inst, "X")])
+                elif master.startswith("sg13g2_inv_") and pin == "A" and (inst, "Y") in pin_net:
+                    queue.append(pin_net[(inst, "Y")])
         return found
 
     lengths = []
@@ -352,7 +359,7 @@ def check_chains(design, report):
     spares, spare_faults = set(), []
     for name, component in sorted(components.items()):
         master = component["master"]
-        if not SPARE.search(plain(name)) or not master.startswith(("sg13g2_sdf", "sg13g2_df")):
+        if not SPARE.search(plain(name)) or not master.startswith(("sg13g2_sdf", "sg13g2_df")) or plain(name) in used:
             continue
         faults = []
         if not master.startswith("sg13g2_sdf"):
@@ -368,6 +375,44 @@ def check_chains(design, report):
     report.check("spare registers", bool(spares) and not spare_faults,
                  "; ".join(spare_faults[:4]) if spare_faults else
                  "%d scan flops off the chains, each clock pin held by a tie cell" % len(spares))
+
+    # A spare register that an ECO used is an ordinary scan flop, on a chain, with its clock,
+    # reset, scan data and scan enable driven
+    if used:
+        by_name = {plain(name): name for name in components}
+        chained = read_chain_report(chain_report) if chain_report else None
+        used_registers, used_faults = 0, []
+        for name, entry in sorted(used.items()):
+            if name not in by_name:
+                used_faults.append("%s is not in the DEF" % name)
+                continue
+            inst = by_name[name]
+            master = components[inst]["master"]
+            if master != entry["master"]:
+                used_faults.append("%s is a %s, listed as %s" % (name, master, entry["master"]))
+            if not used_spares.is_register(master) and not used_spares.is_register(entry["master"]):
+                continue
+            used_registers += 1
+            faults = []
+            if not master.startswith("sg13g2_sdf"):
+                faults.append("is a plain flop")
+            if inst not in on_chain:
+                faults.append("is on no chain of the DEF")
+            if chained is not None and name not in chained:
+                faults.append("is not in the chain report")
+            if pin_net.get((inst, "CLK")) not in design["clock_nets"]:
+                faults.append("has its clock pin off the clock nets")
+            for pin in ("CLK", "RESET_B", "SCD", "SCE"):
+                if pin_net.get((inst, pin)) is None:
+                    faults.append("has %s unconnected" % pin)
+                elif tied(inst, pin):
+                    faults.append("has a tie cell on %s" % pin)
+            if faults:
+                used_faults.append("%s %s" % (name, " and ".join(faults)))
+        report.check("used spare registers", not used_faults,
+                     "; ".join(used_faults[:4]) if used_faults else
+                     "%d of %d listed spares, each a chained scan flop with clock, reset and scan pins driven"
+                     % (used_registers, len(used)))
 
     scan_flops = sorted(name for name, c in components.items() if c["master"].startswith("sg13g2_sdf"))
     longest, shortest = max(lengths), min(lengths)
@@ -394,6 +439,19 @@ def check_chains(design, report):
             stray.append(plain(name))
     report.check("plain flops", not stray and tap == TAP_FLOPS,
                  "%d TAP flops%s" % (tap, ", and %d others: %s" % (len(stray), stray[:4]) if stray else ""))
+
+
+def read_chain_report(path):
+    names = set()
+    with open(path, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = re.match(r"^\d+ (\S+)$", line.strip())
+            if not match:
+                raise SystemExit("%s:%d: not a 'CHAIN INSTANCE' line: %r" % (path, number, line))
+            names.add(plain(match.group(1)))
+    return names
 
 
 def check_layers(design, config, report):
@@ -428,6 +486,8 @@ def main():
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
     parser.add_argument("--netlist", default=paths["netlist"])
     parser.add_argument("--liberty", default=paths["liberty"])
+    parser.add_argument("--spare-used", help="used-spare list of an ECO, whose registers are held as chained scan flops")
+    parser.add_argument("--scan-chains", help="chain report that must name every used spare register")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -437,7 +497,7 @@ def main():
     macros = find_macros(design, report)
     check_macros(design, macros, core, report)
     check_pins(design, core, report)
-    check_chains(design, report)
+    check_chains(design, report, used_spares.read(args.spare_used), args.scan_chains)
     check_layers(design, args.config, report)
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
