@@ -1,5 +1,6 @@
 set report_lines {}
 set start_time [clock seconds]
+source [file join [file dirname [info script]] used_spares.tcl]
 
 proc say {line} {
   lappend ::report_lines $line
@@ -80,6 +81,10 @@ try {
     read_liberty [input_file liberty $liberty]
   }
   read_def [input_file def [setting CLOCK_DEF]]
+  set used [dict create]
+  if {[info exists ::env(CLOCK_SPARE_USED)] && $::env(CLOCK_SPARE_USED) ne ""} {
+    set used [read_used_spares [input_file used $::env(CLOCK_SPARE_USED)]]
+  }
 
   # PARASITICS
   # The platform has one set of nominal extraction rules, so capacitance is scaled to the corner
@@ -169,11 +174,15 @@ try {
   }
 
   # A spare register keeps its clock pin on a tie cell until an ECO uses it, so it is no sink.
-  # One that is named spare_ but has any other clock driver stays a sink.
+  # One that is named spare_ but has any other clock driver stays a sink, and one that the ECO's
+  # used-spare list names must be a sink.
   set spares 0
+  set used_sinks 0
+  set used_tied {}
   dict for {name sink} $sinks {
     lassign $sink pin kind
-    if {$kind ne "flop" || ![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$kind ne "flop" || ![string match spare_* $cell]} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -181,12 +190,22 @@ try {
     if {$net ne ""} {
       set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     }
-    if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    set tied [expr {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]}]
+    if {[dict exists $used $cell]} {
+      incr used_sinks
+      if {$tied} {
+        lappend used_tied $name
+        set sinks [dict remove $sinks $name]
+      }
+    } elseif {$tied} {
       set sinks [dict remove $sinks $name]
       incr spares
     }
   }
   say "sinks [dict size $sinks], besides $spares spare registers with a tied clock pin"
+  if {[dict size $used] > 0} {
+    say "used spares listed [dict size $used], registers among them $used_sinks, with a tied clock pin [llength $used_tied]"
+  }
   if {[dict size $sinks] == 0} {
     say "error: no clock sinks in the layout"
     finish ERROR 2
@@ -364,7 +383,10 @@ try {
   foreach name [lrange $ambiguous 0 9] {
     say "  two clocks $name"
   }
-  if {[llength $unclocked] > 0 || [llength $ambiguous] > 0} {
+  foreach name [lrange $used_tied 0 9] {
+    say "  tied clock $name, a used spare"
+  }
+  if {[llength $unclocked] > 0 || [llength $ambiguous] > 0 || [llength $used_tied] > 0} {
     set failed 1
   }
 

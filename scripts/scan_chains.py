@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import used_spares
+
 CHAINS = 8
 SCAN_MASTERS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
 LOCKUP_MASTER = "sg13g2_dllrq_1"
@@ -62,10 +64,12 @@ def main():
     parser.add_argument("report")
     parser.add_argument("netlist")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--spare-used", help="used-spare list of an ECO, whose registers are chained scan flops")
     arguments = parser.parse_args()
 
     masters = read_instances(arguments.netlist)
     chains = read_chains(arguments.report, masters)
+    used = used_spares.read(arguments.spare_used)
 
     lockups = [0] * CHAINS
     for name, master in masters.items():
@@ -74,7 +78,14 @@ def main():
             lockups[int(match.group(1))] += 1
 
     # Spare registers stay off the chains until an ECO uses them
-    chained = sum(1 for name, master in masters.items() if master in SCAN_MASTERS and not name.startswith("spare_"))
+    on_chain = {name for members in chains for name in members}
+    for name in sorted(used):
+        if name not in masters:
+            fail("used spare %s is not in the netlist" % name)
+        if used_spares.is_register(masters[name]) and name not in on_chain:
+            fail("used spare register %s is on no chain of the report" % name)
+    chained = sum(1 for name, master in masters.items()
+                  if master in SCAN_MASTERS and (not name.startswith("spare_") or name in used))
     unchained = chained - sum(len(members) for members in chains)
     if unchained:
         fail("%d scan flops of the netlist are on no chain of the report" % unchained)

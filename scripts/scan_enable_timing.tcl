@@ -1,5 +1,6 @@
 set report_lines {}
 set start_time [clock seconds]
+source [file join [file dirname [info script]] used_spares.tcl]
 
 proc say {line} {
   lappend ::report_lines $line
@@ -132,6 +133,10 @@ try {
     read_liberty [input_file liberty $liberty]
   }
   read_def [input_file def [setting SCAN_ENABLE_DEF]]
+  set used [dict create]
+  if {[info exists ::env(SCAN_ENABLE_SPARE_USED)] && $::env(SCAN_ENABLE_SPARE_USED) ne ""} {
+    set used [read_used_spares [input_file used $::env(SCAN_ENABLE_SPARE_USED)]]
+  }
 
   # PARASITICS
   read_spef [input_file spef [setting SCAN_ENABLE_SPEF]]
@@ -234,12 +239,16 @@ try {
       }
     }
   }
-  # A spare register's enable is held low by a tie cell until an ECO stitches it in
+  # A spare register's enable is held low by a tie cell until an ECO stitches it in. One that the
+  # used-spare list names is timed like any chained flop.
   set all_enable_pins {}
   set spare_pins 0
+  set used_pins 0
   foreach pin [get_pins -hierarchical */SCE] {
     set cell [get_cells -of_objects $pin]
-    if {[string match spare_* [get_full_name $cell]]} {
+    if {[dict exists $used [get_full_name $cell]]} {
+      incr used_pins
+    } elseif {[string match spare_* [get_full_name $cell]]} {
       set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
       if {[llength $drivers] == 1 && [string match sg13g2_tielo [get_property [get_cells -of_objects $drivers] ref_name]]} {
         incr spare_pins
@@ -255,6 +264,9 @@ try {
     }
   }
   say "spare register enable pins held low by a tie cell $spare_pins"
+  if {[dict size $used] > 0} {
+    say "used spares listed [dict size $used], enable pins among them $used_pins, timed as scan enable pins"
+  }
   say "tree of $port: [llength $tree_nets] nets, $repeaters buffers and inverters, [dict size $enable_pins] scan enable pins, select gate $select_gate [expr {$select_reached ? "reached" : "NOT reached"}]"
   say "scan enable pins in the design [llength $all_enable_pins], not reached from $port [llength $outside], other loads [llength $others]"
   foreach name [lrange $outside 0 9] {

@@ -1,4 +1,5 @@
 set report_lines {}
+source [file join [file dirname [info script]] used_spares.tcl]
 
 proc say {line} {
   lappend ::report_lines $line
@@ -126,6 +127,10 @@ try {
   }
   read_def [input_file def [setting REACH_DEF]]
   set block [ord::get_db_block]
+  set used [dict create]
+  if {[info exists ::env(REACH_SPARE_USED)] && $::env(REACH_SPARE_USED) ne ""} {
+    set used [read_used_spares [input_file used $::env(REACH_SPARE_USED)]]
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set failed 0
 
@@ -163,19 +168,54 @@ try {
     set failed 1
   }
 
+  # USED SPARES
+  # Cells that an ECO used are no longer spares, and a used register is an ordinary one.
+  if {[dict size $used] > 0} {
+    set used_masters [dict create]
+    set used_clusters [dict create]
+    dict for {name master} $used {
+      if {![regexp {^spare_(x\d+y\d+)_\w+$} $name -> cluster] || ![dict exists $contents $cluster]} {
+        error "used spare $name is in no cluster"
+      }
+      dict incr used_masters $master
+      dict incr used_clusters $cluster
+    }
+    say "used spare cells [dict size $used] in [dict size $used_clusters] clusters, free spare cells [expr {$total - [dict size $used]}]"
+    foreach master [lsort [dict keys $used_masters]] {
+      say [format "  used %-18s %4d" $master [dict get $used_masters $master]]
+    }
+    foreach cluster [lsort -dictionary [dict keys $used_clusters]] {
+      say [format "  used in %-8s %4d" $cluster [dict get $used_clusters $cluster]]
+    }
+  }
+
   # CLUSTERS AND REGISTERS
+  # A cluster counts while one of its NANDs is free, and is placed at the first free one.
   set clusters {}
+  set free_nands [dict create]
   set registers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[regexp {^spare_(.+)_nand0$} $name -> cluster]} {
-      lappend clusters [list $cluster {*}[centre $inst]]
-    } elseif {[string match sg13g2_*df* $master] && ![string match spare_* $name]} {
+      set free {}
+      foreach gate {nand0 nand1} {
+        if {![dict exists $used spare_${cluster}_$gate]} {
+          lappend free $gate
+        }
+      }
+      if {$free ne ""} {
+        dict set free_nands $cluster $free
+        lappend clusters [list $cluster {*}[centre [$block findInst spare_${cluster}_[lindex $free 0]]]]
+      }
+    } elseif {[string match sg13g2_*df* $master] && (![string match spare_* $name] || [dict exists $used $name])} {
       lappend registers $inst
     }
   }
   say "clusters [llength $clusters], registers [llength $registers] besides the spares"
+  if {[dict size $used] > 0} {
+    say "  clusters with a free NAND only, registers with the used spare registers"
+  }
   if {[llength $clusters] < 3 || [llength $registers] == 0} {
     error "fewer than three spare clusters or no register in the layout"
   }
@@ -284,8 +324,16 @@ try {
   say [format "register D pins timed %d, worst slack %.3f ns" [llength $slacks] [percentile $slacks 0.0]]
 
   # TRIAL ECOS
-  set anchor [lindex $distances [expr {[llength $distances] / 2}] 2]
-  set anchor_cluster [lindex $distances [expr {[llength $distances] / 2}] 1]
+  # The sweep's register is the median one whose nearest cluster still has its buffer.
+  set middle [expr {[llength $distances] / 2}]
+  while {$middle < [llength $distances] && [dict exists $used spare_[lindex $distances $middle 1]_buf]} {
+    incr middle
+  }
+  if {$middle == [llength $distances]} {
+    error "no register has a cluster with a free buffer nearest"
+  }
+  set anchor [lindex $distances $middle 2]
+  set anchor_cluster [lindex $distances $middle 1]
   # The farthest register through its own cluster, and one register about 1.5 pitches from
   # another cluster
   set pair {}
@@ -304,8 +352,8 @@ try {
     }
   }
   lassign $pair second_distance second_cluster second_register
-  set farthest_names [trial farthest $farthest_register $farthest_cluster nand1]
-  set second_names [trial at_[expr {round($second_distance)}] $second_register $second_cluster nand1]
+  set farthest_names [trial farthest $farthest_register $farthest_cluster [lindex [dict get $free_nands $farthest_cluster] end]]
+  set second_names [trial at_[expr {round($second_distance)}] $second_register $second_cluster [lindex [dict get $free_nands $second_cluster] end]]
   estimate_parasitics -placement
   foreach entry [list [list farthest $farthest $farthest_names] \
     [list at_[expr {round($second_distance)}] $second_distance $second_names]] {
@@ -338,9 +386,10 @@ try {
   # from placement with the platform's wire RC, as the derivation takes them.
   lassign [centre $anchor] anchor_x anchor_y
   set die [$block getDieArea]
-  set nand [$block findInst "spare_${anchor_cluster}_nand0"]
+  set sweep_gate [lindex [dict get $free_nands $anchor_cluster] 0]
+  set nand [$block findInst "spare_${anchor_cluster}_$sweep_gate"]
   set repeater [$block findInst "spare_${anchor_cluster}_buf"]
-  set names [trial sweep $anchor $anchor_cluster nand0]
+  set names [trial sweep $anchor $anchor_cluster $sweep_gate]
   say "sweep register [$anchor getName], spare [$nand getName]"
   set results {}
   foreach point $sweep {
