@@ -290,25 +290,50 @@ $(CHECK_DIR)/coverage.passed: $(STAMPS)/coverage.sha256
 model-check:
 	python3 model/test_model.py
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
+# USED SPARES
+# An ECO lists the spare cells that it used. Every own check that treats spare cells apart takes
+# the list, holds a listed register as an ordinary chained and clocked scan flop, and takes the
+# other spares as free. The base layout has no list.
+SPARE_USED ?=
 
-# Each faulty copy of the placed DEF must fail for its own reason: a spare register renamed out
-# of the spare prefix, which leaves a scan flop off the chains, one whose clock pin is cut from
-# its tie cell, one swapped for a plain flop, and a chained flop renamed into the spare prefix.
+# A used-spare list naming also one spare register that is still free, for the negative runs:
+# $(1) a DEF or netlist, $(2) the list written
+list_free_spare = spare=$$(grep -o '\bspare_x[0-9]*y[0-9]*_reg[01]\b' $(1) | sort -u | \
+  grep -vxF -f <(awk 'NR > 1 { print $$1 }' $(or $(SPARE_USED),/dev/null)) | head -1); test -n "$$spare"; \
+  { if test -n "$(SPARE_USED)"; then cat $(SPARE_USED); else echo "instance master pin old_net new_net"; fi; \
+    echo "$$spare sg13g2_sdfrbp_1 CLK - -"; } > $(2); echo "$(2) names $$spare, which is still free"
+
+# A used-spare list naming a cell that is not in the layout
+list_missing_spare = { echo "instance master pin old_net new_net"; echo "spare_x99y99_reg0 sg13g2_sdfrbp_1 CLK - -"; } > $(1)
+
+# The floorplan check reads the placed DEF unless another is named (FLOORPLAN_DEF=.../6_final.def).
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+floorplan_used = $(if $(SPARE_USED),--spare-used $(SPARE_USED) --scan-chains $(SCAN_CHAIN_REPORT))
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) $(floorplan_used)
+
+# Each faulty copy of the DEF must fail for its own reason: a spare register renamed out of the
+# spare prefix, which leaves a scan flop off the chains, one whose clock pin is cut from its tie
+# cell, one swapped for a plain flop, and a chained flop renamed into the spare prefix. A
+# used-spare list that names a free spare register or a missing cell must fail too, and so must
+# a chain report without the ECO's used registers.
 FLOORPLAN_NEGATIVE_DIR = $(CHECK_DIR)/floorplan-negative
 check_floorplan_fault = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_NEGATIVE_DIR)/$(1).def \
-  --netlist $(SYNTH_NETLIST) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
+  --netlist $(SYNTH_NETLIST) $(floorplan_used) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
+# $(1) case, $(2) used-spare list, $(3) chain report
+check_floorplan_list = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) \
+  --spare-used $(2) --scan-chains $(3) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt 2>&1 || status=$$?; test $$status -eq 1
 
 .PHONY: check-floorplan-negative
-check-floorplan-negative: $(PLACED_DEF)
+check-floorplan-negative: $(FLOORPLAN_DEF)
 	mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
-	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_.*_reg0$$/ { print $$2; exit }' $(PLACED_DEF)); test -n "$$spare"; \
-	chained=$$(awk '$$1 == "-" && $$3 ~ /^sg13g2_sdf/ && $$2 !~ /^spare_/ { print $$2; exit }' $(PLACED_DEF)); test -n "$$chained"; \
-	sed "s/\b$$spare\b/u_output.extra_q/g" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/renamed.def; \
-	sed "s/( $$spare CLK )//" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/floating.def; \
-	sed -E "s/^( *- $$spare) sg13g2_sdfrbp_1 /\1 sg13g2_dfrbp_1 /" $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/plain.def; \
-	NAME="$$chained" perl -pe 's/(?<=[ (])\Q$$ENV{NAME}\E(?= )/spare_chained_reg0/g' $(PLACED_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/chained.def; \
+	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_.*_reg0$$/ { print $$2; exit }' $(FLOORPLAN_DEF)); test -n "$$spare"; \
+	chained=$$(awk '$$1 == "-" && $$3 ~ /^sg13g2_sdf/ && $$2 !~ /^spare_/ { print $$2; exit }' $(FLOORPLAN_DEF)); test -n "$$chained"; \
+	sed "s/\b$$spare\b/u_output.extra_q/g" $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/renamed.def; \
+	sed "s/( $$spare CLK )//" $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/floating.def; \
+	sed -E "s/^( *- $$spare) sg13g2_sdfrbp_1 /\1 sg13g2_dfrbp_1 /" $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/plain.def; \
+	NAME="$$chained" perl -pe 's/(?<=[ (])\Q$$ENV{NAME}\E(?= )/spare_chained_reg0/g' $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/chained.def; \
 	echo "$$spare" > $(FLOORPLAN_NEGATIVE_DIR)/spare.txt
 	$(call check_floorplan_fault,renamed)
 	grep -q "^FAIL scan flops off the chains: 1: \['u_output.extra_q'\]" $(FLOORPLAN_NEGATIVE_DIR)/renamed.txt
@@ -319,7 +344,20 @@ check-floorplan-negative: $(PLACED_DEF)
 	grep -q "^FAIL plain flops: .*'$$(cat $(FLOORPLAN_NEGATIVE_DIR)/spare.txt)'" $(FLOORPLAN_NEGATIVE_DIR)/plain.txt
 	$(call check_floorplan_fault,chained)
 	grep -q "^FAIL spare registers: spare_chained_reg0 is on a chain and has no tie cell on its clock pin$$" $(FLOORPLAN_NEGATIVE_DIR)/chained.txt
-	@echo "floorplan check failed on each faulty DEF, as expected"
+	$(call list_free_spare,$(FLOORPLAN_DEF),$(FLOORPLAN_NEGATIVE_DIR)/free_spare.list)
+	$(call check_floorplan_list,free_spare,$(FLOORPLAN_NEGATIVE_DIR)/free_spare.list,$(SCAN_CHAIN_REPORT))
+	spare=$$(tail -1 $(FLOORPLAN_NEGATIVE_DIR)/free_spare.list | cut -d' ' -f1); \
+	  grep -q "^FAIL used spare registers: .*$$spare is on no chain of the DEF and is not in the chain report and has its clock pin off the clock nets and has a tie cell on CLK" \
+	  $(FLOORPLAN_NEGATIVE_DIR)/free_spare.txt
+	$(call list_missing_spare,$(FLOORPLAN_NEGATIVE_DIR)/missing.list)
+	$(call check_floorplan_list,missing,$(FLOORPLAN_NEGATIVE_DIR)/missing.list,$(SCAN_CHAIN_REPORT))
+	grep -q "^FAIL used spare registers: spare_x99y99_reg0 is not in the DEF" $(FLOORPLAN_NEGATIVE_DIR)/missing.txt
+ifneq ($(SPARE_USED),)
+	grep -v -w -F -f <(awk 'NR > 1 { print $$1 }' $(SPARE_USED)) $(SCAN_CHAIN_REPORT) > $(FLOORPLAN_NEGATIVE_DIR)/unchained.chains
+	$(call check_floorplan_list,unchained,$(SPARE_USED),$(FLOORPLAN_NEGATIVE_DIR)/unchained.chains)
+	grep -q "^FAIL used spare registers: .* is not in the chain report" $(FLOORPLAN_NEGATIVE_DIR)/unchained.txt
+endif
+	@echo "floorplan check failed on each faulty DEF and list, as expected"
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
@@ -357,9 +395,11 @@ RESET_TB = tb/reset_x_tb.sv
 SCAN_FAULTS = --cut-chain 3:476 --skip-chain 5:400 --tie "u_correlator.u_reference.u_macro/A_MEN=1'b1"
 RESET_FAULTS = --unreset m_axis_tvalid --undrive ring_out_valid --tie "spare_x5y3_reg0/RESET_B=1'b1"
 
+spare_used_option = $(if $(SPARE_USED),--spare-used $(SPARE_USED))
+
 scan-sim: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
 	mkdir -p $(SIM_DIR)/scan
-	python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_NETLIST) -o $(SIM_DIR)/scan/chains.f
+	python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_NETLIST) -o $(SIM_DIR)/scan/chains.f $(spare_used_option)
 	printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) $(SCAN_TB) > $(SIM_DIR)/scan/files.f
 	$(call simulate,$(SIM_DIR)/scan/files.f $(SIM_DIR)/scan/chains.f,scan_shift_tb) 2>&1 | tee $(SIM_DIR)/scan/sim.log
 	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan/sim.log
@@ -367,7 +407,7 @@ scan-sim: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
 scan-sim-negative: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
 	mkdir -p $(SIM_DIR)/scan-negative
 	python3 scripts/netlist_fault.py $(SIM_NETLIST) -o $(SIM_DIR)/scan-negative/$(TOP).v --chains $(SCAN_CHAIN_REPORT) $(SCAN_FAULTS)
-	python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_DIR)/scan-negative/$(TOP).v -o $(SIM_DIR)/scan-negative/chains.f
+	python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_DIR)/scan-negative/$(TOP).v -o $(SIM_DIR)/scan-negative/chains.f $(spare_used_option)
 	printf '%s\n' $(CELL_MODELS) $(SIM_DIR)/scan-negative/$(TOP).v $(SCAN_TB) > $(SIM_DIR)/scan-negative/files.f
 	if $(call simulate,$(SIM_DIR)/scan-negative/files.f $(SIM_DIR)/scan-negative/chains.f,scan_shift_tb) > $(SIM_DIR)/scan-negative/sim.log 2>&1; then \
 	  echo "scan shift passed on a faulty netlist"; exit 1; fi
@@ -379,13 +419,24 @@ scan-sim-negative: $(SIM_NETLIST) $(SCAN_CHAIN_REPORT)
 	! grep -qE 'chain [012467]:' $(SIM_DIR)/scan-negative/sim.log
 	sed 's/\bspare_x5y3_reg0\b/u_extra_q/' $(SIM_NETLIST) > $(SIM_DIR)/scan-negative/renamed.v
 	! python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_DIR)/scan-negative/renamed.v \
-	  -o $(SIM_DIR)/scan-negative/renamed.f 2> $(SIM_DIR)/scan-negative/renamed.txt
+	  -o $(SIM_DIR)/scan-negative/renamed.f $(spare_used_option) 2> $(SIM_DIR)/scan-negative/renamed.txt
 	grep -q '^scan_chains: 1 scan flops of the netlist are on no chain' $(SIM_DIR)/scan-negative/renamed.txt
+	$(call list_free_spare,$(SIM_NETLIST),$(SIM_DIR)/scan-negative/free_spare.list)
+	! python3 scripts/scan_chains.py $(SCAN_CHAIN_REPORT) $(SIM_NETLIST) -o $(SIM_DIR)/scan-negative/free_spare.f \
+	  --spare-used $(SIM_DIR)/scan-negative/free_spare.list 2> $(SIM_DIR)/scan-negative/free_spare.txt
+	grep -q "^scan_chains: used spare register $$(tail -1 $(SIM_DIR)/scan-negative/free_spare.list | cut -d' ' -f1) is on no chain" \
+	  $(SIM_DIR)/scan-negative/free_spare.txt
+ifneq ($(SPARE_USED),)
+	grep -v -w -F -f <(awk 'NR > 1 { print $$1 }' $(SPARE_USED)) $(SCAN_CHAIN_REPORT) > $(SIM_DIR)/scan-negative/unchained.chains
+	! python3 scripts/scan_chains.py $(SIM_DIR)/scan-negative/unchained.chains $(SIM_NETLIST) -o $(SIM_DIR)/scan-negative/unchained.f \
+	  $(spare_used_option) 2> $(SIM_DIR)/scan-negative/unchained.txt
+	grep -q '^scan_chains: used spare register .* is on no chain' $(SIM_DIR)/scan-negative/unchained.txt
+endif
 	@echo "scan shift check failed on the faulty netlist, as expected"
 
 reset-sim: $(SIM_NETLIST)
 	mkdir -p $(SIM_DIR)/reset $(SIM_DIR)/reset-rtl
-	python3 scripts/spare_watch.py $(SIM_NETLIST) -o $(SIM_DIR)/reset/spare_watch.sv
+	python3 scripts/spare_watch.py $(SIM_NETLIST) -o $(SIM_DIR)/reset/spare_watch.sv $(spare_used_option)
 	printf '%s\n' $(CELL_MODELS) $(SIM_NETLIST) $(SIM_DIR)/reset/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset/files.f
 	$(call simulate,$(SIM_DIR)/reset/files.f,reset_x_tb) 2>&1 | tee $(SIM_DIR)/reset/sim.log
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset/sim.log
@@ -398,7 +449,7 @@ reset-sim: $(SIM_NETLIST)
 reset-sim-negative: $(SIM_NETLIST)
 	mkdir -p $(SIM_DIR)/reset-negative
 	python3 scripts/netlist_fault.py $(SIM_NETLIST) -o $(SIM_DIR)/reset-negative/$(TOP).v $(RESET_FAULTS)
-	python3 scripts/spare_watch.py $(SIM_DIR)/reset-negative/$(TOP).v -o $(SIM_DIR)/reset-negative/spare_watch.sv
+	python3 scripts/spare_watch.py $(SIM_DIR)/reset-negative/$(TOP).v -o $(SIM_DIR)/reset-negative/spare_watch.sv $(spare_used_option)
 	printf '%s\n' $(CELL_MODELS) $(SIM_DIR)/reset-negative/$(TOP).v $(SIM_DIR)/reset-negative/spare_watch.sv $(RESET_TB) > $(SIM_DIR)/reset-negative/files.f
 	if $(call simulate,$(SIM_DIR)/reset-negative/files.f,reset_x_tb) > $(SIM_DIR)/reset-negative/sim.log 2>&1; then \
 	  echo "four-state reset check passed on a faulty netlist"; exit 1; fi
@@ -408,6 +459,13 @@ reset-sim-negative: $(SIM_NETLIST)
 	grep -q 'spare_x5y3_reg0.Q is x after time zero' $(SIM_DIR)/reset-negative/sim.log
 	grep -q '^SPARES [0-9]* registers, 1 with Q unknown' $(SIM_DIR)/reset-negative/sim.log
 	! grep -qE '(s_axis_tready|m_axis_tlast|m_axis_tuser|tap_tdo) is' $(SIM_DIR)/reset-negative/sim.log
+	$(call list_missing_spare,$(SIM_DIR)/reset-negative/missing.list)
+	! python3 scripts/spare_watch.py $(SIM_NETLIST) -o $(SIM_DIR)/reset-negative/missing.sv \
+	  --spare-used $(SIM_DIR)/reset-negative/missing.list 2> $(SIM_DIR)/reset-negative/missing.txt
+	grep -q '^spare_watch: used spares not in .*: spare_x99y99_reg0$$' $(SIM_DIR)/reset-negative/missing.txt
+ifneq ($(SPARE_USED),)
+	! grep -w -F -f <(awk 'NR > 1 { print $$1 }' $(SPARE_USED)) $(SIM_DIR)/reset-negative/spare_watch.sv
+endif
 	@echo "four-state reset check failed on the faulty netlist, as expected"
 
 # CLOCK TREE CHECK
@@ -441,7 +499,7 @@ check_clocks = CLOCK_CORNER=$(1) CLOCK_REPORT=$(2) CLOCK_DEF=$(3) CLOCK_PARASITI
   CLOCK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_CAP_FACTOR=$(CLOCK_CAP_FACTOR_$(1)) \
   CLOCK_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_NAMES="$(CLOCK_NAMES)" \
   CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
-  CLOCK_MAX_UNANNOTATED=$(CLOCK_MAX_UNANNOTATED) $(4) \
+  CLOCK_MAX_UNANNOTATED=$(CLOCK_MAX_UNANNOTATED) CLOCK_SPARE_USED=$(SPARE_USED) $(4) \
   openroad -exit -no_splash -threads $(CLOCK_THREADS) scripts/check_clocks.tcl > $(basename $(2)).log 2>&1
 
 # Both corners run even when the first fails.
@@ -456,7 +514,8 @@ check-clocks:
 
 # Each faulty run must fail for its own reason: a limit far below the measured skew, a DEF in
 # which one flop's clock pin is cut from its net, one in which a spare register's clock pin is
-# cut from its tie cell, and a DEF that is missing.
+# cut from its tie cell, a DEF that is missing, a used-spare list that names a spare register
+# whose clock pin is still tied, and one that names a missing cell.
 CLOCK_NEGATIVE_DIR = $(CLOCK_CHECK_DIR)/negative
 
 check-clocks-negative:
@@ -479,6 +538,14 @@ check-clocks-negative:
 	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/missing.rpt,$(CLOCK_NEGATIVE_DIR)/missing.def) || status=$$?; \
 	  test $$status -eq 2
 	grep -q '^error: cannot read def' $(CLOCK_NEGATIVE_DIR)/missing.rpt
+	$(call list_free_spare,$(CLOCK_DEF),$(CLOCK_NEGATIVE_DIR)/free_spare.list)
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/free_spare.rpt,$(CLOCK_DEF),CLOCK_SPARE_USED=$(CLOCK_NEGATIVE_DIR)/free_spare.list) || status=$$?; \
+	  test $$status -eq 1
+	grep -q "^  tied clock $$(tail -1 $(CLOCK_NEGATIVE_DIR)/free_spare.list | cut -d' ' -f1)/CLK, a used spare" $(CLOCK_NEGATIVE_DIR)/free_spare.rpt
+	$(call list_missing_spare,$(CLOCK_NEGATIVE_DIR)/missing.list)
+	status=0; $(call check_clocks,slow,$(CLOCK_NEGATIVE_DIR)/missing_spare.rpt,$(CLOCK_DEF),CLOCK_SPARE_USED=$(CLOCK_NEGATIVE_DIR)/missing.list) || status=$$?; \
+	  test $$status -eq 2
+	grep -q '^error: used spare spare_x99y99_reg0 is not in the layout' $(CLOCK_NEGATIVE_DIR)/missing_spare.rpt
 	@echo "clock check failed on each faulty input, as expected"
 
 # SPARE REACH
@@ -500,7 +567,7 @@ REACH_MAX_SLEW = 2.5074
 spare_reach = REACH_REPORT=$(1) REACH_MAX_UM=$(2) REACH_FAR_UM=$(REACH_FAR_UM) REACH_FIT_UM=$(REACH_FIT_UM) REACH_SWEEP_UM="$(REACH_SWEEP_UM)" \
   REACH_MAX_SLEW=$(REACH_MAX_SLEW) REACH_DEF=$(REACH_DEF) REACH_SPEF=$(REACH_SPEF) \
   REACH_LEFS="$(TECH_LEF) $(CELL_LEFS)" REACH_LIBERTY="$(LIBERTY_SLOW)" \
-  REACH_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl REACH_SDC=constraints/func.sdc \
+  REACH_LAYER_RC=$(PLATFORM_DIR)/setRC.tcl REACH_SDC=constraints/func.sdc REACH_SPARE_USED=$(SPARE_USED) $(3) \
   openroad -exit -no_splash -threads 1 scripts/spare_reach.tcl > $(basename $(1)).log 2>&1
 
 spare-reach:
@@ -508,13 +575,23 @@ spare-reach:
 	$(call spare_reach,$(REACH_DIR)/reach.txt,$(REACH_MAX_UM)) || { cat $(REACH_DIR)/reach.txt; exit 1; }
 	cat $(REACH_DIR)/reach.txt
 
-# A limit a quarter of the pitch must fail on distance alone.
+# A limit a quarter of the pitch must fail on distance alone. A used-spare list that names every
+# spare NAND leaves no cluster to reach, and one that names a missing cell must stop the check.
 spare-reach-negative:
 	mkdir -p $(REACH_DIR)
 	status=0; $(call spare_reach,$(REACH_DIR)/tight.txt,50) || status=$$?; test $$status -eq 1
 	grep -q '^farthest register .*(limit 50.0 um)' $(REACH_DIR)/tight.txt
 	grep -q '^verdict FAIL' $(REACH_DIR)/tight.txt
-	@echo "spare reach check failed on a limit below the measured distance, as expected"
+	{ echo "instance master pin old_net new_net"; \
+	  grep -o '\bspare_x[0-9]*y[0-9]*_nand[01]\b' $(REACH_DEF) | sort -u | sed 's/$$/ sg13g2_nand2_1 A - -/'; } > $(REACH_DIR)/all_nands.list
+	status=0; $(call spare_reach,$(REACH_DIR)/all_nands.txt,$(REACH_MAX_UM),REACH_SPARE_USED=$(REACH_DIR)/all_nands.list) || status=$$?; \
+	  test $$status -eq 2
+	grep -q '^error: fewer than three spare clusters' $(REACH_DIR)/all_nands.txt
+	$(call list_missing_spare,$(REACH_DIR)/missing.list)
+	status=0; $(call spare_reach,$(REACH_DIR)/missing.txt,$(REACH_MAX_UM),REACH_SPARE_USED=$(REACH_DIR)/missing.list) || status=$$?; \
+	  test $$status -eq 2
+	grep -q '^error: used spare spare_x99y99_reg0 is not in the layout' $(REACH_DIR)/missing.txt
+	@echo "spare reach check failed on a limit below the measured distance and on each faulty list, as expected"
 
 # ELECTROMIGRATION
 # Supply segment and via currents of a sign-off run that has the power and ir checks, held to

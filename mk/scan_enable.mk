@@ -26,7 +26,7 @@ check_scan_enable = SCAN_ENABLE_CORNER=slow SCAN_ENABLE_REPORT=$(1) SCAN_ENABLE_
   SCAN_ENABLE_LEFS="$(TECH_LEF) $(CELL_LEFS)" SCAN_ENABLE_LIBERTY="$(LIBERTY_SLOW)" \
   SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_PORT=scan_en \
   SCAN_ENABLE_CLOCK_MUX=u_core_clock_mux.u_cell SCAN_ENABLE_MAX_UNANNOTATED=10 \
-  SCAN_ENABLE_LAUNCH_NS=$(SCAN_ENABLE_LAUNCH_NS) $(SCAN_ENABLE_WINDOW) $(3) \
+  SCAN_ENABLE_LAUNCH_NS=$(SCAN_ENABLE_LAUNCH_NS) $(SCAN_ENABLE_WINDOW) SCAN_ENABLE_SPARE_USED=$(SPARE_USED) $(3) \
   openroad -exit -no_splash -threads $(SCAN_ENABLE_THREADS) scripts/scan_enable_timing.tcl > $(basename $(1)).log 2>&1
 
 check-scan-enable:
@@ -39,7 +39,8 @@ check-scan-enable:
 # Each faulty run must fail for its own reason: a launch pulse at 72 ns, when the latest scan_en
 # change has only just reached the pin, a DEF in which the first buffer that drives scan enable
 # pins is cut from its input, one in which a spare register's enable is cut from its tie cell,
-# and a SPEF that is missing.
+# a SPEF that is missing, and a used-spare list that names a spare register whose enable is
+# still tied.
 SCAN_ENABLE_NEGATIVE_DIR = $(SCAN_ENABLE_DIR)/negative
 
 check-scan-enable-negative:
@@ -68,4 +69,8 @@ check-scan-enable-negative:
 	status=0; $(call check_scan_enable,$(SCAN_ENABLE_NEGATIVE_DIR)/missing.rpt,$(SCAN_ENABLE_DEF),SCAN_ENABLE_SPEF=$(SCAN_ENABLE_NEGATIVE_DIR)/missing.spef) || status=$$?; \
 	  test $$status -eq 2
 	grep -q '^error: cannot read spef' $(SCAN_ENABLE_NEGATIVE_DIR)/missing.rpt
+	$(call list_free_spare,$(SCAN_ENABLE_DEF),$(SCAN_ENABLE_NEGATIVE_DIR)/free_spare.list)
+	status=0; $(call check_scan_enable,$(SCAN_ENABLE_NEGATIVE_DIR)/free_spare.rpt,$(SCAN_ENABLE_DEF),SCAN_ENABLE_SPARE_USED=$(SCAN_ENABLE_NEGATIVE_DIR)/free_spare.list) || status=$$?; \
+	  test $$status -eq 1
+	grep -q "^  not reached  $$(tail -1 $(SCAN_ENABLE_NEGATIVE_DIR)/free_spare.list | cut -d' ' -f1)/SCE" $(SCAN_ENABLE_NEGATIVE_DIR)/free_spare.rpt
 	@echo "scan_en timing check failed on each faulty input, as expected"
