@@ -371,8 +371,9 @@ spares2-timing-1).
      - The ECO rules keep a used-spare list next to ``spare_cells.txt``, which the next ECO
        and the floorplan and clock checks read, and take ``except`` in ``[frozen]`` as a
        placement exception only. The name gives the tile, the list the place.
-     - Pending: the checks do not read a used-spare list yet, and no trial ECO was applied to
-       a copy.
+     - Our floorplan, clock, scan enable, reach, scan shift and reset checks read the list
+       named in ``SPARE_USED``. Each has a negative case with a list that names a free or a
+       missing spare. Pending: a recorded run of them on an ECO layout.
    * - SP15. Share, leakage, IR and electromigration.
      - None: the spares are a small share and toggle nothing.
      - none

@@ -1096,6 +1096,14 @@ swap with SCD and SCE tied low, and the chain stitch leaves every ``spare_`` cel
 floorplan check holds them to being scan flops on no chain whose clock pin a tie cell holds, and
 our clock check does not count them as sinks.
 
+A register that an ECO's used-spare list names is held like any other scan flop instead. It must
+be on a chain of the layout and of the chain report, with its clock pin on a clock net and its
+``RESET_B``, ``SCD`` and ``SCE`` off the tie nets. The clock check counts it as a sink, the scan
+enable check times its ``SCE``, and the reset simulation does not watch it as a quiet spare. The
+reach check takes only the unlisted cells as free and reports the used ones apart. Our checks
+read the list named in the make variable ``SPARE_USED``, which is empty for a layout without an
+ECO.
+
 Pitch
 ~~~~~
 
