@@ -264,7 +264,7 @@ OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim
 ECO_CHECK_VARS = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_GDS=$(ECO_FINAL_GDS) \
   SIM_NETLIST=$(ECO_FINAL_NETLIST) CLOCK_DEF=$(ECO_FINAL_DEF) EM_RUN=$(SIGNOFF_DIR) \
   VIEWS_DB=$(ECO_RESULTS)/6_final.odb SCAN_CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
-  SPARE_USED=$(ECO_REPORTS)/spare_used.txt RESET_RTL_FILES="$(ECO_RTL_FILES)"
+  SPARE_USED=$(ECO_REPORTS)/spare_used.txt FLOORPLAN_DEF=$(ECO_FINAL_DEF) RESET_RTL_FILES="$(ECO_RTL_FILES)"
 
 # $(1) variant, $(2) out folder
 signoff_variant = signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -j $(SIGNOFF_VARIANT_CORES) --out $(2) $(SIGNOFF_FLAGS) \

@@ -10,8 +10,8 @@ source $::env(ECO_TAPS)
 # ECO GATES
 # The input-held flag and the layout revision, as spare gates. An input names a tapped net
 # (tap:ROLE), the output of another gate of the patch (gate:NAME), a pin of the new register
-# (flag:PIN), or the net that a pin drove before (old:ROLE/PIN). Each gate takes the free spare
-# nearest to the tap or register that it names as near.
+# (flag:PIN), or the net that a pin drove before (old:ROLE/PIN). In this order, each gate takes
+# the free spare nearest to the tap or register that it names as near.
 #
 #   clear      = exec_write & status_address & captured_data[4]
 #   flag D     = hold | (flag & ~clear),  hold = s_axis_tvalid & ~s_axis_tready
@@ -19,14 +19,14 @@ source $::env(ECO_TAPS)
 #   of status_read has eight loads, so the mux takes its inverse with the inputs swapped.
 #   response_data[1:0] D ^= id_read
 set eco_gates {
-  clear_n    nand {A tap:exec_write B tap:status_address}              near flag
-  data_n     inv  {A tap:status_data}                                 near flag
-  clear      nor  {A gate:clear_n B gate:data_n}                      near flag
+  flag_next  nand {A gate:hold_n B gate:keep_n}                       near flag
   keep       nor  {A flag:Q_N B gate:clear}                           near flag
   keep_n     inv  {A gate:keep}                                       near flag
-  hold_n     nand {A tap:valid B tap:accept_n}                        near valid
-  flag_next  nand {A gate:hold_n B gate:keep_n}                       near flag
   response_4 mux  {S tap:status_read_n A0 flag:Q A1 old:response_4/D} near flag
+  hold_n     nand {A tap:valid B tap:accept_n}                        near valid
+  clear_n    nand {A tap:exec_write B tap:status_address}              near exec_write
+  data_n     inv  {A tap:status_data}                                 near exec_write
+  clear      nor  {A gate:clear_n B gate:data_n}                      near exec_write
   revision_0 xor  {A old:response_0/D B tap:id_read}                  near response_0
   revision_1 xor  {A old:response_1/D B tap:id_read}                  near response_1
 }
@@ -115,11 +115,17 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "Spares: [dict size $clusters] clusters, free: [join [lmap {kind list} $free {string cat "$kind [llength $list]"}] {, }]."
 
+# Our reach check counts a cluster only while it has a free NAND, so a cluster's last free NAND
+# counts a pitch farther than it lies.
 proc take_spare {kind place} {
   set best ""
   set best_distance 0
   foreach inst [dict get $::free $kind] {
     set distance [distance_um [center $inst] $place]
+    set cluster [lindex [split [$inst getName] _] 1]
+    if {$kind eq "nand" && [llength [lsearch -all -glob [lmap spare [dict get $::free nand] {$spare getName}] spare_${cluster}_*]] == 1} {
+      set distance [expr {$distance + $::spare_pitch}]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -133,7 +139,8 @@ proc take_spare {kind place} {
 }
 
 # The register goes to the free spare register nearest to the bit it is read into, and the
-# gates that hold and clear it fill its cluster. Only the hold detection sits at the input stage.
+# gates that hold and read it fill its cluster. The hold detection sits at the input stage and
+# the clear's decode beside the register file's write strobe.
 set flag [take_spare reg [place_of response_4]]
 utl::info FLW 973 "Flag register [$flag getName], [format %.1f [distance_um [center $flag] [place_of response_4]]] um from response_data\[4\]."
 
