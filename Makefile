@@ -252,9 +252,9 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # fails that tb/pending does not list under the check's name. The abstract and the functional
 # timing models are built from the ECO layout first, because the eco variant holds the committed
 # copies to them, and the other views, their comparison with the block and the power reports
-# follow the run. The two runs go side by side, except with SIGNOFF_FLAGS=--record, which writes
-# each variant's figures to runs/signoff.csv in turn; that file is then committed. A release run
-# takes SIGNOFF_FLAGS=--release, which compares the figures with that record.
+# follow the run. The two runs go side by side. With SIGNOFF_FLAGS=--record each writes its own
+# rows of runs/signoff.csv, at its end, and that file is then committed. A release run takes
+# SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 BASE_SIGNOFF_DIR = $(CHECK_DIR)/signoff-base
 SIGNOFF_FLAGS ?=
@@ -269,18 +269,17 @@ ECO_CHECK_VARS = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) F
 # $(1) variant, $(2) out folder
 signoff_variant = signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -j $(SIGNOFF_VARIANT_CORES) --out $(2) $(SIGNOFF_FLAGS) \
   > $(2).log 2>&1 || true; tail -1 $(2).log > $(2).verdict
-SIGNOFF_VARIANT_CORES = $(if $(findstring --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_CORES),7)
+SIGNOFF_VARIANT_CORES = 7
 
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_DIR).verdict $(BASE_SIGNOFF_DIR).verdict
 	$(MAKE) --no-print-directory views-rebuilt $(ECO_CHECK_VARS)
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
-	  $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); $(call signoff_variant,eco,$(SIGNOFF_DIR)); \
-	else \
-	  { $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); } & { $(call signoff_variant,eco,$(SIGNOFF_DIR)); } & wait; \
-	fi
-	status=0; $(MAKE) --no-print-directory own-checks || status=$$?; \
+	{ $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); } & { $(call signoff_variant,eco,$(SIGNOFF_DIR)); } & wait
+	status=0; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && ! { grep -q '^$(TOP)-base,' runs/signoff.csv && grep -q '^$(TOP)-eco,' runs/signoff.csv; }; then \
+	  echo "runs/signoff.csv lacks a variant's figures"; status=1; fi; \
+	$(MAKE) --no-print-directory own-checks || status=$$?; \
 	echo "release 1.1 layout: $$(cat $(BASE_SIGNOFF_DIR).verdict)"; \
 	echo "ECO layout: $$(cat $(SIGNOFF_DIR).verdict)"; \
 	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(BASE_SIGNOFF_DIR).verdict $(SIGNOFF_DIR).verdict && \

@@ -51,7 +51,10 @@ def read_settings(config):
         raise Unreadable("%s has no [power] table" % config)
     limits = {}
     included = settings.get("include")
+    variables = settings.get("vars", {})
     for path in [included] if isinstance(included, str) else included or []:
+        # An include may name a variable of [vars], such as the variant; its default is taken.
+        path = re.sub(r"\$(\w+)", lambda found: str(variables.get(found.group(1), found.group(0))), path)
         try:
             limits.update(tomllib.load(open(path, "rb")).get("limits", {}))
         except (OSError, tomllib.TOMLDecodeError) as error:
@@ -201,6 +204,11 @@ def read_rail(run, net, sources):
 
 # NOTE
 
+def added_power(power, macros):
+    """The power in mW that [power] macro_mw adds to the macros, which power/instances.tsv leaves out."""
+    return sum(float(power.get("macro_mw", {}).get(cell, 0.0)) for _, cell, _ in macros)
+
+
 def note_lines(arguments, report, power, ir_limit_pct, window, groups, macros, rails):
     name = arguments.run_name or arguments.run
     figures = report["figures"]
@@ -243,19 +251,24 @@ def note_lines(arguments, report, power, ir_limit_pct, window, groups, macros, r
             100 * group["total"] / total, group["macros"]))
     lines.append("%-36s %9d %39s %9.3f" % ("total", sum(group["instances"] for group in groups.values()), "", total))
     lines.append("")
+    added = added_power(power, macros)
     lines.append("The table is sign-off's own power of each instance, summed by the first part of its name, so it")
-    lines.append("holds the run's activity, parasitics and corner. Its total differs from power_mw by %.1e mW, which"
-                 % abs(total - power_mw))
-    lines.append("is rounding, and it is not an independent estimate. Cells that the flow added at the top level")
+    lines.append("holds the run's activity, parasitics and corner. With the %.3f mW that [power] macro_mw adds to"
+                 % added)
+    lines.append("the macros, its total differs from power_mw by %.1e mW, which is rounding, and it is not an"
+                 % abs(total + added - power_mw))
+    lines.append("independent estimate. Cells that the flow added at the top level")
     lines.append("(clock tree, repair, hold and port buffers) are grouped by their name, not by the unit they serve.")
     lines.append("Clock gates and clock muxes stay in their units.")
     lines.append("")
 
     lines.append("MACROS (mW)")
+    lines.append("%-40s %-34s %9s %9s" % ("instance", "cell", "own", "added"))
     for instance, cell, milliwatts in sorted(macros):
-        lines.append("%-40s %-34s %9.3f" % (instance, cell, milliwatts))
-    lines.append("%-75s %9.3f   macro_power_mw %.3f" % ("total", sum(macro[2] for macro in macros),
-                                                        figures["macro_power_mw"]))
+        lines.append("%-40s %-34s %9.3f %9.3f" % (instance, cell, milliwatts,
+                                                  float(power.get("macro_mw", {}).get(cell, 0.0))))
+    lines.append("%-75s %9.3f %9.3f   macro_power_mw %.3f" % ("total", sum(macro[2] for macro in macros), added,
+                                                              figures["macro_power_mw"]))
     lines.append("")
 
     lines.append("POWER BY RAIL (from ir/NET.log and ir/NET.current.csv)")
@@ -288,7 +301,7 @@ def note_lines(arguments, report, power, ir_limit_pct, window, groups, macros, r
     return lines
 
 
-def excerpt_lines(arguments, report, window, groups, rails):
+def excerpt_lines(arguments, report, window, groups, rails, added):
     name = arguments.run_name or arguments.run
     power_mw = report["figures"]["power_mw"]
     total = sum(group["total"] for group in groups.values())
@@ -314,8 +327,10 @@ def excerpt_lines(arguments, report, window, groups, rails):
     if others["count"]:
         table.append(("%d other groups" % others["count"], "{:,}".format(others["instances"]), "%.2f" % others["total"],
                       "%.1f%%" % (100 * others["total"] / total), "%.2f" % others["macros"] if others["macros"] else ""))
-    table.append(("total", "{:,}".format(sum(group["instances"] for group in groups.values())), "%.2f" % total,
-                  "", "%.2f" % sum(group["macros"] for group in groups.values())))
+    if added:
+        table.append(("added to the macros ([power] macro_mw)", "", "%.2f" % added, "", "%.2f" % added))
+    table.append(("total", "{:,}".format(sum(group["instances"] for group in groups.values())), "%.2f" % (total + added),
+                  "", "%.2f" % (sum(group["macros"] for group in groups.values()) + added)))
     for cells in table:
         lines.append("   * - %s" % cells[0])
         lines.extend(("     - %s" % cell).rstrip() for cell in cells[1:])
@@ -362,16 +377,16 @@ def main():
         power, ir_limit_pct = read_settings(arguments.config)
         window = read_window(arguments.run, report, power)
         groups, macros = read_groups(arguments.run)
-        total = sum(group["total"] for group in groups.values())
+        total = sum(group["total"] for group in groups.values()) + added_power(power, macros)
         if abs(total - report["figures"]["power_mw"]) > 0.01:
-            raise Unreadable("the instances of power/instances.tsv sum to %.3f mW, and power_mw is %.3f"
-                             % (total, report["figures"]["power_mw"]))
+            raise Unreadable("the instances of power/instances.tsv and [power] macro_mw sum to %.3f mW, and "
+                             "power_mw is %.3f" % (total, report["figures"]["power_mw"]))
         sources = power.get("sources", {})
         if not sources:
             raise Unreadable("%s gives no [power] sources" % arguments.config)
         rails = [read_rail(arguments.run, net, points) for net, points in sorted(sources.items())]
         lines = note_lines(arguments, report, power, ir_limit_pct, window, groups, macros, rails)
-        excerpt = excerpt_lines(arguments, report, window, groups, rails)
+        excerpt = excerpt_lines(arguments, report, window, groups, rails, added_power(power, macros))
     except Unreadable as error:
         message = "WORKLOAD NOTE ERROR: %s" % error
         with open(arguments.report, "w") as handle:
