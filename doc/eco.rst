@@ -23,7 +23,7 @@ with the core's synchronized reset. ``response_data[4]`` loads ``held_q`` on a `
 and ``response_data[1:0]`` load 2'b10 instead of 2'b01 on an ``ID`` read. In release 1.1,
 status bit 4 reads 0, so on a ``STATUS`` read the old D of ``response_data[4]`` is 0 and a mux
 can replace it. On an ``ID`` read the old D of bits 1 and 0 is 0 and 1, so an XOR with the
-``ID`` read condition swaps them. The patch is ten gates, a buffer and one register:
+``ID`` read condition swaps them. The patch is ten gates, two buffers and one register:
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +34,15 @@ can replace it. On an ``ID`` read the old D of bits 1 and 0 is 0 and 1, so an XO
    * - ``eco_clear_n``
      - NAND2
      - exec_write, status_address
+   * - ``eco_clear_n_leg``
+     - BUF
+     - ``eco_clear_n``, the leg from the register file's decode to the flag's cluster
    * - ``eco_data_n``
      - INV
      - ``captured_data[4]``
    * - ``eco_clear``
      - NOR2
-     - ``eco_clear_n``, ``eco_data_n``
+     - ``eco_clear_n_leg``, ``eco_data_n``
    * - ``eco_keep``
      - NOR2
      - flag Q_N, ``eco_clear``
@@ -119,12 +122,15 @@ Spares and wiring
 ``eco``). It takes stock of the free spares (every input on its cluster's tie net, no output
 connected, not named in an earlier used-spare list) and gives each gate the free spare of its
 kind nearest to the register or tap that it serves. The flag register takes the free spare register nearest to ``response_data[4]``, and the gates
-that hold, clear and read it fill its cluster. Only the hold detection sits at the input stage,
-beside the tapped nets, and drives the flag through its own cluster's buffer, since a gate or
-the flag whose output reaches a load farther than the cluster pitch drives that leg through its
-cluster's buffer. The XORs go beside the registers that they feed. A trial with the flag beside
-the input stage (run eco-3) had a fast-corner hold of +0.078 ns at the flag, below the block's
-+0.089 ns, against +0.182 ns beside the register file (run eco-1).
+that hold and read it fill its cluster. The hold detection sits at the input stage, beside the
+tapped nets, and the clear's decode beside the register file's write strobe. A gate or the flag
+whose output reaches a load farther than the cluster pitch drives that leg through its own
+cluster's buffer. The XORs go beside the registers that they feed. Our reach check counts a
+cluster only while it has a free NAND, so the script counts a cluster's last free NAND a pitch
+farther than it lies, and every cluster keeps one (on run eco-4, which used both of x0y4's, 29
+ring registers lay beyond the pitch of a free NAND). A trial with the flag beside the input
+stage (run eco-3) had a fast-corner hold of +0.078 ns at the flag, below the block's +0.089 ns,
+against +0.182 ns beside the register file (run eco-1).
 
 The flag register's other pins:
 
@@ -148,7 +154,7 @@ runs no placement, repair, antenna repair or fill, and sign-off's frozen check h
 (every pin that changed) next to ``spare_cells.txt``, and ``eco_nets.txt`` with the routed length
 of each changed net.
 
-The choice on the release 1.1 database (run eco-4, the committed script):
+The choice on the release 1.1 database (run eco-5, the committed script):
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +163,18 @@ The choice on the release 1.1 database (run eco-4, the committed script):
      - choice
    * - flag register
      - ``spare_x0y4_reg1``, 50.6 um from ``response_data[4]``
-   * - gates of the flag
-     - ``spare_x0y4`` NAND, NOR and INV (two each), MUX and XOR
+   * - flag's gates and read
+     - ``spare_x0y4`` NAND (one), NOR (two), INV (one), MUX and XOR
    * - hold detection
      - ``spare_x0y2_nand0`` and ``spare_x0y2_buf`` at the input stage
-   * - ``ID`` bit 1
-     - ``spare_x1y4_xor``
+   * - clear's decode, ``ID`` bit 1
+     - ``spare_x1y4`` NAND, INV, BUF and XOR
    * - clock
      - ``clknet_leaf_78__1673_``, 6 sinks before, its driver 14.8 um from the flag
    * - reset
      - ``net20096``, on the reset tree of ``response_data[4]``
+   * - scan enable
+     - ``net13446``
    * - chain
      - chain 0, between ``u_registers.captured_address[1]`` and ``u_registers.captured_write``,
        28.2 um more wire, 952 flops after (the other chains 951 and 952)
