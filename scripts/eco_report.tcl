@@ -120,8 +120,33 @@ try {
   say "chains [join [lmap {chain count} $lengths {string cat $chain: $count}] { }], spread [format %.2f [expr {100.0 * ([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) / [tcl::mathfunc::min {*}$values]}]]%"
 
   # ANTENNAS
+  # The largest partial and cumulative gate-area ratio of each changed net over its layers, from
+  # the checker's own report, and the checker's verdict on the whole layout.
   if {$corner ne "fast"} {
-    set violations [check_antennas -verbose]
+    say [format "%-32s %9s %9s" net partial cumulative]
+    set scratch [file rootname [setting ECO_REPORT]].antenna.rpt
+    foreach name [lsort [dict keys $nets]] {
+      if {[string match spare_*_low* $name] || [string match spare_*_high $name]} {
+        continue
+      }
+      file delete $scratch
+      check_antennas -net [string map {\\ ""} $name] -verbose -report_file $scratch
+      if {![file exists $scratch]} {
+        error "the antenna checker wrote no report for $name"
+      }
+      set text [join [read_lines $scratch] \n]
+      set partial 0.0
+      set cumulative 0.0
+      foreach {- value} [regexp -all -inline {Partial area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Gate area\)} $text] {
+        set partial [expr {max($partial, $value)}]
+      }
+      foreach {- value} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Cumulative area\)} $text] {
+        set cumulative [expr {max($cumulative, $value)}]
+      }
+      say [format "%-32s %9.2f %9.2f" $name $partial $cumulative]
+    }
+    file delete $scratch
+    set violations [check_antennas]
     say "antenna violations $violations"
   }
 } on error message {
