@@ -277,14 +277,19 @@ spares2-timing-1).
        cluster's buffer repeats the leg back (0.42 against 0.61 ns at 200 um, 0.69 against
        1.18 ns at 400 um), and the leg out stays on the register's own drive.
      - ``make spare-reach`` (second and third cluster, points 200b to 1500b), run spares2-1.
-       Pending: the three-register case at the north-east corner was not timed.
+       The release 1.2 ECO (run eco-5, ``make eco-report``) has two legs beyond the pitch, each
+       through its cluster's buffer: ``eco_hold_n_leg`` 409.3 um, slack 2.928 ns slow and
+       0.190 ns fast, and ``eco_clear_n_leg`` 218.7 um, 4.570 and 0.609 ns. After it, every
+       register lies within 200.0 um of a cluster with a free NAND. Pending: the three-register
+       case at the north-east corner was not timed.
    * - SP4. A qualifier on an enable drives a net of up to eight pins, not one.
      - A spare NAND at 200 um drives an enable of eight pins, or a clock gate's enable, whose
        required time is earlier by the tree below the gate.
      - minor
      - None in the cluster. A leg longer than the pitch goes through the buffer, and the ECO's
        own timing run judges the net.
-     - Pending: no trial of an eight-pin enable or of a clock gate's enable was timed.
+     - Pending: no trial of an eight-pin enable or of a clock gate's enable was timed. The
+       release 1.2 ECO's gates drive one or two pins each, so it does not show the case.
    * - SP5. A spare input on the wrong rail.
      - Each tied pin moved to the other rail.
      - none
@@ -302,7 +307,10 @@ spares2-timing-1).
        cap a tie net at eight loads in its own cluster, and a gate used as an inverter takes
        its other input from its own signal.
      - ``make spare-reach``: eight loads on each high tie net after the trials (run
-       spares2-1). Pending: capacitance after a second high-tied pin was not checked.
+       spares2-1). In the release 1.2 ECO no used input stays on a tie; the tie nets of the
+       three used clusters keep 1 to 7 loads (``make eco-report``, run eco-5), and the ECO stops
+       on any changed net above eight. Pending: capacitance after a second high-tied pin was not
+       checked, since no ECO has tied one.
    * - SP7. A spare register on a clock leaf can break the fanout limit and the hold of a new
        synchronizer.
      - A ninth sink on a full leaf, or the two stages of a synchronizer on two leaves.
@@ -310,8 +318,12 @@ spares2-timing-1).
      - The ECO rules ask for a leaf with a free slot and put both stages on one leaf with two.
        Of 1,162 leaves 229 have eight sinks and 470 seven, and every cluster has a leaf with two
        free slots within 214.3 um (half within 35.9 um).
-     - ``make spare-reach`` (leaf sinks, nearest free leaf), run spares2-1. Pending: the
-       fast-corner hold of a split synchronizer was not timed.
+     - ``make spare-reach`` (leaf sinks, nearest free leaf), run spares2-1. The release 1.2
+       ECO clocks its register on ``clknet_leaf_78__1673_``, which goes from 6 to 7 sinks, and
+       at the fast corner its D, its scan input and its successor's scan input hold by +0.190,
+       +0.214 and +0.181 ns (``make eco-report``, run eco-5); ``core_clk`` skew stays 0.391 ns
+       slow and 0.172 ns fast with 7,513 sinks (``make check-clocks``). Pending: the fast-corner
+       hold of a split synchronizer was not timed.
    * - SP8. The 154 unclocked spare registers might be unconstrained endpoints.
      - The ``D`` and ``RESET_B`` pins of registers whose clock is a tie.
      - minor
@@ -336,7 +348,9 @@ spares2-timing-1).
      - The spare registers are sg13g2_sdfrbp_1 with ``SCD`` and ``SCE`` tied low, and an ECO
        stitches a used one into a chain.
      - ``make check-floorplan``, ``make scan-sim`` and their negative targets (run
-       spares2-1). Pending: the fault simulation of a trial ECO was not run.
+       spares2-1). The release 1.2 ECO stitches its register into chain 0 (952 flops, the others
+       951 and 952), and the scan shift simulation of the ECO netlist passes through it. Pending:
+       the fault simulation of the ECO netlist was not run.
    * - SP11. The ECO rules conflicted with the design's reset, clear and crossing scheme.
      - A bit added to the ring crossing's captured data would get a reset. A handshake bundle,
        a pulse or a value of several bits would be synchronized bit by bit. A state bit would
@@ -346,7 +360,9 @@ spares2-timing-1).
      - The ECO rules cover each case: ``RESET_B`` high through the tie-high where the design
        has no reset, the clear through D, the crossing schemes, the raw reset at a new reset
        synchronizer, and macro enables behind the hold-off.
-     - Pending: rules only. No trial ECO of the ring crossing or of an MBIST abort was
+     - The release 1.2 ECO's register takes the core's synchronized reset from the tree of
+       ``response_data[4]`` and crosses no domain; sign-off's crossings check (13 of 13) and the
+       bench pass on it. Pending: no ECO of the ring crossing or of an MBIST abort was
        simulated.
    * - SP12. Clusters lie in both macro channels, at pin edges and in the west lane.
      - The clusters are fixed where the macro-pin registers and the hold cells must sit.
@@ -362,8 +378,10 @@ spares2-timing-1).
        input.
      - minor
      - Two antenna diodes per cluster, which an ECO moves onto a long net.
-     - Pending: no ECO net was routed in the final layout, so its routed length, antenna
-       ratio and extracted slack are not known.
+     - ``make eco-report`` on the release 1.2 ECO (run eco-5): 37 nets rerouted, the longest
+       new ones ``eco_hold_n_leg`` (409.3 um, partial antenna ratio 19.6) and
+       ``eco_clear_n_leg`` (218.7 um, 173.3); no antenna violation; the worst slack of a new net
+       2.928 ns at the slow corner and 0.181 ns at the fast one.
    * - SP14. The checks, equivalence and names were specified for unused spares only.
      - A clocked spare fails the floorplan check, and a second ECO cannot tell used spares
        from free ones.
@@ -373,7 +391,9 @@ spares2-timing-1).
        placement exception only. The name gives the tile, the list the place.
      - Our floorplan, clock, scan enable, reach, scan shift and reset checks read the list
        named in ``SPARE_USED``. Each has a negative case with a list that names a free or a
-       missing spare. Pending: a recorded run of them on an ECO layout.
+       missing spare. ``make signoff`` runs them on the release 1.2 ECO layout with its list
+       (13 used cells in 3 clusters); the reach check failed on eco-4, which used a cluster's
+       last NAND, and the ECO script was changed for it.
    * - SP15. Share, leakage, IR and electromigration.
      - None: the spares are a small share and toggle nothing.
      - none
