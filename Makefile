@@ -252,9 +252,11 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 # fails that tb/pending does not list under the check's name. The abstract and the functional
 # timing models are built from the ECO layout first, because the eco variant holds the committed
 # copies to them, and the other views, their comparison with the block and the power reports
-# follow the run. The two runs go side by side. With SIGNOFF_FLAGS=--record each writes its own
-# rows of runs/signoff.csv, at its end, and that file is then committed. A release run takes
-# SIGNOFF_FLAGS=--release, which compares the figures with that record.
+# follow the run. The two runs go one after the other, since side by side they took more memory
+# than the machine has (the record run of eco-5 lost its eco run to the kernel's out-of-memory
+# killer). With SIGNOFF_FLAGS=--record each writes its own rows of runs/signoff.csv, and that
+# file is then committed. A release run takes SIGNOFF_FLAGS=--release, which compares the figures
+# with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 BASE_SIGNOFF_DIR = $(CHECK_DIR)/signoff-base
 SIGNOFF_FLAGS ?=
@@ -269,13 +271,13 @@ ECO_CHECK_VARS = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) F
 # $(1) variant, $(2) out folder
 signoff_variant = signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -j $(SIGNOFF_VARIANT_CORES) --out $(2) $(SIGNOFF_FLAGS) \
   > $(2).log 2>&1 || true; tail -1 $(2).log > $(2).verdict
-SIGNOFF_VARIANT_CORES = 7
+SIGNOFF_VARIANT_CORES = 12
 
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_DIR).verdict $(BASE_SIGNOFF_DIR).verdict
 	$(MAKE) --no-print-directory views-rebuilt $(ECO_CHECK_VARS)
-	{ $(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); } & { $(call signoff_variant,eco,$(SIGNOFF_DIR)); } & wait
+	$(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); $(call signoff_variant,eco,$(SIGNOFF_DIR))
 	status=0; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && ! { grep -q '^$(TOP)-base,' runs/signoff.csv && grep -q '^$(TOP)-eco,' runs/signoff.csv; }; then \
 	  echo "runs/signoff.csv lacks a variant's figures"; status=1; fi; \
