@@ -9,7 +9,7 @@ bsync interface.
 
 The outline is frozen with the RTL. Figures below are taken from the release layout, judged by
 run release-1 (its DEF, its sign-off report and our own checks on it), unless another run is
-named.
+named. Release 1.2 is a metal-only ECO of release 1.1 (section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,47 @@ named.
      - 66,692 placed, 1,032,214 um2, with the macros 58.5% of the core
    * - fill
      - sg13g2_fill_1 and sg13g2_fill_2 in every free site, no decap cells, no metal fill
+
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 layout with a metal-only ECO (doc/eco.rst). Every cell, the fill
+included, keeps its master and place, the pins and the outline are unchanged, and so are every
+layer below Metal1 and TopVia1 and TopMetal1. The wiring changes on Metal1 to Metal5 and Via1 to
+Via4, for 37 rerouted nets and one neighbour that the router moved, so a chip that has taken
+release 1.1 needs those nine masks again. Thirteen spare cells in clusters x0y2, x0y4 and x1y4
+are used; the flow lists them with their new connections in ``spare_used.txt``, next to
+``spare_cells.txt``.
+
+The ECO adds the input held flag (``STATUS[4]``) and makes ``ID`` bits 7:0 the layout revision,
+0x02 (bsync interface, Registers). The flag's register is on the block's scan chain 0, which
+grows from 951 to 952 flops, and the chain order in the reports is the one to give the pattern
+generator.
+
+The functional timing models change only at ``s_axis_tvalid``, whose new load is the flag's
+hold detection. Taken at the smallest transitions, against ``core_clk`` at the block's pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - setup, release 1.1
+     - setup, release 1.2
+     - hold, release 1.1
+     - hold, release 1.2
+   * - ``bsync_slow.lib``
+     - -0.145 ns
+     - +0.129 ns
+     - 1.006 ns
+     - 1.169 ns
+   * - ``bsync_fast.lib``
+     - -0.114 ns
+     - -0.025 ns
+     - 0.459 ns
+     - 0.552 ns
+
+Both stay inside the sample input's port budget, which sign-off's timing of the ECO layout holds
+in every mode.
 
 Signal pins
 -----------
@@ -680,9 +721,10 @@ the base layers stay as taped out. In OpenROAD terms a round is:
 
       [frozen]
       start = "build/taped_out.def"
-      keep = ["ports", "placement", "base_layers", "pins", "outline"]
-      except = ["spare_*"]
-      reason = "the ECO rewires spare cells, and no cell is added, moved or removed"
+      keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+   The release 1.2 ECO needed no ``except``, since a rewired spare keeps its place and master
+   (``signoff/eco.toml``).
 
 The detailed router may also move wires of neighbouring nets, the clock trunk included. That is
 still a metal-only change, but a fix that may touch only some masks must hold the other wiring
