@@ -7,12 +7,15 @@
 .SECONDEXPANSION:
 
 DRC_VARIANT ?= base
+# The latch-up group (LU.c, LU.c1) alone took 10,797 s on the release 1.1 layout, and sign-off
+# called time-out at its 180 minutes (drc-extra-4), so its time-outs are doubled.
+DRC_PATIENCE = 2
 DRC_EXTRA_CONFIG = $(BUILD)/drc-extra/$(TOP).toml
 DRC_EXTRA_OUT = $(BUILD)/checks/drc-extra-$(DRC_VARIANT)
 
 drc-extra: $$(FINAL_GDS) $$(if $$(filter eco,$$(DRC_VARIANT)),$$(ECO_FINAL_GDS))
 	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i patience = $(DRC_PATIENCE)' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) -D variant=$(DRC_VARIANT) -j 4 --only drc --out $(DRC_EXTRA_OUT) 2>&1 | tee $(DRC_EXTRA_OUT).log
 	grep -q '^PASS  drc ' $(DRC_EXTRA_OUT).log
