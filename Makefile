@@ -112,7 +112,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 # a rebuilt stage before it, because a new placement clears the flow's folder.
 CTS_FILES = flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl
 ROUTE_FILES = flow/global_route_layers.tcl
-LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/eco_spares.tcl flow/picture.tcl $(wildcard flow/views/*.tcl constraints/views_*.sdc)
+LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/eco_spares.tcl flow/eco_picture.tcl flow/picture.tcl $(wildcard flow/views/*.tcl constraints/views_*.sdc)
 FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(abspath $(FLOW_RESULTS))/$(file))
 CTS_DB = $(FLOW_RESULTS)/4_cts.odb
 GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb

@@ -130,3 +130,21 @@ eco-report-negative: $(ECO_FINAL_GDS)
 	  --report $(ECO_REPORT_DIR)/negative/layers.txt 2> $(ECO_REPORT_DIR)/negative/layers.err || status=$$?; test $$status -eq 2
 	grep -q 'has no NETS section' $(ECO_REPORT_DIR)/negative/layers.err
 	@echo "ECO report stopped on each faulty input, as expected"
+
+# ECO PICTURE
+# The ECO's wiring over the cells, from the input stage to the register file, with every other
+# net's wires left out.
+.PHONY: eco-picture
+ECO_PICTURE = $(BUILD)/pictures/eco.png
+ECO_PICTURE_AREA = 0 440 480 1120
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_GDS) flow/eco_picture.tcl
+	mkdir -p $(@D)
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_CHANGES=$(ECO_REPORTS)/eco_changes.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_RESOLUTION=0.8 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/eco_picture.tcl > $(@:.png=.log) 2>&1
+	grep -q '^nets kept \([0-9]*\) of \1$$' $(@:.png=.log)
