@@ -399,8 +399,10 @@ spares2-timing-1).
      - none
      - Restated for 17 cells: 1,309 cells, 1.92% of the cells and 1.96% of the cell area,
        0.81 uW at the slow corner and 0.21 uW at the typical one.
-     - ``make spare-reach`` (count), run spares2-1. Pending: power, IR and electromigration
-       were not run on spares2-1.
+     - ``make spare-reach`` (count), run spares2-1. Run release-3 judged the release 1.2 ECO
+       layout, with 13 spares used: 90.48 mW in the workload window (the release 1.1 layout
+       90.47 mW), a drop of 3.54 mV, and Via4 at 90.9% of our EM limit, the same worst item as
+       without spares.
 
 Release 1.2 ECO
 ---------------
@@ -424,7 +426,7 @@ with the aim of breaking it. Each finding was then answered on the layout or in 
      - The plan was unclear. Sign-off writes the netlist of the ECO layout itself and compares
        it with the resynthesized patched RTL (equiv) and with the patched RTL (rtl); the flag
        register needs no map. The plan now says so.
-     - Sign-off's equiv and rtl checks of the eco variant (runs eco-signoff-1, signoff-10,
+     - Sign-off's equiv and rtl checks of the eco variant (runs eco-signoff-1, signoff-11,
        release-3)
    * - E2. The clear has no ring-ready or abandon term.
      - A STATUS write that a ring reset abandons still clears the flag.

@@ -5,17 +5,15 @@ Power, IR drop and electromigration
 for VSS, under the chip's TopMetal2 rails. The grid behind them and its budgets are derived in
 the specification (Power grid). These notes give what chip integration receives with the block:
 the workload that set the power, the static drop of each rail and the current density in the
-grid. Every figure below comes from release-1, the whole sign-off run that judged the release
-1.0 layout (see its run record), and the tables and the map were written by ``make reports`` from
-that run's files. Sign-off prices the SRAM macros at less than a third of their power in the
-workload, so the IR and electromigration figures of that run are estimates. Section Macro power
-gives the traced figure and what the grid gives with it.
+grid. From release 1.2 sign-off charges each SRAM macro at least the power that our trace of the
+bench gives it (section Macro power in sign-off), so its power, IR drop and the currents that our
+electromigration rule reads rest on the traced macro power. The tables and the map below were
+written by ``make reports`` from run release-3, the sign-off run of the release 1.2 ECO layout.
 
-Release 1.1 (run release-2) changes these figures little. Sign-off gives 79.87 mW in the same
-window (the macros again 1.83 mW), a drop of 3.14 mV on VSS and 2.90 mV on VDD, and our EM rule
-puts the worst item at 75.3% of the limit (Via4). With the traced macro power our own grid
-solution drops 3.21 mV on VSS and 3.16 mV on VDD, with Via4 at 85.1%. The tables and the map
-below stay those of release-1.
+Releases 1.0 and 1.1 were judged with sign-off's own macro power, which was less than a third of
+the traced one, so their figures were estimates: release-1 gave 78.96 mW, a drop of 3.08 mV on
+VSS and Via4 at 75.0% of our EM limit, and release-2 79.87 mW, 3.14 mV and 75.3%. With the traced
+macro power our own grid solution gave release-2 a drop of 3.21 mV and Via4 at 85.1%.
 
 Workload
 --------
@@ -40,8 +38,8 @@ to sign-off's ``power_mw``. It is a breakdown of that figure and not a second es
   they serve. The clock tree's buffers are one row, and the rebuffer, fanout and slew buffers of
   design repair make up most of the other top-level rows.
 - Clock gates and clock muxes stay in their units.
-- The macros draw 1.83 mW in release-1, 1.27 mW of it in bank 4. That is sign-off's figure, and
-  it is too low (section Macro power).
+- Sign-off's own analysis gives the macros 1.83 mW, 1.27 mW of it in bank 4, which is too low
+  (section Macro power). The power that ``[power] macro_mw`` adds is a row of its own.
 
 Each rail carries the whole current. A feed current is the sum of the IR solver's segment
 currents that leave that pin, and the five add up to the rail current.
@@ -111,6 +109,10 @@ sign-off's drop on VSS and 0.17 mV more on VDD, and the check fails when it lies
 0.05 mV under sign-off's drop or 10% over it.
 
 .. include:: power/macro_ir.rst
+
+From release 1.2 the baseline takes the power that sign-off charges each macro, its own figure
+and the added one, so it still reproduces sign-off's drop, and the traced solution lies under
+sign-off's. The tables above are those of release-1.
 
 Our electromigration rule passes on the traced solution. Its worst item is the same Via4 array
 under the west VDD strap as in release-1, at 84.8% of our limit against 75.2% at sign-off's
@@ -226,9 +228,11 @@ The added power belongs to the macro instances, so the excess is drawn where the
 most of it at the idle banks and at banks 0 to 3. The figures rest on the activity and the layout
 of release-2, and ``make macro-power`` gives both columns again for another run.
 
-**To be filled in from the sign-off run with this setting (run NAME):** power in the workload
-window ... mW, static drop ... mV on VSS and ... mV on VDD, worst item of our EM rule ... at
-...% of the limit.
+With this setting sign-off gives the release 1.2 ECO layout 90.48 mW in the workload window
+(run release-3), of which 12.43 mW are the macros, a static drop of 3.54 mV on VSS and 3.25 mV on
+VDD, and our EM rule puts the worst item, a Via4 array, at 90.9% of its limit. The release 1.1 layout gives
+90.47 mW and the same drops (run release-3, base variant). ``make macro-power`` fails if any
+instance is charged less than its traced power.
 
 Margin
 ------
@@ -245,9 +249,8 @@ power, and the two checks apply that factor in different places:
 IR drop
 -------
 
-The figures of this section and the next are release-1's, at sign-off's 78.96 mW. They are
-estimates, because that power leaves out 4.02 mW of the macros. Section Macro power gives the
-drop with it, 3.15 mV on VSS and 3.03 mV on VDD.
+The figures of this section and the next are release-3's, at sign-off's 90.48 mW with the macro
+power that it adds.
 
 .. include:: power/ir.rst
 
@@ -256,7 +259,7 @@ macros outlined and the feed pins in black.
 
 .. image:: power/ir_map.png
    :width: 100%
-   :alt: static drop of VDD and rise of VSS over the die, run release-1
+   :alt: static drop of VDD and rise of VSS over the die, run release-3
 
 The drop grows from the feed pins southward. The cells under the pins see the least, and the
 worst cells lie east of bank 7 near the south edge, where the refinement's interpolator and its
@@ -269,9 +272,10 @@ Electromigration
 .. include:: power/em.rst
 
 Every segment and via passes. The most loaded item is a Via4 array under the west VDD strap,
-about 70 um south of its pin, at 75.0% of our limit (84.8% with the traced macro power). A Metal1 rail segment of VSS (73.9%) and
-the via stacks from the Metal1 rails to Metal4 (62.0%) follow, about 135 um south of the fourth
-pin pair. The wires on Metal2 and above stay below a fifth of their limit.
+about 70 um south of its pin, at 90.9% of our limit (75.0% in release-1, at sign-off's own macro
+power then). It lies over the reference store, whose power sign-off now charges at 0.81 mW. A
+Via1 array of the VSS rail under the third pin pair follows at 76.0% and a Metal1 rail segment of
+VSS at 55.5%. The wires on Metal2 and above stay below a quarter of their limit.
 
 Reports
 -------

@@ -250,6 +250,89 @@ violation count and, where sign-off ran it, the kit's deck.
      - no verdict
      - 2229.12 x 1394.82
      - `release 1.1 <release_1_1.rst>`_
+   * - eco-1 to eco-4, the ECO on release-2's layout
+     - ECO layout and sign-off of the eco variant (checks as in the record)
+     - 68,206, 12 to 13 spares used
+     - +0.302
+     - 0
+     - +0.078 to +0.089
+     - none
+     - 0 router; eco-1 failed the fanout check
+     - 2229.12 x 1394.82
+     - `release 1.2 ECO trials <eco_1_2.rst>`_
+   * - eco-signoff-1, the layouts of release-2 and eco-4, working build
+     - whole sign-off of both variants, own checks
+     - 68,206
+     - +0.302
+     - 0
+     - +0.089
+     - none
+     - 0 router, 0 deck; rebuilt and record failed, spare-reach, macro-ir and reports failed
+     - 2229.12 x 1394.82
+     - `release 1.2 ECO trials <eco_1_2.rst>`_
+   * - eco-5, commit 8371fa4, the released ECO
+     - ECO layout and sign-off of the eco variant without power, decks and mutants
+     - 68,206, 13 spares used
+     - +0.302
+     - 0
+     - +0.089
+     - none
+     - 0 router
+     - 2229.12 x 1394.82
+     - `release 1.2 ECO trials <eco_1_2.rst>`_
+   * - signoff-10, commit d7a26fe, ``--record``
+     - base variant SIGNOFF PASS, DEF byte for byte release-2's; stopped in the eco variant,
+       whose ECO changed after
+     - 68,206
+     - +0.302
+     - 0
+     - +0.089
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.2 <release_1_2.rst>`_
+   * - signoff-11, commit bdb76df, ``--record``
+     - both variants SIGNOFF PASS; the eco run was lost to the out-of-memory killer and run
+       again alone in the same clone
+     - 68,206
+     - +0.302
+     - 0
+     - +0.089
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.2 <release_1_2.rst>`_
+   * - release-3, commit 0847a83, ``--release``
+     - GDS of both layouts, whole sign-off of both, SIGNOFF PASS, and every own check on the ECO layout
+     - 68,206, 13 spares used
+     - +0.302
+     - 0
+     - +0.089
+     - not read
+     - 0 router, 0 deck
+     - 2229.12 x 1394.82
+     - `release 1.2 <release_1_2.rst>`_
+   * - drc-extra-4, the layout of release-2
+     - sign-off's drc check with the kit's extra rules on: ERROR, the latch-up group timed out
+       at 180 minutes; the five other groups had no marker
+     - as release-2
+     - as release-2
+     - as release-2
+     - as release-2
+     - as release-2
+     - no verdict
+     - 2229.12 x 1394.82
+     - `release 1.2 <release_1_2.rst>`_
+   * - drc-extra-5, the ECO layout of eco-5
+     - sign-off's drc check with the kit's extra rules on: five groups without a marker, the latch-up group not finished when written
+     - as release-3
+     - as release-3
+     - as release-3
+     - as release-3
+     - as release-3
+     - no verdict
+     - 2229.12 x 1394.82
+     - `release 1.2 <release_1_2.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
 `closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,

@@ -399,7 +399,8 @@ def main():
     if arguments.excerpt:
         with open(arguments.excerpt, "w") as handle:
             handle.write("\n".join(excerpt) + "\n")
-    print("power %.2f mW in %d groups, %s" % (sum(group["total"] for group in groups.values()), len(groups),
+    print("power %.2f mW in %d groups and the added macro power, %s" % (
+        sum(group["total"] for group in groups.values()) + added_power(power, macros), len(groups),
                                              ", ".join("%s %.2f mA" % (rail["net"], sum(rail["taps"])) for rail in rails)))
     print("report: %s" % arguments.report)
     return 0
