@@ -185,11 +185,11 @@ reports, and the release record gives it with the figures of each changed net.
 Masks
 -----
 
-The ECO changes no base layer. On the trial eco-3, the rerouted nets and one neighbour that the
-router moved (``_1908_`` on Metal2) changed the wiring on Metal1 to Metal5 and Via1 to Via4 (``make
-eco-report``, layers.txt), so those nine masks change. TopVia1, TopMetal1 and every layer below
-Metal1 keep release 1.1's shapes. An ECO held to fewer masks would need the router's layer range
-narrowed for the changed nets only, which was not tried.
+The ECO changes no base layer. In release-3 the 37 rerouted nets and one neighbour that the
+router moved (``_1908_`` on Metal2) changed the wiring on Metal1 to Metal5 and Via1 to Via4
+(``make eco-report``, layers.txt), so those nine masks change. TopVia1, TopMetal1 and every layer
+below Metal1 keep release 1.1's shapes. An ECO held to fewer masks would need the router's layer
+range narrowed for the changed nets only, which was not tried.
 
 Checks
 ------
