@@ -324,7 +324,7 @@ violation count and, where sign-off ran it, the kit's deck.
      - 2229.12 x 1394.82
      - `release 1.2 <release_1_2.rst>`_
    * - drc-extra-5, the ECO layout of eco-5
-     - sign-off's drc check with the kit's extra rules on: five groups without a marker, the latch-up group not finished when written
+     - sign-off's drc check with the kit's extra rules on: ERROR, the latch-up group timed out at 180 minutes; the five other groups had no marker
      - as release-3
      - as release-3
      - as release-3

@@ -119,8 +119,14 @@ just before, so the check is ERROR and gives no verdict. The kit deck's own log 
 ends with no error, which is not sign-off's verdict. ``make drc-extra`` now doubles sign-off's
 time-outs for that reason. On the release 1.2 layout (drc-extra-5, ``make drc-extra DRC_VARIANT=eco`` in the working build
 on eco-5's GDS, which release-3 rebuilt byte for byte, from 02:56) the same five groups found no
-marker (extra0 ran 8,794 s), and the latch-up group was still running when this record was
-written, so that check has no verdict either.
+marker (extra0 ran 8,794 s), and at 06:05 sign-off called time-out on the latch-up group at 180
+minutes, before its deck had ended: ERROR, no verdict either.
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every
+           time-out); see .../checks/drc-extra-eco/drc/extra4.log
 
 Release 1.1 against release 1.2
 -------------------------------

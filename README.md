@@ -74,8 +74,9 @@ Open in the release:
 - The kit's extra DRC rules reached no verdict on the release 1.1 layout: in drc-extra-4 five of
   their six groups found no marker, and sign-off called time-out on the latch-up group at 180
   minutes, while the deck's own log shows it ending with no error 10,797 s after its start.
-  On the release 1.2 layout (drc-extra-5) the same group was still running when this was
-  written, and the other five had no marker. `make drc-extra` now doubles the time-outs.
+  On the release 1.2 layout (drc-extra-5) the same five groups had no marker and sign-off called
+  time-out on the latch-up group again, before its deck had ended. `make drc-extra` now doubles
+  the time-outs, so that the next run can reach a verdict in about three hours.
 - Margins as in release 1.1: setup +0.302 ns and hold +0.089 ns. The setup loss from release 1.0
   is the timing repair's weakest-size drivers on two long mux legs in the SRAM channel, chosen on
   the platform's wire RC (runs/spare_cells.rst, Setup path of release 1.1); the base-layer fix,
@@ -200,7 +201,7 @@ within the locked goal of 3,187,000; see the specification, Frozen outline).
 | scan | 8 chains within 5%, by placement | 951 to 952 flops, 2 lockup latches, shift passes through all; the flag register on chain 0, the 153 free spare registers off the chains | own scan shift simulation, release-3 |
 | scan enable timing | settles in the launch-on-capture window | worst slack 25.18 ns at the slow corner, over 7,618 pins with the flag register's | own scan_en check, release-3 |
 | four-state reset | no control output unknown after reset | none, on the ECO netlist and the patched RTL; every free spare register known from time zero | own reset simulation, release-3 |
-| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0 on both layouts; extra rules: no marker in five of their six groups on either layout, the latch-up group timed out on release 1.1 and had not finished on release 1.2 | release-3, drc-extra-4, drc-extra-5 |
+| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0 on both layouts; extra rules: no marker in five of their six groups on either layout, the latch-up group timed out on both (no verdict) | release-3, drc-extra-4, drc-extra-5 |
 | equivalence | final netlist equal to synthesis and to the RTL | ECO netlist to the patched RTL resynthesized proved; to the patched RTL 24,243 of 24,762 points proved and 519 on random cycles | release-3 |
 | metal-only ECO | no cell added, removed, resized or moved; base layers, ports, pins and outline frozen | 0, 0, 0, 0; frozen 6 of 6; 38 nets rerouted | release-3 |
 | crossings | every crossing has a scheme | 13 of 13 | release-3 |
@@ -218,8 +219,8 @@ command does, and run with `make drc-extra` (`DRC_VARIANT=eco` for the ECO layou
 release 1.1 layout (drc-extra-4) five of their six groups found no marker and sign-off called
 time-out on the latch-up group (LU.c, LU.c1) at 180 minutes, so the check gave no verdict; the
 kit deck's own log shows that group ending with no error just after. On the release 1.2 layout
-(drc-extra-5) the same five groups found no marker, and the latch-up group had not finished when
-this release was written. On a candidate with the first spare cluster and decap (drc-extra-2,
+(drc-extra-5) the same five groups found no marker, and sign-off called time-out on the latch-up
+group again at 180 minutes (ERROR, no verdict). On a candidate with the first spare cluster and decap (drc-extra-2,
 commit 43a178c) sign-off's drc check passed with the main and the extra rules, with no marker,
 and on the release 1.0 layout too (drc-extra-1).
 
