@@ -112,7 +112,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha256
 # a rebuilt stage before it, because a new placement clears the flow's folder.
 CTS_FILES = flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl
 ROUTE_FILES = flow/global_route_layers.tcl
-LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/eco_spares.tcl flow/eco_picture.tcl flow/picture.tcl $(wildcard flow/views/*.tcl constraints/views_*.sdc)
+LATER_STAGE_FILES = $(CTS_FILES) $(ROUTE_FILES) flow/eco.tcl flow/picture.tcl $(wildcard flow/views/*.tcl constraints/views_*.sdc)
 FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(abspath $(FLOW_RESULTS))/$(file))
 CTS_DB = $(FLOW_RESULTS)/4_cts.odb
 GRT_DB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -244,56 +244,42 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 	touch $@
 
 # FULL SIGN-OFF
-# Release 1.2 is the metal-only ECO on the release 1.1 layout. The whole sign-off builds the
-# release 1.1 layout from the RTL, applies the ECO, and judges both: the base layout as the
-# configuration's base variant and the ECO layout as its eco variant, each in every mode. Our
-# own checks then run on the ECO layout, which is the one handed off. Each check runs even after
-# an earlier one fails; the target fails if either verdict is FAIL or ERROR, or an own check
-# fails that tb/pending does not list under the check's name. The abstract and the functional
-# timing models are built from the ECO layout first, because the eco variant holds the committed
-# copies to them, and the other views, their comparison with the block and the power reports
-# follow the run. The two runs go one after the other, since side by side they took more memory
-# than the machine has (the record run of eco-5 lost its eco run to the kernel's out-of-memory
-# killer). With SIGNOFF_FLAGS=--record each writes its own rows of runs/signoff.csv, and that
-# file is then committed. A release run takes SIGNOFF_FLAGS=--release, which compares the figures
-# with that record.
+# The whole sign-off runs on the final layout in every mode, then our own checks on the same
+# layout. Each check runs even after an earlier one fails; the target fails if the sign-off
+# verdict is FAIL or ERROR, or an own check fails that tb/pending does not list under the
+# check's name. The abstract and the functional timing models are built first, because sign-off
+# holds the committed copies to them, and the other views, their comparison with the block and
+# the power reports follow the run. A run whose figures should become the record takes
+# SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed. A release run takes
+# SIGNOFF_FLAGS=--release, which compares the figures with that record.
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
-BASE_SIGNOFF_DIR = $(CHECK_DIR)/signoff-base
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach eco-report views views-compare reports
+SIGNOFF_RUN_CORES = 12
+OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare reports
 
-# The own checks' settings for the ECO layout
-ECO_CHECK_VARS = FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_GDS=$(ECO_FINAL_GDS) \
-  SIM_NETLIST=$(ECO_FINAL_NETLIST) CLOCK_DEF=$(ECO_FINAL_DEF) EM_RUN=$(SIGNOFF_DIR) \
-  VIEWS_DB=$(ECO_RESULTS)/6_final.odb SCAN_CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
-  SPARE_USED=$(ECO_REPORTS)/spare_used.txt FLOORPLAN_DEF=$(ECO_FINAL_DEF) RESET_RTL_FILES="$(ECO_RTL_FILES)"
+# The own checks' settings for the final layout
+FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR)
 
-# $(1) variant, $(2) out folder
-signoff_variant = signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -j $(SIGNOFF_VARIANT_CORES) --out $(2) $(SIGNOFF_FLAGS) \
-  > $(2).log 2>&1 || true; tail -1 $(2).log > $(2).verdict
-SIGNOFF_VARIANT_CORES = 12
-
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
+signoff: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
-	rm -f $(SIGNOFF_DIR).verdict $(BASE_SIGNOFF_DIR).verdict
-	$(MAKE) --no-print-directory views-rebuilt $(ECO_CHECK_VARS)
-	$(call signoff_variant,base,$(BASE_SIGNOFF_DIR)); $(call signoff_variant,eco,$(SIGNOFF_DIR))
+	rm -f $(SIGNOFF_DIR).verdict
+	$(MAKE) --no-print-directory views-rebuilt
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 || true; \
+	  tail -1 $(SIGNOFF_DIR).log > $(SIGNOFF_DIR).verdict
 	status=0; \
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && ! { grep -q '^$(TOP)-base,' runs/signoff.csv && grep -q '^$(TOP)-eco,' runs/signoff.csv; }; then \
-	  echo "runs/signoff.csv lacks a variant's figures"; status=1; fi; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && ! grep -q '^$(TOP)-base,' runs/signoff.csv; then \
+	  echo "runs/signoff.csv lacks the run's figures"; status=1; fi; \
 	$(MAKE) --no-print-directory own-checks || status=$$?; \
-	echo "release 1.1 layout: $$(cat $(BASE_SIGNOFF_DIR).verdict)"; \
-	echo "ECO layout: $$(cat $(SIGNOFF_DIR).verdict)"; \
-	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(BASE_SIGNOFF_DIR).verdict $(SIGNOFF_DIR).verdict && \
-	  grep -q 'SIGNOFF' $(BASE_SIGNOFF_DIR).verdict && grep -q 'SIGNOFF' $(SIGNOFF_DIR).verdict && test $$status -eq 0
+	echo "sign-off: $$(cat $(SIGNOFF_DIR).verdict)"; \
+	! grep -q 'SIGNOFF FAIL\|SIGNOFF ERROR' $(SIGNOFF_DIR).verdict && grep -q 'SIGNOFF' $(SIGNOFF_DIR).verdict && test $$status -eq 0
 
-# Our own checks on the ECO layout and the sign-off run of it, also on their own
+# Our own checks on the final layout and the sign-off run of it, also on their own
 .PHONY: own-checks
 own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); then :; \
+	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS); then :; \
 	  elif grep -q "^$$check " tb/pending; then echo "OPEN $$check (tb/pending)"; \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
@@ -389,7 +375,7 @@ endif
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench bench-wait eco-model-check eco-bench coverage mutants place equiv early check-floorplan
+CI_CHECKS = model-check bench bench-wait bench-flag-negative coverage mutants place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -418,6 +404,8 @@ CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 SCAN_TB = tb/macro_enable_watch.sv tb/scan_shift_tb.sv
 RESET_TB = tb/reset_x_tb.sv
+# The RTL half of the reset check reads the same sources as synthesis.
+RESET_RTL_FILES ?= $(RTL_FILES)
 
 # Faults of the negative runs
 SCAN_FAULTS = --cut-chain 3:476 --skip-chain 5:400 --tie "u_correlator.u_reference.u_macro/A_MEN=1'b1"

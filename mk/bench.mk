@@ -92,3 +92,23 @@ bench-wait-negative:
 	grep -q '^BENCH PASS' $(BENCH_WAIT_DIR)-negative/slow_input.log
 	! $(call bench_wait_seen,$(BENCH_WAIT_DIR)-negative)
 	@echo "wait check failed on a run without the wait, as expected"
+
+# INPUT HELD FLAG
+# The register file with the clear's captured_data[4] term taken out clears STATUS[4] on any write
+# to STATUS, so the ring run must fail with the flag message.
+.PHONY: bench-flag-negative
+
+BENCH_FLAG_DIR = $(BUILD)/bench-flag-negative
+
+bench-flag-negative:
+	rm -rf $(BENCH_FLAG_DIR)
+	$(call bench_sources,$(BENCH_FLAG_DIR),16)
+	sed 's/^\( *\)&& captured_data\[4\];$$/\1;/' rtl/register_file.sv > $(BENCH_FLAG_DIR)/register_file.sv
+	test $$(diff rtl/register_file.sv $(BENCH_FLAG_DIR)/register_file.sv | grep -c '^[<>]') -eq 2
+	sed -i 's|^rtl/register_file.sv$$|$(BENCH_FLAG_DIR)/register_file.sv|' $(BENCH_FLAG_DIR)/files.f
+	grep -qx '$(BENCH_FLAG_DIR)/register_file.sv' $(BENCH_FLAG_DIR)/files.f
+	$(call bench_run,$(BENCH_FLAG_DIR),ring,)
+	grep -E '^(ERROR|BENCH)' $(BENCH_FLAG_DIR)/ring.log
+	grep -q 'BENCH FAIL' $(BENCH_FLAG_DIR)/ring.log
+	grep -q '^ERROR .*STATUS bit 4 reads 0 after accesses that do not clear it, expected 1$$' $(BENCH_FLAG_DIR)/ring.log
+	@echo "bench failed on the clear without its data bit, as expected"

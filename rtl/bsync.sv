@@ -518,6 +518,8 @@ module bsync #(
     .next_sequence      (next_sequence),
     .overflow_count     (overflow_count),
     .detection_count    (detection_count),
+    .s_axis_tvalid      (s_axis_tvalid),
+    .s_axis_tready      (s_axis_tready),
     .pattern_request    (pattern_request),
     .pattern_write      (pattern_write),
     .pattern_index      (pattern_index),

@@ -1,5 +1,5 @@
-# The base variant is the release 1.1 layout, built from the RTL. The eco variant is the
-# metal-only ECO on it (make eco), judged against that database.
+# The base variant is the layout built from the RTL. A later metal-only ECO would be a variant of
+# its own, judged against that database.
 include = ["signoff/bsync.limits.toml", "signoff/$variant.toml"]
 name = "bsync-$variant"
 
