@@ -234,6 +234,174 @@ VDD, and our EM rule puts the worst item, a Via4 array, at 90.9% of its limit. T
 90.47 mW and the same drops (run release-3, base variant). ``make macro-power`` fails if any
 instance is charged less than its traced power.
 
+Power recovery
+--------------
+
+Release 2.0 has to bring the workload power from release 1.2's 90.48 mW (run release-3) to at
+most 81.4 mW, with the function of release 1.2 unchanged under the locked bench. This section is
+the plan, written from release-3's power table (``power/instances.tsv`` of its eco variant) before
+any RTL change; the outcome is recorded below it once the routed layout has been judged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's 90.48 mW are 79.88 mW of cells and macros in its own table plus the 10.60 mW that
+``[power] macro_mw`` adds to the 11 macros. By cell class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - mW
+   * - registers (scan flops and lockup latches)
+     - 7,818
+     - 44.00
+   * - combinational cells, repair buffers included
+     - 58,813
+     - 18.62
+   * - clock tree buffers
+     - 1,401
+     - 15.41
+   * - macros (sign-off's own figure; 10.60 mW more are added)
+     - 11
+     - 1.83
+   * - clock gates
+     - 3
+     - 0.02
+
+A register whose output does not move in the window still draws 4.0 to 4.3 uW at its clock pin,
+and one that moves often 6 to 9 uW. Counting as quiet every register whose output switching
+power in the table is under 0.02 uW, the units are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - quiet
+     - register mW
+     - quiet mW
+     - combinational cells
+     - combinational mW
+   * - ``u_correlator``
+     - 2,301
+     - 542
+     - 15.08
+     - 2.61
+     - 15,679
+     - 6.81
+   * - ``u_refinement``
+     - 2,053
+     - 96
+     - 14.25
+     - 0.50
+     - 16,681
+     - 6.18
+   * - ``u_search``
+     - 1,476
+     - 1,408
+     - 6.46
+     - 6.16
+     - 10,031
+     - 0.63
+   * - ``u_buffer``
+     - 858
+     - 384
+     - 4.53
+     - 1.94
+     - 2,500
+     - 0.38
+   * - ``u_output``
+     - 287
+     - 154
+     - 1.29
+     - 0.73
+     - 959
+     - 0.03
+   * - ``u_control``
+     - 188
+     - 188
+     - 0.96
+     - 0.96
+     - 511
+     - 0.00
+   * - ``u_input``, ``u_registers``, ``u_ring``, ``u_mbist``, ``u_tap``
+     - 491
+     - 406
+     - 1.39
+     - 0.97
+     - 1,601
+     - 0.05
+   * - cells outside the units (repair and port buffers)
+     - 154
+     - 154
+     - 0.01
+     - 0.01
+     - 10,850
+     - 4.57
+
+Of the 44.0 mW in registers, about 33 mW is the clock pin's own power (7,818 registers at about
+4.2 uW), drawn whether or not the register loads. Only the correlator's lanes, the refinement as
+a whole and the MBIST engine sit behind clock gates today, and the refinement's gate is open for
+the whole burst. The clock tree's 1,401 buffers (insertion 2.27 ns at the slow corner) switch
+every cycle down to every register that is not behind one of these gates.
+
+Planned changes
+~~~~~~~~~~~~~~~
+
+Each change gates a bank of registers that loads on an enable through the ``clock_gate`` wrapper,
+with the unit's test enable (``scan_en``) so that shift reaches every register. The enable comes
+from registers, computed a cycle early where it would otherwise be a long path, so that the
+gate's latch sees it early in the cycle at the slow corner. A gated register loads in exactly the
+cycles in which it loaded before. The savings below are estimates from the table above and the
+enables' duty in the sustained run; each is judged first on the RTL (duty of its enable in the
+window) and then by sign-off's power on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected saving
+     - risk
+   * - ``u_search``: gate the banks that load only while a pass runs (1,408 of 1,476 registers
+       quiet in the window)
+     - 4 to 5.5 mW with the tree below the gates
+     - enable timing into the magnitude and middle banks; a pass's first cycle must still load
+   * - ``u_refinement``: gate the pipeline's banks (interpolator window, timing detector, trellis
+       metrics, candidates and survivors) on the sample advance, about one cycle in four at two
+       samples a symbol and 8.0 cycles a symbol
+     - 3 to 5 mW
+     - the add-compare-select loop and the search-to-refinement latency must not move by a
+       cycle; the drain's flush loads every survivor bit
+   * - ``u_correlator``: gate the quiet banks (shadow, reference FIFO, preload words) and any lane
+       bank that loads on a narrower enable than the lane clock
+     - 1.5 to 3 mW
+     - second-level gates below the lane gate add insertion on a large branch
+   * - ``u_buffer``, ``u_output``, ``u_control``, ``u_registers``: gate the quiet banks (input
+       words, read data, queue entries)
+     - 1.5 to 2.5 mW
+     - the bank read data feeds the refinement read path, the slowest path of release 1.2
+   * - clock tree: fewer registers on free branches
+     - 2 to 4 mW, included in the rows above only in part
+     - the tree builder balances gated against free branches coarsely, so skew (limit 0.6 ns)
+       and hold on the gated branches must be read on the routed layout
+
+Together these should reach 81.4 mW with some margin. Two further leads are held back: the
+trellis' register exchange (512 survivor registers, 3.19 mW) could become a traceback memory and
+its 16-bit path metrics normalized and narrower, with the same decisions; and the 4.57 mW of
+repair and port buffers outside the units follow from the layout rather than the RTL. Each is a
+larger change of the add-compare-select loop or of the flow, and is taken up only if the gating
+falls short.
+
+What the plan risks beyond power: scan (every gate is opened by ``scan_en`` in shift, the
+chains stay within 5% by placement, and a chain that passes between a gated and a free branch of
+the same root needs no lockup latch only if the skew between them is small), the equivalence of
+the new RTL with release 1.2 (the locked bench is the check; the netlist is proved against the
+new RTL), and the peak current when every lane switches, which the gates do not lower: the grid
+was sized for the ungated block, and the static IR drop and our EM rule read the workload's mean
+current.
+
 Margin
 ------
 
