@@ -616,8 +616,10 @@ spare-reach-negative:
 
 EM_RUN ?= $(CHECK_DIR)/signoff
 EM_DIR = $(CHECK_DIR)/em
+# Release 2.0 holds the worst item to 80% of the limit (a goal of the release, not the rule's limit).
+EM_GOAL_PERCENT = 80
 check_em = python3 scripts/check_em.py $(1) --config $(SIGNOFF_CONFIG) --lef $(TECH_LEF) \
-  --def $(EM_RUN)/layout/final.def --report $(2)
+  --def $(EM_RUN)/layout/final.def --goal-percent $(EM_GOAL_PERCENT) --report $(2)
 
 check-em:
 	mkdir -p $(EM_DIR)
@@ -655,4 +657,7 @@ check-em-negative:
 	status=0; $(call check_em,$(EM_NEGATIVE_DIR)/missing,$(EM_NEGATIVE_DIR)/missing.txt) || status=$$?; \
 	  test $$status -eq 2
 	grep -q 'current.csv is missing' $(EM_NEGATIVE_DIR)/missing.txt
+	status=0; python3 scripts/check_em.py $(EM_RUN) --config $(SIGNOFF_CONFIG) --lef $(TECH_LEF) --def $(EM_RUN)/layout/final.def \
+	  --goal-percent 1 --report $(EM_NEGATIVE_DIR)/goal.txt || status=$$?; test $$status -eq 1
+	grep -q '^EM FAIL: worst item .* above the goal of 1.0%$$' $(EM_NEGATIVE_DIR)/goal.txt
 	@echo "electromigration check failed on each faulty input, as expected"

@@ -660,10 +660,17 @@ def report_lines(check, run, def_path, arguments, report, power, over_path):
     tallies = list(check.wires.values()) + list(check.vias.values())
     judged = sum(tally.judged for tally in tallies)
     over = sum(len(tally.over) for tally in tallies)
+    worst = max((max(tally.worst)[0] for tally in tallies if tally.worst), default=0.0)
+    lines.append("goal           worst item %.1f%% of the limit, goal at most %.1f%%"
+                 % (100 * worst, arguments.goal_percent))
+    lines.append("")
     if over:
         lines.append("Every item over the limit is listed in %s." % over_path)
         lines.append("")
         lines.append("EM FAIL: %d of %d segments and vias over the limit" % (over, judged))
+    elif judged and 100 * worst > arguments.goal_percent:
+        lines.append("EM FAIL: worst item %.1f%% of the limit, above the goal of %.1f%%"
+                     % (100 * worst, arguments.goal_percent))
     elif judged:
         lines.append("EM PASS: %d segments and vias under the limit" % judged)
     else:
@@ -683,6 +690,8 @@ def main():
                                            "(default: RUN/ir)")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--goal-percent", type=float, default=100.0,
+                        help="fail also when the worst item exceeds this share of the limit (default 100)")
     parser.add_argument("--report", default="build/checks/em/report.txt",
                         help="report; the items over the limit go to REPORT.over beside it")
     arguments = parser.parse_args()
@@ -707,7 +716,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print(lines[-1])
     print("report: %s" % arguments.report)
-    return 1 if over else 0
+    return 0 if lines[-1].startswith("EM PASS") else 1
 
 
 def run_check(arguments, over_path):

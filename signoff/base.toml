@@ -10,3 +10,19 @@ gds = "build/flow/results/ihp-sg13g2/bsync/base/6_final.gds"
 [[fault]]
 patch = "tests/faults/late_refinement_read.patch"
 fails = "bench"
+
+# GOALS OF RELEASE 2.0
+# Power 10% under release 1.2's 90.48 mW (run release-3), on the same workload, window, corner and
+# parasitics, and the setup and hold margins of release 1.0 back.
+
+[[goal]]
+figure = "power_mw"
+max = 81.4
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.45
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
