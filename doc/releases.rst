@@ -1,0 +1,430 @@
+Release notes
+=============
+
+Every release of ``bsync`` is one commit, judged by one whole sign-off run in a clean clone of
+that commit with an empty build folder (``make signoff SIGNOFF_FLAGS=--release``). That run
+builds the block from the RTL to GDS, applies sign-off's release bars, compares the figures with
+the record committed in ``runs/signoff.csv``, and then runs our own checks. Sign-off refuses
+``--record`` and ``--release`` in one run, so an earlier whole run with ``--record`` writes the
+record. A release is signed off only when its run gives SIGNOFF PASS and every own check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - judging run
+     - record run
+     - layout
+   * - 2.0
+     - -
+     - -
+     - -
+     - a new base layout, with release 1.2's function in the RTL
+   * - 1.2
+     - 0847a83
+     - release-3
+     - signoff-11, commit bdb76df
+     - the release 1.1 layout with a metal-only ECO
+   * - 1.1
+     - ddba708
+     - release-2
+     - signoff-9, commit 556e36e
+     - the release 1.0 RTL and outline, with 77 spare clusters
+   * - 1.0
+     - a95a4d3
+     - release-1
+     - signoff-7, commit c2c40d0
+     - the layout closure on the frozen RTL
+
+The run records in ``runs/`` hold each run's verdict lines, our own checks and the figures in
+full. These notes give what changed, the figures against the release before and what was left
+open.
+
+Rebuilding a release
+--------------------
+
+A release rebuilds from its own commit, since the head's RTL, flow and sign-off configuration
+have moved on. In a clean clone:
+
+.. code-block:: sh
+
+   git checkout ddba708
+   mkdir /var/cache/bsync-ddba708
+   ln -s /var/cache/bsync-ddba708 build
+   make signoff SIGNOFF_FLAGS=--release
+
+The folder linked as ``build/`` must be empty, as it was in every release run. The run's
+record is the ``runs/signoff.csv`` of the same commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is in progress on ``main`` and has no commit, run or figures yet. It is a new base
+layout built from the RTL, not an ECO, so its masks are not those of release 1.2. Its changes:
+
+- Release 1.2's function is part of the RTL and the testbench (commit faf7caf). The register
+  file holds the input held flag (``STATUS[4]``), and ``ID`` reads 0x42535902. The bench cases
+  of release 1.2 are in ``tb/``, so the bench equals the locked one, and
+  ``make bench-flag-negative`` in CI shows the bench failing on a clear without its data bit.
+- The ECO stage is gone from the head. Commit faf7caf removed ``eco/``, ``designs/``,
+  ``mk/eco.mk``, ``mk/eco_sources.mk``, ``signoff/eco.toml`` and the ECO scripts. Sign-off
+  judges one layout, the base variant, and our own checks run on that layout. Releases 1.0 to
+  1.2 rebuild from their own commits.
+- Power is to be cut by about 10% against release 1.2.
+- The setup margin that release 1.1 lost against release 1.0 (+0.302 against +0.452 ns) is to
+  be restored.
+- Electromigration at the feeds is to stay at or below 80% of our limit. In release 1.2 the
+  worst item is a Via4 array under the west VDD strap, about 70 um south of its pin, at 90.9%.
+
+The outline stays frozen (die 2,248.32 x 1,417.50 um), and ``ID`` bits 7:0 keep 0x02, since
+they give the register-map revision (interface note, Registers). The figures below are filled
+from the release run. Until then the release 2.0 column holds "-".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (release-3)
+     - release 2.0
+   * - commit, judging run
+     - 0847a83, release-3
+     - -
+   * - placed cells
+     - 68,206, of which 1,309 spare cells (13 used)
+     - -
+   * - cell area, utilization
+     - 1,054,192 um2, 59.2%
+     - -
+   * - wire length
+     - 3.0804 m
+     - -
+   * - worst setup slack
+     - +0.302 ns (``u_buffer.refine_wait_bank_q[7]`` to ``u_buffer.queue_q[0][3]``, slow)
+     - -
+   * - worst hold slack
+     - +0.089 ns (capture, fast)
+     - -
+   * - ``core_clk`` skew and insertion, slow
+     - 0.391 ns, 2.266 ns
+     - -
+   * - ``core_clk`` skew and insertion, fast
+     - 0.172 ns, 0.982 ns
+     - -
+   * - power in the workload window, sign-off
+     - 90.48 mW, of which 12.43 mW macros
+     - -
+   * - power with the macros at their traced power
+     - 83.90 mW
+     - -
+   * - static drop at workload power
+     - 3.54 mV VSS, 3.25 mV VDD
+     - -
+   * - EM, worst item of our rule
+     - Via4 90.9%, Via1 76.0%, Metal1 55.5%
+     - -
+   * - RTL equivalence, points on random cycles
+     - 519 of 24,762
+     - -
+   * - extra DRC rules
+     - no verdict, the latch-up group timed out (drc-extra-5)
+     - -
+
+At the release 2.0 commit, ``make signoff SIGNOFF_FLAGS=--release`` will build the one layout
+from the RTL and judge it as the base variant.
+
+Release 1.2
+-----------
+
+Release 1.2 is the first metal-only ECO on the release 1.1 layout. It adds the input held flag
+(``STATUS[4]``, set in every cycle in which ``s_axis_tvalid`` is high and ``s_axis_tready`` is
+low, write one to clear) and makes ``ID`` bits 7:0 read 0x02 (interface note, Registers). The
+release 1.1 RTL, scripts and outline were left unchanged, so ``make`` still built the release
+1.1 database from them. The RTL and bench changes were patches in ``eco/`` that make applied to
+a copy. The reference model holds no register values and was unchanged. ``flow/eco_spares.tcl``
+rewired spare cells on the routed release 1.1 database. The plan and its choices are in
+doc/eco.rst, and the trials in runs/eco_1_2.rst.
+
+Release 1.2 is commit 0847a83, judged by run release-3 (runs/release_1_2.rst). In a clean clone
+with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` built the release 1.1 layout
+from the RTL, applied the ECO, and reached SIGNOFF PASS for both:
+
+- the release 1.1 layout as the configuration's base variant, with 31 checks passed (frozen,
+  rebuilt and levels not applicable) and the record's figures within 2%
+- the ECO layout as its eco variant, with 33 checks passed (levels not applicable) and the
+  record's 19 figures within 2%
+
+The ECO's goals held, with no cell added, removed, resized or moved (all 0) and 38 nets
+rerouted. Every own check then passed on the ECO layout. Run signoff-11 wrote the record on the
+same layouts from commit bdb76df. The commits from 0847a83 to 85bf70c change documents, run
+records, ``tools/`` text and the workload note's printed summary, renew the pictures, and add
+``make eco-picture`` and longer time-outs for ``make drc-extra``. None of them changes the
+layouts or the configuration.
+
+What changed since release 1.1:
+
+- Spares used: 13 cells in clusters x0y2, x0y4 and x1y4, among them ``spare_x0y4_reg1`` as the
+  flag register on chain 0. The flow listed them with their new connections in
+  ``spare_used.txt`` beside ``spare_cells.txt``. The nets were found by their logic function
+  (``scripts/eco_taps.py``).
+- Nets rerouted: 38, on Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopVia1 and every layer
+  below Metal1 are unchanged (``make eco-report``).
+- Sign-off's power charges every SRAM instance at least its traced power (``[power]
+  macro_mw``, 1.1 mW for each 512x32 and 0.6 mW for each 256x32 instance, power notes, Macro
+  power in sign-off). This overstates the macros by 6.64 mW. Sign-off's power, IR and EM
+  figures rest on it and are no longer estimates.
+- A review of the ECO plan raised 22 findings, rows E1 to E22 of the review table, and the
+  ECO's figures answer review rows SP3 to SP15.
+
+.. image:: layout/eco.png
+   :width: 360
+   :alt: the ECO's wiring between the input stage and the register file
+
+The picture shows only the nets that the ECO rerouted, over the cells of the west side from the
+input stage (bottom) to the register file (top), with the upper bank row at the foot.
+
+Release 1.1 against release 1.2, both layouts of run release-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (base)
+     - release 1.2 (ECO)
+   * - placed cells
+     - 68,206
+     - 68,206, 13 spare cells used
+   * - wire length
+     - 3.0779 m
+     - 3.0804 m
+   * - worst setup slack
+     - +0.302 ns
+     - +0.302 ns (``u_buffer.refine_wait_bank_q[7]`` to ``u_buffer.queue_q[0][3]``)
+   * - worst hold slack
+     - +0.089 ns
+     - +0.089 ns, and +0.190 ns at the flag's D at the fast corner
+   * - ``core_clk`` skew and insertion, slow
+     - 0.391 ns, 2.266 ns
+     - 0.391 ns, 2.266 ns
+   * - ``core_clk`` skew and insertion, fast
+     - 0.172 ns, 0.984 ns
+     - 0.172 ns, 0.982 ns
+   * - static drop at workload power
+     - 3.54 mV VSS, 3.25 mV VDD
+     - 3.54 mV VSS, 3.25 mV VDD
+   * - EM, worst item of our rule
+     - not judged by ``make signoff``, Via4 90.9% at the same power in a run of sign-off's
+       power and IR checks alone
+     - Via4 90.9%, Via1 76.0%, Metal1 55.5% of the limit
+   * - power in the workload window
+     - 90.47 mW
+     - 90.48 mW
+
+The release 1.1 figures above differ from release-2's (79.87 mW, 3.14 mV, Via4 75.3%) only by
+the macro power that sign-off now adds. The layout is byte for byte release-2's.
+
+Open in the release:
+
+- The kit's extra DRC rules reached no verdict on the release 1.1 layout. In drc-extra-4 five
+  of their six groups found no marker, and sign-off called time-out on the latch-up group at
+  180 minutes, while the deck's own log shows it ending with no error 10,797 s after its start.
+  On the release 1.2 layout (drc-extra-5) the same five groups had no marker, and sign-off
+  called time-out on the latch-up group again, before its deck had ended. ``make drc-extra``
+  now doubles the time-outs, so that the next run can reach a verdict in about three hours.
+- Margins as in release 1.1: setup +0.302 ns and hold +0.089 ns. The setup loss from release
+  1.0 is the timing repair's weakest-size drivers on two long mux legs in the SRAM channel,
+  chosen on the platform's wire RC (runs/spare_cells.rst, Setup path of release 1.1). The
+  base-layer fix, a setup repair on extracted wires in the ECO stage, was left for a later
+  release. Four register D pins (``u_buffer.queue_q[*][3]``) have less slack than the 0.78 ns
+  that an ECO through a spare may cost.
+- Sign-off's macro power overstates the macros by 6.64 mW, since ``macro_mw`` is one figure a
+  master.
+- That a hold wins over a clearing write in the same cycle cannot be told at the ports from a
+  set in the next cycle. It rests on sign-off's equivalence of the ECO netlist with the patched
+  RTL.
+- The ECO changes nine masks (Metal1 to Metal5, Via1 to Via4). Holding it to fewer was not
+  tried. The clear's buffered leg has the ECO's largest antenna ratio, 173.3, with no
+  violation. The kit's stricter antenna deck was not run.
+- After the ECO the farthest register lies exactly 200.0 um from a cluster with a free NAND, so
+  the next ECO near clusters x0y2, x0y4 or x1y4 may need the second cluster.
+- Review rows SP3, SP4, SP6, SP7, SP10 and SP11 keep a pending case that this ECO does not
+  exercise (three registers at the north-east corner, an eight-pin enable, a second high-tied
+  pin, a split synchronizer, a fault simulation, an ECO of the ring crossing or an MBIST abort).
+- The RTL equivalence check proves 24,243 of 24,762 points of the ECO netlist. The other 519
+  (the correlator lanes' products) rest on 20,000 random cycles. Mutants 10, 21, 93, 103 and
+  107 survive without an effect at the ports. Metal density is not checked, since the block has
+  no metal fill.
+- The first record run (signoff-11) lost its eco run to the out-of-memory killer. The eco
+  variant was recorded alone in the same clone, and ``make signoff`` then ran the variants in
+  turn.
+
+To rebuild release 1.2, check out 0847a83 as above. At that commit ``eco/`` holds the patches,
+``designs/bsync_eco.json`` describes the patched sources, and ``signoff/eco.toml`` configures
+the eco variant. ``make signoff SIGNOFF_FLAGS=--release`` builds the release 1.1 layout from the
+RTL, applies the ECO to a copy of its database (``make eco-layout``, with ``make eco-sources``
+and ``make eco-synth`` for the patched RTL), and builds the abstract and the functional timing
+models of the ECO layout, because the eco variant holds the copies in ``views/`` to them. It
+then judges both variants one after the other at 12 cores each (``signoff run
+signoff/bsync.toml -D variant=base`` on the release 1.1 layout and ``-D variant=eco`` on the ECO
+layout), and runs our own checks on the ECO layout with its used-spare list, the ECO report
+(``make eco-report``) among them. ``--record`` there writes both variants' rows of
+``runs/signoff.csv``. Outside sign-off, ``make eco-bench``, ``make eco-coverage`` and
+``make eco-mutants`` run sign-off's bench, coverage and mutants on the patched sources, and
+``make eco-picture`` draws the ECO's wiring. Run release-3 took 04:01 to 05:32.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ddba708, judged by run release-2 (runs/release_1_1.rst). In a clean clone
+of that commit with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` built the
+block from the RTL to GDS and reached SIGNOFF PASS with nothing pending in sign-off's own checks
+(32 checks passed, frozen and levels not applicable, the record's 19 figures within 2%). It then
+ran our own checks, built the hand-off views and wrote the power reports on the same layout.
+Run signoff-9 wrote the record on the same layout from commit 556e36e. The RTL and the outline
+are those of release 1.0. The commits from ddba708 to 71ace0d change only documents, run
+records and log excerpts, and the release 1.2 work starts at acedfe2. Up to commit 85bf70c the
+same RTL, scripts and outline build the identical database as the base variant. Commit faf7caf
+changes the RTL.
+
+What changed since release 1.0:
+
+- Spare cells for metal-only ECOs: 77 clusters of 17 cells on a 200 um grid (1,309 cells, 1.9%
+  of the placed cells), placed and fixed before the placer, every input tied and every output
+  open, named ``spare_<cluster>_<cell>`` (specification, Spare cells, and integration notes,
+  Spare cells). The review of the plan and its answers are rows SP1 to SP15 of the review
+  table.
+- The SRAM macros' power is traced from the bench and their Liberty (power notes, Macro power):
+  5.79 mW in the workload window, where sign-off's power gives 1.83 mW. Sign-off's power
+  analysis weighs each macro's read and write states as if the enables that define them were
+  independent, which they are not. Sign-off's power, IR and EM figures of release 1.1 were
+  therefore estimates, and ``make macro-ir``, part of ``make signoff``, solved the grid again
+  with the traced macro power. From release 1.2 sign-off adds the macro power itself.
+- The constraints keep each mode's environment (driving cells, loads, derates) in
+  ``constraints/environment.tcl``, which the timing models leave out, and the shift-mode models
+  are compared with the block too.
+- ``test=slow_input`` makes the first refinement read wait a cycle for an input write, so the
+  latency assertion's ninth cycle is exercised. ``make bench-wait`` runs in CI.
+- Decap was tried and left out. It breaks no DRC rule, but it made the Via1 to Via3 stacks at
+  the VSS feeds exceed the derated EM limit (integration notes, Decoupling).
+
+Release 1.0 against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1
+     - release-2
+   * - placed cells
+     - 66,692
+     - 68,206, of which 1,309 spare cells
+   * - cell area, utilization
+     - 1,032,214 um2, 58.5%
+     - 1,054,192 um2, 59.2%
+   * - wire length
+     - 3.006 m
+     - 3.078 m
+   * - worst setup slack
+     - +0.452 ns
+     - +0.302 ns (``u_buffer.refine_wait_bank_q[7]`` to ``u_buffer.queue_q[0][3]``, slow)
+   * - worst hold slack
+     - +0.125 ns
+     - +0.089 ns (``ring_in_valid`` to ``u_ring.line_busy_q``, capture, fast)
+   * - ``core_clk`` skew and insertion, slow
+     - 0.351 ns, 2.274 ns
+     - 0.391 ns, 2.266 ns
+   * - ``core_clk`` skew and insertion, fast
+     - 0.156 ns, 0.991 ns
+     - 0.172 ns, 0.984 ns
+   * - static drop at workload power
+     - 3.08 mV VSS, 2.78 mV VDD
+     - 3.14 mV VSS, 2.90 mV VDD, and 3.21 and 3.16 mV with the traced macro power
+   * - EM, worst item of our rule
+     - Via4 75.0%
+     - Via4 75.3%, and 85.1% with the traced macro power
+   * - power in the workload window
+     - 78.96 mW
+     - 79.87 mW, and 83.90 mW with the traced macro power
+
+Open in the release:
+
+- Sign-off's power gives the SRAM macros 1.83 mW where the bench and their Liberty give
+  5.79 mW (power notes, Macro power). Its power check has no bound that this misses, so no
+  pending row can hold it. Its power, IR and EM figures are marked as estimates, and our grid
+  solution with the traced power (``make macro-ir``) passes in every ``make signoff``.
+- Margins are thinner than in release 1.0: setup +0.302 ns and hold +0.089 ns. Four register D
+  pins (``u_buffer.queue_q[*][3]``) have less slack than the 0.78 ns that an ECO through a spare
+  cluster may cost (specification, Spare cells).
+- Review rows SP3, SP4, SP6, SP7, SP10, SP11, SP13, SP14 and SP15 state their fix but lack the
+  trial ECO or run that would show it (doc/design_review.rst).
+- The kit's extra DRC rules did not finish on the release 1.1 layout (drc-extra-3). On a
+  candidate with the first spare cluster and decap (drc-extra-2, commit 43a178c) sign-off's drc
+  check passed with the main and the extra rules, with no marker.
+- The RTL equivalence check proves 24,246 of 24,759 compare points. The other 513 (the
+  correlator lanes' products) agree on 20,000 random cycles and are not proved.
+- Metal density is not checked, since the block has no metal fill. The chip's fill must bring
+  each layer to the kit's density (integration notes). The block has no decap.
+- Mutants 10, 21, 93, 103 and 107 survive without an effect at the ports.
+
+To rebuild release 1.1, check out ddba708 as above. ``make signoff SIGNOFF_FLAGS=--release``
+builds the one layout and judges it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit a95a4d3, judged by run release-1 (runs/release_1_0.rst). In a clean clone
+of that commit, ``make signoff SIGNOFF_FLAGS=--release`` built the block from the RTL to GDS,
+reached SIGNOFF PASS with nothing pending in sign-off's own checks (32 checks passed, the
+record's 19 figures within 2%), and then ran our own checks, built the hand-off views and wrote
+the power reports on the same layout. Run signoff-7 wrote the record from commit c2c40d0. The
+commits from a95a4d3 to ca61296 add ``make density`` and ``make drc-extra``, reword the open
+item in ``tb/pending`` and change documents and run records. None changes what the layout or
+sign-off reads.
+
+The layout is that of the layout closure (runs/closure.rst) on the frozen netlist. The RTL was
+frozen at commit 6019d1e, and releases 1.0 to 1.2 build from it. After the freeze only the check
+block of ``rtl/bsync.sv`` changed (commit c6aba8b), with a counter that only assertions read,
+which times every search to its first refinement read. Synthesis removes it, and the netlist is
+byte for byte the frozen one. The outline was frozen with the RTL (die 2,248.32 x 1,417.50 um,
+``die_area_um2`` 3,186,993.6, within the locked goal of 3,187,000, specification, Frozen
+outline).
+
+Figures of release-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1
+   * - placed cells
+     - 66,692 (59,170 synthesized)
+   * - worst setup and hold slack
+     - +0.452 ns and +0.125 ns
+   * - ``core_clk`` skew and insertion
+     - 0.351 ns and 2.274 ns slow, 0.156 ns and 0.991 ns fast
+   * - static drop at workload power
+     - 3.08 mV VSS, 2.78 mV VDD
+   * - EM, worst item of our rule
+     - Via4 75.0%, Metal1 73.9%, Via1 to Via3 62.0%
+   * - power in the workload window
+     - 78.96 mW
+   * - extra DRC rules
+     - no marker of the main or the extra rules (drc-extra-1)
+
+The release 1.0 record compares them with signoff-6, the first layout that passed sign-off.
+
+Open in the release:
+
+- The timing models' comparison with the block (``make views-compare``) missed its 10 ps
+  tolerance at one figure. The slow-corner hold model of ``m_axis_tready`` asks 14.9 ps more
+  than the block, so the model is pessimistic there. Every other figure agrees within 9.4 ps.
+  It was listed in ``tb/pending``, and it passes on the release 1.1 layout.
+- The shift-mode timing models were built but not compared with the block, because the timer's
+  path search from ``core_clk`` in shift mode did not finish.
+- Metal density is not checked, since the block has no metal fill.
+- The RTL equivalence check proves 24,227 of 24,759 compare points. The other 532 (the
+  correlator lanes' products) agree on 20,000 random cycles and are not proved.
+- Sign-off's power, IR and EM figures rest on sign-off's own macro power, which release 1.1
+  found to be less than a third of the traced one, so they are estimates.
+
+To rebuild release 1.0, check out a95a4d3 as above.
