@@ -316,8 +316,9 @@ At the first sample of a capture the input holds ``s_axis_tready`` low until the
 half is free, capture is enabled and no MBIST start is pending. The decimator keeps no held
 sample, so from release 1.2 the register file records every hold in one register,
 ``u_registers.held_q``, which the host reads as ``STATUS[4]`` and clears by writing 1 to
-that bit. From the same release the ID register's bits 7:0 give the layout revision, 0x02
-where releases 1.0 and 1.1 read 0x01. The interface note gives the fields and the outcomes
+that bit. From the same release the ID register's bits 7:0 give the register-map revision,
+0x02 where releases 1.0 and 1.1 read 0x01, and release 2.0 keeps 0x02 on its new layout.
+The interface note gives the fields and the outcomes
 that the testbench checks (bsync interface, sections Registers and Where requests meet).
 
 The register is reset asynchronously by the register file's own reset (``core_rst_sync_n``)
