@@ -1,10 +1,16 @@
 Release 1.2 ECO
 ===============
 
+This note describes the ECO of release 1.2, as run release-3 judged it. Its scripts, its
+patches in ``eco/`` and the eco variant's sign-off configuration live at commit 0847a83, and
+release 1.2 rebuilds from there (release notes, Release 1.2). The head's flow no longer applies
+this ECO, since release 2.0 builds the same function from the RTL. The rules that any later ECO
+follows stay in the specification (Spare cells, ECO rules).
+
 Release 1.2 is a metal-only ECO on the routed release 1.1 database. It adds the input-held flag
-(``STATUS`` bit 4) and makes ``ID`` bits 7:0 the layout revision (0x02). The function is given
-in the interface note, and the rules that any ECO follows are in the specification (Spare cells,
-ECO rules). Every cell of release 1.1 stays where it is, with its master. The spare cells take new
+(``STATUS`` bit 4) and makes ``ID`` bits 7:0 read 0x02, the register-map revision, which release
+1.2 called the layout revision. The function is given in the interface note. Every cell of
+release 1.1 stays where it is, with its master. The spare cells take new
 connections, four pins of release 1.1 cells move to new nets (the D pins of ``response_data[0]``,
 ``[1]`` and ``[4]`` and the scan input of the flag's successor in its chain), and only the nets
 that these pins leave or join are routed again.
@@ -121,8 +127,9 @@ Spares and wiring
 ``flow/eco_spares.tcl`` runs on a copy of the routed release 1.1 database (flow variant
 ``eco``). It takes stock of the free spares (every input on its cluster's tie net, no output
 connected, not named in an earlier used-spare list) and gives each gate the free spare of its
-kind nearest to the register or tap that it serves. The flag register takes the free spare register nearest to ``response_data[4]``, and the gates
-that hold and read it fill its cluster. The hold detection sits at the input stage, beside the
+kind nearest to the register or tap that it serves. The flag register takes the free spare
+register nearest to ``response_data[4]``, and the gates that hold and read it fill its
+cluster. The hold detection sits at the input stage, beside the
 tapped nets, and the clear's decode beside the register file's write strobe. A gate or the flag
 whose output reaches a load farther than the cluster pitch drives that leg through its own
 cluster's buffer. The XORs go beside the registers that they feed. Our reach check counts a
@@ -149,12 +156,12 @@ Gates whose inputs leave a tie net free that pin, and the tie nets keep at most 
 changed net may end with more than eight loads. All changed nets lose their wires and are routed
 again from new guides, so an untouched sink of a changed net (the six other sinks of the clock
 leaf, say) gets new wire too; the clock check and sign-off's timing judge them again. The ECO
-runs no placement, repair, antenna repair or fill, and sign-off's frozen check holds it to that. The ECO writes
-``spare_used.txt`` (each rewired pin of a spare, with its old and new net) and ``eco_changes.txt``
-(every pin that changed) next to ``spare_cells.txt``, and ``eco_nets.txt`` with the routed length
-of each changed net.
+runs no placement, repair, antenna repair or fill, and sign-off's frozen check holds it to
+that. The ECO writes ``spare_used.txt`` (each rewired pin of a spare, with its old and new net)
+and ``eco_changes.txt`` (every pin that changed) next to ``spare_cells.txt``, and
+``eco_nets.txt`` with the routed length of each changed net.
 
-The choice on the release 1.1 database (run eco-5, the committed script):
+The choice on the release 1.1 database (run eco-5, the script of commit 0847a83):
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +186,7 @@ The choice on the release 1.1 database (run eco-5, the committed script):
      - chain 0, between ``u_registers.captured_address[1]`` and ``u_registers.captured_write``,
        28.2 um more wire, 952 flops after (the other chains 951 and 952)
 
-The flow writes the list of used spares and their new connections to ``spare_used.txt`` in its
+The flow wrote the list of used spares and their new connections to ``spare_used.txt`` in its
 reports, and the release record gives it with the figures of each changed net.
 
 Masks
@@ -194,17 +201,18 @@ range narrowed for the changed nets only, which was not tried.
 Checks
 ------
 
-Sign-off judges the ECO layout as the ``eco`` variant of the configuration
-(``signoff/eco.toml``). Sign-off writes the layout's netlist itself, and compares it with the
-patched RTL resynthesized (check equiv, ``files.synth``) and with the patched RTL (check rtl),
-register by register. The bench is the patched one. ``[frozen]`` holds the ECO layout to the
-release 1.1 layout's ports, placement, base layers, pins, pin order and outline, and its goals
-are no cell added, removed, resized or moved. It does not freeze the netlist, since four pins of
-release 1.1 cells move. Our own checks run on the ECO layout and read the used-spare list, so
-the flag is an ordinary scan flop and clock sink there, and the used gates are no longer counted
-as free spares. ``make eco-report`` gives each changed net's routed length, loads and worst
-slack at both corners, the flag's leaf, its hold and its chain neighbours, the tie loads of the
-used clusters, the chain lengths, the antenna check and the changed layers.
+Sign-off judged the ECO layout as the ``eco`` variant of the configuration
+(``signoff/eco.toml`` at commit 0847a83). Sign-off wrote the layout's netlist itself, and
+compared it with the patched RTL resynthesized (check equiv, ``files.synth``) and with the
+patched RTL (check rtl), register by register. The bench was the patched one. ``[frozen]`` held
+the ECO layout to the release 1.1 layout's ports, placement, base layers, pins, pin order and
+outline, and its goals were no cell added, removed, resized or moved. It did not freeze the
+netlist, since four pins of release 1.1 cells move. Our own checks ran on the ECO layout and
+read the used-spare list, so the flag was an ordinary scan flop and clock sink there, and the
+used gates were no longer counted as free spares. ``make eco-report`` gave each changed net's
+routed length, loads and worst slack at both corners, the flag's leaf, its hold and its chain
+neighbours, the tie loads of the used clusters, the chain lengths, the antenna check and the
+changed layers.
 
-The TAP's ``IDCODE`` stays 0x1B5C1001. The ECO changes the register file only, and the layout
+The TAP's ``IDCODE`` stays 0x1B5C1001. The ECO changes the register file only, and the
 revision is read from ``ID``.
