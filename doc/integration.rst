@@ -9,7 +9,9 @@ bsync interface.
 
 The outline is frozen with the RTL. Figures below are taken from the release layout, judged by
 run release-1 (its DEF, its sign-off report and our own checks on it), unless another run is
-named. Release 1.2 is a metal-only ECO of release 1.1 (section Release 1.2).
+named. Release 1.2 is a metal-only ECO of release 1.1 (section Release 1.2). Release 2.0, in
+progress, is a new layout built from the RTL, which holds release 1.2's function (release
+notes, Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +42,11 @@ included, keeps its master and place, the pins and the outline are unchanged, an
 layer below Metal1 and TopVia1 and TopMetal1. The wiring changes on Metal1 to Metal5 and Via1 to
 Via4, for 37 rerouted nets and one neighbour that the router moved, so a chip that has taken
 release 1.1 needs those nine masks again. Thirteen spare cells in clusters x0y2, x0y4 and x1y4
-are used; the flow lists them with their new connections in ``spare_used.txt``, next to
-``spare_cells.txt``.
+are used. The ECO flow of release 1.2 (commit 0847a83) lists them with their new connections in
+``spare_used.txt``, next to ``spare_cells.txt``.
 
-The ECO adds the input held flag (``STATUS[4]``) and makes ``ID`` bits 7:0 the layout revision,
-0x02 (bsync interface, Registers). The flag's register is on the block's scan chain 0, which
+The ECO adds the input held flag (``STATUS[4]``) and makes ``ID`` bits 7:0 read 0x02, the
+register-map revision (bsync interface, Registers). The flag's register is on the block's scan chain 0, which
 grows from 951 to 952 flops, and the chain order in the reports is the one to give the pattern
 generator.
 
@@ -724,7 +726,7 @@ the base layers stay as taped out. In OpenROAD terms a round is:
       keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
    The release 1.2 ECO needed no ``except``, since a rewired spare keeps its place and master
-   (``signoff/eco.toml``).
+   (``signoff/eco.toml`` at commit 0847a83).
 
 The detailed router may also move wires of neighbouring nets, the clock trunk included. That is
 still a metal-only change, but a fix that may touch only some masks must hold the other wiring
