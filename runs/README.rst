@@ -340,3 +340,9 @@ which also holds run lanes-12-8 of the sustained run at 12 and 8 lanes. The benc
 1.2's input held flag, on the patched copy of the sources, is in
 `input held bench <input_held_bench.rst>`_. The trace of the macro power on release-1 is in
 `macro power <macro_power.rst>`_.
+
+Runs eco-1 to eco-5, eco-signoff-1, signoff-10, signoff-11, release-3 and drc-extra-5, and the
+input held bench, used the ECO stage of release 1.2: the patched copy of the sources, the ECO
+layout and the eco variant of sign-off. That stage left the flow in commit faf7caf, which put
+the function into the RTL, so these runs can be made again only from their own commits. The
+release notes (doc/releases.rst) give each release's commit and how to rebuild it.
