@@ -158,8 +158,9 @@ The ECO's goals held, with no cell added, removed, resized or moved (all 0) and 
 rerouted. Every own check then passed on the ECO layout. Run signoff-11 wrote the record on the
 same layouts from commit bdb76df. The commits from 0847a83 to 85bf70c change documents, run
 records, ``tools/`` text and the workload note's printed summary, renew the pictures, and add
-``make eco-picture`` and longer time-outs for ``make drc-extra``. None of them changes the
-layouts or the configuration.
+``make eco-picture``. None of them changes the layouts or the configuration. The longer
+time-outs of ``make drc-extra`` came in commit 5be2955, before 0847a83, and ``make drc-extra``
+is not part of the release run.
 
 What changed since release 1.1:
 
@@ -269,8 +270,9 @@ signoff/bsync.toml -D variant=base`` on the release 1.1 layout and ``-D variant=
 layout), and runs our own checks on the ECO layout with its used-spare list, the ECO report
 (``make eco-report``) among them. ``--record`` there writes both variants' rows of
 ``runs/signoff.csv``. Outside sign-off, ``make eco-bench``, ``make eco-coverage`` and
-``make eco-mutants`` run sign-off's bench, coverage and mutants on the patched sources, and
-``make eco-picture`` draws the ECO's wiring. Run release-3 took 04:01 to 05:32.
+``make eco-mutants`` run sign-off's bench, coverage and mutants on the patched sources. From
+commit c196921 to 85bf70c, ``make eco-picture`` draws the ECO's wiring. Run release-3 took 04:01
+to 05:32.
 
 Release 1.1
 -----------
