@@ -71,11 +71,17 @@ layout built from the RTL, not an ECO, so its masks are not those of release 1.2
   ``mk/eco.mk``, ``mk/eco_sources.mk``, ``signoff/eco.toml`` and the ECO scripts. Sign-off
   judges one layout, the base variant, and our own checks run on that layout. Releases 1.0 to
   1.2 rebuild from their own commits.
-- Power is to be cut by about 10% against release 1.2.
-- The setup margin that release 1.1 lost against release 1.0 (+0.302 against +0.452 ns) is to
-  be restored.
-- Electromigration at the feeds is to stay at or below 80% of our limit. In release 1.2 the
-  worst item is a Via4 array under the west VDD strap, about 70 um south of its pin, at 90.9%.
+- Power recovery: sign-off's ``power_mw`` at most 81.4 mW, 10% under release 1.2's 90.48 mW on
+  the same workload, window, corner and parasitics. The plan and each change's expected saving
+  are in the power notes (Power recovery).
+- Setup and hold margins of release 1.0 back: ``setup_slack_ns`` at least 0.45 and
+  ``hold_slack_ns`` at least 0.10, where releases 1.1 and 1.2 have +0.302 ns and +0.089 ns.
+- Electromigration at the feeds: our EM check also fails when its worst item exceeds 80% of the
+  limit (``EM_GOAL_PERCENT``). In release 1.2 the worst item is a Via4 array under the west VDD
+  strap, about 70 um south of its pin, at 90.9%.
+
+The three sign-off goals stand in ``signoff/base.toml``. They are goals of the release, and the
+specification's limits are unchanged.
 
 The outline stays frozen (die 2,248.32 x 1,417.50 um), and ``ID`` bits 7:0 keep 0x02, since
 they give the register-map revision (interface note, Registers). The figures below are filled

@@ -68,9 +68,10 @@ models against the block). The kit's extra DRC rules gave no verdict on either l
 Only a run that ends in SIGNOFF PASS, with every own check passed, signs the block off.
 
 Release 2.0 is in progress on `main` and is not signed off. It is a new base layout with
-release 1.2's function folded into the RTL (commit faf7caf), about 10% less power, the setup
-margin of release 1.0 restored, and electromigration at the feeds at most 80% of our limit. No
-layout of it has been judged yet. The release notes (doc/releases.rst) give every release, what
+release 1.2's function folded into the RTL (commit faf7caf). Its goals are sign-off's power at
+most 81.4 mW (10% under release 1.2), setup slack at least +0.45 ns and hold slack at least
++0.10 ns (release 1.0's margins), and the worst electromigration item at most 80% of our limit.
+No layout of it has been judged yet. The release notes (doc/releases.rst) give every release, what
 it changed and how to rebuild it, and `runs/README.rst` lists every run.
 
 At the head:
