@@ -158,7 +158,7 @@ process kit is IHP SG13G2 in `$PDK_ROOT` and the layout flow is OpenROAD-flow-sc
 | `doc/spec.rst` | specification: function, burst timing, floorplan, power grid, clock tree, port budgets, spare cells and sizes |
 | `doc/interface.rst` | ports, registers and the outcomes where requests meet |
 | `doc/integration.rst` | integration notes: pins, clocks, resets, supply, fill, scan and test, spare cells, hand-off views and timing models |
-| `doc/power.rst` | power notes: workload, macro power, IR drop and electromigration |
+| `doc/power.rst` | power notes: workload, macro power, power recovery, IR drop and electromigration |
 | `doc/design_review.rst` | review table of the plan and its later changes |
 | `doc/releases.rst` | release notes, and how to rebuild each release |
 | `doc/eco.rst` | the ECO plan of release 1.2 |
