@@ -333,9 +333,10 @@ release. ``s_axis_tready`` is driven by the input's ready register, which takes 
 value at that same edge, so it is low in that cycle and a sample offered across the release
 sets the flag.
 
-Release 1.2 makes both changes by a metal-only ECO on the release 1.1 layout, from the spare
-cells (section ECO rules). The RTL change is a patch in ``eco/`` that the build applies to a
-copy of the sources, so that ``rtl/`` still rebuilds the release 1.1 database.
+Release 1.2 made both changes by a metal-only ECO on the release 1.1 layout, from the spare
+cells (section ECO rules), with the RTL change kept as a patch beside the release 1.1 sources
+(commit 0847a83). From release 2.0 the change is part of ``rtl/`` and the block is laid out
+anew from it.
 
 Clocks, resets and test
 -----------------------
