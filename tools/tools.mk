@@ -59,6 +59,11 @@ SIMULATE_THREADS = 2
 simulate = $(SIMULATE) $(addprefix -f ,$(1)) --top $(2) --seed 1 -nospecify --threads $(SIMULATE_THREADS) --build-threads $(SIMULATE_THREADS)
 # $(3) the timescale of sources that give none, as design.json gives it for the bench
 simulate_timescale = $(call simulate,$(1),$(2)) --timescale $(3)
+# $(1) file lists, $(2) top, $(3) timescale. The sources are elaborated and not run.
+elaborate_timescale = $(SIMULATE) $(addprefix -f ,$(1)) --top $(2) --timescale $(3) --lint-only
+# $(1) file lists, $(2) top, $(3) timescale, $(4) value dump, arrays included. Only the dump's
+# definitions are read, so the run stops after its first nanosecond and ends with status 1.
+simulate_definitions = $(call simulate_timescale,$(1),$(2),$(3)) -timeout 1000 -vcd $(4) +vcd_arrays
 
 # CLOCK TREE
 # The router's tree builder trades skew for slack unless it is bounded. A bound of 0.3 ns leaves
