@@ -107,6 +107,7 @@ it.
 |---|---|
 | `model-check` | the reference model's own checks |
 | `bench` | sign-off's lock, design and bench checks on the RTL |
+| `lockstep` | every bench run on the RTL beside release 1.2's RTL (commit faf7caf), with all outputs and the common registers compared every cycle ([runs/lockstep.rst](runs/lockstep.rst)) |
 | `bench-wait` | the first refinement read's one-cycle wait at 16, 20 and 24 lanes |
 | `bench-flag-negative` | the bench must fail on a register file whose clear of `STATUS[4]` lacks its data bit |
 | `coverage`, `mutants` | sign-off's coverage and mutants |
@@ -134,6 +135,7 @@ Outside sign-off, `make drc-extra` runs sign-off's drc check with the kit's extr
 `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes,
 `make bench-header-negative` shows the bench failing a header one cycle over its bound,
 `make bench-wait-negative` shows the wait check failing on a run without the wait,
+`make lockstep-negative` shows the lockstep check failing on a detection count fault that the bench passes,
 `make macro-power` counts and prices the macros' accesses in the workload window,
 `make path-stages` reads one setup path of a built layout stage by stage, and `make density`
 measures the layers' density for the integration notes. `make decap-drc` fills a copy of the
