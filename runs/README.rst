@@ -339,7 +339,8 @@ The bench and the mutants check are recorded in `bench and mutants <bench_and_mu
 which also holds run lanes-12-8 of the sustained run at 12 and 8 lanes. The bench of release
 1.2's input held flag, on the patched copy of the sources, is in
 `input held bench <input_held_bench.rst>`_. The trace of the macro power on release-1 is in
-`macro power <macro_power.rst>`_.
+`macro power <macro_power.rst>`_. The lockstep runs of the head's RTL beside release 1.2's are in
+`lockstep <lockstep.rst>`_.
 
 Runs eco-1 to eco-5, eco-signoff-1, signoff-10, signoff-11, release-3 and drc-extra-5, and the
 input held bench, used the ECO stage of release 1.2: the patched copy of the sources, the ECO
