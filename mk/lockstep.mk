@@ -120,8 +120,8 @@ lockstep:
 # The head's burst control with the detection term taken out of the detection count's enable
 # counts every capture that reaches a decision. The bench reads STATUS only for its flag bits, so
 # it must pass every run, and the wrapper must report the count on the ring output and in the
-# register. The commit check, the rename check and the lone elaboration must each stop on a
-# faulty input of their own.
+# register. The commit check, the rename check, the lone elaboration and the wrapper's port check
+# must each stop on a faulty input of their own.
 LOCKSTEP_NEGATIVE_DIR = $(LOCKSTEP_DIR)-negative
 LOCKSTEP_FAULT_FILE = burst_control.sv
 LOCKSTEP_FAULT = s/^\( *if (result_state_q == DECIDE \&\& decision_valid\) \&\& detected)$$/\1)/
@@ -152,4 +152,11 @@ lockstep-negative:
 	test $$(grep -c '^ *sync_cell u_done (' $(LOCKSTEP_NEGATIVE_DIR)/reference/tap.sv) -eq 1
 	! $(call lockstep_alone,$(LOCKSTEP_NEGATIVE_DIR),reference,$(LOCKSTEP_PREFIX)$(TOP))
 	grep -q 'sync_cell' $(LOCKSTEP_NEGATIVE_DIR)/reference/alone.log
+	sed 's/^\( *output logic *\[7:0\] scan_out\)$$/\1_renamed/' $(LOCKSTEP_NEGATIVE_DIR)/reference/rtl/$(TOP).sv \
+	  > $(LOCKSTEP_NEGATIVE_DIR)/ports.sv
+	test $$(grep -c 'scan_out_renamed' $(LOCKSTEP_NEGATIVE_DIR)/ports.sv) -eq 1
+	! python3 scripts/lockstep_wrapper.py --top $(TOP) --design design.json --new rtl/$(TOP).sv --new-module $(TOP)_new \
+	  --reference $(LOCKSTEP_NEGATIVE_DIR)/ports.sv --reference-module $(LOCKSTEP_PREFIX)$(TOP) \
+	  -o $(LOCKSTEP_NEGATIVE_DIR)/ports_wrapper.sv > $(LOCKSTEP_NEGATIVE_DIR)/ports.txt 2>&1
+	grep -q "^error: the ports of the two tops differ: .*'scan_out_renamed'" $(LOCKSTEP_NEGATIVE_DIR)/ports.txt
 	@echo "lockstep failed on the faulty detection count that the bench passed, and each check stopped on its faulty input, as expected"

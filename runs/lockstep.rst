@@ -172,7 +172,8 @@ saw the fault. From the noburst log:
 The same target also shows the other checks stopping on a faulty input of their own: a commit
 that is not in the clone, a module list without ``sync_cell`` (the rename check stops at
 ``rtl/sync_cell.sv``), and a reference copy of ``tap.sv`` whose ``sync_cell`` instance keeps its
-old name (the lone elaboration fails).
+old name (the lone elaboration fails). A release 1.2 top with ``scan_out`` renamed stops the
+wrapper with "the ports of the two tops differ".
 
 Limits
 ------
