@@ -173,7 +173,8 @@ The same target also shows the other checks stopping on a faulty input of their 
 that is not in the clone, a module list without ``sync_cell`` (the rename check stops at
 ``rtl/sync_cell.sv``), and a reference copy of ``tap.sv`` whose ``sync_cell`` instance keeps its
 old name (the lone elaboration fails). A release 1.2 top with ``scan_out`` renamed stops the
-wrapper with "the ports of the two tops differ".
+wrapper with "the ports of the two tops differ" (added and run at commit 99fc0c9, where the
+rest of the target gave the same figures).
 
 Limits
 ------
