@@ -327,9 +327,10 @@ floorplan_used = $(if $(SPARE_USED),--spare-used $(SPARE_USED) --scan-chains $(S
 check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) $(floorplan_used)
 
-# Each faulty copy of the DEF must fail for its own reason: a spare register renamed out of the
-# spare prefix, which leaves a scan flop off the chains, one whose clock pin is cut from its tie
-# cell, one swapped for a plain flop, and a chained flop renamed into the spare prefix. A
+# Each faulty copy of the DEF must fail for its own reason: a die other than the frozen one, a
+# spare register renamed out of the spare prefix, which leaves a scan flop off the chains, one
+# whose clock pin is cut from its tie cell, one swapped for a plain flop, and a chained flop
+# renamed into the spare prefix. A
 # used-spare list that names a free spare register or a missing cell must fail too, and so must
 # a chain report without the ECO's used registers.
 FLOORPLAN_NEGATIVE_DIR = $(CHECK_DIR)/floorplan-negative
@@ -349,6 +350,9 @@ check-floorplan-negative: $(FLOORPLAN_DEF)
 	sed -E "s/^( *- $$spare) sg13g2_sdfrbp_1 /\1 sg13g2_dfrbp_1 /" $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/plain.def; \
 	NAME="$$chained" perl -pe 's/(?<=[ (])\Q$$ENV{NAME}\E(?= )/spare_chained_reg0/g' $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/chained.def; \
 	echo "$$spare" > $(FLOORPLAN_NEGATIVE_DIR)/spare.txt
+	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 4400000 2800000 ) ;/' $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/outline.def
+	$(call check_floorplan_fault,outline)
+	grep -q "^FAIL frozen outline: die 0.00 0.00 4400.00 2800.00," $(FLOORPLAN_NEGATIVE_DIR)/outline.txt
 	$(call check_floorplan_fault,renamed)
 	grep -q "^FAIL scan flops off the chains: 1: \['u_output.extra_q'\]" $(FLOORPLAN_NEGATIVE_DIR)/renamed.txt
 	$(call check_floorplan_fault,floating)

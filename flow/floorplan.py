@@ -14,6 +14,9 @@ BANK_COUNT = 8
 SMALL_COUNT = 3
 
 # OUTLINE RULES
+# The outline was fixed at the RTL freeze of release 1.0 from that synthesis' cell area, and
+# every later RTL is laid out in it. A netlist's own area only sets the outline of a trial.
+FROZEN_CELL_AREA = 859800.6
 UTILIZATION = 0.53
 ASPECT = 1.6
 WEST_LANE_MIN = 60.0
@@ -286,26 +289,25 @@ def main():
     parser = argparse.ArgumentParser(description="Derive the bsync floorplan from the synthesized netlist.")
     parser.add_argument("--netlist", default=paths["netlist"])
     parser.add_argument("--liberty", default=paths["liberty"])
-    parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, in place of the netlist")
+    parser.add_argument("--cell-area", type=float, default=FROZEN_CELL_AREA,
+                        help="standard-cell area in um2 that sets the outline (default: the frozen one)")
     parser.add_argument("--top", default="bsync")
     parser.add_argument("-o", "--output", default=paths["output"])
     args = parser.parse_args()
     paths.update(liberty=args.liberty)
 
     areas = liberty_areas(args.liberty)
-    counts = {}
-    if args.cell_area is not None:
-        cell = args.cell_area
-    else:
-        counts = instance_counts(args.netlist, args.top)
-        found = (counts.get(BANK_MASTER, 0), counts.get(SMALL_MASTER, 0))
-        if found != (BANK_COUNT, SMALL_COUNT):
-            sys.exit("floorplan: netlist has %d + %d macros, expected %d + %d" % (found + (BANK_COUNT, SMALL_COUNT)))
-        cell = cell_area(counts, areas)
+    counts = instance_counts(args.netlist, args.top)
+    found = (counts.get(BANK_MASTER, 0), counts.get(SMALL_MASTER, 0))
+    if found != (BANK_COUNT, SMALL_COUNT):
+        sys.exit("floorplan: netlist has %d + %d macros, expected %d + %d" % (found + (BANK_COUNT, SMALL_COUNT)))
 
-    plan = derive(cell, paths)
+    plan = derive(args.cell_area, paths)
     write_fragment(args.output, plan, args.netlist)
     report(plan, counts, areas)
+    netlist_area = cell_area(counts, areas)
+    print("netlist cells    %12.1f um2, %.1f %% of the core with the macros"
+          % (netlist_area, 100.0 * (plan["macro_area"] + netlist_area) / plan["core_area"]))
 
 
 if __name__ == "__main__":

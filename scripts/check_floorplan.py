@@ -15,6 +15,8 @@ UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
+FROZEN_DIE = (0.0, 0.0, 2248.32, 1417.50)
+FROZEN_CORE = (9.60, 11.34, 2238.72, 1406.16)
 HALO = 10.0
 HALO_TOLERANCE = 1.0
 CHANNEL = (110.0, 130.0)
@@ -157,9 +159,14 @@ def check_outline(design, report, args):
                      for c in design["components"].values() if c["master"] in sizes)
     areas = floorplan.liberty_areas(args.liberty)
     counts = floorplan.instance_counts(args.netlist, "bsync")
-    start = 100.0 * (macro_area + floorplan.cell_area(counts, areas)) / (width * height)
+    frozen = all(abs(a - b) < 0.005 for a, b in zip(design["die"] + core, FROZEN_DIE + FROZEN_CORE))
+    report.check("frozen outline", frozen, "die %s, core %s" % (
+        " ".join("%.2f" % value for value in design["die"]), " ".join("%.2f" % value for value in core)))
+    start = 100.0 * (macro_area + floorplan.FROZEN_CELL_AREA) / (width * height)
     report.check("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "%.1f %% at the start (synthesized cells and macros over the core)" % start)
+                 "%.1f %% at the RTL freeze that fixed the outline (its cells and the macros over the core)" % start)
+    netlist = 100.0 * (macro_area + floorplan.cell_area(counts, areas)) / (width * height)
+    print("INFO utilization of this netlist %.1f %% at the start" % netlist)
 
     placed = 0.0
     for component in design["components"].values():
