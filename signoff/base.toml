@@ -5,6 +5,22 @@ synth = "build/synth/bsync.v"
 def = "build/flow/results/ihp-sg13g2/bsync/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/bsync/base/6_final.gds"
 
+# VIEWS
+# The abstract and the functional timing models handed to the chip, renewed from each release's
+# layout (make views-copy).
+
+[[rebuilt]]
+committed = "views/bsync.lef"
+built = "build/views/bsync.lef"
+
+[[rebuilt]]
+committed = "views/bsync_slow.lib"
+built = "build/views/bsync_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/bsync_fast.lib"
+built = "build/views/bsync_func_fast.lib"
+
 # FAULTS
 
 [[fault]]
