@@ -58,6 +58,15 @@ set before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 
+# SETUP
+# The repair after the clock tree judges setup on the platform's wire RC of 0.173 fF a micron.
+# Long nets in the SRAM channel extract at 0.21 to 0.23 fF a micron, nominal, against 0.155
+# for the mean long net, so that repair leaves single-drive cells on legs of 300 to 800 um of
+# the bank read mux. Setup is repaired again on the extracted wires, up to the 0.78 ns that an
+# ECO through a spare cluster may take.
+set eco_setup_margin 0.78
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
+
 # HOLD
 # Hold was first repaired on global-route estimates, which make the clock wires slower than
 # extraction does. Routed, the tree clocks some flops up to 0.2 ns earlier against the SRAM
@@ -72,6 +81,18 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 set_mode shift
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# HOLD IN CAPTURE
+# In capture the ring registers run on test_clk, and the ring inputs count from the mean
+# test_clk arrival over the ring and TAP trees, which neither mode above times. A second mode
+# would have no parasitics and no reference register for the port budgets in this session, so
+# the shift clocks are deleted, with the budgets and uncertainty set on them, and the capture
+# constraints are read in their place.
+delete_clock [all_clocks]
+read_sdc constraints/capture.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
@@ -107,7 +128,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# The slack below is that of the shift constraints. The final stage reports the flow's.
+# The slack below is that of the capture constraints. The final stage reports the flow's.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
