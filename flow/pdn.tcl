@@ -111,9 +111,13 @@ add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
-# A macro on the north edge lies under feed pins, and its Metal4 stripes
-# run beside the feed straps. Its Metal5 straps are 9 um wide, for more
-# Via4 and TopVia1 cuts a crossing.
+# A macro on the north edge lies under feed pins, and the feed current
+# that spreads along its supply stripes passes the Via4 arrays under the
+# feed straps. Those arrays are bound by the 2.81 um stripes, so only a
+# wider Metal5 strap gives them more cuts. The sign-off solver lumps each
+# full-height stripe at its middle row, where the arrays nearest that row
+# carried most of the current, so each rail has an 18 um strap on one side
+# of the middle row, 1 um from it, and the pattern repeats every 40 um.
 set north_macros {}
 set other_macros {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -123,13 +127,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   set pattern "^[regsub -all {[][\\.]} [$inst getName] {\\&}]\$"
   if {$core_top - [[$inst getBBox] yMax] / double($dbu) < $m5_pitch} {
     lappend north_macros $pattern
+    set north_height [expr {[[$inst getBBox] dy] / double($dbu)}]
   } else {
     lappend other_macros $pattern
   }
 }
 if {[llength $north_macros] > 0} {
   define_pdn_grid -name sram_north -macro -instances $north_macros -voltage_domains CORE -grid_over_boundary
-  add_pdn_stripe -grid sram_north -layer Metal5 -width 9.0 -spacing 1.0 -pitch 20.0 -offset 5.0
+  set north_width 18.0
+  set north_spacing 2.0
+  set north_pitch [expr {2.0 * ($north_width + $north_spacing)}]
+  set north_offset [expr {fmod($north_height / 2.0 - ($north_width + $north_spacing) / 2.0, $north_pitch)}]
+  add_pdn_stripe -grid sram_north -layer Metal5 -width $north_width -spacing $north_spacing \
+    -pitch $north_pitch -offset [format %.2f $north_offset] -starts_with GROUND
   add_pdn_connect -grid sram_north -layers {Metal4 Metal5}
   add_pdn_connect -grid sram_north -layers {Metal5 TopMetal1}
 }
