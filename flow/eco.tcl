@@ -96,11 +96,52 @@ read_sdc constraints/capture.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# SPARE REACH
+# The clusters stand on tiles of about 203 by 199 um, so a register placed in the corner of a
+# tile can lie up to 201 um from every cluster, measured as the reach check does it from the
+# register's centre to the centre of the cluster's first NAND. A register beyond 195 um is moved
+# straight toward that NAND to 195 um before the last legalization, which keeps 5 um for it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_limit [expr {195.0 * $dbu}]
+set nands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_.+_nand0$} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend nands [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  foreach nand $nands {
+    lassign $nand nand_x nand_y
+    set distance [expr {abs($x - $nand_x) + abs($y - $nand_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $nand_x $nand_y]
+    }
+  }
+  lassign $nearest distance nand_x nand_y
+  if {$distance <= $reach_limit} {
+    continue
+  }
+  set scale [expr {1.0 - $reach_limit / $distance}]
+  lassign [$inst getLocation] left bottom
+  $inst setLocation [expr {round($left + ($nand_x - $x) * $scale)}] [expr {round($bottom + ($nand_y - $y) * $scale)}]
+  incr pulled
+}
+utl::info FLW 952 "Moved $pulled registers to within 195 um of a spare cluster."
 detailed_placement
 
 # Wires of every net whose pins changed or moved are removed, so that the router connects them
 # again from their new guides.
-set block [ord::get_db_block]
 set rerouted 0
 dict for {name places} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $places} {
