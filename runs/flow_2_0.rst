@@ -219,13 +219,19 @@ Results
      - 77, 198.8 um
 
 All eight checks of ``--only timing`` passed on timing-3, timing-4 and timing-6. On the final
-layout (layout-6) placement, macros, grid, antenna and routing passed.
+layout (layout-6) placement, macros, grid, antenna, routing, DRC and LVS passed::
+
+    PASS  routing      6 of 6 items passed, 1157 s
+    PASS  drc          3 of 3 items passed, 1282 s
+    PASS  lvs          11 of 11 items passed, 1651 s
+
+``make check-em-negative`` on ir-6 failed on each faulty input, as expected.
 
 Not run
 -------
 
-- DRC and LVS of flow-6 were still running when this record was written. They passed on
-  flow-4, whose routing differs only in the nets of the 10 moved registers.
+- The kit's extra DRC rules and metal density, which these runs leave out as the routine runs
+  do.
 - The whole sign-off, and with it the bench, equivalence, the record and the rebuilt views.
   ``make equiv`` was not run either.
 - Timing at the typical corner was left to sign-off's own checks; we read only the slow and
