@@ -232,8 +232,8 @@ Not run
 
 - The kit's extra DRC rules and metal density, which these runs leave out as the routine runs
   do.
-- The whole sign-off, and with it the bench, equivalence, the record and the rebuilt views.
-  ``make equiv`` was not run either.
+- The whole sign-off, and with it the bench, the record, the rebuilt views and the equivalence
+  of the final netlist. ``make equiv`` proved the placed netlist of flow-6 equal to the RTL.
 - Timing at the typical corner was left to sign-off's own checks; we read only the slow and
   fast reports.
 - The ECO setup repair has not been seen to mend a real miss below 0.78 ns, because this RTL
