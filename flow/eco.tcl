@@ -58,6 +58,15 @@ set before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 
+# SETUP
+# The repair after the clock tree judges setup on the platform's wire RC of 0.173 fF a micron.
+# Long nets in the SRAM channel extract at 0.21 to 0.23 fF a micron, nominal, against 0.155
+# for the mean long net, so that repair leaves single-drive cells on legs of 300 to 800 um of
+# the bank read mux. Setup is repaired again on the extracted wires, up to the 0.78 ns that an
+# ECO through a spare cluster may take.
+set eco_setup_margin 0.78
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
+
 # HOLD
 # Hold was first repaired on global-route estimates, which make the clock wires slower than
 # extraction does. Routed, the tree clocks some flops up to 0.2 ns earlier against the SRAM
@@ -75,11 +84,64 @@ read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# HOLD IN CAPTURE
+# In capture the ring registers run on test_clk, and the ring inputs count from the mean
+# test_clk arrival over the ring and TAP trees, which neither mode above times. A second mode
+# would have no parasitics and no reference register for the port budgets in this session, so
+# the shift clocks are deleted, with the budgets and uncertainty set on them, and the capture
+# constraints are read in their place.
+delete_clock [all_clocks]
+read_sdc constraints/capture.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# SPARE REACH
+# The clusters stand on tiles of about 203 by 199 um, so a register placed in the corner of a
+# tile can lie up to 201 um from every cluster, measured as the reach check does it from the
+# register's centre to the centre of the cluster's first NAND. A register beyond 195 um is moved
+# straight toward that NAND to 195 um before the last legalization, which keeps 5 um for it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_limit [expr {195.0 * $dbu}]
+set nands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_.+_nand0$} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend nands [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  foreach nand $nands {
+    lassign $nand nand_x nand_y
+    set distance [expr {abs($x - $nand_x) + abs($y - $nand_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $nand_x $nand_y]
+    }
+  }
+  lassign $nearest distance nand_x nand_y
+  if {$distance <= $reach_limit} {
+    continue
+  }
+  set scale [expr {1.0 - $reach_limit / $distance}]
+  lassign [$inst getLocation] left bottom
+  $inst setLocation [expr {round($left + ($nand_x - $x) * $scale)}] [expr {round($bottom + ($nand_y - $y) * $scale)}]
+  incr pulled
+}
+utl::info FLW 952 "Moved $pulled registers to within 195 um of a spare cluster."
 detailed_placement
 
 # Wires of every net whose pins changed or moved are removed, so that the router connects them
 # again from their new guides.
-set block [ord::get_db_block]
 set rerouted 0
 dict for {name places} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $places} {
@@ -107,7 +169,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# The slack below is that of the shift constraints. The final stage reports the flow's.
+# The slack below is that of the capture constraints. The final stage reports the flow's.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
