@@ -45,3 +45,12 @@ path-stages-negative:
 	  --output $(STAGES_DIR)/negative/stages.txt 2> $(STAGES_DIR)/negative/moved.log || status=$$?; test $$status -eq 2
 	grep -q 'does not join .*/D$$' $(STAGES_DIR)/negative/moved.log
 	@echo "path stages stopped on a missing register, an unrouted layout and a moved pin, as expected"
+
+# WIRE RC
+# Capacitance and resistance per micron of the long routed signal nets, fitted from the ECO
+# stage's nominal SPEF and the final DEF, to hold the platform's wire RC against extraction.
+.PHONY: wire-rc
+
+wire-rc: $(FINAL_GDS)
+	mkdir -p $(BUILD)/wire_rc
+	python3 scripts/wire_rc_fit.py --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/5_4_eco_before.spef | tee $(BUILD)/wire_rc/fit.txt

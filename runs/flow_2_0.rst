@@ -89,7 +89,7 @@ and rebuilt 142 cones of logic there (``4_1_cts.log`` of flow-1). So the cause i
 release 1.1. The routes are straight (1.02 times the Manhattan distance), so neither placement
 nor detours explain the loss.
 
-We first weighed a calibrated wire RC for the repair stages. ``scripts/wire_rc_fit.py`` fitted
+We first weighed a calibrated wire RC for the repair stages. ``scripts/wire_rc_fit.py`` (``make wire-rc``) fitted
 the routed signal nets of flow-1 against the ECO stage's nominal SPEF::
 
     nets of 200 um or more: 2483, 982791 um in all
