@@ -650,8 +650,10 @@ on it. The grid has four layers:
   (a 37.8 um pitch for each rail), the first centred 10 um above the core's south edge. In
   the three gaps of each rail below the top strap an 11 um strap carries the feed current
   along the north edge. Over the macros the straps are 2 um wide on a 15 um pitch and
-  connect the macros' Metal4 supply pins, and 9 um wide on a 20 um pitch over the reference
-  store, which lies under feed straps. The macros' VDD! pins cover only the 39 um next to
+  connect the macros' Metal4 supply pins. Over the reference store, which lies under feed
+  straps, they are 18 um wide on a 40 um pitch, with one strap of each rail 1 um from the
+  macro's middle row, where the feed current enters its supply stripes (from release 2.0; 9 um
+  on a 20 um pitch before, runs/flow_2_0.rst). The macros' VDD! pins cover only the 39 um next to
   their pin edge, so the 15 um pitch gives each of them at least two crossings.
 - TopMetal1 vertical straps, 8 um wide, 30 of each rail, VSS and VDD alternating every half
   pitch from a quarter pitch off the west edge, over the full height of the die. The ten
