@@ -330,6 +330,7 @@ module bsync #(
     .clk              (core_tree_clk),
     .rst_n            (core_rst_sync_n),
     .clear            (datapath_clear),
+    .test_enable      (scan_en),
     .pass_valid       (pass_valid),
     .pass_first       (pass_first),
     .pass_last        (pass_last),

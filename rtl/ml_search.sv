@@ -5,6 +5,7 @@ module ml_search #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    clear,
+  input  logic                    test_enable,
 
   // pass results, lanes in position order
   input  logic                    pass_valid,
@@ -56,6 +57,16 @@ module ml_search #(
 
   assign count_now = pass_first ? search_count : count_q;
 
+  // Every stage loads only with its valid flag, so the flag gates the stage's clock.
+  logic stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (pass_valid),
+    .test_enable (test_enable),
+    .gclk        (stage1_clk)
+  );
+
   // The compare of the two absolute values is registered with them, so stage 2 holds only the
   // select and one adder.
   for (genvar l = 0; l < LANES; l++) begin : g_absolute
@@ -65,26 +76,22 @@ module ml_search #(
     assign abs_i = acc_i[l][19] ? 19'(-signed'(acc_i[l])) : acc_i[l][18:0];
     assign abs_q = acc_q[l][19] ? 19'(-signed'(acc_q[l])) : acc_q[l][18:0];
 
-    always_ff @(posedge clk) begin
-      if (pass_valid) begin
-        abs_i_q[l] <= abs_i;
-        abs_q_q[l] <= abs_q;
-        i_larger_q[l] <= abs_i >= abs_q;
-        negative_i_q[l] <= acc_i[l][19];
-        negative_q_q[l] <= acc_q[l][19];
-      end
+    always_ff @(posedge stage1_clk) begin
+      abs_i_q[l] <= abs_i;
+      abs_q_q[l] <= abs_q;
+      i_larger_q[l] <= abs_i >= abs_q;
+      negative_i_q[l] <= acc_i[l][19];
+      negative_q_q[l] <= acc_q[l][19];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_valid) begin
-      first1_q <= pass_first;
-      last1_q <= pass_last;
-      hypothesis1_q <= pass_hypothesis;
-      base1_q <= pass_base;
-      remaining1_q <= signed'({1'b0, count_now}) - signed'({1'b0, pass_base});
-    end
-    if (pass_valid && pass_first) begin
+  always_ff @(posedge stage1_clk) begin
+    first1_q <= pass_first;
+    last1_q <= pass_last;
+    hypothesis1_q <= pass_hypothesis;
+    base1_q <= pass_base;
+    remaining1_q <= signed'({1'b0, count_now}) - signed'({1'b0, pass_base});
+    if (pass_first) begin
       threshold_q <= search_threshold;
       count_q <= search_count;
     end
@@ -98,6 +105,14 @@ module ml_search #(
   logic                    last2_q;
   logic              [1:0] hypothesis2_q;
   logic              [9:0] base2_q;
+  logic                    stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1_q),
+    .test_enable (test_enable),
+    .gclk        (stage2_clk)
+  );
 
   for (genvar l = 0; l < LANES; l++) begin : g_magnitude
     logic [18:0] larger;
@@ -106,21 +121,17 @@ module ml_search #(
     assign larger = i_larger_q[l] ? abs_i_q[l] : abs_q_q[l];
     assign smaller = i_larger_q[l] ? abs_q_q[l] : abs_i_q[l];
 
-    always_ff @(posedge clk) begin
-      if (valid1_q) begin
-        magnitude_q[l] <= larger + (smaller >> 1);
-        lane_valid_q[l] <= remaining1_q > 11'(l);
-      end
+    always_ff @(posedge stage2_clk) begin
+      magnitude_q[l] <= larger + (smaller >> 1);
+      lane_valid_q[l] <= remaining1_q > 11'(l);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid1_q) begin
-      first2_q <= first1_q;
-      last2_q <= last1_q;
-      hypothesis2_q <= hypothesis1_q;
-      base2_q <= base1_q;
-    end
+  always_ff @(posedge stage2_clk) begin
+    first2_q <= first1_q;
+    last2_q <= last1_q;
+    hypothesis2_q <= hypothesis1_q;
+    base2_q <= base1_q;
   end
 
   // STAGES 3 AND 4, COMPARE TREE
@@ -186,21 +197,37 @@ module ml_search #(
     winner = first_maximum(group, MIDDLE);
   end
 
-  always_ff @(posedge clk) begin
-    if (valid2_q) begin
-      middle_q <= middle;
-      first3_q <= first2_q;
-      last3_q <= last2_q;
-      hypothesis3_q <= hypothesis2_q;
-      base3_q <= base2_q;
-    end
-    if (valid3_q) begin
-      winner_q <= winner;
-      first4_q <= first3_q;
-      last4_q <= last3_q;
-      hypothesis4_q <= hypothesis3_q;
-      base4_q <= base3_q;
-    end
+  logic       stage3_clk;
+  logic       stage4_clk;
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid2_q),
+    .test_enable (test_enable),
+    .gclk        (stage3_clk)
+  );
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid3_q),
+    .test_enable (test_enable),
+    .gclk        (stage4_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    middle_q <= middle;
+    first3_q <= first2_q;
+    last3_q <= last2_q;
+    hypothesis3_q <= hypothesis2_q;
+    base3_q <= base2_q;
+  end
+
+  always_ff @(posedge stage4_clk) begin
+    winner_q <= winner;
+    first4_q <= first3_q;
+    last4_q <= last3_q;
+    hypothesis4_q <= hypothesis3_q;
+    base4_q <= base3_q;
   end
 
   // STAGE 5, RUNNING BEST
@@ -213,31 +240,37 @@ module ml_search #(
   logic        best_negative_q_q;
   logic [18:0] current_magnitude;
   logic        replace;
+  logic        stage5_clk;
 
   // The first pass compares against position 0, hypothesis 0 and magnitude 0, which is where
   // a capture without a valid position is reported.
   assign current_magnitude = first4_q ? 19'd0 : best_magnitude_q;
   assign replace = winner_q.valid & (winner_q.magnitude > current_magnitude);
 
-  always_ff @(posedge clk) begin
-    if (valid4_q) begin
-      if (replace) begin
-        best_magnitude_q <= winner_q.magnitude;
-        best_position_q <= 9'(base4_q + 10'(winner_q.index));
-        best_hypothesis_q <= hypothesis4_q;
-        best_abs_i_q <= abs_i_q[winner_q.index];
-        best_abs_q_q <= abs_q_q[winner_q.index];
-        best_negative_i_q <= negative_i_q[winner_q.index];
-        best_negative_q_q <= negative_q_q[winner_q.index];
-      end else if (first4_q) begin
-        best_magnitude_q <= '0;
-        best_position_q <= '0;
-        best_hypothesis_q <= '0;
-        best_abs_i_q <= '0;
-        best_abs_q_q <= '0;
-        best_negative_i_q <= 1'b0;
-        best_negative_q_q <= 1'b0;
-      end
+  clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (valid4_q),
+    .test_enable (test_enable),
+    .gclk        (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    if (replace) begin
+      best_magnitude_q <= winner_q.magnitude;
+      best_position_q <= 9'(base4_q + 10'(winner_q.index));
+      best_hypothesis_q <= hypothesis4_q;
+      best_abs_i_q <= abs_i_q[winner_q.index];
+      best_abs_q_q <= abs_q_q[winner_q.index];
+      best_negative_i_q <= negative_i_q[winner_q.index];
+      best_negative_q_q <= negative_q_q[winner_q.index];
+    end else if (first4_q) begin
+      best_magnitude_q <= '0;
+      best_position_q <= '0;
+      best_hypothesis_q <= '0;
+      best_abs_i_q <= '0;
+      best_abs_q_q <= '0;
+      best_negative_i_q <= 1'b0;
+      best_negative_q_q <= 1'b0;
     end
   end
 
@@ -257,9 +290,13 @@ module ml_search #(
   logic           [19:0] sum_low_q;
   logic            [9:0] sum_high_q;
   logic                  sum_carry_q;
+  logic           [20:0] sum_next;
   logic                  sum_done;
+  logic                  noise_enable;
+  logic                  noise_clk;
 
   assign sum_done = folded_q;
+  assign sum_next = {1'b0, sum_low_q} + 21'(selected_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,7 +325,17 @@ module ml_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The carry loads every cycle, so it stays on the free clock.
+  assign noise_enable = valid2_q | selecting_q | adding_q | folding_q;
+
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (noise_enable),
+    .test_enable (test_enable),
+    .gclk        (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
     if (valid2_q)
       sum_last_q <= last2_q;
     if (selecting_q)
@@ -296,15 +343,21 @@ module ml_search #(
     if (valid2_q && first2_q) begin
       sum_low_q <= '0;
       sum_high_q <= '0;
-      sum_carry_q <= 1'b0;
     end else begin
       if (adding_q)
-        {sum_carry_q, sum_low_q} <= {1'b0, sum_low_q} + 21'(selected_q);
-      else
-        sum_carry_q <= 1'b0;
+        sum_low_q <= sum_next[19:0];
       if (folding_q)
         sum_high_q <= sum_high_q + 10'(sum_carry_q);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid2_q && first2_q)
+      sum_carry_q <= 1'b0;
+    else if (adding_q)
+      sum_carry_q <= sum_next[20];
+    else
+      sum_carry_q <= 1'b0;
   end
 
   // THRESHOLD
@@ -326,6 +379,8 @@ module ml_search #(
   logic        upper_greater_q;
   logic        upper_equal_q;
   logic        lower_greater_q;
+  logic        threshold_enable;
+  logic        threshold_clk;
 
   assign noise_sum = {1'b0, noise_high_q} + (noise_bits_q[0] ? {1'b0, threshold_q} : 9'd0);
   assign signal_sum = {1'b0, signal_high_q} + (magnitude_bits_q[0] ? {1'b0, count_q} : 11'd0);
@@ -354,7 +409,16 @@ module ml_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign threshold_enable = (sum_done & sum_last_q) | deciding_q | compare_q;
+
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_enable),
+    .test_enable (test_enable),
+    .gclk        (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     if (sum_done && sum_last_q) begin
       noise_bits_q <= {sum_high_q, sum_low_q};
       magnitude_bits_q <= best_magnitude_q;
@@ -380,6 +444,7 @@ module ml_search #(
   // RESULT
   logic busy_q;
   logic deciding_done_q;
+  logic result_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,12 +468,17 @@ module ml_search #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deciding_done_q) begin
-      detected <= upper_greater_q | (upper_equal_q & lower_greater_q);
-      peak_i <= best_negative_i_q ? -signed'({1'b0, best_abs_i_q}) : signed'({1'b0, best_abs_i_q});
-      peak_q <= best_negative_q_q ? -signed'({1'b0, best_abs_q_q}) : signed'({1'b0, best_abs_q_q});
-    end
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (deciding_done_q),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    detected <= upper_greater_q | (upper_equal_q & lower_greater_q);
+    peak_i <= best_negative_i_q ? -signed'({1'b0, best_abs_i_q}) : signed'({1'b0, best_abs_i_q});
+    peak_q <= best_negative_q_q ? -signed'({1'b0, best_abs_q_q}) : signed'({1'b0, best_abs_q_q});
   end
 
   assign busy = busy_q;
