@@ -234,6 +234,7 @@ module bsync #(
     .rst_n         (core_rst_sync_n),
     .clear         (datapath_clear),
     .test_mode     (test_mode),
+    .test_enable   (scan_en),
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_addr    (write_addr),

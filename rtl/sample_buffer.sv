@@ -4,6 +4,7 @@ module sample_buffer (
   input  logic                 rst_n,
   input  logic                 clear,
   input  logic                 test_mode,
+  input  logic                 test_enable,
 
   // input writes
   input  logic                 write_valid,
@@ -111,6 +112,9 @@ module sample_buffer (
   logic [7:0]        write_hit;
   logic [7:0]        search_hit;
   logic [7:0]        refine_hit;
+  logic [7:0]        port_hit;
+  logic [7:0]        address_clk;
+  logic [7:0]        data_clk;
   logic [7:0]        men_q;
   logic [7:0]        wen_q;
   logic [7:0]        ren_q;
@@ -122,6 +126,7 @@ module sample_buffer (
     assign write_hit[b] = write_valid & (write_bank == 3'(b));
     assign search_hit[b] = search_valid & ({search_half, 2'b00} == 3'(b));
     assign refine_hit[b] = request_valid_q & (request_bank == 3'(b));
+    assign port_hit[b] = write_hit[b] | search_hit[b] | refine_hit[b];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -133,38 +138,56 @@ module sample_buffer (
         wen_q[b] <= 1'b0;
         ren_q[b] <= 1'b0;
       end else begin
-        men_q[b] <= write_hit[b] | search_hit[b] | refine_hit[b];
+        men_q[b] <= port_hit[b];
         wen_q[b] <= write_hit[b];
         ren_q[b] <= ~write_hit[b] & (search_hit[b] | refine_hit[b]);
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Address and write data gates
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (port_hit[b]),
+      .test_enable (test_enable),
+      .gclk        (address_clk[b])
+    );
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (write_hit[b]),
+      .test_enable (test_enable),
+      .gclk        (data_clk[b])
+    );
+
+    always_ff @(posedge address_clk[b]) begin
       if (write_hit[b])
         addr_q[b] <= write_addr;
       else if (search_hit[b])
         addr_q[b] <= search_addr;
-      else if (refine_hit[b])
+      else
         addr_q[b] <= request_word_q[8:0];
-      if (write_hit[b])
-        din_q[b] <= write_data;
+    end
+
+    always_ff @(posedge data_clk[b]) begin
+      din_q[b] <= write_data;
     end
 
     sram_512x32 u_sram (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .men       (men_q[b]),
-      .wen       (wen_q[b]),
-      .ren       (ren_q[b]),
-      .addr      (addr_q[b]),
-      .din       (din_q[b]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men[b]),
-      .bist_wen  (bist_wen[b]),
-      .bist_ren  (bist_ren[b]),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din),
-      .rdata     (rdata[b])
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .test_enable (test_enable),
+      .men         (men_q[b]),
+      .wen         (wen_q[b]),
+      .ren         (ren_q[b]),
+      .addr        (addr_q[b]),
+      .din         (din_q[b]),
+      .bist_en     (bist_en),
+      .bist_men    (bist_men[b]),
+      .bist_wen    (bist_wen[b]),
+      .bist_ren    (bist_ren[b]),
+      .bist_addr   (bist_addr),
+      .bist_din    (bist_din),
+      .rdata       (rdata[b])
     );
 
     assign bist_rdata[b] = rdata[b];
@@ -204,14 +227,24 @@ module sample_buffer (
     search_wait_tag_q <= {search_wait_tag_q[2:1], search_tag};
     search_wait_half_q <= {search_wait_half_q[2:1], search_half};
     refine_wait_bank_q <= {refine_wait_bank_q[2:1], request_bank};
-    if (search_wait_q[3]) begin
-      search_rtag <= search_wait_tag_q[3];
-      search_rdata <= search_wait_half_q[3] ? rdata[4] : rdata[0];
-    end
+  end
+
+  logic search_return_clk;
+
+  clock_gate u_search_return_gate (
+    .clk         (clk),
+    .enable      (search_wait_q[3]),
+    .test_enable (test_enable),
+    .gclk        (search_return_clk)
+  );
+
+  always_ff @(posedge search_return_clk) begin
+    search_rtag <= search_wait_tag_q[3];
+    search_rdata <= search_wait_half_q[3] ? rdata[4] : rdata[0];
   end
 
   // FEED QUEUE
-  logic [31:0] queue_q [FEED_DEPTH];
+  logic [FEED_DEPTH-1:0] [31:0] queue_q;
   logic  [1:0] queue_write_q;
   logic  [1:0] queue_read_q;
   logic  [2:0] queue_count_q;
@@ -228,9 +261,23 @@ module sample_buffer (
   assign feed_pop = emit & (index_q[0] | emit_last);
   assign feed_done = emit & emit_last;
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue_q[queue_write_q] <= rdata[refine_wait_bank_q[3]];
+  // One gate per entry
+  for (genvar k = 0; k < FEED_DEPTH; k++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = queue_push & (queue_write_q == 2'(k));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_q[k] <= rdata[refine_wait_bank_q[3]];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

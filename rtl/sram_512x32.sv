@@ -2,6 +2,7 @@
 module sram_512x32 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        test_enable,
 
   // functional port
   input  logic        men,
@@ -53,9 +54,24 @@ module sram_512x32 (
   );
 
   // DOUT CAPTURE
-  // DOUT settles late in the cycle, so nothing sits in front of this register. The macro holds
-  // DOUT between reads, which lets the register load every cycle.
+  // DOUT settles late in the cycle, so nothing sits in front of this register. DOUT moves only
+  // after an edge that reads, so the register is clocked only on the edge after such a read, by a
+  // gate whose enable is registered at the read edge.
+  logic read_q;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= (macro_men & ren) | (macro_bist_men & bist_ren);
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= dout;
   end
 
