@@ -3,6 +3,7 @@ module input_stage (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        test_enable,
 
   // sample stream
   input  logic [15:0] s_axis_tdata,
@@ -74,14 +75,21 @@ module input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data_q <= s_axis_tdata;
-      in_first_q <= ~open_q;
-      in_last_q <= s_axis_tlast;
-      if (!open_q)
-        in_half_q <= target_half_q;
-    end
+  logic accept_clk;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gclk        (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    in_data_q <= s_axis_tdata;
+    in_first_q <= ~open_q;
+    in_last_q <= s_axis_tlast;
+    if (!open_q)
+      in_half_q <= target_half_q;
   end
 
   assign s_axis_tready = ready_q;
@@ -129,17 +137,24 @@ module input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      count_q <= number + 12'd1;
-      if (!number[0])
-        even_q <= in_data_q;
-      write_bank <= {in_half_q, number[11:10]};
-      write_addr <= number[9:1];
-      write_data <= number[0] ? {in_data_q, even_q} : {16'h0000, in_data_q};
-      capture_overflow <= ~in_last_q;
-      capture_last <= number;
-    end
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (test_enable),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    count_q <= number + 12'd1;
+    if (!number[0])
+      even_q <= in_data_q;
+    write_bank <= {in_half_q, number[11:10]};
+    write_addr <= number[9:1];
+    write_data <= number[0] ? {in_data_q, even_q} : {16'h0000, in_data_q};
+    capture_overflow <= ~in_last_q;
+    capture_last <= number;
   end
 
   assign idle = ~ready_q & ~open_q & ~in_valid_q & ~write_valid & ~capture_start & ~capture_end;

@@ -4,6 +4,7 @@ module output_queue (
   input  logic             rst_n,
   input  logic             clear,
   input  logic             test_mode,
+  input  logic             test_enable,
   output logic             slot_free,
   input  logic             open_packet,
   input  logic             header_valid,
@@ -119,8 +120,29 @@ module output_queue (
     end
   end
 
+  // A full word is written only with a symbol, so the packer's gate needs no term for it.
+  logic packer_enable;
+  logic packer_clk;
+  logic trailer_clk;
+
+  assign packer_enable = symbol_valid || partial_write || clear;
+
+  clock_gate u_packer_gate (
+    .clk         (clk),
+    .enable      (packer_enable),
+    .test_enable (test_enable),
+    .gclk        (packer_clk)
+  );
+
+  clock_gate u_trailer_gate (
+    .clk         (clk),
+    .enable      (trailer_valid),
+    .test_enable (test_enable),
+    .gclk        (trailer_clk)
+  );
+
   // Unused symbols of the last word must read as zero, so every written word empties the packer.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packer_clk) begin
     if (word_write || partial_write || clear) begin
       packed_symbols <= '0;
     end else if (symbol_valid) begin
@@ -130,10 +152,11 @@ module output_queue (
         end
       end
     end
-    if (trailer_valid) begin
-      trailer_slot   <= write_slot;
-      trailer_fields <= {symbol_count, overflow, timing_offset};
-    end
+  end
+
+  always_ff @(posedge trailer_clk) begin
+    trailer_slot   <= write_slot;
+    trailer_fields <= {symbol_count, overflow, timing_offset};
   end
 
   // READ CHOICE
@@ -224,7 +247,27 @@ module output_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic port_enable;
+  logic address_clk;
+  logic data_clk;
+
+  assign port_enable = write_request || read_issue;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write_request),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (write_request && (write_target == 1'(slot))) begin
         port_addr[slot] <= (open_packet && header_write) ? 8'd0 : write_pointer[slot];
@@ -232,9 +275,10 @@ module output_queue (
         port_addr[slot] <= read_pointer;
       end
     end
-    if (write_request) begin
-      port_din <= write_data;
-    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    port_din <= write_data;
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_queue
@@ -316,15 +360,25 @@ module output_queue (
     end
   end
 
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (read_valid_3),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (output_load) begin
       m_axis_tdata <= skid_valid ? skid_data : arrival_data;
     end
-    if (read_valid_3) begin
-      skid_data <= arrival_data;
-      skid_last <= read_last_pipe[2];
-      skid_user <= read_first_pipe[2];
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= arrival_data;
+    skid_last <= read_last_pipe[2];
+    skid_user <= read_first_pipe[2];
   end
 
   assign idle = !(|slot_open) && !partial_pending && !trailer_pending
