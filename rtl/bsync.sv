@@ -502,6 +502,7 @@ module bsync #(
   register_file u_registers (
     .clk                (core_tree_clk),
     .rst_n              (core_rst_sync_n),
+    .test_enable        (scan_en),
     .ring_ready         (ring_ready_core),
     .request            (ring_request),
     .request_write      (ring_request_write),

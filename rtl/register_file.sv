@@ -2,6 +2,7 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        ring_ready,
 
   // crossing from the ring node
@@ -99,12 +100,22 @@ module register_file (
 
   // REQUEST CAPTURE
   // No reset, so that an asynchronous reset can never change them under a register write.
-  always_ff @(posedge clk) begin
-    if (state_q == IDLE && request_sync && ring_ready) begin
-      captured_write   <= request_write;
-      captured_address <= request_address;
-      captured_data    <= request_data;
-    end
+  logic capture;
+  logic capture_clk;
+
+  assign capture = state_q == IDLE && request_sync && ring_ready;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    captured_write   <= request_write;
+    captured_address <= request_address;
+    captured_data    <= request_data;
   end
 
   // READ DATA
@@ -159,8 +170,6 @@ module register_file (
       state_q           <= IDLE;
       abandon_q         <= 1'b0;
       acknowledge       <= 1'b0;
-      response_data     <= 32'd0;
-      response_status   <= STATUS_DONE;
       pattern_request_q <= 1'b0;
     end else begin
       case (state_q)
@@ -202,8 +211,6 @@ module register_file (
         if (finish_quiet) begin
           state_q <= IDLE;
         end else begin
-          response_data   <= finish_data;
-          response_status <= finish_status;
           acknowledge     <= 1'b1;
           state_q         <= ACKNOWLEDGE;
         end
@@ -211,8 +218,35 @@ module register_file (
     end
   end
 
+  // ACCESS CLOCK GATE
+  // Responses and register writes happen only in the two access states. The gate also opens
+  // while the reset is low, so that a simulation whose reset starts low, with no falling edge,
+  // still resets these registers at a clock edge.
+  logic access;
+  logic access_clk;
+
+  assign access = state_q == EXECUTE || state_q == PATTERN || !rst_n;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gclk        (access_clk)
+  );
+
+  // RESPONSE
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data   <= 32'd0;
+      response_status <= STATUS_DONE;
+    end else if (finish && !finish_quiet) begin
+      response_data   <= finish_data;
+      response_status <= finish_status;
+    end
+  end
+
   // REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_q   <= 2'b01;
       threshold_q <= 8'h28;
