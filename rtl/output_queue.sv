@@ -120,7 +120,8 @@ module output_queue (
     end
   end
 
-  // A full word is written only with a symbol, so the packer's gate needs no term for it.
+  // A full word is written only with a symbol, so the packer's gate needs no term for it, and a
+  // packer clocked without emptying always has a symbol.
   logic packer_enable;
   logic packer_clk;
   logic trailer_clk;
@@ -145,7 +146,7 @@ module output_queue (
   always_ff @(posedge packer_clk) begin
     if (word_write || partial_write || clear) begin
       packed_symbols <= '0;
-    end else if (symbol_valid) begin
+    end else begin
       for (int n = 0; n < 15; n++) begin
         if (packed_count == 4'(n)) begin
           packed_symbols[2 * n +: 2] <= symbol_code;
