@@ -113,8 +113,7 @@ module sample_buffer (
   logic [7:0]        search_hit;
   logic [7:0]        refine_hit;
   logic [7:0]        port_hit;
-  logic [7:0]        address_clk;
-  logic [7:0]        data_clk;
+  logic [7:0]        port_clk;
   logic [7:0]        men_q;
   logic [7:0]        wen_q;
   logic [7:0]        ren_q;
@@ -144,32 +143,24 @@ module sample_buffer (
       end
     end
 
-    // Address and write data gates
-    clock_gate u_address_gate (
+    // One gate for the address and write data, since the address alone is too few registers
+    // for a clock tree branch of its own.
+    clock_gate u_port_gate (
       .clk         (clk),
       .enable      (port_hit[b]),
       .test_enable (test_enable),
-      .gclk        (address_clk[b])
+      .gclk        (port_clk[b])
     );
 
-    clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (write_hit[b]),
-      .test_enable (test_enable),
-      .gclk        (data_clk[b])
-    );
-
-    always_ff @(posedge address_clk[b]) begin
+    always_ff @(posedge port_clk[b]) begin
       if (write_hit[b])
         addr_q[b] <= write_addr;
       else if (search_hit[b])
         addr_q[b] <= search_addr;
       else
         addr_q[b] <= request_word_q[8:0];
-    end
-
-    always_ff @(posedge data_clk[b]) begin
-      din_q[b] <= write_data;
+      if (write_hit[b])
+        din_q[b] <= write_data;
     end
 
     sram_512x32 u_sram (
