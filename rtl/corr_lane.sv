@@ -1,12 +1,12 @@
 // Correlator lane: delay-line tap, shadow tap and complex multiply-accumulate.
 module corr_lane (
   input  logic               clk,           // gated lane clock
+  input  logic               shadow_clk,    // gated on a preload or a copy
   input  logic        [15:0] delay_in,      // {Q, I} from the previous lane
   input  logic        [15:0] shadow_in,     // {Q, I} from two lanes back
   input  logic         [7:0] reference,     // {Q, I}, 4 bits each
   input  logic               shift,
   input  logic               restore,
-  input  logic               copy,
   input  logic               preload,
   input  logic               product_valid, // a product of the pass is formed this cycle
   input  logic               first,         // and it is the first one
@@ -40,10 +40,11 @@ module corr_lane (
       delay_q <= delay_in;
   end
 
-  always_ff @(posedge clk) begin
+  // The shadow clock runs only in preload and copy cycles, so a cycle without preload is a copy.
+  always_ff @(posedge shadow_clk) begin
     if (preload)
       shadow_q <= shadow_in;
-    else if (copy)
+    else
       shadow_q <= delay_q;
   end
 

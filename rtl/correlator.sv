@@ -538,7 +538,6 @@ module correlator #(
   // and the preload word pass through group 0's register, so every lane sees one timing.
   logic [REPEATERS-1:0]       broadcast_shift_q;
   logic [REPEATERS-1:0]       broadcast_restore_q;
-  logic [REPEATERS-1:0]       broadcast_copy_q;
   logic [REPEATERS-1:0]       broadcast_preload_q;
   logic [REPEATERS-1:0]       broadcast_product_q;
   logic [REPEATERS-1:0]       broadcast_first_q;
@@ -554,21 +553,18 @@ module correlator #(
       if (!rst_n) begin
         broadcast_shift_q[k] <= 1'b0;
         broadcast_restore_q[k] <= 1'b0;
-        broadcast_copy_q[k] <= 1'b0;
         broadcast_preload_q[k] <= 1'b0;
         broadcast_product_q[k] <= 1'b0;
         broadcast_first_q[k] <= 1'b0;
       end else if (clear) begin
         broadcast_shift_q[k] <= 1'b0;
         broadcast_restore_q[k] <= 1'b0;
-        broadcast_copy_q[k] <= 1'b0;
         broadcast_preload_q[k] <= 1'b0;
         broadcast_product_q[k] <= 1'b0;
         broadcast_first_q[k] <= 1'b0;
       end else begin
         broadcast_shift_q[k] <= stage_q[5].shift;
         broadcast_restore_q[k] <= stage_q[5].restore;
-        broadcast_copy_q[k] <= stage_q[5].copy;
         broadcast_preload_q[k] <= preload_valid_q;
         broadcast_product_q[k] <= stage_q[5].product;
         broadcast_first_q[k] <= stage_q[5].first;
@@ -606,6 +602,27 @@ module correlator #(
     .gclk        (lane_clk)
   );
 
+  // SHADOW CLOCK
+  // The enable is the repeaters' preload or copy of the same cycle, registered a cycle early.
+  logic shadow_enable_q;
+  logic shadow_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      shadow_enable_q <= 1'b0;
+    else if (clear)
+      shadow_enable_q <= 1'b0;
+    else
+      shadow_enable_q <= stage_q[5].copy | preload_valid_q;
+  end
+
+  clock_gate u_shadow_clock_gate (
+    .clk         (clk),
+    .enable      (shadow_enable_q),
+    .test_enable (test_enable),
+    .gclk        (shadow_clk)
+  );
+
   // LANES
   // New samples enter at lane 0, next to the search bus, and move up the array, so lane i
   // holds position base + LANES - 1 - i.
@@ -629,12 +646,12 @@ module correlator #(
 
     corr_lane u_lane (
       .clk           (lane_clk),
+      .shadow_clk    (shadow_clk),
       .delay_in      (delay_in),
       .shadow_in     (shadow_in),
       .reference     (broadcast_reference_q[i/4]),
       .shift         (broadcast_shift_q[i/4]),
       .restore       (broadcast_restore_q[i/4]),
-      .copy          (broadcast_copy_q[i/4]),
       .preload       (broadcast_preload_q[i/4]),
       .product_valid (broadcast_product_q[i/4]),
       .first         (broadcast_first_q[i/4]),
