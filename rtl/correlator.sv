@@ -357,7 +357,7 @@ module correlator #(
   end
 
   // PREFETCH FIFO
-  logic [31:0] fifo_q [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] [31:0] fifo_q;   // packed to keep the entries out of memory inference
   logic  [2:0] fifo_write_q;
   logic  [2:0] fifo_read_q;
   logic  [3:0] fifo_count_q;
@@ -372,9 +372,20 @@ module correlator #(
   assign fifo_pop = stage_q[5].shift & stage_q[5].pop;
   assign fifo_head = fifo_q[fifo_read_q];
 
-  always_ff @(posedge clk) begin
-    if (fifo_push)
-      fifo_q[fifo_write_q] <= search_rdata;
+  // One gate per entry, enabled by the write that targets it
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_fifo
+    logic entry_clk;
+
+    clock_gate u_entry_clock_gate (
+      .clk         (clk),
+      .enable      (fifo_push & (fifo_write_q == 3'(k))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_q[k] <= search_rdata;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
