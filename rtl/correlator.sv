@@ -209,15 +209,21 @@ module correlator #(
   logic [1:0] pass_end_q;
   logic       pass_valid_q;
   logic       final_pending_q;
+  logic       pass_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_pass && cycle_q == 7'd127) begin
-      pass_first_q <= (base_q == 10'd0) & (hypothesis_q == 2'd0);
-      pass_last_q <= last_group & (hypothesis_q == 2'd3);
-      pass_half_q <= half_q;
-      pass_hypothesis_q <= hypothesis_q;
-      pass_base_q <= base_q;
-    end
+  clock_gate u_pass_clock_gate (
+    .clk         (clk),
+    .enable      (operation.pass_end),
+    .test_enable (test_enable),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_first_q <= (base_q == 10'd0) & (hypothesis_q == 2'd0);
+    pass_last_q <= last_group & (hypothesis_q == 2'd3);
+    pass_half_q <= half_q;
+    pass_hypothesis_q <= hypothesis_q;
+    pass_base_q <= base_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -299,8 +305,19 @@ module correlator #(
       store_addr_q <= {set_q, hypothesis_q, cycle_q[6:2]};
     else if (pattern_serve)
       store_addr_q <= pattern_index;
-    if (pattern_serve && pattern_write)
-      store_din_q <= pattern_wdata;
+  end
+
+  logic store_din_clk;
+
+  clock_gate u_store_din_clock_gate (
+    .clk         (clk),
+    .enable      (pattern_serve & pattern_write),
+    .test_enable (test_enable),
+    .gclk        (store_din_clk)
+  );
+
+  always_ff @(posedge store_din_clk) begin
+    store_din_q <= pattern_wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,9 +339,17 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pattern_wait_q[2])
-      pattern_rdata <= store_rdata;
+  logic pattern_rdata_clk;
+
+  clock_gate u_pattern_rdata_clock_gate (
+    .clk         (clk),
+    .enable      (pattern_wait_q[2]),
+    .test_enable (test_enable),
+    .gclk        (pattern_rdata_clk)
+  );
+
+  always_ff @(posedge pattern_rdata_clk) begin
+    pattern_rdata <= store_rdata;
   end
 
   sram_256x32 u_reference (
@@ -349,10 +374,20 @@ module correlator #(
   // REFERENCE WORD AND SAMPLE
   logic [31:0] reference_word_q;
   logic  [7:0] reference_sample_q;
+  logic        reference_clk;
+
+  clock_gate u_reference_clock_gate (
+    .clk         (clk),
+    .enable      (stage_q[3].read),
+    .test_enable (test_enable),
+    .gclk        (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference_word_q <= store_rdata;
+  end
 
   always_ff @(posedge clk) begin
-    if (stage_q[3].read)
-      reference_word_q <= store_rdata;
     reference_sample_q <= reference_word_q[8*stage_q[4].select +: 8];
   end
 
@@ -539,9 +574,17 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_rvalid && search_rtag)
-      preload_word_q <= search_rdata;
+  logic preload_word_clk;
+
+  clock_gate u_preload_word_clock_gate (
+    .clk         (clk),
+    .enable      (search_rvalid & search_rtag),
+    .test_enable (test_enable),
+    .gclk        (preload_word_clk)
+  );
+
+  always_ff @(posedge preload_word_clk) begin
+    preload_word_q <= search_rdata;
   end
 
   // REPEATERS
@@ -590,8 +633,19 @@ module correlator #(
   always_ff @(posedge clk) begin
     if (stage_q[5].shift)
       broadcast_sample_q <= fifo_sample;
-    if (preload_valid_q)
-      broadcast_preload_word_q <= preload_word_q;
+  end
+
+  logic broadcast_preload_clk;
+
+  clock_gate u_broadcast_preload_clock_gate (
+    .clk         (clk),
+    .enable      (preload_valid_q),
+    .test_enable (test_enable),
+    .gclk        (broadcast_preload_clk)
+  );
+
+  always_ff @(posedge broadcast_preload_clk) begin
+    broadcast_preload_word_q <= preload_word_q;
   end
 
   // LANE CLOCK
