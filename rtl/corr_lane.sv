@@ -7,7 +7,7 @@ module corr_lane (
   input  logic         [7:0] reference,     // {Q, I}, 4 bits each
   input  logic               shift,
   input  logic               restore,
-  input  logic               preload,
+  input  logic               copy,          // not in a preload cycle
   input  logic               product_valid, // a product of the pass is formed this cycle
   input  logic               first,         // and it is the first one
   output logic        [15:0] delay_out,
@@ -40,12 +40,14 @@ module corr_lane (
       delay_q <= delay_in;
   end
 
-  // The shadow clock runs only in preload and copy cycles, so a cycle without preload is a copy.
+  // The shadow clock runs only on a preload or a copy, so a clocked cycle without copy is a
+  // preload. The select rests on shadow_in, which moves only in those cycles, to keep the flop
+  // inputs off the delay line.
   always_ff @(posedge shadow_clk) begin
-    if (preload)
-      shadow_q <= shadow_in;
-    else
+    if (copy)
       shadow_q <= delay_q;
+    else
+      shadow_q <= shadow_in;
   end
 
   assign delay_out = delay_q;

@@ -592,7 +592,7 @@ module correlator #(
   // and the preload word pass through group 0's register, so every lane sees one timing.
   logic [REPEATERS-1:0]       broadcast_shift_q;
   logic [REPEATERS-1:0]       broadcast_restore_q;
-  logic [REPEATERS-1:0]       broadcast_preload_q;
+  logic [REPEATERS-1:0]       broadcast_copy_q;
   logic [REPEATERS-1:0]       broadcast_product_q;
   logic [REPEATERS-1:0]       broadcast_first_q;
   logic [REPEATERS-1:0] [7:0] broadcast_reference_q;
@@ -607,19 +607,19 @@ module correlator #(
       if (!rst_n) begin
         broadcast_shift_q[k] <= 1'b0;
         broadcast_restore_q[k] <= 1'b0;
-        broadcast_preload_q[k] <= 1'b0;
+        broadcast_copy_q[k] <= 1'b0;
         broadcast_product_q[k] <= 1'b0;
         broadcast_first_q[k] <= 1'b0;
       end else if (clear) begin
         broadcast_shift_q[k] <= 1'b0;
         broadcast_restore_q[k] <= 1'b0;
-        broadcast_preload_q[k] <= 1'b0;
+        broadcast_copy_q[k] <= 1'b0;
         broadcast_product_q[k] <= 1'b0;
         broadcast_first_q[k] <= 1'b0;
       end else begin
         broadcast_shift_q[k] <= stage_q[5].shift;
         broadcast_restore_q[k] <= stage_q[5].restore;
-        broadcast_preload_q[k] <= preload_valid_q;
+        broadcast_copy_q[k] <= stage_q[5].copy & ~preload_valid_q;   // a preload wins
         broadcast_product_q[k] <= stage_q[5].product;
         broadcast_first_q[k] <= stage_q[5].first;
       end
@@ -668,7 +668,7 @@ module correlator #(
   );
 
   // SHADOW CLOCK
-  // The enable is the repeaters' preload or copy of the same cycle, registered a cycle early.
+  // Enabled for a preload or a copy in the repeaters' cycle, registered a cycle early
   logic shadow_enable_q;
   logic shadow_clk;
 
@@ -717,7 +717,7 @@ module correlator #(
       .reference     (broadcast_reference_q[i/4]),
       .shift         (broadcast_shift_q[i/4]),
       .restore       (broadcast_restore_q[i/4]),
-      .preload       (broadcast_preload_q[i/4]),
+      .copy          (broadcast_copy_q[i/4]),
       .product_valid (broadcast_product_q[i/4]),
       .first         (broadcast_first_q[i/4]),
       .delay_out     (delay_out[i]),
