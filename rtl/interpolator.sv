@@ -2,6 +2,7 @@
 module interpolator (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              start,
   input  logic              sample_phase,
   input  logic              advance,             // the refinement pipeline moves one sample
@@ -119,15 +120,25 @@ module interpolator (
   logic signed [11:0] w1_1;
   logic signed [10:0] w0_1;
   logic [7:0]         mu_1;
+  logic               boundary_clk;
+
+  // The I pass loads these and the Q pass reads them, so they load at every second advance.
+  clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (advance && window_valid),
+    .test_enable (test_enable),
+    .gclk        (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      taps_q[n] <= taps[n][15:8];
+    end
+    mu_1        <= fraction;
+    last_offset <= offset;
+  end
 
   always_ff @(posedge clk) begin
-    if (advance && window_valid) begin
-      for (int n = 0; n < 4; n++) begin
-        taps_q[n] <= taps[n][15:8];
-      end
-      mu_1        <= fraction;
-      last_offset <= offset;
-    end
     if (advance && (window_valid || second_pass)) begin
       w3_1 <= w3_full[10:0];
       w2_1 <= w2_full[11:0];

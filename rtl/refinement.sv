@@ -157,11 +157,19 @@ module refinement (
 
   assign advance = advance_copy[0];
 
-  always_ff @(posedge gated_clk) begin
-    if (begin_burst) begin
-      sample_phase <= hypothesis[0];
-      index_phase  <= hypothesis[1];
-    end
+  // BURST SETTINGS
+  logic burst_clk;
+
+  clock_gate u_burst_gate (
+    .clk         (gated_clk),
+    .enable      (begin_burst),
+    .test_enable (test_enable),
+    .gclk        (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
+    sample_phase <= hypothesis[0];
+    index_phase  <= hypothesis[1];
   end
 
   // INTERPOLATOR
@@ -174,6 +182,7 @@ module refinement (
   interpolator u_interpolator (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .start             (unit_start),
     .sample_phase      (sample_phase),
     .advance           (advance_copy[1]),
@@ -215,11 +224,9 @@ module refinement (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (begin_burst) begin
-      scale_i <= shifted_i;
-      scale_q <= shifted_q;
-    end
+  always_ff @(posedge burst_clk) begin
+    scale_i <= shifted_i;
+    scale_q <= shifted_q;
   end
 
   // DEROTATION
@@ -235,6 +242,8 @@ module refinement (
   logic signed [9:0]  observation_i;
   logic signed [9:0]  observation_q;
   logic               observation_valid;
+  logic               in_phase_clk;
+  logic               quadrature_clk;
 
   function automatic logic signed [9:0] clamp_observation(input logic signed [16:0] value);
     logic signed [10:0] scaled;
@@ -251,19 +260,36 @@ module refinement (
   assign product_i = 16'(interpolant) * 16'(scale_i);
   assign product_q = 16'(interpolant) * 16'(scale_q);
 
-  always_ff @(posedge gated_clk) begin
-    if (advance && interpolant_valid && !interpolant_part) begin
+  // The parts alternate, so each has a clock gate of its own. An observation is formed in the
+  // advance that brings the next zi, and shares its gate.
+  clock_gate u_in_phase_gate (
+    .clk         (gated_clk),
+    .enable      (advance && ((interpolant_valid && !interpolant_part) || held_valid)),
+    .test_enable (test_enable),
+    .gclk        (in_phase_clk)
+  );
+
+  clock_gate u_quadrature_gate (
+    .clk         (gated_clk),
+    .enable      (advance && interpolant_valid && interpolant_part),
+    .test_enable (test_enable),
+    .gclk        (quadrature_clk)
+  );
+
+  always_ff @(posedge in_phase_clk) begin
+    if (interpolant_valid && !interpolant_part) begin
       held_ii <= product_i;
       held_iq <= product_q;
     end
-    if (advance && interpolant_valid && interpolant_part) begin
-      held_qi <= product_i;
-      held_qq <= product_q;
-    end
-    if (advance && held_valid) begin
+    if (held_valid) begin
       observation_i <= clamp_observation(17'(held_ii) + 17'(held_qq));
       observation_q <= clamp_observation(17'(held_qi) - 17'(held_iq));
     end
+  end
+
+  always_ff @(posedge quadrature_clk) begin
+    held_qi <= product_i;
+    held_qq <= product_q;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -292,6 +318,7 @@ module refinement (
   trellis u_trellis (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .start             (unit_start),
     .index_phase       (index_phase),
     .advance           (advance_copy[2]),
@@ -313,6 +340,7 @@ module refinement (
   timing_detector u_timing_detector (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .start             (unit_start),
     .advance           (advance_copy[3]),
     .loop_kp           (loop_kp),

@@ -2,6 +2,7 @@
 module timing_detector (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              start,
   input  logic              advance,
   input  logic [3:0]        loop_kp,
@@ -22,6 +23,7 @@ module timing_detector (
   // after it.
   logic [5:0]           observation_age;         // bit n: an observation came n + 1 samples ago
   logic [3:0][1:0][9:0] held;
+  logic                 held_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -33,12 +35,22 @@ module timing_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && observation_valid) begin
+  // Observations come at every second advance, so all four holds load in the same advances and
+  // share one clock gate.
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (advance && (observation_valid || observation_age[1] || observation_age[3]
+                              || observation_age[5])),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (observation_valid) begin
       held[0] <= {observation_q, observation_i};
     end
     for (int n = 1; n < 4; n++) begin
-      if (advance && observation_age[2 * n - 1]) begin
+      if (observation_age[2 * n - 1]) begin
         held[n] <= held[n - 1];
       end
     end
@@ -71,9 +83,30 @@ module timing_detector (
   logic signed [14:0] cosine_product;
   logic signed [2:0]  weight;
   logic               product_valid;
+  logic               error_valid;
+  logic               filter_valid;
   logic               first_step;
+  logic               product_clk;
+  logic               error_clk;
 
-  always_ff @(posedge clk) begin
+  // Decisions come at every second advance, so the products and the filter's first stage, two
+  // stages apart, load in the same advances and share a clock gate. The error and the accumulator
+  // share the other.
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (start || (advance && (decision_valid || error_valid))),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (start || (advance && (product_valid || filter_valid))),
+    .test_enable (test_enable),
+    .gclk        (error_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (advance && decision_valid) begin
       sine_product   <= 15'(signed'(held[3][0])) * 15'(sine(decision_phase));
       cosine_product <= 15'(signed'(held[3][1])) * 15'(sine(decision_phase + 5'd8));
@@ -84,7 +117,6 @@ module timing_detector (
   // TIMING ERROR
   logic signed [13:0] error;
   logic signed [13:0] next_error;
-  logic               error_valid;
 
   always_comb begin
     logic signed [15:0] difference;
@@ -94,7 +126,7 @@ module timing_detector (
     next_error = 14'(projection) * 14'(weight) * 14'sd2;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     if (advance && product_valid) begin
       error <= next_error;
     end
@@ -105,7 +137,6 @@ module timing_detector (
   logic signed [15:0] integral;                 // v(k) >> KI
   logic signed [13:0] proportional;             // e(k) >> KP
   logic signed [15:0] next_integrator;
-  logic               filter_valid;
   logic signed [11:0] accumulator;
 
   function automatic logic signed [15:0] saturate_16(input logic signed [16:0] value);
@@ -130,7 +161,7 @@ module timing_detector (
 
   assign next_integrator = saturate_16(17'(integrator) + 17'(error));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (start) begin
       integrator <= '0;
     end else if (advance && error_valid) begin
@@ -140,7 +171,7 @@ module timing_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     if (start) begin
       accumulator <= '0;
     end else if (advance && filter_valid) begin

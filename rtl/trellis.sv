@@ -2,6 +2,7 @@
 module trellis (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              start,
   input  logic              index_phase,         // q, the index of symbol 0
   input  logic              advance,
@@ -151,6 +152,23 @@ module trellis (
   logic [7:0][1:0]  phase_high;                  // a state's label is its phase modulo 8
   logic [7:0][1:0]  choice;                      // winning symbol code of each state
   logic             step_index;                  // index of the step whose choices are held
+  logic [3:0][15:0] even_metric;                 // states 0, 2, 4 and 6
+  logic [3:0][15:0] odd_metric;                  // states 1, 3, 5 and 7
+  logic [3:0][1:0]  even_high;
+  logic [3:0][1:0]  odd_high;
+  logic [3:0][1:0]  even_choice;
+  logic [3:0][1:0]  odd_choice;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      metric[2 * j]         = even_metric[j];
+      metric[2 * j + 1]     = odd_metric[j];
+      phase_high[2 * j]     = even_high[j];
+      phase_high[2 * j + 1] = odd_high[j];
+      choice[2 * j]         = even_choice[j];
+      choice[2 * j + 1]     = odd_choice[j];
+    end
+  end
 
   // ADDS
   // Each unit has its own one-hot copy of the group and index of its add (bit 2 parity + index),
@@ -254,22 +272,55 @@ module trellis (
     end
   end
 
-  // The first step starts from phase 0 in every state.
-  always_ff @(posedge clk) begin
+  // Each parity's states load on a clock gate of their own, because the two groups of a step are
+  // selected at alternate advances. The first step starts from phase 0 in every state.
+  logic even_select;
+  logic odd_select;
+  logic even_clk;
+  logic odd_clk;
+
+  assign even_select = advance && candidate_valid && !candidate_parity;
+  assign odd_select  = advance && candidate_valid && candidate_parity;
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (start || even_select),
+    .test_enable (test_enable),
+    .gclk        (even_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (start || odd_select),
+    .test_enable (test_enable),
+    .gclk        (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
     if (start) begin
-      metric     <= {{7{16'hF000}}, 16'h0000};
-      phase_high <= '0;
-    end else if (advance && candidate_valid) begin
-      for (int v = 0; v < 8; v++) begin
-        if (candidate_parity == v[0]) begin
-          metric[v]     <= unit_metric[v / 2];
-          phase_high[v] <= unit_high[v / 2];
-          choice[v]     <= unit_choice[v / 2];
-        end
-      end
-      if (candidate_second) begin
-        step_index <= candidate_index;
-      end
+      even_metric <= {{3{16'hF000}}, 16'h0000};
+      even_high   <= '0;
+    end else begin
+      even_metric <= unit_metric;
+      even_high   <= unit_high;
+      even_choice <= unit_choice;
+    end
+  end
+
+  always_ff @(posedge odd_clk) begin
+    if (start) begin
+      odd_metric <= {4{16'hF000}};
+      odd_high   <= '0;
+    end else begin
+      odd_metric <= unit_metric;
+      odd_high   <= unit_high;
+      odd_choice <= unit_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!start && advance && candidate_valid && candidate_second) begin
+      step_index <= candidate_index;
     end
   end
 
@@ -311,6 +362,14 @@ module trellis (
   // survivor along the index-0 branches, so the best survivor can be followed without decisions.
   logic [7:0][63:0] survivor;
   logic [7:0][2:0]  origin;
+  logic             survivor_clk;
+
+  clock_gate u_survivor_gate (
+    .clk         (clk),
+    .enable      (advance && (choice_valid || flush)),
+    .test_enable (test_enable),
+    .gclk        (survivor_clk)
+  );
 
   always_comb begin
     for (int v = 0; v < 8; v++) begin
@@ -318,11 +377,9 @@ module trellis (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && (choice_valid || flush)) begin
-      for (int v = 0; v < 8; v++) begin
-        survivor[v] <= {survivor[origin[v]][61:0], choice[v]};
-      end
+  always_ff @(posedge survivor_clk) begin
+    for (int v = 0; v < 8; v++) begin
+      survivor[v] <= {survivor[origin[v]][61:0], choice[v]};
     end
   end
 
@@ -370,13 +427,19 @@ module trellis (
   // The next step's first group overwrites its phases in this cycle, so the phases that the
   // decisions need are kept for every state. The newest symbols are in the survivors.
   logic [7:0][1:0] kept_high;
+  logic            finalist_clk;
 
-  always_ff @(posedge clk) begin
-    if (advance && choice_valid) begin
-      finalist        <= half_state;
-      finalist_metric <= half_metric;
-      kept_high       <= phase_high;
-    end
+  clock_gate u_finalist_gate (
+    .clk         (clk),
+    .enable      (advance && choice_valid),
+    .test_enable (test_enable),
+    .gclk        (finalist_clk)
+  );
+
+  always_ff @(posedge finalist_clk) begin
+    finalist        <= half_state;
+    finalist_metric <= half_metric;
+    kept_high       <= phase_high;
   end
 
   // DECISIONS
@@ -390,6 +453,7 @@ module trellis (
   logic [1:0][1:0] finalist_previous;
   logic [1:0][4:0] finalist_phase;
   logic [1:0][1:0] finalist_symbol;
+  logic            decision_clk;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -407,15 +471,20 @@ module trellis (
   assign later = larger(finalist_metric[1], finalist_metric[0]);
   assign best  = finalist[later];
 
-  always_ff @(posedge clk) begin
-    if (advance && (finalist_valid || finalist_flush)) begin
-      decision_code     <= finalist_code[later];
-      decision_previous <= finalist_previous[later];
-      decision_phase    <= finalist_phase[later];
-      symbol_code       <= finalist_flush ? survivor[followed][63:62] : finalist_symbol[later];
-      symbol_flush      <= finalist_flush;
-      followed          <= (finalist_flush ? followed : best) ^ 3'd4;
-    end
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (advance && (finalist_valid || finalist_flush)),
+    .test_enable (test_enable),
+    .gclk        (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decision_code     <= finalist_code[later];
+    decision_previous <= finalist_previous[later];
+    decision_phase    <= finalist_phase[later];
+    symbol_code       <= finalist_flush ? survivor[followed][63:62] : finalist_symbol[later];
+    symbol_flush      <= finalist_flush;
+    followed          <= (finalist_flush ? followed : best) ^ 3'd4;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
