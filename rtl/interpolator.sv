@@ -1,6 +1,7 @@
 // Cubic Lagrange interpolator in Farrow form for the refinement's boundaries.
 module interpolator (
   input  logic              clk,
+  input  logic              ungated_clk,         // ahead of the refinement's gate, for the bank gates
   input  logic              rst_n,
   input  logic              test_enable,
   input  logic              start,
@@ -124,7 +125,7 @@ module interpolator (
 
   // The I pass loads these and the Q pass reads them, so they load at every second advance.
   clock_gate u_boundary_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (advance && window_valid),
     .test_enable (test_enable),
     .gclk        (boundary_clk)

@@ -45,6 +45,10 @@ module refinement (
     .gclk        (gated_clk)
   );
 
+  // The bank gates below and in the units take the clock ahead of this gate, so their latches close
+  // before a register of the gated clock can change their enables. Each bank enable needs the
+  // advance or a start, which come only while this gate is open.
+
   // CONTROL
   // The pipeline moves with each accepted sample, so the loop latency counts in samples whatever
   // the input rate. After the last sample it moves every cycle until the survivors are flushed.
@@ -161,7 +165,7 @@ module refinement (
   logic burst_clk;
 
   clock_gate u_burst_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .enable      (begin_burst),
     .test_enable (test_enable),
     .gclk        (burst_clk)
@@ -181,6 +185,7 @@ module refinement (
 
   interpolator u_interpolator (
     .clk               (gated_clk),
+    .ungated_clk       (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
     .start             (unit_start),
@@ -263,14 +268,14 @@ module refinement (
   // The parts alternate, so each has a clock gate of its own. An observation is formed in the
   // advance that brings the next zi, and shares its gate.
   clock_gate u_in_phase_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .enable      (advance && ((interpolant_valid && !interpolant_part) || held_valid)),
     .test_enable (test_enable),
     .gclk        (in_phase_clk)
   );
 
   clock_gate u_quadrature_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .enable      (advance && interpolant_valid && interpolant_part),
     .test_enable (test_enable),
     .gclk        (quadrature_clk)
@@ -317,6 +322,7 @@ module refinement (
 
   trellis u_trellis (
     .clk               (gated_clk),
+    .ungated_clk       (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
     .start             (unit_start),
@@ -339,6 +345,7 @@ module refinement (
   // TIMING LOOP
   timing_detector u_timing_detector (
     .clk               (gated_clk),
+    .ungated_clk       (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
     .start             (unit_start),

@@ -1,6 +1,7 @@
 // Decision-directed timing error detector and loop filter of the refinement.
 module timing_detector (
   input  logic              clk,
+  input  logic              ungated_clk,         // ahead of the refinement's gate, for the bank gates
   input  logic              rst_n,
   input  logic              test_enable,
   input  logic              start,
@@ -38,7 +39,7 @@ module timing_detector (
   // Observations come at every second advance, so all four holds load in the same advances and
   // share one clock gate.
   clock_gate u_held_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (advance && (observation_valid || observation_age[1] || observation_age[3]
                               || observation_age[5])),
     .test_enable (test_enable),
@@ -93,14 +94,14 @@ module timing_detector (
   // stages apart, load in the same advances and share a clock gate. The error and the accumulator
   // share the other.
   clock_gate u_product_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (start || (advance && (decision_valid || error_valid))),
     .test_enable (test_enable),
     .gclk        (product_clk)
   );
 
   clock_gate u_error_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (start || (advance && (product_valid || filter_valid))),
     .test_enable (test_enable),
     .gclk        (error_clk)

@@ -1,6 +1,7 @@
 // Eight-state decision trellis with four shared add-compare-select units and register-exchange survivors.
 module trellis (
   input  logic              clk,
+  input  logic              ungated_clk,         // ahead of the refinement's gate, for the bank gates
   input  logic              rst_n,
   input  logic              test_enable,
   input  logic              start,
@@ -283,14 +284,14 @@ module trellis (
   assign odd_select  = advance && candidate_valid && candidate_parity;
 
   clock_gate u_even_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (start || even_select),
     .test_enable (test_enable),
     .gclk        (even_clk)
   );
 
   clock_gate u_odd_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (start || odd_select),
     .test_enable (test_enable),
     .gclk        (odd_clk)
@@ -365,7 +366,7 @@ module trellis (
   logic             survivor_clk;
 
   clock_gate u_survivor_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (advance && (choice_valid || flush)),
     .test_enable (test_enable),
     .gclk        (survivor_clk)
@@ -430,7 +431,7 @@ module trellis (
   logic            finalist_clk;
 
   clock_gate u_finalist_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (advance && choice_valid),
     .test_enable (test_enable),
     .gclk        (finalist_clk)
@@ -472,7 +473,7 @@ module trellis (
   assign best  = finalist[later];
 
   clock_gate u_decision_gate (
-    .clk         (clk),
+    .clk         (ungated_clk),
     .enable      (advance && (finalist_valid || finalist_flush)),
     .test_enable (test_enable),
     .gclk        (decision_clk)
