@@ -47,7 +47,7 @@ module refinement (
 
   // The bank gates below and in the units take the clock ahead of this gate, so their latches close
   // before a register of the gated clock can change their enables. Each bank enable needs the
-  // advance or a start, which come only while this gate is open.
+  // advance, a start, a clear or the end of a burst, which come only while this gate is open.
 
   // CONTROL
   // The pipeline moves with each accepted sample, so the loop latency counts in samples whatever
@@ -366,43 +366,66 @@ module refinement (
   // The oldest symbol of step k is symbol k - 31, so the index starts at -31. Symbols 0 to 63 are
   // the sync pattern and are not sent.
   logic signed [11:0] symbol_index;
+  logic               symbol_clk;
+  logic               offset_clk;
 
   assign symbol_event = advance && trellis_symbol_valid;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_valid  <= 1'b0;
+      symbol_valid <= 1'b0;
+    end else if (clear || begin_burst) begin
+      symbol_valid <= 1'b0;
+    end else begin
+      symbol_valid <= symbol_event && (symbol_index >= 12'sd64);
+    end
+  end
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (clear || begin_burst || symbol_event),
+    .test_enable (test_enable),
+    .gclk        (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_code   <= '0;
       symbol_index  <= '0;
       symbol_count  <= '0;
       flush_symbols <= '0;
-      timing_offset <= '0;
     end else if (clear) begin
-      symbol_valid  <= 1'b0;
       symbol_index  <= '0;
       symbol_count  <= '0;
       flush_symbols <= '0;
     end else if (begin_burst) begin
-      symbol_valid  <= 1'b0;
       symbol_index  <= -12'(SURVIVOR_LENGTH - 1);
       symbol_count  <= '0;
       flush_symbols <= '0;
     end else begin
-      symbol_valid <= 1'b0;
-      if (symbol_event) begin
-        symbol_index <= symbol_index + 12'sd1;
-        if (trellis_symbol_flush) begin
-          flush_symbols <= flush_symbols + 5'd1;
-        end
-        if (symbol_index >= 12'sd64) begin
-          symbol_valid <= 1'b1;
-          symbol_code  <= trellis_symbol_code;
-          symbol_count <= symbol_count + 11'd1;
-        end
+      symbol_index <= symbol_index + 12'sd1;
+      if (trellis_symbol_flush) begin
+        flush_symbols <= flush_symbols + 5'd1;
       end
-      if (finished) begin
-        timing_offset <= last_offset;
+      if (symbol_index >= 12'sd64) begin
+        symbol_code  <= trellis_symbol_code;
+        symbol_count <= symbol_count + 11'd1;
       end
+    end
+  end
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (finished && !clear && !begin_burst),
+    .test_enable (test_enable),
+    .gclk        (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_offset <= '0;
+    end else begin
+      timing_offset <= last_offset;
     end
   end
 

@@ -70,9 +70,10 @@ module trellis (
   // PROJECTIONS
   // Only P(0) to P(15) are formed. P(n + 16) = (-x) >> 5 is the complement of P(n) plus one when
   // the five bits that P(n) shifted out were zero, and that one enters the adder as its carry.
-  // Each unit keeps P(v) and P(v + 8) of its state in the first group of the step (slot 0) and in
-  // the second (slot 1), and slot 1 moves to slot 0 when the first group is added, so the adders
-  // read a register with no select in front.
+  // Each unit keeps P(v) and P(v + 8) of its state in the first group of the step and in the
+  // second, and the second group's move up when the first group is added, so the adders read a
+  // register with no select in front. The second group's load only with an observation, at every
+  // second advance, on a clock gate of their own.
   logic signed [14:0] product_i [0:8];
   logic signed [14:0] product_q [0:8];
   logic signed [15:0] projection_sum [0:15];
@@ -95,28 +96,45 @@ module trellis (
     end
   end
 
-  logic [3:0][1:0][10:0] near;                   // P(v)
-  logic [3:0][1:0][10:0] far;                    // P(v + 8)
-  logic [3:0][1:0]       near_exact;
-  logic [3:0][1:0]       far_exact;
+  logic [3:0][10:0] near;                        // P(v)
+  logic [3:0][10:0] far;                         // P(v + 8)
+  logic [3:0]       near_exact;
+  logic [3:0]       far_exact;
+  logic [3:0][10:0] second_near;
+  logic [3:0][10:0] second_far;
+  logic [3:0]       second_near_exact;
+  logic [3:0]       second_far_exact;
+  logic             second_clk;
 
   always_ff @(posedge clk) begin
     if (advance && observation_valid) begin
       for (int j = 0; j < 4; j++) begin
-        for (int g = 0; g < 2; g++) begin
-          near[j][g]       <= (lead_parity ^ g[0]) ? projection[2 * j + 1] : projection[2 * j];
-          far[j][g]        <= (lead_parity ^ g[0]) ? projection[2 * j + 9] : projection[2 * j + 8];
-          near_exact[j][g] <= (lead_parity ^ g[0]) ? projection_exact[2 * j + 1] : projection_exact[2 * j];
-          far_exact[j][g]  <= (lead_parity ^ g[0]) ? projection_exact[2 * j + 9] : projection_exact[2 * j + 8];
-        end
+        near[j]       <= lead_parity ? projection[2 * j + 1] : projection[2 * j];
+        far[j]        <= lead_parity ? projection[2 * j + 9] : projection[2 * j + 8];
+        near_exact[j] <= lead_parity ? projection_exact[2 * j + 1] : projection_exact[2 * j];
+        far_exact[j]  <= lead_parity ? projection_exact[2 * j + 9] : projection_exact[2 * j + 8];
       end
     end else if (advance && projection_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        near[j][0]       <= near[j][1];
-        far[j][0]        <= far[j][1];
-        near_exact[j][0] <= near_exact[j][1];
-        far_exact[j][0]  <= far_exact[j][1];
-      end
+      near       <= second_near;
+      far        <= second_far;
+      near_exact <= second_near_exact;
+      far_exact  <= second_far_exact;
+    end
+  end
+
+  clock_gate u_second_gate (
+    .clk         (ungated_clk),
+    .enable      (advance && observation_valid),
+    .test_enable (test_enable),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      second_near[j]       <= lead_parity ? projection[2 * j] : projection[2 * j + 1];
+      second_far[j]        <= lead_parity ? projection[2 * j + 8] : projection[2 * j + 9];
+      second_near_exact[j] <= lead_parity ? projection_exact[2 * j] : projection_exact[2 * j + 1];
+      second_far_exact[j]  <= lead_parity ? projection_exact[2 * j + 8] : projection_exact[2 * j + 9];
     end
   end
 
@@ -199,8 +217,8 @@ module trellis (
         end
 
         high    = branch_high[j][c];
-        operand = high[0] ? far[j][0] : near[j][0];
-        carry   = high[0] ? far_exact[j][0] : near_exact[j][0];
+        operand = high[0] ? far[j] : near[j];
+        carry   = high[0] ? far_exact[j] : near_exact[j];
         if (high[1]) begin
           operand = ~operand;
         end else begin
