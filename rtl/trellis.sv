@@ -70,10 +70,10 @@ module trellis (
   // PROJECTIONS
   // Only P(0) to P(15) are formed. P(n + 16) = (-x) >> 5 is the complement of P(n) plus one when
   // the five bits that P(n) shifted out were zero, and that one enters the adder as its carry.
-  // Each unit keeps P(v) and P(v + 8) of its state in the first group of the step and in the
-  // second, and the second group's move up when the first group is added, so the adders read a
-  // register with no select in front. The second group's load only with an observation, at every
-  // second advance, on a clock gate of their own.
+  // Each unit keeps P(v) and P(v + 8) of its state for the first group of the step and for the
+  // second, and the second group's values move up when the first group is added, so the adders
+  // read a register with no select in front. The second group's registers load only with an
+  // observation, at every second advance, so they have a clock gate of their own.
   logic signed [14:0] product_i [0:8];
   logic signed [14:0] product_q [0:8];
   logic signed [15:0] projection_sum [0:15];
