@@ -1,13 +1,13 @@
 // Correlator lane: delay-line tap, shadow tap and complex multiply-accumulate.
 module corr_lane (
   input  logic               clk,           // gated lane clock
+  input  logic               shadow_clk,    // gated on a preload or a copy
   input  logic        [15:0] delay_in,      // {Q, I} from the previous lane
   input  logic        [15:0] shadow_in,     // {Q, I} from two lanes back
   input  logic         [7:0] reference,     // {Q, I}, 4 bits each
   input  logic               shift,
   input  logic               restore,
-  input  logic               copy,
-  input  logic               preload,
+  input  logic               copy,          // not in a preload cycle
   input  logic               product_valid, // a product of the pass is formed this cycle
   input  logic               first,         // and it is the first one
   output logic        [15:0] delay_out,
@@ -40,11 +40,14 @@ module corr_lane (
       delay_q <= delay_in;
   end
 
-  always_ff @(posedge clk) begin
-    if (preload)
-      shadow_q <= shadow_in;
-    else if (copy)
+  // The shadow clock runs only on a preload or a copy, so a clocked cycle without copy is a
+  // preload. The select rests on shadow_in, which moves only in those cycles, to keep the flop
+  // inputs off the delay line.
+  always_ff @(posedge shadow_clk) begin
+    if (copy)
       shadow_q <= delay_q;
+    else
+      shadow_q <= shadow_in;
   end
 
   assign delay_out = delay_q;

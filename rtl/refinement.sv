@@ -45,6 +45,10 @@ module refinement (
     .gclk        (gated_clk)
   );
 
+  // The bank gates below and in the units take the clock ahead of this gate, so their latches close
+  // before a register of the gated clock can change their enables. Each bank enable needs the
+  // advance, a start, a clear or the end of a burst, which come only while this gate is open.
+
   // CONTROL
   // The pipeline moves with each accepted sample, so the loop latency counts in samples whatever
   // the input rate. After the last sample it moves every cycle until the survivors are flushed.
@@ -157,11 +161,19 @@ module refinement (
 
   assign advance = advance_copy[0];
 
-  always_ff @(posedge gated_clk) begin
-    if (begin_burst) begin
-      sample_phase <= hypothesis[0];
-      index_phase  <= hypothesis[1];
-    end
+  // BURST SETTINGS
+  logic burst_clk;
+
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (begin_burst),
+    .test_enable (test_enable),
+    .gclk        (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
+    sample_phase <= hypothesis[0];
+    index_phase  <= hypothesis[1];
   end
 
   // INTERPOLATOR
@@ -173,7 +185,9 @@ module refinement (
 
   interpolator u_interpolator (
     .clk               (gated_clk),
+    .ungated_clk       (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .start             (unit_start),
     .sample_phase      (sample_phase),
     .advance           (advance_copy[1]),
@@ -215,11 +229,9 @@ module refinement (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (begin_burst) begin
-      scale_i <= shifted_i;
-      scale_q <= shifted_q;
-    end
+  always_ff @(posedge burst_clk) begin
+    scale_i <= shifted_i;
+    scale_q <= shifted_q;
   end
 
   // DEROTATION
@@ -235,6 +247,8 @@ module refinement (
   logic signed [9:0]  observation_i;
   logic signed [9:0]  observation_q;
   logic               observation_valid;
+  logic               in_phase_clk;
+  logic               quadrature_clk;
 
   function automatic logic signed [9:0] clamp_observation(input logic signed [16:0] value);
     logic signed [10:0] scaled;
@@ -251,19 +265,36 @@ module refinement (
   assign product_i = 16'(interpolant) * 16'(scale_i);
   assign product_q = 16'(interpolant) * 16'(scale_q);
 
-  always_ff @(posedge gated_clk) begin
-    if (advance && interpolant_valid && !interpolant_part) begin
+  // The parts alternate, so each has a clock gate of its own. An observation is formed in the
+  // advance that brings the next zi, and shares its gate.
+  clock_gate u_in_phase_gate (
+    .clk         (clk),
+    .enable      (advance && ((interpolant_valid && !interpolant_part) || held_valid)),
+    .test_enable (test_enable),
+    .gclk        (in_phase_clk)
+  );
+
+  clock_gate u_quadrature_gate (
+    .clk         (clk),
+    .enable      (advance && interpolant_valid && interpolant_part),
+    .test_enable (test_enable),
+    .gclk        (quadrature_clk)
+  );
+
+  always_ff @(posedge in_phase_clk) begin
+    if (interpolant_valid && !interpolant_part) begin
       held_ii <= product_i;
       held_iq <= product_q;
     end
-    if (advance && interpolant_valid && interpolant_part) begin
-      held_qi <= product_i;
-      held_qq <= product_q;
-    end
-    if (advance && held_valid) begin
+    if (held_valid) begin
       observation_i <= clamp_observation(17'(held_ii) + 17'(held_qq));
       observation_q <= clamp_observation(17'(held_qi) - 17'(held_iq));
     end
+  end
+
+  always_ff @(posedge quadrature_clk) begin
+    held_qi <= product_i;
+    held_qq <= product_q;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -291,7 +322,9 @@ module refinement (
 
   trellis u_trellis (
     .clk               (gated_clk),
+    .ungated_clk       (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .start             (unit_start),
     .index_phase       (index_phase),
     .advance           (advance_copy[2]),
@@ -312,7 +345,9 @@ module refinement (
   // TIMING LOOP
   timing_detector u_timing_detector (
     .clk               (gated_clk),
+    .ungated_clk       (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .start             (unit_start),
     .advance           (advance_copy[3]),
     .loop_kp           (loop_kp),
@@ -331,43 +366,66 @@ module refinement (
   // The oldest symbol of step k is symbol k - 31, so the index starts at -31. Symbols 0 to 63 are
   // the sync pattern and are not sent.
   logic signed [11:0] symbol_index;
+  logic               symbol_clk;
+  logic               offset_clk;
 
   assign symbol_event = advance && trellis_symbol_valid;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_valid  <= 1'b0;
+      symbol_valid <= 1'b0;
+    end else if (clear || begin_burst) begin
+      symbol_valid <= 1'b0;
+    end else begin
+      symbol_valid <= symbol_event && (symbol_index >= 12'sd64);
+    end
+  end
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (clear || begin_burst || symbol_event),
+    .test_enable (test_enable),
+    .gclk        (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_code   <= '0;
       symbol_index  <= '0;
       symbol_count  <= '0;
       flush_symbols <= '0;
-      timing_offset <= '0;
     end else if (clear) begin
-      symbol_valid  <= 1'b0;
       symbol_index  <= '0;
       symbol_count  <= '0;
       flush_symbols <= '0;
     end else if (begin_burst) begin
-      symbol_valid  <= 1'b0;
       symbol_index  <= -12'(SURVIVOR_LENGTH - 1);
       symbol_count  <= '0;
       flush_symbols <= '0;
     end else begin
-      symbol_valid <= 1'b0;
-      if (symbol_event) begin
-        symbol_index <= symbol_index + 12'sd1;
-        if (trellis_symbol_flush) begin
-          flush_symbols <= flush_symbols + 5'd1;
-        end
-        if (symbol_index >= 12'sd64) begin
-          symbol_valid <= 1'b1;
-          symbol_code  <= trellis_symbol_code;
-          symbol_count <= symbol_count + 11'd1;
-        end
+      symbol_index <= symbol_index + 12'sd1;
+      if (trellis_symbol_flush) begin
+        flush_symbols <= flush_symbols + 5'd1;
       end
-      if (finished) begin
-        timing_offset <= last_offset;
+      if (symbol_index >= 12'sd64) begin
+        symbol_code  <= trellis_symbol_code;
+        symbol_count <= symbol_count + 11'd1;
       end
+    end
+  end
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (finished && !clear && !begin_burst),
+    .test_enable (test_enable),
+    .gclk        (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_offset <= '0;
+    end else begin
+      timing_offset <= last_offset;
     end
   end
 
