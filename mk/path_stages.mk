@@ -7,7 +7,7 @@
 STAGES_BUILD ?= $(BUILD)
 STAGES_NAME ?= path
 STAGES_FROM ?= u_buffer.refine_wait_bank_q\[7\]$$_DFF_P_
-STAGES_TO ?= u_buffer.queue_q\[0\]\[3\]$$_DFFE_PP_
+STAGES_TO ?= u_buffer.queue_q\[0\]\[3\]$$_DFF_P_
 STAGES_SPEF ?= $(STAGES_BUILD)/checks/signoff/parasitics/slow_1p08V_125C.spef
 STAGES_DEF = $(STAGES_BUILD)/flow/results/$(PLATFORM)/$(TOP)/base/6_final.def
 STAGES_DIR = $(BUILD)/path_stages/$(STAGES_NAME)
