@@ -409,7 +409,9 @@ Release 1.2 ECO
 
 The plan of the first metal-only ECO (doc/eco.rst, with the choices of the first trial, run
 eco-1) was reviewed against the requirements, the specification and the interface note alone,
-with the aim of breaking it. Each finding was then answered on the layout or in the bench.
+with the aim of breaking it. Each finding was then answered on the layout or in the bench. The
+targets named below (``make eco-bench``, ``make eco-report`` and the rest) belong to release
+1.2's commit 0847a83 and left the flow with release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -560,3 +562,190 @@ with the aim of breaking it. Each finding was then answered on the layout or in 
      - Every view is rebuilt from the ECO layout and the committed ones are renewed; the
        ``IDCODE`` stays 0x1B5C1001, since the revision is read from ``ID``.
      - Sign-off's rebuilt check of the eco variant; ``make views`` and ``views-compare``
+
+Release 2.0 power plan
+----------------------
+
+The power plan of release 2.0 (doc/power.rst, Power recovery, as first written) was reviewed
+against the requirements, the specification and the interface note alone, with the aim of
+breaking it. Its findings are answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1. The refinement's sample advance is high in nearly every cycle of the window.
+     - The refinement drains its backlog at one sample a cycle in the overlap window, so a bank
+       gated on the advance saves nothing.
+     - major
+     - True: the advance is high in 99.8% of the window's 3,901 cycles. Only the banks that load
+       once a symbol (about 49% of cycles) are gated; candidates, window and the first projection
+       group stay on the unit's clock. The refinement saves about 2.2 mW, not 3 to 5.
+     - ``make gate-duty`` (doc/power/gate_duty.txt); sign-off's power table of the release run
+   * - P2. The plan does not subtract the cost of the gates.
+     - Gates, enable registers and balancing buffers eat the margin.
+     - major
+     - The layout figure is net of them: 107 gates draw about 0.3 mW, and the clock tree fell from
+       15.41 mW, since most buffers now sit below gates.
+     - Sign-off's power check (power_mw and instances.tsv by class) of the release run
+   * - P3. An enable of 'a pass runs' is high all the time.
+     - Searches follow one another without a gap, so such an enable saves nothing.
+     - major
+     - The search's banks are gated on the per-stage valid bits of each pass's final load (0.77% of
+       cycles), not on a running pass.
+     - ``make gate-duty``; the search's power in the release run (7.09 to about 1.7 mW)
+   * - P4. A registered enable cannot serve loads that depend on a port input or on the first edge
+       after reset.
+     - The input-held flag samples ``s_axis_tvalid`` at every edge, including the first after a
+       core reset.
+     - major
+     - ``held_q`` and the input's ready register stay on the free clock. The input's accept gate
+       takes ``accept`` in the same cycle (from ``s_axis_tvalid``), whose slack is timed as a
+       gating check. The register file's access gate also opens while the reset is low, so that a
+       reset that starts low still resets its registers at a clock edge.
+     - The bench's flag cases (test=core_reset, ring_reset, ring); ``make lockstep``; sign-off's
+       slack (gating checks)
+   * - P5. Synchronous clears and one-off loads may be missing from the enables.
+     - A bank skips the MBIST-end clear, a ring reset's clear, the trellis start or flush.
+     - major
+     - Each gated bank keeps its own load condition inside the gated process; the gate's enable is
+       the OR of every condition under which any register of the bank loaded before, clears
+       included.
+     - ``make lockstep`` (592 registers compared at every core edge in all twelve runs, test=mbist
+       and the reset runs included)
+   * - P6. The locked bench alone does not prove equal function.
+     - A register that loads differently but is overwritten before it is read.
+     - major
+     - A lockstep check was added: the head's RTL beside release 1.2's in every bench run, all
+       outputs compared at every clock edge and after any change, and the common registers at every
+       core edge. Its negative case is a fault that the bench passes.
+     - ``make lockstep`` and ``make lockstep-negative`` (runs/lockstep.rst); in CI
+   * - P7. Zero-delay simulation may race on the gated clocks.
+     - A gated register samples a value already updated on the free clock.
+     - minor
+     - The wrapper instantiates the kit's gating cell, whose model is a latch and an AND; the RTL,
+       the netlist and the lockstep runs agree.
+     - Sign-off's bench and gatesim checks; ``make lockstep``
+   * - P8. The fixed cycle counts have no spare cycle.
+     - A gated stage that loads a cycle late makes the latency 10 or the header 16,456 cycles.
+     - major
+     - No load moved: every enable equals the old load condition of the same cycle.
+     - The bench's latency assertions and goals (8.0 cycles a symbol, 16,384-cycle interval, worst
+       8 and 9 cycles); ``make bench-wait``; ``make lockstep``
+   * - P9. The trellis banks step once a symbol, and the loop must stay one cycle.
+     - One advance enable steps the trellis twice a symbol, or the loop crosses two gated branches.
+     - major
+     - Metrics, phases and choices are split by state parity and gated on the step of their own
+       parity, survivors on the choice or the flush; each register keeps its condition inside. The
+       loop keeps its cycle and loses its enable mux.
+     - ``make lockstep`` (survivors and metrics compared); sign-off's setup in every mode
+   * - P10. A gate's enable is timed against the gate's early clock.
+     - An enable from a long cone misses the latch's setup at the slow corner.
+     - major
+     - Enables are registers or short decodes; the refinement's gates take the clock ahead of the
+       unit's gate, so no gate follows another.
+     - Sign-off's slack check (gating setup and hold in every mode and corner)
+   * - P11. Two levels of gates could use the insertion headroom.
+     - Insertion over 3.0 ns.
+     - major
+     - No gate is cascaded. The insertion is read on the release layout.
+     - ``make check-clocks`` (insertion and skew at both corners)
+   * - P12. Skew and hold on the gated branches.
+     - Hold between gated and free branches at the fast corner; skew over 0.6 ns.
+     - major
+     - The tree builder balances the gated branches; the ECO stage repairs hold on extracted wires
+       in the functional, shift and capture constraints.
+     - Sign-off's slack and clocks checks; ``make check-clocks``
+   * - P13. Gating the bank read capture touches release 1.2's slowest path.
+     - The capture register's clock moves by the gate's delay.
+     - minor
+     - The capture in each 512x32 wrapper loads on the edge after a read. Setup rose (the feed
+       queue also lost its hold mux).
+     - Sign-off's slack of the release run
+   * - P14. Port inputs reaching a gate's enable change the port budget and the timing model.
+     - ``m_axis_tready`` or ``s_axis_tvalid`` on a gate enable.
+     - minor
+     - ``m_axis_tdata`` stays on the free clock, so ``m_axis_tready`` reaches no gate.
+       ``s_axis_tvalid`` reaches the input's accept gate; its budget is met and the timing models
+       are rebuilt and compared with the block.
+     - Sign-off's slack and clocks (port budgets); ``make views-compare``; integration notes
+   * - P15. Every gate's test enable must be ``scan_en``.
+     - A gate left closed in shift breaks a chain.
+     - major
+     - Every new gate takes the unit's ``test_enable``, which is ``scan_en``.
+     - ``make scan-sim`` (all eight chains shifted); ``make check-scan-enable``
+   * - P16. Chains cross between gated and free branches.
+     - Hold in shift; lockup policy; chain lengths.
+     - minor
+     - Chains are cut evenly and ordered by placement as before, with lockup latches only between
+       trees; shift hold is repaired and timed.
+     - Sign-off's slack (shift, fast); ``make check-floorplan`` (eight chains within 5%)
+   * - P17. Launch-on-capture with functional enables.
+     - Enable paths at speed in capture; gate faults testable only in capture.
+     - minor
+     - Capture is timed at 117.5 MHz with the functional enables. No pattern generator is run by
+       the project, so transition coverage of the gated banks is not measured.
+     - Sign-off's slack (capture mode); coverage by patterns: not run
+   * - P18. Gates and data registers without reset in the four-state check.
+     - An unknown gate output or a gated data register reaching a control output.
+     - minor
+     - Registers that fed control outputs keep their resets; new enable registers have resets.
+     - ``make reset-sim`` on the final netlist and on the RTL
+   * - P19. Memory BIST on the final netlist.
+     - A gated read capture or port register breaks BIST.
+     - major
+     - The read capture also loads after a BIST read; BIST's clear reaches every gated bank.
+     - Sign-off's gatesim check (test=mbist on the final netlist); ``make lockstep`` (test=mbist)
+   * - P20. The static checks read the mean current, and the peak is unchanged.
+     - The 1.25 factor covers less of the lane band's peak.
+     - minor
+     - The grid is not narrowed; the reference store's straps were widened. A short-window peak was
+       not computed.
+     - Sign-off's ir; ``make check-em``; peak-window IR not run
+   * - P21. The power figure must use the same window and annotate the gated clocks.
+     - A gated clock net left unannotated or propagated from the root.
+     - major
+     - The window is the bench's, 709,457 to 742,655 ns in release-3 and release 2.0 alike, and
+       sign-off counts the activity of every net of the final netlist in a gate-level run.
+     - Sign-off's power check (unannotated pins listed); ``make gate-duty``
+   * - P22. A smaller netlist could break the frozen outline's utilization.
+     - The outline shrinks with the cell area, or the check fails.
+     - major
+     - True: the outline had followed the netlist's area. The floorplan now takes the area of the
+       RTL freeze that fixed it, and the floorplan check holds the die and core to the frozen
+       figures.
+     - ``make check-floorplan`` and its negative case
+   * - P23. Release identity and base.
+     - A host cannot tell release 2.0 from 1.2 by ``ID``.
+     - minor
+     - ``ID`` stays 0x42535902 (the locked bench holds it); bits 7:0 name the register-map
+       revision, 0x02 from release 1.2. Releases 1.0 to 1.2 rebuild from their commits.
+     - The bench (test=ring); doc/interface.rst; doc/releases.rst
+   * - P24. A quiet output is not a low enable duty.
+     - A register that loads an unchanged value every cycle.
+     - minor
+     - Each bank was gated on its measured duty, not its output activity; ``u_control`` was left
+       ungated.
+     - ``make gate-duty``
+   * - P25. Spare cells after gating.
+     - An ECO register can only join a leaf of its own gate.
+     - minor
+     - The 77 clusters are placed again and the reach check runs on the new layout; the distance to
+       an ungated leaf was not measured.
+     - ``make spare-reach``; ungated-leaf distance not run
+   * - P26. Cell ceiling.
+     - Gates and enable registers raise the count.
+     - none
+     - Removing the enable muxes took the synthesized count down.
+     - Sign-off's size check
+   * - P27. The held-back trellis lead changes the loop.
+     - A traceback memory or narrower metrics give other decisions.
+     - none
+     - Not taken: a traceback with the same decisions needs the same 512 bits and a 31-step trace,
+       and the metrics' spread (18,038 in test=short_stale) needs 16 bits.
+     - Estimate in doc/power.rst
