@@ -408,14 +408,16 @@ by a starting utilization of 53%::
 The eight RM_IHPSG13_1P_512x32_c2_bm_bist macros measure 416.64 x 191.34 um and the three
 RM_IHPSG13_1P_256x32_c2_bm_bist macros 416.64 x 118.78 um (their LEF views), so the macro
 area is 786,225 um2. The cell area is the slow-corner Liberty area of the synthesized
-netlist. The floorplan script derives the outline and the macro origins from it, on the
-0.48 um site and the 3.78 um row, and the build runs it again whenever the netlist changes.
+netlist at the RTL freeze. The floorplan script derives the outline and the macro origins from
+it, on the 0.48 um site and the 3.78 um row. Since release 2.0 it takes the cell area of the
+freeze below, so that a later netlist is laid out in the same outline.
 
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 6019d1e, and the outline with it. Its synthesis has 859,801 um2 of
-cells, which gives these figures, and the block is held to them from now on:
+The RTL was frozen at commit 6019d1e for releases 1.0 to 1.2, and the outline with it. Its
+synthesis has 859,801 um2 of cells, which gives these figures, and the block is held to them
+from now on, whatever the area of a later netlist:
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +434,23 @@ cells, which gives these figures, and the block is held to them from now on:
      - 52.9%, 56.5% once the flops are swapped for scan flops
    * - width floor of the bank row
      - 1,851.04 um on the site grid (west lane, four banks and the east mouth)
+
+RTL freeze
+~~~~~~~~~~
+
+Release 2.0 reopened the RTL for power. The reasons came from the reports of release 1.2
+(run release-3): 90.48 mW in the sustained run's window, of which 44.0 mW in registers that
+mostly held their value and 15.41 mW in the clock tree that drove them; electromigration as the
+thinnest margin (Via4 at 90.9% of our limit); and the trial synthesis' trellis and search at
+three times their estimates (section Sizes). The changes are clock gates, through the
+``clock_gate`` wrapper with ``scan_en`` as test enable, on the register banks that load on an
+enable, in the search, the sample buffer, the output queue, the input, the register file, the
+correlator and the refinement, with every register loading in exactly the cycles it loaded
+before. Release 1.2's input-held flag and ``ID`` became part of the RTL. The power notes give
+the plan and its outcome (Power recovery).
+
+The RTL of release 2.0 is frozen at commit 62d1864. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the release notes name it.
 
 The sections below give the figures of the trial synthesis, from which the plan was made.
 
