@@ -379,7 +379,7 @@ endif
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative coverage mutants place equiv early check-floorplan
+CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative gate-duty coverage mutants place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

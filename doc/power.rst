@@ -358,6 +358,10 @@ cycles in which it loaded before. The savings below are estimates from the table
 enables' duty in the sustained run; each is judged first on the RTL (duty of its enable in the
 window) and then by sign-off's power on the routed layout.
 
+``make gate-duty`` measures that duty for every ``clock_gate`` instance over the window of
+sign-off's power check. ``doc/power/gate_duty.txt`` keeps its figures, and its first line names
+the commit whose RTL was run.
+
 .. list-table::
    :header-rows: 1
 
