@@ -590,7 +590,7 @@ breaking it. Its findings are answered below.
    * - P2. The plan does not subtract the cost of the gates.
      - Gates, enable registers and balancing buffers eat the margin.
      - major
-     - The layout figure is net of them: 107 gates draw about 0.3 mW, and the clock tree fell from
+     - The layout figure is net of them: the 71 gates draw about 0.3 mW, and the clock tree fell from
        15.41 mW, since most buffers now sit below gates.
      - Sign-off's power check (power_mw and instances.tsv by class) of the release run
    * - P3. An enable of 'a pass runs' is high all the time.
