@@ -16,20 +16,3 @@ bsync-base,setup_slack_ns,0.301601
 bsync-base,synth_cells,59170
 bsync-base,timed_endpoints,66007
 bsync-base,wire_length_um,3.07792e+06
-bsync-eco,bench_burst_interval_cycles,16384
-bsync-eco,bench_cycles_per_symbol,8
-bsync-eco,bench_overlap_end_ns,742655
-bsync-eco,bench_overlap_start_ns,709457
-bsync-eco,cell_area_um2,1.05419e+06
-bsync-eco,core_area_um2,3.10922e+06
-bsync-eco,die_area_um2,3.18699e+06
-bsync-eco,excepted_endpoints,2050
-bsync-eco,exceptions,39
-bsync-eco,hold_slack_ns,0.089372
-bsync-eco,max_delays_ns,8.51
-bsync-eco,period_ns,8.51
-bsync-eco,power_mw,90.4825
-bsync-eco,setup_slack_ns,0.301601
-bsync-eco,synth_cells,59150
-bsync-eco,timed_endpoints,66019
-bsync-eco,wire_length_um,3.0804e+06
