@@ -406,6 +406,103 @@ new RTL), and the peak current when every lane switches, which the gates do not 
 was sized for the ungated block, and the static IR drop and our EM rule read the workload's mean
 current.
 
+Outcome
+~~~~~~~
+
+Sign-off gives the release 2.0 layout 70.53 mW in the same window (709,457 to 742,655 ns of
+the sustained run), against 90.48 mW for release 1.2 (run release-3): 22.1% less, with the same
+10.60 mW added to the macros. The figures below are those of run cand-1, whose layout the
+release run rebuilt byte for byte (runs/release_2_0.rst). The cells are those of synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - mW, 1.2
+     - mW, 2.0
+     - cells, 1.2
+     - cells, 2.0
+   * - ``u_correlator``
+     - 22.10
+     - 19.84
+     - 19,160
+     - 17,808
+   * - ``u_refinement``
+     - 20.42
+     - 18.00
+     - 20,180
+     - 18,573
+   * - clock tree
+     - 15.41
+     - 10.66
+     - 1,401 buffers
+     - 1,497 buffers
+   * - ``u_search``
+     - 7.09
+     - 1.72
+     - 12,207
+     - 9,581
+   * - ``u_buffer`` (8 macros at sign-off's own figure)
+     - 6.51
+     - 3.82
+     - 3,197
+     - 2,734
+   * - cells outside the units (repair and port buffers)
+     - 4.58
+     - 3.37
+     - 272
+     - 220
+   * - ``u_output``
+     - 1.34
+     - 0.88
+     - 1,188
+     - 1,028
+   * - ``u_control``
+     - 0.96
+     - 0.96
+     - 729
+     - 727
+   * - ``u_input``, ``u_registers``, ``u_ring``, ``u_mbist``, ``u_tap``
+     - 1.43
+     - 0.64
+     - 2,206
+     - 1,949
+   * - macros, added by ``[power] macro_mw``
+     - 10.60
+     - 10.60
+     -
+     -
+   * - total
+     - 90.48
+     - 70.53
+     - 59,150
+     - 52,631
+
+By class, the registers fell from 44.00 to 30.50 mW (7,818 and 7,824 cells), the combinational
+cells from 18.62 to 16.67 mW, and the clock tree from 15.41 to 10.66 mW. The 71 clock gates
+draw 0.26 mW. The clock tree has 1,497 buffers against 1,401; at the slow corner its insertion
+reaches 2.463 ns (2.266 ns in release 1.2) with 0.373 ns of skew, and 1.040 ns with 0.176 ns
+at the fast corner (``make check-clocks``).
+
+The plan's rows came out as follows:
+
+- The search fell by 5.37 mW, more than planned, because each pass's banks load in 0.77% of
+  the window's cycles (doc/power/gate_duty.txt).
+- The refinement fell by 2.42 mW, under the planned 3 to 5 mW. Its sample advance is high in
+  99.8% of the window, because the refinement drains its backlog at one sample a cycle, so
+  only the banks that load once a symbol (49% to 50%) could be gated (review row P1).
+- The correlator fell by 2.26 mW: the shadow registers (0.2%), the prefetch entries (6.3% each)
+  and the word registers. Its lanes, products and accumulators load in every cycle.
+- The buffer, output, input and register file fell by 3.76 mW together, the bank read captures
+  and address and data registers above all.
+- The clock tree fell by 4.75 mW, since most of its buffers now sit below gates that are
+  mostly closed.
+
+The trellis' register exchange and 16-bit metrics were left as they are. A traceback with the
+same decisions needs the same 512 decision bits and a trace of 31 steps from each step's best
+state, for at most about 1 to 1.5 mW, and the metrics' spread reaches 18,038 in
+``test=short_stale``, so all 16 bits are needed.
+
 Margin
 ------
 
