@@ -333,6 +333,77 @@ violation count and, where sign-off ran it, the kit's deck.
      - no verdict
      - 2229.12 x 1394.82
      - `release 1.2 <release_1_2.rst>`_
+   * - flow-1, commit faf7caf, release 1.2's function in the RTL
+     - GDS, sign-off's timing (timing-1)
+     - as release-3
+     - +1.0741
+     - 0
+     - +0.0884
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `flow of release 2.0 <flow_2_0.rst>`_
+   * - flow-6, setup and capture hold repair on extracted wires, the west feeds' grid, the spare reach moves
+     - GDS, sign-off's timing, ir and layout checks
+     - as release-3
+     - +1.2826
+     - 0
+     - +0.1099
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `flow of release 2.0 <flow_2_0.rst>`_
+   * - integ-1, the gated RTL, outline from the netlist's area
+     - GDS, sign-off's power, ir (error), slack, clocks, electrical
+     - 52,261 synthesized
+     - +0.650
+     - 0
+     - +0.084
+     - not read
+     - not run
+     - 2196.96 x 1379.70 (not the frozen outline)
+     - `power recovery <power_2_0.rst>`_
+   * - integ-2, as integ-1 in the frozen outline
+     - make signoff: FAIL (goals: hold; faults; record); our clock check failed, skew 0.907 ns
+     - 52,261 synthesized
+     - +0.885
+     - 0
+     - +0.091
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `power recovery <power_2_0.rst>`_
+   * - cand-1, commit ce609f3
+     - make signoff: FAIL only on rebuilt views and record; every goal met; own checks
+     - 52,631 synthesized, 62,164 placed
+     - +1.206
+     - 0
+     - +0.111
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `power recovery <power_2_0.rst>`_
+   * - cts-1, commit 5d1e708, release 2.0's gated RTL
+     - GDS, sign-off's slack, clocks, electrical and power checks, and our clock check
+     - 62,175 without fill and tap cells
+     - +1.2055
+     - 0
+     - +0.1110
+     - not read
+     - 0 router, deck not run
+     - 2229.12 x 1394.82
+     - `clock tree of release 2.0 <clock_tree_2_0.rst>`_
+   * - cts-3, clock nets up to TopMetal1 and a tree skew bound of 0.2 ns (a branch, not in
+       release 2.0)
+     - as cts-1
+     - 62,922 without fill and tap cells
+     - +1.2399
+     - 0
+     - +0.1089
+     - not read
+     - 0 router, deck not run
+     - 2229.12 x 1394.82
+     - `clock tree of release 2.0 <clock_tree_2_0.rst>`_
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
 `closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,
