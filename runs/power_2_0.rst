@@ -50,10 +50,11 @@ Runs
        failed only the record and the renewed views, which were then committed
 
 The late MBIST branch of integ-2 came from its clock routing: three clock nets with pins on both
-sides of a bank row had been routed round the row, 1,575 to 1,802 um against 482 to 957 um in
-other layouts. The layout of cand-1 placed those registers otherwise and met the skew limit with
-the same flow, so the flow was not changed for it. A clock net that detours round a bank row is
-a risk left for a later layout.
+sides of a bank row had been routed round the row, 1,575 to 1,802 um against 482 to 957 um for
+their bounding boxes (runs/clock_tree_2_0.rst). The layout of cand-1 placed those registers
+otherwise and met the skew limit with the same flow, so release 2.0's flow was not changed for
+it. Clock nets that may cross a bank row only round its end remain a risk for a later layout,
+and the clock tree record gives the change that removes it.
 
 Mutants
 -------
