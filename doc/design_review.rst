@@ -735,8 +735,9 @@ breaking it. Its findings are answered below.
    * - P25. Spare cells after gating.
      - An ECO register can only join a leaf of its own gate.
      - minor
-     - The 77 clusters are placed again and the reach check runs on the new layout; the distance to
-       an ungated leaf was not measured.
+     - The 77 clusters are placed again and the reach check runs on the new layout. Every cluster
+       has a leaf with two free slots within 250.9 um (214.3 um in release 1.1); the distance to
+       an ungated leaf was not measured apart.
      - ``make spare-reach``; ungated-leaf distance not run
    * - P26. Cell ceiling.
      - Gates and enable registers raise the count.

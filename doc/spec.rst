@@ -1356,8 +1356,9 @@ A metal-only ECO may connect a spare as follows.
   most seven sinks), never a trunk net, a clock port or a clock mux. A leaf behind a clock gate
   serves a state bit of that gated unit. The two stages of a new synchronizer go on one leaf
   with two free slots, because the skew between two leaves can exceed the hold margin of a
-  stage with no logic between. Every cluster has such a leaf within 214.3 um, and half of them
-  within 35.9 um (run spares2-1). The clock check (``make check-clocks``) and sign-off's clocks
+  stage with no logic between. Every cluster has such a leaf within 250.9 um, and half of them
+  within 47.5 um, on the release 2.0 layout (run cand-1; 214.3 and 35.9 um on release 1.1's,
+  run spares2-1), where a leaf of a gated bank counts too. The clock check (``make check-clocks``) and sign-off's clocks
   and slack checks must be run again.
 - A spare register's ``RESET_B`` joins the synchronized reset of its domain. It goes high
   through the cluster's tie-high where the design has no reset on that bit, as for the
