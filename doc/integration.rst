@@ -7,11 +7,11 @@ cells, clocked at 117.5 MHz. It uses Metal1 to TopMetal1 and leaves TopMetal2 to
 grid. Its function is given in the bsync specification, and its ports and registers in the
 bsync interface.
 
-The outline is frozen with the RTL. Figures below are taken from the release layout, judged by
-run release-1 (its DEF, its sign-off report and our own checks on it), unless another run is
-named. Release 1.2 is a metal-only ECO of release 1.1 (section Release 1.2). Release 2.0, in
-progress, is a new layout built from the RTL, which holds release 1.2's function (release
-notes, Release 2.0).
+The outline is frozen with the RTL. Figures below are taken from the release 1.0 layout, judged
+by run release-1 (its DEF, its sign-off report and our own checks on it), unless another run is
+named. Release 1.2 is a metal-only ECO of release 1.1 (section Release 1.2). Release 2.0 is a
+new layout built from the RTL, which holds release 1.2's function, and section Release 2.0
+gives what it changes for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,45 @@ notes, Release 2.0).
      - 66,692 placed, 1,032,214 um2, with the macros 58.5% of the core
    * - fill
      - sg13g2_fill_1 and sg13g2_fill_2 in every free site, no decap cells, no metal fill
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the RTL of release 2.0 in the same outline, with the same pins
+and the same macro placement. Its function at the ports is release 1.2's, with ``ID`` still
+0x42535902 (bits 7:0, the register-map revision, 0x02 as in release 1.2). Every mask changes,
+since every cell is placed and routed anew. The figures in this section are those of run
+cand-1, whose layout the release run rebuilt byte for byte.
+
+- Abstract: the size, the pins' shapes, layers and places, and the obstructions are unchanged
+  in ``views/bsync.lef``. The pins' antenna figures change with the new routing; the largest
+  gate area on a pin falls from 1.45 to 0.73 um2 and the largest partial metal area from 285 to
+  200 um2.
+- Clocks: 71 clock gates (``sg13g2_slgcp_1``, opened by ``scan_en`` in shift) now sit inside the
+  block. ``core_clk`` reaches its 7,518 sinks in 2.091 to 2.463 ns at the slow corner and 0.864
+  to 1.040 ns at the fast one (skew 0.373 and 0.176 ns), against 2.266 ns at most in release
+  1.2, so a chip tree balanced to the block's latency must take the new models' figure.
+- Timing models: ``views/bsync_slow.lib`` and ``views/bsync_fast.lib`` keep their 271 arcs. At
+  the slow corner, ``s_axis_tready`` is valid 1.01 ns later after ``core_clk`` (3.96 ns),
+  ``m_axis_tvalid`` 0.41 ns later (3.26 ns) and ``ring_out_data`` up to 0.86 ns later after
+  ``ring_clk``; ``s_axis_tvalid`` needs 0.73 ns less setup (-0.60 ns), since it now also
+  enables the input's clock gate. The minimum period of ``core_clk`` in the model falls from
+  7.73 to 6.89 ns. Every arc stays within the port budgets of the specification, which sign-off
+  holds in every mode, and the models agree with the block at all 320 functional and 380 shift
+  figures (``make views-compare``).
+- Power: 70.53 mW in the sustained run's window, against 90.48 mW, with the macros charged at
+  least their traced power as before. The supply current at workload power is 58.77 mA a rail
+  (75.40 mA before), and the five feeds of each rail carry, west to east, 10.98, 13.34, 9.79,
+  12.15 and 12.51 mA on VDD and 12.17, 12.91, 9.92, 12.30 and 11.47 mA on VSS. The static drop
+  is 2.75 mV. The lane band's peak cycles draw as much as before, since the gates do not lower
+  the current of a cycle in which every lane switches.
+- Macro power: the macros' accesses in the window are those of release 1.2 (4,961 reads and
+  606 writes), and ``[power] macro_mw`` stays at 1.1 mW for each 512x32 and 0.6 mW for each
+  256x32 instance.
+- Grid: the reference store's Metal5 straps under the west feeds are 18 um wide on a 40 um
+  pitch (9 um on 20 um before); TopMetal1 and the feed pins are unchanged.
+- Scan: eight chains of 952 and 953 flops, re-ordered by the new placement; the chain report of
+  the release build is the one to give the pattern generator.
 
 Release 1.2
 -----------
