@@ -8,7 +8,8 @@ the workload that set the power, the static drop of each rail and the current de
 grid. From release 1.2 sign-off charges each SRAM macro at least the power that our trace of the
 bench gives it (section Macro power in sign-off), so its power, IR drop and the currents that our
 electromigration rule reads rest on the traced macro power. The tables and the map below were
-written by ``make reports`` from run release-3, the sign-off run of the release 1.2 ECO layout.
+written by ``make reports`` from run release-4, the sign-off run of release 2.0. Release 1.2
+(run release-3) gave 90.48 mW, a drop of 3.54 mV on VSS and Via4 at 90.9% of our EM limit.
 
 Releases 1.0 and 1.1 were judged with sign-off's own macro power, which was less than a third of
 the traced one, so their figures were estimates: release-1 gave 78.96 mW, a drop of 3.08 mV on
@@ -228,11 +229,12 @@ The added power belongs to the macro instances, so the excess is drawn where the
 most of it at the idle banks and at banks 0 to 3. The figures rest on the activity and the layout
 of release-2, and ``make macro-power`` gives both columns again for another run.
 
-With this setting sign-off gives the release 1.2 ECO layout 90.48 mW in the workload window
+With this setting sign-off gave the release 1.2 ECO layout 90.48 mW in the workload window
 (run release-3), of which 12.43 mW are the macros, a static drop of 3.54 mV on VSS and 3.25 mV on
-VDD, and our EM rule puts the worst item, a Via4 array, at 90.9% of its limit. The release 1.1 layout gives
-90.47 mW and the same drops (run release-3, base variant). ``make macro-power`` fails if any
-instance is charged less than its traced power.
+VDD, and our EM rule put the worst item, a Via4 array, at 90.9% of its limit. Release 2.0 has
+the same macro accesses in the window (4,961 reads and 606 writes, 5.79 mW traced), so the
+setting stands, and sign-off gives it 70.53 mW, of which 12.43 mW are the macros (run
+release-4). ``make macro-power`` fails if any instance is charged less than its traced power.
 
 Power recovery
 --------------
@@ -518,7 +520,7 @@ power, and the two checks apply that factor in different places:
 IR drop
 -------
 
-The figures of this section and the next are release-3's, at sign-off's 90.48 mW with the macro
+The figures of this section and the next are release-4's, at sign-off's 70.53 mW with the macro
 power that it adds.
 
 .. include:: power/ir.rst
@@ -528,11 +530,11 @@ macros outlined and the feed pins in black.
 
 .. image:: power/ir_map.png
    :width: 100%
-   :alt: static drop of VDD and rise of VSS over the die, run release-3
+   :alt: static drop of VDD and rise of VSS over the die, run release-4
 
 The drop grows from the feed pins southward. The cells under the pins see the least, and the
-worst cells lie east of bank 7 near the south edge, where the refinement's interpolator and its
-clock buffers draw current far from every pin. The drop below 1.2 V is taken from the solver's
+worst cells lie east of the bank field, near (1,870, 283) um, where the refinement's interpolator
+and its clock buffers draw current far from every pin. The drop below 1.2 V is taken from the solver's
 own supply voltage in its log, and every VDD terminal of the voltage file lies just below it.
 
 Electromigration
@@ -540,11 +542,12 @@ Electromigration
 
 .. include:: power/em.rst
 
-Every segment and via passes. The most loaded item is a Via4 array under the west VDD strap,
-about 70 um south of its pin, at 90.9% of our limit (75.0% in release-1, at sign-off's own macro
-power then). It lies over the reference store, whose power sign-off now charges at 0.81 mW. A
-Via1 array of the VSS rail under the third pin pair follows at 76.0% and a Metal1 rail segment of
-VSS at 55.5%. The wires on Metal2 and above stay below a quarter of their limit.
+Every segment and via passes, and the worst item is under the release's goal of 80%. The most
+loaded items are the Via1 to Via3 stacks of VSS at (687.8, 948.8), below the second VSS feed, at
+64.4% of our limit, then a Metal1 rail segment of VDD near the same feed at 57.7%. The Via4
+arrays over the reference store, release 1.2's worst item at 90.9%, are at 43.6%, with the wider
+Metal5 straps of release 2.0 and its lower power. The wires on Metal2 and above stay below a
+quarter of their limit.
 
 Reports
 -------

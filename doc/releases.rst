@@ -17,10 +17,10 @@ record. A release is signed off only when its run gives SIGNOFF PASS and every o
      - record run
      - layout
    * - 2.0
-     - -
-     - -
-     - -
-     - a new base layout, with release 1.2's function in the RTL
+     - f0e1bd1
+     - release-4
+     - signoff-12, commit 6f6de04
+     - a new base layout, with release 1.2's function and 71 clock gates in the RTL
    * - 1.2
      - 0847a83
      - release-3
@@ -60,8 +60,12 @@ record is the ``runs/signoff.csv`` of the same commit.
 Release 2.0
 -----------
 
-Release 2.0 is in progress on ``main`` and has no commit, run or figures yet. It is a new base
-layout built from the RTL, not an ECO, so its masks are not those of release 1.2. Its changes:
+Release 2.0 is commit f0e1bd1, judged by run release-4 (runs/release_2_0.rst). In a clean clone
+of that commit, ``make signoff SIGNOFF_FLAGS=--release`` built the block from the RTL to GDS,
+reached SIGNOFF PASS with the release bars and nothing pending, held the release's goals, and
+then every own check passed on the same layout. Run signoff-12 wrote the record from commit
+6f6de04, and both rebuilt the DEF of run cand-1 byte for byte. It is a new base layout built
+from the RTL, not an ECO, so its masks are not those of release 1.2. Its changes:
 
 - Release 1.2's function is part of the RTL and the testbench (commit faf7caf). The register
   file holds the input held flag (``STATUS[4]``), and ``ID`` reads 0x42535902. The bench cases
@@ -71,73 +75,105 @@ layout built from the RTL, not an ECO, so its masks are not those of release 1.2
   ``mk/eco.mk``, ``mk/eco_sources.mk``, ``signoff/eco.toml`` and the ECO scripts. Sign-off
   judges one layout, the base variant, and our own checks run on that layout. Releases 1.0 to
   1.2 rebuild from their own commits.
-- Power recovery: sign-off's ``power_mw`` at most 81.4 mW, 10% under release 1.2's 90.48 mW on
-  the same workload, window, corner and parasitics. The plan and each change's expected saving
-  are in the power notes (Power recovery).
-- Setup and hold margins of release 1.0 back: ``setup_slack_ns`` at least 0.45 and
-  ``hold_slack_ns`` at least 0.10, where releases 1.1 and 1.2 have +0.302 ns and +0.089 ns.
-- Electromigration at the feeds: our EM check also fails when its worst item exceeds 80% of the
-  limit (``EM_GOAL_PERCENT``). In release 1.2 the worst item is a Via4 array under the west VDD
-  strap, about 70 um south of its pin, at 90.9%.
-
-The three sign-off goals stand in ``signoff/base.toml``. They are goals of the release, and the
-specification's limits are unchanged.
+- Power recovery: 71 clock gates on the register banks that load on an enable, in the search,
+  the sample buffer, the output queue, the input, the register file, the correlator and the
+  refinement, each register loading in exactly the cycles it loaded before (power notes, Power
+  recovery; runs/power_2_0.rst). ``make lockstep`` runs every bench run beside release 1.2's
+  RTL and compares every output and 592 common registers in every cycle; ``make gate-duty``
+  gives each gate's enable duty in the power window.
+- The floorplan keeps the frozen outline: it takes the area of the RTL freeze that fixed it,
+  not the smaller netlist's, and the floorplan check holds the die and core to it.
+- Flow (runs/flow_2_0.rst): the repair stage on the extracted wires also repairs setup, up to
+  the 0.78 ns ECO allowance, and hold under the capture constraints; the reference store's
+  Metal5 straps under the west feeds are 18 um wide on a 40 um pitch; registers left beyond
+  195 um of every spare cluster are moved toward the nearest.
+- Goals in ``signoff/base.toml``: ``power_mw`` at most 81.4 (10% under release 1.2's 90.48 mW on
+  the same workload, window, corner and parasitics), ``setup_slack_ns`` at least 0.45 and
+  ``hold_slack_ns`` at least 0.10. Our EM check fails above 80% of its limit
+  (``EM_GOAL_PERCENT``). The specification's limits are unchanged.
+- RTL freeze: the RTL of release 2.0 is frozen at commit 62d1864 (specification, RTL freeze).
 
 The outline stays frozen (die 2,248.32 x 1,417.50 um), and ``ID`` bits 7:0 keep 0x02, since
-they give the register-map revision (interface note, Registers). The figures below are filled
-from the release run. Until then the release 2.0 column holds "-".
+they give the register-map revision (interface note, Registers).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 (release-3)
-     - release 2.0
+     - release 2.0 (release-4)
    * - commit, judging run
      - 0847a83, release-3
-     - -
-   * - placed cells
-     - 68,206, of which 1,309 spare cells (13 used)
-     - -
+     - f0e1bd1, release-4
+   * - synthesized and placed cells
+     - 59,150 (the patched RTL) and 68,206, of which 1,309 spare cells (13 used)
+     - 52,631 and 62,164, of which 1,309 spare cells
    * - cell area, utilization
      - 1,054,192 um2, 59.2%
-     - -
+     - 1,008,609 um2, 57.7%
    * - wire length
      - 3.0804 m
-     - -
+     - 2.9046 m
    * - worst setup slack
      - +0.302 ns (``u_buffer.refine_wait_bank_q[7]`` to ``u_buffer.queue_q[0][3]``, slow)
-     - -
+     - +1.206 ns (slow)
    * - worst hold slack
      - +0.089 ns (capture, fast)
-     - -
+     - +0.111 ns (fast)
    * - ``core_clk`` skew and insertion, slow
      - 0.391 ns, 2.266 ns
-     - -
+     - 0.373 ns, 2.463 ns
    * - ``core_clk`` skew and insertion, fast
      - 0.172 ns, 0.982 ns
-     - -
+     - 0.176 ns, 1.040 ns
+   * - clock tree buffers and their power
+     - 1,401, 15.41 mW
+     - 1,497, 10.66 mW, with 71 clock gates (0.26 mW)
    * - power in the workload window, sign-off
      - 90.48 mW, of which 12.43 mW macros
-     - -
+     - 70.53 mW, of which 12.43 mW macros
    * - power with the macros at their traced power
      - 83.90 mW
-     - -
+     - 63.95 mW
    * - static drop at workload power
      - 3.54 mV VSS, 3.25 mV VDD
-     - -
+     - 2.75 mV VSS, 2.54 mV VDD
    * - EM, worst item of our rule
      - Via4 90.9%, Via1 76.0%, Metal1 55.5%
-     - -
+     - Via1 to Via3 64.4%, Metal1 57.7%, Via4 43.6%
    * - RTL equivalence, points on random cycles
      - 519 of 24,762
-     - -
+     - 529 of 24,777
+   * - mutants, all and control
+     - 93.3% and 85%
+     - 93.3% and 90%
    * - extra DRC rules
-     - no verdict, the latch-up group timed out (drc-extra-5)
-     - -
+     - PASS after the release, no marker in six groups (drc-extra-6, 11,419 s)
+     - no verdict yet: drc-extra-7 had not ended when this was written
 
-At the release 2.0 commit, ``make signoff SIGNOFF_FLAGS=--release`` will build the one layout
-from the RTL and judge it as the base variant.
+The power notes give each unit's power and cells side by side (Power recovery, Outcome).
+
+Open in the release:
+
+- The kit's extra DRC rules on the release 2.0 layout: drc-extra-7 (``make drc-extra`` on the release layout, from 09:19) had not ended when this was
+  written, so release 2.0 has no verdict of the extra rules. The main rules passed in release-4.
+- Clock nets are routed on Metal4 and Metal5 only, so a net with pins on both sides of a bank
+  row detours round it. On one integration layout (integ-2) that made the MBIST engine's gated
+  registers 0.6 ns late and the skew 0.907 ns; the release layout has 0.373 ns. The change
+  that removes it (clock nets up to TopMetal1, a tree skew bound of 0.2 ns) was tried on a
+  branch (runs/clock_tree_2_0.rst) and is left for a later layout.
+- The setup repair on extracted wires found nothing below its 0.78 ns margin on this RTL, so it
+  has not been seen mending a real miss; the feed queue's read path keeps the single-drive legs
+  of release 1.1, now with +1.2 ns.
+- Sign-off still overstates the macros by 6.64 mW (one figure a master).
+- Not run: a pattern generator's coverage of the gated banks in capture, the IR drop of the
+  lane band's peak cycles, the distance from each spare cluster to an ungated clock leaf, the
+  kit's stricter antenna deck, metal density.
+- Mutants 11, 21, 100 and 104 survive (release 1.2's 10, 21, 103 and 107); 529 of 24,777 RTL
+  points rest on random cycles.
+
+To rebuild release 2.0, check out f0e1bd1 and run ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone with an empty build folder linked as ``build/``.
 
 Release 1.2
 -----------
@@ -238,6 +274,9 @@ Open in the release:
   On the release 1.2 layout (drc-extra-5) the same five groups had no marker, and sign-off
   called time-out on the latch-up group again, before its deck had ended. ``make drc-extra``
   now doubles the time-outs, so that the next run can reach a verdict in about three hours.
+  After the release, drc-extra-6 ran the extra rules on the release 1.2 layout with the doubled
+  time-outs (the GDS of release-3's build, 06:37 to 09:48): PASS, no marker in
+  any of the six groups, in 11,419 s. So release 1.2's layout is clean of the extra rules too.
 - Margins as in release 1.1: setup +0.302 ns and hold +0.089 ns. The setup loss from release
   1.0 is the timing repair's weakest-size drivers on two long mux legs in the SRAM channel,
   chosen on the platform's wire RC (runs/spare_cells.rst, Setup path of release 1.1). The

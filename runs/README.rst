@@ -383,6 +383,46 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0
      - 2229.12 x 1394.82
      - `power recovery <power_2_0.rst>`_
+   * - signoff-12, clean clone of 6f6de04, ``--record``
+     - make signoff: SIGNOFF PASS, 31 checks, record written; every own check passed
+     - 52,631 synthesized, 62,164 placed
+     - +1.206
+     - 0
+     - +0.111
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
+   * - release-4, clean clone of f0e1bd1, ``--release``
+     - make signoff: SIGNOFF PASS, 32 checks, record 19 of 19, goals met; every own check passed
+     - as signoff-12
+     - +1.206
+     - 0
+     - +0.111
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
+   * - drc-extra-6, the release 1.2 layout of release-3
+     - sign-off's drc check with the kit's extra rules and doubled time-outs: PASS, no marker in six groups, 11,419 s
+     - as release-3
+     - as release-3
+     - as release-3
+     - as release-3
+     - as release-3
+     - 0
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
+   * - drc-extra-7, the release 2.0 layout (GDS of cand-1)
+     - as drc-extra-6: not ended when recorded, no verdict
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - no verdict
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
    * - cts-1, commit 5d1e708, release 2.0's gated RTL
      - GDS, sign-off's slack, clocks, electrical and power checks, and our clock check
      - 62,175 without fill and tap cells

@@ -10,69 +10,61 @@ block in IHP SG13G2 at 117.5 MHz with 11 SRAM macros.
 
 <img src="doc/layout/routed.png" width="480" alt="bsync after routing">
 
-The picture is the routed layout of release 1.2: the eight buffer banks in two facing rows on
+The picture is the routed layout of release 2.0: the eight buffer banks in two facing rows on
 the south edge, the reference store in the north-west corner and the output queue pair at the
 east pins.
 
 ## Targets
 
-The measured figures are those of release 1.2, the signed-off release, from run release-3 and
-our own checks on its ECO layout. Release 2.0's figures take their place after its release run.
+The measured figures are those of release 2.0, from run release-4 and our own checks on its layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, slow and fast | 8.51 ns, 0.25 ns uncertainty, 5% derate | worst +0.302 ns (`func`, `capture` and `mbist` slow), TNS 0 | release-3 |
-| hold, every mode, slow and fast | 0.05 ns uncertainty | worst +0.089 ns (`capture` fast), the flag register's D +0.190 ns | release-3, own ECO report |
-| clock skew and insertion | 0.6 ns and 3.0 ns at every corner | `core_clk` 0.391 ns and 2.266 ns slow, 0.172 ns and 0.982 ns fast, over 7,513 sinks with the flag register | own clock check, release-3 |
-| static IR drop | 17.28 mV (1.44%) at workload power | 3.54 mV (0.30%) on VSS, 3.25 mV on VDD, fed at the ten north pins, with sign-off charging every macro at least its traced power | release-3 |
-| electromigration | half the LEF's DC limit at 1.25 times workload power | passes, worst Via4 at 90.9%, Via1 76.0%, Metal1 55.5% of the limit, at sign-off's power with every macro charged at least its traced power | own EM check, release-3 |
-| workload power | sustained run's overlap window | 90.48 mW by sign-off, of which 12.43 mW macros, and 83.90 mW with the macros at their traced power | release-3, macro power trace |
-| memory BIST | passes in simulation on the final netlist | passes in gate simulation, with all other bench runs (24 of 24) | release-3 |
-| search to refinement | at most 9 cycles | 8 in every search, and 9 in the first search of `test=slow_input`, whose first read waits a cycle for an input write, asserted in the RTL | release-3 bench |
-| header latency | 16,455 cycles at 16 lanes (specification, Header latency) | 16,455, held by the bench | release-3 bench |
-| input held flag, `ID` revision | interface note, from release 1.2 | set, read, cleared, kept over a ring reset, cleared by a core reset, `ID` 0x42535902 | release-3 bench (eco variant) |
-| scan | 8 chains within 5%, by placement | 951 to 952 flops, 2 lockup latches, shift passes through all, the flag register on chain 0, the 153 free spare registers off the chains | own scan shift simulation, release-3 |
-| scan enable timing | settles in the launch-on-capture window | worst slack 25.18 ns at the slow corner, over 7,618 pins with the flag register's | own scan_en check, release-3 |
-| four-state reset | no control output unknown after reset | none, on the ECO netlist and the patched RTL, every free spare register known from time zero | own reset simulation, release-3 |
-| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0 on both layouts; extra rules: no marker in five of their six groups on either layout, the latch-up group timed out on both (no verdict) | release-3, drc-extra-4, drc-extra-5 |
-| equivalence | final netlist equal to synthesis and to the RTL | ECO netlist to the patched RTL resynthesized proved, to the patched RTL 24,243 of 24,762 points proved and 519 on random cycles | release-3 |
-| metal-only ECO | no cell added, removed, resized or moved, base layers, ports, pins and outline frozen | 0, 0, 0, 0, frozen 6 of 6, 38 nets rerouted | release-3 |
-| crossings | every crossing has a scheme | 13 of 13 | release-3 |
-| coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-3 |
-| mutants | 85% and 70% | 93.3% and 85% | release-3 |
-| throughput | at most 8.0 cycles per symbol | 8.0 | release-3 bench |
-| search chaining | burst interval at most 16,384 cycles | 16,384 | release-3 bench |
-| size | about 31,000 cells planned, ceiling 62,000 | 59,170 synthesized (59,150 for the patched RTL), 68,206 placed after scan, spares, tree and repair | release-3 |
-| outline | 1.6:1 at 53% starting utilization, die at most 3,187,000 um2 | 2,229.12 x 1,394.82 um core, 1.598:1, die 3,186,993.6 um2 | release-3 |
-| timing models | agree with the block within 10 ps or 0.1% of the port's clock period | functional 320 figures (84 ports) and shift 380 figures (95 ports), all within tolerance | own comparison, release-3 |
-| spare cells | 1 to 2% of the cells, every register within 200 um of a cluster (specification, Spare cells) | 77 clusters of 17 cells, 1.9% of the placed cells, 13 used by the ECO, every register within 200.0 um of a cluster with a free NAND | own spare reach check, release-3 |
+| setup, every mode, slow and fast | 8.51 ns, 0.25 ns uncertainty, 5% derate | worst +1.206 ns (`func`, `capture` and `mbist` slow), TNS 0; goal at least +0.45 ns | release-4 |
+| hold, every mode, slow and fast | 0.05 ns uncertainty | worst +0.111 ns (fast corner); goal at least +0.10 ns | release-4 |
+| clock skew and insertion | 0.6 ns and 3.0 ns at every corner | `core_clk` 0.373 ns and 2.463 ns slow, 0.176 ns and 1.040 ns fast, over 7,518 sinks behind 71 clock gates | own clock check, release-4 |
+| static IR drop | 17.28 mV (1.44%) at workload power | 2.75 mV (0.23%) on VSS, 2.54 mV on VDD, fed at the ten north pins, with sign-off charging every macro at least its traced power | release-4 |
+| electromigration | half the LEF's DC limit at 1.25 times workload power | passes, worst Via1 to Via3 at 64.4%, Metal1 57.7%, Via4 43.6% of the limit; goal at most 80% | own EM check, release-4 |
+| workload power | sustained run's overlap window | 70.53 mW by sign-off (90.48 mW in release 1.2), of which 12.43 mW macros, and 63.95 mW with the macros at their traced power; goal at most 81.4 mW | release-4, macro power trace |
+| memory BIST | passes in simulation on the final netlist | passes in gate simulation, with all other bench runs (24 of 24) | release-4 |
+| search to refinement | at most 9 cycles | 8 in every search, and 9 in the first search of `test=slow_input`, whose first read waits a cycle for an input write, asserted in the RTL | release-4 bench |
+| header latency | 16,455 cycles at 16 lanes (specification, Header latency) | 16,455, held by the bench | release-4 bench |
+| function of release 1.2 | the locked bench, and release 1.2's RTL | every bench run passes; every output and 592 common registers equal to release 1.2's RTL in every cycle of every run | release-4 bench, `make lockstep` |
+| scan | 8 chains within 5%, by placement | 952 to 953 flops, 2 lockup latches, shift passes through all, every clock gate opened by `scan_en`, the 154 spare registers off the chains | own scan shift simulation, release-4 |
+| scan enable timing | settles in the launch-on-capture window | worst slack 24.90 ns at the slow corner, over 7,691 pins with the clock gates' | own scan_en check, release-4 |
+| four-state reset | no control output unknown after reset | none, on the final netlist and the RTL | own reset simulation, release-4 |
+| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; extra rules: see below | release-4, drc-extra-7 |
+| equivalence | final netlist equal to synthesis and to the RTL | proved to synthesis; to the RTL 24,248 of 24,777 points proved and 529 on random cycles | release-4 |
+| crossings | every crossing has a scheme | 13 of 13 | release-4 |
+| coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-4 |
+| mutants | 85% and 70% | 93.3% and 90% | release-4 |
+| throughput | at most 8.0 cycles per symbol | 8.0 | release-4 bench |
+| search chaining | burst interval at most 16,384 cycles | 16,384 | release-4 bench |
+| size | about 31,000 cells planned, ceiling 62,000 | 52,631 synthesized, 62,164 placed after scan, spares, tree and repair | release-4 |
+| outline | 1.6:1 at 53% starting utilization, die at most 3,187,000 um2 | frozen: 2,229.12 x 1,394.82 um core, 1.598:1, die 3,186,993.6 um2 (51.0% of the core for this netlist) | release-4, own floorplan check |
+| timing models | agree with the block within 10 ps or 0.1% of the port's clock period | functional 320 figures (84 ports) and shift 380 figures (95 ports), all within tolerance | own comparison, release-4 |
+| spare cells | 1 to 2% of the cells, every register within 200 um of a cluster (specification, Spare cells) | 77 clusters of 17 cells, every register within 198.8 um of a cluster with a free NAND | own spare reach check, release-4 |
 
 The kit's extra DRC rules are left out of the routine and release runs at this size, as the
-command does, and run with `make drc-extra`. On the release 1.1 layout (drc-extra-4) five of
-their six groups found no marker, and sign-off called time-out on the latch-up group (LU.c,
-LU.c1) at 180 minutes, so the check gave no verdict. The kit deck's own log shows that group
-ending with no error just after. On the release 1.2 layout (drc-extra-5) the same five groups
-found no marker, and sign-off called time-out on the latch-up group again at 180 minutes (ERROR,
-no verdict). `make drc-extra` now doubles sign-off's time-outs, so that the next run can reach
-a verdict in about three hours. The extra rules passed on the release 1.0 layout and on an
-earlier release 1.1 candidate (doc/releases.rst).
+command does, and run with `make drc-extra`, which doubles sign-off's time-outs for them. On the
+release 1.2 layout (drc-extra-6) they passed with no marker in any of their six groups, in
+11,419 s. On the release 2.0 layout (drc-extra-7) the same run started at 09:19 on the GDS of run cand-1 (the release layout apart from time stamps) had not ended when this was written, so release 2.0 has no verdict of the extra rules yet. The main rules passed in release-4.
 
 ## Status
 
-The block is signed off at release 1.2, commit 0847a83, judged by run release-3. The release
-run reached SIGNOFF PASS for the release 1.1 layout and for the ECO layout with nothing pending,
-the ECO's goals held, and every own check passed on the ECO layout (clocks, electromigration,
-the grid with the traced macro power, scan enable timing, scan shift, four-state reset,
-floorplan and scan with the used spares, the spares' reach, the ECO report, and the timing
-models against the block). The kit's extra DRC rules gave no verdict on either layout (above).
-Only a run that ends in SIGNOFF PASS, with every own check passed, signs the block off.
+The block is signed off at release 2.0, commit f0e1bd1, judged by run release-4: in a clean
+clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the block from
+the RTL to GDS and reached SIGNOFF PASS with nothing pending (32 checks passed, the record's 19
+figures within 2%, the release's three goals met), and every own check passed on the same
+layout (clocks, electromigration with its 80% goal, the grid with the traced macro power, scan
+enable timing, scan shift, four-state reset, floorplan and scan, the spares' reach, the views
+and their comparison with the block, the power reports). Run signoff-12 wrote the record. The
+release notes (doc/releases.rst) give every release, what it changed and how to rebuild it, and
+`runs/README.rst` lists every run. Release 1.2 (commit 0847a83, run release-3) stays buildable
+from its commit.
 
-Release 2.0 is in progress on `main` and is not signed off. It is a new base layout with
-release 1.2's function folded into the RTL (commit faf7caf). Its goals are sign-off's power at
-most 81.4 mW (10% under release 1.2), setup slack at least +0.45 ns and hold slack at least
-+0.10 ns (release 1.0's margins), and the worst electromigration item at most 80% of our limit.
-No layout of it has been judged yet. The release notes (doc/releases.rst) give every release, what
-it changed and how to rebuild it, and `runs/README.rst` lists every run.
+Only a run that ends in SIGNOFF PASS, with every own check passed, signs the block off. The RTL
+of release 2.0 is frozen at commit 62d1864 (specification, RTL freeze).
 
 At the head:
 
@@ -82,16 +74,17 @@ At the head:
   their Liberty give 5.79 mW (power notes, Macro power). Its power check has no bound that this
   misses, so no pending row can hold it. `[power] macro_mw` in `signoff/bsync.toml` therefore
   charges every instance at least its traced power (1.1 mW for each 512x32 and 0.6 mW for each
-  256x32 instance), which overstates the macros by 6.64 mW, since it is one figure a master.
-  Sign-off's power, IR and EM figures rest on it and are not estimates.
-  `make macro-power` fails if an instance is charged less than its traced power, and
-  `make macro-ir`, part of `make signoff`, solves the grid again with the traced macro power and
-  holds it to the IR limit and our EM rule.
+  256x32 instance, traced again on release 2.0's RTL with the same accesses), which overstates
+  the macros by 6.64 mW, since it is one figure a master. Sign-off's power, IR and EM figures
+  rest on it and are not estimates. `make macro-power` fails if an instance is charged less
+  than its traced power, and `make macro-ir`, part of `make signoff`, solves the grid again with
+  the traced macro power and holds it to the IR limit and our EM rule.
 - Metal density is not checked, since the block has no metal fill. The chip's fill must bring
   each layer to the kit's density (integration notes). The block has no decap, and
   `flow/config.mk` says why.
 - The outline is frozen (die 2,248.32 x 1,417.50 um, `die_area_um2` 3,186,993.6, within the
-  locked goal of 3,187,000, specification, Frozen outline).
+  locked goal of 3,187,000, specification, Frozen outline), and the floorplan takes it from the
+  freeze's cell area whatever the netlist's own area.
 
 ## Building and testing
 
