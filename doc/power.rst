@@ -113,11 +113,14 @@ sign-off's drop on VSS and 0.17 mV more on VDD, and the check fails when it lies
 
 From release 1.2 the baseline takes the power that sign-off charges each macro, its own figure
 and the added one, so it still reproduces sign-off's drop, and the traced solution lies under
-sign-off's. The tables above are those of release-1.
+sign-off's. The two tables above are those of release-4 (release 2.0), whose macro accesses in
+the window are release-1's. On release-4 our electromigration rule puts the traced solution's
+worst item, the Via1 to Via3 stacks of VSS below the second feed, at 64.3%, and the Via4 arrays
+at 40.3%.
 
-Our electromigration rule passes on the traced solution. Its worst item is the same Via4 array
-under the west VDD strap as in release-1, at 84.8% of our limit against 75.2% at sign-off's
-power (75.0% in sign-off's own solution). The Metal1 rail of VSS follows at 74.5% (73.9%) and
+On release-1 our electromigration rule passed on the traced solution. Its worst item was the
+Via4 array under the west VDD strap, at 84.8% of our limit against 75.2% at sign-off's
+power (75.0% in sign-off's own solution). The Metal1 rail of VSS followed at 74.5% (73.9%) and
 the stacks from Metal1 to Metal4 at 62.6% (62.0%). The array lies over the reference store,
 whose traced power is 0.56 mW above sign-off's, and under the west VDD pin, which is also the
 nearest pin to bank 4 in the south-west corner.
