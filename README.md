@@ -131,7 +131,8 @@ Outside sign-off, `make drc-extra` runs sign-off's drc check with the kit's extr
 `make bench-wait-negative` shows the wait check failing on a run without the wait,
 `make lockstep-negative` shows the lockstep check failing on a detection count fault that the bench passes,
 `make macro-power` counts and prices the macros' accesses in the workload window,
-`make path-stages` reads one setup path of a built layout stage by stage, and `make density`
+`make path-stages` reads one setup path of a built layout stage by stage, `make wire-rc` fits the
+routed nets' wire capacitance and resistance against extraction, and `make density`
 measures the layers' density for the integration notes. `make decap-drc` fills a copy of the
 routed layout with decap cells and runs sign-off's drc and routing checks on it,
 `make decap-em` solves the sign-off layout's grid with and without decap against our EM rule,
