@@ -750,3 +750,17 @@ breaking it. Its findings are answered below.
      - Not taken: a traceback with the same decisions needs the same 512 bits and a 31-step trace,
        and the metrics' spread (18,038 in test=short_stale) needs 16 bits.
      - Estimate in doc/power.rst
+
+Two weaknesses of the bench came up while the plan was carried out, outside the review. The
+bench is locked for release 2.0, so each waits for a later job that unlocks it:
+
+- In one mutant draw on the search's gated RTL (before the three unit changes were joined), the
+  clear of ``first4_q`` in the best-magnitude register held at 0 survived. A bench case would
+  catch it: a burst with a detection, then a capture whose first 143 samples are zero followed
+  by weak noise; the second header must carry the weak capture's best position, where the
+  mutant keeps the old peak as its bar. The release run's draw did not pick it.
+- Of ten faults planted by hand in the refinement's new gate enables, the bench caught three.
+  Four only widen an enable with loads that nothing reads or add a condition already implied,
+  two change loop-filter registers after a burst's last boundary, which the next start clears,
+  and one needs a clear in the same cycle as a burst's end, which no run drives. None changes
+  an output. ``make lockstep`` compares the registers of the first kind each cycle.
