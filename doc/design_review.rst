@@ -763,4 +763,5 @@ bench is locked for release 2.0, so each waits for a later job that unlocks it:
   Four only widen an enable with loads that nothing reads or add a condition already implied,
   two change loop-filter registers after a burst's last boundary, which the next start clears,
   and one needs a clear in the same cycle as a burst's end, which no run drives. None changes
-  an output. ``make lockstep`` compares the registers of the first kind each cycle.
+  an output. ``make lockstep`` compares every register that keeps its release 1.2 name each
+  cycle, so it would see a needless load into such a register; it was not run on these faults.
