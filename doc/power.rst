@@ -498,7 +498,7 @@ The plan's rows came out as follows:
   only the banks that load once a symbol (49% to 50%) could be gated (review row P1).
 - The correlator fell by 2.26 mW: the shadow registers (0.2%), the prefetch entries (6.3% each)
   and the word registers. Its lanes, products and accumulators load in every cycle.
-- The buffer, output, input and register file fell by 3.76 mW together, the bank read captures
+- The buffer, output, input and register file fell by 3.94 mW together, the bank read captures
   and address and data registers above all.
 - The clock tree fell by 4.75 mW, since most of its buffers now sit below gates that are
   mostly closed.
