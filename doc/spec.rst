@@ -439,10 +439,11 @@ RTL freeze
 ~~~~~~~~~~
 
 Release 2.0 reopened the RTL for power. The reasons came from the reports of release 1.2
-(run release-3): 90.48 mW in the sustained run's window, of which 44.0 mW in registers that
-mostly held their value and 15.41 mW in the clock tree that drove them; electromigration as the
-thinnest margin (Via4 at 90.9% of our limit); and the trial synthesis' trellis and search at
-three times their estimates (section Sizes). The changes are clock gates, through the
+(run release-3). The block drew 90.48 mW in the sustained run's window. Of that, 44.0 mW was in
+registers, about 33 mW of it at their clock pins whether they loaded or not, and 15.41 mW in the
+clock tree that drove them. Electromigration was the thinnest margin (Via4 at 90.9% of our
+limit), and the trellis and the search of the trial synthesis were three times their estimates
+(section Sizes). The changes are clock gates, through the
 ``clock_gate`` wrapper with ``scan_en`` as test enable, on the register banks that load on an
 enable, in the search, the sample buffer, the output queue, the input, the register file, the
 correlator and the refinement, with every register loading in exactly the cycles it loaded
