@@ -613,6 +613,28 @@ spare-reach-negative:
 	grep -q '^error: used spare spare_x99y99_reg0 is not in the layout' $(REACH_DIR)/missing.txt
 	@echo "spare reach check failed on a limit below the measured distance and on each faulty list, as expected"
 
+# CLOCK LEAVES FOR SPARE REGISTERS
+# The distance from each spare cluster to the nearest clock leaf with two free loads, apart for
+# leaves behind a clock gate and ungated ones, on the final layout (a report, with no bound of the
+# specification). The faulty run names a gate master that the layout lacks and must fail.
+.PHONY: spare-clock spare-clock-negative
+SPARE_CLOCK_DIR = $(CHECK_DIR)/spare_clock
+CLOCK_GATE_MASTERS = sg13g2_slgcp_*
+spare_clock = SPARE_CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS)" SPARE_CLOCK_DEF=$(REACH_DEF) SPARE_CLOCK_REPORT=$(1) \
+  CLOCK_GATE_MASTERS='$(2)' openroad -exit -no_splash -threads 1 scripts/spare_clock.tcl > $(basename $(1)).log 2>&1
+
+spare-clock:
+	mkdir -p $(SPARE_CLOCK_DIR)
+	$(call spare_clock,$(SPARE_CLOCK_DIR)/leaves.txt,$(CLOCK_GATE_MASTERS)) || { cat $(SPARE_CLOCK_DIR)/leaves.txt; exit 1; }
+	cat $(SPARE_CLOCK_DIR)/leaves.txt
+
+spare-clock-negative:
+	mkdir -p $(SPARE_CLOCK_DIR)
+	status=0; $(call spare_clock,$(SPARE_CLOCK_DIR)/no_gates.txt,sg13g2_lgcp_*) || status=$$?; test $$status -eq 1
+	grep -q '^no leaf is behind a gate of sg13g2_lgcp_\*' $(SPARE_CLOCK_DIR)/no_gates.txt
+	grep -q '^verdict FAIL' $(SPARE_CLOCK_DIR)/no_gates.txt
+	@echo "spare clock report failed on a gate master that the layout lacks, as expected"
+
 # ELECTROMIGRATION
 # Supply segment and via currents of a sign-off run that has the power and ir checks, held to
 # half of the technology LEF's DC limit at 1.25 times workload power.
