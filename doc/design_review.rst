@@ -736,9 +736,11 @@ breaking it. Its findings are answered below.
      - An ECO register can only join a leaf of its own gate.
      - minor
      - The 77 clusters are placed again and the reach check runs on the new layout. Every cluster
-       has a leaf with two free slots within 250.9 um (214.3 um in release 1.1); the distance to
-       an ungated leaf was not measured apart.
-     - ``make spare-reach``; ungated-leaf distance not run
+       has a leaf with two free slots within 250.9 um (214.3 um in release 1.1). Measured apart
+       after the release (spare-clock-1): every cluster has an ungated leaf with two free loads
+       within 470.6 um (half within 104.0 um) and a gated one within 295.0 um; 970 of 1,173
+       leaves are gated. The integration notes tell an ECO to recheck hold and skew.
+     - ``make spare-reach``; ``make spare-clock`` (spare-clock-1), not in ``make signoff``
    * - P26. Cell ceiling.
      - Gates and enable registers raise the count.
      - none

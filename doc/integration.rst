@@ -772,7 +772,13 @@ still a metal-only change, but a fix that may touch only some masks must hold th
 as special wires in a DEF before it routes.
 
 A spare register that gets a clock joins a leaf net of its domain's tree with a free slot, and
-the two stages of a synchronizer join one leaf. Our clock check (``make check-clocks``) and
+the two stages of a synchronizer join one leaf. Since release 2.0, 970 of the 1,173 leaves of the
+tree stand behind one of the 70 clock gates that drive leaves, and a register that must see every
+cycle needs one of the 203 ungated leaves. ``make spare-clock`` gives each cluster's distance to
+the nearest leaf with two free loads of each kind: on the release 2.0 layout (run spare-clock-1)
+half the clusters have an ungated one within 104.0 um, 90% within 297.3 um and all within
+470.6 um (gated ones: 70.1, 193.7 and 295.0 um). A clock wire of a few hundred microns adds
+delay at the new register, so its hold and the skew must be checked again as below. Our clock check (``make check-clocks``) and
 sign-off's clocks and slack checks must then be run again. The spare registers are scan flops
 (sg13g2_sdfrbp_1), so a register that an ECO uses also goes on a scan chain, its SCD on the
 previous flop's Q and its SCE on the scan enable tree, and the chain order is written again for
@@ -803,7 +809,7 @@ sign-off run holds them to the ones built from the layout it judges.
    * - abstract
      - ``bsync.lef``, committed as ``views/bsync.lef``
      - die outline, every signal pin on its layer and place, the supply pins on TopMetal1,
-       and an obstruction over the die on Metal1 to TopMetal1. It carries no antenna
+       and an obstruction over the die on Metal1 to TopMetal1, with each signal pin's antenna
        figures (see Antennas below).
    * - timing models
      - ``bsync_func_slow.lib``, ``bsync_func_fast.lib`` (committed as ``views/bsync_slow.lib``
@@ -828,12 +834,20 @@ pins see the block's insertion delay, which the chip's tree balances against.
 Antennas
 ~~~~~~~~
 
-The abstract has no antenna figures, so the chip's router sees neither the gate area behind an
-input pin nor the diffusion of the buffer behind an output pin, and its own antenna check can
-pass a net that the kit's deck then fails in the merged GDS. Inside the block every net passes
-the rules. Before global routing the chip should place an sg13g2_antennanp diode beside each
-input pin of the block, on the chip's net, and beside each gate that a block output drives,
-and connect and legalize them. A deck run on the merged GDS is then the check.
+The abstract gives each signal pin its antenna figures: the gate area behind each of the 46
+inputs (``ANTENNAGATEAREA``), the diffusion behind each of the 54 outputs (``ANTENNADIFFAREA``),
+the block's own metal on the pin's net (``ANTENNAPARTIALMETALAREA`` and side areas), and for
+each input the ratios that its net already has inside the block (``ANTENNAMODEL OXIDE1``,
+``ANTENNAMAXAREACAR`` and the others). Every release's
+abstract has carried them; earlier editions of these notes said it had none, which was wrong.
+A chip router that reads them counts the block's side of each net. Inside the block every net
+passes the kit's deck (sign-off's drc check) and OpenROAD's check (sign-off's antenna check), and
+on the release 2.0 layout also the kit's deck read the stricter way, in which a diode or a
+driver protects a gate only on the layers that already join them (``make antenna-strict``, run
+antenna-strict-2: 0 markers). Where the chip's router ignores the figures, an sg13g2_antennanp
+diode beside each input pin of the block, on the chip's net, and beside each gate that a block
+output drives, placed before global routing, gives the same protection. A deck run on the
+merged GDS is then the check.
 
 Timing models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -167,8 +167,10 @@ Open in the release:
   of release 1.1, now with +1.2 ns.
 - Sign-off still overstates the macros by 6.64 mW (one figure a master).
 - Not run: a pattern generator's coverage of the gated banks in capture, the IR drop of the
-  lane band's peak cycles, the distance from each spare cluster to an ungated clock leaf, the
-  kit's stricter antenna deck, metal density.
+  lane band's peak cycles, metal density. Run after the release on the same layout, rebuilt
+  (runs/release_2_0.rst, After the release): the kit's stricter antenna deck, 0 markers
+  (antenna-strict-2), and the distance from each spare cluster to an ungated clock leaf with two
+  free loads, at most 470.6 um (spare-clock-1).
 - Mutants 11, 21, 100 and 104 survive (release 1.2's 10, 21, 103 and 107); 529 of 24,777 RTL
   points rest on random cycles.
 

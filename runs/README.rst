@@ -423,6 +423,36 @@ violation count and, where sign-off ran it, the kit's deck.
      - no verdict
      - 2229.12 x 1394.82
      - `release 2.0 <release_2_0.rst>`_
+   * - antenna-strict-1, the release 2.0 layout rebuilt at cdb939d
+     - the kit's antenna deck read the stricter way: failed, the deck could not write its report (relative path)
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - no verdict
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
+   * - antenna-strict-2, as antenna-strict-1, with the report path fixed
+     - the stricter antenna deck: 0 markers; its negative case gave 8 markers on a copy without the nine repair diodes
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - 0 (stricter antenna deck)
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
+   * - spare-clock-1, the release 2.0 layout rebuilt at cdb939d
+     - each spare cluster's distance to the nearest ungated leaf with two free loads: all within 470.6 um, half within 104.0 um
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - not run
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
    * - cts-1, commit 5d1e708, release 2.0's gated RTL
      - GDS, sign-off's slack, clocks, electrical and power checks, and our clock check
      - 62,175 without fill and tap cells

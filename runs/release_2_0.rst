@@ -123,3 +123,57 @@ build, from 06:37: PASS, no marker in any of the six groups, in 11,419 s.
 drc-extra-7 runs the same on the release 2.0 layout, the GDS of run cand-1, which differs from
 release-4's only in the time stamps of its library and structure records, from 09:19:
 it had not ended when this record was written, so it gives no verdict yet.
+
+After the release
+-----------------
+
+A new session found the machine replaced and the build folder empty. ``make gds`` at commit
+cdb939d (no file of ``rtl/``, ``flow/``, ``constraints/`` or the Makefile's layout rules changed
+since f0e1bd1) rebuilt the layout in about four minutes at four threads: the router's wire
+length is 2,896,002 um and the final 2,904,585 um, as in release-4's log, and the abstract built
+from it (``make build/views/bsync.lef``) equals the committed ``views/bsync.lef``, which was
+renewed from release-4's layout. The runs below read this rebuilt layout.
+
+antenna-strict-1 and antenna-strict-2 ran ``make antenna-strict``: the kit's antenna deck,
+edited at run time in the build folder so that a diode or a driver protects a gate only on the
+layers that already join them, as ``signoff help closing`` (ihp-sg13g2) gives it, at two threads.
+antenna-strict-1 failed: the deck wrote its report relative to the GDS's folder, which did not
+exist, and the check failed on the error in the deck's log (fixed by an absolute report path).
+antenna-strict-2 (11:29 to 11:52) passed:
+
+.. code-block:: text
+
+   31 rules in the report
+   0 markers
+
+``make antenna-strict-negative`` (beside it) removed the nine diodes that the router's antenna
+repair had inserted (``ANTENNA_1`` to ``ANTENNA_9``) from a copy of the GDS, and the same deck
+then gave 8 markers, as it must:
+
+.. code-block:: text
+
+   removed 9 repair diodes: ANTENNA_1, ANTENNA_2, ANTENNA_3, ANTENNA_4, ANTENNA_5, ANTENNA_6, ANTENNA_7, ANTENNA_8, ANTENNA_9
+          2  Ant.b_Metal4
+          2  Ant.b_Metal5
+          2  Ant.b_TopMetal1
+          2  Ant.b_TopMetal2
+   8 markers
+
+spare-clock-1 ran ``make spare-clock``, which traces each clock leaf back through buffers and
+inverters to a clock gate or the tree's root and measures, for each spare cluster, the
+Manhattan distance from its centre to the nearest leaf with two free loads of each kind (review
+row P25):
+
+.. code-block:: text
+
+   clock leaves 1173: gated 970 ungated 203; behind 70 clock gates of sg13g2_slgcp_*
+   ungated leaves with two free loads 128; cluster to the nearest: 77 of 77 clusters, 50% within 104.0 um, 90% within 297.3 um, all within 470.6 um
+   gated leaves with two free loads 289; cluster to the nearest: 77 of 77 clusters, 50% within 70.1 um, 90% within 193.7 um, all within 295.0 um
+
+One of the 71 gates, ``u_refinement.u_offset_gate``, reaches its eight registers through a
+buffer that the tree builder did not name as a leaf (``clkbuf_leaf_*``), so the report counts
+70 gates above leaves and leaves that buffer out; with eight loads it has no free one anyway.
+No leaf is inverted. ``make spare-clock-negative`` names a gate master that the
+layout lacks and fails, as it must. The report has no bound: the specification bounds the
+distance from a register to a cluster (200 um), not from a cluster to a leaf, and the
+integration notes tell an ECO to check hold and skew again.

@@ -126,6 +126,11 @@ that shows it failing on a faulty input, and an own check that fails is open onl
 `tb/pending` lists it under its name.
 
 Outside sign-off, `make drc-extra` runs sign-off's drc check with the kit's extra rules,
+`make antenna-strict` runs the kit's antenna deck read the stricter way (a diode counts only on
+the layers that already join it; `make antenna-strict-negative` shows it failing on a copy
+without the router's repair diodes), `make spare-clock` gives each spare cluster's distance to
+the nearest gated and ungated clock leaf with two free loads (`make spare-clock-negative` shows
+it failing on a wrong gate master),
 `make bench-lanes` runs every bench run on the RTL at 20 and 24 lanes,
 `make bench-header-negative` shows the bench failing a header one cycle over its bound,
 `make bench-wait-negative` shows the wait check failing on a run without the wait,
