@@ -149,14 +149,12 @@ they give the register-map revision (interface note, Registers).
      - 93.3% and 90%
    * - extra DRC rules
      - PASS after the release, no marker in six groups (drc-extra-6, 11,419 s)
-     - no verdict yet: drc-extra-7 had not ended when this was written
+     - PASS after the release, no marker in six groups (drc-extra-8, 8,478 s)
 
 The power notes give each unit's power and cells side by side (Power recovery, Outcome).
 
 Open in the release:
 
-- The kit's extra DRC rules on the release 2.0 layout: drc-extra-7 (``make drc-extra`` on the release layout, from 09:19) had not ended when this was
-  written, so release 2.0 has no verdict of the extra rules. The main rules passed in release-4.
 - Clock nets are routed on Metal4 and Metal5 only, so a net with pins on both sides of a bank
   row detours round it. On one integration layout (integ-2) that made the MBIST engine's gated
   registers 0.6 ns late and the skew 0.907 ns; the release layout has 0.373 ns. The change
@@ -168,7 +166,9 @@ Open in the release:
 - Sign-off still overstates the macros by 6.64 mW (one figure a master).
 - Not run: a pattern generator's coverage of the gated banks in capture, the IR drop of the
   lane band's peak cycles, metal density. Run after the release on the same layout, rebuilt
-  (runs/release_2_0.rst, After the release): the kit's stricter antenna deck, 0 markers
+  (runs/release_2_0.rst, After the release): the kit's extra DRC rules, no marker in six groups
+  (drc-extra-8, the release run itself leaves them out at this size), the kit's stricter
+  antenna deck, 0 markers
   (antenna-strict-2), and the distance from each spare cluster to an ungated clock leaf with two
   free loads, at most 470.6 um (spare-clock-1).
 - Mutants 11, 21, 100 and 104 survive (release 1.2's 10, 21, 103 and 107); 529 of 24,777 RTL

@@ -414,13 +414,23 @@ violation count and, where sign-off ran it, the kit's deck.
      - 2229.12 x 1394.82
      - `release 2.0 <release_2_0.rst>`_
    * - drc-extra-7, the release 2.0 layout (GDS of cand-1)
-     - as drc-extra-6: not ended when recorded, no verdict
+     - as drc-extra-6: stopped by the machine's shutdown, no verdict
      - as release-4
      - as release-4
      - as release-4
      - as release-4
      - as release-4
      - no verdict
+     - 2229.12 x 1394.82
+     - `release 2.0 <release_2_0.rst>`_
+   * - drc-extra-8, the release 2.0 layout rebuilt at cdb939d
+     - as drc-extra-6: PASS, no marker in six groups, 8,478 s
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - as release-4
+     - 0
      - 2229.12 x 1394.82
      - `release 2.0 <release_2_0.rst>`_
    * - antenna-strict-1, the release 2.0 layout rebuilt at cdb939d

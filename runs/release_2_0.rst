@@ -120,9 +120,21 @@ build, from 06:37: PASS, no marker in any of the six groups, in 11,419 s.
 
    PASS  drc          3 of 3 items passed, 11419 s
 
-drc-extra-7 runs the same on the release 2.0 layout, the GDS of run cand-1, which differs from
-release-4's only in the time stamps of its library and structure records, from 09:19:
-it had not ended when this record was written, so it gives no verdict yet.
+drc-extra-7 ran the same on the release 2.0 layout, the GDS of run cand-1, which differs from
+release-4's only in the time stamps of its library and structure records, from 09:19. Its
+machine was shut down before it ended, so it gave no verdict.
+
+drc-extra-8 ran ``make drc-extra`` again on the release 2.0 layout rebuilt at commit cdb939d (see
+After the release), from 10:55 at four threads: PASS, no marker in any of the six extra groups
+or the main rules, in 8,478 s. The latch-up group (LU.c, LU.c1) took 8,061 s of it, against
+10,797 s on the release 1.1 layout. A first start a minute earlier stopped at once, since
+``make drc-extra`` could not open its log in a fresh build folder (fixed in cdb939d).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8478 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 After the release
 -----------------

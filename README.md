@@ -33,7 +33,7 @@ The measured figures are those of release 2.0, from run release-4 and our own ch
 | scan | 8 chains within 5%, by placement | 952 to 953 flops, 2 lockup latches, shift passes through all, every clock gate opened by `scan_en`, the 154 spare registers off the chains | own scan shift simulation, release-4 |
 | scan enable timing | settles in the launch-on-capture window | worst slack 24.90 ns at the slow corner, over 7,691 pins with the clock gates' | own scan_en check, release-4 |
 | four-state reset | no control output unknown after reset | none, on the final netlist and the RTL | own reset simulation, release-4 |
-| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; extra rules: see below | release-4, drc-extra-7 |
+| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; the kit's extra rules 0 markers; the stricter antenna deck 0 markers | release-4, drc-extra-8, antenna-strict-2 |
 | equivalence | final netlist equal to synthesis and to the RTL | proved to synthesis; to the RTL 24,248 of 24,777 points proved and 529 on random cycles | release-4 |
 | crossings | every crossing has a scheme | 13 of 13 | release-4 |
 | coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-4 |
@@ -48,7 +48,10 @@ The measured figures are those of release 2.0, from run release-4 and our own ch
 The kit's extra DRC rules are left out of the routine and release runs at this size, as the
 command does, and run with `make drc-extra`, which doubles sign-off's time-outs for them. On the
 release 1.2 layout (drc-extra-6) they passed with no marker in any of their six groups, in
-11,419 s. On the release 2.0 layout (drc-extra-7) the same run started at 09:19 on the GDS of run cand-1 (the release layout apart from time stamps) had not ended when this was written, so release 2.0 has no verdict of the extra rules yet. The main rules passed in release-4.
+11,419 s. On the release 2.0 layout they passed with no marker in any group, in 8,478 s
+(drc-extra-8, on the layout rebuilt from the release's layout inputs; drc-extra-7, started on the
+GDS of run cand-1, was stopped without a verdict when its machine was shut down). The main rules
+passed in release-4.
 
 ## Status
 
