@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.40,
+      "target_ns": 7.40
     },
     {
       "port": "ring_clk",

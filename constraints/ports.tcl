@@ -33,14 +33,14 @@ set_output_delay {*}$tap_outside -min 0.0 [get_ports tap_tdo]
 
 # RESETS
 # Each reset asserts asynchronously and is released through a reset synchronizer, so it is bounded by one core period instead of a port budget.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
+set_max_delay 7.40 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 # No clock launches the resets, so there is no hold check from them.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n tap_trst_n}]
 
 # SCAN
 # Scan data is sampled only while shifting, so outside shift mode the scan inputs are bounded by one core period instead of a budget.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 7.40 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # No clock launches the scan inputs outside shift mode, so there is no hold check from them.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The tester reads the scan outputs only while shifting, so outside shift mode they are bounded by one core period instead of a budget.
-set_max_delay 8.51 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay 7.40 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -10,14 +10,14 @@ top_layer = "TopMetal1"            # TopMetal2 is the chip's grid
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 8.51                # a crossing or asynchronous input is bounded by one core-clock period
+max_delay_ns = 7.40                # a crossing or asynchronous input is bounded by one core-clock period
 
 # CLOCKS
 
 [[timing.clock]]
-name = ["core_clk"]
+name = ["core_clk"]                # the 135 MHz speed grade (7.40 ns), which also serves the 117.5 MHz parts
 modes = ["func", "capture", "mbist"]
-period_ns = 8.51
+period_ns = 7.40
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -34,7 +34,7 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["*"]
-period_ns = 8.51
+period_ns = 7.40
 uncertainty_ns = [0.05, 0.25]
 
 # PORTS
@@ -76,7 +76,7 @@ load_ff = 20
 # GOALS
 
 [[goal]]
-figure = "bench_cycles_per_symbol" # 14.7 Msym/s at 117.5 MHz and two samples a symbol
+figure = "bench_cycles_per_symbol" # 16.9 Msym/s at 135.1 MHz and two samples a symbol
 max = 8.0
 
 [[goal]]
