@@ -52,7 +52,7 @@ module register_file (
   localparam logic [7:0]  ADDRESS_PATTERN_INDEX = 8'h05;
   localparam logic [7:0]  ADDRESS_PATTERN_DATA  = 8'h06;
 
-  localparam logic [31:0] BLOCK_ID              = 32'h4253_5902;   // layout revision in bits 7:0
+  localparam logic [31:0] BLOCK_ID              = 32'h4253_5902;   // register-map revision in bits 7:0
 
   localparam logic [1:0]  STATUS_DONE           = 2'd0;
   localparam logic [1:0]  STATUS_REFUSED        = 2'd1;
