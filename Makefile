@@ -255,7 +255,7 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_CORES = 12
-OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare reports
+OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare abstract-compat reports
 
 # The own checks' settings for the final layout
 FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR)
@@ -379,7 +379,7 @@ endif
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative gate-duty coverage mutants place equiv early check-floorplan
+CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
