@@ -27,17 +27,17 @@ built = "build/views/bsync_func_fast.lib"
 patch = "tests/faults/late_refinement_read.patch"
 fails = "bench"
 
-# GOALS OF RELEASE 2.0
-# Power 10% under release 1.2's 90.48 mW (run release-3), on the same workload, window, corner and
-# parasitics, and the setup and hold margins of release 1.0 back.
+# GOALS OF RELEASE 3.0
+# The 135 MHz grade at the workload, window, corner and parasitics of release 2.0. Release 2.0's
+# 70.53 mW (run release-4) scaled to the clock is 81.1 mW, and the rest covers the repair.
 
 [[goal]]
 figure = "power_mw"
-max = 81.4
+max = 85.0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.45
+min = 0.10
 
 [[goal]]
 figure = "hold_slack_ns"
