@@ -1,5 +1,5 @@
-# LOCKSTEP WITH RELEASE 1.2
-# Release 1.2's RTL, taken from its commit, runs beside the head's RTL under a wrapper that has the
+# LOCKSTEP WITH RELEASE 2.0
+# Release 2.0's RTL, taken from its commit, runs beside the head's RTL under a wrapper that has the
 # top's name, parameters and ports. The head's copy drives the bench. The wrapper compares every
 # output of the two copies at both edges of every clock and after any change, and the registers
 # that both copies hold under one hierarchical name at every rising core clock edge.
@@ -7,7 +7,7 @@
 # compared, register compares, mismatches and seconds.
 .PHONY: lockstep lockstep-negative
 
-LOCKSTEP_COMMIT = faf7caf
+LOCKSTEP_COMMIT = f0e1bd1
 LOCKSTEP_PREFIX = ref_
 LOCKSTEP_DIR = $(BUILD)/lockstep
 LOCKSTEP_JOBS = 6
@@ -15,7 +15,7 @@ LOCKSTEP_FAILURES = BENCH FAIL\|Assertion\|^ERROR\|%Error\|LOCKSTEP MISMATCH\|LO
 
 # $(1) commit
 lockstep_commit = git cat-file -e $(1)^{commit} 2>/dev/null || \
-  { echo "error: commit $(1) of release 1.2 is not in this clone"; exit 1; }
+  { echo "error: commit $(1) of release 2.0 is not in this clone"; exit 1; }
 
 # Module names in code, with comments and strings taken out
 code_words = sed 's|"[^"]*"||g; s|//.*||' $(1) | { grep -ow -E "$(2)" || true; } | wc -l
@@ -115,7 +115,7 @@ lockstep:
 	$(call lockstep_copies_alone,$(LOCKSTEP_DIR))
 	$(call lockstep_runs,$(LOCKSTEP_DIR),$(BENCH_TESTS))
 	test $$(grep -c '^[a-z_]* PASS ' $(LOCKSTEP_DIR)/summary.txt) -eq $(words $(BENCH_TESTS))
-	@echo "head RTL matched release 1.2 in $(words $(BENCH_TESTS)) of $(words $(BENCH_TESTS)) bench runs"
+	@echo "head RTL matched release 2.0 in $(words $(BENCH_TESTS)) of $(words $(BENCH_TESTS)) bench runs"
 
 # The head's burst control with the detection term taken out of the detection count's enable
 # counts every capture that reaches a decision. The bench reads STATUS only for its flag bits, so
@@ -142,7 +142,7 @@ lockstep-negative:
 	grep -q 'LOCKSTEP MISMATCH .*, u_control.detection_count: new ' $(LOCKSTEP_NEGATIVE_DIR)/*.log
 	status=0; ( $(call lockstep_commit,0000000) ) > $(LOCKSTEP_NEGATIVE_DIR)/commit.txt 2>&1 || status=$$?; \
 	  test $$status -ne 0
-	grep -q '^error: commit 0000000 of release 1.2 is not in this clone' $(LOCKSTEP_NEGATIVE_DIR)/commit.txt
+	grep -q '^error: commit 0000000 of release 2.0 is not in this clone' $(LOCKSTEP_NEGATIVE_DIR)/commit.txt
 	grep -vx sync_cell $(LOCKSTEP_NEGATIVE_DIR)/reference/modules.txt > $(LOCKSTEP_NEGATIVE_DIR)/partial.txt
 	status=0; ( $(call lockstep_rename,$(LOCKSTEP_NEGATIVE_DIR),$(LOCKSTEP_NEGATIVE_DIR)/partial.txt) ) \
 	  > $(LOCKSTEP_NEGATIVE_DIR)/rename.txt 2>&1 || status=$$?; test $$status -ne 0

@@ -118,13 +118,13 @@ def main():
             output.write(f'{name}\n')
     bits = sum(new[name] for name in common)
     print(f'{len(common)} common registers ({bits} bits), {len(resized)} resized, '
-          f'{len(set(new) - set(reference))} only in the head, {len(set(reference) - set(new))} only in release 1.2')
+          f'{len(set(new) - set(reference))} only in the head, {len(set(reference) - set(new))} only in the reference')
     for name in resized:
         print(f'resized {name}: {reference[name]} to {new[name]} bits')
     for name in sorted(set(new) - set(reference)):
         print(f'only in the head {name}')
     for name in sorted(set(reference) - set(new)):
-        print(f'only in release 1.2 {name}')
+        print(f'only in the reference {name}')
 
 
 if __name__ == '__main__':

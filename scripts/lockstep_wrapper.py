@@ -72,7 +72,7 @@ def main():
     if args.registers:
         registers = [line.strip() for line in open(args.registers) if line.strip()]
 
-    lines = ['// Release 1.2 and head RTL side by side, compared at the ports on every clock edge.']
+    lines = ['// Reference and head RTL side by side, compared at the ports on every clock edge.']
     lines.append(new_header)
     lines.append('')
     lines.append('  timeunit 1ns;')
