@@ -57,7 +57,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export PROJECT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.13
 export SETUP_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
