@@ -767,3 +767,114 @@ bench is locked for release 2.0, so each waits for a later job that unlocks it:
   and one needs a clear in the same cycle as a burst's end, which no run drives. None changes
   an output. ``make lockstep`` compares every register that keeps its release 1.2 name each
   cycle, so it would see a needless load into such a register; it was not run on these faults.
+
+Release 3.0 speed plan
+----------------------
+
+The speed plan of release 3.0 (bsync specification, Speed grade, as first written) was reviewed
+against the requirements, the specification and the interface note alone, with the aim of
+breaking it. Its findings are answered below. The figures are those of the release layout, whose
+flow is that of run grade-4 (runs/speed_grade_3_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1. The period derivation took a common clock path credit without charging the derate
+       on the clock paths.
+     - With equal arrivals and both derates the read needs 7.33 ns, so 7.40 ns leaves under
+       0.10 ns, and a new tree need not repeat release 2.0's favourable arrivals.
+     - major
+     - True. The Period section now sums the worst read of the layout with the macro's clock
+       late, the register's early and the credit (7.165 ns); the reads are the worst class, at
+       +0.235 ns in ``capture`` at the slow corner.
+     - Sign-off's slack in every mode and corner; ``make slack-classes`` on the release run
+   * - G2. Early macro clocks gain less than stated, and the plan put their cost on the wrong
+       pins.
+     - An earlier ``A_CLK`` gives the address and data pins more hold, and costs setup at the
+       macro's inputs and hold at the read's capture registers.
+     - major
+     - The plan's row is corrected. The early clocks were not needed. The routed clock layers
+       moved the macros earlier by themselves: macro pin setup fell from +1.22 to +0.585 ns and
+       read hold is +1.689 ns at the fast corner.
+     - ``make slack-classes`` (macro pin setup, SRAM read hold) on the release run
+   * - G3. Electromigration at the higher current had no plan item.
+     - Power rises with the clock, so a via next to a feed that was near its limit may pass it.
+     - major
+     - The bench runs at 7.40 ns, so sign-off's power, IR and currents are those of the new
+       clock, and our EM rule (80% goal) and the grid with the traced macro power run on the
+       release layout.
+     - ``make check-em``, ``make macro-ir`` and sign-off's ir on the release run
+   * - G4. The trellis loop had one narrow fallback.
+     - If synthesis and a compare change fall short, no fix keeps the cycle count.
+     - major
+     - Synthesis and repair at 7.40 ns took the loop from +0.104 to +0.628 ns, so no RTL change
+       was made.
+     - ``make slack-classes`` on the release run
+   * - G5. The worst lane path was given the wrong cause.
+     - The products are 8 by 4 bits, and the path starts at the broadcast reference register,
+       whose wire may dominate.
+     - major
+     - The plan's row is corrected and names one broadcast register for each group of lanes as
+       the fallback. Synthesis at 7.40 ns took the lanes to +0.787 ns, so it was not needed.
+     - ``make slack-classes`` on the release run
+   * - G6. A faster synthesis may break the cell ceiling or the frozen outline.
+     - More and larger cells in the lanes and the trellis.
+     - major
+     - The synthesis at 7.40 ns has 52,566 cells (52,631 at 8.51 ns); the outline is frozen and
+       checked.
+     - Sign-off's size and frozen checks; ``make check-floorplan`` (CI)
+   * - G7. Memory BIST is the only at-speed test of the read.
+     - Launch-on-capture never reads a macro, so a thin read in ``mbist`` goes unscreened.
+     - major
+     - ``mbist`` is timed at 7.40 ns with the functional read, and the bench's ``mbist`` run
+       passes on the final netlist clocked at 7.40 ns.
+     - Sign-off's slack in ``mbist`` and gatesim on the release run
+   * - G8. The spare cells' ECO allowance no longer covers the block.
+     - The period lost 1.11 ns, so fewer register D pins have the 0.78 ns that a spare gate at a
+       full pitch costs.
+     - major
+     - True, and left as it is: the pitch is frozen with the layout. ``make spare-reach`` gives the
+       share of D pins above the allowance at 7.40 ns (section Pitch), and an ECO must time its
+       path as the ECO rules say.
+     - ``make spare-reach`` on the release run
+   * - G9. A hold margin of 0.13 ns can cost setup.
+     - Delay cells on short paths of tight setup classes.
+     - minor
+     - Setup rose with the margin (+0.214 to +0.233 ns, grade-1 to grade-2). The release layout
+       has 637 delay cells against 539 in grade-1, and the router left no violation.
+     - Sign-off's slack and routing checks on the release run
+   * - G10. Skew, insertion and the TopMetal1 clock route were not budgeted.
+     - The routing change and any offset count against 0.6 ns of skew and 3.0 ns of insertion.
+     - minor
+     - No offset was built. With clock nets up to TopMetal1 the slow corner has 0.382 ns of skew
+       and 2.304 ns of insertion, and DRC, IR and EM run on that layout.
+     - ``make check-clocks``; sign-off's drc, ir and routing; ``make check-em``
+   * - G11. The cycle-for-cycle claim needs a check on the new netlist.
+     - An added cycle would break the 9-cycle and 16,455-cycle bounds.
+     - minor
+     - The RTL changed only in a comment. ``make lockstep`` runs every bench run beside release
+       2.0's RTL, and the final netlist is proved equal to the RTL.
+     - ``make lockstep`` (CI); the bench; sign-off's equiv on the release run
+   * - G12. The interface note and the models still described 117.5 MHz.
+     - The chip would take the wrong clock and arcs.
+     - minor
+     - The interface note gives 135.1 MHz; the models are rebuilt from the release layout at
+       7.40 ns and compared with the block.
+     - ``make views-compare``; sign-off's rebuilt check
+   * - G13. Stale and inconsistent figures around the period.
+     - The SRAM pins section still worked at 8.26 ns, and the two sections gave different
+       access figures.
+     - minor
+     - The SRAM pins section works at 7.40 ns, and the Period section takes its access figures.
+     - Reading of the specification
+   * - G14. Release 2.0's evidence does not carry to a new layout.
+     - New placement, tree, chains, hold cells and spare leaves.
+     - minor
+     - Every own check runs on the release layout.
+     - ``make signoff`` (own checks) of the release run

@@ -26,7 +26,7 @@ through a synchronizer of its own clock domain.
      - 1
      - 
      - south
-     - core clock, 117.5 MHz, enters at the southwest corner
+     - core clock, 135.1 MHz (7.40 ns) from release 3.0, enters at the southwest corner
    * - ``core_rst_n``
      - in
      - 1

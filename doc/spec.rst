@@ -5,8 +5,8 @@ bsync specification
 demodulator. Samples from the decimator land in a banked SRAM buffer, a bank of correlator
 lanes searches the start of every capture for the sync pattern, and a refinement chain
 reads the capture back at one sample per cycle, recovers the symbol timing and makes the
-decisions. It is one flat block in IHP SG13G2, clocked at 117.5 MHz (8.51 ns) at the slow
-corner (1.08 V, 125 C). The ports, registers and word formats are in the interface note
+decisions. It is one flat block in IHP SG13G2, clocked at 135.1 MHz (7.40 ns) at the slow
+corner (1.08 V, 125 C) from release 3.0 (section Speed grade). The ports, registers and word formats are in the interface note
 (bsync interface).
 
 Signal
@@ -396,6 +396,230 @@ sign-off alone. This is a known limit of the at-speed test.
 rises in another after the capture pulse, so that the core clock mux switches while both of
 its clocks are low. Every mode holds ``scan_en`` by case analysis, so our own check times its
 tree against that window (bsync integration notes, section Launch-on-capture sequence).
+
+Speed grade
+-----------
+
+Release 3.0 is the 135.1 MHz grade of the block, for the channel parts that run at 16.9 Msym/s
+(8.0 cycles a symbol). ``core_clk`` has a period of 7.40 ns in ``func``, ``capture`` and
+``mbist``, and the crossings and asynchronous inputs are bounded by that period. ``ring_clk``
+(40 ns), ``test_clk`` (50 ns, so scan shift stays at 20 MHz), the uncertainty (0.25 ns setup,
+0.05 ns hold), the port budgets and every other limit are those of release 2.0. A part closed at
+7.40 ns also serves the 117.5 MHz parts, so the head carries this grade only. The function is
+release 2.0's cycle for cycle, and the outline, pins and supply feeds are unchanged.
+
+Period
+~~~~~~
+
+The SRAM read sets the shortest period. A 512x32 macro gives ``A_DOUT`` 6.27 to 6.69 ns after
+``A_CLK`` over the slow Liberty's table, and 6.43 to 6.45 ns at the layout's clock slew and load
+(section SRAM pins), where each output goes to the register beside the macro. The required
+period of the read is the sum below. The clock terms are those of the worst read in run
+grade-4 (bank 3 in ``capture`` at the slow corner), with the late derate on the macro's clock
+path and the early derate on the register's, and the credit returns the derate on the part of
+the two paths that they share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - ``A_CLK`` arrival, late
+     - +1.964
+   * - ``A_CLK`` to ``A_DOUT`` with the 5% late derate, and the wire
+     - +6.758
+   * - setup of the capture register (sg13g2_sdfrbpq_1, slow)
+     - +0.324
+   * - setup uncertainty
+     - +0.250
+   * - capture register's clock arrival, early
+     - -1.990
+   * - common clock path credit
+     - -0.141
+   * - required period
+     - 7.165
+
+Without the credit, and with the two clocks arriving together, the read needs 7.33 ns, which
+leaves 0.07 ns at 7.40 ns. The margin therefore rests on the tree. Its common path must run
+close to the macro and its register, and the macro's clock must not arrive later than its
+register's. The 256x32 macros read in 5.18 to 5.20 ns and have about 1.3 ns more. Every other
+path has logic that synthesis and repair can size or restructure.
+
+Paths at 7.40 ns before any change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing group was run on the release 2.0 layout with the 7.40 ns constraints (run
+speed-read-1) and its endpoints sorted by path class with ``make slack-classes``. An endpoint
+counts once, at its worst mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup under +0.10 ns
+     - setup under +0.50 ns
+     - worst setup (ns)
+     - worst hold (ns)
+   * - SRAM reads
+     - 0
+     - 257
+     - +0.237
+     - +1.659
+   * - buffer bank mux legs to the feed queue and the refinement
+     - 0
+     - 0
+     - +0.680
+     - +0.136
+   * - trellis add-compare-select loop
+     - 0
+     - 46
+     - +0.104
+     - +0.131
+   * - correlator lane products
+     - 1
+     - 12
+     - +0.096
+     - +0.146
+   * - clock gate enables
+     - 0
+     - 0
+     - +1.608
+     - +0.319
+   * - macro address and data pins
+     - 0
+     - 0
+     - +1.260
+     - +0.118
+   * - ports
+     - 0
+     - 0
+     - +1.190
+     - +0.131
+   * - rest
+     - 0
+     - 7
+     - +0.333
+     - +0.111
+
+The worst setup endpoint is ``u_correlator.g_lane[4].u_lane.product_q_q[11]``, at +0.096 ns from
+``broadcast_reference_q[9]``, and the worst hold endpoint the TAP's done synchronizer in
+``capture`` at the fast corner (+0.111 ns). Release 2.0 had +1.206 ns at 8.51 ns, so almost all
+of the 1.11 ns was spent, and the layout misses the +0.10 ns goal at one endpoint only.
+
+Plan
+~~~~
+
+Fixes at the flow come first, and an RTL change is made only for a path that a timing report of
+this grade shows missing after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix
+     - expected gain and risk
+   * - correlator lane products
+     - an 8-bit sample times a 4-bit reference in one cycle, with the reference broadcast across
+       the lane band, sized by synthesis for 8.51 ns
+     - synthesis and repair at 7.40 ns; if the broadcast wire dominates, a copy of the broadcast
+       register for each group of lanes (no new cycle)
+     - about 0.2 ns, from cells sized for the new period; more area and leakage in the lanes
+   * - trellis add-compare-select loop
+     - branch metric, add, compare and select in one cycle, fed back
+     - synthesis and repair at 7.40 ns; an RTL change of the compare (no new cycle) only if
+       that falls short
+     - about 0.3 ns; the loop cannot be pipelined without adding a cycle
+   * - SRAM reads
+     - the macro's 6.43 ns access (section Period)
+     - the capture register stays beside the macro; the macro clock pins scheduled early, within
+       the 0.6 ns skew target, if the read falls under +0.10 ns
+     - less than 0.1 ns for each 0.1 ns of early clock, since the common clock path shrinks;
+       paid in setup at the macro's input pins (+1.260 ns) and in hold at the read's capture
+       registers (+1.659 ns at the fast corner)
+   * - buffer bank mux legs
+     - long legs from the eight banks to the feed queue and the refinement
+     - drivers placed and sized for their length by the repair on extracted wires
+     - 0.7 ns of margin already; none needed
+   * - clock gate enables, ports, macro pins
+     - a gate sees its clock earlier than its registers; ``s_axis_tvalid`` feeds one enable
+     - none
+     - over 1.1 ns of setup margin
+   * - hold, every class
+     - the flow repairs hold to the same 0.10 ns that is the goal, and sign-off reads a few ps
+       apart from the flow
+     - hold margin of the flow raised to 0.13 ns
+     - 20 to 30 ps of room at sign-off for about 200 endpoints padded
+   * - clock skew
+     - clock nets on Metal4 and Metal5 detour round the bank rows
+     - the clock-net routing change of the release 2.0 clock tree record, only if skew rises
+       towards the 0.6 ns target
+     - skew, at the cost of TopMetal1 tracks
+
+The repair on extracted wires (the flow's ECO stage) takes the new period from the constraints,
+as every stage does.
+
+Outcome
+~~~~~~~
+
+Four layouts were built from the same RTL and judged by sign-off's timing and power groups and
+our clock check (runs/speed_grade_3_0.rst). Synthesis and repair at 7.40 ns alone (grade-1)
+lifted every logic class: the lane products to +0.318 ns, the trellis loop to +0.570 ns and the
+legs to +1.537 ns, so the SRAM reads (+0.214 ns) became the worst class. The flow's hold margin
+of 0.13 ns took hold from +0.108 to +0.128 ns (grade-2). The branch fix of the release 2.0 clock
+tree record in full, with a tree skew bound of 0.2 ns, cut skew but cost the reads 0.11 ns,
+because the tighter bound took away the early macro clocks (grade-3, +0.119 ns). Its routing part
+alone kept the reads at +0.235 ns and brought ``core_clk`` insertion from 2.73 to 2.30 ns at the
+slow corner (grade-4), and that is the flow of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - setup (ns)
+     - hold (ns)
+     - skew slow / fast (ns)
+     - insertion slow / fast (ns)
+     - power (mW)
+   * - speed-read-1
+     - release 2.0 layout, timed at 7.40 ns
+     - +0.096
+     - +0.111
+     - 0.373 / 0.176 (release-4)
+     - 2.463 / 1.040 (release-4)
+     - 70.53 at 8.51 ns (release-4)
+   * - grade-1
+     - synthesis and repair at 7.40 ns
+     - +0.214
+     - +0.108
+     - 0.515 / 0.270
+     - 2.875 / 1.255
+     - 77.94
+   * - grade-2
+     - and hold margin 0.13 ns
+     - +0.233
+     - +0.128
+     - 0.375 / 0.217
+     - 2.734 / 1.202
+     - 77.70
+   * - grade-3
+     - and clock nets to TopMetal1, skew bound 0.2 ns
+     - +0.119
+     - +0.140
+     - 0.294 / 0.104
+     - 2.742 / 1.153
+     - 77.99
+   * - grade-4
+     - grade-2 and clock nets to TopMetal1
+     - +0.235
+     - +0.141
+     - 0.382 / 0.181
+     - 2.304 / 1.005
+     - 78.51
+
+No class fell under +0.10 ns after the flow fixes, so the RTL gained no timing change, and the
+early macro clocks and the broadcast register copies were not needed.
 
 Floorplan
 ---------
@@ -850,17 +1074,17 @@ in that time divided by 1.05. The outside budget is a fixed delay and is not der
      - inside at 5% derate (ns)
    * - sample input
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` in, ``s_axis_tready`` out
-     - 8.51
+     - 7.40
      - 3.4
-     - 4.86
-     - 4.63
+     - 3.75
+     - 3.57
    * - output
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` out,
        ``m_axis_tready`` in
-     - 8.51
+     - 7.40
      - 4.3
-     - 3.96
-     - 3.77
+     - 2.85
+     - 2.71
    * - ring
      - ``ring_in_data``, ``ring_in_valid`` in, ``ring_out_data``, ``ring_out_valid`` out
      - 40
@@ -883,12 +1107,12 @@ in that time divided by 1.05. The outside budget is a fixed delay and is not der
 The setup of the first register, about 0.3 ns at the slow corner, comes out of the inside
 figure. The output path is the tightest core path at a port. ``m_axis_tready`` reaches only
 the load enable of the output register and the select of the skid buffer, a mux and a buffer
-tree well inside 3.77 ns. ``tap_tdo`` has half a period because the TAP drives it on the
+tree well inside 2.71 ns. ``tap_tdo`` has half a period because the TAP drives it on the
 falling edge of ``test_clk``.
 
 The TAP and scan budget holds for the scan ports in shift mode. In the functional, capture
 and MBIST constraints, ``scan_in``, ``scan_out`` and the three resets are bounded by one core
-period (8.51 ns) instead, because the scan ports carry data only while shifting and the
+period (7.40 ns) instead, because the scan ports carry data only while shifting and the
 resets are released through synchronizers.
 
 SRAM pins
@@ -923,12 +1147,13 @@ agree within a picosecond.
      - same
 
 Over the whole table the 512x32 clock to ``A_DOUT`` runs from 6.27 to 6.69 ns. After the
-0.25 ns uncertainty, a bank read leaves 8.26 - 1.05 x 6.45 = 1.49 ns of the period, and the
-setup of the capture register (sg13g2_sdfrbpq_1 in sg13g2_stdcell_slow_1p08V_125C, about
-0.31 ns) leaves about 1.2 ns. ``A_DOUT`` may drive at most 64 fF, about 350 um of Metal3. A
+0.25 ns uncertainty, a bank read leaves 7.15 - 1.05 x 6.45 = 0.38 ns of the 7.40 ns period
+(1.49 ns of release 2.0's 8.51 ns), and the setup of the capture register (sg13g2_sdfrbpq_1 in
+sg13g2_stdcell_slow_1p08V_125C, about 0.31 ns) leaves about 0.07 ns before the clocks' own
+difference (section Speed grade). ``A_DOUT`` may drive at most 64 fF, about 350 um of Metal3. A
 read mux over eight banks costs about 0.85 ns at the slow corner (sg13g2_mux4_1 then
 sg13g2_mux2_1), and the refinement reads at the east mouth, about 1,700 um from bank 0.
-Together they do not fit in 1.2 ns, so ``A_DOUT`` is captured by a register at the macro
+Together they do not fit in what the read leaves, so ``A_DOUT`` is captured by a register at the macro
 pins with no logic in front of it, and every mux follows that register with a full period.
 
 The address and data pins need more delay for hold than a register gives. At the slow corner
@@ -948,7 +1173,7 @@ Clock tree
 ``test_clk`` in shift is placed next to the pin, at the root of the core tree. The tree
 builder builds every tree from the clock sources with a skew bound of 0.3 ns, which leaves
 room for the skew that routing adds, and with at most eight sinks on a leaf buffer, because
-the kit's Liberty limits fanout to eight. It balances the branches behind the three
+the kit's Liberty limits fanout to eight. It balances the branches behind the 71
 ``clock_gate`` cells against the rest of the tree.
 
 The core trunk is the chain of tree buffers from the mux to the first branch. It runs east
@@ -1267,8 +1492,8 @@ Three limits apply to a leg of one cycle:
   With the buffer on the leg back, the driving register's own leg out reaches the limit at about
   1,800 um (2.14 ns at 1,500 um).
 - The cycle. The detour at 1,400 um takes 5.10 ns with wire RC and derate, and its register
-  needs 0.77 ns of setup at the slow transition, so the path still has 2.39 ns of slack in the
-  8.51 ns cycle. Within the transition limit the cycle never binds.
+  needs 0.77 ns of setup at the slow transition, so the path still has 1.28 ns of slack in the
+  7.40 ns cycle (2.39 ns at release 2.0's 8.51 ns). Within the transition limit the cycle never binds.
 - The allowance of 0.78 ns, which sets the pitch.
 
 The core (2,229.12 x 1,394.82 um) is cut into 11 columns of 202.6 um and 7 rows of 199.3 um. A
