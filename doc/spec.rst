@@ -677,6 +677,12 @@ the plan and its outcome (Power recovery).
 The RTL of release 2.0 is frozen at commit 62d1864. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the release notes name it.
 
+Release 3.0 changes no logic. Its timing reports at 7.40 ns left no path under +0.10 ns once the
+flow was set for the new period (section Speed grade, runs grade-1 to grade-4), so no path called
+for an RTL change. The one change in ``rtl/`` corrects the comment on ``ID`` in
+``register_file.sv``, which now calls bits 7:0 the register-map revision, as the interface note
+does. The RTL of release 3.0 is frozen at commit c3d7e59.
+
 The sections below give the figures of the trial synthesis, from which the plan was made.
 
 The trial synthesis has 845,126 um2 of cells, so the core measures 2,219.04 x 1,387.26 um.
