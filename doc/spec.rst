@@ -1486,6 +1486,12 @@ We keep 200 um and allow an ECO 0.78 ns at the slow corner. The four register D 
 that (``u_buffer.queue_q[*][3]``, 0.30 to 0.40 ns) cannot take a spare gate at a full pitch. A
 fix there needs a cluster within about 40 um or time won elsewhere on the path.
 
+The pitch is frozen with the layout, and the 7.40 ns grade takes 1.11 ns from every path. On the
+release 3.0 layout (run signoff-13, ``make spare-reach``) 7,393 of the 7,658 register D pins have
+more slack than the 0.686 ns that the check's farthest trial costs (96.5%), 7,402 more than
+0.5 ns and 6,687 more than 1.5 ns (87.3%). An ECO on one of the other 265 pins must find its time
+on the path or a nearer cluster, and every ECO is timed before it is taken (section ECO rules).
+
 From the pitch on, the cluster's ``buf`` repeats the leg back to the far D. It adds a stage but
 takes the load of that leg off the spare gate: the cost falls from 0.61 to 0.42 ns at 200 um,
 from 0.89 to 0.55 ns at 300 um and from 1.18 to 0.69 ns at 400 um. The leg out stays on the
