@@ -69,3 +69,7 @@ simulate_definitions = $(call simulate_timescale,$(1),$(2),$(3)) -timeout 1000 -
 # The router's tree builder trades skew for slack unless it is bounded. A bound of 0.3 ns leaves
 # room for the skew that routing adds under the 0.6 ns limit.
 export CLOCK_TREE_ARGS = -max_skew 0.3
+
+# TIMING MODELS
+# Settings of the layout tool's own that the timing model session takes before it writes a model
+TIMING_MODEL_SETTINGS = tools/timing_model_settings.tcl
