@@ -118,9 +118,9 @@ views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $$(VIEWS_DB) constraints/views_$$(call views_mode,$$*).sdc constraints/$$(call views_mode,$$*)_mode.tcl \
-    constraints/clocks.tcl constraints/ports.tcl flow/views/timing_model.tcl \
+    constraints/clocks.tcl constraints/ports.tcl flow/views/timing_model.tcl $(TIMING_MODEL_SETTINGS) \
     $$(call views_spef,$$(call views_corner,$$*)) $$(wildcard $$(SIGNOFF_DIR)/report.json)
-	$(call views_session,timing_model,VIEWS_CORNER=$(call views_corner,$*) \
+	$(call views_session,timing_model,VIEWS_CORNER=$(call views_corner,$*) VIEWS_MODEL_SETTINGS=$(TIMING_MODEL_SETTINGS) \
 	  VIEWS_LIBERTY="$(VIEWS_LIBERTY_$(call views_corner,$*))" VIEWS_SPEF=$(call views_spef,$(call views_corner,$*)) \
 	  VIEWS_SDC=constraints/views_$(call views_mode,$*).sdc VIEWS_LIBRARY=$(TOP)_$*)
 	$(call stamp_view,/*, */)

@@ -12,4 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# TOOL SETTINGS
+source $::env(VIEWS_MODEL_SETTINGS)
+
 write_timing_model -corner $corner -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_TOP) $::env(VIEWS_OUT)
