@@ -705,8 +705,11 @@ breaking it. Its findings are answered below.
      - The 1.25 factor covers less of the lane band's peak.
      - minor
      - The grid is not narrowed; the reference store's straps were widened. A short-window peak was
-       not computed.
-     - Sign-off's ir; ``make check-em``; peak-window IR not run
+       not computed in release 2.0. From release 3.0 ``make peak-ir`` solves the grid at the
+       busiest windows of 1 to 256 cycles. On release-6 the busiest cycle draws 1.223 times the
+       mean and drops 6.11 mV at 1.25 times its power, against 21.6 mV. The lanes switch in
+       every cycle, so they are already in the mean.
+     - Sign-off's ir; ``make check-em``; ``make peak-ir`` (power notes, Peak window)
    * - P21. The power figure must use the same window and annotate the gated clocks.
      - A gated clock net left unannotated or propagated from the root.
      - major

@@ -3,7 +3,7 @@ bsync integration notes
 
 ``bsync`` is the burst synchronizer of one diversity channel of the demodulator. It is
 delivered as a flat hard block in IHP SG13G2 with 11 SRAM macros and about 67,000 placed
-cells, clocked at 117.5 MHz. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip's
+cells, clocked at 135.1 MHz from release 3.0. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip's
 grid. Its function is given in the bsync specification, and its ports and registers in the
 bsync interface.
 
@@ -11,7 +11,8 @@ The outline is frozen with the RTL. Figures below are taken from the release 1.0
 by run release-1 (its DEF, its sign-off report and our own checks on it), unless another run is
 named. Release 1.2 is a metal-only ECO of release 1.1 (section Release 1.2). Release 2.0 is a
 new layout built from the RTL, which holds release 1.2's function, and section Release 2.0
-gives what it changes for the chip.
+gives what it changes for the chip. Release 3.0 is the 135.1 MHz grade of release 2.0, and
+section Release 3.0 gives what it changes.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,48 @@ gives what it changes for the chip.
      - 66,692 placed, 1,032,214 um2, with the macros 58.5% of the core
    * - fill
      - sg13g2_fill_1 and sg13g2_fill_2 in every free site, no decap cells, no metal fill
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of release 2.0's RTL at the 135.1 MHz grade: ``core_clk`` at 7.40 ns
+in the functional, capture and MBIST modes, with ``ring_clk`` (40 ns), ``test_clk`` (50 ns, so
+scan shift stays at 20 MHz) and the port budgets unchanged. The function is release 2.0's cycle
+for cycle, and ``ID`` still reads 0x42535902. A chip that runs the block at 117.5 MHz can take
+this release as it is. Every mask changes, since every cell is placed and routed anew. The
+figures are those of the release run, release-6 (runs/release_3_0.rst).
+
+- Abstract: unchanged where the chip meets it. ``views/bsync.lef`` keeps release 2.0's size,
+  pins, pin layers, shapes and places and the ten supply pins (``make abstract-compat``); only
+  the obstruction and the pins' antenna figures follow the new routing.
+- Clocks: ``core_clk`` reaches its 7,518 sinks in 1.923 to 2.304 ns at the slow corner and 0.824
+  to 1.005 ns at the fast one (skew 0.382 and 0.181 ns), about 0.16 ns earlier than in release
+  2.0, since clock nets now also use TopMetal1 to cross the bank rows. ``ring_clk`` reaches its
+  113 sinks in 1.629 to 1.665 ns (slow) and 0.660 to 0.676 ns (fast), and ``test_clk`` its 50 in
+  2.175 to 2.243 ns and 0.906 to 0.941 ns. The ring tree is 0.8 ns later than in release 2.0 at
+  the slow corner, so a chip tree balanced to the block's ring latency must take the new models'
+  figure.
+- Timing models: ``views/bsync_slow.lib`` and ``views/bsync_fast.lib`` keep their 193 timing
+  groups and are characterized at 7.40 ns. At the slow corner, at the smallest transitions,
+  ``s_axis_tready`` is valid 3.18 ns after ``core_clk`` (3.96 ns before), ``m_axis_tvalid``
+  2.99 ns (3.26 ns), and ``ring_out_data`` 2.51 ns after ``ring_clk``; ``s_axis_tvalid`` needs
+  -0.46 ns of setup and 1.07 ns of hold. The models' ``core_clk`` latency is 1.74 to 2.11 ns and
+  their minimum period 6.79 ns. The models agree with the block at all 320 functional and 380
+  shift figures (``make views-compare``).
+- Power: 80.41 mW in the sustained run's window (3,901 cycles, as in release 2.0), against
+  70.53 mW, with the macros charged at least their traced power. Per cycle that is about 1%
+The supply current at workload power is
+  67.0 mA a rail (58.77 mA before), and the five feeds of each rail carry, west to east, 13.20,
+  12.26, 12.70, 14.18 and 14.66 mA on VDD and 14.14, 12.29, 12.82, 14.10 and 13.66 mA on VSS. The
+  static drop is 3.11 mV, and 6.11 mV at 1.25 times the busiest single cycle of the window
+  (power notes, Peak window). The chip's TopVia2 arrays on the pins (section Supply) hold at
+  these currents.
+- Macro power: the accesses in the window are those of release 2.0 (4,961 reads and 606
+  writes), which at 7.40 ns are 6.66 mW, and ``[power] macro_mw`` becomes 1.3 mW for each
+  512x32 and 0.7 mW for each 256x32 instance.
+- Scan: eight chains of 952 and 953 flops, re-ordered by the new placement, and the 154 spare
+  registers off them; the chain report of the release build is the one to give the pattern
+  generator.
 
 Release 2.0
 -----------
@@ -175,7 +218,7 @@ Clocks
      - pin
      - drives
    * - ``core_clk``
-     - 117.5 MHz (8.51 ns)
+     - 135.1 MHz (7.40 ns) from release 3.0, 117.5 MHz (8.51 ns) before
      - first pin on the south edge, at the south-west corner
      - the core tree, through a clock mux that selects ``test_clk`` while ``test_mode`` and
        ``scan_en`` are both high
@@ -405,8 +448,8 @@ The chip may rely on the following:
      - not estimated
      -
 
-At workload power a core cycle draws 0.57 nC on average (about 80 mW at 1.2 V and 117.5 MHz),
-which would sag 0.87 nF by 0.65 V if no charge came from outside. The block's own capacitance
+At workload power a core cycle draws 0.50 nC on average (80.41 mW at 1.2 V and 7.40 ns, run
+release-6; 0.57 nC at 117.5 MHz), which would sag 0.87 nF by 0.57 V if no charge came from outside. The block's own capacitance
 thus smooths current within a cycle only, and the chip's grid and its decap near the block must
 supply the charge of each cycle. Decap in every free site would add about 3.1 nF (35.5 fF a
 ``sg13g2_decap_8``, 17.9 fF a ``sg13g2_decap_4``) and, by the typical Liberty, about 70 uW of
@@ -518,7 +561,7 @@ Scan and test modes
    * - capture
      - 1
      - 0
-     - launch and capture pulses on ``core_clk`` at 117.5 MHz
+     - launch and capture pulses on ``core_clk`` at 135.1 MHz (117.5 MHz before release 3.0)
      - ``test_clk``
      - held high, synchronizers bypassed
      - idle
@@ -609,7 +652,7 @@ Times are at the block's pins from the last shift edge.
 core clock mux, which is a plain multiplexer and must switch while both of its clocks are
 low. A pattern thus costs four tester cycles beyond its 952 shift cycles.
 
-Our check requires at every scan enable pin (7,614 flops and three clock gates) that
+Our check requires at every scan enable pin (7,620 flops and 71 clock gates since release 2.0) that
 ``scan_en`` falls after the last shift edge and settles before the first pulse of the cell's
 clock, and that it rises after the last pulse and settles before the next shift edge. It takes
 the latest and earliest arrivals with the 5% derates of the constraints, each pin's Liberty
@@ -641,7 +684,7 @@ Known limits of the at-speed test:
   25 MHz function. The free-running ``ring_clk`` has no fixed phase to the capture pulses, so
   it cannot serve.
 - The macros are idle in scan, so the paths into the macro pins and from ``A_DOUT`` to the
-  capture registers are not tested by scan. MBIST tests the macros at 117.5 MHz through their
+  capture registers are not tested by scan. MBIST tests the macros at 135.1 MHz through their
   BIST ports.
 - Paths between ``core_clk`` and ``test_clk`` registers cross asynchronous clocks in capture
   and must be masked by the pattern generator.
@@ -669,7 +712,7 @@ each macro in bits 12:2, and clearing bit 0 before ``done`` aborts. The sequence
    with output queue 0, bank 2 with output queue 1 and banks 3 to 7 alone. Each bank takes ten
    operations on each of its 512 words, 5,120 ``core_clk`` cycles, so the eight take 40,960.
    About a dozen more cycles synchronize the request, enable and disable the BIST ports and
-   clear the datapath. From an idle datapath the test takes about 349 us at 117.5 MHz.
+   clear the datapath. From an idle datapath the test takes about 303 us at 135.1 MHz (349 us at 117.5 MHz).
 #. Poll the register (the bench polls every 1,200 core cycles) until ``done`` reads 1, and
    read the fail flags. Bank 0 to bank 7 are bits 2 to 9, the reference store bit 10 and the
    output queues bits 11 and 12.

@@ -8,8 +8,10 @@ the workload that set the power, the static drop of each rail and the current de
 grid. From release 1.2 sign-off charges each SRAM macro at least the power that our trace of the
 bench gives it (section Macro power in sign-off), so its power, IR drop and the currents that our
 electromigration rule reads rest on the traced macro power. The tables and the map below were
-written by ``make reports`` from run release-4, the sign-off run of release 2.0. Release 1.2
-(run release-3) gave 90.48 mW, a drop of 3.54 mV on VSS and Via4 at 90.9% of our EM limit.
+written by ``make reports`` from run release-6, the sign-off run of release 3.0 at 7.40 ns.
+Release 2.0 (run release-4, 8.51 ns) gave 70.53 mW, a drop of 2.75 mV on VSS and the Via1 to
+Via3 stacks at 64.4% of our EM limit, and release 1.2 (run release-3) 90.48 mW, 3.54 mV and
+Via4 at 90.9%.
 
 Releases 1.0 and 1.1 were judged with sign-off's own macro power, which was less than a third of
 the traced one, so their figures were estimates: release-1 gave 78.96 mW, a drop of 3.08 mV on
@@ -113,10 +115,13 @@ sign-off's drop on VSS and 0.17 mV more on VDD, and the check fails when it lies
 
 From release 1.2 the baseline takes the power that sign-off charges each macro, its own figure
 and the added one, so it still reproduces sign-off's drop, and the traced solution lies under
-sign-off's. The two tables above are those of release-4 (release 2.0), whose macro accesses in
-the window are release-1's. On release-4 our electromigration rule puts the traced solution's
-worst item, the Via1 to Via3 stacks of VSS below the second feed, at 64.3%, and the Via4 arrays
-at 40.3%.
+sign-off's. The two tables above are those of release-6 (release 3.0). Its macro accesses in
+the window are release-1's, 4,961 reads and 606 writes, which the shorter period makes 6.66 mW
+instead of 5.79 mW, so ``[power] macro_mw`` was traced again: 1.3 mW for each 512x32 and 0.7 mW
+for each 256x32 instance, set by bank 4 (2.70 mW traced) and the reference store (0.88 mW). On
+release-6 our electromigration rule puts the traced solution's worst item, a Metal1 rail segment
+of VSS in the north-east corner, at 74.2%, the Via1 to Via3 stacks at 71.8% and the Via4 arrays
+at 46.6%.
 
 On release-1 our electromigration rule passed on the traced solution. Its worst item was the
 Via4 array under the west VDD strap, at 84.8% of our limit against 75.2% at sign-off's
@@ -237,7 +242,11 @@ With this setting sign-off gave the release 1.2 ECO layout 90.48 mW in the workl
 VDD, and our EM rule put the worst item, a Via4 array, at 90.9% of its limit. Release 2.0 has
 the same macro accesses in the window (4,961 reads and 606 writes, 5.79 mW traced), so the
 setting stands, and sign-off gives it 70.53 mW, of which 12.43 mW are the macros (run
-release-4). ``make macro-power`` fails if any instance is charged less than its traced power.
+release-4). At release 3.0's 7.40 ns the same accesses are 6.66 mW, and bank 4 (2.70 mW traced)
+would have been charged 2.56 mW, so the setting became 1.3 and 0.7 mW (make macro-power on run
+grade-4). Sign-off then charges the macros 14.61 mW, 7.95 mW over the traced power, and gives
+the release 3.0 layout 80.41 mW (run release-6). ``make macro-power`` fails if any instance is
+charged less than its traced power.
 
 Power recovery
 --------------
@@ -523,7 +532,7 @@ power, and the two checks apply that factor in different places:
 IR drop
 -------
 
-The figures of this section and the next are release-4's, at sign-off's 70.53 mW with the macro
+The figures of this section and the next are release-6's, at sign-off's 80.41 mW with the macro
 power that it adds.
 
 .. include:: power/ir.rst
@@ -533,24 +542,88 @@ macros outlined and the feed pins in black.
 
 .. image:: power/ir_map.png
    :width: 100%
-   :alt: static drop of VDD and rise of VSS over the die, run release-4
+   :alt: static drop of VDD and rise of VSS over the die, run release-6
 
 The drop grows from the feed pins southward. The cells under the pins see the least, and the
-worst cells lie east of the bank field, near (1,870, 283) um, where the refinement's interpolator
-and its clock buffers draw current far from every pin. The drop below 1.2 V is taken from the solver's
+worst cells lie in the bank channel, the farthest band from every pin: on VSS near (1,227, 306) um
+under bank 2 of the upper row, and on VDD at the channel's west end near (364, 212) um. The drop below 1.2 V is taken from the solver's
 own supply voltage in its log, and every VDD terminal of the voltage file lies just below it.
+
+Peak window
+~~~~~~~~~~~
+
+Sign-off's IR check and ``make macro-ir`` take the mean power of the workload window. The
+correlator's lanes switch together while a search runs, and a short window can draw more than
+that mean (review row P20). ``make peak-ir`` solves the grid again at the power of the busiest
+short windows of the same run:
+
+- The workload bench runs on the final netlist of a sign-off run (``PEAK_IR_RUN``) in the
+  simulator, in four states with the kit's cell models and without specify blocks, at the period
+  of ``design.json``. A second run dumps the block's nets over sign-off's window
+  (``tb/peak_ir_dump.sv``) and must print the same window.
+- The switched capacitance of a cycle adds, for every net that toggles, its wire capacitance in
+  the typical SPEF and the input pin capacitance of its loads in the typical Liberty. For each
+  length of 1, 8, 64 and 256 cycles the window with the most switched capacitance is taken.
+- Each of these windows and the whole window are priced in our own OpenROAD run on the layout
+  and typical parasitics of the run, every pin at its net's toggles and duty in the window. The
+  whole window must come within 2% of sign-off's instance table.
+- Each macro is charged its own figure with the power that ``[power] macro_mw`` adds, or its
+  traced power in the window where that is higher.
+- ``scripts/macro_ir.tcl`` solves VDD and VSS, fed at the ten north pins, at each window's power
+  and at 1.25 times it. Every window must stay within 17.28 mV at 1.00 and 21.6 mV at 1.25 times.
+
+We hold every length to the limit, the single cycle included, because the block has little
+decoupling of its own. Its capacitance between the rails (about 0.87 nF, integration notes,
+Decoupling) would sag by 0.57 V if it alone gave one cycle's 0.50 nC at 80.41 mW and 7.40 ns, so
+the grid inside the block carries the current of each cycle, and the chip's grid and decap do
+the averaging over many cycles. Eight cycles are one symbol, which holds the whole pattern of
+sample writes and reference reads. The longer windows show how fast the peak falls to the mean.
+
+The figures are those of run release-6, the release layout. Our run of the whole window gives
+68.31 mW of cells against the 67.91 mW of sign-off's instance table (0.6% more), and its switched
+capacitance alone 22.18 mW against sign-off's switching power of 22.38 mW.
+
+.. include:: power/peak_ir.rst
+
+- The lanes switch in every cycle of the window, at 57.8 pF a cycle on average, and a window of
+  64 cycles holds them between 56.6 and 59.2 pF. Their cells are placed from x 48.0 to 1,231.7 um
+  and y 614.2 to 1,166.1 um (2nd to 98th percentile of 15,075 cells). Being busy all through the
+  window, they are already in the mean, and their power rises only from 18.94 mW to 20.11 mW in
+  the peak cycle.
+- The peak windows are set by the rest of the block. In the peak cycle the search switches
+  21.6 pF against 4.2 pF on average, and the macros draw 23.11 mW against 14.61 mW, since several
+  banks are accessed in that cycle.
+- The peak cycle draws 1.223 times the mean, one symbol 1.076 times and 256 cycles 1.025 times,
+  so the 1.25 factor covers every window.
+- The worst drop is 6.11 mV on VSS at 1.25 times the peak cycle's 98.81 mW, 28.3% of the
+  budget. The worst cells lie in the south, at the west end of the bank channel, far from the
+  north pins and outside the lane band. Most of the extra power of the peak windows is drawn
+  outside the band too, so the drop grows a little faster than the power (in one symbol 1.137
+  times the mean's drop on VDD for 1.076 times its power).
+- Run grade-1, a candidate layout at 7.40 ns, gave the same picture: 1.228 times the mean in the
+  peak cycle and 5.90 mV at 1.25 times its power.
+
+Not covered: the drop within a cycle, which the clock edges and the chip's decap set, glitches
+(the bench runs without delays), and the chip's own grid. The windows are chosen by switched
+capacitance, which leaves out the cells' internal power, so another window of the same length
+can draw a little more (the 256-cycle window has 1.025 times the mean power for 1.016 times the
+mean capacitance). The report is ``build/peak-ir/report.txt``, ``make peak-ir-doc`` copies its
+table here, and ``make peak-ir-negative`` shows the check fail on a limit under the measured
+drop, a power table with an instance that the layout lacks and a window that runs past the dump.
 
 Electromigration
 ----------------
 
 .. include:: power/em.rst
 
-Every segment and via passes, and the worst item is under the release's goal of 80%. The most
-loaded items are the Via1 to Via3 stacks of VSS at (687.8, 948.8), below the second VSS feed, at
-64.4% of our limit, then a Metal1 rail segment of VDD near the same feed at 57.7%. The Via4
-arrays over the reference store, release 1.2's worst item at 90.9%, are at 43.6%, with the wider
-Metal5 straps of release 2.0 and its lower power. The wires on Metal2 and above stay below a
-quarter of their limit.
+Every segment and via passes, and the worst item is under the release's goal of 80%, with
+2.2 points left. The most loaded items lie under the fifth VSS feed in the north-east corner: a
+Metal1 rail segment of VSS at (2,016.7, 1,334.3) um at 77.8% of our limit and the Via1 to Via3
+stacks beside it at 74.7%. In release 2.0 the worst item was the Via1 to Via3 stacks of VSS below
+the second VSS feed, at 64.4%. Power rose by 14% with the clock, and the placement of the new
+layout moved the worst item to the fifth feed; we did not trace that move further. The Via4 arrays over the reference store,
+release 1.2's worst item at 90.9%, are at 50.6%. The wires on Metal2 and above stay below a
+fifth of their limit.
 
 Reports
 -------

@@ -16,6 +16,11 @@ record. A release is signed off only when its run gives SIGNOFF PASS and every o
      - judging run
      - record run
      - layout
+   * - 3.0
+     - 39a6a07
+     - release-6
+     - signoff-13, commit 85b9ff2
+     - a new layout of release 2.0's RTL at 135.1 MHz (7.40 ns)
    * - 2.0
      - f0e1bd1
      - release-4
@@ -56,6 +61,121 @@ have moved on. In a clean clone:
 
 The folder linked as ``build/`` must be empty, as it was in every release run. The run's
 record is the ``runs/signoff.csv`` of the same commit.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 135.1 MHz speed grade of release 2.0: ``core_clk`` at 7.40 ns in ``func``,
+``capture`` and ``mbist``, with the same function cycle for cycle, the same outline, pins and
+supply feeds, and every other limit unchanged. A part closed at 7.40 ns also serves the
+117.5 MHz parts. It is commit 39a6a07, judged by run release-6 (runs/release_3_0.rst). In a clean clone of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` built the block from the RTL to GDS at
+7.40 ns, reached SIGNOFF PASS with the release bars and nothing pending (31 checks passed, the
+record's 19 figures within 2%), held the release's goals, and then every own check passed on the
+same layout. Run signoff-13 wrote the record from commit 85b9ff2, and both built the same DEF.
+Release 2.0 stays signed off at 117.5 MHz.
+Its changes:
+
+- Limits: ``signoff/bsync.limits.toml`` gives ``core_clk`` and the default clock 7.40 ns and
+  ``max_delay_ns`` 7.40, and ``design.json``, every mode's constraints, the flow's and the
+  timing models' constraints follow, so every bench run is clocked at 7.40 ns.
+- Flow (runs/speed_grade_3_0.rst): synthesis and repair at the new period, the flow's hold margin
+  at 0.13 ns (was 0.10), and clock nets routed on Metal4 to TopMetal1 (was Metal4 and Metal5),
+  the routing half of the fix that the release 2.0 clock tree record left on a branch. The tree's
+  skew bound stays 0.3 ns, since 0.2 ns cost the SRAM reads 0.11 ns (run grade-3).
+- RTL: no logic change. The comment on ``ID`` in ``register_file.sv`` now names bits 7:0 the
+  register-map revision. The RTL of release 3.0 is frozen at commit c3d7e59 (specification, RTL
+  freeze), and ``ID`` still reads 0x42535902.
+- ``[power] macro_mw`` traced again at 7.40 ns: 1.3 mW for each 512x32 and 0.7 mW for each
+  256x32 instance (were 1.1 and 0.6).
+- Goals in ``signoff/base.toml``: ``power_mw`` at most 85.0, ``setup_slack_ns`` and
+  ``hold_slack_ns`` at least 0.10.
+- Timing models: the model session times each gate input on its own, as sign-off does
+  (``tools/timing_model_settings.tcl``), after the default gave ``s_axis_tvalid`` 49 ps more
+  hold than the block needs and ``make views-compare`` failed in run signoff-13.
+- New checks: ``make slack-classes`` sorts a sign-off run's endpoints by path class,
+  ``make abstract-compat`` holds the abstract to release 2.0's outline, pins and supply ports
+  (in the own checks, and on the committed abstract in CI), and ``make peak-ir`` solves the
+  grid at the busiest windows of the workload (review row P20). ``make lockstep`` now runs
+  beside release 2.0's RTL.
+- The specification's Speed grade section gives the period, the paths of release 2.0 at
+  7.40 ns by class, the plan and its outcome, and the review rows G1 to G14 answer its review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (release-4)
+     - release 3.0 (release-5)
+   * - ``core_clk``
+     - 8.51 ns
+     - 7.40 ns
+   * - synthesized and placed cells
+     - 52,631 and 62,164
+     - 52,566 and 63,196, of which 1,309 spare cells
+   * - cell area
+     - 1,008,609 um2
+     - 1,017,334 um2
+   * - wire length
+     - 2.9046 m
+     - 2.9525 m
+   * - worst setup slack
+     - +1.206 ns (a correlator lane product, slow)
+     - +0.235 ns (an SRAM read, slow)
+   * - worst hold slack
+     - +0.111 ns (fast)
+     - +0.141 ns (fast)
+   * - ``core_clk`` skew and insertion, slow
+     - 0.373 ns, 2.463 ns
+     - 0.382 ns, 2.304 ns
+   * - ``core_clk`` skew and insertion, fast
+     - 0.176 ns, 1.040 ns
+     - 0.181 ns, 1.005 ns
+   * - power in the workload window, sign-off
+     - 70.53 mW, of which 12.43 mW macros
+     - 80.41 mW, of which 14.61 mW macros
+   * - power with the macros at their traced power
+     - 63.95 mW
+     - 72.53 mW
+   * - static drop at workload power
+     - 2.75 mV VSS, 2.54 mV VDD
+     - 3.11 mV VSS, 2.82 mV VDD
+   * - EM, worst item of our rule
+     - Via1 to Via3 64.4%, Metal1 57.7%, Via4 43.6%
+     - Metal1 77.8%, Via1 to Via3 74.7%, Via4 50.6%
+   * - RTL equivalence, points on random cycles
+     - 529 of 24,777
+     - 508 of 24,777
+   * - mutants, all and control
+     - 93.3% and 90%
+     - 93.3% and 90%, the same survivors (11, 21, 100, 104)
+   * - extra DRC rules, stricter antenna deck
+     - PASS after the release on a rebuilt layout (drc-extra-8), 0 markers (antenna-strict-2)
+     - on release-6's own GDS: the stricter antenna deck 0 markers (antenna-strict-5); the
+       extra rules (drc-extra-11) had no verdict when this was written
+
+Open in the release:
+
+- The kit's extra DRC rules and the stricter antenna deck run outside the release run, on its
+  own GDS (table above). The release's GDS differs from every other build of the same commit
+  only in the time stamps of its records, so its checksum names it.
+- EM's worst item is a Metal1 rail segment at 77.8% of our limit, 2.2 points under the goal.
+- The tree's skew bound of 0.2 ns, the other half of release 2.0's branch fix, was not taken,
+  since it cost the SRAM reads 0.11 ns (run grade-3). The ring tree's latency rose by about
+  0.8 ns at the slow corner with the new placement; it is within every limit, and its cause was
+  not traced.
+- At 7.40 ns, 265 of the 7,658 register D pins (3.5%) have less slack than the farthest spare
+  trial's 0.686 ns, where 4 were below 0.78 ns at 8.51 ns; an ECO there needs time found on the path or a nearer
+  cluster (specification, Pitch).
+- Sign-off overstates the macros by 7.95 mW (one figure a master). ``s_axis_tvalid`` still
+  feeds a clock-gate enable.
+- Not run: a pattern generator's coverage of the gated banks in capture, metal density.
+- Mutants 11, 21, 100 and 104 survive, as in release 2.0; no new survivor. 508 of 24,777 RTL
+  points rest on random cycles.
+
+To rebuild release 3.0, check out 39a6a07 and run ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone with an empty build folder linked as ``build/``. Release 2.0 rebuilds the same way
+from f0e1bd1, at 8.51 ns, with its own record.
 
 Release 2.0
 -----------

@@ -463,6 +463,136 @@ violation count and, where sign-off ran it, the kit's deck.
      - not run
      - 2229.12 x 1394.82
      - `release 2.0 <release_2_0.rst>`_
+   * - speed-read-0, the release 2.0 layout rebuilt at cdb939d, its own constraints at 8.51 ns
+     - sign-off timing group only
+     - as release-4
+     - +1.2055
+     - 0
+     - +0.1110
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - speed-read-1, the same layout with the 7.40 ns constraints (549a37d)
+     - sign-off timing group only
+     - as release-4
+     - +0.0955
+     - 0
+     - +0.1110
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - grade-1, 549a37d, synthesis and flow at 7.40 ns
+     - GDS; sign-off timing and power; our clock check
+     - 52,566 synthesized
+     - +0.2138
+     - 0
+     - +0.1075
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - grade-2, grade-1 with hold margin 0.13 ns
+     - as grade-1
+     - 52,566 synthesized
+     - +0.2327
+     - 0
+     - +0.1276
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - grade-3, grade-2 with clock nets to TopMetal1 and skew bound 0.2 ns
+     - as grade-1; dropped (SRAM reads)
+     - 52,566 synthesized
+     - +0.1187
+     - 0
+     - +0.1403
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - grade-4, grade-2 with clock nets to TopMetal1
+     - as grade-1; the flow of release 3.0
+     - 52,566 synthesized
+     - +0.2350
+     - 0
+     - +0.1413
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - cand-1, make gds at 59e0ccd
+     - GDS; DEF and netlist equal grade-4's
+     - as grade-4
+     - as grade-4
+     - 0
+     - as grade-4
+     - not read
+     - antenna-strict-3: 0 markers; drc-extra-9 stopped
+     - 2229.12 x 1394.82
+     - `speed grade of release 3.0 <speed_grade_3_0.rst>`_
+   * - signoff-13, clean clone of 85b9ff2, ``--record``
+     - make signoff: SIGNOFF PASS, 30 checks, record written; own checks: views-compare failed (s_axis_tvalid hold in the models)
+     - 52,566 synthesized, 63,196 placed
+     - +0.2350
+     - 0
+     - +0.1413
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `release 3.0 <release_3_0.rst>`_
+   * - release-5, clean clone of 7f9d364, ``--release``
+     - make signoff: SIGNOFF PASS, 31 checks, record 19 of 19; stopped in its first own check when the models' fix was known
+     - as signoff-13
+     - +0.2350
+     - 0
+     - +0.1413
+     - not read
+     - 0; antenna-strict-4 on its GDS: 0 markers; drc-extra-10 stopped
+     - 2229.12 x 1394.82
+     - `release 3.0 <release_3_0.rst>`_
+   * - release-6, clean clone of 39a6a07, ``--release``
+     - make signoff: SIGNOFF PASS, 31 checks, record 19 of 19, goals met; every own check passed
+     - as signoff-13
+     - +0.2350
+     - 0
+     - +0.1413
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `release 3.0 <release_3_0.rst>`_
+   * - antenna-strict-5, the GDS of release-6
+     - the stricter antenna deck: 0 markers
+     - as release-6
+     - as release-6
+     - as release-6
+     - as release-6
+     - as release-6
+     - 0 (stricter antenna deck)
+     - 2229.12 x 1394.82
+     - `release 3.0 <release_3_0.rst>`_
+   * - drc-extra-11, the GDS of release-6
+     - sign-off's drc check with the kit's extra rules and doubled time-outs, from 16:29: no verdict when this was written
+     - as release-6
+     - as release-6
+     - as release-6
+     - as release-6
+     - as release-6
+     - no verdict yet
+     - 2229.12 x 1394.82
+     - `release 3.0 <release_3_0.rst>`_
+   * - peak-ir-1 and peak-ir-2, make peak-ir on grade-1 and on release-6
+     - the grid at the busiest windows: PEAK IR PASS, 5.90 and 6.11 mV at 1.25 times the busiest cycle
+     - as grade-1, release-6
+     - as grade-1, release-6
+     - 0
+     - as grade-1, release-6
+     - not read
+     - not run
+     - 2229.12 x 1394.82
+     - power notes, Peak window
    * - cts-1, commit 5d1e708, release 2.0's gated RTL
      - GDS, sign-off's slack, clocks, electrical and power checks, and our clock check
      - 62,175 without fill and tap cells

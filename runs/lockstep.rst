@@ -188,3 +188,12 @@ Limits
 - Four-state equality is strict. An output or register that the new RTL takes out of X earlier
   than release 1.2 fails the check, even where no receiver reads it.
 - The check is not part of sign-off, and ``lockstep-negative`` is not in CI.
+
+Release 3.0
+-----------
+
+From release 3.0 the reference is release 2.0's RTL (commit f0e1bd1), and every bench run is
+clocked at 7.40 ns. Run lockstep-2 (``make lockstep`` with the change of commit 9a23ace): 597 common registers
+(7,792 bits), none renamed, resized or only in one copy, and 12 of 12 runs passed with no
+mismatch, from 92,350 core cycles (``ring_reset``) to 279,355 (``mbist``). The head's RTL differs
+from release 2.0's only in a comment, so nothing else was expected.
