@@ -160,6 +160,10 @@ Open in the release:
   own GDS (table above). The release's GDS differs from every other build of the same commit
   only in the time stamps of its records, so its checksum names it.
 - EM's worst item is a Metal1 rail segment at 77.8% of our limit, 2.2 points under the goal.
+- The repair stage on extracted wires aims at the 0.78 ns that an ECO through a spare cluster
+  may cost. At 7.40 ns it found 357 endpoints under that margin against the flow's own
+  constraints and could not lift them all (``tools/logs/release-6.txt``); sign-off's worst setup
+  slack is +0.235 ns, and no timing exception was added (39, as in release 2.0).
 - The tree's skew bound of 0.2 ns, the other half of release 2.0's branch fix, was not taken,
   since it cost the SRAM reads 0.11 ns (run grade-3). The ring tree's latency rose by about
   0.8 ns at the slow corner with the new placement; it is within every limit, and its cause was
