@@ -1596,7 +1596,10 @@ A metal-only ECO may connect a spare as follows.
   with two free slots, because the skew between two leaves can exceed the hold margin of a
   stage with no logic between. Every cluster has such a leaf within 250.9 um, and half of them
   within 47.5 um, on the release 2.0 layout (run cand-1; 214.3 and 35.9 um on release 1.1's,
-  run spares2-1), where a leaf of a gated bank counts too. The clock check (``make check-clocks``) and sign-off's clocks
+  run spares2-1), where a leaf of a gated bank counts too. On the release 3.0 layout
+  ``make spare-clock`` (run spare-clock-2, on release-6) finds one, gated or not, within
+  413.7 um of every cluster and within 59.7 um of half of them, and an ungated one within
+  413.7 um (half within 77.3 um). The clock check (``make check-clocks``) and sign-off's clocks
   and slack checks must be run again.
 - A spare register's ``RESET_B`` joins the synchronized reset of its domain. It goes high
   through the cluster's tie-high where the design has no reset on that bit, as for the

@@ -583,6 +583,16 @@ violation count and, where sign-off ran it, the kit's deck.
      - no verdict yet
      - 2229.12 x 1394.82
      - `release 3.0 <release_3_0.rst>`_
+   * - spare-clock-2, make spare-clock on release-6
+     - each spare cluster's distance to the nearest leaf with two free loads: ungated all within 413.7 um (half within 77.3 um), gated within 559.2 um (half within 120.6 um)
+     - as release-6
+     - as release-6
+     - as release-6
+     - as release-6
+     - as release-6
+     - not run
+     - 2229.12 x 1394.82
+     - `release 3.0 <release_3_0.rst>`_
    * - peak-ir-1 and peak-ir-2, make peak-ir on grade-1 and on release-6
      - the grid at the busiest windows: PEAK IR PASS, 5.90 and 6.11 mV at 1.25 times the busiest cycle
      - as grade-1, release-6

@@ -34,6 +34,10 @@ Runs
   (1,746 bytes).
 - A clean clone of 39a6a07 ran ``.ci/run`` with an empty HOME: 14 passed, 0 failed, in about
   12 minutes, beside the runs below.
+- spare-clock-2 (``make spare-clock`` on release-6's layout): 1,175 clock leaves, 946 behind the
+  70 gates that drive leaves; every spare cluster has an ungated leaf with two free loads within
+  413.7 um (half within 77.3 um) and a gated one within 559.2 um (half within 120.6 um), against
+  470.6 and 295.0 um on release 2.0 (spare-clock-1). A report without a bound.
 - make peak-ir on release-6's sign-off folder (peak-ir-2): PEAK IR PASS, 6.11 mV at 1.25 times
   the busiest cycle (power notes, Peak window).
 - drc-extra-11 and antenna-strict-5 ran ``make drc-extra`` and ``make antenna-strict`` on
