@@ -1186,8 +1186,9 @@ The core trunk is the chain of tree buffers from the mux to the first branch. It
 from the corner along the SRAM channel to the channel centre, then north across the upper
 bank row to the tree's root in the lane band. After the tree is built, the flow moves the
 chain's middle buffer to the channel centre and gives every trunk net a double-width,
-double-spaced rule on Metal4 and above. Clock nets that reach no register or macro clock pin
-are routed on Metal4 and Metal5. In the frozen layout the trunk is:
+double-spaced rule on Metal4 and above. From release 3.0 clock nets are routed on Metal4 to
+TopMetal1 (Metal4 and Metal5 before), so that a net with pins on both sides of a bank row crosses
+it on TopMetal1 rather than round it (section Speed grade). In the frozen layout the trunk is:
 
 .. list-table::
    :header-rows: 1
