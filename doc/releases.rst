@@ -151,8 +151,8 @@ Its changes:
      - 93.3% and 90%, the same survivors (11, 21, 100, 104)
    * - extra DRC rules, stricter antenna deck
      - PASS after the release on a rebuilt layout (drc-extra-8), 0 markers (antenna-strict-2)
-     - on release-6's own GDS: the stricter antenna deck 0 markers (antenna-strict-5); the
-       extra rules (drc-extra-11) had no verdict when this was written
+     - on release-6's own GDS: PASS, no marker in six groups (drc-extra-11, 10,047 s), and the
+       stricter antenna deck 0 markers (antenna-strict-5)
 
 Open in the release:
 

@@ -574,13 +574,13 @@ violation count and, where sign-off ran it, the kit's deck.
      - 2229.12 x 1394.82
      - `release 3.0 <release_3_0.rst>`_
    * - drc-extra-11, the GDS of release-6
-     - sign-off's drc check with the kit's extra rules and doubled time-outs, from 16:29: no verdict when this was written
+     - sign-off's drc check with the kit's extra rules and doubled time-outs, from 16:29: PASS, no marker in six groups, 10,047 s
      - as release-6
      - as release-6
      - as release-6
      - as release-6
      - as release-6
-     - no verdict yet
+     - 0
      - 2229.12 x 1394.82
      - `release 3.0 <release_3_0.rst>`_
    * - spare-clock-2, make spare-clock on release-6

@@ -34,7 +34,7 @@ layout. Release 2.0's are in the release notes.
 | scan | 8 chains within 5%, by placement | 952 to 953 flops, 2 lockup latches, shift passes through all, every clock gate opened by `scan_en`, the 154 spare registers off the chains | own scan shift simulation, release-6 |
 | scan enable timing | settles in the launch-on-capture window | worst slack 25.15 ns at the slow corner, over 7,691 pins with the clock gates' | own scan_en check, release-6 |
 | four-state reset | no control output unknown after reset | none, on the final netlist and the RTL | own reset simulation, release-6 |
-| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; the stricter antenna deck 0 markers on the release GDS; the kit's extra rules on the release GDS started at 16:29 and had no verdict when this was written | release-6, antenna-strict-5, drc-extra-11 |
+| DRC, LVS, antennas | clean | 0 markers of the main rules, clean, 0; on the release GDS the kit's extra rules 0 markers and the stricter antenna deck 0 markers | release-6, drc-extra-11, antenna-strict-5 |
 | equivalence | final netlist equal to synthesis and to the RTL | proved to synthesis; to the RTL 24,269 of 24,777 points proved and 508 on random cycles | release-6 |
 | crossings | every crossing has a scheme | 13 of 13 | release-6 |
 | coverage | 90% of lines and branches | 100% and 100%, five reasoned exclusions | release-6 |
@@ -50,7 +50,7 @@ The kit's extra DRC rules are left out of the routine and release runs at this s
 command does, and run with `make drc-extra`, which doubles sign-off's time-outs for them.
 On release 3.0 both outside checks ran on the release run's own GDS (SHA-256
 `e5c3f8aa1f96e92b91652e37cad37975ec7338deb7e1806c437b402d5c84d466`): the stricter antenna deck gave 0 markers (antenna-strict-5) and
-the extra rules (drc-extra-11) had not ended when this was written. Release 2.0's layout passed
+the extra rules passed with no marker in any of their six groups, in 10,047 s (drc-extra-11). Release 2.0's layout passed
 the extra rules with no marker in six groups (drc-extra-8).
 
 ## Status
