@@ -5,8 +5,21 @@ SHELL = /bin/bash
 
 TOP = bsync
 PLATFORM = ihp-sg13g2
-BUILD ?= build
+# VARIANTS
+# One netlist is laid out twice: base is release 3.0's layout, and compact the same netlist in a
+# die of at most 80% of it. A variant other than base builds in a folder of its own under build/,
+# and synthesis stays in build/ for both.
+VARIANT ?= base
+VARIANTS = base compact
+SHARED_BUILD = build
+BUILD = $(SHARED_BUILD)$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
 STAMPS = $(BUILD)/stamps
+SHARED_STAMPS = $(SHARED_BUILD)/stamps
+# Committed files of a variant other than base (views, power notes) go one folder down
+VARIANT_DIR = $(if $(filter-out base,$(VARIANT)),/$(VARIANT))
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+  $(error VARIANT=$(VARIANT) is not one of $(VARIANTS))
+endif
 
 empty :=
 space := $(empty) $(empty)
@@ -50,16 +63,16 @@ define update_stamp
 endef
 
 # SYNTHESIS
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(SHARED_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/flow.sdc
 
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.sha256: FORCE
+$(SHARED_STAMPS)/synth.sha256: FORCE
 	$(call update_stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) constraints/*.tcl,$(SYNTH_VERSION) $(PARAMETERS) $(SYNTH_THREADS) $(SYNTH_DONT_USE) $(LIBERTY_SLOW) $(CELL_LEFS))
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+$(SYNTH_NETLIST): $(SHARED_STAMPS)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=$(SYNTH_SDC) \
@@ -79,19 +92,19 @@ $(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
 
 $(FLOORPLAN_FRAGMENT): $(STAMPS)/floorplan.sha256
 	mkdir -p $(FLOORPLAN_DIR)
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) -o $@
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) --variant $(VARIANT) -o $@
 
 # PLACEMENT
 # The layout flow runs from a clean folder whenever its inputs change, through global and detailed
 # placement. The placed design is then written as DEF and as a netlist.
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_DIR = $(BUILD)/flow
-FLOW_RESULTS = $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/base
+FLOW_RESULTS = $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/$(VARIANT)
 FLOW_CORES = 4
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-       WORK_HOME=$(abspath $(FLOW_DIR)) NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
+       WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) FLOORPLAN_FRAGMENT=$(abspath $(FLOORPLAN_FRAGMENT))
 
 place: $(PLACED_DEF)
@@ -206,6 +219,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha256
 # The sign-off command judges constraints on the placed DEF, and the bench on the RTL.
 CHECK_DIR = $(BUILD)/checks
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_VARIANT = -D variant=$(VARIANT)
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 SIGNOFF_CORES = 8
 
@@ -217,7 +231,7 @@ $(STAMPS)/early.sha256: $(PLACED_DEF) FORCE
 $(CHECK_DIR)/early.passed: $(STAMPS)/early.sha256
 	rm -f $@
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/early --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/early --early $(PLACED_DEF)
 	touch $@
 
 bench: $(CHECK_DIR)/bench.passed
@@ -228,7 +242,7 @@ $(STAMPS)/bench.sha256: FORCE
 $(CHECK_DIR)/bench.passed: $(STAMPS)/bench.sha256
 	rm -f $@
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/bench --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/bench --only lock,design,bench
 	touch $@
 
 # The mutants rerun the bench many times, so they follow a passing bench.
@@ -240,7 +254,7 @@ $(STAMPS)/mutants.sha256: $(CHECK_DIR)/bench.passed FORCE
 $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 	rm -f $@
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/mutants --only mutants
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/mutants --only mutants
 	touch $@
 
 # FULL SIGN-OFF
@@ -255,19 +269,36 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_CORES = 12
-OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare abstract-compat reports
+# The abstract check holds base to release 2.0's outline and pins, which compact does not keep,
+# and the identity check holds base to release 3.0's layout.
+OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare \
+  $(if $(filter base,$(VARIANT)),abstract-compat base-identity) reports
 
 # The own checks' settings for the final layout
 FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR)
 
-signoff: $(FINAL_GDS)
+# Each variant is built and judged in turn, the second even when the first fails, since two
+# sign-off runs side by side need more memory than the machine has.
+.PHONY: signoff-variant
+signoff:
+	@status=0; \
+	for variant in $(VARIANTS); do \
+	  echo "== variant $$variant"; \
+	  $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || status=1; \
+	done; \
+	for variant in $(VARIANTS); do \
+	  echo "sign-off of $$variant: $$(cat $(SHARED_BUILD)/$$(test $$variant = base || echo $$variant/)checks/signoff.verdict 2>/dev/null)"; \
+	done; \
+	test $$status -eq 0
+
+signoff-variant: $(FINAL_GDS)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_DIR).verdict
 	$(MAKE) --no-print-directory views-rebuilt
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 || true; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1 || true; \
 	  tail -1 $(SIGNOFF_DIR).log > $(SIGNOFF_DIR).verdict
 	status=0; \
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && ! grep -q '^$(TOP)-base,' runs/signoff.csv; then \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]] && ! grep -q '^$(TOP)-$(VARIANT),' runs/signoff.csv; then \
 	  echo "runs/signoff.csv lacks the run's figures"; status=1; fi; \
 	$(MAKE) --no-print-directory own-checks || status=$$?; \
 	echo "sign-off: $$(cat $(SIGNOFF_DIR).verdict)"; \
@@ -279,7 +310,7 @@ own-checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS); then :; \
+	  if $(MAKE) --no-print-directory $$check VARIANT=$(VARIANT) $(FINAL_CHECK_VARS); then :; \
 	  elif grep -q "^$$check " tb/pending; then echo "OPEN $$check (tb/pending)"; \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
@@ -297,7 +328,7 @@ $(STAMPS)/coverage.sha256: $(CHECK_DIR)/bench.passed FORCE
 $(CHECK_DIR)/coverage.passed: $(STAMPS)/coverage.sha256
 	rm -f $@
 	mkdir -p $(CHECK_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/coverage --only coverage
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(CHECK_DIR)/coverage --only coverage
 	touch $@
 
 # REFERENCE MODEL
@@ -325,7 +356,7 @@ FLOORPLAN_DEF ?= $(PLACED_DEF)
 floorplan_used = $(if $(SPARE_USED),--spare-used $(SPARE_USED) --scan-chains $(SCAN_CHAIN_REPORT))
 
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) $(floorplan_used)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --variant $(VARIANT) --netlist $(SYNTH_NETLIST) $(floorplan_used)
 
 # Each faulty copy of the DEF must fail for its own reason: a die other than the frozen one, a
 # spare register renamed out of the spare prefix, which leaves a scan flop off the chains, one
@@ -335,9 +366,9 @@ check-floorplan: $(FLOORPLAN_DEF)
 # a chain report without the ECO's used registers.
 FLOORPLAN_NEGATIVE_DIR = $(CHECK_DIR)/floorplan-negative
 check_floorplan_fault = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_NEGATIVE_DIR)/$(1).def \
-  --netlist $(SYNTH_NETLIST) $(floorplan_used) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
+  --variant $(VARIANT) --netlist $(SYNTH_NETLIST) $(floorplan_used) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt || status=$$?; test $$status -eq 1
 # $(1) case, $(2) used-spare list, $(3) chain report
-check_floorplan_list = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) \
+check_floorplan_list = status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --variant $(VARIANT) --netlist $(SYNTH_NETLIST) \
   --spare-used $(2) --scan-chains $(3) > $(FLOORPLAN_NEGATIVE_DIR)/$(1).txt 2>&1 || status=$$?; test $$status -eq 1
 
 .PHONY: check-floorplan-negative
@@ -377,9 +408,52 @@ ifneq ($(SPARE_USED),)
 endif
 	@echo "floorplan check failed on each faulty DEF and list, as expected"
 
+# BASE IDENTITY
+# The base layout must stay release 3.0's: its synthesized netlist, final DEF and netlist byte for
+# byte those of run release-6, and its GDS too once the dates in its BGNLIB and BGNSTR records are
+# set aside. runs/release_6_layout.sha256 holds that run's checksums.
+.PHONY: base-identity base-identity-negative
+IDENTITY_LIST = runs/release_6_layout.sha256
+IDENTITY_DIR = $(CHECK_DIR)/base-identity
+identity_files = synth=$(1)/synth/$(TOP).v def=$(2)/6_final.def netlist=$(2)/6_final.v gds=$(2)/6_final.gds
+
+base-identity:
+	mkdir -p $(IDENTITY_DIR)
+	python3 scripts/layout_identity.py $(IDENTITY_LIST) $(call identity_files,$(SHARED_BUILD),$(FLOW_RESULTS)) | tee $(IDENTITY_DIR)/report.txt
+
+# A copy with one placement moved by a grid step must fail on the DEF alone, a GDS with other dates
+# must pass, one with a shape moved must fail, and a cut GDS must stop the check.
+base-identity-negative:
+	mkdir -p $(IDENTITY_DIR)/negative
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds $(IDENTITY_DIR)/negative/
+	sed -E '0,/^( *- [^ ]+ [^ ]+ \+ PLACED \( )([0-9]+)/s//\1\25/' $(FLOW_RESULTS)/6_final.def > $(IDENTITY_DIR)/negative/6_final.def
+	! cmp -s $(FLOW_RESULTS)/6_final.def $(IDENTITY_DIR)/negative/6_final.def
+	status=0; python3 scripts/layout_identity.py $(IDENTITY_LIST) $(call identity_files,$(SHARED_BUILD),$(IDENTITY_DIR)/negative) \
+	  > $(IDENTITY_DIR)/negative/moved.txt || status=$$?; test $$status -eq 1
+	grep -q '^FAIL def:' $(IDENTITY_DIR)/negative/moved.txt
+	test $$(grep -c '^FAIL' $(IDENTITY_DIR)/negative/moved.txt) -eq 1
+	cp $(FLOW_RESULTS)/6_final.def $(IDENTITY_DIR)/negative/6_final.def
+	python3 scripts/gds_edit.py $(FLOW_RESULTS)/6_final.gds $(IDENTITY_DIR)/negative/6_final.gds --dates
+	python3 scripts/layout_identity.py $(IDENTITY_LIST) $(call identity_files,$(SHARED_BUILD),$(IDENTITY_DIR)/negative) \
+	  > $(IDENTITY_DIR)/negative/dates.txt
+	python3 scripts/gds_edit.py $(FLOW_RESULTS)/6_final.gds $(IDENTITY_DIR)/negative/6_final.gds --shift-point
+	status=0; python3 scripts/layout_identity.py $(IDENTITY_LIST) $(call identity_files,$(SHARED_BUILD),$(IDENTITY_DIR)/negative) \
+	  > $(IDENTITY_DIR)/negative/shape.txt || status=$$?; test $$status -eq 1
+	grep -q '^FAIL gds:' $(IDENTITY_DIR)/negative/shape.txt
+	head -c 100000 $(FLOW_RESULTS)/6_final.gds > $(IDENTITY_DIR)/negative/6_final.gds
+	status=0; python3 scripts/layout_identity.py $(IDENTITY_LIST) $(call identity_files,$(SHARED_BUILD),$(IDENTITY_DIR)/negative) \
+	  > $(IDENTITY_DIR)/negative/cut.txt || status=$$?; test $$status -eq 2
+	grep -q '^ERROR .*record' $(IDENTITY_DIR)/negative/cut.txt
+	@echo "identity check failed on a moved cell and a moved shape and stopped on a cut GDS, and passed new dates, as expected"
+
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan
+CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan \
+  compact-place compact-equiv compact-early compact-check-floorplan
+
+# compact-TARGET makes TARGET for the compact layout
+compact-%:
+	$(MAKE) --no-print-directory $* VARIANT=compact
 
 ci:
 	@passed=0; failed=0; \
@@ -402,7 +476,7 @@ clean:
 
 SIM_DIR = $(BUILD)/sim
 SIM_NETLIST ?= $(PLACED_NETLIST)
-SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base/scan_chains.txt
+SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/$(VARIANT)/scan_chains.txt
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
@@ -644,7 +718,7 @@ EM_RUN ?= $(CHECK_DIR)/signoff
 EM_DIR = $(CHECK_DIR)/em
 # Release 2.0 holds the worst item to 80% of the limit (a goal of the release, not the rule's limit).
 EM_GOAL_PERCENT = 80
-check_em = python3 scripts/check_em.py $(1) --config $(SIGNOFF_CONFIG) --lef $(TECH_LEF) \
+check_em = python3 scripts/check_em.py $(1) --config $(SIGNOFF_CONFIG) --variant $(VARIANT) --lef $(TECH_LEF) \
   --def $(EM_RUN)/layout/final.def --goal-percent $(EM_GOAL_PERCENT) --report $(2)
 
 check-em:
@@ -683,7 +757,7 @@ check-em-negative:
 	status=0; $(call check_em,$(EM_NEGATIVE_DIR)/missing,$(EM_NEGATIVE_DIR)/missing.txt) || status=$$?; \
 	  test $$status -eq 2
 	grep -q 'current.csv is missing' $(EM_NEGATIVE_DIR)/missing.txt
-	status=0; python3 scripts/check_em.py $(EM_RUN) --config $(SIGNOFF_CONFIG) --lef $(TECH_LEF) --def $(EM_RUN)/layout/final.def \
+	status=0; python3 scripts/check_em.py $(EM_RUN) --config $(SIGNOFF_CONFIG) --variant $(VARIANT) --lef $(TECH_LEF) --def $(EM_RUN)/layout/final.def \
 	  --goal-percent 1 --report $(EM_NEGATIVE_DIR)/goal.txt || status=$$?; test $$status -eq 1
 	grep -q '^EM FAIL: worst item .* above the goal of 1.0%$$' $(EM_NEGATIVE_DIR)/goal.txt
 	@echo "electromigration check failed on each faulty input, as expected"

@@ -17,7 +17,6 @@ SMALL_COUNT = 3
 # The outline was fixed at the RTL freeze of release 1.0 from that synthesis' cell area, and
 # every later RTL is laid out in it. A netlist's own area only sets the outline of a trial.
 FROZEN_CELL_AREA = 859800.6
-UTILIZATION = 0.53
 ASPECT = 1.6
 WEST_LANE_MIN = 60.0
 EAST_MOUTH_MIN = 100.0
@@ -25,6 +24,18 @@ BANK_GAP = 4.8
 HALO = 10.0
 BANK_CHANNEL = 120.0
 QUEUE_CHANNEL = 40.0
+
+# VARIANTS
+# base keeps the outline of the release 1.0 freeze. compact takes the same cell area in a die of at
+# most 80% of base's, at the lowest starting utilization on a 0.5% step whose die fits. Its queue
+# pair stands over the east end of the bank row, so the pair is lifted to leave a routing corridor
+# above the banks. The west lane beside the north bank row is kept free of cells for the buses,
+# and the TAP is fenced in the lane beside the south row, near its pins: placed with the MBIST
+# further east, its reset ran there and back and missed its recovery budget.
+VARIANTS = {
+    "base": {"utilization": 0.53, "max_die_area": 3187000.0, "queue_gap": 2 * HALO, "west_lane_split": False},
+    "compact": {"utilization": 0.665, "max_die_area": 2549000.0, "queue_gap": 60.0, "west_lane_split": True},
+}
 
 # Rows are cut 0.8 um clear of every macro. A pin edge that faces a channel
 # is set 1.44 um off the row boundary, so that the row beside it is kept.
@@ -157,7 +168,8 @@ def snap_down(value, step):
     return round(math.floor(value / step + 1e-9) * step, 6)
 
 
-def derive(cell, paths):
+def derive(cell, paths, variant="base"):
+    utilization = VARIANTS[variant]["utilization"]
     site_w, row_h = site_size(paths["cell_lef"])
     grid = manufacturing_grid(paths["tech_lef"])
     bank_w, bank_h = macro_size(paths["bank_lef"], BANK_MASTER)
@@ -167,7 +179,7 @@ def derive(cell, paths):
             sys.exit("floorplan: site %.3f is off the manufacturing grid" % value)
 
     macro_area = BANK_COUNT * bank_w * bank_h + SMALL_COUNT * small_w * small_h
-    core_area = (macro_area + cell) / UTILIZATION
+    core_area = (macro_area + cell) / utilization
 
     # Outline
     row_floor = WEST_LANE_MIN + 4 * bank_w + 3 * BANK_GAP + EAST_MOUTH_MIN
@@ -191,7 +203,7 @@ def derive(cell, paths):
 
     # Output queue pair above the field's east end
     queue_x = snap_down(width - small_w, site_w)
-    lower_y = snap_up(field_top + 2 * HALO, row_h)
+    lower_y = snap_up(field_top + VARIANTS[variant]["queue_gap"], row_h)
     upper_y = snap(lower_y + small_h + QUEUE_CHANNEL, row_h) + RAIL_CLEARANCE
     queue_top = upper_y + small_h
 
@@ -208,10 +220,19 @@ def derive(cell, paths):
     margin_x = MARGIN_SITES * site_w
     margin_y = MARGIN_ROWS * row_h
     die = (0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y)
+    if die[2] * die[3] > VARIANTS[variant]["max_die_area"]:
+        sys.exit("floorplan: die %.2f x %.2f is %.1f um2, over the %s bound of %.1f um2"
+                 % (die[2], die[3], die[2] * die[3], variant, VARIANTS[variant]["max_die_area"]))
     core = (margin_x, margin_y, margin_x + width, margin_y + height)
 
     def place(point):
         return (round(point[0] + margin_x, 6), round(point[1] + margin_y, 6))
+
+    # West lane: the part beside the north bank row is blocked, and the TAP is fenced in the rest
+    lane_blockage = tap_region = None
+    if VARIANTS[variant]["west_lane_split"]:
+        lane_blockage = place((0.0, north_y)) + place((west_lane - HALO, field_top + HALO))
+        tap_region = place((0.0, 0.0)) + place((west_lane - HALO, north_y))
 
     return {
         "site": (site_w, row_h),
@@ -233,6 +254,8 @@ def derive(cell, paths):
         "west_pins": (round(margin_y + field_top + HALO, 3), round(margin_y + reference[1] - HALO, 3)),
         "east_pins": (round(margin_y + lower_y + small_h, 3), round(margin_y + upper_y, 3)),
         "south_pins": (round(margin_x, 3), round(margin_x + west_lane - HALO, 3)),
+        "lane_blockage": lane_blockage,
+        "tap_region": tap_region,
     }
 
 
@@ -254,6 +277,10 @@ def write_fragment(path, plan, netlist):
         "export FLOORPLAN_SOUTH_PINS = %s" % numbers(plan["south_pins"]),
         "export FLOORPLAN_CELL_AREA = %.1f" % plan["cell_area"],
     ]
+    if plan["tap_region"]:
+        lines.append("export FLOORPLAN_TAP_REGION = %s" % numbers(plan["tap_region"]))
+    if plan["lane_blockage"]:
+        lines.append("export FLOORPLAN_LANE_BLOCKAGE = %s" % numbers(plan["lane_blockage"]))
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -275,7 +302,7 @@ def report(plan, counts, areas):
     print("east mouth       %12.2f um" % plan["east_mouth"])
     print("bank channel     %12.2f um" % plan["channel"])
     print("queue channel    %12.2f um" % plan["queue_channel"])
-    print("die              %s" % numbers(plan["die"]))
+    print("die              %s (%.1f um2)" % (numbers(plan["die"]), plan["die"][2] * plan["die"][3]))
     print("core area        %s" % numbers(plan["core"]))
     for index, bank in enumerate(plan["banks"]):
         print("bank %d           %s" % (index, numbers(bank)))
@@ -292,6 +319,7 @@ def main():
     parser.add_argument("--cell-area", type=float, default=FROZEN_CELL_AREA,
                         help="standard-cell area in um2 that sets the outline (default: the frozen one)")
     parser.add_argument("--top", default="bsync")
+    parser.add_argument("--variant", default="base", choices=sorted(VARIANTS))
     parser.add_argument("-o", "--output", default=paths["output"])
     args = parser.parse_args()
     paths.update(liberty=args.liberty)
@@ -302,7 +330,7 @@ def main():
     if found != (BANK_COUNT, SMALL_COUNT):
         sys.exit("floorplan: netlist has %d + %d macros, expected %d + %d" % (found + (BANK_COUNT, SMALL_COUNT)))
 
-    plan = derive(args.cell_area, paths)
+    plan = derive(args.cell_area, paths, args.variant)
     write_fragment(args.output, plan, args.netlist)
     report(plan, counts, areas)
     netlist_area = cell_area(counts, areas)

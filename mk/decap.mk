@@ -68,7 +68,7 @@ decap-em: macro-ir
 	    openroad -no_splash -no_init -exit -threads $(MACRO_IR_THREADS) scripts/macro_ir.tcl \
 	      > $(DECAP_EM_DIR)/$$copy/$$net.log 2>&1; \
 	  done; \
-	  python3 scripts/check_em.py $(DECAP_EM_RUN) --currents $(DECAP_EM_DIR)/$$copy --config $(SIGNOFF_CONFIG) \
+	  python3 scripts/check_em.py $(DECAP_EM_RUN) --currents $(DECAP_EM_DIR)/$$copy --config $(SIGNOFF_CONFIG) --variant $(VARIANT) \
 	    --lef $(TECH_LEF) --def $(DECAP_EM_DIR)/$$copy/final.def --report $(DECAP_EM_DIR)/$$copy.txt || true; \
 	  echo "== $$copy decap"; grep -E '^EM |^(Metal1|Via1|Via4) ' $(DECAP_EM_DIR)/$$copy.txt; \
 	done

@@ -88,7 +88,7 @@ macro_ir = MACRO_IR_NET=$(1) MACRO_IR_POWER=$(2) MACRO_IR_DIR=$(3) MACRO_IR_VOLT
   MACRO_IR_ODB=$(MACRO_RUN)/layout/final.odb \
   openroad -no_splash -no_init -exit -threads $(MACRO_IR_THREADS) scripts/macro_ir.tcl > $(3)/$(1).log 2>&1
 # $(1) solution, $(2) report
-macro_em = python3 scripts/check_em.py $(MACRO_RUN) --currents $(MACRO_POWER_DIR)/ir-$(1) --config $(SIGNOFF_CONFIG) \
+macro_em = python3 scripts/check_em.py $(MACRO_RUN) --currents $(MACRO_POWER_DIR)/ir-$(1) --config $(SIGNOFF_CONFIG) --variant $(VARIANT) \
   --lef $(TECH_LEF) --def $(MACRO_RUN)/layout/final.def --report $(MACRO_POWER_DIR)/$(2)
 macro_ir_summary = python3 scripts/macro_ir.py $(MACRO_RUN) --baseline $(MACRO_POWER_DIR)/ir-signoff \
   --traced $(MACRO_POWER_DIR)/ir-traced --baseline-power $(MACRO_POWER_DIR)/signoff.tsv \
@@ -107,8 +107,8 @@ macro-ir: macro-power
 
 # The tables of the two reports for the power notes
 macro-power-doc:
-	mkdir -p doc/power
-	cp $(MACRO_POWER_DIR)/doc/macro_power.rst $(MACRO_POWER_DIR)/doc/macro_ir.rst doc/power/
+	mkdir -p doc/power$(VARIANT_DIR)
+	cp $(MACRO_POWER_DIR)/doc/macro_power.rst $(MACRO_POWER_DIR)/doc/macro_ir.rst doc/power$(VARIANT_DIR)/
 
 # Each faulty input must fail for its own reason: a limit under the traced drop, a voltage file
 # without its voltage column, and a power table with an instance that the layout lacks.

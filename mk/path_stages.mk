@@ -9,7 +9,7 @@ STAGES_NAME ?= path
 STAGES_FROM ?= u_buffer.refine_wait_bank_q\[7\]$$_DFF_P_
 STAGES_TO ?= u_buffer.queue_q\[0\]\[3\]$$_DFF_P_
 STAGES_SPEF ?= $(STAGES_BUILD)/checks/signoff/parasitics/slow_1p08V_125C.spef
-STAGES_DEF = $(STAGES_BUILD)/flow/results/$(PLATFORM)/$(TOP)/base/6_final.def
+STAGES_DEF = $(STAGES_BUILD)/flow/results/$(PLATFORM)/$(TOP)/$(VARIANT)/6_final.def
 STAGES_DIR = $(BUILD)/path_stages/$(STAGES_NAME)
 STAGES_THREADS = 2
 
@@ -35,7 +35,7 @@ path-stages-negative:
 	  > $(STAGES_DIR)/negative/register.log 2>&1 || status=$$?; test $$status -eq 2
 	grep -q '^Error: no register pins u_buffer.no_such_q/CLK' $(STAGES_DIR)/negative/register.log
 	status=0; python3 scripts/path_stages.py $(STAGES_DIR)/path.rpt $(STAGES_DIR)/path.tsv \
-	  --def $(STAGES_BUILD)/flow/results/$(PLATFORM)/$(TOP)/base/3_place.def --output $(STAGES_DIR)/negative/stages.txt \
+	  --def $(STAGES_BUILD)/flow/results/$(PLATFORM)/$(TOP)/$(VARIANT)/3_place.def --output $(STAGES_DIR)/negative/stages.txt \
 	  2> $(STAGES_DIR)/negative/unrouted.log || status=$$?; test $$status -eq 2
 	grep -q 'no routing for net' $(STAGES_DIR)/negative/unrouted.log
 	awk -F'\t' -v OFS='\t' '$$1 == "load" && $$2 ~ /\/D$$/ { $$3 += 50; $$5 += 50 } { print }' \

@@ -90,8 +90,8 @@ peak-ir:
 
 # The table of the report for the power notes
 peak-ir-doc:
-	mkdir -p doc/power
-	cp $(PEAK_IR_DIR)/doc/peak_ir.rst doc/power/
+	mkdir -p doc/power$(VARIANT_DIR)
+	cp $(PEAK_IR_DIR)/doc/peak_ir.rst doc/power$(VARIANT_DIR)/
 
 # Each faulty input must fail for its own reason: a limit under the measured drop, a power table
 # with an instance that the layout lacks, and a window that runs past the end of the dump.

@@ -1,7 +1,7 @@
 # POWER REPORTS
 # The IR, electromigration and workload reports of the sign-off run in SIGNOFF_DIR, for the
 # hand-off. They read the run's files and rerun nothing. SIGNOFF_RUN names the run as the run
-# records do (signoff-6, say), and reports-doc copies its excerpts and map into doc/power/.
+# records do (signoff-6, say), and reports-doc copies its excerpts and map into doc/power/ (doc/power/compact/ for that variant).
 .PHONY: reports reports-doc reports-negative density
 
 REPORT_DIR = $(BUILD)/reports
@@ -15,24 +15,24 @@ REPORT_PYTHON = $(or $(PYTHON_EXE),python3)
 MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # $(1) sign-off run folder, $(2) report, then extra options
-ir_report = $(REPORT_PYTHON) scripts/ir_report.py $(1) --config $(SIGNOFF_CONFIG) --lef $(MACRO_LEFS) \
+ir_report = $(REPORT_PYTHON) scripts/ir_report.py $(1) --config $(SIGNOFF_CONFIG) --variant $(VARIANT) --lef $(MACRO_LEFS) \
   --budget-mv $(IR_BUDGET_MV) --run-name "$(SIGNOFF_RUN)" --report $(2) $(3)
-workload_note = python3 scripts/workload_note.py $(1) --config $(SIGNOFF_CONFIG) --run-name "$(SIGNOFF_RUN)" \
+workload_note = python3 scripts/workload_note.py $(1) --config $(SIGNOFF_CONFIG) --variant $(VARIANT) --run-name "$(SIGNOFF_RUN)" \
   --report $(2) $(3)
 
 reports:
 	mkdir -p $(REPORT_DIR)/doc
 	$(call ir_report,$(SIGNOFF_DIR),$(REPORT_DIR)/ir.txt,--excerpt $(REPORT_DIR)/doc/ir.rst --map $(REPORT_DIR)/doc/ir_map.png)
 	test $$(du -k $(REPORT_DIR)/doc/ir_map.png | cut -f1) -le $(IR_MAP_MAX_KB)
-	python3 scripts/em_report.py $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --lef $(TECH_LEF) --run-name "$(SIGNOFF_RUN)" \
+	python3 scripts/em_report.py $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --variant $(VARIANT) --lef $(TECH_LEF) --run-name "$(SIGNOFF_RUN)" \
 	  --report $(REPORT_DIR)/em.txt --excerpt $(REPORT_DIR)/doc/em.rst
 	$(call workload_note,$(SIGNOFF_DIR),$(REPORT_DIR)/workload.txt,--excerpt $(REPORT_DIR)/doc/workload.rst)
 
 reports-doc:
 	@test -n "$(SIGNOFF_RUN)" || { echo "reports-doc needs SIGNOFF_RUN, the sign-off run's name in runs/"; exit 1; }
 	$(MAKE) --no-print-directory reports
-	mkdir -p doc/power
-	cp $(addprefix $(REPORT_DIR)/doc/,ir.rst em.rst workload.rst ir_map.png) doc/power/
+	mkdir -p doc/power$(VARIANT_DIR)
+	cp $(addprefix $(REPORT_DIR)/doc/,ir.rst em.rst workload.rst ir_map.png) doc/power$(VARIANT_DIR)/
 
 # Each faulty copy of the run must stop its report for its own reason: a voltage csv without its
 # Voltage column, a missing voltage csv, and a run without its power table. Files that a copy

@@ -37,10 +37,10 @@ views-rebuilt: $(VIEWS_REBUILT)
 
 # The committed views, which sign-off compares with the ones just built.
 views-copy: $(VIEWS_REBUILT)
-	mkdir -p views
-	cp $(VIEWS_DIR)/$(TOP).lef views/$(TOP).lef
-	cp $(VIEWS_DIR)/$(TOP)_func_slow.lib views/$(TOP)_slow.lib
-	cp $(VIEWS_DIR)/$(TOP)_func_fast.lib views/$(TOP)_fast.lib
+	mkdir -p views$(VARIANT_DIR)
+	cp $(VIEWS_DIR)/$(TOP).lef views$(VARIANT_DIR)/$(TOP).lef
+	cp $(VIEWS_DIR)/$(TOP)_func_slow.lib views$(VARIANT_DIR)/$(TOP)_slow.lib
+	cp $(VIEWS_DIR)/$(TOP)_func_fast.lib views$(VARIANT_DIR)/$(TOP)_fast.lib
 
 # PARASITICS OF THE VIEWS
 # Each corner takes the sign-off SPEF when the sign-off run in SIGNOFF_DIR judged this very DEF.

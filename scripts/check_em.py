@@ -9,7 +9,8 @@ import math
 import os
 import re
 import sys
-import tomllib
+
+import signoff_config
 
 MARGIN = 1.25                      # workload power to the power that the limit applies at
 DERATE = 0.5                       # fraction of the LEF's DC limit
@@ -400,7 +401,7 @@ def across(box, x0, y0, x1, y1):
 
 # SIGN-OFF RUN
 
-def read_run(run, config):
+def read_run(run, config, variant):
     try:
         report = json.load(open(os.path.join(run, "report.json")))
     except (OSError, ValueError) as error:
@@ -418,9 +419,9 @@ def read_run(run, config):
     if not nets:
         raise Unreadable("%s/report.json names no supply net under ir" % run)
     try:
-        settings = tomllib.load(open(config, "rb"))
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise Unreadable("cannot read %s: %s" % (config, error))
+        settings = signoff_config.load(config, variant)
+    except signoff_config.ConfigError as error:
+        raise Unreadable(str(error))
     if "power" not in settings:
         raise Unreadable("%s has no [power] table" % config)
     return report, nets, settings["power"]
@@ -685,6 +686,7 @@ def main():
                                                  "to half of the technology LEF's DC current density.")
     parser.add_argument("run", help="sign-off out folder with report.json and ir/NET.current.csv")
     parser.add_argument("--config", default="signoff/bsync.toml", help="sign-off configuration of the run")
+    parser.add_argument("--variant", help="variant of the run, where the configuration takes one")
     parser.add_argument("--def", dest="def_path", help="layout of the run (default: RUN/layout/final.def)")
     parser.add_argument("--currents", help="folder of NET.current.csv from another solution of the run's grid "
                                            "(default: RUN/ir)")
@@ -729,7 +731,7 @@ def run_check(arguments, over_path):
 def measure(arguments):
     run = arguments.run
     def_path = arguments.def_path or os.path.join(run, "layout", "final.def")
-    report, nets, power = read_run(run, arguments.config)
+    report, nets, power = read_run(run, arguments.config, arguments.variant)
     layers, lef_vias = read_lef(arguments.lef)
 
     currents = arguments.currents or os.path.join(run, "ir")

@@ -11,12 +11,17 @@ import floorplan
 import used_spares
 
 # TARGETS
-UTILIZATION = 53.0
+# Each variant's outline is frozen where the specification derives it (Frozen outline, Compact
+# outline), and its starting utilization is taken at the cell area of the release 1.0 freeze.
+OUTLINES = {
+    "base": {"utilization": 53.0, "die": (0.0, 0.0, 2248.32, 1417.50), "core": (9.60, 11.34, 2238.72, 1406.16),
+             "max_die_area": 3187000.0},
+    "compact": {"utilization": 66.5, "die": (0.0, 0.0, 2009.28, 1266.30), "core": (9.60, 11.34, 1999.68, 1254.96),
+                "max_die_area": 2549000.0},
+}
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
-FROZEN_DIE = (0.0, 0.0, 2248.32, 1417.50)
-FROZEN_CORE = (9.60, 11.34, 2238.72, 1406.16)
 HALO = 10.0
 HALO_TOLERANCE = 1.0
 CHANNEL = (110.0, 130.0)
@@ -159,11 +164,16 @@ def check_outline(design, report, args):
                      for c in design["components"].values() if c["master"] in sizes)
     areas = floorplan.liberty_areas(args.liberty)
     counts = floorplan.instance_counts(args.netlist, "bsync")
-    frozen = all(abs(a - b) < 0.005 for a, b in zip(design["die"] + core, FROZEN_DIE + FROZEN_CORE))
-    report.check("frozen outline", frozen, "die %s, core %s" % (
-        " ".join("%.2f" % value for value in design["die"]), " ".join("%.2f" % value for value in core)))
+    outline = OUTLINES[args.variant]
+    frozen = all(abs(a - b) < 0.005 for a, b in zip(design["die"] + core, outline["die"] + outline["core"]))
+    report.check("frozen outline", frozen, "die %s, core %s (%s)" % (
+        " ".join("%.2f" % value for value in design["die"]), " ".join("%.2f" % value for value in core), args.variant))
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check("die area", die_area <= outline["max_die_area"],
+                 "%.1f um2, at most %.1f um2 (%s)" % (die_area, outline["max_die_area"], args.variant))
     start = 100.0 * (macro_area + floorplan.FROZEN_CELL_AREA) / (width * height)
-    report.check("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.check("utilization", abs(start - outline["utilization"]) <= UTILIZATION_TOLERANCE,
                  "%.1f %% at the RTL freeze that fixed the outline (its cells and the macros over the core)" % start)
     netlist = 100.0 * (macro_area + floorplan.cell_area(counts, areas)) / (width * height)
     print("INFO utilization of this netlist %.1f %% at the start" % netlist)
@@ -491,6 +501,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed bsync DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
+    parser.add_argument("--variant", default="base", choices=sorted(OUTLINES))
     parser.add_argument("--netlist", default=paths["netlist"])
     parser.add_argument("--liberty", default=paths["liberty"])
     parser.add_argument("--spare-used", help="used-spare list of an ECO, whose registers are held as chained scan flops")

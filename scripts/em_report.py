@@ -103,6 +103,7 @@ def main():
                                                  "as scripts/check_em.py judges it.")
     parser.add_argument("run", help="sign-off out folder with report.json and ir/NET.current.csv")
     parser.add_argument("--config", default="signoff/bsync.toml", help="sign-off configuration of the run")
+    parser.add_argument("--variant", help="variant of the run, where the configuration takes one")
     parser.add_argument("--def", dest="def_path", help="layout of the run (default: RUN/layout/final.def)")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--run-name", default="", help="name of the sign-off run in the run records")

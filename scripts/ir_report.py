@@ -8,10 +8,10 @@ import os
 import re
 import struct
 import sys
-import tomllib
 import zlib
 
 import check_em
+import signoff_config
 
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BIN = 10.0                         # um, map resolution
@@ -30,7 +30,7 @@ class Unreadable(Exception):
 
 # SIGN-OFF RUN
 
-def read_run(run, config):
+def read_run(run, config, variant):
     try:
         report = json.load(open(os.path.join(run, "report.json")))
     except (OSError, ValueError) as error:
@@ -48,9 +48,9 @@ def read_run(run, config):
     if not items:
         raise Unreadable("%s/report.json names no supply net under ir" % run)
     try:
-        settings = tomllib.load(open(config, "rb"))
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise Unreadable("cannot read %s: %s" % (config, error))
+        settings = signoff_config.load(config, variant)
+    except signoff_config.ConfigError as error:
+        raise Unreadable(str(error))
     sources = settings.get("power", {}).get("sources", {})
     for net in items:
         if not sources.get(net):
@@ -393,6 +393,7 @@ def main():
                                                  "and draw it as a map.")
     parser.add_argument("run", help="sign-off out folder with report.json, ir/NET.voltage.csv and ir/NET.log")
     parser.add_argument("--config", default="signoff/bsync.toml", help="sign-off configuration of the run")
+    parser.add_argument("--variant", help="variant of the run, where the configuration takes one")
     parser.add_argument("--def", dest="def_path", help="layout of the run (default: RUN/layout/final.def)")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
     parser.add_argument("--budget-mv", type=float, required=True,
@@ -410,7 +411,7 @@ def main():
                 os.remove(path)
 
     try:
-        report, items, sources = read_run(arguments.run, arguments.config)
+        report, items, sources = read_run(arguments.run, arguments.config, arguments.variant)
         drawing = read_drawing(arguments.run)
         rails = []
         for net in sorted(items):

@@ -7,9 +7,9 @@ import math
 import os
 import re
 import sys
-import tomllib
 
 import check_em
+import signoff_config
 
 TOLERANCE = 0.005                  # um, one manufacturing grid step
 SHARE_SHOWN = 0.005                # groups below this share of the power join one row in the excerpt
@@ -42,24 +42,14 @@ def one(pattern, text, path, what):
     return found[0]
 
 
-def read_settings(config):
+def read_settings(config, variant):
     try:
-        settings = tomllib.load(open(config, "rb"))
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise Unreadable("cannot read %s: %s" % (config, error))
+        settings = signoff_config.load(config, variant)
+    except signoff_config.ConfigError as error:
+        raise Unreadable(str(error))
     if "power" not in settings:
         raise Unreadable("%s has no [power] table" % config)
-    limits = {}
-    included = settings.get("include")
-    variables = settings.get("vars", {})
-    for path in [included] if isinstance(included, str) else included or []:
-        # An include may name a variable of [vars], such as the variant; its default is taken.
-        path = re.sub(r"\$(\w+)", lambda found: str(variables.get(found.group(1), found.group(0))), path)
-        try:
-            limits.update(tomllib.load(open(path, "rb")).get("limits", {}))
-        except (OSError, tomllib.TOMLDecodeError) as error:
-            raise Unreadable("cannot read %s: %s" % (path, error))
-    limits.update(settings.get("limits", {}))
+    limits = settings.get("limits", {})
     if "ir_drop_pct" not in limits:
         raise Unreadable("neither %s nor its includes set [limits] ir_drop_pct" % config)
     return settings["power"], limits["ir_drop_pct"]
@@ -357,6 +347,7 @@ def main():
                                                  "power by group and by rail, and the margin.")
     parser.add_argument("run", help="sign-off out folder with report.json, power/, ir/ and activity/")
     parser.add_argument("--config", default="signoff/bsync.toml", help="sign-off configuration of the run")
+    parser.add_argument("--variant", help="variant of the run, where the configuration takes one")
     parser.add_argument("--run-name", default="", help="name of the sign-off run in the run records")
     parser.add_argument("--report", required=True)
     parser.add_argument("--excerpt", help="reStructuredText tables for the documents")
@@ -374,7 +365,7 @@ def main():
                 raise Unreadable("the %s check of %s did not run to the end" % (check, arguments.run))
         if "figures" not in report:
             raise Unreadable("%s/report.json has no figures" % arguments.run)
-        power, ir_limit_pct = read_settings(arguments.config)
+        power, ir_limit_pct = read_settings(arguments.config, arguments.variant)
         window = read_window(arguments.run, report, power)
         groups, macros = read_groups(arguments.run)
         total = sum(group["total"] for group in groups.values()) + added_power(power, macros)

@@ -1,5 +1,5 @@
-# The base variant is the layout built from the RTL. A later metal-only ECO would be a variant of
-# its own, judged against that database.
+# Both variants lay out the same netlist: base in release 3.0's outline and compact in a die of
+# at most 80% of it. Each variant's file holds its layout, feed points, views and goals.
 include = ["signoff/bsync.limits.toml", "signoff/$variant.toml"]
 name = "bsync-$variant"
 
@@ -50,9 +50,6 @@ macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.7
 workload = "test=sustained"
 from_ns = "overlap_start_ns"
 to_ns = "overlap_end_ns"
-# The ten north-edge TopMetal1 pins, at their centres on the 30 um feed straps
-sources.VDD = [["TopMetal1", 213.98, 1412.5], ["TopMetal1", 659.90, 1412.5], ["TopMetal1", 1105.82, 1412.5], ["TopMetal1", 1551.74, 1412.5], ["TopMetal1", 1997.66, 1412.5]]
-sources.VSS = [["TopMetal1", 251.14, 1412.5], ["TopMetal1", 697.06, 1412.5], ["TopMetal1", 1142.98, 1412.5], ["TopMetal1", 1588.90, 1412.5], ["TopMetal1", 2034.82, 1412.5]]
 
 # SCAN
 
@@ -107,6 +104,12 @@ reason = "held by the register file while the acknowledge is high, and captured 
 scheme = "qualified"
 from = ["u_mbist.fail_q"]
 reason = "the fail flags are held once the MBIST is done, and the TAP captures them only while its synchronized done flag is high"
+
+# FAULTS
+
+[[fault]]
+patch = "tests/faults/late_refinement_read.patch"
+fails = "bench"
 
 # COVERAGE
 
