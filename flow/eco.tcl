@@ -67,6 +67,19 @@ repair_design -slew_margin 15 -cap_margin 15
 set eco_setup_margin 0.78
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
 
+# SETUP IN FUNC
+# The flow's constraints time m_axis_tready to the output skid register on test_clk, a path that
+# no mode has, and setup repair stalls on it. Where the variant asks for it, setup is repaired
+# again with the functional mode's constraints, and the hold repair below keeps that mode.
+if {$::env(ECO_SETUP_IN_FUNC)} {
+  set_mode func
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
+}
+
 # HOLD
 # Hold was first repaired on global-route estimates, which make the clock wires slower than
 # extraction does. Routed, the tree clocks some flops up to 0.2 ns earlier against the SRAM
@@ -96,6 +109,13 @@ read_sdc constraints/capture.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# LOADS AFTER HOLD
+# In the compact layout hold buffers took an SRAM output net over the pin's 64 fF once routed, so
+# there the loads are repaired again after the hold repairs.
+if {$::env(ECO_REPAIR_AFTER_HOLD)} {
+  repair_design -slew_margin 15 -cap_margin 15
+}
 
 # SPARE REACH
 # The clusters stand on tiles of about 203 by 199 um, so a register placed in the corner of a

@@ -81,3 +81,32 @@ place_sram [dict get $macros reference] $::env(FLOORPLAN_REFERENCE) R0 [list $ha
 set queues $::env(FLOORPLAN_QUEUES)
 place_sram [dict get $macros queue0] [lrange $queues 0 1] MX [list $halo $halo $halo 0]
 place_sram [dict get $macros queue1] [lrange $queues 2 3] R0 [list $halo 0 $halo $halo]
+
+# WEST LANE
+if {[info exists ::env(FLOORPLAN_LANE_BLOCKAGE)]} {
+  create_blockage -region $::env(FLOORPLAN_LANE_BLOCKAGE)
+  utl::info FLW 907 "Placement blocked in ($::env(FLOORPLAN_LANE_BLOCKAGE))."
+}
+
+# TAP REGION
+# The fence holds the TAP alone, so the rest of the lane stays free for the buses to the channel.
+if {[info exists ::env(FLOORPLAN_TAP_REGION)]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $::env(FLOORPLAN_TAP_REGION) x1 y1 x2 y2
+  set region [odb::dbRegion_create [ord::get_db_block] tap_region]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region tap_group]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_tap(_reset)?[./]} [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 908 "No TAP cell found for the TAP region."
+  }
+  utl::info FLW 909 "Held $count TAP cells in ($x1, $y1) ($x2, $y2)."
+}

@@ -95,8 +95,11 @@ foreach row {0 1 2} {
 }
 
 # The strap under each feed pin is 30 um wide, which keeps the drop down
-# the strap and the spread into Metal5 near the pin small.
-set top_feed_width 30.0
+# the strap and the spread into Metal5 near the pin small. The two rails'
+# feed straps stand half a pitch apart, and the grid generator drops the
+# second of two such straps closer than about 4 um without a warning, so a
+# narrower pitch takes narrower feed straps, 7.16 um apart as at 74.32 um.
+set top_feed_width [format %.2f [expr {min(30.0, $top_pitch / 2.0 - 7.16)}]]
 foreach net {VSS VDD} {
   foreach feed [dict get $feed_offsets $net] {
     add_pdn_stripe -grid core -layer TopMetal1 -width $top_feed_width -pitch $core_width \
