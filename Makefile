@@ -278,15 +278,17 @@ OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim
 FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR)
 
 # Each variant is built and judged in turn, the second even when the first fails, since two
-# sign-off runs side by side need more memory than the machine has.
+# sign-off runs side by side need more memory than the machine has. compact goes first, so that
+# its GDS is there early for the outside DRC and antenna runs.
 .PHONY: signoff-variant
+SIGNOFF_ORDER = compact base
 signoff:
 	@status=0; \
-	for variant in $(VARIANTS); do \
+	for variant in $(SIGNOFF_ORDER); do \
 	  echo "== variant $$variant"; \
 	  $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || status=1; \
 	done; \
-	for variant in $(VARIANTS); do \
+	for variant in $(SIGNOFF_ORDER); do \
 	  echo "sign-off of $$variant: $$(cat $(SHARED_BUILD)/$$(test $$variant = base || echo $$variant/)checks/signoff.verdict 2>/dev/null)"; \
 	done; \
 	test $$status -eq 0
@@ -359,6 +361,7 @@ check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --variant $(VARIANT) --netlist $(SYNTH_NETLIST) $(floorplan_used)
 
 # Each faulty copy of the DEF must fail for its own reason: a die other than the frozen one, a
+# feed strap drawn at the width of the others,
 # spare register renamed out of the spare prefix, which leaves a scan flop off the chains, one
 # whose clock pin is cut from its tie cell, one swapped for a plain flop, and a chained flop
 # renamed into the spare prefix. A
@@ -382,6 +385,11 @@ check-floorplan-negative: $(FLOORPLAN_DEF)
 	NAME="$$chained" perl -pe 's/(?<=[ (])\Q$$ENV{NAME}\E(?= )/spare_chained_reg0/g' $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/chained.def; \
 	echo "$$spare" > $(FLOORPLAN_NEGATIVE_DIR)/spare.txt
 	sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 4400000 2800000 ) ;/' $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/outline.def
+	perl -pe 'if (!$$done && s/((?:ROUTED|NEW) TopMetal1 )(?!8000 )\d+( \+ SHAPE STRIPE)/$${1}8000$$2/) { $$done = 1 }' \
+	  $(FLOORPLAN_DEF) > $(FLOORPLAN_NEGATIVE_DIR)/narrow_feed.def
+	! cmp -s $(FLOORPLAN_DEF) $(FLOORPLAN_NEGATIVE_DIR)/narrow_feed.def
+	$(call check_floorplan_fault,narrow_feed)
+	grep -qE "^FAIL V(DD|SS) feed straps: 30 TopMetal1 straps to the north edge, .* 4 at .*, pins off them" $(FLOORPLAN_NEGATIVE_DIR)/narrow_feed.txt
 	$(call check_floorplan_fault,outline)
 	grep -q "^FAIL frozen outline: die 0.00 0.00 4400.00 2800.00," $(FLOORPLAN_NEGATIVE_DIR)/outline.txt
 	$(call check_floorplan_fault,renamed)

@@ -15,7 +15,7 @@ drc-extra: $$(FINAL_GDS)
 	mkdir -p $(dir $(DRC_EXTRA_CONFIG)) $(dir $(DRC_EXTRA_OUT))
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i patience = $(DRC_PATIENCE)' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) -j 4 --only drc --out $(DRC_EXTRA_OUT) 2>&1 | tee $(DRC_EXTRA_OUT).log
+	signoff run $(DRC_EXTRA_CONFIG) $(SIGNOFF_VARIANT) -j 4 --only drc --out $(DRC_EXTRA_OUT) 2>&1 | tee $(DRC_EXTRA_OUT).log
 	grep -q '^PASS  drc ' $(DRC_EXTRA_OUT).log
 
 # STRICTER ANTENNA DECK

@@ -67,6 +67,7 @@ def read_def(path):
     design = {"text": text}
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     scale = float(units.group(1)) if units else 1000.0
+    design["scale"] = scale
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
@@ -306,6 +307,42 @@ def check_pins(design, core, report):
         report.check("%s feed pins" % net, len(ports) == 5 and len(centres) == 5 and max(offsets) <= width / 20,
                      "%d pins, %d on TopMetal1 at the north edge, at most %.1f um from their points"
                      % (len(ports), len(centres), max(offsets)))
+        check_feed_straps(design, net, [p for p in ports if p[0] == "TopMetal1"], report)
+
+
+def supply_stripes(design, net, layer):
+    # (width, x1, y1, x2, y2) of each stripe of the net on the layer, from its SPECIALNETS entry
+    section = re.search(r"^SPECIALNETS\b.*?^END SPECIALNETS", design["text"], re.S | re.M)
+    entry = re.search(r"^\s*- %s\b.*?;" % re.escape(net), section.group(0), re.S | re.M) if section else None
+    if entry is None:
+        return []
+    scale = design["scale"]
+    stripes = []
+    for match in re.finditer(r"(?:ROUTED|NEW) %s (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) (?:-?\d+ )?\) "
+                             r"\( (-?\d+|\*) (-?\d+|\*)" % re.escape(layer), entry.group(0)):
+        width, x1, y1, x2, y2 = match.groups()
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        stripes.append((int(width) / scale, int(x1) / scale, int(y1) / scale, int(x2) / scale, int(y2) / scale))
+    return stripes
+
+
+def check_feed_straps(design, net, pins, report):
+    # The grid generator can leave out a strap without a warning, and a pin then stands on a
+    # narrow strap. Each rail must have five TopMetal1 straps wider than the others, up to the
+    # north edge, and each feed pin must lie on one of them and be as wide.
+    die = design["die"]
+    stripes = [s for s in supply_stripes(design, net, "TopMetal1") if s[1] == s[3] and max(s[2], s[4]) >= die[3] - 0.01]
+    widths = sorted({round(s[0], 3) for s in stripes})
+    wide = [s for s in stripes if widths and round(s[0], 3) == widths[-1] and len(widths) > 1]
+    unfed = []
+    for _, x1, _, x2, _ in pins:
+        if not any(abs(s[1] - (x1 + x2) / 2) < 0.01 and abs(s[0] - (x2 - x1)) < 0.01 for s in wide):
+            unfed.append("%.2f" % ((x1 + x2) / 2))
+    report.check("%s feed straps" % net, len(wide) == 5 and not unfed,
+                 "%d TopMetal1 straps to the north edge, widths %s um, %d at %s um%s"
+                 % (len(stripes), widths, len(wide), widths[-1] if widths else "-",
+                    ", pins off them at x %s" % unfed if unfed else ", one under each pin"))
 
 
 def check_chains(design, report, used, chain_report):
