@@ -36,6 +36,9 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+PDN_WIDE_M5_ROWS_base = 3
+PDN_WIDE_M5_ROWS_compact = 6
+export PDN_WIDE_M5_ROWS = $(PDN_WIDE_M5_ROWS_$(FLOW_VARIANT))
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_post.tcl
 
 # PLACEMENT

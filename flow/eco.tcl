@@ -70,14 +70,16 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
 # SETUP IN FUNC
 # The flow's constraints time m_axis_tready to the output skid register on test_clk, a path that
 # no mode has, and setup repair stalls on it. Where the variant asks for it, setup is repaired
-# again with the functional mode's constraints, and the hold repair below keeps that mode.
+# again with the functional mode's constraints in their place, and the hold repair below keeps
+# them. Every flow constraint names a clock, so deleting the clocks removes them all. Buffers are
+# not removed there, since that took the input buffer off s_axis_tvalid (run compact-5).
 if {$::env(ECO_SETUP_IN_FUNC)} {
-  set_mode func
+  delete_clock [all_clocks]
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -max
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -verbose
 }
 
 # HOLD

@@ -76,8 +76,11 @@ foreach {net first} [list VSS $m4_offset VDD [expr {$m4_offset + $m4_pitch / 2.0
 add_pdn_stripe -grid core -layer Metal4 -width $m4_width -spacing [format %.2f [expr {$m4_pitch / 2.0 - $m4_width}]] \
   -pitch $m4_pitch -offset $m4_offset -starts_with GROUND
 
-# The three gaps of each rail below the top Metal5 strap hold 11 um straps,
-# which carry the feed current along the north edge above the rails.
+# The gaps of each rail below the top Metal5 strap hold 11 um straps, which
+# carry the feed current along the north edge above the rails: three in
+# base, and six in the compact die, where the same feed current spread
+# through the rails near the feeds instead and took their Via1 to Via3
+# stacks over the EM limit.
 set m5_width 4.0
 set m5_pitch 37.8
 set m5_offset 10.0
@@ -86,7 +89,7 @@ add_pdn_stripe -grid core -layer Metal5 -width $m5_width -spacing [format %.2f [
   -pitch $m5_pitch -offset $m5_offset -starts_with GROUND
 set top_power [expr {$m5_offset + $m5_pitch / 2.0 + \
   floor(($core_height - $m5_offset - $m5_pitch / 2.0 - $m5_width / 2.0) / $m5_pitch) * $m5_pitch}]
-foreach row {0 1 2} {
+for {set row 0} {$row < $::env(PDN_WIDE_M5_ROWS)} {incr row} {
   set power_offset [expr {$top_power - $m5_pitch / 4.0 - $row * $m5_pitch}]
   add_pdn_stripe -grid core -layer Metal5 -width $m5_wide_width -pitch $core_height \
     -offset [format %.2f $power_offset] -nets VDD
