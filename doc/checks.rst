@@ -148,6 +148,15 @@ The single stages are ``make synth``, ``make place``, ``make cts``, ``make grt``
 and ``make picture``. A stage reruns when the content of its inputs changes, not their dates.
 Build results go to ``build/``.
 
+The netlist is laid out twice. ``VARIANT=base`` (the default) builds release 3.0's layout in
+``build/``, and ``VARIANT=compact`` the compact layout in ``build/compact/``, from the same
+synthesis in ``build/synth/``. Every layout stage and own check takes the variant, and
+``compact-TARGET`` makes ``TARGET`` with ``VARIANT=compact``. The floorplan script and the
+floorplan check take each variant's outline from ``flow/floorplan.py`` and
+``scripts/check_floorplan.py``, the flow's variant settings are in ``flow/config.mk`` (each
+``NAME_base`` and ``NAME_compact``), and the sign-off configuration of each variant is
+``signoff/VARIANT.toml``, included by ``signoff/bsync.toml`` as ``bsync-VARIANT``.
+
 Continuous integration
 ----------------------
 
@@ -189,6 +198,8 @@ installs what it needs and calls it.
      - sign-off's early run on the placed DEF
    * - ``check-floorplan``
      - the floorplan and scan targets on the placed design (specification, Floorplan, Checks)
+   * - ``compact-place``, ``compact-equiv``, ``compact-early``, ``compact-check-floorplan``
+     - the same four for the compact layout, with its own outline and floorplan targets
 
 ``lockstep`` and ``abstract-compat-committed`` read release 2.0's files from commit f0e1bd1, so
 CI needs a clone that holds it.
@@ -196,9 +207,11 @@ CI needs a clone that holds it.
 Whole sign-off
 --------------
 
-``make signoff`` builds the block from a clean checkout to GDS and runs the whole sign-off
-(``signoff run signoff/bsync.toml``, every mode at the slow and fast corners with extracted
-parasitics). The abstract and the functional timing models are built before the run, because
+``make signoff`` builds both variants from a clean checkout to GDS, compact first and then base
+(``SIGNOFF_ORDER``), and for each runs the whole sign-off (``signoff run signoff/bsync.toml -D
+variant=VARIANT``, every mode at the slow and fast corners with extracted parasitics) and then
+the own checks, each variant even when the other fails. ``make signoff-variant VARIANT=...``
+does one. The abstract and the functional timing models are built before the run, because
 sign-off holds the copies in ``views/`` to them. Then ``make own-checks`` runs our own checks on
 the same layout, and it also runs alone. ``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``,
 and ``SIGNOFF_FLAGS=--release`` applies the release bars and compares the figures with that
@@ -207,8 +220,9 @@ record. The release notes give the runs that judged each release and how to rebu
 Own checks
 ----------
 
-The own checks run in this order, each even after an earlier one fails. On release 3.0 every one
-passed on the layout of run release-6.
+The own checks run in this order, each even after an earlier one fails, on each variant's own
+layout. ``abstract-compat`` and ``base-identity`` hold base to releases 2.0 and 3.0 and run on
+base only. On release 3.0 every one passed on the layout of run release-6.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +262,8 @@ passed on the layout of run release-6.
        cell
    * - ``check-floorplan``
      - the floorplan and scan targets (specification, Floorplan, Checks)
-     - ``check-floorplan-negative``: a die other than the frozen one, a spare register renamed
+     - ``check-floorplan-negative``: a die other than the frozen one, a feed strap drawn as narrow
+       as the others, a spare register renamed
        out of the spare prefix, one whose clock pin is cut from its tie cell, one swapped for a
        plain flop, a chained flop renamed into the spare prefix, and faulty used-spare lists
    * - ``spare-reach``
@@ -266,6 +281,12 @@ passed on the layout of run release-6.
      - the abstract against release 2.0's outline, pins, layers, shapes and supply ports
      - ``abstract-compat-negative``: a moved, a renamed and a missing supply pin and a wider
        outline, and a garbled line, a missing file and a missing commit
+   * - ``base-identity``
+     - base's synthesized netlist, final DEF and netlist equal to run release-6's byte for byte,
+       and its GDS too with the dates of its BGNLIB and BGNSTR records set aside
+       (``runs/release_6_layout.sha256``)
+     - ``base-identity-negative``: a DEF with one cell moved, a GDS with one point moved, a GDS
+       cut short, and a GDS with other dates, which must pass
    * - ``reports``
      - the IR, EM and workload reports of the power notes
      - ``reports-negative``: a voltage file without its voltage column, a run without its VSS

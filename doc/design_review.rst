@@ -881,3 +881,133 @@ flow is that of run grade-4 (runs/speed_grade_3_0.rst).
      - minor
      - Every own check runs on the release layout.
      - ``make signoff`` (own checks) of the release run
+
+Release 4.0 compact outline
+---------------------------
+
+The specification's Compact outline section, as first written (after run compact-4), was
+reviewed against the requirements, the specification and the interface note alone, with the aim
+of breaking it. The findings are answered below. The figures of the answers are those of the
+compact layout that the record run signoff-14 and the release run judged (runs/compact_4_0.rst,
+runs/release_4_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1. No routed or signed-off run of the final configuration.
+     - The section's runs had earlier grids and floorplans, so no setup, hold, skew, insertion,
+       router, IR or EM figure of the layout it describes.
+     - serious
+     - True when written. The section now gives the figures of the release layout, whose flow
+       is that of compact-6.
+     - ``make signoff`` of the record and release runs, with every own check on compact
+   * - C2. 6 um Metal4 straps cost vertical routing, weighed for EM only.
+     - Metal4 is one of two vertical layers below TopMetal1, and the straps would take 36% of
+       it.
+     - serious
+     - The 6 um straps were dropped: they also made EM worse (compact-5, 123.6%). The grid keeps
+       base's 4 um Metal4 and takes six wide Metal5 straps a rail near the north edge instead.
+     - Global-route congestion and router violations of compact-6; sign-off's routing check
+   * - C3. The EM fix was a projection that the figures did not support.
+     - The worst stack rose by 1.43 times from base, not the 1.11 of the scaling, and a wider
+       strap draws more of the feed current.
+     - serious
+     - True. The trials found the cause in how the feed current spreads (Power grid of the
+       section); the grid was chosen from solved runs, not from the scaling.
+     - Our EM check at 1.25 times workload on the release layout, every layer, beside release-6
+   * - C4. Nothing checks that every strap was drawn.
+     - The grid generator dropped every VDD feed strap without a warning (compact-3), and the
+       feed pin check still passed.
+     - serious
+     - The floorplan check now holds each rail to five TopMetal1 feed straps wider than the
+       rest, one under each feed pin; its negative case narrows one feed strap. Metal4 and side
+       straps are not counted, since sign-off's grid check and our EM check see a missing one
+       as an open or an overload.
+     - ``make check-floorplan`` (CI, both variants), ``check-floorplan-negative``
+   * - C5. The east mouth is a closed pocket, joined to the field by the corridor.
+     - The corridor over bank 3 is the densest region and the refinement's read bus turns
+       through it.
+     - serious
+     - The pair was lifted to leave the corridor; its global-route overflow and the bank mux
+       class are given with the release run. A partial blockage there was not tried, since
+       detailed placement takes a partial blockage as a full one (compact-3).
+     - Global-route congestion by region; ``make slack-classes`` on the release run
+   * - C6. The lane band's density is not given.
+     - The placeable area falls 29% against 20% for the die.
+     - serious
+     - The density by region is given for the release layout, the lane band apart.
+     - Final DEF of the release run; sign-off's routing check
+   * - C7. The TAP fence may cover the clock root and the south pins' buffers.
+     - An exclusive fence would push them out.
+     - moderate
+     - The fence is exclusive and holds the TAP alone, from the core's west edge to the lane's
+       east edge at 69.68 um. The core clock mux and the first trunk buffer stand east of it,
+       and the scan port buffers outside it, as ``clock_trunk.txt`` and the placed DEF of the
+       release run show.
+     - ``clock_trunk.txt``; sign-off's recovery of ``tap_trst_n`` in shift
+   * - C8. No clock figures for compact.
+     - The SRAM reads depend on where the tree branches.
+     - moderate
+     - Given for the release layout.
+     - ``make check-clocks`` on compact; the SRAM read class of ``make slack-classes``
+   * - C9. No fast-corner hold figure.
+     - About 450 macro pins need delay cells near crowded regions.
+     - moderate
+     - Given for the release layout, with the compact goal of at least +0.10 ns.
+     - Sign-off's hold in every mode at the fast corner; the goals check
+   * - C10. The spares' reach rests on an undescribed step, and some clusters move.
+     - Tile corners lie 203 um from the tile centre.
+     - moderate
+     - The repair stage's move of a register beyond 195 um toward its nearest cluster is in the
+       specification (Spare cells, Pitch) and applies to both variants. The reach is measured
+       on the release layout.
+     - ``make spare-reach`` and ``make spare-clock`` on compact
+   * - C11. The lane product class has no fallback in compact.
+     - Its fallback is an RTL change, which compact cannot take alone.
+     - moderate
+     - True. The class is given for the release layout; an RTL change would be a release of
+       both variants.
+     - ``make slack-classes`` on compact
+   * - C12. The peak current is not checked, and no decap area is given.
+     - The same current comes from a smaller band.
+     - moderate
+     - ``make peak-ir`` solves the grid at the busiest windows on the compact layout too. The
+       block has no decap cells in either variant (flow settings, Finishing).
+     - ``make peak-ir VARIANT=compact``
+   * - C13. Which locked limits hold compact is unclear.
+     - Compact departs from the 53% starting utilization.
+     - moderate
+     - Both variants include the same locked limits file; compact's outline and 66.5% come from
+       the chip's slot of at most 80% and stand as compact's own goal (die_area_um2 at most
+       2,549,000) and floorplan targets.
+     - Sign-off's lock and goals checks; ``make check-floorplan VARIANT=compact``
+   * - C14. The compact places were die coordinates beside a table in core coordinates.
+     - The reference store read as core coordinates stands past the core.
+     - minor
+     - The section now names its frame; the channel is 119.46 um.
+     - Reading of the specification
+   * - C15. Output queue 1's channel edge sits 1.44 um above a row boundary.
+     - It departs from the 0.84 um of the Macros section.
+     - minor
+     - Both variants have it from the same script, which sets every channel-facing edge 1.44 um
+       above a row boundary, because at 0.84 um the router could not reach some pins past the
+       grid's Metal2 via pads on the kept row. The Macros section's 0.84 um is the trial
+       floorplan's figure.
+     - ``make check-floorplan`` (both variants)
+   * - C16. Chains of 952 or 953 flops hold more than the 7,614 scan flops given.
+     - One figure is stale.
+     - minor
+     - The 7,614 are the frozen netlist's; the netlist of release 2.0 and later has 7,620.
+     - Scan shift simulation on compact
+   * - C17. The feed pins' width and the chip's TopMetal2 vias are not stated.
+     - The chip's rails must move to the new positions.
+     - minor
+     - The pins are as wide as their 26 um straps and 10 um deep; the integration notes give
+       them, and the chip's vias onto them are the chip's to check.
+     - Compact abstract; integration notes

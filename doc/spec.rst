@@ -1633,6 +1633,216 @@ in the configuration, because no spare drives anything (run spares2-logic-1). It
 electrical and constrained checks passed in every mode (run spares2-timing-1), so the tied
 registers leave no pin unconstrained and need no exception.
 
+Compact outline
+---------------
+
+From release 4.0 the same synthesized netlist is laid out a second time, as the ``compact``
+variant, for a chip whose floorplan gives the block a slot of at most 80% of the frozen die. The
+frozen layout stays as it is, as the ``base`` variant. Both are held to the same locked limits
+at 7.40 ns. The compact layout keeps every floorplan rule above: the sample input and the ring
+on the west edge, the output on the east edge, ``core_clk`` at the south-west corner, Metal1 to
+TopMetal1 owned by the block with TopMetal2 left to the chip, and each rail fed at five
+TopMetal1 pins on the north edge. The floorplan script takes the variant and derives its
+outline and macro origins, and the flow finds macros, straps, pins and spares by query, so no
+flow script differs between the two.
+
+Outline
+~~~~~~~
+
+The core follows from the formula of the frozen outline, with the same macro area and the cell
+area of the freeze (859,801 um2)::
+
+    core area = (786,225 + 859,801) / u
+
+We take u as the lowest starting utilization on a 0.5% step whose die, with the same margins of
+9.60 um a side and 11.34 um at top and bottom, holds at most 2,549,000 um2 (80% of
+3,186,993.6 um2). At 66.0% the die is 2,016.96 x 1,270.08 um, or 2,561,702 um2, too large. At
+66.5% it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - compact
+   * - die width x height
+     - 2,248.32 x 1,417.50 um
+     - 2,009.28 x 1,266.30 um
+   * - die_area_um2
+     - 3,186,993.6
+     - 2,544,351.3 (79.8% of base)
+   * - core
+     - 2,229.12 x 1,394.82 um (1.598:1)
+     - 1,990.08 x 1,243.62 um (1.600:1), from (9.60, 11.34)
+   * - starting utilization
+     - 52.9%, 56.5% after the scan swap
+     - 66.5%, 71.0% after the scan swap
+
+The die is 1.587:1, within 0.05 of 1.6. The compact outline is frozen like the base one, and
+the floorplan check holds each variant to its own.
+
+Bank rows and channel
+~~~~~~~~~~~~~~~~~~~~~
+
+The width floor of the bank row (1,851.04 um) is under the compact core's 1,990.08 um, so the
+two bank rows keep their origins: the 70.08 um west lane, the 421.44 um bank pitch and the
+119.46 um channel. Only the east mouth narrows, from 478.08 to 239.04 um. Places in this section
+are die coordinates, as the floorplan script writes them; the Macros table above counts from the
+core's corner, 9.60 um and 11.34 um less. The buses from the banks
+to the correlator and the refinement leave the channel at its two ends and over the bank rows on
+TopMetal1, as in base.
+
+Reference store and output queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference store stays in the north-west corner, at (9.60, 1,134.00). The output queue pair
+stays at the east edge, facing across 41.42 um, with the output pins between. At 416.64 um it
+no longer fits east of the bank row, and stands 177.6 um over bank 3. With the 20 um gap of
+base above the field, the corridor between bank 3 and the lower queue overflowed in global
+routing (run compact-1, 135% of capacity in its tightest cell), so the pair is lifted to 60 um
+above the field: the lower queue at (1,583.04, 574.56), mirrored, and the upper at
+(1,583.04, 734.76).
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+The placer's target density is 0.70 in compact (0.60 in base), since 71% of the core is taken
+after the scan swap. A lower target of 0.65 spread the lane band's logic into the corridors and
+raised the global-route congestion from 1,438 to 2,517 gcell overflows (run compact-2b).
+
+- The west lane beside the north bank row (9.60 to 69.68 um, from 322.74 um to 10 um over the
+  field) is blocked for placement. Without it the correlator's delay line and the sample bus
+  filled the lane, and global routing overflowed there (run compact-1).
+- The TAP is fenced in the lane beside the south bank row (9.60 to 69.68 um, 11.34 to
+  322.74 um), near its pins. Placed by connection, it went 1.4 mm east with the MBIST, and the
+  reset from ``tap_trst_n`` to ``tdo_q`` ran there and back and missed its recovery budget in
+  shift by 0.50 ns (run compact-2).
+- The rest of the field takes the target density. The figures by region are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - region
+       - base (release-6)
+       - compact (run compact-4)
+     * - logic field north of the bank rows, queues and reference store aside
+       - 42%
+       - 59%
+     * - SRAM channel
+       - 38%
+       - 44%
+     * - east mouth, under the queue pair in compact
+       - 28%
+       - 52%
+     * - corridor between bank 3 and the queue pair
+       - none
+       - 62%
+     * - west lane
+       - 2%
+       - TAP fence 23%, blocked part 0%
+
+  Each figure is the cells' Liberty area, fill aside, over the region less macros and keep-outs,
+  on the final DEF.
+
+Pins
+~~~~
+
+The pins keep their order and pitch, and their ranges follow the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - base
+     - compact
+   * - west, sample input from / ring centre
+     - 544.08 / 899.64 um
+     - 544.08 / 824.04 um
+   * - east, output pins between the queues
+     - 655.54 to 696.96 um
+     - 693.34 to 734.76 um
+   * - south, clock, reset, TAP and scan
+     - from 9.60 um, core_clk first
+     - the same
+
+The feed pins stand on the straps of each rail nearest 1/10, 3/10, 1/2, 7/10 and 9/10 of the
+core width, each within 17 um of its point, at y = 1,261.3 um (the pins' centres):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x of the five feed pins (um)
+   * - VDD
+     - 191.98, 589.90, 987.82, 1,385.74, 1,783.66
+   * - VSS
+     - 225.14, 623.06, 1,020.98, 1,418.90, 1,816.82
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers and rules. The TopMetal1 pitch is the core width over 30, 66.32 um,
+with the Metal4 straps at half that. Each rail still has 30 TopMetal1 straps and five feeds, so
+each feed carries the same fifth of the rail current as in base, and each strap carries the same
+share over a shorter height.
+
+The two rails' feed straps stand half a pitch apart, 33.16 um. At 30 um wide they would be
+3.16 um apart, and the grid generator then left out every VDD feed strap without a warning
+(run compact-3, where the VDD feeds stood on 8 um straps and the Via1 to Via4 stacks under them
+read up to 150.8% of the EM limit). The feed straps are therefore as wide as keeps the 7.16 um
+between them that base has, 26 um in compact (30 um in base, where the formula gives 30).
+
+The same current comes from 80% of the area, and the worst items near a feed follow how the
+feed current spreads rather than the cut count. The Metal5 straps carry the feed current sideways
+along the north edge, and the top Metal1 rails beside them take a share of it through the Via1 to
+Via3 stacks next to each feed strap. With three 11 um Metal5 straps a rail, as in base, those
+stacks read 107% of our EM limit under the fourth VDD feed (run compact-4). 6 um Metal4 straps
+(123.6%, compact-5) and side straps at four Metal4 straps a feed (141.8% and 150.4%,
+compact-5b and 5c) gave that path more conductance and made it worse. Six 11 um Metal5 straps a
+rail below the top strap carry the current sideways above the rails, and the worst item falls to
+77.8% (compact-5a). The compact grid therefore differs from base's in two figures only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - compact
+   * - TopMetal1 pitch, Metal4 pitch
+     - 74.32 um, 37.16 um
+     - 66.32 um, 33.16 um
+   * - feed straps
+     - 30 um
+     - 26 um
+   * - 11 um Metal5 straps a rail below the top strap
+     - 3
+     - 6
+   * - Metal4 straps, side straps, Metal5 straps, Metal1 rails
+     - 4 um, 6 um, 4 um, 0.44 um
+     - the same
+
+Clock trunk
+~~~~~~~~~~~
+
+The channel centre is where it is in base, (920.16, 262.71), because the bank rows did not move.
+The core trunk runs from the mux at the south-west corner along the channel to that point, and
+north across the upper bank row to the root in the lane band, with the same double-width rule on
+Metal4 to TopMetal1.
+
+The figures of the trunk and tree are given with the release run below.
+
+Spare cells and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters keep the 200 um pitch. On the compact core the grid is 10 x 6 tiles of 199.0 x
+207.3 um, so 60 clusters of 17 cells (1,020 cells, 1.6% of the placed cells). A register in a
+tile's corner can lie up to 203 um from every cluster, and the repair stage moves one beyond
+195 um toward its nearest cluster, as in base, so every register is within 200 um of a cluster
+with a free NAND.
+
+The eight chains are stitched by placement as in base: 952 or 953 flops each, with two lockup
+latches.
+
 Sizes
 -----
 
