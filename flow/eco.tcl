@@ -163,41 +163,57 @@ utl::info FLW 952 "Moved $pulled registers to within 195 um of a spare cluster."
 detailed_placement
 
 # Wires of every net whose pins changed or moved are removed, so that the router connects them
-# again from their new guides.
-set rerouted 0
-dict for {name places} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $places} {
-    continue
+# again from their new guides. The changed design is then routed, filled and extracted.
+proc route_changes {before} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name places} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-utl::info FLW 950 "ECO reroutes $rerouted nets."
-global_route -end_incremental
+  utl::info FLW 950 "ECO reroutes $rerouted nets."
+  global_route -end_incremental
 
-# ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
+  # ROUTING
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+  # FINISHING
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # The slack below is that of the capture constraints. The final stage reports the flow's.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_worst_slack -max
+  report_worst_slack -min
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+route_changes $before
 
-# FINISHING
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The slack below is that of the capture constraints. The final stage reports the flow's.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
+# LOADS AFTER ROUTING
+# In the compact layout rerouted SRAM output nets came out over the pins' 64 fF (run signoff-14),
+# so there the loads are repaired once more on the extracted wires and the changes routed.
+if {$::env(ECO_REPAIR_AFTER_HOLD)} {
+  remove_fillers
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  detailed_placement
+  route_changes $before
+}
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
