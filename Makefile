@@ -277,16 +277,27 @@ OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim
 # The own checks' settings for the final layout
 FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR)
 
-# Each variant is built and judged in turn, the second even when the first fails, since two
-# sign-off runs side by side need more memory than the machine has. compact goes first, so that
-# its GDS is there early for the outside DRC and antenna runs.
+# Synthesis runs first, then both variants side by side, each into a log of its own under
+# build/ and with the netlist taken as made, so that neither touches synthesis' stamp, and each
+# is judged even when the other fails. A record run judges them in turn, since each writes
+# runs/signoff.csv. Release 1.2's two sign-off runs at 12
+# threads each ran out of memory; a compact sign-off run at 10 threads used about 9 GB of the
+# 47 GB (signoff-15), so each variant's run takes 7 threads here.
 .PHONY: signoff-variant
 SIGNOFF_ORDER = compact base
-signoff:
+SIGNOFF_VARIANT_CORES = 7
+signoff: $(SYNTH_NETLIST)
 	@status=0; \
 	for variant in $(SIGNOFF_ORDER); do \
+	  { $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) signoff-variant VARIANT=$$variant SIGNOFF_RUN_CORES=$(SIGNOFF_VARIANT_CORES) \
+	      > $(SHARED_BUILD)/signoff-$$variant.log 2>&1; echo $$? > $(SHARED_BUILD)/signoff-$$variant.status; } & \
+	  $(if $(findstring --record,$(SIGNOFF_FLAGS)),wait;) \
+	done; \
+	wait; \
+	for variant in $(SIGNOFF_ORDER); do \
 	  echo "== variant $$variant"; \
-	  $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || status=1; \
+	  cat $(SHARED_BUILD)/signoff-$$variant.log; \
+	  test "$$(cat $(SHARED_BUILD)/signoff-$$variant.status)" = 0 || status=1; \
 	done; \
 	for variant in $(SIGNOFF_ORDER); do \
 	  echo "sign-off of $$variant: $$(cat $(SHARED_BUILD)/$$(test $$variant = base || echo $$variant/)checks/signoff.verdict 2>/dev/null)"; \

@@ -120,47 +120,60 @@ if {$::env(ECO_REPAIR_AFTER_HOLD)} {
 }
 
 # SPARE REACH
-# The clusters stand on tiles of about 203 by 199 um, so a register placed in the corner of a
-# tile can lie up to 201 um from every cluster, measured as the reach check does it from the
-# register's centre to the centre of the cluster's first NAND. A register beyond 195 um is moved
-# straight toward that NAND to 195 um before the last legalization, which keeps 5 um for it.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach_limit [expr {195.0 * $dbu}]
-set nands {}
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_.+_nand0$} [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend nands [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-  }
-}
-set pulled 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set nearest ""
-  foreach nand $nands {
-    lassign $nand nand_x nand_y
-    set distance [expr {abs($x - $nand_x) + abs($y - $nand_y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $nand_x $nand_y]
+# The clusters stand on tiles of about 203 by 199 um (199 by 207 in compact), so a register placed
+# in the corner of a tile can lie over 200 um from every cluster, measured as the reach check does
+# it from the register's centre to the centre of the cluster's first NAND. A register beyond the
+# first target of ECO_REACH_UM (195 um) is moved straight toward that NAND to that distance before
+# the last legalization. In the denser compact layout legalization moved some by up to 17 um, so
+# there each later target takes the registers still beyond 198 um once more.
+proc pull_registers {beyond target} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nands {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_.+_nand0$} [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend nands [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
   }
-  lassign $nearest distance nand_x nand_y
-  if {$distance <= $reach_limit} {
-    continue
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest ""
+    foreach nand $nands {
+      lassign $nand nand_x nand_y
+      set distance [expr {abs($x - $nand_x) + abs($y - $nand_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $nand_x $nand_y]
+      }
+    }
+    lassign $nearest distance nand_x nand_y
+    if {$distance <= $beyond * $dbu} {
+      continue
+    }
+    set scale [expr {1.0 - $target * $dbu / $distance}]
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {round($left + ($nand_x - $x) * $scale)}] [expr {round($bottom + ($nand_y - $y) * $scale)}]
+    incr pulled
   }
-  set scale [expr {1.0 - $reach_limit / $distance}]
-  lassign [$inst getLocation] left bottom
-  $inst setLocation [expr {round($left + ($nand_x - $x) * $scale)}] [expr {round($bottom + ($nand_y - $y) * $scale)}]
-  incr pulled
+  return $pulled
 }
-utl::info FLW 952 "Moved $pulled registers to within 195 um of a spare cluster."
-detailed_placement
+
+set beyond [lindex $::env(ECO_REACH_UM) 0]
+foreach target $::env(ECO_REACH_UM) {
+  set pulled [pull_registers $beyond $target]
+  utl::info FLW 952 "Moved $pulled registers to within $target um of a spare cluster."
+  if {$pulled == 0 && $target ne [lindex $::env(ECO_REACH_UM) 0]} {
+    break
+  }
+  detailed_placement
+  set beyond 198
+}
 
 # Wires of every net whose pins changed or moved are removed, so that the router connects them
 # again from their new guides. The changed design is then routed, filled and extracted.
