@@ -946,10 +946,11 @@ runs/release_4_0.rst).
    * - C7. The TAP fence may cover the clock root and the south pins' buffers.
      - An exclusive fence would push them out.
      - moderate
-     - The fence is exclusive and holds the TAP alone, from the core's west edge to the lane's
-       east edge at 69.68 um. The core clock mux and the first trunk buffer stand east of it,
-       and the scan port buffers outside it, as ``clock_trunk.txt`` and the placed DEF of the
-       release run show.
+     - The fence is exclusive, from the core's west edge to the lane's east edge at 69.68 um, and
+       holds the TAP's 227 cells and spare cluster x0y0, which is placed before it. The core
+       clock mux stands just east of it at (72.0, 223.0) and the first trunk buffer at
+       (229.0, 306.2), as ``clock_trunk.txt`` and the final DEF of compact-8 show; the south
+       pins' scan buffers stand outside it.
      - ``clock_trunk.txt``; sign-off's recovery of ``tap_trst_n`` in shift
    * - C8. No clock figures for compact.
      - The SRAM reads depend on where the tree branches.
