@@ -16,3 +16,20 @@ bsync-base,setup_slack_ns,0.235006
 bsync-base,synth_cells,52566
 bsync-base,timed_endpoints,66279
 bsync-base,wire_length_um,2.9525e+06
+bsync-compact,bench_burst_interval_cycles,16384
+bsync-compact,bench_cycles_per_symbol,8
+bsync-compact,bench_overlap_end_ns,680811
+bsync-compact,bench_overlap_start_ns,651944
+bsync-compact,cell_area_um2,1.00664e+06
+bsync-compact,core_area_um2,2.4749e+06
+bsync-compact,die_area_um2,2.54435e+06
+bsync-compact,excepted_endpoints,2046
+bsync-compact,exceptions,39
+bsync-compact,hold_slack_ns,0.129968
+bsync-compact,max_delays_ns,7.4
+bsync-compact,period_ns,7.4
+bsync-compact,power_mw,79.4098
+bsync-compact,setup_slack_ns,0.33984
+bsync-compact,synth_cells,52566
+bsync-compact,timed_endpoints,66279
+bsync-compact,wire_length_um,2.94604e+06
