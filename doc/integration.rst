@@ -35,6 +35,49 @@ section Release 3.0 gives what it changes.
    * - fill
      - sg13g2_fill_1 and sg13g2_fill_2 in every free site, no decap cells, no metal fill
 
+Release 4.0
+-----------
+
+Release 4.0 offers the block in two layouts of one netlist, with the function, clocks, ports,
+registers and supply of release 3.0. ``base`` is release 3.0's layout, unchanged in every mask,
+and its views in ``views/`` are release 3.0's. ``compact`` is a new layout for a chip that gives
+the block a slot of at most 80% of base's die; its views are in ``views/compact/``. A chip takes
+one of the two. What differs for the chip in compact, from release-7 and its record run
+signoff-17 (runs/release_4_0.rst):
+
+- Outline: 2,009.28 x 1,266.30 um (2,544,351.3 um2), against 2,248.32 x 1,417.50 um. The block
+  still owns Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
+- Pins: the same names, layers, order and pitch on the same edges. The sample input starts at
+  y = 544.08 um on the west edge as before, the ring is centred at 824.04 um (899.64 in base),
+  the output pins lie between 693.34 and 734.76 um on the east edge (655.54 to 696.96), and the
+  south pins are where they were, ``core_clk`` first at the south-west corner.
+- Supply: ten TopMetal1 pins on the north edge, 26 um wide (30 in base) and 10 um deep, centred at
+  y = 1,261.3 um, VDD at x = 191.98, 589.90, 987.82, 1,385.74 and 1,783.66 um and VSS at 225.14,
+  623.06, 1,020.98, 1,418.90 and 1,816.82 um. The chip's TopMetal2 rails must cross them there.
+  At workload power (79.41 mW) a rail carries 66.2 mA, and the five feeds carry, west to east,
+  13.10, 11.29, 12.33, 14.63 and 14.82 mA on VDD and 13.69, 11.76, 12.49, 14.49 and 13.74 mA on
+  VSS. The static drop inside the block is 3.33 mV.
+- Abstract: ``views/compact/bsync.lef`` has the compact outline, pins and supply pins and an
+  obstruction over Metal1 to TopMetal1. ``make abstract-compat`` does not apply, since its
+  outline and places are new.
+- Clocks: ``core_clk`` reaches its 7,518 sinks in 2.028 to 2.558 ns at the slow corner and 0.840
+  to 1.067 ns at the fast one (skew 0.530 and 0.227 ns), about 0.25 ns later than in base.
+  ``ring_clk`` arrives in 1.179 to 1.320 ns (slow) and 0.498 to 0.562 ns (fast), about 0.4 ns
+  earlier than in base, and ``test_clk`` in 1.960 to 2.071 ns and 0.827 to 0.860 ns. A chip tree
+  balanced to the block must take the compact models' latency.
+- Timing models: the same groups, characterized at 7.40 ns on the compact layout. At the slow
+  corner, at the smallest transitions, ``s_axis_tready`` is valid 4.06 ns after ``core_clk``
+  (3.18 ns in base), ``m_axis_tvalid`` 3.77 ns (2.98 ns) and ``ring_out_data`` 2.66 ns after
+  ``ring_clk`` (2.51 ns); ``s_axis_tvalid`` needs -0.70 ns of setup and 1.29 ns of hold (-0.46
+  and 1.07 ns). The models' ``core_clk`` latency is 2.36 to 2.73 ns (2.11 to 2.47 ns). Every arc
+  keeps within the port budgets, which sign-off holds in every mode, and the models agree with
+  the block at all 320 functional and 380 shift figures.
+- Power: 79.41 mW in the sustained run's window against base's 80.41 mW, of which 14.61 mW are
+  the macros as sign-off charges them; the clock tree takes 10.59 mW against 11.72 mW.
+- Scan: eight chains of 952 and 953 flops, ordered by the compact placement, with two lockup
+  latches and the 120 spare registers off them; the chain report of the compact build is the one
+  to give the pattern generator.
+
 Release 3.0
 -----------
 

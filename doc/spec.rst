@@ -1627,6 +1627,15 @@ A metal-only ECO may connect a spare as follows.
   and clock checks must then take a listed register as an ordinary scan flop and sink. A later
   ECO's ``[frozen]`` table names the spares under ``except`` as a placement exception only, so
   the connections of used spares are checked like any other.
+- A register D pin with less slack than the farthest trial of ``make spare-reach`` costs cannot
+  take a spare gate at a full pitch. On the release layouts these are 265 of the 7,658 pins in
+  base (under 0.686 ns) and 292 in compact (under 0.618 ns, run signoff-17); the sign-off run's
+  slack report of the slow corner names them. An ECO at such a pin must pay for its detour from
+  the pin's slack: a cluster near enough that the fitted wire cost (2.72 ps a micron in base,
+  2.02 in compact) and the gate's delay fit, the cluster's ``buf`` on the leg back (0.41 and
+  0.31 ns at 200 um against 0.56 and 0.47 ns without), or the change made in the cone's own
+  gates by rewiring alone. Where none fits, the fix needs a base-layer change in that layout,
+  and the other layout is judged for it apart, since the two share no cell places.
 
 Sign-off's logic checks (lock, design, structure, equiv and rtl) took the spares without an entry
 in the configuration, because no spare drives anything (run spares2-logic-1). Its slack,
@@ -1724,10 +1733,13 @@ raised the global-route congestion from 1,438 to 2,517 gcell overflows (run comp
 
      * - region
        - base (release-6)
-       - compact (run compact-4)
+       - compact (compact-8, the release layout)
      * - logic field north of the bank rows, queues and reference store aside
        - 42%
        - 59%
+     * - lane band, east of the reference store and north of the queue pair
+       - 41%
+       - 57%
      * - SRAM channel
        - 38%
        - 44%
@@ -1736,7 +1748,7 @@ raised the global-route congestion from 1,438 to 2,517 gcell overflows (run comp
        - 52%
      * - corridor between bank 3 and the queue pair
        - none
-       - 62%
+       - 61%
      * - west lane
        - 2%
        - TAP fence 23%, blocked part 0%
@@ -1829,16 +1841,24 @@ The core trunk runs from the mux at the south-west corner along the channel to t
 north across the upper bank row to the root in the lane band, with the same double-width rule on
 Metal4 to TopMetal1.
 
-The figures of the trunk and tree are given with the release run below.
+In the release layout the trunk's first buffer stands at (229.0, 306.2) and a turn buffer at the
+channel centre, and the tree reaches its 7,518 ``core_clk`` sinks in 2.028 to 2.558 ns at the
+slow corner (skew 0.530 ns) and 0.840 to 1.067 ns at the fast one (0.227 ns), against 0.382 and
+2.304 ns (slow) in base. ``ring_clk`` arrives in 1.179 to 1.320 ns at the slow corner, 0.35 ns
+earlier than in base, since its mux, the ring node and the register file sit together by the
+west pins (runs/ring_clock_latency.rst).
 
 Spare cells and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clusters keep the 200 um pitch. On the compact core the grid is 10 x 6 tiles of 199.0 x
-207.3 um, so 60 clusters of 17 cells (1,020 cells, 1.6% of the placed cells). A register in a
-tile's corner can lie up to 203 um from every cluster, and the repair stage moves one beyond
-195 um toward its nearest cluster, as in base, so every register is within 200 um of a cluster
-with a free NAND.
+207.3 um, so 60 clusters of 17 cells (1,020 cells). A register in a tile's corner can lie over
+203 um from every cluster. The repair stage moves a register beyond 195 um toward its nearest
+cluster in base, and legalization keeps it within 200 um. In the denser compact field
+legalization moved such registers by up to 17 um (211.8 um, run signoff-14), so compact moves
+every register beyond 185 um, then those still beyond 198 um to 175 and to 165 um, each step
+legalized (99, 7 and 2 registers in compact-8), and the farthest register lies 197.3 um from a
+cluster with a free NAND.
 
 The eight chains are stitched by placement as in base: 952 or 953 flops each, with two lockup
 latches.
