@@ -12,7 +12,8 @@ Targets
 -------
 
 The figures are those of the base layout of release 3.0, from run release-6 and our own checks
-on its layout. Release 2.0's are in the release notes.
+on its layout, which release 4.0 (run release-7) keeps byte for byte. Release 2.0's are in the
+release notes. The compact layout's figures, beside base's, are in ``runs/release_4_0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +421,13 @@ Open at the head
   each layer to the kit's density (integration notes, Fill and density).
 - The block has no decap, and ``flow/config.mk`` says why (integration notes, Decoupling).
 - The base outline is frozen (die 2,248.32 x 1,417.50 um, ``die_area_um2`` 3,186,993.6, within
-  the locked goal of 3,187,000, specification, Frozen outline). The floorplan takes it from the
-  freeze's cell area, whatever the netlist's own area.
+  the locked goal of 3,187,000, specification, Frozen outline), and so is the compact one (die
+  2,009.28 x 1,266.30 um, 2,544,351.3 um2, within compact's goal of 2,549,000, specification,
+  Compact outline). The floorplan takes each from the freeze's cell area, whatever the netlist's
+  own area.
+- ``make drc-extra`` and ``make antenna-strict`` run outside sign-off; on release 4.0 they ran on
+  the release run's compact GDS (runs/release_4_0.rst). Base's GDS is release 3.0's, dates aside,
+  whose extra-rule and stricter antenna runs passed (drc-extra-11, antenna-strict-5).
 
 Repository
 ----------

@@ -69,7 +69,8 @@ signoff-17 (runs/release_4_0.rst):
   corner, at the smallest transitions, ``s_axis_tready`` is valid 4.06 ns after ``core_clk``
   (3.18 ns in base), ``m_axis_tvalid`` 3.77 ns (2.98 ns) and ``ring_out_data`` 2.66 ns after
   ``ring_clk`` (2.51 ns); ``s_axis_tvalid`` needs -0.70 ns of setup and 1.29 ns of hold (-0.46
-  and 1.07 ns). The models' ``core_clk`` latency is 2.36 to 2.73 ns (2.11 to 2.47 ns). Every arc
+  and 1.07 ns). The models' ``core_clk`` latency is 1.86 to 2.36 ns (1.74 to 2.11 ns) and their minimum
+  period 6.68 ns (6.79 ns). Every arc
   keeps within the port budgets, which sign-off holds in every mode, and the models agree with
   the block at all 320 functional and 380 shift figures.
 - Power: 79.41 mW in the sustained run's window against base's 80.41 mW, of which 14.61 mW are
@@ -106,8 +107,8 @@ figures are those of the release run, release-6 (runs/release_3_0.rst).
   their minimum period 6.79 ns. The models agree with the block at all 320 functional and 380
   shift figures (``make views-compare``).
 - Power: 80.41 mW in the sustained run's window (3,901 cycles, as in release 2.0), against
-  70.53 mW, with the macros charged at least their traced power. Per cycle that is about 1%
-The supply current at workload power is
+  70.53 mW, with the macros charged at least their traced power. Per cycle that is about 1% less energy.
+  The supply current at workload power is
   67.0 mA a rail (58.77 mA before), and the five feeds of each rail carry, west to east, 13.20,
   12.26, 12.70, 14.18 and 14.66 mA on VDD and 14.14, 12.29, 12.82, 14.10 and 13.66 mA on VSS. The
   static drop is 3.11 mV, and 6.11 mV at 1.25 times the busiest single cycle of the window

@@ -620,10 +620,31 @@ Every segment and via passes, and the worst item is under the release's goal of 
 2.2 points left. The most loaded items lie under the fifth VSS feed in the north-east corner: a
 Metal1 rail segment of VSS at (2,016.7, 1,334.3) um at 77.8% of our limit and the Via1 to Via3
 stacks beside it at 74.7%. In release 2.0 the worst item was the Via1 to Via3 stacks of VSS below
-the second VSS feed, at 64.4%. Power rose by 14% with the clock, and the placement of the new
-layout moved the worst item to the fifth feed; we did not trace that move further. The Via4 arrays over the reference store,
+the second VSS feed, at 64.4%. Power rose by 14% with the clock, and the placement at 7.40 ns put
+the trellis and its clock leaves under the fifth feed, with 3.4 times the cell power near it
+(runs/em_feed_trace.rst). The Via4 arrays over the reference store,
 release 1.2's worst item at 90.9%, are at 50.6%. The wires on Metal2 and above stay below a
 fifth of their limit.
+
+Compact layout
+--------------
+
+The compact layout of release 4.0 draws the same workload from 80% of the die. Its reports are
+those of the release run, release-7, and its peak windows those of signoff-17, which built the
+same layout.
+
+.. include:: power/compact/workload.rst
+
+.. include:: power/compact/ir.rst
+
+.. include:: power/compact/peak_ir.rst
+
+.. include:: power/compact/em.rst
+
+The grid differs from base's in its pitch, its 26 um feed straps and six 11 um Metal5 straps a
+rail by the north edge (specification, Compact outline). With base's three, the feed current
+spread through the top Metal1 rails and took their Via1 to Via3 stacks over the limit; with six,
+the worst item is a VSS stack at 73.3% of our limit.
 
 Reports
 -------

@@ -16,6 +16,11 @@ record. A release is signed off only when its run gives SIGNOFF PASS and every o
      - judging run
      - record run
      - layout
+   * - 4.0
+     - 6ff695c
+     - release-7
+     - signoff-17, commit 8aded49 (compact); signoff-13 (base)
+     - release 3.0's layout as ``base``, and the same netlist in a die of 80% as ``compact``
    * - 3.0
      - 39a6a07
      - release-6
@@ -61,6 +66,60 @@ have moved on. In a clean clone:
 
 The folder linked as ``build/`` must be empty, as it was in every release run. The run's
 record is the ``runs/signoff.csv`` of the same commit.
+
+Release 4.0
+-----------
+
+Release 4.0 builds two layouts of release 3.0's synthesized netlist at 7.40 ns. ``base`` is
+release 3.0's layout, unchanged, for the parts already planned around it. ``compact`` lays the
+same netlist out in a die of 2,009.28 x 1,266.30 um (2,544,351.3 um2, 79.8% of base) for a chip
+whose floorplan gives the block at most 80% of the frozen die. It is commit 6ff695c, judged by
+run release-7 (runs/release_4_0.rst). In a clean clone of that commit,
+``make signoff SIGNOFF_FLAGS=--release`` built both layouts from the RTL in an empty build
+folder and reached SIGNOFF PASS for ``bsync-compact`` and ``bsync-base`` with the release bars
+and nothing pending (31 checks each, the record's 19 figures within 2%, the goals met), and
+every own check passed on each layout. Run signoff-17 wrote compact's record from commit
+8aded49; base's record is signoff-13's, for a layout that release-7 rebuilt equal to release-6's
+(``make base-identity``). Release 3.0 stays signed off as the base layout, and release 2.0 at
+117.5 MHz.
+
+Its changes:
+
+- Variants: ``VARIANT=base`` builds in ``build/`` and ``VARIANT=compact`` in ``build/compact/``,
+  from one synthesis. ``make signoff`` builds and judges both, side by side, and runs the own
+  checks of each on its own layout. The floorplan script, the floorplan check and the flow's
+  settings take the variant; no script is copied. The sign-off configuration keeps each
+  variant's files, feed points, views and goals in ``signoff/VARIANT.toml`` (names
+  ``bsync-base`` and ``bsync-compact``).
+- Base: the synthesized netlist, final DEF and netlist are release-6's byte for byte, and the GDS
+  too with the dates of its library and structure records set aside. ``make base-identity``
+  (an own check of base, with a negative case) holds it to the checksums of
+  ``runs/release_6_layout.sha256``, and ``make abstract-compat`` still holds its abstract to
+  release 2.0's. Its committed views and record are release 3.0's.
+- Compact (specification, Compact outline): 66.5% starting utilization, the bank rows at their
+  base origins, the queue pair lifted 60 um over the field, the west lane blocked beside the
+  north bank row and the TAP fenced beside the south one, placement density 0.70, 26 um feed
+  straps and six wide Metal5 straps a rail by the north edge, and a repair stage that repairs
+  setup again with the functional constraints, repairs loads again after hold and after routing,
+  and pulls registers toward the spare clusters in three steps. Its goals in
+  ``signoff/compact.toml``: ``die_area_um2`` at most 2,549,000, ``power_mw`` at most 85.0,
+  ``setup_slack_ns`` and ``hold_slack_ns`` at least 0.10.
+- Checks: the floorplan check holds each rail to five feed straps wider than the rest, one under
+  each feed pin (review row C4), and takes each variant's outline. CI also places compact and runs
+  its equivalence, early sign-off and floorplan check.
+- Views of compact in ``views/compact/``, under ``[[rebuilt]]`` beside base's; the integration
+  notes give what differs for the chip.
+- The README is short, and the detail of targets and checks is in ``doc/checks.rst``.
+- Review rows C1 to C17 (doc/design_review.rst) answer the review of the compact outline.
+- Loose ends of release 3.0: the EM item under the fifth feed and the ring clock's later arrival
+  are traced (runs/em_feed_trace.rst, runs/ring_clock_latency.rst); the ECO rules say what an ECO
+  needs at the register D pins under the farthest spare trial's cost in either layout.
+
+The figures of both layouts side by side are in runs/release_4_0.rst. Compact meets its goals:
+79.41 mW, setup +0.340 ns, hold +0.130 ns, die 2,544,351.3 um2.
+
+To rebuild release 4.0, check out 6ff695c as above. ``make signoff SIGNOFF_FLAGS=--release``
+builds both layouts; ``make signoff-variant VARIANT=compact`` builds one.
 
 Release 3.0
 -----------

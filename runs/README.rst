@@ -624,6 +624,83 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0 router, deck not run
      - 2229.12 x 1394.82
      - `clock tree of release 2.0 <clock_tree_2_0.rst>`_
+   * - compact-1, the compact outline with base's rules
+     - global route
+     - as release-6
+     - not read
+     - not read
+     - not read
+     - 1,688 gcells, 0.8% over, tightest 135%
+     - not run
+     - 1990.08 x 1243.62
+     - `compact layout of release 4.0 <compact_4_0.rst>`_
+   * - compact-2, queue pair lifted, west lane at 40%
+     - GDS, sign-off's slack, electrical and routing checks
+     - as release-6
+     - +0.205
+     - 0
+     - +0.137
+     - 1,438 gcells, 0.2% over, tightest 123%
+     - 0 router
+     - 1990.08 x 1243.62
+     - `compact layout of release 4.0 <compact_4_0.rst>`_
+   * - compact-3 to compact-5c, TAP fence, feed straps, repair stage, grid trials
+     - GDS, sign-off's slack, electrical, power and ir checks, our EM check
+     - as release-6
+     - -0.199 to +0.340
+     - -0.20 to 0
+     - +0.075 to +0.14
+     - 1,309 to 3,051 gcells
+     - 0 router
+     - 1990.08 x 1243.62
+     - `compact layout of release 4.0 <compact_4_0.rst>`_
+   * - signoff-14, clean clone of 4a551e1, compact, ``--record``
+     - make signoff: SIGNOFF FAIL on electrical (two SRAM outputs over 64 fF); own checks but
+       spare-reach passed
+     - 62,479 without fill
+     - +0.3397
+     - 0
+     - +0.1300
+     - not read
+     - 0
+     - 1990.08 x 1243.62
+     - `release 4.0 <release_4_0.rst>`_
+   * - signoff-17, clean clone of 8aded49, compact, ``--record``
+     - make signoff: SIGNOFF PASS, 30 checks, record written; every own check passed
+     - 62,480 without fill
+     - +0.3398
+     - 0
+     - +0.1300
+     - 2,004 gcells, 0.1% over, tightest 110%
+     - 0
+     - 1990.08 x 1243.62
+     - `release 4.0 <release_4_0.rst>`_
+   * - release-7, clean clone of 6ff695c, ``--release``, both variants
+     - make signoff: SIGNOFF PASS for bsync-compact and bsync-base, 31 checks each, record 19 of 19,
+       goals met; every own check passed on each layout; base equal to release-6
+     - as signoff-17 and release-6
+     - +0.3398 and +0.2350
+     - 0
+     - +0.1300 and +0.1413
+     - as signoff-17 and release-6
+     - 0
+     - 1990.08 x 1243.62 and 2229.12 x 1394.82
+     - `release 4.0 <release_4_0.rst>`_
+   * - antenna-strict-6, the compact GDS of release-7
+     - the stricter antenna deck: 0 markers
+     - as signoff-17
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0
+     - 1990.08 x 1243.62
+     - `release 4.0 <release_4_0.rst>`_
+
+The traces of two release 3.0 loose ends are in `EM under the fifth feed <em_feed_trace.rst>`_
+(em-trace-1, em-trace-2) and `ring clock latency <ring_clock_latency.rst>`_ (ring-trace-1,
+ring-trace-2). The compact trials, the base checks after each shared flow change and the stopped
+runs of release 4.0 are in its two records.
 
 The bench and the mutants check are recorded in `bench and mutants <bench_and_mutants.rst>`_,
 `closure of the bench findings <closure_bench.rst>`_ and `first read wait <first_read_wait.rst>`_,
