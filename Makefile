@@ -281,8 +281,9 @@ FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(
 # build/ and with the netlist taken as made, so that neither touches synthesis' stamp, and each
 # is judged even when the other fails. A record run judges them in turn, since each writes
 # runs/signoff.csv. Release 1.2's two sign-off runs at 12
-# threads each ran out of memory; a compact sign-off run at 10 threads used about 9 GB of the
-# 47 GB (signoff-15), so each variant's run takes 7 threads here.
+# threads each ran out of memory. Two at 7 threads each passed in 53 minutes (release-7), but
+# with two extra-rule DRC runs beside them the machine reached 46 of its 47 GB, so nothing else
+# that large should run beside this target.
 .PHONY: signoff-variant
 SIGNOFF_ORDER = compact base
 SIGNOFF_VARIANT_CORES = 7
