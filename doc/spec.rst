@@ -1717,7 +1717,7 @@ Density by region
 
 The placer's target density is 0.70 in compact (0.60 in base), since 71% of the core is taken
 after the scan swap. A lower target of 0.65 spread the lane band's logic into the corridors and
-raised the global-route congestion from 1,438 to 2,517 gcell overflows (run compact-2b).
+raised the global-route overflow from 1,438 to 2,517 tracks (run compact-2b).
 
 - The west lane beside the north bank row (9.60 to 69.68 um, from 322.74 um to 10 um over the
   field) is blocked for placement. Without it the correlator's delay line and the sample bus

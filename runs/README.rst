@@ -630,7 +630,7 @@ violation count and, where sign-off ran it, the kit's deck.
      - not read
      - not read
      - not read
-     - 1,688 gcells, 0.8% over, tightest 135%
+     - overflow 1,688 tracks, 0.8% over, tightest 135%
      - not run
      - 1990.08 x 1243.62
      - `compact layout of release 4.0 <compact_4_0.rst>`_
@@ -640,7 +640,7 @@ violation count and, where sign-off ran it, the kit's deck.
      - +0.205
      - 0
      - +0.137
-     - 1,438 gcells, 0.2% over, tightest 123%
+     - overflow 1,438 tracks, 0.2% over, tightest 123%
      - 0 router
      - 1990.08 x 1243.62
      - `compact layout of release 4.0 <compact_4_0.rst>`_
@@ -650,7 +650,7 @@ violation count and, where sign-off ran it, the kit's deck.
      - -0.199 to +0.340
      - -0.20 to 0
      - +0.075 to +0.14
-     - 1,309 to 3,051 gcells
+     - overflow 1,309 to 3,051 tracks
      - 0 router
      - 1990.08 x 1243.62
      - `compact layout of release 4.0 <compact_4_0.rst>`_
@@ -671,7 +671,7 @@ violation count and, where sign-off ran it, the kit's deck.
      - +0.3398
      - 0
      - +0.1300
-     - 2,004 gcells, 0.1% over, tightest 110%
+     - overflow 2,004 tracks, 0.1% over, tightest 110%
      - 0
      - 1990.08 x 1243.62
      - `release 4.0 <release_4_0.rst>`_

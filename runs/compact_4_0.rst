@@ -20,19 +20,19 @@ Runs
      - result
    * - compact-1
      - the compact outline at 66.5% with base's floorplan rules, placement density 0.70
-     - global route: 1,688 congested gcells, 0.8% of the die over capacity, the tightest at
+     - global route: overflow of 1,688 tracks, 0.8% of the die over capacity, the tightest at
        135%; vertical overflow in the west lane beside the banks (the sample bus and the
        correlator's delay line, placed there), horizontal overflow in the 20 um corridor
        between bank 3 and the queue pair, which now stands over the bank row
    * - compact-2
      - queue pair lifted to 60 um over the field, west lane held to 40% by a partial blockage
-     - 1,438 gcells, 0.2% over, tightest 123%; routed with no violation; setup +0.205 ns,
+     - overflow of 1,438 tracks, 0.2% over, tightest 123%; routed with no violation; setup +0.205 ns,
        hold +0.137 ns; recovery of ``tap_trst_n`` to ``u_tap.tdo_q`` in shift -0.502 ns (the TAP
        placed 1.4 mm east with the MBIST, its reset there and back), queue 0's ``A_DOUT[21]`` at
        94 fF against 64 fF after hold buffering, ``u_mbist.bist_en_q`` at 328 fF against 300 fF
    * - compact-2b
      - compact-2 with placement density 0.65
-     - 2,517 gcells, 0.5% over: the logic spread into the corridors; dropped
+     - overflow of 2,517 tracks, 0.5% over: the logic spread into the corridors; dropped
    * - compact-3
      - TAP fenced in the lane beside the south bank row; the rest of the lane blocked, since
        detailed placement takes a partial blockage as a full one (a fence inside it failed with

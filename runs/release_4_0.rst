@@ -82,8 +82,8 @@ signoff-17's, which release-7 rebuilt byte for byte too.
      - 2.9525 m
      - 2.9460 m
    * - global-route congestion
-     - 283 gcells, none over 100%, tightest 97%
-     - 2,004 gcells, 0.1% of the die over 100%, tightest 110%
+     - overflow of 283 tracks on 208 gcell edges, none over 100%, tightest 97%
+     - overflow of 2,004 tracks on 1,761 gcell edges, 0.1% of the die over 100%, tightest 110%
    * - router violations
      - 0
      - 0
@@ -159,7 +159,7 @@ signoff-17's, which release-7 rebuilt byte for byte too.
 
 The compact die gives the same power within 1.2%: the clock tree is 1.1 mW lower on shorter
 wires, and the rest is the same logic. The lane band is 57% full against 41%, and global routing
-has seven times the congested gcells, all routed clean.
+leaves seven times the overflow, which the router cleared.
 
 Sign-off of release-7
 ---------------------
