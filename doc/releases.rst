@@ -80,7 +80,10 @@ folder and reached SIGNOFF PASS for ``bsync-compact`` and ``bsync-base`` with th
 and nothing pending (31 checks each, the record's 19 figures within 2%, the goals met), and
 every own check passed on each layout. Run signoff-17 wrote compact's record from commit
 8aded49; base's record is signoff-13's, for a layout that release-7 rebuilt equal to release-6's
-(``make base-identity``). Release 3.0 stays signed off as the base layout, and release 2.0 at
+(``make base-identity``). On the release run's own compact GDS (SHA-256
+``cd0ff7c3a8d82be4d157761fde6f0b5e3d4856e3ec75ba703b9b5737e3cd6a46``) the kit's extra rules
+passed with no marker (drc-extra-14) and the stricter antenna deck gave 0 markers
+(antenna-strict-6). Release 3.0 stays signed off as the base layout, and release 2.0 at
 117.5 MHz.
 
 Its changes:

@@ -686,6 +686,16 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0
      - 1990.08 x 1243.62 and 2229.12 x 1394.82
      - `release 4.0 <release_4_0.rst>`_
+   * - drc-extra-14, the compact GDS of release-7 (SHA-256 cd0ff7c3...6a46)
+     - sign-off's drc check with the kit's extra rules: PASS, no marker, 3,358 s
+     - as signoff-17
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0
+     - 1990.08 x 1243.62
+     - `release 4.0 <release_4_0.rst>`_
    * - antenna-strict-6, the compact GDS of release-7
      - the stricter antenna deck: 0 markers
      - as signoff-17

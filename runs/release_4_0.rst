@@ -37,9 +37,19 @@ Runs
   ``VARIANT=compact`` on release-7's own compact GDS, in its build folder, from 22:05, as soon as
   it existed (SHA-256 cd0ff7c3a8d82be4d157761fde6f0b5e3d4856e3ec75ba703b9b5737e3cd6a46). Set
   aside the dates of its BGNLIB and BGNSTR records, it equals signoff-17's GDS
-  (``scripts/layout_identity.py``: fa6ddf22...0ba7 for both). antenna-strict-6: 0 markers.
-  drc-extra-14 had not ended when this record was written; its verdict is below if it came in
-  time.
+  (``scripts/layout_identity.py``: fa6ddf22...0ba7 for both). antenna-strict-6: 0 markers
+  (31 rules). drc-extra-14: PASS, 862 rules, no marker in the six extra groups or the main rules,
+  in 3,358 s; sign-off found every shape and cell of the database in the GDS. The file's SHA-256
+  was the same before and after both runs.
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 3358 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+             note: density was not checked
+
+  The extra rules took a third of base's time (10,047 s in drc-extra-11), in line with the
+  compact die's 170,772 fill cells against 346,668.
 - drc-extra-12 (on signoff-14's GDS) and drc-extra-13 (on signoff-17's, SHA-256 9bf695a9...4526)
   were stopped without verdicts: the first when its layout was superseded, the second at 22:22,
   when two sign-off runs and two extra-rule runs held 46 of the 47 GB.

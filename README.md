@@ -36,7 +36,7 @@ queue pair at the east pins. The second is the compact layout.
 | scan | 8 chains within 5% | 952 to 953 flops | 952 to 953 flops |
 | scan enable timing | launch-on-capture window | +25.15 ns | +25.23 ns |
 | four-state reset | no unknown control output | none | none |
-| DRC, LVS, antennas | clean | clean, extra rules too | clean, stricter antenna deck 0 |
+| DRC, LVS, antennas | clean | clean, extra rules too | clean, extra rules and stricter antenna deck too |
 | equivalence | netlist to synthesis and RTL | proved, 508 points on random cycles | proved, 514 points on random cycles |
 | crossings | every crossing has a scheme | 13 of 13 | 13 of 13 |
 | coverage | 90% lines and branches | 100%, 100% | passes on the same RTL |
@@ -69,8 +69,11 @@ The test command is
     make ci
 
 which runs the checks of CI and ends with a count of passed and failed checks. CI calls it
-through `.ci/run`. `make signoff` builds the block from a clean checkout to GDS, runs the whole
-sign-off and then our own checks on the same layout.
+through `.ci/run`. It runs the model's checks, the bench, lockstep, coverage and mutants on the
+RTL, and places both layouts, proves each placed netlist equal to the RTL and runs sign-off's
+early checks and our floorplan check on each; it took 11 to 12 minutes on this machine (runs
+ci-7 and ci-8). `make signoff` builds both layouts from a clean checkout to GDS, runs the whole
+sign-off of each and then our own checks on each layout (about an hour on this machine).
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools that
 `tools/` names. The process kit is IHP SG13G2 in `$PDK_ROOT` and the layout flow is
