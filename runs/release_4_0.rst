@@ -56,6 +56,9 @@ Runs
 - ci-7: a clean clone of 0332bd5 ran ``.ci/run`` with an empty HOME: 18 passed, 0 failed, in
   11 min 16 s, with the compact layout's placement, equivalence, early sign-off and floorplan
   check. Later commits change the repair stage of compact, the views, the record and documents.
+- ci-8: a clean clone of 2462920 (the release commit 6ff695c with two documents and the compact
+  picture) ran ``.ci/run`` with an empty HOME: 18 passed, 0 failed, in 9 min 59 s. Later commits
+  change documents, run records, tools/ notes and a Makefile comment.
 - base-check-1 to base-check-5: each flow change that touched a shared script was followed by
   ``make gds`` and ``make base-identity`` on the base variant in a clean copy; each time base's
   synthesized netlist, DEF and netlist equalled release-6's byte for byte, and its GDS with the

@@ -71,7 +71,7 @@ The test command is
 which runs the checks of CI and ends with a count of passed and failed checks. CI calls it
 through `.ci/run`. It runs the model's checks, the bench, lockstep, coverage and mutants on the
 RTL, and places both layouts, proves each placed netlist equal to the RTL and runs sign-off's
-early checks and our floorplan check on each; it took 11 to 12 minutes on this machine (runs
+early checks and our floorplan check on each; it took 10 to 12 minutes on this machine (runs
 ci-7 and ci-8). `make signoff` builds both layouts from a clean checkout to GDS, runs the whole
 sign-off of each and then our own checks on each layout (about an hour on this machine).
 
