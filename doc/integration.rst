@@ -96,9 +96,9 @@ figures are those of the release run, release-6 (runs/release_3_0.rst).
   to 1.005 ns at the fast one (skew 0.382 and 0.181 ns), about 0.16 ns earlier than in release
   2.0, since clock nets now also use TopMetal1 to cross the bank rows. ``ring_clk`` reaches its
   113 sinks in 1.629 to 1.665 ns (slow) and 0.660 to 0.676 ns (fast), and ``test_clk`` its 50 in
-  2.175 to 2.243 ns and 0.906 to 0.941 ns. The ring tree is 0.8 ns later than in release 2.0 at
-  the slow corner, so a chip tree balanced to the block's ring latency must take the new models'
-  figure.
+  2.175 to 2.243 ns and 0.906 to 0.941 ns. The ring tree is 0.91 ns later than in release 2.0 at
+  the slow corner (runs/ring_clock_latency.rst), so a chip tree balanced to the block's ring
+  latency must take the new models' figure.
 - Timing models: ``views/bsync_slow.lib`` and ``views/bsync_fast.lib`` keep their 193 timing
   groups and are characterized at 7.40 ns. At the slow corner, at the smallest transitions,
   ``s_axis_tready`` is valid 3.18 ns after ``core_clk`` (3.96 ns before), ``m_axis_tvalid``
