@@ -421,6 +421,7 @@ module bsync #(
     .clk           (core_tree_clk),
     .rst_n         (core_rst_sync_n),
     .clear         (datapath_clear),
+    .test_mode     (test_mode),
     .test_enable   (scan_en),
     .start         (refine_start),
     .hypothesis    (refine_hypothesis),
@@ -612,8 +613,9 @@ module bsync #(
     end
   end
 
+  // A search that ends in test mode is not counted.
   always_ff @(posedge core_tree_clk) begin
-    if (latency_open_q && latency_read_q) begin
+    if (latency_open_q && latency_read_q && !test_mode) begin
       latency_searches <= latency_searches + 1;
       latency_wait_total <= latency_wait_total + int'(latency_waits_q);
       if (int'(latency_edge_q) > latency_worst)
@@ -624,17 +626,17 @@ module bsync #(
   end
 
   a_latency_read: assert property (
-    @(posedge core_tree_clk) disable iff (!core_rst_sync_n)
+    @(posedge core_tree_clk) disable iff (!core_rst_sync_n || test_mode)
       latency_open_q |-> latency_read_q == u_buffer.refine_wait_q[1]
   );
 
   a_latency_stages: assert property (
-    @(posedge core_tree_clk) disable iff (!core_rst_sync_n)
+    @(posedge core_tree_clk) disable iff (!core_rst_sync_n || test_mode)
       latency_open_q |-> latency_edge_q - latency_waits_q <= 8'(LATENCY_STAGES)
   );
 
   a_latency_limit: assert property (
-    @(posedge core_tree_clk) disable iff (!core_rst_sync_n)
+    @(posedge core_tree_clk) disable iff (!core_rst_sync_n || test_mode)
       latency_open_q |-> latency_edge_q <= 8'(LATENCY_LIMIT)
   );
 

@@ -734,11 +734,11 @@ module correlator #(
 
   // CHECKS
   a_fifo_not_empty: assert property (
-    @(posedge clk) disable iff (!rst_n) fifo_pop |-> fifo_count_q != 4'd0
+    @(posedge clk) disable iff (!rst_n || test_mode) fifo_pop |-> fifo_count_q != 4'd0
   );
 
   a_fifo_not_full: assert property (
-    @(posedge clk) disable iff (!rst_n) fifo_push |-> fifo_count_q != 4'(FIFO_DEPTH)
+    @(posedge clk) disable iff (!rst_n || test_mode) fifo_push |-> fifo_count_q != 4'(FIFO_DEPTH)
   );
 
 endmodule

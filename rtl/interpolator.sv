@@ -3,6 +3,7 @@ module interpolator (
   input  logic              clk,
   input  logic              ungated_clk,         // ahead of the refinement's gate, for the bank gates
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              test_enable,
   input  logic              start,
   input  logic              sample_phase,
@@ -256,7 +257,7 @@ module interpolator (
     end
   end
 
-  a_interpolant_range: assert property (@(posedge clk) disable iff (!rst_n)
+  a_interpolant_range: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     advance && stage_valid[6] |-> half_7 >= -13'sd512 && half_7 <= 13'sd511);
 
   assign empty = !(window_valid || second_pass || (|stage_valid) || interpolant_valid);

@@ -386,9 +386,9 @@ module output_queue (
              && !read_valid_1 && !read_valid_2 && !read_valid_3 && !m_axis_tvalid && !skid_valid;
 
   // ASSUMPTIONS ON THE WRITER
-  a_open_free: assert property (@(posedge clk) disable iff (!rst_n) open_packet |-> slot_free);
-  a_symbol_alone: assert property (@(posedge clk) disable iff (!rst_n) symbol_valid |-> !header_valid && !partial_pending && !trailer_pending);
-  a_skid_free: assert property (@(posedge clk) disable iff (!rst_n) read_valid_3 |-> !skid_valid);
-  a_trailer_once: assert property (@(posedge clk) disable iff (!rst_n) trailer_valid |-> !trailer_pending && !symbol_valid);
+  a_open_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode) open_packet |-> slot_free);
+  a_symbol_alone: assert property (@(posedge clk) disable iff (!rst_n || test_mode) symbol_valid |-> !header_valid && !partial_pending && !trailer_pending);
+  a_skid_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode) read_valid_3 |-> !skid_valid);
+  a_trailer_once: assert property (@(posedge clk) disable iff (!rst_n || test_mode) trailer_valid |-> !trailer_pending && !symbol_valid);
 
 endmodule

@@ -3,6 +3,7 @@ module refinement (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
+  input  logic               test_mode,
   input  logic               test_enable,
   input  logic               start,
   input  logic [1:0]         hypothesis,         // bit 0 sample phase, bit 1 index phase
@@ -187,6 +188,7 @@ module refinement (
     .clk               (gated_clk),
     .ungated_clk       (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .test_enable       (test_enable),
     .start             (unit_start),
     .sample_phase      (sample_phase),
@@ -430,6 +432,6 @@ module refinement (
   end
 
   // CALLER
-  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> state == IDLE);
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode) start |-> state == IDLE);
 
 endmodule

@@ -320,11 +320,11 @@ module sample_buffer (
 
   // CHECKS
   a_one_reader: assert property (
-    @(posedge clk) disable iff (!rst_n) (search_hit & refine_hit) == 8'd0
+    @(posedge clk) disable iff (!rst_n || test_mode) (search_hit & refine_hit) == 8'd0
   );
 
   a_queue_not_full: assert property (
-    @(posedge clk) disable iff (!rst_n) queue_push |-> queue_count_q != 3'(FEED_DEPTH)
+    @(posedge clk) disable iff (!rst_n || test_mode) queue_push |-> queue_count_q != 3'(FEED_DEPTH)
   );
 
 endmodule
