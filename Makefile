@@ -468,7 +468,8 @@ base-identity-negative:
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative scan-mode-rtl scan-mode-rtl-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan \
+CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative bench-tap-reset bench-tap-reset-negative bench-power-up \
+  bench-power-up-negative scan-mode-rtl scan-mode-rtl-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan \
   compact-place compact-equiv compact-early compact-check-floorplan
 
 # compact-TARGET makes TARGET for the compact layout

@@ -66,7 +66,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/partial_word"
     ],
     "seconds": 16,
     "timescale": "1ns/1ps",

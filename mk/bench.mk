@@ -112,3 +112,75 @@ bench-flag-negative:
 	grep -q 'BENCH FAIL' $(BENCH_FLAG_DIR)/ring.log
 	grep -q '^ERROR .*STATUS bit 4 reads 0 after accesses that do not clear it, expected 1$$' $(BENCH_FLAG_DIR)/ring.log
 	@echo "bench failed on the clear without its data bit, as expected"
+
+# CORE RESET AT THE TAP
+# The run needs failing macros, which only a fault model bound into the macro model gives. The
+# sign-off bench may not reach inside the design, so the run is kept here.
+.PHONY: bench-tap-reset bench-tap-reset-negative
+
+BENCH_TAP_DIR = $(BUILD)/bench-tap-reset
+
+# $(1) folder, $(2) TAP source
+define bench_tap_run
+	rm -rf $(1)
+	$(call bench_sources,$(1),16)
+	sed -i 's|^rtl/tap.sv$$|$(2)|' $(1)/files.f
+	grep -qx '$(2)' $(1)/files.f
+	echo tb/bank_stuck_cell.sv >> $(1)/files.f
+	$(call bench_run,$(1),core_reset_tap,)
+	grep -E '^(ERROR|MBIST|BENCH)' $(1)/core_reset_tap.log
+endef
+
+bench-tap-reset:
+	$(call bench_tap_run,$(BENCH_TAP_DIR),rtl/tap.sv)
+	test "$$(cat $(BENCH_TAP_DIR)/core_reset_tap.status)" = 0
+	grep -q '^BENCH PASS' $(BENCH_TAP_DIR)/core_reset_tap.log
+	! grep -q 'BENCH FAIL\|Assertion\|^ERROR\|%Error' $(BENCH_TAP_DIR)/core_reset_tap.log
+
+# With the done synchronizer cleared by the TAP reset alone, a test that starts again within two
+# test_clk edges of a core reset clears the fail flags while the TAP still shows done, so the run
+# must fail on a poll that reads done 1 without them.
+bench-tap-reset-negative:
+	mkdir -p $(BENCH_TAP_DIR)-negative-source
+	sed 's/^\( *assign done_rst_n = rst_n\) & core_rst_n;$$/\1;/' rtl/tap.sv > $(BENCH_TAP_DIR)-negative-source/tap.sv
+	test $$(diff rtl/tap.sv $(BENCH_TAP_DIR)-negative-source/tap.sv | grep -c '^[<>]') -eq 2
+	$(call bench_tap_run,$(BENCH_TAP_DIR)-negative,$(BENCH_TAP_DIR)-negative-source/tap.sv)
+	grep -q 'BENCH FAIL' $(BENCH_TAP_DIR)-negative/core_reset_tap.log
+	grep -q '^ERROR .*MBIST reads done 1 with fail flags 00000000000 with core_rst_n low from 60.0 ns' $(BENCH_TAP_DIR)-negative/core_reset_tap.log
+	@echo "the TAP run failed on a done synchronizer that a core reset leaves alone, as expected"
+
+# PARTIAL WORD AFTER POWER-UP
+# Only four states show what the packer holds at power-up, and sign-off runs the bench in two, so
+# the run is kept here. Every reset is released in the power-up order of the integration notes, and
+# the short capture's only decision word is partial.
+.PHONY: bench-power-up bench-power-up-negative
+
+BENCH_POWER_UP_DIR = $(BUILD)/bench-power-up
+
+# $(1) folder, $(2) output queue source
+define bench_power_up_run
+	rm -rf $(1)
+	$(call bench_sources,$(1),16)
+	sed -i 's|^rtl/output_queue.sv$$|$(2)|' $(1)/files.f
+	grep -qx '$(2)' $(1)/files.f
+	$(call bench_run,$(1),power_up_partial,)
+	grep -E '^(ERROR|first header|BENCH)' $(1)/power_up_partial.log
+endef
+
+bench-power-up:
+	$(call bench_power_up_run,$(BENCH_POWER_UP_DIR),rtl/output_queue.sv)
+	test "$$(cat $(BENCH_POWER_UP_DIR)/power_up_partial.status)" = 0
+	grep -q '^BENCH PASS' $(BENCH_POWER_UP_DIR)/power_up_partial.log
+	! grep -q 'BENCH FAIL\|Assertion\|^ERROR\|%Error' $(BENCH_POWER_UP_DIR)/power_up_partial.log
+
+# With the packer's reset taken out, the unused symbols of the partial word keep their unknown
+# power-up state, so the run must fail on an output word with unknown bits.
+bench-power-up-negative:
+	mkdir -p $(BENCH_POWER_UP_DIR)-negative-source
+	sed '/^  always_ff @(posedge packer_clk or negedge rst_n) begin$$/{s/ or negedge rst_n//;n;N;N;s/^    if (!rst_n) begin\n      packed_symbols <= .0;\n    end else if/    if/}' \
+	  rtl/output_queue.sv > $(BENCH_POWER_UP_DIR)-negative-source/output_queue.sv
+	test $$(diff rtl/output_queue.sv $(BENCH_POWER_UP_DIR)-negative-source/output_queue.sv | grep -c '^[<>]') -eq 6
+	$(call bench_power_up_run,$(BENCH_POWER_UP_DIR)-negative,$(BENCH_POWER_UP_DIR)-negative-source/output_queue.sv)
+	grep -q 'BENCH FAIL' $(BENCH_POWER_UP_DIR)-negative/power_up_partial.log
+	grep -q '^ERROR .*: output word .* with unknown bits$$' $(BENCH_POWER_UP_DIR)-negative/power_up_partial.log
+	@echo "the power-up run failed on a packer without its reset, as expected"

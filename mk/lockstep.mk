@@ -3,6 +3,10 @@
 # top's name, parameters and ports. The head's copy drives the bench. The wrapper compares every
 # output of the two copies at both edges of every clock and after any change, and the registers
 # that both copies hold under one hierarchical name at every rising core clock edge.
+# Release 4.1 mends release 2.0's function after a core reset. The bench steps that show those
+# mends are left out with +lockstep, since release 2.0 fails them, and so are the registers that
+# the mends change: the two ready synchronizers of the ring crossing, whose inputs now follow
+# every core reset and rise a ring cycle later, and the registers that lost or gained a reset.
 # summary.txt has a line for each bench run: run, verdict, core, ring and test clock cycles
 # compared, register compares, mismatches and seconds.
 .PHONY: lockstep lockstep-negative
@@ -12,6 +16,8 @@ LOCKSTEP_PREFIX = ref_
 LOCKSTEP_DIR = $(BUILD)/lockstep
 LOCKSTEP_JOBS = 6
 LOCKSTEP_FAILURES = BENCH FAIL\|Assertion\|^ERROR\|%Error\|LOCKSTEP MISMATCH\|LOCKSTEP FAIL
+LOCKSTEP_CHANGED = u_ring_ready.stage1_q u_ring_ready.stage2_q u_ring.u_core_ready.stage1_q u_ring.u_core_ready.stage2_q \
+  u_registers.response_data u_registers.response_status u_mbist.fail_q u_output.packed_symbols
 
 # $(1) commit
 lockstep_commit = git cat-file -e $(1)^{commit} 2>/dev/null || \
@@ -82,8 +88,12 @@ define lockstep_registers
 	python3 scripts/lockstep_registers.py --dump $(1)/definitions.vcd --top $(TOP) \
 	  --new $$(cat $(1)/new/copies.txt) --new-top $(TOP)_new \
 	  --reference $$(cat $(1)/reference/copies.txt) --reference-prefix $(LOCKSTEP_PREFIX) \
-	  -o $(1)/registers.txt | tee $(1)/registers.log
+	  -o $(1)/registers.all.txt | tee $(1)/registers.log
 	rm $(1)/definitions.vcd
+	printf '%s\n' $(LOCKSTEP_CHANGED) > $(1)/changed.txt
+	test $$(grep -c -x -F -f $(1)/changed.txt $(1)/registers.all.txt) -eq $(words $(LOCKSTEP_CHANGED)) || \
+	  { echo "error: a register of LOCKSTEP_CHANGED is not common to both copies"; exit 1; }
+	grep -v -x -F -f $(1)/changed.txt $(1)/registers.all.txt > $(1)/registers.txt
 	$(call lockstep_wrapper,$(1),$(1)/registers.txt)
 endef
 
@@ -99,7 +109,7 @@ endef
 define lockstep_runs
 	printf '%s\n' $(2) | xargs -P $(LOCKSTEP_JOBS) -I {} bash -c ' \
 	  test={}; \
-	  $(call bench_run,$(1),$$test,); \
+	  $(call bench_run,$(1),$$test,+lockstep); \
 	  seconds=$$SECONDS; \
 	  log=$(1)/$$test.log; \
 	  if [ "$$(cat $(1)/$$test.status)" = 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^LOCKSTEP PASS" $$log \

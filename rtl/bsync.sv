@@ -41,6 +41,7 @@ module bsync #(
   logic ring_rst_sync_n;
   logic tap_rst_sync_n;
   logic ring_ready_core;
+  logic ring_core_ready;
 
   clock_mux u_core_clock_mux (
     .clk0   (core_clk),
@@ -80,7 +81,7 @@ module bsync #(
   sync_cell u_ring_ready (
     .clk   (core_tree_clk),
     .rst_n (core_rst_sync_n),
-    .d     (ring_rst_sync_n),
+    .d     (ring_core_ready),
     .q     (ring_ready_core)
   );
 
@@ -491,6 +492,7 @@ module bsync #(
     .out_data        (ring_out_data),
     .out_valid       (ring_out_valid),
     .core_rst_n      (core_rst_sync_n),
+    .core_ready      (ring_core_ready),
     .request         (ring_request),
     .request_write   (ring_request_write),
     .request_address (ring_request_address),
@@ -539,6 +541,7 @@ module bsync #(
   tap u_tap (
     .tck         (test_clk),
     .rst_n       (tap_rst_sync_n),
+    .core_rst_n  (core_rst_sync_n),
     .tms         (tap_tms),
     .tdi         (tap_tdi),
     .tdo         (tap_tdo),

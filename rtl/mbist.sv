@@ -270,18 +270,23 @@ module mbist (
       compare_macro_q  <= '0;
       compare_expect_q <= 1'b0;
       mismatch_q       <= '0;
-      fail_q           <= '0;
     end else begin
       check_macro_q    <= read_q ? men_q : '0;
       check_expect_q   <= expect_q;
       compare_macro_q  <= check_macro_q;
       compare_expect_q <= check_expect_q;
       mismatch_q       <= mismatch;
-      if (start) begin
-        fail_q <= '0;
-      end else begin
-        fail_q <= fail_q | mismatch_q;
-      end
+    end
+  end
+
+  // FAIL FLAGS
+  // No reset, so that a core reset never changes them while the TAP may still be capturing them.
+  // A start clears them, and the TAP masks them until its synchronized done is high.
+  always_ff @(posedge engine_clk) begin
+    if (start) begin
+      fail_q <= '0;
+    end else begin
+      fail_q <= fail_q | mismatch_q;
     end
   end
 

@@ -142,9 +142,12 @@ module output_queue (
     .gclk        (trailer_clk)
   );
 
-  // Unused symbols of the last word must read as zero, so every written word empties the packer.
-  always_ff @(posedge packer_clk) begin
-    if (word_write || partial_write || clear) begin
+  // Unused symbols of the last word must read as zero, so a reset and every written word empty
+  // the packer.
+  always_ff @(posedge packer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packed_symbols <= '0;
+    end else if (word_write || partial_write || clear) begin
       packed_symbols <= '0;
     end else begin
       for (int n = 0; n < 15; n++) begin

@@ -3,7 +3,7 @@ module register_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
-  input  logic        ring_ready,
+  input  logic        ring_ready,       // the ring node is out of reset and has seen the core ready
 
   // crossing from the ring node
   input  logic        request,
@@ -67,6 +67,9 @@ module register_file (
 
   state_t      state_q;
   logic        request_sync;
+  logic [1:0]  settle_q;
+  logic        ring_saw_reset_q;
+  logic        armed_q;
   logic        abandon_q;        // ring reset seen during the access
   logic        finish;
   logic        finish_quiet;
@@ -98,12 +101,29 @@ module register_file (
     .q     (request_sync)
   );
 
+  // REQUEST ARMING
+  // After a core reset no request is taken until the ring node has shown that it saw the reset
+  // (ring_ready low) and the request line has then been seen low with the node ready again. A
+  // request raised before the reset ended is therefore dropped by the node with status 3 and never
+  // executed here. settle_q waits for both synchronizers to hold samples taken after the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q         <= 2'b00;
+      ring_saw_reset_q <= 1'b0;
+      armed_q          <= 1'b0;
+    end else begin
+      settle_q         <= {settle_q[0], 1'b1};
+      ring_saw_reset_q <= ring_saw_reset_q | (settle_q[1] & ~ring_ready);
+      armed_q          <= ring_saw_reset_q & ring_ready & (armed_q | ~request_sync);
+    end
+  end
+
   // REQUEST CAPTURE
   // No reset, so that an asynchronous reset can never change them under a register write.
   logic capture;
   logic capture_clk;
 
-  assign capture = state_q == IDLE && request_sync && ring_ready;
+  assign capture = state_q == IDLE && request_sync && armed_q;
 
   clock_gate u_capture_gate (
     .clk         (clk),
@@ -175,7 +195,7 @@ module register_file (
       case (state_q)
         IDLE: begin
           abandon_q <= 1'b0;
-          if (request_sync && ring_ready) begin
+          if (request_sync && armed_q) begin
             state_q <= EXECUTE;
           end
         end
@@ -235,11 +255,10 @@ module register_file (
   );
 
   // RESPONSE
-  always_ff @(posedge access_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_data   <= 32'd0;
-      response_status <= STATUS_DONE;
-    end else if (finish && !finish_quiet) begin
+  // No reset, because the ring node can still be taking them while a core reset starts. They
+  // change only at the end of the next access, which the node requests after it has taken these.
+  always_ff @(posedge access_clk) begin
+    if (finish && !finish_quiet) begin
       response_data   <= finish_data;
       response_status <= finish_status;
     end

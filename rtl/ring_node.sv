@@ -11,6 +11,7 @@ module ring_node (
 
   // crossing to the register file
   input  logic        core_rst_n,
+  output logic        core_ready,       // the node has seen the core out of reset
   output logic        request,
   output logic        request_write,
   output logic [7:0]  request_address,
@@ -31,7 +32,7 @@ module ring_node (
   } state_t;
 
   state_t      state_q;
-  logic        core_ready;
+  logic        core_up_q;
   logic        acknowledge_sync;
 
   logic        line_busy_q;       // in_valid of the previous cycle
@@ -60,10 +61,21 @@ module ring_node (
   logic [7:0]  send_byte;
 
   // SYNCHRONIZERS
+  // core_up_q is cleared at once by every core reset, however short, and rises at the first ring
+  // edge after it. The sync_cell then holds core_ready low for at least one ring cycle, so the
+  // node drops any access that the reset met.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
   sync_cell u_core_ready (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_rst_n),
+    .d     (core_up_q),
     .q     (core_ready)
   );
 

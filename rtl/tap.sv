@@ -2,6 +2,7 @@
 module tap (
   input  logic        tck,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -47,6 +48,7 @@ module tap (
   logic        select_idcode;
   logic        select_mbist;
   logic        run_request_q;
+  logic        done_rst_n;
   logic        done_sync;
   logic        tdo_q;
 
@@ -104,9 +106,13 @@ module tap (
   assign select_mbist  = (instruction_q == INSTRUCTION_MBIST);
 
   // MBIST DONE SYNCHRONIZER
+  // A core reset clears it at once as well, since the MBIST drops done at once and may start again
+  // and clear its fail flags before two test_clk edges have passed.
+  assign done_rst_n = rst_n & core_rst_n;
+
   sync_cell u_done (
     .clk   (tck),
-    .rst_n (rst_n),
+    .rst_n (done_rst_n),
     .d     (mbist_done),
     .q     (done_sync)
   );

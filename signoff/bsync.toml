@@ -86,9 +86,15 @@ from = ["u_ring.request_q", "u_registers.acknowledge", "u_tap.run_request_q", "u
 reason = "request and acknowledge of the four-phase register crossing, the TAP's MBIST run request and the MBIST done flag, each through a two-stage sync_cell"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_q"]
+to = ["u_ring.core_up_q", "u_tap.u_done.stage*"]
+reason = "the core's synchronized reset clears the ring node's core_up_q and the TAP's done synchronizer at once, however short it is, and each is released at an edge of its own clock; core_up_q reaches the ring node's logic only through the sync_cell u_ring.u_core_ready"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2_q", "u_ring_reset.stage2_q"]
-reason = "the ring node sees the core in reset, and the register file sees the ring in reset, each through a sync_cell of its own clock"
+from = ["u_ring.u_core_ready.stage2_q"]
+reason = "the register file sees through a sync_cell whether the ring node is out of reset and has seen the core out of reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,12 +104,12 @@ reason = "held by the ring node while the request is high, and captured by the r
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_data", "u_registers.response_status"]
-reason = "held by the register file while the acknowledge is high, and captured by the ring node only when the synchronized acknowledge is seen"
+reason = "written by the register file with its acknowledge and held, with no reset, until the next access, which the ring node requests only after it has taken them; the ring node captures them only when the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_q"]
-reason = "the fail flags are held once the MBIST is done, and the TAP captures them only while its synchronized done flag is high"
+reason = "the fail flags have no reset and change only at a start, after done has fallen; the TAP captures them only while its synchronized done flag is high, and a core reset clears that flag at once"
 
 # FAULTS
 

@@ -25,8 +25,9 @@ module bsync_tb;
   localparam int SEARCH_MIN_CYCLES = 11264;
 
   // The first header of a run with a detection leaves at most this many cycles
-  // after sample 639 is taken. The limit is the one at 16 lanes, the largest of
-  // 16, 20 and 24 lanes, and +header_limit=N replaces it.
+  // after sample 639 is taken, or one cycle more after the last sample of a
+  // capture of fewer than 639 samples. The limit is the one at 16 lanes, the
+  // largest of 16, 20 and 24 lanes, and +header_limit=N replaces it.
   localparam int HEADER_LATENCY_LIMIT = 16455;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -167,6 +168,7 @@ module bsync_tb;
   int errors;
   int max_errors;
   bit trace;
+  bit lockstep;                                // leave out the steps that release 2.0 fails
   bit finished;
   longint cycle;
   int cycle_limit;
@@ -221,6 +223,7 @@ module bsync_tb;
   packet_t current_packet;
   bit packet_open;
   int word_index;
+  logic [31:0] last_decision;  // decision word of the open packet that arrived last
   int seq_next;
   int ordinal_next;
   int current_ordinal;
@@ -248,6 +251,7 @@ module bsync_tb;
   longint first_sample_wait;
   longint longest_first_sample_wait;
   longint first_header_latency;
+  int first_header_sample;     // sample that starts the count
   int header_limit;
   int lanes;                   // LANES of the design under test, from +lanes=N
   int search_cycles;
@@ -422,6 +426,7 @@ module bsync_tb;
     logic [33:0] got;
     logic [33:0] expected;
     int capture;
+    int limit;
     got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
 
     // header opens a packet
@@ -444,9 +449,18 @@ module bsync_tb;
       last_header_cycle = cycle;
       if (headers_total == 1 && ready_cycle[current_packet.ordinal] >= 0) begin
         first_header_latency = cycle - ready_cycle[current_packet.ordinal];
-        if (got[0] && first_header_latency > header_limit)
+        first_header_sample = SEARCH_LAST_SAMPLE;
+        limit = header_limit;
+
+        // A capture of fewer than 639 samples starts its search a cycle after its last write.
+        if (stored_length(current_packet.capture) - 1 < SEARCH_LAST_SAMPLE) begin
+          first_header_sample = stored_length(current_packet.capture) - 1;
+          if (stored_length(current_packet.capture) < SEARCH_LAST_SAMPLE)
+            limit++;
+        end
+        if (got[0] && first_header_latency > limit)
           flag($sformatf("header of capture %0d %0d cycles after sample %0d, limit %0d",
-                         current_packet.capture, first_header_latency, SEARCH_LAST_SAMPLE, header_limit));
+                         current_packet.capture, first_header_latency, first_header_sample, limit));
       end
       if (headers_total == 3)
         overlap_start_ns = $realtime;
@@ -474,11 +488,17 @@ module bsync_tb;
     end
     word_index++;
     words_checked++;
+    if (!m_axis_tuser && !m_axis_tlast)
+      last_decision = m_axis_tdata;
 
     // trailer closes it
     if (m_axis_tlast) begin
       if (trace)
         $display("%0d: trailer %08h of capture %0d", cycle, m_axis_tdata, capture);
+      if (!m_axis_tuser && word_index > 2 && m_axis_tdata[12:9] != 4'd0
+          && last_decision >> (2 * int'(m_axis_tdata[12:9])) !== 32'h0)
+        flag($sformatf("capture %0d: last decision word %08h is not 0 past its %0d symbols",
+                       capture, last_decision, m_axis_tdata[12:9]));
       if (word_index != packet_length[capture])
         flag($sformatf("capture %0d: packet of %0d words, expected %0d", capture, word_index, packet_length[capture]));
       packet_open = 1'b0;
@@ -527,6 +547,8 @@ module bsync_tb;
         flag("m_axis_tvalid fell without a transfer");
       else if (out_pending && {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== out_held)
         flag("output word changed while waiting for m_axis_tready");
+      if (m_axis_tvalid && !out_pending && $isunknown({m_axis_tuser, m_axis_tlast, m_axis_tdata}))
+        flag($sformatf("output word %09h with unknown bits", {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
       in_pending = s_axis_tvalid && !s_axis_tready;
       in_held = {s_axis_tlast, s_axis_tdata};
       out_pending = m_axis_tvalid && !m_axis_tready;
@@ -1561,12 +1583,426 @@ module bsync_tb;
     ring_expect(REG_STATUS, {16'h0, 8'(seq_next), 8'h00}, 32'h0000_FF08);
   endtask
 
+  // CORE RESET AT THE CROSSINGS
+  // Each ring trial pulls core_rst_n low 0.5 ns after a core edge, for 1 to 12 core periods,
+  // while one access crosses to the core. The node can raise a request no earlier than the ring
+  // edge after the one that takes the last request byte, so a reset that has risen before that
+  // edge (early) may be followed by the whole access: status 0 with the access executed once
+  // after the reset, or status 3 with nothing executed. A later reset must leave nothing executed
+  // after it. Status 0 then means the access was done before the reset, which the reset undoes
+  // for a register and not for the pattern store, and status 3 that it was dropped, or done with
+  // its response lost, so the store word may hold the new value. A refused write keeps status 1
+  // unless the reset was early, since the reset ends the search that refused it. A served ID read
+  // carries the ID. Status 3 is allowed in every trial with a reset.
+
+  localparam int ACCESS_READ = 0;              // ID read
+  localparam int ACCESS_WRITE = 1;             // write of PATTERN_INDEX, THRESHOLD, LOOP or CONTROL
+  localparam int ACCESS_PATTERN = 2;           // PATTERN_DATA write at index 37
+  localparam int ACCESS_REFUSED = 3;           // the same while set 0 is searched
+  localparam int CROSSING_INDEX = 37;
+  localparam int SEARCH_CAPTURE = 2;           // 100 samples in the case of the single run
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real TEST_PERIOD_NS = 50.0;
+
+  bit macro_fault;                             // a macro fault model acts while set
+  logic [10:0] fault_flags;                    // fail flags of a finished test
+  int crossing_trials;
+  int crossing_counts [4][5];                  // per access: status 0 to 3, executed after the reset
+  logic [31:0] crossing_word0;                 // pattern word 0 as last written over the ring
+
+  function automatic logic [31:0] register_reset(logic [7:0] address);
+    case (address)
+      REG_CONTROL: return CONTROL_RESET;
+      REG_THRESHOLD: return THRESHOLD_RESET;
+      REG_LOOP: return LOOP_RESET;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic string access_name(int access);
+    case (access)
+      ACCESS_READ: return "ID read";
+      ACCESS_WRITE: return "register write";
+      ACCESS_PATTERN: return "PATTERN_DATA write";
+      default: return "refused PATTERN_DATA write";
+    endcase
+  endfunction
+
+  // A width of 0 leaves the reset alone.
+  task automatic crossing_reset(int core_edges, int width, output realtime fall, output realtime rise);
+    fall = 0.0;
+    rise = 0.0;
+    if (width == 0)
+      return;
+    repeat (core_edges) @(posedge core_clk);
+    #0.5;
+    core_rst_n = 1'b0;
+    fall = $realtime;
+    #(width * core_period_ns);
+    core_rst_n = 1'b1;
+    rise = $realtime;
+  endtask
+
+  // A capture shorter than 640 samples is searched from its end.
+  task automatic start_search();
+    send(SEARCH_CAPTURE, 4);
+    while (send_queue.size() != 0 || input_capture >= 0)
+      @(posedge core_clk);
+    wait_cycles(20);
+  endtask
+
+  task automatic read_pattern_word(logic [7:0] index, output logic [31:0] data);
+    ring_write(REG_PATTERN_INDEX, 32'(index), STATUS_DONE);
+    ring_read(REG_PATTERN_DATA, data, STATUS_DONE);
+  endtask
+
+  // One access with the reset at the given core edge after its first byte. Gives the ring cycles
+  // from the first byte to the end of the response.
+  task automatic crossing_trial(int access, int core_edges, int width, output int cycles);
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] index;
+    bit write;
+    bit got;
+    bit early;
+    bit executed;
+    bit allowed;
+    int status;
+    string trial;
+    ring_packet_t packet;
+    realtime first_byte;
+    realtime request_edge;
+    realtime fall;
+    realtime rise;
+
+    // access and its setup
+    write = access != ACCESS_READ;
+    address = REG_PATTERN_DATA;
+    value = {16'hC0DE, 16'(crossing_trials)};
+    case (access)
+      ACCESS_READ: address = REG_ID;
+      ACCESS_WRITE:
+        case (crossing_trials % 4)
+          0: {address, value} = {REG_PATTERN_INDEX, 32'(CROSSING_INDEX)};
+          1: {address, value} = {REG_THRESHOLD, 32'h0000_0077};
+          2: {address, value} = {REG_LOOP, 32'h0000_0305};
+          default: {address, value} = {REG_CONTROL, 32'h0000_0002};
+        endcase
+      default: begin
+        if (access == ACCESS_REFUSED)
+          start_search();
+        ring_write(REG_PATTERN_INDEX, CROSSING_INDEX, STATUS_DONE);
+      end
+    endcase
+    crossing_trials++;
+
+    // request with the reset
+    if (ring_rx_queue.size() != 0) begin
+      flag("unexpected ring packet before a reset trial");
+      ring_rx_queue.delete();
+    end
+    @(negedge ring_clk);
+    first_byte = $realtime;
+    fork
+      ring_send(request_bytes(8'h00, write, address, value), 7, 1'b1);
+      crossing_reset(core_edges, width, fall, rise);
+      begin
+        repeat (8) @(posedge ring_clk);
+        request_edge = $realtime;
+      end
+    join
+    ring_receive(RING_TIMEOUT, got, packet);
+    cycles = int'(($realtime - first_byte) / RING_PERIOD_NS);
+    if (width == 0)
+      trial = $sformatf("%s of %02h with no reset", access_name(access), address);
+    else
+      trial = $sformatf("%s of %02h with core_rst_n low %0.1f ns after its first byte for %0d core periods",
+                        access_name(access), address, fall - first_byte, width);
+    if (!got) begin
+      flag($sformatf("no response to the %s", trial));
+      return;
+    end
+    check_response(packet, write, address, status, data);
+    early = width > 0 && rise < request_edge;
+    executed = status == STATUS_DONE && (width == 0 || early);
+    crossing_counts[access][status]++;
+    if (width > 0 && executed)
+      crossing_counts[access][4]++;
+    if (trace)
+      $display("%0d: %s: status %0d data %08h", cycle, trial, status, data);
+
+    // status
+    if (width == 0)
+      allowed = status == (access == ACCESS_REFUSED ? STATUS_REFUSED : STATUS_DONE);
+    else if (access == ACCESS_REFUSED)
+      allowed = status == STATUS_NOT_READY || status == (early ? STATUS_DONE : STATUS_REFUSED);
+    else
+      allowed = status == STATUS_NOT_READY || status == STATUS_DONE;
+    if (access == ACCESS_READ && status == STATUS_DONE && data != ID_VALUE)
+      allowed = 1'b0;
+    if (!allowed)
+      flag($sformatf("%s answered with status %0d data %08h", trial, status, data));
+    if (width > 0)
+      repeat (4) @(posedge ring_clk);
+
+    // what was executed
+    case (access)
+      ACCESS_WRITE: begin
+        expected = executed ? value : register_reset(address);
+        ring_read(address, data, STATUS_DONE);
+        if (data != expected)
+          flag($sformatf("%s, status %0d: register %02h reads %08h, expected %08h",
+                         trial, status, address, data, expected));
+      end
+      ACCESS_PATTERN, ACCESS_REFUSED: begin
+        if (width == 0)
+          expected = access == ACCESS_PATTERN ? CROSSING_INDEX + 1 : CROSSING_INDEX;
+        else
+          expected = executed ? 1 : 0;
+        ring_read(REG_PATTERN_INDEX, index, STATUS_DONE);
+        if (index != expected)
+          flag($sformatf("%s, status %0d: PATTERN_INDEX reads %0d, expected %0d", trial, status, index, expected));
+        if (access == ACCESS_PATTERN && status == STATUS_DONE && !early) begin
+          read_pattern_word(CROSSING_INDEX, data);
+          if (data != value)
+            flag($sformatf("%s, status %0d: pattern word %0d reads %08h, expected %08h",
+                           trial, status, CROSSING_INDEX, data, value));
+        end
+        if (width > 0 && (executed || index != expected || crossing_trials % 4 == 0)) begin
+          expected = executed ? value : crossing_word0;
+          read_pattern_word(8'd0, data);
+          if (data != expected)
+            flag($sformatf("%s, status %0d: pattern word 0 reads %08h, expected %08h", trial, status, data, expected));
+          crossing_word0 = data;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Every core edge from the first request byte to the end of the response, or every step-th.
+  // Each pass gives the edges of a ring cycle other widths, so that three passes give each ring
+  // cycle all twelve.
+  task automatic crossing_sweep(int access, int passes, int step);
+    int cycles;
+    int edges;
+    int unused;
+    crossing_trial(access, 0, 0, cycles);
+    edges = int'(real'(cycles) * RING_PERIOD_NS / core_period_ns) + 1;
+    for (int pass = 0; pass < passes; pass++)
+      for (int point = 1; point <= edges; point += step)
+        crossing_trial(access, point, 1 + ((point / step + pass * 12 / passes) * 5) % 12, unused);
+    $display("%s: %0d ring cycles, %0d core edges, %0d passes: status 0 in %0d, 1 in %0d, 3 in %0d trials, executed after the reset in %0d",
+             access_name(access), cycles, edges, passes, crossing_counts[access][0], crossing_counts[access][1],
+             crossing_counts[access][3], crossing_counts[access][4]);
+  endtask
+
+  task automatic run_core_reset_ring();
+    crossing_trials = 0;
+    for (int access = 0; access < 4; access++)
+      for (int count = 0; count < 5; count++)
+        crossing_counts[access][count] = 0;
+    crossing_word0 = pattern_set0[0];
+    crossing_sweep(ACCESS_READ, 3, 1);
+    crossing_sweep(ACCESS_WRITE, 2, 1);
+    crossing_sweep(ACCESS_PATTERN, 1, 1);
+    ring_write(REG_CONTROL, CONTROL_RESET, STATUS_DONE);
+    crossing_sweep(ACCESS_REFUSED, 1, 3);
+    ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
+  // A done poll must carry the flags of the finished test. A poll with done 0 may show them or 0.
+  function automatic void check_poll(logic [MBIST_BITS-1:0] status, string when);
+    if (!status[0])
+      flag($sformatf("MBIST run request reads 0 %s", when));
+    if (status[1] && status[12:2] != fault_flags)
+      flag($sformatf("MBIST reads done 1 with fail flags %011b %s, expected %011b", status[12:2], when, fault_flags));
+    else if (!status[1] && status[12:2] != fault_flags && status[12:2] != 11'h0)
+      flag($sformatf("MBIST reads done 0 with fail flags %011b %s", status[12:2], when));
+  endfunction
+
+  // The first test of a run gives the fail flags that later polls are held to.
+  task automatic crossing_mbist_wait(bit first, output logic [MBIST_BITS-1:0] status, output longint cycles);
+    longint start;
+    start = cycle;
+    status = '0;
+    while (!status[1] && cycle - start < MBIST_TIMEOUT_CYCLES) begin
+      wait_cycles(MBIST_POLL_CYCLES);
+      mbist_scan(1'b1, status);
+      if (!first)
+        check_poll(status, "while polling");
+    end
+    cycles = cycle - start;
+    if (!status[1])
+      fatal("MBIST did not finish");
+    if (first)
+      fault_flags = status[12:2];
+  endtask
+
+  // A poll with core_rst_n falling lead ns before its Capture-DR edge, the third rising edge of
+  // the scan.
+  task automatic tap_reset_trial(real lead, int width);
+    logic [MBIST_BITS-1:0] status;
+    fork
+      mbist_scan(1'b1, status);
+      begin
+        @(posedge test_clk);
+        #(2.0 * TEST_PERIOD_NS - lead);
+        core_rst_n = 1'b0;
+        #(width * core_period_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    $display("MBIST poll with core_rst_n low from %0.1f ns before Capture-DR for %0d core periods: done %0b, fail flags %011b",
+             lead, width, status[1], status[12:2]);
+    check_poll(status, $sformatf("with core_rst_n low from %0.1f ns before Capture-DR for %0d core periods", lead, width));
+  endtask
+
+  // The run needs failing macros, which only a fault model bound into the macro model gives
+  // (tb/bank_stuck_cell.sv). The sign-off bench may not reach inside the design, so the run is
+  // not among its runs.
+  task automatic run_core_reset_tap();
+    logic [MBIST_BITS-1:0] status;
+    longint first_test;
+    longint next_test;
+    real leads [4];
+    int widths [4];
+
+    // At 60 ns and one core period the test starts again before the poll's Capture-DR edge.
+    leads = '{21.0, 46.0, 71.0, 60.0};
+    widths = '{1, 12, 6, 1};
+
+    // a finished test with failing macros
+    macro_fault = 1'b1;
+    tap_instruction(IR_MBIST);
+    mbist_scan(1'b1, status);
+    crossing_mbist_wait(1'b1, status, first_test);
+    $display("MBIST done after about %0d cycles with fail flags %011b", first_test, fault_flags);
+    if (fault_flags == 11'h0)
+      fatal("MBIST found no failing macro, so no fault model is bound");
+
+    // The request stays high through each reset, so the test starts again from the beginning.
+    for (int i = 0; i < 4; i++) begin
+      tap_reset_trial(leads[i], widths[i]);
+      wait_cycles(300);
+      ring_expect(REG_STATUS, 32'h0000_0008, 32'h0000_0008);
+      crossing_mbist_wait(1'b0, status, next_test);
+      if (next_test < first_test - 3 * MBIST_POLL_CYCLES)
+        flag($sformatf("MBIST done %0d cycles after a core reset, the whole test takes about %0d", next_test, first_test));
+    end
+
+    mbist_scan(1'b0, status);
+    mbist_scan(1'b0, status);
+    if (status[1:0] != 2'b00)
+      flag($sformatf("MBIST request and done read %02b after the request was cleared", status[1:0]));
+    wait_status_bit(3, 1'b0, 20);
+    macro_fault = 1'b0;
+  endtask
+
+  // PARTIAL DECISION WORDS
+  // The core reset run goes on with the partial word case, whose set 0 is that of every case.
+  // Its capture 0 is a burst sent slowly enough that its decision words leave while it arrives. A
+  // reset cuts its packet with about half a word of symbols packed, and a short capture follows
+  // whose payload of fewer than 16 symbols ends in a partial word. Set 1 holds a single reference
+  // sample, which detects each short capture at its spike. The first cut is by the core reset
+  // alone, the second by every reset, released in the power-up order of the integration notes.
+
+  localparam int PARTIAL_INTERVAL = 12;        // core cycles per sample of capture 0
+  localparam int PARTIAL_SETTLE = 2500;        // core cycles from its header to a refinement paced by the input
+  localparam int PARTIAL_RESET_CYCLES = 10;
+
+  // Core, ring, then TAP with tap_tms high for two test_clk edges after tap_trst_n rises
+  task automatic release_resets();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    tap_reset_release();
+  endtask
+
+  task automatic send_short(int capture);
+    ring_write(REG_THRESHOLD, 32'(capture_threshold[capture]), STATUS_DONE);
+    ring_write(REG_CONTROL, 32'h3, STATUS_DONE);
+    send(capture, 4);
+    wait_idle();
+  endtask
+
+  // The core reset alone, or every reset when every is set
+  task automatic cut_burst(bit every);
+    int headers;
+    int words;
+    longint header_cycle;
+    string reset_name;
+    reset_name = "core reset";
+    if (every)
+      reset_name = "every reset";
+    ring_write(REG_THRESHOLD, THRESHOLD_RESET, STATUS_DONE);
+    ring_write(REG_CONTROL, CONTROL_RESET, STATUS_DONE);
+    headers = headers_total;
+    send(0, PARTIAL_INTERVAL);
+    while (headers_total == headers)
+      @(posedge core_clk);
+    header_cycle = cycle;
+
+    // half a word after a decision word
+    wait_cycles(PARTIAL_SETTLE);
+    words = words_checked;
+    while (words_checked == words)
+      @(posedge core_clk);
+    wait_cycles(8 * 2 * PARTIAL_INTERVAL);
+    if (!packet_open || !capture_open)
+      flag("the packet or the input of capture 0 ended before the reset");
+    $display("%s %0d cycles after the header of capture 0, %0d decision words out",
+             reset_name, cycle - header_cycle, word_index - 1);
+
+    @(posedge core_clk);
+    input_flush = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    if (every) begin
+      ring_rst_n = 1'b0;
+      tap_tms = 1'b1;
+      tap_trst_n = 1'b0;
+      repeat (3) @(negedge test_clk);
+      release_resets();
+    end else begin
+      wait_cycles(PARTIAL_RESET_CYCLES);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic run_partial_word();
+    load_case("partial_word");
+    load_set(1, 1'b0);
+
+    // after a core reset alone
+    cut_burst(1'b0);
+    send_short(1);
+
+    // after every reset
+    cut_burst(1'b1);
+    send_short(2);
+  endtask
+
+  // The packer's state at power-up shows only in four states, so a make target runs this in the
+  // four-state simulator and sign-off does not. The short capture's first word is the packet's
+  // only decision word and is partial.
+  task automatic run_power_up_partial();
+    send_short(2);
+  endtask
+
   // CASE LOADING
 
   function automatic void load_case(string name);
     string directory;
     int offset;
     directory = {"tests/cases/", name, "/"};
+    if (name == "partial_word")
+      directory = "tests/partial_word/";
     count_words[0] = 32'h0;
     count_words[1] = 32'h0;
     count_words[2] = 32'h0;
@@ -1617,13 +2053,25 @@ module bsync_tb;
       flag($sformatf("case %s: %0d expected words, %0d in packets", name, word_total, offset));
   endfunction
 
+  // The runs of the core reset at the crossings take the stimulus of the single run, and the
+  // power-up run that of the partial words.
+  function automatic string case_name(string run);
+    case (run)
+      "core_reset_tap": return "single";
+      "power_up_partial": return "partial_word";
+      default: return run;
+    endcase
+  endfunction
+
   function automatic int run_cycle_limit(string name);
     case (name)
-      "single": return 220000;
+      "single": return 620000;
       "ring": return 170000;
       "sustained": return 190000;
       "backpressure": return 230000;
       "mbist": return 300000;
+      "core_reset": return 260000;
+      "core_reset_tap": return 300000;
       default: return 160000;
     endcase
   endfunction
@@ -1635,7 +2083,7 @@ module bsync_tb;
       return;
     finished = 1'b1;
     if (headers_total > 0)
-      $display("first header %0d cycles after sample %0d", first_header_latency, SEARCH_LAST_SAMPLE);
+      $display("first header %0d cycles after sample %0d", first_header_latency, first_header_sample);
     $display("run %s: %0d packets and %0d words compared, %0d samples sent, %0d core cycles",
              test_name, packets_done, words_checked, accepted_total, cycle);
     $display("STATUS bit 4 known in %0d of %0d reads", held_known, held_reads);
@@ -1701,6 +2149,7 @@ module bsync_tb;
     first_sample_wait = 0;
     longest_first_sample_wait = 0;
     first_header_latency = 0;
+    first_header_sample = SEARCH_LAST_SAMPLE;
     overlap_start_ns = 0.0;
     overlap_end_ns = 0.0;
     core_reset_cleared = 1'b0;
@@ -1721,6 +2170,7 @@ module bsync_tb;
     ring_rx_data = '0;
     ready_mode = READY_ALWAYS;
     random_state = 32'h2545_F491;
+    macro_fault = 1'b0;
 
     // options
     if (!$value$plusargs("test=%s", test_name))
@@ -1728,6 +2178,7 @@ module bsync_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 8;
     trace = $test$plusargs("trace");
+    lockstep = $test$plusargs("lockstep");
     if (!$value$plusargs("header_limit=%d", header_limit))
       header_limit = HEADER_LATENCY_LIMIT;
     if (!$value$plusargs("lanes=%d", lanes))
@@ -1736,17 +2187,21 @@ module bsync_tb;
       first_read_lead = FIRST_READ_WRITE_LEAD;
     search_cycles = 128 * 4 * ((512 + lanes - 1) / lanes);
     cycle_limit = run_cycle_limit(test_name);
-    load_case(test_name);
+    load_case(case_name(test_name));
     if (errors != 0)
       end_run();
 
-    // reset release
+    // reset release, in the power-up order of the integration notes for the power-up run
     #200.0;
-    tap_reset_release();
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
+    if (test_name == "power_up_partial") begin
+      release_resets();
+    end else begin
+      tap_reset_release();
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
     wait_cycles(20);
 
     // both pattern sets, set 1 with set 0 contents in the ring run so that
@@ -1757,7 +2212,12 @@ module bsync_tb;
       $display("%0d: pattern sets loaded", cycle);
 
     case (test_name)
-      "single", "noburst", "short_stale": run_single();
+      "single": begin
+        run_single();
+        if (!lockstep)
+          run_core_reset_ring();
+      end
+      "noburst", "short_stale": run_single();
       "sustained": run_sustained();
       "overlong": begin
         send_all(5);
@@ -1766,10 +2226,16 @@ module bsync_tb;
       "backpressure": run_backpressure();
       "slow_input": run_slow_input();
       "ring": run_ring();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        if (!lockstep)
+          run_partial_word();
+      end
       "ring_reset": run_ring_reset();
       "tap": run_tap();
       "mbist": run_mbist();
+      "core_reset_tap": run_core_reset_tap();
+      "power_up_partial": run_power_up_partial();
       default: flag($sformatf("unknown run %s", test_name));
     endcase
     if (packet_queue.size() != 0 || packet_open)
