@@ -206,7 +206,7 @@ proc route_changes {before} {
   global_connect
   check_placement
 
-  # The slack below is that of the capture constraints. The final stage reports the flow's.
+  # The slack below is that of the constraints in force. The final stage reports the flow's.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco.spef
   read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
@@ -224,6 +224,24 @@ if {$::env(ECO_REPAIR_AFTER_HOLD)} {
   set before [net_pins]
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 15
+  detailed_placement
+  route_changes $before
+}
+
+# HOLD IN FUNC
+# Every repair above ends in the capture constraints, and the register pulls and rerouting come
+# after the hold repairs, so the functional mode's hold is not seen again. In run fix1 the output
+# queue's A_DIN[31] ended at +0.097 ns there, at the fast corner. Hold is repaired once more with
+# the functional constraints on the routed wires, and the changes routed.
+delete_clock [all_clocks]
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+  remove_fillers
+  set before [net_pins]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   detailed_placement
   route_changes $before
 }
