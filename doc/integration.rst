@@ -334,8 +334,9 @@ At power-up we release them in the order core, ring, TAP, with the clocks runnin
 #. Release ``core_rst_n``, so that the core is ready when the ring comes up. While the core
    is in reset the node answers each request to the block with status 3, and the host must
    send it again.
-#. Release ``ring_rst_n``. The node takes a packet only after ``ring_in_valid`` has been low
-   for a cycle.
+#. Release ``ring_rst_n``. The node takes the first byte of a packet at the fourth
+   ``ring_clk`` edge that samples it high at the earliest, and only after ``ring_in_valid``
+   has been low (bsync interface, section Where requests meet).
 #. Release ``tap_trst_n`` with ``tap_tms`` high, and hold ``tap_tms`` high for two
    ``test_clk`` edges after it rises. The TAP's synchronizer ignores those edges.
 
@@ -621,6 +622,15 @@ While ``test_mode`` is high the macros' ``A_MEN`` and ``A_BIST_MEN`` are held lo
 never operates a macro, and the reset pins act directly on their registers. The TAP runs on
 ``test_clk`` in every mode and is not on a chain, so that it works while the chains shift.
 
+An RTL simulation can take the block through test mode, although the chains exist only in the
+layout (the RTL ties ``scan_out`` low and does not read ``scan_in``). In shift the clock gates
+are open, so every register takes its D input on ``test_clk`` and the datapath goes on from a
+state that functional use never reaches. The functional assertions are therefore disabled while
+``test_mode`` is high, as they are in reset, and the SRAM wrappers' checks of the
+``A_BIST_EN`` rule stay active. The functional checks hold again once every reset has been
+asserted and released after ``test_mode`` falls. ``make scan-mode-rtl`` shifts the RTL in the
+middle of a search and again during a refinement.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -777,10 +787,9 @@ Register ring
 come from the previous node, and ``ring_out_data`` and ``ring_out_valid`` go to the next.
 A packet is seven bytes, and a request with a hop count of zero is taken by this node.
 Other requests are passed on with the count decremented and responses unchanged, after two
-register stages. The host must keep one request in flight on the ring. A request for this
-node that arrives while its previous access is open is dropped without a response, and a
-packet that arrives while the node sends a response is dropped. The packet format, the
-registers and the status codes are given in the bsync interface (section Register ring).
+register stages. The host must keep one request in flight on the ring. The outcomes where it
+does not, the packet format, the registers and the status codes are given in the bsync
+interface (section Register ring).
 
 Spare cells
 -----------

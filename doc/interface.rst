@@ -317,9 +317,13 @@ fixed as follows.
 
 - A packet for this node that arrives while the node's previous access is open is dropped
   without a response.
-- A packet that arrives while the node sends a response is dropped.
-- A packet of fewer than seven bytes is dropped by the node if it is for the node, and
-  forwarded as it is otherwise.
+- A packet for another node that arrives while this node's access is open is passed on after
+  the two stages, and the response waits until the line is idle.
+- A packet whose first byte comes while bytes 0 to 5 of a response are on ``ring_out_data``
+  is dropped. From the cycle of the response's last byte on, a packet is taken.
+- A packet of fewer than seven bytes is dropped by the node if it is for the node. Otherwise
+  it is forwarded as any packet, with its length kept: a request (a one-byte packet counts as
+  one) with its hop count decremented, a response unchanged.
 
 Registers
 ---------
@@ -356,9 +360,11 @@ except where the table gives the older value.
      - RO, bit 4 W1C
      - 
      - bit 0 active pattern set, bit 1 search running, bit 2 refinement running, bit 3
-       MBIST active, bit 4 input held (from release 1.2), bits 15:8 sequence number of the
-       next capture, bits 23:16 overflow count (saturating), bits 31:24 detection count
-       (wrapping)
+       MBIST active (from the run request, the wait for an idle datapath included, until the
+       test ends or is aborted), bit 4 input held (from release 1.2), bits 15:8 sequence
+       number that the next capture to start will carry (a capture counts once its first
+       sample is stored, so an open capture shows the number after its own), bits 23:16
+       overflow count (saturating), bits 31:24 detection count (wrapping)
    * - 0x03
      - ``THRESHOLD``
      - RW
@@ -442,8 +448,11 @@ Where requests meet
    * - MBIST and pattern contents
      - MBIST overwrites every macro, so the host reloads both pattern sets after it
    * - core reset during a ring access
-     - the node drops the access and answers every request with status 3 until the core
-       is out of reset
+     - the access is either finished before the reset and answered as usual, or dropped and
+       answered with status 3, as is every request until the node has seen the core out of
+       reset. Nothing is executed after the reset. A write answered with status 3 can have
+       been executed before the reset, so its register is back at its reset value, but a
+       ``PATTERN_DATA`` word stays in the store
    * - ring reset during a ring access
      - the node is idle after the reset, and the core side finishes or drops the captured
        access whole, with no register written in part
@@ -468,8 +477,10 @@ Where requests meet
      - new captures are held, so offered samples set the flag; the end or abort of the MBIST
        leaves it (from release 1.2)
 
-After a ring reset the node takes a packet only after ``ring_in_valid`` has been low for a
-cycle.
+After a ring reset the node takes a packet only after ``ring_in_valid`` has been low at one of
+its own edges, and only edges after the release count. The first is the third ``ring_clk``
+edge that samples ``ring_rst_n`` high, so the first byte of a packet is taken at the fourth
+edge at the earliest.
 
 Test access port
 ----------------
@@ -512,8 +523,8 @@ The ``MBIST`` register captures the status and updates the request.
      - ignored
 
 A rising run request starts the test and a falling one before ``done`` aborts it. ``done``
-stays high until the request is cleared. The fail flags hold their values until the next
-start. The macro order is bank 0 to bank 7 of the sample buffer (bits 2 to 9), the
+stays high until the request is cleared or a core reset. The fail flags hold their values
+until the next start. The macro order is bank 0 to bank 7 of the sample buffer (bits 2 to 9), the
 reference store (bit 10) and output queues 0 and 1 (bits 11 and 12).
 
 After ``tap_trst_n`` rises the host holds ``tap_tms`` high for two ``test_clk`` edges.

@@ -89,6 +89,13 @@ The refinement of a detected capture reads samples r[i] = x[p + i] for i = 0 to 
 R = L - 1 - p, one per cycle at most. Samples r[i] with i < 0 are taken as 0. It ends at the
 capture's recorded last sample, which may not be known when it starts.
 
+On noiseless bursts the reference model makes no decision error at sample phase 0 (none in
+about 138,000 payload symbols). At sample phase 1 every boundary lies half-way between two
+samples, where the cubic interpolant is biased as the frequency reverses, so there is an error
+floor: 31 of 897,122 payload symbols (3.5e-5) were wrong on 480 bursts of 4,096 samples
+(amplitude 30 to 127, timing offset within +-0.2 sample, random carrier phase and position),
+in four of the bursts. The RTL gives the same decisions, so such errors are no fault.
+
 Interpolator
 ~~~~~~~~~~~~
 
@@ -284,8 +291,9 @@ word. When the block is idle before the capture, every step is fixed:
      - cycles
      - at 16 lanes
    * - sample written, search started
-     - 2
-     - 2
+     - 2, or 3 when the capture holds fewer than 639 samples, and up to LANES / 2 + 17 when
+       it holds fewer than LANES + 5
+     - 2, 3 or up to 25
    * - search
      - 128 x 4 x ceil(512 / LANES)
      - 16,384
@@ -303,11 +311,21 @@ word. When the block is idle before the capture, every step is fixed:
      - 16,455
 
 The sum is 13,387 cycles at 20 lanes and 11,343 at 24, so the 16-lane figure bounds every
-lane count in use. The header of a capture with a detection must leave within 16,455 cycles.
-A header without detection takes one more cycle, and waits for the end of its capture if
-that comes later. A search that waits for the previous one, and a result held for a busy
-refinement or output queue, start the count at the end of the wait. The testbench holds the
-first header of every run that has a detection to the bound.
+lane count in use. A capture of fewer than 639 samples starts its search on its recorded end,
+a cycle after the write of its last sample, where a longer capture starts on the write of
+sample 639. A capture of fewer than LANES + 5 samples also waits, after its end, for the
+shadow preload of its first LANES samples and the two words fetched after it. The whole
+LANES / 2 + 17 cycles apply up to LANES - 2 samples, and the wait falls to the one cycle of a
+short capture at LANES + 4 or LANES + 5 samples. Such a capture cannot be detected, since it
+has no valid position.
+
+The header of a capture with a detection must leave within 16,455 cycles, or 16,456 when the
+capture holds fewer than 639 samples. A header without detection takes one more cycle, and waits
+for the end of its capture if that comes later. Every header leaves within 16,479 cycles at
+16 lanes, 13,413 at 20 and 11,371 at 24, the figures of a capture of a few samples. A search
+that waits for the previous one, and a result held for a busy refinement or output queue,
+start the count at the end of the wait. The testbench holds the first header of every run that
+has a detection to the bound.
 
 Input held flag
 ~~~~~~~~~~~~~~~
@@ -349,22 +367,33 @@ The ring tree has a ``clock_mux`` of its own, which selects ``test_clk`` wheneve
 Each reset asserts asynchronously and is released through a ``reset_sync`` of its own
 domain, which ``test_mode`` bypasses.
 
-- A core reset alone clears the datapath and the registers, and holds ``s_axis_tready`` and
-  ``m_axis_tvalid`` low. The ring node sees the core in reset through a synchronizer, drops
-  a pending request and answers every request with status 3 until the core is out of
-  reset.
+- A core reset alone clears every control register of the core domain, the output queue's
+  packer among them, and holds ``s_axis_tready`` and ``m_axis_tvalid`` low. The sequence
+  number, the overflow and detection counts and the input held flag start again at 0. It
+  keeps the contents of the 11 macros, so both pattern sets stay as they were, and the MBIST
+  fail flags. Datapath registers that are always loaded before they are read have no reset.
+  The trellis survivors are among them, and their old symbols reach only the 31 outputs
+  before symbol 0, which are never sent.
+- A register in the ring node is cleared at once by every core reset, however short, and a
+  synchronizer brings it to ``ring_clk``. The node then drops a pending request and answers
+  every request with status 3 until it sees the core out of reset. The core half takes no
+  request after its reset until it has seen the node's view of the core fall and then the
+  request line low, so no request raised before the reset is executed after it.
 - A ring reset alone idles the ring ports while bursts go on. The core half of the ring
   crossing sees it through a ``core_clk`` synchronizer and uses it as a synchronous clear,
   applied once any access it has captured is finished. Its captured address, data and
   write enable have no reset, so an asynchronous reset can never change them under a
-  register write. After its reset the node takes a packet only after ``ring_in_valid`` has
-  been low for a cycle.
+  register write. After its reset the node takes a packet as the bsync interface says
+  (section Where requests meet).
 - A TAP reset alone puts the TAP in Test-Logic-Reset, which clears the MBIST run request.
   The MBIST controller sees the request fall through a synchronizer and aborts.
 
 The ring crossing is a four-phase request and acknowledge handshake. The request and the
 acknowledge pass through two-stage ``sync_cell`` synchronizers, and the address, data,
-write enable, read data and status are held stable while they are sampled.
+write enable, read data and status are held stable while they are sampled. None of them has
+a reset, so a reset of either side never changes them while the other side can still take
+them. The MBIST fail flags have no reset either, and the TAP's synchronizer of ``done`` is
+cleared at once by a core reset as well as by its own.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -379,6 +408,10 @@ the pattern store contents aside. The sequence number restarts at 0, and the ove
 detection counts are kept. An abort that comes while the controller still waits for the idle
 datapath only releases the held input, with no clear. A pattern access that meets a pending or
 running test waits until it ends.
+
+A core reset clears the MBIST controller and drops ``done`` at the TAP at once. While the run
+request stays high, the test then starts again from the beginning once the core is out of
+reset, also after ``done``.
 
 While ``test_mode`` is high, ``A_MEN`` and ``A_BIST_MEN`` are held low at every macro, after
 the last scanned register, so scan shift and capture never operate a macro.
