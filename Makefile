@@ -269,10 +269,9 @@ $(CHECK_DIR)/mutants.passed: $(STAMPS)/mutants.sha256
 SIGNOFF_DIR = $(CHECK_DIR)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_CORES = 12
-# The abstract check holds base to release 2.0's outline and pins, which compact does not keep,
-# and the identity check holds base to release 3.0's layout.
+# The abstract check holds base to release 2.0's outline and pins, which compact does not keep.
 OWN_CHECKS = check-clocks check-em macro-ir check-scan-enable scan-sim reset-sim check-floorplan spare-reach views views-compare \
-  $(if $(filter base,$(VARIANT)),abstract-compat base-identity) reports
+  $(if $(filter base,$(VARIANT)),abstract-compat) reports
 
 # The own checks' settings for the final layout
 FINAL_CHECK_VARS = SIM_NETLIST=$(FINAL_NETLIST) CLOCK_DEF=$(FINAL_DEF) EM_RUN=$(SIGNOFF_DIR)
@@ -429,9 +428,10 @@ endif
 	@echo "floorplan check failed on each faulty DEF and list, as expected"
 
 # BASE IDENTITY
-# The base layout must stay release 3.0's: its synthesized netlist, final DEF and netlist byte for
-# byte those of run release-6, and its GDS too once the dates in its BGNLIB and BGNSTR records are
-# set aside. runs/release_6_layout.sha256 holds that run's checksums.
+# Release 4.0 kept the base layout release 3.0's: its synthesized netlist, final DEF and netlist
+# byte for byte those of run release-6, and its GDS too once the dates in its BGNLIB and BGNSTR
+# records are set aside. runs/release_6_layout.sha256 holds that run's checksums. Release 4.1
+# changes the RTL, so the check is no longer an own check and passes only at release 4.0's commit.
 .PHONY: base-identity base-identity-negative
 IDENTITY_LIST = runs/release_6_layout.sha256
 IDENTITY_DIR = $(CHECK_DIR)/base-identity
@@ -468,8 +468,7 @@ base-identity-negative:
 
 # CI
 # Every check runs even after an earlier one fails, and the run fails if any did.
-CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative bench-tap-reset bench-tap-reset-negative bench-power-up \
-  bench-power-up-negative scan-mode-rtl scan-mode-rtl-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan \
+CI_CHECKS = model-check bench lockstep bench-wait bench-flag-negative bench-tap-reset bench-tap-reset-negative bench-power-up bench-power-up-negative scan-mode-rtl scan-mode-rtl-negative gate-duty coverage mutants abstract-compat-committed abstract-compat-negative place equiv early check-floorplan \
   compact-place compact-equiv compact-early compact-check-floorplan
 
 # compact-TARGET makes TARGET for the compact layout

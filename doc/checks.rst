@@ -176,11 +176,29 @@ installs what it needs and calls it.
      - sign-off's lock, design and bench checks on the RTL
    * - ``lockstep``
      - every bench run on the RTL beside release 2.0's RTL (commit f0e1bd1), with all outputs
-       and the common registers compared every cycle (``runs/lockstep.rst``)
+       and the common registers compared every cycle (``runs/lockstep.rst``). The steps that
+       show release 4.1's core reset repairs, which release 2.0 fails, are left out
+       (``+lockstep``), and so are the eight registers that the repairs change
+       (``LOCKSTEP_CHANGED`` in ``mk/lockstep.mk``).
    * - ``bench-wait``
      - the first refinement read's one-cycle wait at 16, 20 and 24 lanes
    * - ``bench-flag-negative``
      - the bench must fail on a register file whose clear of ``STATUS[4]`` lacks its data bit
+   * - ``bench-tap-reset``
+     - the bench's ``core_reset_tap`` run, with failing banks from a fault model bound into the
+       macro model (``tb/bank_stuck_cell.sv``), which a sign-off run may not use: polls with a
+       core reset just before Capture-DR must read done 1 with the flags or done 0.
+       ``bench-tap-reset-negative`` shows it failing on a TAP whose done synchronizer a core
+       reset leaves alone.
+   * - ``bench-power-up``
+     - the bench's ``power_up_partial`` run in four states: a short capture right after
+       power-up must give a partial word with no unknown bit and 0 in its unused symbols.
+       ``bench-power-up-negative`` shows it failing on a packer without reset.
+   * - ``scan-mode-rtl``
+     - the RTL shifted in test mode in the middle of a search and of a refinement, with no
+       assertion failed, the macros idle and ``scan_out`` low. ``scan-mode-rtl-negative`` shows
+       it failing on a sample buffer whose assertion test mode does not disable, and on a
+       wrapper that lets ``A_MEN`` through in test mode.
    * - ``gate-duty``
      - every clock gate's enable duty in the sustained run's power window, on the RTL
        (``doc/power/gate_duty.txt``). ``gate-duty-negative`` shows it failing on faulty runs.
@@ -222,8 +240,7 @@ Own checks
 ----------
 
 The own checks run in this order, each even after an earlier one fails, on each variant's own
-layout. ``abstract-compat`` and ``base-identity`` hold base to releases 2.0 and 3.0 and run on
-base only. On release 3.0 every one passed on the layout of run release-6.
+layout. ``abstract-compat`` holds base to release 2.0's abstract and runs on base only.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +299,6 @@ base only. On release 3.0 every one passed on the layout of run release-6.
      - the abstract against release 2.0's outline, pins, layers, shapes and supply ports
      - ``abstract-compat-negative``: a moved, a renamed and a missing supply pin and a wider
        outline, and a garbled line, a missing file and a missing commit
-   * - ``base-identity``
-     - base's synthesized netlist, final DEF and netlist equal to run release-6's byte for byte,
-       and its GDS too with the dates of its BGNLIB and BGNSTR records set aside
-       (``runs/release_6_layout.sha256``)
-     - ``base-identity-negative``: a DEF with one cell moved, a GDS with one point moved, a GDS
-       cut short, and a GDS with other dates, which must pass
    * - ``reports``
      - the IR, EM and workload reports of the power notes
      - ``reports-negative``: a voltage file without its voltage column, a run without its VSS
@@ -363,6 +374,13 @@ These run outside ``make signoff`` on a built layout or a sign-off run of it.
      - estimates the block's own capacitance between VDD and VSS (integration notes,
        Decoupling)
      - ``supply-capacitance-negative``: a layout whose supply rails it cannot find
+   * - ``base-identity``
+     - base's synthesized netlist, final DEF and netlist equal to run release-6's byte for byte,
+       and its GDS too with the dates of its BGNLIB and BGNSTR records set aside
+       (``runs/release_6_layout.sha256``). It held release 4.0's base to release 3.0 and passes
+       only at release 4.0's commit 6ff695c, since release 4.1 lays base out anew.
+     - ``base-identity-negative``: a DEF with one cell moved, a GDS with one point moved, a GDS
+       cut short, and a GDS with other dates, which must pass
 
 ``make reports-doc``, ``make macro-power-doc`` and ``make peak-ir-doc`` copy the tables of a
 run into ``doc/power/``.
