@@ -70,6 +70,11 @@ simulate_definitions = $(call simulate_timescale,$(1),$(2),$(3)) -timeout 1000 -
 # room for the skew that routing adds under the 0.6 ns limit.
 export CLOCK_TREE_ARGS = -max_skew 0.3
 
+# ROUTED LIMITS
+# The layout tool's own repair on extracted wires, which the repair stage calls where the variant
+# asks for it (flow/eco.tcl, LIMITS ON THE EXTRACTED WIRES)
+export ECO_ROUTED_LIMITS_SCRIPT = $(abspath tools/routed_limits.tcl)
+
 # TIMING MODELS
 # Settings of the layout tool's own that the timing model session takes before it writes a model
 TIMING_MODEL_SETTINGS = tools/timing_model_settings.tcl
