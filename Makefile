@@ -168,7 +168,7 @@ ECO_DB = $(FLOW_RESULTS)/5_4_eco.odb
 eco: $(ECO_DB)
 
 $(STAMPS)/eco.sha256: $(ROUTE_DB) FORCE
-	$(call update_stamp,$(ROUTED_DB) flow/eco.tcl,)
+	$(call update_stamp,$(ROUTED_DB) flow/eco.tcl $(ECO_ROUTED_LIMITS_SCRIPT),)
 
 $(ECO_DB): $(STAMPS)/eco.sha256 $(ROUTE_DB)
 	cp $(ROUTED_DB) $(ROUTE_DB)

@@ -246,5 +246,27 @@ if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
   route_changes $before
 }
 
+# LIMITS ON THE EXTRACTED WIRES
+# The loads repair above judges each net by its global route, and a rerouted net can take a far
+# longer way in detailed routing. In run cand1 the compact layout's new buffer into output queue
+# 0's A_WEN, south of the macro, reached the pin on its north edge round the east end of the
+# macro (0.27 pF). Sign-off read 0.615 ns of slew against the pin's 0.595, where the repair, on
+# the global route, saw none. Where the variant asks for it, slew and load are repaired once more
+# on the extracted wires, by the routed repair of ECO_ROUTED_LIMITS_SCRIPT, which routes and
+# extracts its own changes.
+if {$::env(ECO_ROUTED_LIMITS)} {
+  remove_fillers
+  source $::env(ECO_ROUTED_LIMITS_SCRIPT)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
