@@ -716,6 +716,13 @@ for an RTL change. The one change in ``rtl/`` corrects the comment on ``ID`` in
 ``register_file.sv``, which now calls bits 7:0 the register-map revision, as the interface note
 does. The RTL of release 3.0 is frozen at commit c3d7e59.
 
+Release 4.1 changes the RTL for the repairs of the core reset and of the assertions in test
+mode, each with a test that failed on release 3.0's RTL (release notes, Release 4.1): the
+packer's reset, the ring node's view of every core reset and the register file's arming after
+its reset, the crossing data without reset and the TAP's done synchronizer cleared by a core
+reset, and the functional assertions disabled in test mode. The RTL of release 4.1 is frozen at
+commit 66a1934.
+
 The sections below give the figures of the trial synthesis, from which the plan was made.
 
 The trial synthesis has 845,126 um2 of cells, so the core measures 2,219.04 x 1,387.26 um.
