@@ -16,6 +16,11 @@ record. A release is signed off only when its run gives SIGNOFF PASS and every o
      - judging run
      - record run
      - layout
+   * - 4.1
+     - 763008c
+     - release-8
+     - signoff-18 (compact) and signoff-19 (base), commit a2f6a6e
+     - both layouts anew, from the RTL with the core reset repairs
    * - 4.0
      - 6ff695c
      - release-7
@@ -66,6 +71,82 @@ have moved on. In a clean clone:
 
 The folder linked as ``build/`` must be empty, as it was in every release run. The run's
 record is the ``runs/signoff.csv`` of the same commit.
+
+Release 4.1
+-----------
+
+Release 4.1 carries the RTL repairs of the core reset and of the assertions in test mode, so both
+layouts are built anew from it at 7.40 ns, with the floorplans, grid and die sizes of release
+4.0. It is commit 763008c, judged by run release-8 (runs/release_4_1.rst). In a clean clone of
+that commit, ``make signoff SIGNOFF_FLAGS=--release`` built both layouts from the RTL in an empty
+build folder. ``bsync-compact`` reached SIGNOFF PASS with the release bars and nothing pending
+(31 checks, the record's figures within 2%). Base's sign-off run in that clone was killed for
+lack of memory, because two extra-rule DRC runs had been started beside it, and was run again
+alone on the same build (runs/release_4_1.rst gives its verdict). The record runs signoff-18 and
+signoff-19 reached SIGNOFF PASS on the same DEFs.
+
+Every own check passed on each layout except ``check-em``. Nothing is over the specification's
+electromigration limit (half the LEF's DC limit at 1.25 times workload power), but the release's
+own goal of 80% of that limit, kept since release 2.0, is missed: base reads 92.9% on a Metal1
+rail and compact 90.0% on a Via1 to Via3 stack, each under a feed strap. By the rule at the top
+of these notes, release 4.1 is therefore not signed off in full. The miss and its cause are in
+the run record, and a grid change is left to the next layout.
+
+Its changes:
+
+- RTL (frozen at 66a1934): the packer's partial word is cleared by the core reset, the ring node
+  sees every core reset through a synchronized ready flag and the register file arms only after
+  its reset has settled, the crossing data registers at the ring and the TAP have no reset, the
+  TAP's done synchronizer is cleared by a core reset, and every functional assertion is disabled
+  in test mode. Synthesis gives 52,580 cells and 7,673 registers (52,566 before).
+- Tests: the single run ends with a core reset of 1 to 12 core periods at every offset against
+  a held ring request, the core reset run with a partial decision word, and
+  ``bench-power-up``, ``bench-tap-reset`` and ``scan-mode-rtl`` (each with a negative case) run
+  in CI. Each new test failed on release 4.0's RTL.
+- Repair stage: hold is repaired once more in the functional mode after routing, and the compact
+  layout repairs slew and load once more on the extracted wires (``ECO_ROUTED_LIMITS``).
+- Sign-off configuration: the crossings of the core reset at the ring node and the TAP, and the
+  ring node's ready flag, have entries (14 crossings).
+- ``base-identity`` leaves the own checks, since base is no longer release 3.0's layout. It
+  passes only at release 4.0's commit 6ff695c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-7 base
+     - release 4.1 base (signoff-19)
+     - release-7 compact
+     - release 4.1 compact (release-8)
+   * - setup, hold (ns)
+     - +0.235, +0.141
+     - +0.225, +0.141
+     - +0.340, +0.130
+     - +0.225, +0.132
+   * - workload power
+     - 80.41 mW
+     - 81.45 mW
+     - 79.41 mW
+     - 80.49 mW
+   * - static drop, VDD and VSS
+     - 2.82 and 3.11 mV
+     - 2.86 and 3.17 mV
+     - 2.93 and 3.33 mV
+     - 2.99 and 3.48 mV
+   * - our EM check, worst item (goal 80%)
+     - 77.8% (Metal1)
+     - 92.9% (Metal1)
+     - 73.3% (Via1 to Via3)
+     - 90.0% (Via1 to Via3)
+   * - cell area, wire length
+     - 1.0173e6 um2, 2.9525e6 um
+     - 1.0183e6 um2, 2.9339e6 um
+     - 1.0066e6 um2, 2.9460e6 um
+     - 1.0141e6 um2, 2.9478e6 um
+
+Extra rules passed on compact's GDS of signoff-18 (drc-extra-16, the same DEF). Open in this
+release: the electromigration goal, the extra rules on base, and the stricter antenna deck and
+the peak window IR run, which were not run on either new layout.
 
 Release 4.0
 -----------
