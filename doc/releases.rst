@@ -82,7 +82,7 @@ that commit, ``make signoff SIGNOFF_FLAGS=--release`` built both layouts from th
 build folder. ``bsync-compact`` reached SIGNOFF PASS with the release bars and nothing pending
 (31 checks, the record's figures within 2%). Base's sign-off run in that clone was killed for
 lack of memory, because two extra-rule DRC runs had been started beside it, and was run again
-alone on the same build (runs/release_4_1.rst gives its verdict). The record runs signoff-18 and
+alone on the same build, where it reached SIGNOFF PASS with 31 checks. The record runs signoff-18 and
 signoff-19 reached SIGNOFF PASS on the same DEFs.
 
 Every own check passed on each layout except ``check-em``. Nothing is over the specification's

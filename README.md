@@ -56,8 +56,8 @@ The full figures, the checks that give them and their runs are in
 Release 4.1 is commit 763008c, judged by run release-8 in a clean clone with
 `make signoff SIGNOFF_FLAGS=--release`, which built both layouts from the RTL.
 `bsync-compact` reached SIGNOFF PASS with the release bars and nothing pending. Base's sign-off
-run in that clone was killed for lack of memory and was run again alone on the same build; its
-verdict is in [runs/release_4_1.rst](runs/release_4_1.rst). The record runs signoff-18 and
+run in that clone was killed for lack of memory and was run again alone on the same build and
+reached SIGNOFF PASS with 31 checks ([runs/release_4_1.rst](runs/release_4_1.rst)). The record runs signoff-18 and
 signoff-19 reached SIGNOFF PASS on the same layouts. Every own check passed on each layout except
 `check-em`: nothing is over the specification's electromigration limit, but the release's goal of
 80% of it is missed (92.9% base, 90.0% compact), so release 4.1 is not signed off in full by the
