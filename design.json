@@ -66,8 +66,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/partial_word"
+      "tests/cases"
     ],
     "seconds": 16,
     "timescale": "1ns/1ps",

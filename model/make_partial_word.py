@@ -9,7 +9,7 @@ import burst
 from make_cases import LANES, SIGMA, simple_table, write_lines
 
 SEED = 201
-FOLDER = Path(__file__).resolve().parent.parent / "tests" / "partial_word"
+FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases" / "partial_word"
 
 # BURST CAPTURE
 BURST_LENGTH = 3000

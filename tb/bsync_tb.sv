@@ -2001,8 +2001,6 @@ module bsync_tb;
     string directory;
     int offset;
     directory = {"tests/cases/", name, "/"};
-    if (name == "partial_word")
-      directory = "tests/partial_word/";
     count_words[0] = 32'h0;
     count_words[1] = 32'h0;
     count_words[2] = 32'h0;
