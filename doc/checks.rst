@@ -424,7 +424,11 @@ process kit is IHP SG13G2 in ``$PDK_ROOT`` and the layout flow is OpenROAD-flow-
 Open at the head
 ----------------
 
-- ``tb/pending`` is empty, so no own check is open.
+- ``tb/pending`` lists one own check, ``check-em``: the release's goal of 80% of the
+  specification's electromigration limit is missed on both layouts of release 4.1 (base 92.9%,
+  compact 90.0%, runs signoff-18, signoff-19 and release-8), while the limit itself is met. The
+  row gives the worst items and their cause. ``make own-checks`` prints the check as open and
+  does not count it as failed; the release rule (release notes) still counts it as a miss.
 - Sign-off's own power analysis weighs each SRAM macro's read and write states as if the enables
   that define them were independent, and gives the macros far less than the bench and their
   Liberty do (power notes, Macro power). Its power check has no bound that this misses, so no
