@@ -706,6 +706,140 @@ violation count and, where sign-off ran it, the kit's deck.
      - 0
      - 1990.08 x 1243.62
      - `release 4.0 <release_4_0.rst>`_
+   * - repair-1, RTL of 59365eb with the ring and TAP mends alone, both layouts, sign-off's
+       slack, electrical and crossings checks
+     - GDS; crossings failed 9 of 13, then 14 of 14 with the new entries; base hold under the
+       goal until hold was repaired once more in func after routing
+     - not read
+     - base +0.124, then +0.123; compact +0.238
+     - 0
+     - base +0.097, then +0.141; compact +0.135
+     - not read
+     - 0 router
+     - 2229.12 x 1394.82 and 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - repair-2, every repair of issue 30, both layouts, sign-off's slack, electrical,
+       crossings and equiv checks
+     - GDS; crossings 14 of 14 and equivalence passed on each; compact's electrical failed at
+       output queue 0's ``A_WEN`` (0.615 ns of slew against 0.595 ns, slow corner)
+     - 52,580 synthesized
+     - base +0.225, compact +0.230
+     - 0
+     - base +0.141, compact +0.132
+     - not read
+     - 0 router
+     - 2229.12 x 1394.82 and 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - repair-3, compact, the loads repair after routing done twice
+     - GDS; the second pass rerouted no net and the slew at ``A_WEN`` stayed (0.401 ns, fast
+       corner); dropped
+     - as repair-2
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router
+     - 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - repair-4, compact, the routed repair on the extracted wires (``ECO_ROUTED_LIMITS``)
+     - GDS, sign-off's slack and electrical checks passed; base's DEF is repair-2's byte for byte
+     - as repair-2
+     - +0.225
+     - 0
+     - +0.132
+     - not read
+     - 0 router
+     - 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - signoff-18, clean clone of dc7eb1a rebuilt at a2f6a6e, compact, ``--record``
+     - make signoff: SIGNOFF PASS, 30 checks, record written; every own check passed but
+       ``check-em`` (90.0% against the 80% goal)
+     - 63,038 placed
+     - +0.2248
+     - 0
+     - +0.1323
+     - not read
+     - 0
+     - 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - signoff-19, clean clone of dc7eb1a rebuilt at a2f6a6e, base, ``--record``
+     - make signoff: SIGNOFF PASS, 30 checks, record written; every own check passed but
+       ``check-em`` (92.9% against the 80% goal)
+     - 63,124 placed
+     - +0.2248 (0.22475)
+     - 0
+     - +0.1411
+     - not read
+     - 0
+     - 2229.12 x 1394.82
+     - `release 4.1 <release_4_1.rst>`_
+   * - release-8, clean clone of 763008c, ``--release``, both variants
+     - make signoff: SIGNOFF PASS for bsync-compact, 31 checks, record 19 of 19, goals met, own
+       checks passed but ``check-em``; base's sign-off was killed for lack of memory with two
+       extra-rule DRC runs beside it, and run again alone on the same build reached SIGNOFF PASS,
+       31 checks; both DEFs as signoff-18 and signoff-19
+     - as signoff-18 and signoff-19
+     - +0.2248 and +0.2248 (0.22475)
+     - 0
+     - +0.1323 and +0.1411
+     - not read
+     - 0
+     - 1990.08 x 1243.62 and 2229.12 x 1394.82
+     - `release 4.1 <release_4_1.rst>`_
+   * - drc-extra-16, the compact GDS of signoff-18 (release-8's DEF)
+     - sign-off's drc check with the kit's extra rules: PASS, 3 of 3 items, 7,154 s
+     - as signoff-18
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0
+     - 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - drc-extra-15, the base GDS of signoff-19
+     - sign-off's drc check with the kit's extra rules: stopped without a verdict when the
+       session that ran it ended, the latch-up group still running after 2 h 50 min
+     - as signoff-19
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - none
+     - 2229.12 x 1394.82
+     - `release 4.1 <release_4_1.rst>`_
+   * - ci-10, clean clone of a2f6a6e, ``.ci/run`` with an empty HOME
+     - make ci: 24 passed, 0 failed, in 25.5 minutes (placement of both layouts, early checks)
+     - 52,580 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - none run
+     - 2229.12 x 1394.82 and 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
+   * - release-9, clean clone of 763008c, ``--release``, both variants side by side
+     - make signoff: SIGNOFF PASS for bsync-compact and bsync-base, 31 checks each, record 19 of
+       19, goals met; every own check passed on each layout but ``check-em`` (92.9% and 90.0%);
+       both DEFs as release-8, byte for byte. Base's power reports come from it
+     - as signoff-18 and signoff-19
+     - +0.2248 and +0.2248 (0.22475)
+     - 0
+     - +0.1323 and +0.1411
+     - not read
+     - 0
+     - 1990.08 x 1243.62 and 2229.12 x 1394.82
+     - `release 4.1 <release_4_1.rst>`_
+   * - peak-ir-4 and peak-ir-5, make peak-ir on release-9's base and compact folders
+     - the grid at the busiest windows: PEAK IR PASS, 5.97 mV (base) and 5.58 mV (compact) on
+       VSS at 1.25 times the busiest cycle, 1.223 and 1.224 times the mean
+     - as release-9
+     - as release-9
+     - 0
+     - as release-9
+     - not read
+     - not run
+     - 2229.12 x 1394.82 and 1990.08 x 1243.62
+     - power notes, Peak window
 
 The traces of two release 3.0 loose ends are in `EM under the fifth feed <em_feed_trace.rst>`_
 (em-trace-1, em-trace-2) and `ring clock latency <ring_clock_latency.rst>`_ (ring-trace-1,

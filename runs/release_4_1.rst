@@ -153,12 +153,52 @@ Extra DRC rules
 
 - drc-extra-16: ``make drc-extra VARIANT=compact`` on signoff-18's GDS (the DEF of release-8's
   compact layout), ``PASS  drc  3 of 3 items passed, 7154 s``.
-- drc-extra-15: ``make drc-extra`` on signoff-19's base GDS, not finished when this record was
-  written (the latch-up group still running after 2 h 50 min).
+- drc-extra-15: ``make drc-extra`` on signoff-19's base GDS, stopped without a verdict when the
+  session that ran it ended, with the latch-up group still running after 2 h 50 min. It was not
+  started again, so base has no extra-rule verdict in this release.
+
+Repeated release run and reports
+--------------------------------
+
+release-8's folders were lost with its machine, and base's own checks in it had not finished.
+To make base's power reports from a run of the release layout, release-9 repeated release-8:
+a clean clone of 763008c, ``make signoff SIGNOFF_FLAGS=--release``, both variants side by side at
+seven threads each, with nothing else beside them. Both DEFs came out as in release-8 byte for
+byte (base 78c42e46..., compact aadff11b...), sign-off's slack and power equal release-8's, and every own
+check passed on each layout but ``check-em`` (92.9% and 90.0% again).
+
+.. code-block:: text
+
+   SIGNOFF PASS bsync-compact: 31 passed; not applicable: lock, frozen, levels
+   SIGNOFF PASS bsync-base: 31 passed; not applicable: lock, frozen, levels
+   EM FAIL: worst item 92.9% of the limit, above the goal of 80.0%   (base)
+   EM FAIL: worst item 90.0% of the limit, above the goal of 80.0%   (compact)
+
+From release-9's folders:
+
+- ``make reports-doc SIGNOFF_RUN=release-9`` wrote base's IR, EM and workload reports and the IR
+  map, and ``make macro-power``, ``make macro-ir`` and ``make macro-power-doc`` the macro power
+  tables (the traced accesses are release 3.0's, 4,961 reads and 606 writes). ``make reports``
+  on compact's folder wrote the committed release-8 reports byte for byte, so they stay.
+- peak-ir-4 and peak-ir-5: ``make peak-ir`` on base's and compact's folders.
+
+.. code-block:: text
+
+   PEAK IR PASS: worst 5.97 mV on VSS at 1.25 times the peak1 window's 100.08 mW, against 21.60 mV   (base)
+   PEAK IR PASS: worst 5.58 mV on VSS at 1.25 times the peak1 window's 99.00 mW, against 21.60 mV    (compact)
+
+The busiest cycle draws 1.223 (base) and 1.224 (compact) times the mean, as in release 3.0
+(1.223, peak-ir-2).
+
+CI
+--
+
+- ci-10: a clean clone of a2f6a6e ran ``.ci/run`` with an empty HOME: 24 passed, 0 failed, in
+  25.5 minutes.
 
 Not run
 -------
 
 - The stricter antenna deck (``make antenna-strict``) on either layout of this release.
-- The peak window IR run (``make peak-ir``) on either layout of this release.
+- The kit's extra DRC rules on base's GDS (drc-extra-15 has no verdict).
 - A grid trial for the electromigration goal.
