@@ -83,14 +83,16 @@ build folder. ``bsync-compact`` reached SIGNOFF PASS with the release bars and n
 (31 checks, the record's figures within 2%). Base's sign-off run in that clone was killed for
 lack of memory, because two extra-rule DRC runs had been started beside it, and was run again
 alone on the same build, where it reached SIGNOFF PASS with 31 checks. The record runs signoff-18 and
-signoff-19 reached SIGNOFF PASS on the same DEFs.
+signoff-19 reached SIGNOFF PASS on the same DEFs. Run release-9 repeated release-8 in a clean
+clone of 763008c with nothing beside it: the same DEFs again, SIGNOFF PASS for both variants with
+31 checks, and every own check passed but ``check-em``. Base's power reports come from it.
 
 Every own check passed on each layout except ``check-em``. Nothing is over the specification's
 electromigration limit (half the LEF's DC limit at 1.25 times workload power), but the release's
 own goal of 80% of that limit, kept since release 2.0, is missed: base reads 92.9% on a Metal1
 rail and compact 90.0% on a Via1 to Via3 stack, each under a feed strap. By the rule at the top
-of these notes, release 4.1 is therefore not signed off in full. The miss and its cause are in
-the run record, and a grid change is left to the next layout.
+of these notes, release 4.1 is therefore not signed off in full. The miss stands in
+``tb/pending``, its cause is in the run record, and a grid change is left to the next layout.
 
 Its changes:
 
@@ -115,9 +117,9 @@ Its changes:
 
    * - figure
      - release-7 base
-     - release 4.1 base (signoff-19)
+     - release 4.1 base (signoff-19, release-9)
      - release-7 compact
-     - release 4.1 compact (release-8)
+     - release 4.1 compact (release-8, release-9)
    * - setup, hold (ns)
      - +0.235, +0.141
      - +0.225, +0.141
@@ -144,9 +146,11 @@ Its changes:
      - 1.0066e6 um2, 2.9460e6 um
      - 1.0141e6 um2, 2.9478e6 um
 
-Extra rules passed on compact's GDS of signoff-18 (drc-extra-16, the same DEF). Open in this
-release: the electromigration goal, the extra rules on base, and the stricter antenna deck and
-the peak window IR run, which were not run on either new layout.
+Extra rules passed on compact's GDS of signoff-18 (drc-extra-16, the same DEF). The grid at the
+busiest windows passed on both layouts (peak-ir-4 and peak-ir-5 on release-9: 5.97 and 5.58 mV
+at 1.25 times the busiest cycle, against 21.6 mV). Open in this release: the electromigration
+goal, the extra rules on base (drc-extra-15 ended without a verdict), and the stricter antenna
+deck, which was not run on either new layout.
 
 Release 4.0
 -----------

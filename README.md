@@ -22,7 +22,7 @@ queue pair at the east pins. The second is the compact layout.
 
 ## Targets
 
-| target | specification | base (release 4.1 layout, run signoff-19) | compact (release 4.1 layout, run release-8) |
+| target | specification | base (release 4.1, runs signoff-19 and release-9) | compact (release 4.1, runs release-8 and release-9) |
 |---|---|---|---|
 | setup, every mode and corner | 7.40 ns, 0.25 ns uncertainty, 5% derate | +0.225 ns, TNS 0 | +0.225 ns, TNS 0 |
 | hold | 0.05 ns uncertainty | +0.141 ns | +0.132 ns |
@@ -36,7 +36,7 @@ queue pair at the east pins. The second is the compact layout.
 | scan | 8 chains within 5% | passes (sign-off's structure check) | passes |
 | scan enable timing | launch-on-capture window | +25.73 ns | +25.42 ns |
 | four-state reset | no unknown control output | none | none |
-| DRC, LVS, antennas | clean | clean; extra rules not finished | clean, extra rules too |
+| DRC, LVS, antennas | clean | clean; the kit's extra rules have no verdict | clean, extra rules too |
 | equivalence | netlist to synthesis and RTL | proved | proved |
 | crossings | every crossing has a scheme | 14 of 14 | 14 of 14 |
 | coverage | 90% lines and branches | 100%, 100% | the same RTL |
@@ -58,10 +58,12 @@ Release 4.1 is commit 763008c, judged by run release-8 in a clean clone with
 `bsync-compact` reached SIGNOFF PASS with the release bars and nothing pending. Base's sign-off
 run in that clone was killed for lack of memory and was run again alone on the same build and
 reached SIGNOFF PASS with 31 checks ([runs/release_4_1.rst](runs/release_4_1.rst)). The record runs signoff-18 and
-signoff-19 reached SIGNOFF PASS on the same layouts. Every own check passed on each layout except
-`check-em`: nothing is over the specification's electromigration limit, but the release's goal of
-80% of it is missed (92.9% base, 90.0% compact), so release 4.1 is not signed off in full by the
-rule of [doc/releases.rst](doc/releases.rst). Release 4.0 (commit 6ff695c, run release-7) has the
+signoff-19 reached SIGNOFF PASS on the same layouts, and run release-9 repeated release-8 in a clean
+clone of the same commit, built the same DEFs and reached SIGNOFF PASS for both. Every own check
+passed on each layout except `check-em`: nothing is over the specification's electromigration
+limit, but the release's goal of 80% of it is missed (92.9% base, 90.0% compact). The miss stands
+in `tb/pending`, and release 4.1 is not signed off in full by the rule of
+[doc/releases.rst](doc/releases.rst). Release 4.0 (commit 6ff695c, run release-7) has the
 core reset faults that release 4.1 repairs. `make base-identity` holds base to release 3.0's
 layout and passes only at 6ff695c. Only a run that ends in SIGNOFF PASS, with every own check
 passed, signs the block off.
@@ -76,7 +78,7 @@ which runs the checks of CI and ends with a count of passed and failed checks. C
 through `.ci/run`. It runs the model's checks, the bench, lockstep, coverage and mutants on the
 RTL, and places both layouts, proves each placed netlist equal to the RTL and runs sign-off's
 early checks and our floorplan check on each; it took 10 to 26 minutes on this machine (runs
-ci-7 to ci-10). `make signoff` builds both layouts from a clean checkout to GDS, runs the whole
+ci-7, ci-8 and ci-10). `make signoff` builds both layouts from a clean checkout to GDS, runs the whole
 sign-off of each and then our own checks on each layout (about an hour on this machine).
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools that
