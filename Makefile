@@ -6,7 +6,7 @@ SHELL = /bin/bash
 TOP = bsync
 PLATFORM = ihp-sg13g2
 # VARIANTS
-# One netlist is laid out twice: base is release 3.0's layout, and compact the same netlist in a
+# One netlist is laid out twice: base in release 3.0's die, and compact the same netlist in a
 # die of at most 80% of it. A variant other than base builds in a folder of its own under build/,
 # and synthesis stays in build/ for both.
 VARIANT ?= base
