@@ -347,9 +347,9 @@ except where the table gives the older value.
      - RO
      - 0x42535902
      - bits 31:8 block identifier 0x425359, bits 7:0 register-map revision: 0x01 in
-       releases 1.0 and 1.1, 0x02 (the map with ``STATUS[4]`` input held) in releases 1.2
-       and 2.0. Release 1.2 called the field the layout revision, but release 2.0 is a new
-       layout that keeps 0x02, so the field identifies the register map and not the layout.
+       releases 1.0 and 1.1, 0x02 (the map with ``STATUS[4]`` input held) from release 1.2
+       on. Release 1.2 called the field the layout revision, but every later layout keeps
+       0x02, so the field identifies the register map and not the layout.
    * - 0x01
      - ``CONTROL``
      - RW

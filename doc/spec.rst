@@ -979,9 +979,10 @@ power at the typical corner and states its limit as a fraction of that corner's 
 supply, so the limit there is 17.28 / 1200 = 1.44%. ``bsync`` is one flat level, so the
 whole budget is its own.
 
-The whole sign-off run signoff-6 measured 79.9 mW at workload power in the sustained run's overlap
-window, and the static drop of the grid above is 2.83 mV (see the run record). The estimate
-below, made before the run for an assumed 60 mW, is kept for the breakdown.
+On the release 4.1 layouts sign-off measured 81.45 mW (base) and 80.49 mW (compact) at workload
+power in the sustained run's overlap window, and a worst static drop of 3.17 mV and 3.48 mV, both
+on VSS (run release-9). The estimate below, made before the first sign-off run for an assumed
+60 mW, is kept for the breakdown.
 
 .. list-table::
    :header-rows: 1
@@ -1098,8 +1099,9 @@ The stacks were the weak point of the first grid, whose Metal4 straps were 1 um 
 pitch for each rail. At the measured 79.6 mW its worst stacks, beside the feed pins, carried
 7.4 times our limit, Via4 6.0 times and TopVia1 2.6 times (run signoff-5). The grid above
 has about eight times the Via1 to Via3 cuts a rail and the wider straps at the feeds, and
-passes (see the run record for the figures of run signoff-6). The figures above are those of
-the first grid and are kept for the method.
+passes. On the release 4.1 layouts (run release-9) no item is over the limit, and the worst
+reads 92.9% of it in base (a Metal1 rail) and 90.0% in compact (a Via1 to Via3 stack). The
+figures above are those of the first grid and are kept for the method.
 
 Port budgets
 ------------
@@ -1224,11 +1226,12 @@ the kit's Liberty limits fanout to eight. It balances the branches behind the 71
 
 The core trunk is the chain of tree buffers from the mux to the first branch. It runs east
 from the corner along the SRAM channel to the channel centre, then north across the upper
-bank row to the tree's root in the lane band. After the tree is built, the flow moves the
-chain's middle buffer to the channel centre and gives every trunk net a double-width,
-double-spaced rule on Metal4 and above. From release 3.0 clock nets are routed on Metal4 to
+bank row to the first branch. After the tree is built, the flow moves the chain's middle
+buffer to the channel centre and gives every trunk net a double-width, double-spaced rule on
+Metal4 and above. From release 3.0 clock nets are routed on Metal4 to
 TopMetal1 (Metal4 and Metal5 before), so that a net with pins on both sides of a bank row crosses
-it on TopMetal1 rather than round it (section Speed grade). In the frozen layout the trunk is:
+it on TopMetal1 rather than round it (section Speed grade). In the base layout of release 4.1
+(run release-9) the trunk is:
 
 .. list-table::
    :header-rows: 1
@@ -1238,11 +1241,11 @@ it on TopMetal1 rather than round it (section Speed grade). In the frozen layout
    * - ``u_core_clock_mux``
      - south-west corner, next to the pin
    * - sg13g2_buf_8
-     - 62.9, 257.0
+     - 57.6, 362.9 (west lane)
    * - sg13g2_buf_8
      - 920.2, 262.7 (channel centre)
-   * - sg13g2_buf_16, tree root
-     - 1,105.9, 1,013.0 (lane band)
+   * - sg13g2_buf_8, driver of the first branch
+     - 1,204.3, 725.8 (north of the upper bank row)
 
 The flow writes the trunk to ``clock_trunk.txt`` in its reports.
 
@@ -1260,7 +1263,7 @@ Scan chains
 At the floorplan each flop outside the TAP is replaced by its scan twin (sg13g2_dfrbp_1 by
 sg13g2_sdfrbp_1, and so on for sg13g2_dfrbp_2, sg13g2_dfrbpq_1 and sg13g2_dfrbpq_2), with
 its scan enable on ``scan_en``. The TAP's 48 flops stay as they are, because the TAP must
-work while the chains shift. That leaves 7,614 scan flops in the frozen netlist.
+work while the chains shift. That leaves 7,625 scan flops in the netlist of release 4.1.
 
 The chains are stitched after the main global placement, from the positions it gave the
 flops. The scan ports are fixed from the floorplan on, so the ends of the chains do not
@@ -1274,8 +1277,8 @@ move after that.
   group is ordered along a Hilbert curve over 15 um bins of the die, so flops that are near
   in the order are near on the die and the order steps around the macros. A serpentine order
   crossed the bank field with hops of 1.7 mm.
-- The order is cut into eight chains whose lengths differ by at most one flop (951 and 952 in
-  the frozen netlist).
+- The order is cut into eight chains whose lengths differ by at most one flop (953 and 954 in
+  both layouts of release 4.1, run release-9).
 - A lockup latch (sg13g2_dllrq_1, open while the launching clock is low) is placed where a
   chain passes from one tree to the next. That happens at most twice in the whole order.
 - A chain must not end on the first stage of a synchronizer, or its scan output would follow
@@ -1520,18 +1523,40 @@ Two pitches were weighed:
 - For an allowance of 0.5 ns the pitch would be 160 um. That needs 14 x 9 = 126 clusters,
   2,142 cells or 3.1% of the cell count, above the usual 1 to 2%.
 - At 200 um, 77 clusters hold 1.9% of the cells. In sign-off's timing of the slow corner in the
-  func mode, 7,654 of the 7,658 register D pins have more than 0.78 ns of setup slack (99.9%), and
-  7,256 more than 1.5 ns (94.8%).
+  func mode at 8.51 ns, when the pitch was chosen, 7,654 of the 7,658 register D pins had more
+  than 0.78 ns of setup slack (99.9%), and 7,256 more than 1.5 ns (94.8%).
 
-We keep 200 um and allow an ECO 0.78 ns at the slow corner. The four register D pins below
-that (``u_buffer.queue_q[*][3]``, 0.30 to 0.40 ns) cannot take a spare gate at a full pitch. A
-fix there needs a cluster within about 40 um or time won elsewhere on the path.
+We keep 200 um and allow an ECO 0.78 ns at the slow corner. The four register D pins that were
+below that at 8.51 ns (``u_buffer.queue_q[*][3]``, 0.30 to 0.40 ns) could not take a spare gate
+at a full pitch, and a fix there needed a cluster within about 40 um or time won elsewhere on
+the path.
 
-The pitch is frozen with the layout, and the 7.40 ns grade takes 1.11 ns from every path. On the
-release 3.0 layout (run signoff-13, ``make spare-reach``) 7,393 of the 7,658 register D pins have
-more slack than the 0.686 ns that the check's farthest trial costs (96.5%), 7,402 more than
-0.5 ns and 6,687 more than 1.5 ns (87.3%). An ECO on one of the other 265 pins must find its time
-on the path or a nearer cluster, and every ECO is timed before it is taken (section ECO rules).
+The pitch is frozen with the layout, and the 7.40 ns grade takes 1.11 ns from every path. Our
+reach check (``make spare-reach``) compares each register D pin's slack with what a spare NAND
+at the full pitch costs on the layout, its fitted wire cost at 200 um and the gate. On the
+release 4.1 layouts (run release-9) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - compact
+   * - spare NAND at the full pitch
+     - 0.647 ns
+     - 0.643 ns
+   * - register D pins with more slack than that
+     - 7,403 of 7,661 (96.6%)
+     - 7,351 of 7,661 (96.0%)
+   * - with more than 0.5 ns
+     - 7,405 (96.7%)
+     - 7,392 (96.5%)
+   * - with more than 1.5 ns
+     - 6,843 (89.3%)
+     - 6,587 (86.0%)
+
+An ECO on one of the other 258 pins of base or 310 of compact must find its time on the path or a
+nearer cluster, and every ECO is timed before it is taken (section ECO rules).
 
 From the pitch on, the cluster's ``buf`` repeats the leg back to the far D. It adds a stage but
 takes the load of that leg off the spare gate: the cost falls from 0.61 to 0.42 ns at 200 um,
@@ -1586,40 +1611,57 @@ sign-off timing compare as follows:
 They are therefore kept there. The flow writes the clusters' places to ``spare_cells.txt`` in its
 reports.
 
-On the layout of run spares2-1 the reach check gave:
+The reach check gave the figures below on the layout of run spares2-1, timed at 8.51 ns, and on
+the release 4.1 layouts, timed at 7.40 ns (run release-9). Distances are Manhattan, from a
+register to the cluster's free NAND.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - registers within 95.9, 149.6 and 183.7 um of a cluster
-     - 50%, 90% and 99% of 7,662
+     - spares2-1
+     - base, release 4.1
+     - compact, release 4.1
+   * - 50%, 90% and 99% of the registers within this of a cluster
+     - 95.9, 149.6, 183.7 um of 7,662
+     - 94.8, 148.0, 181.7 um of 7,673
+     - 94.0, 148.5, 182.2 um of 7,673
    * - farthest register
      - ``u_correlator.fifo_q[7][18]``, 198.5 um from cluster x0y2
-   * - second nearest cluster
-     - 50% within 166.7 um, 99% within 257.5 um, all within 406.7 um; 107 registers beyond
-       250 um
-   * - third nearest cluster
-     - 50% within 228.4 um, 99% within 350.1 um, all within 507.2 um; 2,128 registers beyond
-       250 um
-   * - trial at 198.5 um (the farthest register through its own cluster)
-     - detour 1.044 ns, transition 0.381 ns at D, slack 6.770 ns
-   * - trial at 300.0 um (another cluster)
-     - detour 1.494 ns, transition 0.581 ns at D, slack 6.266 ns
+     - ``u_refinement.u_trellis.candidate_second``, 195.1 um from cluster x7y4
+     - ``u_correlator.pattern_rdata[23]``, 197.8 um from cluster x4y5
+   * - second nearest cluster: 50%, 99% and all of the registers within; registers beyond 250 um
+     - 166.7, 257.5, 406.7 um; 107
+     - 166.4, 247.9, 404.3 um; 73
+     - 169.4, 267.6, 383.7 um; 188
+   * - third nearest cluster, the same
+     - 228.4, 350.1, 507.2 um; 2,128
+     - 227.5, 344.6, 504.8 um; 1,991
+     - 232.6, 369.4, 477.1 um; 2,577
+   * - trial from the farthest register through its own cluster: detour, transition at D, slack
+     - 1.044, 0.381, 6.770 ns
+     - 1.039, 0.388, 5.661 ns
+     - 1.024, 0.372, 5.687 ns
+   * - trial at 300 um through another cluster, the same
+     - 1.494, 0.581, 6.266 ns
+     - 1.272, 0.538, 5.377 ns
+     - 1.346, 0.549, 5.310 ns
 
 An ECO that needs more of one kind of cell than its nearest cluster holds, or that finds the
-nearest cluster used, reaches the second cluster within 257.5 um for 99% of the registers. Such
-a leg costs up to 0.80 ns without the buffer and about 0.5 ns with it, so the second cluster
-serves within the allowance once the buffer repeats the leg.
+nearest cluster used, reaches the second cluster within 247.9 um in base and 267.6 um in compact
+for 99% of the registers. Such a leg is shorter than 300 um, where the check's sweep costs 0.78
+and 0.81 ns without the buffer and 0.48 and 0.54 ns with it (base and compact), so the second
+cluster serves within the allowance once the buffer repeats the leg.
 
 Share and leakage
 ~~~~~~~~~~~~~~~~~
 
-The 77 clusters hold 1,309 cells and 20,677 um2, 1.92% of the 68,206 placed cells and 1.96% of
-the 1,054,172 um2 of cell area of run spares2-1 (fill and decap cells aside). In the tied states
-a cluster leaks 10.50 nW at the slow corner and 2.77 nW at the typical one (the Liberty of each,
-summed over its cells), so all spares leak 0.81 uW and 0.21 uW. Nothing in a spare toggles, so
+In base the 77 clusters hold 1,309 cells and 20,677 um2, 2.07% of the 63,124 placed cells and
+2.03% of the 1,018,288 um2 of cell area of release 4.1 (run release-9, fill and macros aside).
+Compact's 60 clusters hold 1,020 cells and about 16,110 um2, 1.62% of its 63,038 placed cells and
+1.59% of its 1,014,095 um2. In the tied states a cluster leaks 10.50 nW at the slow corner and
+2.77 nW at the typical one (the Liberty of each, summed over its cells), so all spares leak
+0.81 uW and 0.21 uW in base and 0.63 uW and 0.17 uW in compact. Nothing in a spare toggles, so
 they add no switching power.
 
 ECO rules
@@ -1635,13 +1677,15 @@ A metal-only ECO may connect a spare as follows.
   most seven sinks), never a trunk net, a clock port or a clock mux. A leaf behind a clock gate
   serves a state bit of that gated unit. The two stages of a new synchronizer go on one leaf
   with two free slots, because the skew between two leaves can exceed the hold margin of a
-  stage with no logic between. Every cluster has such a leaf within 250.9 um, and half of them
-  within 47.5 um, on the release 2.0 layout (run cand-1; 214.3 and 35.9 um on release 1.1's,
-  run spares2-1), where a leaf of a gated bank counts too. On the release 3.0 layout
-  ``make spare-clock`` (run spare-clock-2, on release-6) finds one, gated or not, within
-  413.7 um of every cluster and within 59.7 um of half of them, and an ungated one within
-  413.7 um (half within 77.3 um). The clock check (``make check-clocks``) and sign-off's clocks
-  and slack checks must be run again.
+  stage with no logic between. On the release 4.1 layouts our reach check (run release-9) finds
+  such a leaf, gated or not, within 409.7 um of every cluster in base and 371.2 um in compact,
+  and within 80.6 and 61.7 um of half of them. ``make spare-clock``, which tells ungated leaves
+  from gated ones, was not run on release 4.1. On release 3.0's layout (run spare-clock-2, on
+  release-6) it found an ungated leaf within 413.7 um of every cluster (half within 77.3 um).
+  Release 2.0's layout had a leaf of either kind within 250.9 um of every cluster and 47.5 um of
+  half of them (run cand-1), and release 1.1's within 214.3 and 35.9 um (run spares2-1). The
+  clock check (``make check-clocks``) and sign-off's clocks and slack checks must be run
+  again.
 - A spare register's ``RESET_B`` joins the synchronized reset of its domain. It goes high
   through the cluster's tie-high where the design has no reset on that bit, as for the
   captured address, data and write enable of the ring crossing. The first stage of a new reset
@@ -1667,15 +1711,14 @@ A metal-only ECO may connect a spare as follows.
   and clock checks must then take a listed register as an ordinary scan flop and sink. A later
   ECO's ``[frozen]`` table names the spares under ``except`` as a placement exception only, so
   the connections of used spares are checked like any other.
-- A register D pin with less slack than the farthest trial of ``make spare-reach`` costs cannot
-  take a spare gate at a full pitch. On the release layouts these are 265 of the 7,658 pins in
-  base (under 0.686 ns) and 292 in compact (under 0.618 ns, run signoff-17); the sign-off run's
+- A register D pin with less slack than a spare NAND at the full pitch costs cannot take a spare
+  gate at a full pitch. Section Pitch counts these pins in each layout, and the sign-off run's
   slack report of the slow corner names them. An ECO at such a pin must pay for its detour from
-  the pin's slack: a cluster near enough that the fitted wire cost (2.72 ps a micron in base,
-  2.02 in compact) and the gate's delay fit, the cluster's ``buf`` on the leg back (0.41 and
-  0.31 ns at 200 um against 0.56 and 0.47 ns without), or the change made in the cone's own
-  gates by rewiring alone. Where none fits, the fix needs a base-layer change in that layout,
-  and the other layout is judged for it apart, since the two share no cell places.
+  the pin's slack: a cluster near enough that the fitted wire cost (0.50 ns at 200 um in base and
+  0.53 ns in compact, run release-9) and the gate's delay fit, the cluster's ``buf`` on the leg
+  back (0.34 and 0.41 ns at 200 um), or the change made in the cone's own gates by rewiring
+  alone. Where none fits, the fix needs a base-layer change in that layout, and the other layout
+  is judged for it apart, since the two share no cell places.
 
 Sign-off's logic checks (lock, design, structure, equiv and rtl) took the spares without an entry
 in the configuration, because no spare drives anything (run spares2-logic-1). Its slack,
@@ -1685,15 +1728,14 @@ registers leave no pin unconstrained and need no exception.
 Compact outline
 ---------------
 
-From release 4.0 the same synthesized netlist is laid out a second time, as the ``compact``
-variant, for a chip whose floorplan gives the block a slot of at most 80% of the frozen die. The
-frozen layout stays as it is, as the ``base`` variant. Both are held to the same locked limits
-at 7.40 ns. The compact layout keeps every floorplan rule above: the sample input and the ring
-on the west edge, the output on the east edge, ``core_clk`` at the south-west corner, Metal1 to
-TopMetal1 owned by the block with TopMetal2 left to the chip, and each rail fed at five
-TopMetal1 pins on the north edge. The floorplan script takes the variant and derives its
-outline and macro origins, and the flow finds macros, straps, pins and spares by query, so no
-flow script differs between the two.
+From release 4.0 the synthesized netlist is laid out twice. The ``base`` variant keeps the
+frozen outline, and the ``compact`` variant is for a chip whose floorplan gives the block a slot
+of at most 80% of the frozen die. Both are held to the same locked limits at 7.40 ns. The
+compact layout keeps every floorplan rule above: the sample input and the ring on the west edge,
+the output on the east edge, ``core_clk`` at the south-west corner, Metal1 to TopMetal1 owned by
+the block with TopMetal2 left to the chip, and each rail fed at five TopMetal1 pins on the north
+edge. The floorplan script takes the variant and derives its outline and macro origins, and the
+flow finds macros, straps, pins and spares by query, so no flow script differs between the two.
 
 Outline
 ~~~~~~~
@@ -1766,14 +1808,16 @@ raised the global-route overflow from 1,438 to 2,517 tracks (run compact-2b).
   322.74 um), near its pins. Placed by connection, it went 1.4 mm east with the MBIST, and the
   reset from ``tap_trst_n`` to ``tdo_q`` ran there and back and missed its recovery budget in
   shift by 0.50 ns (run compact-2).
-- The rest of the field takes the target density. The figures by region are:
+- The rest of the field takes the target density. The figures by region below were measured on
+  release 3.0's base layout (run release-6) and release 4.0's compact layout (run compact-8).
+  They were not measured on the release 4.1 layouts.
 
   .. list-table::
      :header-rows: 1
 
      * - region
-       - base (release-6)
-       - compact (compact-8, the release layout)
+       - base, release 3.0
+       - compact, release 4.0
      * - logic field north of the bank rows, queues and reference store aside
        - 42%
        - 59%
@@ -1881,12 +1925,32 @@ The core trunk runs from the mux at the south-west corner along the channel to t
 north across the upper bank row to the root in the lane band, with the same double-width rule on
 Metal4 to TopMetal1.
 
-In the release layout the trunk's first buffer stands at (229.0, 306.2) and a turn buffer at the
-channel centre, and the tree reaches its 7,518 ``core_clk`` sinks in 2.028 to 2.558 ns at the
-slow corner (skew 0.530 ns) and 0.840 to 1.067 ns at the fast one (0.227 ns), against 0.382 and
-2.304 ns (slow) in base. ``ring_clk`` arrives in 1.179 to 1.320 ns at the slow corner, 0.35 ns
-earlier than in base, since its mux, the ring node and the register file sit together by the
-west pins (runs/ring_clock_latency.rst).
+In the layout of release 4.1 (run release-9) the trunk's first buffer stands at (155.0, 306.2),
+the turn buffer at the channel centre and the driver of the first branch at (990.7, 1,005.5).
+In the same run our clock check gave these arrivals at the rising edge in both layouts, with
+7,522 ``core_clk`` sinks in each, the 11 macros included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - base
+     - compact
+   * - ``core_clk``, slow
+     - 2.084 to 2.495 ns, skew 0.411 ns
+     - 2.067 to 2.507 ns, skew 0.439 ns
+   * - ``core_clk``, fast
+     - 0.860 to 1.008 ns, skew 0.148 ns
+     - 0.886 to 1.076 ns, skew 0.190 ns
+   * - ``ring_clk``, slow
+     - 0.747 to 0.764 ns
+     - 1.131 to 1.215 ns
+   * - ``ring_clk``, fast
+     - 0.307 to 0.314 ns
+     - 0.487 to 0.530 ns
+
+``ring_clk`` reaches its registers 0.38 to 0.45 ns later in compact than in base at the slow
+corner. The cause has not been traced.
 
 Spare cells and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1897,10 +1961,11 @@ The clusters keep the 200 um pitch. On the compact core the grid is 10 x 6 tiles
 cluster in base, and legalization keeps it within 200 um. In the denser compact field
 legalization moved such registers by up to 17 um (211.8 um, run signoff-14), so compact moves
 every register beyond 185 um, then those still beyond 198 um to 175 and to 165 um, each step
-legalized (99, 7 and 2 registers in compact-8), and the farthest register lies 197.3 um from a
-cluster with a free NAND.
+legalized. In the release 4.1 layouts (run release-9) the repair stage moved 4 registers in base
+and 77, 4 and 0 in compact, and every register ends within 200 um of a cluster with a free NAND
+(section Pitch gives the farthest of each layout).
 
-The eight chains are stitched by placement as in base: 952 or 953 flops each, with two lockup
+The eight chains are stitched by placement as in base, with the same lengths and two lockup
 latches.
 
 Sizes
