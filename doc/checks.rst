@@ -11,135 +11,173 @@ name.
 Targets
 -------
 
-The figures are those of the base layout of release 3.0, from run release-6 and our own checks
-on its layout, which release 4.0 (run release-7) keeps byte for byte. Release 2.0's are in the
-release notes. The compact layout's figures, beside base's, are in ``runs/release_4_0.rst``.
+The figures are those of both layouts of release 4.1, from run release-9 and our own checks in
+it. Release-9 repeated the release run release-8 in a clean clone of commit 763008c and
+built the same DEFs as release-8 and the record runs signoff-18 and signoff-19, byte for byte.
+Where the README and the run record give figures of those runs, release-9's are the same.
+Earlier releases' figures are in the release notes.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - specification
-     - release 3.0
+     - base, release 4.1
+     - compact, release 4.1
      - run
    * - setup, every mode, slow and fast
-     - 7.40 ns, 0.25 ns uncertainty, 5% derate
-     - worst +0.235 ns (an SRAM read, ``capture`` slow), TNS 0, goal at least +0.10 ns
-     - release-6
+     - 7.40 ns, 0.25 ns uncertainty, 5% derate (release goal at least +0.10 ns)
+     - worst +0.225 ns (an SRAM read at the slow corner), TNS 0
+     - worst +0.225 ns (an SRAM read at the slow corner), TNS 0
+     - release-9
    * - hold, every mode, slow and fast
-     - 0.05 ns uncertainty
-     - worst +0.141 ns (``capture``, fast corner), goal at least +0.10 ns
-     - release-6
+     - 0.05 ns uncertainty (release goal at least +0.10 ns)
+     - worst +0.141 ns (fast corner)
+     - worst +0.132 ns (fast corner)
+     - release-9
    * - clock skew and insertion
      - 0.6 ns and 3.0 ns at every corner
-     - ``core_clk`` 0.382 ns and 2.304 ns slow, 0.181 ns and 1.005 ns fast, over 7,518 sinks
+     - ``core_clk`` 0.411 ns and 2.495 ns slow, 0.148 ns and 1.008 ns fast, over 7,522 sinks
        behind 71 clock gates
-     - own clock check, release-6
+     - ``core_clk`` 0.439 ns and 2.507 ns slow, 0.190 ns and 1.076 ns fast, over the same
+       sinks
+     - own clock check, release-9
    * - static IR drop
      - 17.28 mV (1.44%) at workload power
-     - 3.11 mV (0.26%) on VSS, 2.82 mV on VDD, fed at the ten north pins, with sign-off
+     - 3.17 mV (0.26%) on VSS, 2.86 mV on VDD, fed at the ten north pins, with sign-off
        charging every macro at least its traced power. The busiest cycle of the window draws
-       1.223 times the mean and gives 6.11 mV at 1.25 times its power, against 21.6 mV.
-     - release-6, ``make peak-ir`` on it
+       1.223 times the mean and gives 5.97 mV at 1.25 times its power, against 21.6 mV.
+     - 3.48 mV (0.29%) on VSS, 2.99 mV on VDD. The busiest cycle draws 1.224 times the mean and
+       gives 5.58 mV at 1.25 times its power.
+     - release-9, ``make peak-ir`` on it (peak-ir-4, peak-ir-5)
    * - electromigration
-     - half the LEF's DC limit at 1.25 times workload power
-     - passes, worst Metal1 at 77.8%, Via1 to Via3 74.7%, Via4 50.6% of the limit, goal at most
-       80%
-     - own EM check, release-6
+     - half the LEF's DC limit at 1.25 times workload power (release goal at most 80%)
+     - passes, worst Metal1 at 92.9%, Via1 to Via3 up to 89.1%, Via4 52.1% of the limit. The
+       goal is missed, and ``tb/pending`` lists ``check-em``.
+     - passes, worst Via1 to Via3 at 90.0%, Metal1 85.7%, Via4 62.7% of the limit. The goal is
+       missed.
+     - own EM check, release-9
    * - workload power
-     - sustained run's overlap window
-     - 80.41 mW by sign-off (70.53 mW in release 2.0 at 8.51 ns), of which 14.61 mW macros, and
-       72.53 mW with the macros at their traced power, goal at most 85.0 mW
-     - release-6, macro power trace
+     - sustained run's overlap window (release goal at most 85.0 mW)
+     - 81.45 mW by sign-off, of which 14.61 mW macros, and 73.57 mW with the macros at their
+       traced power
+     - 80.49 mW by sign-off, of which 14.61 mW macros, and 72.61 mW with the macros at their
+       traced power
+     - release-9, macro power trace
    * - memory BIST
      - passes in simulation on the final netlist
      - passes in gate simulation at 7.40 ns, with all other bench runs (24 of 24)
-     - release-6
+     - the same, 24 of 24
+     - release-9
    * - search to refinement
      - at most 9 cycles
      - 8 in every search, and 9 in the first search of ``test=slow_input``, whose first read
        waits a cycle for an input write, asserted in the RTL
-     - release-6 bench
+     - the same in its own bench runs
+     - release-9 bench
    * - header latency
      - 16,455 cycles at 16 lanes (specification, Header latency)
-     - 16,455, held by the bench
-     - release-6 bench
+     - 16,455 after sample 639 in every run with a detection, held by the bench
+     - the same
+     - release-9 bench
    * - function of release 2.0
      - the locked bench, and release 2.0's RTL
-     - every bench run passes, and every output and the 597 common registers equal release
-       2.0's RTL in every cycle of every run
-     - release-6 bench, ``make lockstep``
+     - every bench run passes. Every output and the common registers equal release 2.0's RTL
+       in every cycle of every run, except the eight registers and the bench steps of the core
+       reset repairs.
+     - the same RTL and bench
+     - release-9 bench, ``make lockstep`` in ci-10
    * - scan
      - 8 chains within 5%, by placement
-     - 952 to 953 flops, 2 lockup latches, shift passes through all, every clock gate opened by
+     - 953 to 954 flops, 2 lockup latches, shift passes through all, every clock gate opened by
        ``scan_en``, the 154 spare registers off the chains
-     - own scan shift simulation, release-6
+     - as base, with the 120 spare registers off the chains
+     - own scan shift simulation, release-9
    * - scan enable timing
      - settles in the launch-on-capture window
-     - worst slack 25.15 ns at the slow corner, over 7,691 pins with the clock gates'
-     - own ``scan_en`` check, release-6
+     - worst slack 25.73 ns at the slow corner, over 7,696 pins with the clock gates'
+     - worst slack 25.42 ns, over the same 7,696 pins
+     - own ``scan_en`` check, release-9
    * - four-state reset
      - no control output unknown after reset
      - none, on the final netlist and the RTL
-     - own reset simulation, release-6
+     - none
+     - own reset simulation, release-9
    * - DRC, LVS, antennas
      - clean
-     - 0 markers of the main rules, clean, 0. On the release GDS the kit's extra rules gave 0
-       markers and the stricter antenna deck 0 markers.
-     - release-6, drc-extra-11, antenna-strict-5
+     - 0 markers of the main rules, clean, 0. The kit's extra rules have no verdict, and the
+       stricter antenna deck was not run.
+     - 0 markers of the main rules, clean, 0. The kit's extra rules passed (3 of 3 items). The
+       stricter antenna deck was not run.
+     - release-9, drc-extra-15 (base), drc-extra-16 (compact)
    * - equivalence
      - final netlist equal to synthesis and to the RTL
-     - proved to synthesis. To the RTL 24,269 of 24,777 points are proved and 508 rest on random
+     - proved to synthesis. To the RTL 24,233 of 24,792 points are proved and 559 rest on random
        cycles.
-     - release-6
+     - proved to synthesis. To the RTL 24,254 of 24,792 points are proved and 538 rest on random
+       cycles.
+     - release-9
    * - crossings
      - every crossing has a scheme
-     - 13 of 13
-     - release-6
+     - 14 of 14, no crossing without an entry
+     - 14 of 14
+     - release-9
    * - coverage
      - 90% of lines and branches
      - 100% and 100%, five reasoned exclusions
-     - release-6
+     - the same
+     - release-9
    * - mutants
      - 85% and 70%
      - 93.3% and 90%, the survivors of release 2.0 (11, 21, 100, 104)
-     - release-6
+     - the same
+     - release-9
    * - throughput
      - at most 8.0 cycles per symbol
      - 8.0
-     - release-6 bench
+     - 8.0
+     - release-9 bench
    * - search chaining
      - burst interval at most 16,384 cycles
      - 16,384
-     - release-6 bench
+     - 16,384
+     - release-9 bench
    * - size
      - about 31,000 cells planned, ceiling 62,000
-     - 52,566 synthesized, 63,196 placed after scan, spares, tree and repair
-     - release-6
+     - 52,580 synthesized, 63,124 placed after scan, spares, tree and repair
+     - 52,580 synthesized, 63,038 placed
+     - release-9
    * - outline
-     - 1.6:1 at 53% starting utilization, die at most 3,187,000 um2
+     - 1.6:1 at 53% starting utilization, die at most 3,187,000 um2 (compact 2,549,000 um2)
      - frozen at a 2,229.12 x 1,394.82 um core, 1.598:1, and a die of 3,186,993.6 um2 (51.0% of
        the core for this netlist). The abstract keeps release 2.0's outline, pins and supply
        ports.
-     - release-6, own floorplan and abstract checks
+     - frozen at a 1,990.08 x 1,243.62 um core, 1.600:1, and a die of 2,544,351.3 um2 (64.1% of
+       the core for this netlist, 66.5% at the freeze)
+     - release-9, own floorplan and abstract checks
    * - timing models
      - agree with the block within 10 ps or 0.1% of the port's clock period
      - functional 320 figures (84 ports) and shift 380 figures (95 ports), all within tolerance
-     - own comparison, release-6
+     - the same counts, all within tolerance
+     - own comparison, release-9
    * - spare cells
      - 1 to 2% of the cells, every register within 200 um of a cluster (specification, Spare
        cells)
-     - 77 clusters of 17 cells, every register within 198.4 um of a cluster with a free NAND.
-       96.5% of the register D pins keep the farthest trial's 0.686 ns.
-     - own spare reach check, release-6
+     - 77 clusters of 17 cells, every register within 195.1 um of a cluster with a free NAND.
+       96.6% of the register D pins have more slack than the 0.647 ns that a spare 200 um away
+       costs.
+     - 60 clusters of 17 cells, every register within 197.8 um of a cluster with a free NAND.
+       96.0% of the register D pins have more slack than the 0.643 ns that a spare 200 um away
+       costs.
+     - own spare reach check, release-9
 
 The kit's extra DRC rules are left out of the routine and release runs at this size, as the
 command does, and run with ``make drc-extra``, which doubles sign-off's time-outs for them. On
-release 3.0 both outside checks ran on the release run's own GDS (SHA-256
-``e5c3f8aa1f96e92b91652e37cad37975ec7338deb7e1806c437b402d5c84d466``). The stricter antenna deck
-gave 0 markers (antenna-strict-5), and the extra rules passed with no marker in any of their six
-groups, in 10,047 s (drc-extra-11). Release 2.0's layout passed the extra rules with no marker in
-six groups (drc-extra-8).
+release 4.1 they passed on compact's GDS of signoff-18, whose DEF release-8 and release-9 rebuilt
+byte for byte, with 3 of 3 items in 7,154 s (drc-extra-16). Base's run on the GDS of signoff-19
+(drc-extra-15) was stopped without a verdict when the session that ran it ended, with the
+latch-up group still running after 2 h 50 min, and it was not started again. The stricter
+antenna deck (``make antenna-strict``) was not run on either layout of release 4.1.
 
 Building
 --------
@@ -149,9 +187,9 @@ The single stages are ``make synth``, ``make place``, ``make cts``, ``make grt``
 and ``make picture``. A stage reruns when the content of its inputs changes, not their dates.
 Build results go to ``build/``.
 
-The netlist is laid out twice. ``VARIANT=base`` (the default) builds release 3.0's layout in
-``build/``, and ``VARIANT=compact`` the compact layout in ``build/compact/``, from the same
-synthesis in ``build/synth/``. Every layout stage and own check takes the variant, and
+The netlist is laid out twice. ``VARIANT=base`` (the default) builds the base layout on release
+3.0's die in ``build/``, and ``VARIANT=compact`` the compact layout in ``build/compact/``, from
+the same synthesis in ``build/synth/``. Every layout stage and own check takes the variant, and
 ``compact-TARGET`` makes ``TARGET`` with ``VARIANT=compact``. The floorplan script and the
 floorplan check take each variant's outline from ``flow/floorplan.py`` and
 ``scripts/check_floorplan.py``, the flow's variant settings are in ``flow/config.mk`` (each
@@ -447,9 +485,9 @@ Open at the head
   2,009.28 x 1,266.30 um, 2,544,351.3 um2, within compact's goal of 2,549,000, specification,
   Compact outline). The floorplan takes each from the freeze's cell area, whatever the netlist's
   own area.
-- ``make drc-extra`` and ``make antenna-strict`` run outside sign-off; on release 4.0 they ran on
-  the release run's compact GDS (runs/release_4_0.rst). Base's GDS is release 3.0's, dates aside,
-  whose extra-rule and stricter antenna runs passed (drc-extra-11, antenna-strict-5).
+- ``make drc-extra`` and ``make antenna-strict`` run outside sign-off. On release 4.1 the kit's
+  extra rules passed on compact's GDS (drc-extra-16), base's run (drc-extra-15) ended without a
+  verdict, and the stricter antenna deck was run on neither layout (section Targets).
 
 Repository
 ----------

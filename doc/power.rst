@@ -7,11 +7,13 @@ the specification (Power grid). These notes give what chip integration receives 
 the workload that set the power, the static drop of each rail and the current density in the
 grid. From release 1.2 sign-off charges each SRAM macro at least the power that our trace of the
 bench gives it (section Macro power in sign-off), so its power, IR drop and the currents that our
-electromigration rule reads rest on the traced macro power. The tables and the map below were
-written by ``make reports`` from run release-6, the sign-off run of release 3.0 at 7.40 ns.
-Release 2.0 (run release-4, 8.51 ns) gave 70.53 mW, a drop of 2.75 mV on VSS and the Via1 to
-Via3 stacks at 64.4% of our EM limit, and release 1.2 (run release-3) 90.48 mW, 3.54 mV and
-Via4 at 90.9%.
+electromigration rule reads rest on the traced macro power. The generated tables and the map
+below are those of release 4.1's base layout, from run release-9 at 7.40 ns, and the compact
+layout's follow in their own section. Release-9 repeated release 4.1's release run, release-8,
+in a clean clone and built the same two layouts byte for byte as release-8 and the record runs
+signoff-18 and signoff-19. Release 2.0 (run release-4, 8.51 ns) gave 70.53 mW, a drop of 2.75 mV
+on VSS and the Via1 to Via3 stacks at 64.4% of our EM limit, and release 1.2 (run release-3)
+90.48 mW, 3.54 mV and Via4 at 90.9%.
 
 Releases 1.0 and 1.1 were judged with sign-off's own macro power, which was less than a third of
 the traced one, so their figures were estimates: release-1 gave 78.96 mW, a drop of 3.08 mV on
@@ -41,7 +43,7 @@ to sign-off's ``power_mw``. It is a breakdown of that figure and not a second es
   they serve. The clock tree's buffers are one row, and the rebuffer, fanout and slew buffers of
   design repair make up most of the other top-level rows.
 - Clock gates and clock muxes stay in their units.
-- Sign-off's own analysis gives the macros 1.83 mW, 1.27 mW of it in bank 4, which is too low
+- Sign-off's own analysis gives the macros 2.11 mW, 1.46 mW of it in bank 4, which is too low
   (section Macro power). The power that ``[power] macro_mw`` adds is a row of its own.
 
 Each rail carries the whole current. A feed current is the sum of the IR solver's segment
@@ -52,8 +54,8 @@ Macro power
 
 We counted the accesses of every macro in the window with a monitor that is bound into the
 bench (``tb/macro_access_count.sv``), in a run of the sustained test on the RTL in the
-simulator. The run prints the same window as release-1. Each rising edge of ``A_CLK`` is counted
-by the state of ``A_MEN``, ``A_WEN`` and ``A_REN``, and ``scripts/macro_power.py`` prices it
+simulator. The run prints the same window as the sign-off run. Each rising edge of ``A_CLK`` is
+counted by the state of ``A_MEN``, ``A_WEN`` and ``A_REN``, and ``scripts/macro_power.py`` prices it
 with the ``internal_power`` group of ``A_CLK`` whose ``when`` condition holds in that state, in
 the macro's typical Liberty (``typ_1p20V_25C``). Rise and fall energy together make one cycle,
 and ``cell_leakage_power`` is added. The states that occur are these:
@@ -103,25 +105,27 @@ the workload.
 With the traced power
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make macro-ir`` solves the grid of the release layout again in our own OpenROAD run, with
-every instance at its power in release-1 except the macros. A macro takes sign-off's figure with
+``make macro-ir`` solves the grid of the sign-off layout again in our own OpenROAD run, with
+every instance at its power in that run except the macros. A macro takes sign-off's figure with
 the product rule's ``A_CLK`` share replaced by the traced accesses. Our run feeds each rail at
 its five block pins as drawn (30 x 10 um), while sign-off feeds a square around each point of
-``[power] sources``. Our solution at sign-off's own power therefore comes first: it gives
-sign-off's drop on VSS and 0.17 mV more on VDD, and the check fails when it lies more than
-0.05 mV under sign-off's drop or 10% over it.
+``[power] sources``. Our solution at sign-off's own power therefore comes first. On release-9's
+base layout it comes within 0.02 mV of sign-off's drop on VSS and gives 0.17 mV more on VDD, and
+the check fails when it lies more than 0.05 mV under sign-off's drop or 10% over it.
 
 .. include:: power/macro_ir.rst
 
 From release 1.2 the baseline takes the power that sign-off charges each macro, its own figure
 and the added one, so it still reproduces sign-off's drop, and the traced solution lies under
-sign-off's. The two tables above are those of release-6 (release 3.0). Its macro accesses in
-the window are release-1's, 4,961 reads and 606 writes, which the shorter period makes 6.66 mW
-instead of 5.79 mW, so ``[power] macro_mw`` was traced again: 1.3 mW for each 512x32 and 0.7 mW
-for each 256x32 instance, set by bank 4 (2.70 mW traced) and the reference store (0.88 mW). On
-release-6 our electromigration rule puts the traced solution's worst item, a Metal1 rail segment
-of VSS in the north-east corner, at 74.2%, the Via1 to Via3 stacks at 71.8% and the Via4 arrays
-at 46.6%.
+sign-off's. The two tables above are those of release-9, the base layout of release 4.1. Its
+macro accesses in the window are still release-1's, 4,961 reads and 606 writes, which at 7.40 ns
+are 6.66 mW instead of the 5.79 mW of 8.51 ns. ``[power] macro_mw`` was therefore traced again
+for release 3.0: 1.3 mW for each 512x32 and 0.7 mW for each 256x32 instance, set by bank 4
+(2.70 mW traced) and the reference store (0.88 mW). On release-9 our electromigration rule puts
+the traced solution's worst item, the Metal1 rail segment of VSS under the second VSS feed that
+also leads at sign-off's power, at 87.0% of our limit, the Via1 to Via3 stacks at 83.4% and the
+Via4 arrays at 48.0%. These pass the limit that ``make macro-ir`` holds, but they lie over the
+release's goal of 80%, as sign-off's own currents do (section Electromigration).
 
 On release-1 our electromigration rule passed on the traced solution. Its worst item was the
 Via4 array under the west VDD strap, at 84.8% of our limit against 75.2% at sign-off's
@@ -244,9 +248,10 @@ the same macro accesses in the window (4,961 reads and 606 writes, 5.79 mW trace
 setting stands, and sign-off gives it 70.53 mW, of which 12.43 mW are the macros (run
 release-4). At release 3.0's 7.40 ns the same accesses are 6.66 mW, and bank 4 (2.70 mW traced)
 would have been charged 2.56 mW, so the setting became 1.3 and 0.7 mW (make macro-power on run
-grade-4). Sign-off then charges the macros 14.61 mW, 7.95 mW over the traced power, and gives
-the release 3.0 layout 80.41 mW (run release-6). ``make macro-power`` fails if any instance is
-charged less than its traced power.
+grade-4), and it stands in release 4.1. Sign-off charges the macros 14.61 mW, 7.95 mW over the
+traced power, and gives the base layout 81.45 mW and the compact layout 80.49 mW (run
+release-9). Bank 4 keeps the least margin, 2.76 mW charged against 2.70 mW traced.
+``make macro-power`` fails if any instance is charged less than its traced power.
 
 Power recovery
 --------------
@@ -532,8 +537,8 @@ power, and the two checks apply that factor in different places:
 IR drop
 -------
 
-The figures of this section and the next are release-6's, at sign-off's 80.41 mW with the macro
-power that it adds.
+The figures of this section and the next are those of the base layout in run release-9, at
+sign-off's 81.45 mW with the macro power that it adds. Compact's are in section Compact layout.
 
 .. include:: power/ir.rst
 
@@ -542,12 +547,13 @@ macros outlined and the feed pins in black.
 
 .. image:: power/ir_map.png
    :width: 100%
-   :alt: static drop of VDD and rise of VSS over the die, run release-6
+   :alt: static drop of VDD and rise of VSS over the die, run release-9
 
 The drop grows from the feed pins southward. The cells under the pins see the least, and the
-worst cells lie in the bank channel, the farthest band from every pin: on VSS near (1,227, 306) um
-under bank 2 of the upper row, and on VDD at the channel's west end near (364, 212) um. The drop below 1.2 V is taken from the solver's
-own supply voltage in its log, and every VDD terminal of the voltage file lies just below it.
+worst cells lie in the south, in the east mouth of the bank channel, where the refinement's
+interpolator stands: on VDD near (1,880, 288) um and on VSS near (1,934, 337) um. The drop below
+1.2 V is taken from the solver's own supply voltage in its log, and every VDD terminal of the
+voltage file lies just below it.
 
 Peak window
 ~~~~~~~~~~~
@@ -574,41 +580,39 @@ short windows of the same run:
 
 We hold every length to the limit, the single cycle included, because the block has little
 decoupling of its own. Its capacitance between the rails (about 0.87 nF, integration notes,
-Decoupling) would sag by 0.57 V if it alone gave one cycle's 0.50 nC at 80.41 mW and 7.40 ns, so
+Decoupling) would sag by 0.58 V if it alone gave one cycle's 0.50 nC at 81.45 mW and 7.40 ns, so
 the grid inside the block carries the current of each cycle, and the chip's grid and decap do
 the averaging over many cycles. Eight cycles are one symbol, which holds the whole pattern of
 sample writes and reference reads. The longer windows show how fast the peak falls to the mean.
 
-The figures are those of run release-6, the release layout. Our run of the whole window gives
-68.31 mW of cells against the 67.91 mW of sign-off's instance table (0.6% more), and its switched
-capacitance alone 22.18 mW against sign-off's switching power of 22.38 mW.
+The figures are those of the base layout, from ``make peak-ir`` on run release-9 (peak-ir-4).
+Our run of the whole window gives 69.33 mW of cells against the 68.95 mW of sign-off's instance
+table (0.6% more).
 
 .. include:: power/peak_ir.rst
 
-- The lanes switch in every cycle of the window, at 57.8 pF a cycle on average, and a window of
-  64 cycles holds them between 56.6 and 59.2 pF. Their cells are placed from x 48.0 to 1,231.7 um
-  and y 614.2 to 1,166.1 um (2nd to 98th percentile of 15,075 cells). Being busy all through the
-  window, they are already in the mean, and their power rises only from 18.94 mW to 20.11 mW in
-  the peak cycle.
-- The peak windows are set by the rest of the block. In the peak cycle the search switches
-  21.6 pF against 4.2 pF on average, and the macros draw 23.11 mW against 14.61 mW, since several
-  banks are accessed in that cycle.
-- The peak cycle draws 1.223 times the mean, one symbol 1.076 times and 256 cycles 1.025 times,
-  so the 1.25 factor covers every window.
-- The worst drop is 6.11 mV on VSS at 1.25 times the peak cycle's 98.81 mW, 28.3% of the
-  budget. The worst cells lie in the south, at the west end of the bank channel, far from the
-  north pins and outside the lane band. Most of the extra power of the peak windows is drawn
-  outside the band too, so the drop grows a little faster than the power (in one symbol 1.137
-  times the mean's drop on VDD for 1.076 times its power).
-- Run grade-1, a candidate layout at 7.40 ns, gave the same picture: 1.228 times the mean in the
-  peak cycle and 5.90 mV at 1.25 times its power.
+- The lanes' cells are placed from x 170.2 to 1,196.6 um and y 572.7 to 1,347.6 um (2nd to
+  98th percentile of 14,922 cells). Being busy all through the window, they are already in the
+  mean, and their power rises only from 19.19 mW to 20.40 mW in the peak cycle.
+- The peak windows are set by the rest of the block. In the peak cycle the cells draw 87.58 mW
+  against 69.33 mW in the mean, and the macros 23.11 mW against 14.61 mW, since several banks
+  are accessed in that cycle.
+- The peak cycle draws 1.223 times the mean, one symbol 1.076 times, 64 cycles 1.037 times and
+  256 cycles 1.025 times, so the 1.25 factor covers every window.
+- The worst drop is 5.97 mV on VSS at 1.25 times the peak cycle's 100.08 mW, 27.6% of the
+  budget. The worst cells lie in the south, at the west end of the bank channel near
+  (296, 215) um, far from the north pins and outside the lane band. Most of the extra power of
+  the peak windows is drawn outside the band too (36.51 mW in the band in the peak cycle against
+  28.88 mW in the mean), so the drop grows faster than the power: the peak cycle gives 4.78 mV
+  on VSS at 1.00 times its power against the mean's 3.17 mV.
+- The compact layout gives the same picture: 1.224 times the mean in the peak cycle and 5.58 mV
+  on VSS at 1.25 times its 99.00 mW (peak-ir-5).
 
 Not covered: the drop within a cycle, which the clock edges and the chip's decap set, glitches
 (the bench runs without delays), and the chip's own grid. The windows are chosen by switched
 capacitance, which leaves out the cells' internal power, so another window of the same length
-can draw a little more (the 256-cycle window has 1.025 times the mean power for 1.016 times the
-mean capacitance). The report is ``build/peak-ir/report.txt``, ``make peak-ir-doc`` copies its
-table here, and ``make peak-ir-negative`` shows the check fail on a limit under the measured
+can draw a little more. The report is ``build/peak-ir/report.txt``, ``make peak-ir-doc`` copies
+its table here, and ``make peak-ir-negative`` shows the check fail on a limit under the measured
 drop, a power table with an instance that the layout lacks and a window that runs past the dump.
 
 Electromigration
@@ -616,22 +620,29 @@ Electromigration
 
 .. include:: power/em.rst
 
-Every segment and via passes, and the worst item is under the release's goal of 80%, with
-2.2 points left. The most loaded items lie under the fifth VSS feed in the north-east corner: a
-Metal1 rail segment of VSS at (2,016.7, 1,334.3) um at 77.8% of our limit and the Via1 to Via3
-stacks beside it at 74.7%. In release 2.0 the worst item was the Via1 to Via3 stacks of VSS below
-the second VSS feed, at 64.4%. Power rose by 14% with the clock, and the placement at 7.40 ns put
-the trellis and its clock leaves under the fifth feed, with 3.4 times the cell power near it
-(runs/em_feed_trace.rst). The Via4 arrays over the reference store,
-release 1.2's worst item at 90.9%, are at 50.6%. The wires on Metal2 and above stay below a
-fifth of their limit.
+Every segment and via passes our limit, but the worst item lies over the release's goal of 80%,
+so ``check-em`` fails on both layouts of release 4.1 and ``tb/pending`` lists it with its
+figures. In base the most loaded items lie under the second VSS feed (x = 697.06 um): a Metal1
+rail segment of VSS at (666.1, 1,364.6) um at 92.9% of our limit, and the Via1 to Via3 stack
+beside it at (693.8, 1,364.6) um at 89.0% (89.1% in its Via2 cuts). The Via4 arrays over the
+reference store, release 1.2's worst item at 90.9%, are at 52.1%. The wires on Metal2 and above
+stay below a fifth of their limit.
+
+The cells within 40 um of the worst piece draw under 0.1 mA in all, so the piece carries feed
+current that spreads sideways along the Metal1 rail beside the Metal5 straps, not its own load.
+Base's grid is that of release 3.0, whose worst item was a Metal1 rail under the fifth VSS feed at
+77.8% (runs/em_feed_trace.rst). The new placement of release 4.1 shifted the load under the feeds
+and raised the worst item by 15 points (runs/release_4_1.rst, Electromigration goal missed). No
+grid change was tried in this release, because each trial needs a new layout and a whole sign-off
+run. The next grid change should give the rails under each feed a path of lower resistance than
+Metal1, for example more Via1 to Via4 stacks along the feed strap.
 
 Compact layout
 --------------
 
-The compact layout of release 4.0 draws the same workload from 80% of the die. Its reports are
-those of the release run, release-7, and its peak windows those of signoff-17, which built the
-same layout.
+The compact layout of release 4.1 draws the same workload from 80% of the die. Its reports are
+those of run release-8, and its peak windows those of release-9 (peak-ir-5), which built the same
+layout.
 
 .. include:: power/compact/workload.rst
 
@@ -643,8 +654,10 @@ same layout.
 
 The grid differs from base's in its pitch, its 26 um feed straps and six 11 um Metal5 straps a
 rail by the north edge (specification, Compact outline). With base's three, the feed current
-spread through the top Metal1 rails and took their Via1 to Via3 stacks over the limit; with six,
-the worst item is a VSS stack at 73.3% of our limit.
+spread through the top Metal1 rails and took their Via1 to Via3 stacks over the limit. With six,
+every item passes, but the worst lie over the release's goal of 80%: the Via1 to Via3 stack of
+VDD at (1,786.0, 1,224.7) um under the fifth VDD feed at 90.0% of our limit, and a Metal1 rail
+segment of VSS at (1,446.4, 1,243.6) um at 85.7%.
 
 Reports
 -------
