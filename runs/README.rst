@@ -840,6 +840,17 @@ violation count and, where sign-off ran it, the kit's deck.
      - not run
      - 2229.12 x 1394.82 and 1990.08 x 1243.62
      - power notes, Peak window
+   * - ci-11, clean clone of 9e7b8ea, ``.ci/run`` with an empty HOME
+     - make ci: 24 passed, 0 failed, in 13.3 minutes, with the partial-word inputs in
+       tests/cases/partial_word and the check-em row in tb/pending
+     - 52,580 synthesized
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - none run
+     - 2229.12 x 1394.82 and 1990.08 x 1243.62
+     - `release 4.1 <release_4_1.rst>`_
 
 The traces of two release 3.0 loose ends are in `EM under the fifth feed <em_feed_trace.rst>`_
 (em-trace-1, em-trace-2) and `ring clock latency <ring_clock_latency.rst>`_ (ring-trace-1,

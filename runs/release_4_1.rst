@@ -164,8 +164,8 @@ release-8's folders were lost with its machine, and base's own checks in it had 
 To make base's power reports from a run of the release layout, release-9 repeated release-8:
 a clean clone of 763008c, ``make signoff SIGNOFF_FLAGS=--release``, both variants side by side at
 seven threads each, with nothing else beside them. Both DEFs came out as in release-8 byte for
-byte (base 78c42e46..., compact aadff11b...), sign-off's slack and power equal release-8's, and every own
-check passed on each layout but ``check-em`` (92.9% and 90.0% again).
+byte (base 78c42e46..., compact aadff11b...), sign-off's slack and power equal release-8's, and
+every own check passed on each layout but ``check-em`` (92.9% and 90.0% again).
 
 .. code-block:: text
 
@@ -195,6 +195,9 @@ CI
 
 - ci-10: a clean clone of a2f6a6e ran ``.ci/run`` with an empty HOME: 24 passed, 0 failed, in
   25.5 minutes.
+- ci-11: a clean clone of 9e7b8ea (the partial-word inputs moved to tests/cases/partial_word, the
+  check-em row in tb/pending) ran ``.ci/run`` with an empty HOME: 24 passed, 0 failed, in 795 s.
+  The later commits change documents and run records only.
 
 Not run
 -------

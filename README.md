@@ -78,7 +78,7 @@ which runs the checks of CI and ends with a count of passed and failed checks. C
 through `.ci/run`. It runs the model's checks, the bench, lockstep, coverage and mutants on the
 RTL, and places both layouts, proves each placed netlist equal to the RTL and runs sign-off's
 early checks and our floorplan check on each; it took 10 to 26 minutes on this machine (runs
-ci-7, ci-8 and ci-10). `make signoff` builds both layouts from a clean checkout to GDS, runs the whole
+ci-7, ci-8, ci-10 and ci-11). `make signoff` builds both layouts from a clean checkout to GDS, runs the whole
 sign-off of each and then our own checks on each layout (about an hour on this machine).
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools that
