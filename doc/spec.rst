@@ -767,8 +767,10 @@ Macros
 
 The sample buffer forms a field on the south edge. The two bank rows face each other across
 a channel, and the other macros sit next to the units that use them. The positions are the
-lower-left corners of the placed macros in the trial floorplan, measured from the core's
-south-west corner, with k from 0 to 3 along a row.
+lower-left corners of the placed macros in base's layouts, on the frozen outline, measured
+from the core's south-west corner, with k from 0 to 3 along a row. Unlike the trial figures
+around it, the table gives the places as laid out. Compact keeps the bank rows and moves the
+reference store and the output queues (section Compact outline).
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +781,7 @@ south-west corner, with k from 0 to 3 along a row.
      - orientation
    * - banks 0 to 3 (half A)
      - upper field row, bank 0 at the west end, on a 421.44 um pitch
-     - 70.08 + 421.44 k, 310.80
+     - 70.08 + 421.44 k, 311.40
      - R0, pins south into the channel
    * - banks 4 to 7 (half B)
      - lower field row on the south edge, bank 4 under bank 0
@@ -787,15 +789,15 @@ south-west corner, with k from 0 to 3 along a row.
      - MX, pins north into the channel
    * - reference store
      - north-west corner, with lane 0 of the correlator to its east
-     - 0, 1,266.30
+     - 0, 1,273.86
      - R0, pins south
    * - output queue 0
      - flush with the east edge, above the field's east end
-     - 1,802.40, 525.42
+     - 1,812.48, 525.42
      - MX, pins north
    * - output queue 1
      - flush with the east edge, above output queue 0
-     - 1,802.40, 685.02
+     - 1,812.48, 685.62
      - R0, pins south
 
 Only banks 0 and 4 are searched, so the search bus leaves the channel at its west end and
@@ -812,28 +814,35 @@ sides, the channel side included, and with halos the Metal4 straps stopped short
 beside the south banks, which were left unconnected. Banks in a row are 4.8 um apart, inside
 each other's keep-out, so no cells are placed between them.
 
-Rows are removed across each keep-out in x and up to 0.8 um from each macro in y, because
-Metal1 must keep 0.6 um from a macro's wide Metal1 obstruction. A rail lying on that
-obstruction lost its vias to the grid, and such rails dropped up to 40 mV in a trial run.
-The channel-facing edges of the upper bank row and of output queue 1 are therefore set
-0.84 um above a row boundary, so that the row beside them is kept and its rail lies 0.62 um
-from the macro. The lower bank row stands on the core edge and output queue 0 on the row
-grid, and the first row kept above them begins 1.44 um and 2.18 um above their edges.
+Rows are removed across each keep-out in x and up to 2.5 um from each macro in y. Metal1 must
+keep 0.6 um from a macro's wide Metal1 obstruction: a rail lying on that obstruction lost its
+vias to the grid, and such rails dropped up to 40 mV in a trial run. The kit also wants 1.8 um
+of p-well between n-wells of different nets (NW.b1), and a macro's n-well reaches 0.225 um
+inside its edge and a row's 0.39 um past the row.
 
-The channel is 119.46 um, which is the 120 um target rounded down to the row grid plus the
-0.84 um offset. It holds every register that touches a bank pin and the hold delay cells
+The channel-facing edges of the upper bank row and of output queue 1 are set 1.44 um above a
+row boundary, because at 0.84 um, with the row beside the edge kept, the router could not
+reach some pins past the grid's Metal2 via pads on that row's rail. The 2.5 um cut removes
+the row that ends 1.44 um from such an edge, so the first row kept beside it begins 5.22 um
+from the macro and its 0.44 um rail lies 5.00 um from it. The lower bank row stands on the core
+edge with its top 1.44 um under a row boundary, and output queue 0 on the row grid with its top
+2.18 um under one; the first rows kept above them begin 5.22 um and 5.96 um above their edges.
+
+The channel is 120.06 um: the upper row's edge stands 1.44 um above 309.96 um, the row
+boundary nearest to the lower row's top plus the 120 um target. The floorplan check measures
+it on each layout. It holds every register that touches a bank pin and the hold delay cells
 there. One column of the field (two facing banks) needs about 152 registers (address 9,
 data 32, DOUT capture 32 and three enables per bank), about 82 hold delay cells and about
 200 cells of bank port and read mux, roughly 14,000 um2. At 50% local density that is about
 70 um of height. The input write bus, the refinement read bus and the MBIST ports run along
 the channel, about 120 wires, which take about 25 um of Metal3 and 25 um of Metal5 at the
 0.42 um track pitch on top of the local wiring. Metal1 to Metal4 are blocked over both rows,
-so each pin connection reaches the channel from the macro edge. The 40.82 um channel of the
+so each pin connection reaches the channel from the macro edge. The 41.42 um channel of the
 output queue pair holds the registers of its two macros and the output pins.
 
-In height, the field reaches 502.14 um. Output queue 0 starts 23.28 um above it (two 10 um
-keep-outs, rounded up to a row), and the pair reaches 803.80 um. That leaves 583.46 um above
-the pair for the lane band.
+In height, the field reaches 502.74 um. Output queue 0 starts 22.68 um above it (two 10 um
+keep-outs, rounded up to a row), and the pair reaches 804.40 um. That leaves 590.42 um of the
+1,394.82 um core above the pair for the lane band.
 
 Pins
 ~~~~
@@ -1777,7 +1786,7 @@ Bank rows and channel
 
 The width floor of the bank row (1,851.04 um) is under the compact core's 1,990.08 um, so the
 two bank rows keep their origins: the 70.08 um west lane, the 421.44 um bank pitch and the
-119.46 um channel. Only the east mouth narrows, from 478.08 to 239.04 um. Places in this section
+120.06 um channel. Only the east mouth narrows, from 478.08 to 239.04 um. Places in this section
 are die coordinates, as the floorplan script writes them; the Macros table above counts from the
 core's corner, 9.60 um and 11.34 um less. The buses from the banks
 to the correlator and the refinement leave the channel at its two ends and over the bank rows on
